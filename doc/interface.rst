@@ -89,38 +89,38 @@ gate is open.
 The ports of ``tse_top`` are listed below. N is 0 to 7. All ports other than
 the clocks are sampled or launched on the rising edge of the clock named.
 
-===============================  =====  ==============  ===================================
-Port                             Dir    Clock           Function
-===============================  =====  ==============  ===================================
-``clk_core``                     in                     Core clock
-``clk_cfg``                      in                     Configuration clock
-``rst_core_n``                   in     async           Core reset, active low
-``rst_cfg_n``                    in     async           Configuration reset, active low
-``lineN_data[127:0]``            in     ``clk_core``    Line word of instance N
-``lineN_valid``                  in     ``clk_core``    ``lineN_data`` holds a word
-``laneN_data[127:0]``            out    ``clk_core``    Client data word of lane N
-``laneN_valid``                  out    ``clk_core``    ``laneN_data`` holds a data word
-``laneN_channel[CHANNEL_BITS-1:0]``  out  ``clk_core``  Channel of the word
-``s_axi_awvalid``, ``awready``   in/out ``clk_cfg``     Write address handshake
-``s_axi_awaddr[15:0]``           in     ``clk_cfg``     Write byte address
-``s_axi_awprot[2:0]``            in     ``clk_cfg``     Ignored
-``s_axi_wvalid``, ``wready``     in/out ``clk_cfg``     Write data handshake
-``s_axi_wdata[31:0]``            in     ``clk_cfg``     Write data
-``s_axi_wstrb[3:0]``             in     ``clk_cfg``     Byte strobes
-``s_axi_bvalid``, ``bready``     out/in ``clk_cfg``     Write response handshake
-``s_axi_bresp[1:0]``             out    ``clk_cfg``     OKAY or SLVERR
-``s_axi_arvalid``, ``arready``   in/out ``clk_cfg``     Read address handshake
-``s_axi_araddr[15:0]``           in     ``clk_cfg``     Read byte address
-``s_axi_arprot[2:0]``            in     ``clk_cfg``     Ignored
-``s_axi_rvalid``, ``rready``     out/in ``clk_cfg``     Read data handshake
-``s_axi_rdata[31:0]``            out    ``clk_cfg``     Read data
-``s_axi_rresp[1:0]``             out    ``clk_cfg``     OKAY or SLVERR
-``cfg_irq``                      out    ``clk_cfg``     Interrupt, active high, level
-``scan_en``                      in     static          Scan shift enable
-``test_mode``                    in     static          Test mode
-``scan_in[7:0]``                 in     ``clk_core``    Scan chain inputs
-``scan_out[7:0]``                out    ``clk_core``    Scan chain outputs
-===============================  =====  ==============  ===================================
+=====================================  ======  ==============  ===================================
+Port                                   Dir     Clock           Function
+=====================================  ======  ==============  ===================================
+``clk_core``                           in                      Core clock
+``clk_cfg``                            in                      Configuration clock
+``rst_core_n``                         in      async           Core reset, active low
+``rst_cfg_n``                          in      async           Configuration reset, active low
+``lineN_data[127:0]``                  in      ``clk_core``    Line word of instance N
+``lineN_valid``                        in      ``clk_core``    ``lineN_data`` holds a word
+``laneN_data[127:0]``                  out     ``clk_core``    Client data word of lane N
+``laneN_valid``                        out     ``clk_core``    ``laneN_data`` holds a data word
+``laneN_channel[CHANNEL_BITS-1:0]``    out     ``clk_core``    Channel of the word
+``s_axi_awvalid``, ``awready``         in/out  ``clk_cfg``     Write address handshake
+``s_axi_awaddr[15:0]``                 in      ``clk_cfg``     Write byte address
+``s_axi_awprot[2:0]``                  in      ``clk_cfg``     Ignored
+``s_axi_wvalid``, ``wready``           in/out  ``clk_cfg``     Write data handshake
+``s_axi_wdata[31:0]``                  in      ``clk_cfg``     Write data
+``s_axi_wstrb[3:0]``                   in      ``clk_cfg``     Byte strobes
+``s_axi_bvalid``, ``bready``           out/in  ``clk_cfg``     Write response handshake
+``s_axi_bresp[1:0]``                   out     ``clk_cfg``     OKAY or SLVERR
+``s_axi_arvalid``, ``arready``         in/out  ``clk_cfg``     Read address handshake
+``s_axi_araddr[15:0]``                 in      ``clk_cfg``     Read byte address
+``s_axi_arprot[2:0]``                  in      ``clk_cfg``     Ignored
+``s_axi_rvalid``, ``rready``           out/in  ``clk_cfg``     Read data handshake
+``s_axi_rdata[31:0]``                  out     ``clk_cfg``     Read data
+``s_axi_rresp[1:0]``                   out     ``clk_cfg``     OKAY or SLVERR
+``cfg_irq``                            out     ``clk_cfg``     Interrupt, active high, level
+``scan_en``                            in      static          Scan shift enable
+``test_mode``                          in      static          Test mode
+``scan_in[7:0]``                       in      ``clk_core``    Scan chain inputs
+``scan_out[7:0]``                      out     ``clk_core``    Scan chain outputs
+=====================================  ======  ==============  ===================================
 
 The ``s_axi_*`` handshake names above are abbreviated. The full names carry the
 prefix, for example ``s_axi_awready``.
@@ -285,7 +285,11 @@ Each restart increments ``REALIGN_COUNT`` and sets ``ALARM.realign``.
 ====================================
 
 Each slice writes the payload word of round r, slot s into its reorder buffer
-at address ``12 * s + (r mod 12)`` when its active map marks slot s valid. The
+at address ``12 * s + (g mod 12)`` when its active map marks slot s valid, where
+g counts rounds without restarting at multiframe boundaries, from zero at the
+first round after alignment. The count must run on because 952 is not a
+multiple of 12: with the round within the multiframe, round 948 would be
+overwritten by round 0 of the next multiframe only 4 rounds later. The
 top reads slot rings by address, one request to each slice and one word into
 each lane in each cycle, in client order for each lane, with a look-ahead of
 four words and a four-entry resequencing buffer per lane.
@@ -405,39 +409,39 @@ old value and then holds 1.
 
 The top's registers are listed below, at byte addresses.
 
-==========  ======================  ====  ===========  ===========================================
-Address     Name                    Kind  Reset        Fields
-==========  ======================  ====  ===========  ===========================================
-0x0000      ``ID``                  RO    0x54534501   Identifier
-0x0004      ``LINE_CONFIG``         RW    8            [3:0] instances in use n (1 to 8): slices
-                                                       0 to n-1 enabled; 0 disables all
-0x0008      ``DESKEW_STATUS``       RO    0            [0] reading; [15:8] slice N in frame;
-                                                       [23:16] slice N in multiframe lock
-0x000C      ``ALARM``               W1C   0            [0] ring_overrun, [1] realign,
-                                                       [2] map_error, [3] resize_error,
-                                                       [4] switch_done, [5] resize_done,
-                                                       [6] crc_error, [7] latency_error
-0x0010      ``IRQ_ENABLE``          RW    0            Same bits as ALARM
-0x0014      ``MAP_CONTROL``         WO    0            [0] commit, [1] force
-0x0018      ``MAP_STATUS``          RO    0            [0] pending_ready, [1] error,
-                                                       [2] switch_pending, [3] passed
-0x001C      ``RING_OVERRUNS``       COR   0            Count of slot ring overruns
-0x0020      ``REALIGN_COUNT``       COR   0            Count of alignment restarts
-0x0024      ``READ_LATENCY_MAX``    COR   0            Longest read round trip, cycles
-0x0028      ``DELIVERY_LATENCY_MAX`` COR  0            Longest request to lane output, cycles
-0x002C      ``RING_LAG_MAX``        COR   0            Largest write-to-read lag, rounds
-0x0030      ``XBAR_WORDS``          RO    0            Words through the interchange,
-                                                       free running
-0x0034      ``CYCLES``              RO    0            ``clk_core`` cycles, free running
-0x0100+4c   ``CH_CM_INIT[c]``       RW    0            [9:0] initial Cm, [31] valid
-0x0200+4c   ``CH_STATUS[c]``        RO    0            [9:0] Cm in use, [15] Cm valid,
-                                                       [19:16] resize state
-0x0400+4k   ``PMAP[k]``             RW    0            k = 32 * instance + slot;
-                                                       [15] valid, [10:8] lane,
-                                                       [4:0] channel
-0x0800+4k   ``AMAP[k]``             RO    0            Active map, as PMAP
-0x4000+     Slice windows           --    --           Slice i at 0x4000 + 0x400 * i
-==========  ======================  ====  ===========  ===========================================
+==========  ========================  ====  ===========  ===========================================
+Address     Name                      Kind  Reset        Fields
+==========  ========================  ====  ===========  ===========================================
+0x0000      ``ID``                    RO    0x54534501   Identifier
+0x0004      ``LINE_CONFIG``           RW    8            [3:0] instances in use n (1 to 8): slices
+                                                         0 to n-1 enabled; 0 disables all
+0x0008      ``DESKEW_STATUS``         RO    0            [0] reading; [15:8] slice N in frame;
+                                                         [23:16] slice N in multiframe lock
+0x000C      ``ALARM``                 W1C   0            [0] ring_overrun, [1] realign,
+                                                         [2] map_error, [3] resize_error,
+                                                         [4] switch_done, [5] resize_done,
+                                                         [6] crc_error, [7] latency_error
+0x0010      ``IRQ_ENABLE``            RW    0            Same bits as ALARM
+0x0014      ``MAP_CONTROL``           WO    0            [0] commit, [1] force
+0x0018      ``MAP_STATUS``            RO    0            [0] pending_ready, [1] error,
+                                                         [2] switch_pending, [3] passed
+0x001C      ``RING_OVERRUNS``         COR   0            Count of slot ring overruns
+0x0020      ``REALIGN_COUNT``         COR   0            Count of alignment restarts
+0x0024      ``READ_LATENCY_MAX``      COR   0            Longest read round trip, cycles
+0x0028      ``DELIVERY_LATENCY_MAX``  COR   0            Longest request to lane output, cycles
+0x002C      ``RING_LAG_MAX``          COR   0            Largest write-to-read lag, rounds
+0x0030      ``XBAR_WORDS``            RO    0            Words through the interchange,
+                                                         free running
+0x0034      ``CYCLES``                RO    0            ``clk_core`` cycles, free running
+0x0100+4c   ``CH_CM_INIT[c]``         RW    0            [9:0] initial Cm, [31] valid
+0x0200+4c   ``CH_STATUS[c]``          RO    0            [9:0] Cm in use, [15] Cm valid,
+                                                         [19:16] resize state
+0x0400+4k   ``PMAP[k]``               RW    0            k = 32 * instance + slot;
+                                                         [15] valid, [10:8] lane,
+                                                         [4:0] channel
+0x0800+4k   ``AMAP[k]``               RO    0            Active map, as PMAP
+0x4000+     Slice windows             --    --           Slice i at 0x4000 + 0x400 * i
+==========  ========================  ====  ===========  ===========================================
 
 ``cfg_irq`` is high while any bit of ``ALARM`` with its ``IRQ_ENABLE`` bit set
 is high.
@@ -496,7 +500,7 @@ Port                         Dir  Function
 ``dsk_read``                 in   Pulse: read one word
 ``dsk_flush``                in   Pulse: empty the deskew buffer, stop reading
 ``rd_req``                   in   Read request
-``rd_addr[7:0]``             in   Reorder buffer address, 12 * slot + (round mod 12)
+``rd_addr[7:0]``             in   Reorder buffer address, 12 * slot + (g mod 12), section 7
 ``rd_data[127:0]``           out  Read word, zero when ``rd_valid`` is low
 ``rd_valid``                 out  ``rd_data`` holds the requested word
 ``oh_valid``                 out  Pulse: a slot overhead report
@@ -527,20 +531,20 @@ buffer.
 
 Cycle 0 is the cycle in which the top's register drives a slice input high.
 
-===============================  ==========================================
-Event in cycle 0                 Consequence
-===============================  ==========================================
-``dsk_read``                     The word's reorder buffer write happens at
-                                 the clock edge that ends cycle 4. A request
-                                 for it may be driven from cycle 4.
-``dsk_read`` with ``map_switch`` The word read in cycle 0 is the first word
-                                 written under the new map.
-``map_switch`` without reading   The maps swap at once.
-``rd_req``                       ``rd_valid`` and ``rd_data`` are driven in
-                                 cycle 3.
-``cfg_rd``                       ``cfg_rvalid`` and ``cfg_rdata`` in cycle 2.
-``dsk_read`` (status loop)       ``dsk_avail`` counts the read from cycle 3.
-===============================  ==========================================
+==================================  ==========================================
+Event in cycle 0                    Consequence
+==================================  ==========================================
+``dsk_read``                        The word's reorder buffer write happens at
+                                    the clock edge that ends cycle 4. A request
+                                    for it may be driven from cycle 4.
+``dsk_read`` with ``map_switch``    The word read in cycle 0 is the first word
+                                    written under the new map.
+``map_switch`` without reading      The maps swap at once.
+``rd_req``                          ``rd_valid`` and ``rd_data`` are driven in
+                                    cycle 3.
+``cfg_rd``                          ``cfg_rvalid`` and ``cfg_rdata`` in cycle 2.
+``dsk_read`` (status loop)          ``dsk_avail`` counts the read from cycle 3.
+==================================  ==========================================
 
 A disabled slice (``slice_enable`` low) holds its logic in reset, keeps its
 root clock gate open for 4 cycles after ``slice_enable`` falls and then closes
