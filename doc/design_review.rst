@@ -1,0 +1,160 @@
+===========================
+Barreleye-TSE design review
+===========================
+
+1 Findings
+==========
+
+The plan of Barreleye-TSE was checked before any design work against concrete
+cases worked through it step by step: ordinary operation, limits and mode
+changes, and the area, track, timing and power budgets. Each fault that could
+be shown with a failing case is listed below with its severity, the fix that
+the specification now holds or the reason for none, and the test or run that
+covers it. A serious fault breaks function or sign-off, and a moderate one
+makes a margin or a measurement wrong. Section numbers in the table refer to
+the Barreleye-TSE specification.
+
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| ID  | Severity  | Failing case                       | Fix, or reason for none              | Covered by                 |
++=====+===========+====================================+======================================+============================+
+| O1  | Serious   | A map switch moves slot 7 of       | Each request carries the ring        | ``+test=resize``, with a   |
+|     |           | instance 3 from lane 0 to lane 1   | address (slot and round mod 12), and | slot moved between lanes   |
+|     |           | while lane 0 lags by 3 rounds.     | the write address comes from the     | while the old lane lags by |
+|     |           | With requests that carry only a    | common round count, so the slices    | several rounds             |
+|     |           | slot number and a read pointer per | keep no read pointers (sections 4.4  |                            |
+|     |           | ring in the slice, lane 1 reads an | and 8.2).                            |                            |
+|     |           | old-map word tagged as the new     |                                      |                            |
+|     |           | channel, and lane 0 later receives |                                      |                            |
+|     |           | a new-map word.                    |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| O2  | Serious   | With each channel bound to lane c  | The owner map gives each slot a      | ``+test=bonding``, with    |
+|     |           | mod 8 and at most 20 slots, a      | channel and a lane. A lane carries   | one channel over two lanes |
+|     |           | 40-slot ODUflex can't be carried.  | at most 20 slots and ``NUM_CHANNELS  | and two channels of        |
+|     |           | With 16 channels, a lane holding a | / 4`` channels, and a larger channel | unequal size on one lane   |
+|     |           | 20-slot channel 0 refuses a 2-slot | spans lanes that make the same       |                            |
+|     |           | channel 8 while other lanes are    | entity decisions (section 9).        |                            |
+|     |           | empty, and a hitless increase past |                                      |                            |
+|     |           | 20 slots is refused.               |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| O3  | Moderate  | With look-ahead, a word fetched    | The round trip ends at the           | ``+test=workload``, which  |
+|     |           | early waits in the resequencing    | resequencing buffer entry, which is  | prints                     |
+|     |           | buffer for earlier words, so a     | the lane register, and the wait      | ``READ_LATENCY_MAX`` and   |
+|     |           | bound taken at the lane output     | after it is reported apart as the    | ``DELIVERY_LATENCY_MAX``   |
+|     |           | exceeds 8 cycles while the printed | delivery latency. A bound at the     | separately, and the        |
+|     |           | round trip stays at 5.             | lane output can't hold with          | netlist simulation of the  |
+|     |           |                                    | look-ahead, and without look-ahead   | same run                   |
+|     |           |                                    | full load can't be carried (section  |                            |
+|     |           |                                    | 6).                                  |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| O4  | Moderate  | The kit's simulation model of      | The project's model is written from  | ``+test=workload``, which  |
+|     |           | ``fakeregfile_128x64`` has         | the Liberty pins, with a registered  | wraps both buffers many    |
+|     |           | single-port pins and merges each   | read and an overwrite on write       | times on the project's     |
+|     |           | write into the stored word, so     | (section 7).                         | model                      |
+|     |           | each reused ring entry is corrupt  |                                      |                            |
+|     |           | after the first wrap.              |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| O5  | Moderate  | At 250 ns of skew during a         | The aligner reports the multiframe   | ``+test=skew_sweep`` with  |
+|     |           | full-rate burst, with a status     | start ahead of the deskew write, the | the worst allowed burst in |
+|     |           | loop of 4 to 5 cycles, the         | ``dsk_*`` paths get no reserve       | the skew window, in RTL    |
+|     |           | earliest slice holds 255 of its    | stage, and the framer's burst bound  | and netlist simulation     |
+|     |           | 256 words, and one more pipeline   | is stated and included in the deskew |                            |
+|     |           | stage overruns it.                 | budget (sections 11 and 14.1).       |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| L1  | Serious   | Instance 3 stops for 2 us. Reading | The deskew controller stops,         | ``+test=instance_stop``,   |
+|     |           | stops on all slices and the other  | flushes, squelches and realigns on   | with one instance stopped  |
+|     |           | buffers wrap. When instance 3      | loss of frame or multiframe, a       | for 1 us and for 10 us in  |
+|     |           | returns, the common read resumes   | deskew overrun, a ring overrun or a  | mid-traffic                |
+|     |           | with slice 3 at an arbitrary frame | change of the enabled set (section   |                            |
+|     |           | position, misaligned until reset.  | 10).                                 |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| L2  | Serious   | A change from ODUC8 to ODUC4       | A disabled slice is held in reset    | ``+test=line_mode`` (ODUC8 |
+|     |           | freezes slices 4 to 7 with their   | with its root clock gate open while  | to ODUC4 and back in       |
+|     |           | status set. A later reset gives    | the reset takes effect, and any      | mid-traffic), and the      |
+|     |           | them no clock edge, and after the  | change of the enabled set restarts   | gate-level runs from       |
+|     |           | change back the deskew counts      | alignment (sections 3.3 and 10).     | random start states        |
+|     |           | their stale words with live ones.  |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| L3  | Serious   | A bursty input overruns the deskew | The range is measured with the worst | ``+test=skew_sweep`` in    |
+|     |           | buffer at 250 ns of skew while a   | burst, and the range of the 256-word | RTL and netlist simulation |
+|     |           | smooth input reaches about 300 ns, | depth is derived (262 ns) for        |                            |
+|     |           | so a sweep with a smooth input     | comparison with the netlist          |                            |
+|     |           | passes the 250 ns floor and hides  | measurement after the rebanking. The |                            |
+|     |           | the fault.                         | limit keeps the 250 ns floor,        |                            |
+|     |           |                                    | because no measured figure of the    |                            |
+|     |           |                                    | earlier design exists to hold        |                            |
+|     |           |                                    | instead (section 14.1).              |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| L4  | Moderate  | The offered rate is 6,551 words    | The minimum is 6,540, measured after | ``+test=workload``, with   |
+|     |           | per 1,000 cycles, and a minimum of | lock, and a goal of at most 8 rounds | the interchange figure and |
+|     |           | 6,500 let a scheduler 0.8% short   | holds the peak ring lag (sections    | the peak lag               |
+|     |           | pass a short run. It overruns the  | 14.2 and 14.3).                      |                            |
+|     |           | rings after about 38,000 cycles.   |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| L5  | Moderate  | A strobe launched on ``clk_cfg``   | The bridge turns each access into    | ``+test=registers``, with  |
+|     |           | stays high over two ``clk_core``   | one-cycle ``clk_core`` strobes       | a clear-on-read counter    |
+|     |           | edges, so a write-one-to-clear or  | through a toggle handshake, and all  | and a write-one-to-clear   |
+|     |           | a clear-on-read acts twice and an  | slice ports are on ``clk_core``      | alarm that each meet an    |
+|     |           | event is lost.                     | (section 3.1).                       | event in the access cycle  |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| B1  | Serious   | A 50 um spine has 1,822 M4 and M6  | The crossbar moves to the east end,  | The first global route of  |
+|     |           | tracks. With the crossbar in the   | and the spine is sized from its      | the top, with its          |
+|     |           | middle, one cut carries 1,576 bits | busiest cut at no more than 55% of   | congestion map             |
+|     |           | plus reports and control, and the  | the usable tracks, about 67 um       |                            |
+|     |           | M6 power straps take more tracks.  | (section 14.5).                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| B2  | Reported  | The cell ceilings in the locked    | No change. Each ceiling is twice the | The cell count of the      |
+|     | as        | limits are 44,000 and 32,000, so   | level's planned count, because       | first synthesis of each    |
+|     | serious,  | the size check admits 66,000 and   | synthesis settings alone move a      | level, recorded in section |
+|     | not       | 48,000 synthesized cells.          | count by about half, and the locked  | 1.1                        |
+|     | changed   |                                    | limits are not the project's to      |                            |
+|     |           |                                    | edit. The planned size is held by    |                            |
+|     |           |                                    | setting ``NUM_CHANNELS`` from the    |                            |
+|     |           |                                    | first synthesis and by the 54%       |                            |
+|     |           |                                    | utilization. The same check showed   |                            |
+|     |           |                                    | that a goal on the read latency of   |                            |
+|     |           |                                    | the workload run alone would miss    |                            |
+|     |           |                                    | the other runs, so the goal takes    |                            |
+|     |           |                                    | the largest figure over all runs     |                            |
+|     |           |                                    | (section 1.1).                       |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| B3  | Moderate  | The top's resequencing buffers,    | The bottom-up figure is stated, and  | The cell count of the      |
+|     |           | spine and lane registers, crossbar | the first synthesis corrects the     | first synthesis of the     |
+|     |           | and resequencing selects come to   | planned size, with no padding and no | top, recorded in section   |
+|     |           | about 12,000 cells before any      | cut in function (section 1.1).       | 1.1                        |
+|     |           | control, so the top will be near   |                                      |                            |
+|     |           | 20,000 cells rather than 16,000.   |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| B4  | Moderate  | The slice rows reached the north   | Strips about 5 um tall along the     | The electrical check of    |
+|     |           | and south die edges, so the 1,032  | north and south edges hold the line  | the top                    |
+|     |           | line ports had no row for the      | port buffers (sections 13.1 and      |                            |
+|     |           | buffer that sign-off requires at   | 14.6).                               |                            |
+|     |           | each port.                         |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| B5  | Moderate  | 64 SRAM macros at 2.5 mW give a    | The split is 0.5% in the slice and   | The ir check at both       |
+|     |           | power density for which a bump-fed | 2.5% in the top, with the top's      | levels                     |
+|     |           | top mesh on this kit drops 1.3% to | sources taken from the bump pattern  |                            |
+|     |           | 2.7% and a block's own grid about  | (section 14.7).                      |                            |
+|     |           | 0.2%, against a planned split of   |                                      |                            |
+|     |           | 2.0% and 1.0%.                     |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+
+2 Tests and runs
+================
+
+The tests named above are runs of the self-checking testbench, selected with
+``+test=NAME``. Each run is made on the RTL and, in the gate-level simulation
+of sign-off, on the synthesized and the final netlists, each from three random
+start states and from all ones. The cell counts, the global route, the
+electrical check and the ir check are results of the implementation flow and
+of sign-off at each level.
+
+3 Memory release
+================
+
+The plan was checked with both buffers already moved from the withdrawn
+256 x 128 single-port shape to 2 x 2 arrays of two-port 128 x 64 macros, with
+no added cycle. Findings O4, O5 and L3 concern that change. Two results of it
+are measured in netlist simulation: the read round trip of at most 8 cycles in
+``+test=workload``, and the deskew range, which must not fall below the 262 ns
+that the 256-word depth gives, in ``+test=skew_sweep``. A later change of the
+architecture is checked in the same way and added to this table.

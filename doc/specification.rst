@@ -1,0 +1,747 @@
+===========================
+Barreleye-TSE specification
+===========================
+
+1 Design
+========
+
+Barreleye-TSE is the receive-direction tributary slot and ODUflex demapping
+engine for one ODUC8 line. It takes the line as eight 100G instances on eight
+128-bit inputs, removes the skew between them, demaps up to ``NUM_CHANNELS``
+ODUflex channels, and delivers their data words on eight 128-bit client lanes
+toward the ODU switch fabric. The switch chip carries four engines, 3.2 Tb/s
+of line side. The block is built in ASAP7 with a core clock of 1.0 GHz. What is
+seen at its ports and registers is given in the Barreleye-TSE interface
+specification.
+
+1.1 Levels
+----------
+
+The design has two levels. The partition ``tse_slice`` handles one instance
+and is hardened once and placed eight times. The top level ``tse_top`` holds
+the slices, the slot interchange, the GMP demappers, the resize controller and
+the AXI4-Lite slave. The cell counts below are planned figures.
+
+===========  ==============================  ===============  ============
+Level        Instances                       Cells (planned)  SRAM macros
+===========  ==============================  ===============  ============
+tse_slice    ``u_slice0`` to ``u_slice7``    22,000 each      8 each
+tse_top      1                               16,000           none
+Whole block                                  192,000          64
+===========  ==============================  ===============  ============
+
+A bottom-up count of the top's fixed structure (resequencing buffers, spine
+and lane registers, crossbar and resequencing selects) comes to about 12,000
+cells before any control, so the top is expected near 20,000 cells. The first
+synthesis of each level gives the measured count, which then replaces the
+planned figure in this table together with the name of its run. If the top
+stays above 16,000 cells with ``NUM_CHANNELS`` set as in section 1.2, the
+planned size is corrected to the measured one. No logic is added or removed to
+meet a count.
+
+The cell ceilings in the sign-off limits are 44,000 for the slice and 32,000
+for the top, twice each level's planned count. They are kept as they stand,
+because synthesis settings alone move a count by about half. The planned size
+is held instead by the choice of ``NUM_CHANNELS`` and by the slice's 54%
+utilization (section 14.4).
+
+1.2 Parameters
+--------------
+
+``NUM_CHANNELS`` sets the number of client channels (planned 16, accepted 8 to
+32). It sizes the channel tag, the number of GMP contexts per lane
+(``NUM_CHANNELS / 4``) and the per-channel registers. After the first
+synthesis it is set to the accepted value that comes nearest to the planned
+cell counts. The other sizes are fixed and stand in ``tse_pkg``.
+
+2 Line facts used by the design
+===============================
+
+2.1 Frame and multiframe
+------------------------
+
+Each instance carries an OTUC frame of 4 rows of 3,824 bytes (ITU-T G.709,
+Interfaces for the optical transport network, clause 11.3). At 16 bytes a word
+a row is 239 words, of which word 0 holds columns 1 to 16 and words 1 to 238
+are OPUC payload. A frame therefore has 956 words, 952 of them payload. The
+frame alignment bytes and MFAS follow G.709 clause 15.6. The OMFI count of the
+20-frame OPU multiframe and the tributary slot overhead follow G.709 clause
+20, and the bytes that the design reads are listed in the Barreleye-TSE
+interface specification, section 4.1.
+
+Payload words are dealt to tributary slots 0 to 19 in turn, so one round of 20
+payload words holds one word of every slot. A multiframe holds 952 rounds.
+Frame f of the multiframe carries the overhead of slot f, so each slot's
+overhead arrives once per multiframe.
+
+2.2 Client order and GMP entities
+---------------------------------
+
+Client order is round, then slot, then instance. A channel's words within one
+round form one GMP data entity (G.709 Annex D), which is either all data or
+all stuff. The entity rule and the Cm encoding are given in the Barreleye-TSE
+interface specification, section 4.3. A channel's Cm travels in the overhead
+of its last slot in client order and applies to the following multiframe.
+
+2.3 Line rate and framer bursts
+-------------------------------
+
+One instance of 105.26 Gb/s is 822.3 million words a second, or 822.3 words in
+1,000 ``clk_core`` cycles. The 1.0 GHz clock leaves room for gapped input and
+for resize ramps. Over a long run the eight instances offer 6,551 payload words
+per 1,000 cycles to the interchange (8 x 822.3 x 952 / 956).
+
+The framer's burstiness is bounded in the Barreleye-TSE interface
+specification, section 4.5. The bound is 16 words of excess or deficit in any
+window, and both the deskew and the reorder budgets include it (section 11).
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, both entering at the southwest corner of the die.
+``clk_core`` runs the datapath and control registers of both levels.
+``clk_cfg`` is ``clk_core`` divided by two outside the block, with its rising
+edges on every second ``clk_core`` rising edge. It runs only the AXI4-Lite
+slave and the ``clk_cfg`` half of the bridge. Paths between the two are timed
+as synchronous paths, so no synchronizer stands between them.
+
+The bridge turns each AXI4-Lite access into strobes one ``clk_core`` cycle
+long on the register bus (``cfg_*``), with a toggle handshake between the two
+halves. An access therefore acts once, even though a ``clk_cfg`` level spans
+two ``clk_core`` edges. All slice ports and configuration registers are in
+the ``clk_core`` domain.
+
+3.2 Resets
+----------
+
+Each clock has an active-low reset, ``rst_core_n`` and ``rst_cfg_n``.
+Each is asserted asynchronously and released through a two-stage synchronizer
+wrapper in the top. Registers reset synchronously from the synchronizer output,
+because no ASAP7 scan flop has an asynchronous reset. The synchronized core
+reset reaches each slice through one pipeline register in the spine and enters
+it as ``rst_n``. What each reset alone does at the ports, and how the slave
+refuses accesses during a reset, is given in the Barreleye-TSE interface
+specification, section 2.2.
+
+3.3 Clock gating and modes
+--------------------------
+
+Register banks with an enable are clock-gated by ICG cells whose test enable
+is driven from ``scan_en``. Each slice also has a root clock gate controlled
+by ``slice_enable``, which stops the instances that a smaller line leaves
+unused (ODUCn uses slices 0 to n-1). The registers that serve the register bus
+stay clocked. A disabled slice is held in reset, and its root gate stays open
+for 4 cycles while that reset takes effect, so that it leaves a change of line
+mode in a known state.
+
+The block has two modes. In ``func`` both clocks run at their functional
+periods. In ``shift`` both run at 10 ns with ``scan_en`` and ``test_mode``
+high, all clock gates are open and the reset synchronizers are bypassed. Full
+scan covers all flops.
+
+4 Partition tse_slice
+=====================
+
+The slice processes one instance in four units, listed below in the order of
+the data flow.
+
+======================  ======================================================
+Unit                    Function
+======================  ======================================================
+``aligner``             Input register, frame alignment, multiframe lock and
+                        byte realignment into whole words
+``deskew_buffer``       256 words of 128 bits, written with each aligned word
+                        and read at the top's common strobe
+``overhead_extractor``  Cm with its CRC-6, the MSI and the resize control
+                        overhead of each frame, and the slot owner map
+``reorder_buffer``      20 slot rings of 12 words, written by slot and round
+                        and read at the address that the top requests
+======================  ======================================================
+
+4.1 Aligner
+-----------
+
+The aligner registers the line word and searches for the six frame alignment
+bytes at all 16 byte offsets. It runs the G.709 in-frame and out-of-frame
+states, locks to MFAS and to the OMFI multiframe, and rotates the byte stream
+in two stages so that it puts out whole aligned words with their row and word
+position. It reports each multiframe start on ``dsk_mf_start`` before the
+word is written into the deskew buffer, which keeps the deskew loop short
+(section 14.1).
+
+4.2 Deskew buffer
+-----------------
+
+The deskew buffer writes each aligned word, records the address of the last
+multiframe start, and moves its read pointer there on ``dsk_align``. It then
+reads one word on each ``dsk_read`` and reports ``dsk_avail`` and
+``dsk_overrun`` to the top. A word is never written into the slot being read,
+so at most 255 of the 256 words hold unread data. The memory is a 2 x 2 array
+of two-port macros (section 7).
+
+4.3 Overhead extractor
+----------------------
+
+The overhead extractor runs on the deskewed stream. For the slot whose
+overhead the frame carries, it checks the Cm against its CRC-6 and reports Cm,
+II, DI and the resize control overhead on ``oh_*``. It keeps the MSI and the
+payload type for the registers. It also holds the slot owner map, 20 entries
+of valid bit, lane and channel, in an active and a pending copy, and swaps
+them on ``map_switch``. The active copy decides which payload words are written
+into the reorder buffer.
+
+4.4 Reorder buffer
+------------------
+
+The reorder buffer writes the payload word of round r, slot s at address
+``12 * s + (r mod 12)`` when the active map marks slot s valid. Each slot thus
+has a ring of 12 rounds. The round count is the same in all slices, because
+they all write the same slot of the same round in the same cycle. The
+buffer reads the address that the top's request carries, one word per cycle,
+and keeps no read pointers. The memory is a second 2 x 2 array of two-port
+macros, of which 240 words are used.
+
+5 Top level tse_top
+===================
+
+The top's units are listed below in the order of the data flow, followed by
+the two control units.
+
+=====================  =======================================================
+Unit                   Function
+=====================  =======================================================
+``deskew_controller``  Starts the common read when all enabled slices hold
+                       the same multiframe, issues ``dsk_read``, and runs the
+                       recovery of section 10
+``read_scheduler``     Requests words from the reorder buffers in client order
+                       for each lane, one request per slice and one word per
+                       lane in a cycle
+``slot_interchange``   Full 8 x 8 crossbar of 128-bit words with their tags,
+                       at the east end of the spine
+``gmp_demapper`` (8)   One per lane. Resequences the lane's words, decides
+                       data or stuff per entity, and drives the lane outputs
+``resize_controller``  Follows the G.7044 resize sequences of each channel and
+                       issues ``map_switch`` to the slices, the scheduler and
+                       the demappers in one cycle
+``axi_lite_slave``     32-bit AXI4-Lite slave on ``clk_cfg`` with a 16-bit
+                       byte address, and the bridge to the register bus
+=====================  =======================================================
+
+The deskew controller waits until all enabled slices are in frame and in
+multiframe lock, collects a multiframe start from each, pulses ``dsk_align``
+and starts reading. It issues ``dsk_read`` in each cycle in which every enabled
+slice reports at least ``DSK_AVAIL_MIN`` unread words. Because all slices then
+writes the same slot of the same round in the same cycle, the scheduler knows
+which words are written from ``dsk_read`` alone, without status from the
+slices.
+
+The read scheduler follows the rule of the Barreleye-TSE interface
+specification, section 7.1. Each lane offers a window of four words, and two
+passes of oldest-first matching pick the requests. A scheduler that offers only
+each lane's head word is blocked at the head of the line. A planning model of
+full load (160 slots in random and structured assignments) found that such a
+scheduler, with oldest-first arbitration or with a single
+request-grant-accept pass, falls behind without bound. The capacity analysis
+of the chosen rule on the matching logic is given in Barreleye-TSE capacity
+model.
+
+Each GMP demapper holds a context (channel, Cm, next Cm, entity count) for up
+to ``NUM_CHANNELS / 4`` channels on its lane. It writes returning words into a
+four-entry resequencing buffer, drains it in client order, drops stuff
+entities and drives the lane with data words and the channel tag.
+
+6 Read pipeline
+===============
+
+The read round trip runs from the scheduler's request register to the lane's
+resequencing buffer entry, which is the lane register. It is fixed at 5 cycles
+and may use at most 8. The stages are listed below. Cycle n is the cycle in
+which the named register holds the request or the word.
+
+=====  ===========================================  =========================
+Cycle  Register                                     Location
+=====  ===========================================  =========================
+0      Request (``rd_req``, ``rd_addr``)            Scheduler, spine
+1      Slice request input                          Slice, spine-facing edge
+2      SRAM read address, inside the macro          Slice, reorder macros
+3      Slice read data output (``rd_data``)         Slice, spine-facing edge
+4      Spine input register                         Spine, beside the slice's
+                                                    column
+5      Lane resequencing buffer entry               East strip, after the
+                                                    crossbar
+6, 7   Reserve                                      Not used
+=====  ===========================================  =========================
+
+Cycles 6 and 7 are kept for the longest wires. They are used only if placed
+timing shows a path that can't be repaired, and then for all slices alike, so
+that the round trip stays the same for all columns. ``READ_LATENCY`` in
+``tse_pkg`` changes with them. The deskew status and strobe paths (``dsk_*``)
+get no reserve stage, because each stage there costs deskew range (section
+14.1).
+
+The wait in the resequencing buffer for earlier words of the lane is queueing,
+not part of the read path. It is reported apart as the delivery latency
+(``DELIVERY_LATENCY_MAX``). A bound taken at the lane output can't hold with
+a look-ahead window, and without look-ahead the scheduler can't carry full
+load.
+
+7 Memories
+==========
+
+Both buffers were planned on a 256 x 128 single-port macro that is no longer
+available. Each buffer is now a 2 x 2 array of ``fakeregfile_128x64``
+two-port macros, eight per slice. Address bit 7 selects the bank, and each bank
+is two macros side by side, holding bits 63:0 and 127:64. The macro reads
+through a registered address, like the withdrawn shape, and the bank select
+lies between the macro outputs and the slice's output register. The array
+therefore adds no cycle to the read pipeline or to the deskew path. The
+address map, the instance names and the pin timing are given in Barreleye-TSE
+memory map.
+
+The two-port macros read and write independently, and the design never reads
+an address in the cycle in which it is written. The SRAM, clock gate and
+synchronizer cells are instantiated only inside wrapper modules. The kit's
+simulation model of the macro has single-port pins and merges each write into
+the stored word, so the project's model is written from the Liberty pins,
+with a registered read and an overwrite on write.
+
+The macro has a typical Liberty view alone. Any figure that depends on its
+timing or power is an estimate, and its timing arcs take a 10% derate.
+
+Two results of the rebanking are measured in netlist simulation: the read
+round trip of section 6 (at most 8 cycles, planned 5) in ``+test=workload``,
+and the deskew range (section 14.1) in ``+test=skew_sweep``, which must not
+fall below the range that the 256-word depth gives.
+
+8 Map switch and its hazards
+============================
+
+8.1 Sequence
+------------
+
+Software writes the pending owner map into the top and the slices over
+AXI4-Lite. The resize controller, or a forced switch, swaps all copies with
+one ``map_switch`` strobe at a multiframe boundary of the deskewed stream. The
+strobe is registered in the resize controller and must reach a register in
+every slice in one cycle. Words of multiframe M are written under the old map
+and words of M + 1 under the new one.
+
+Because the lanes read up to several rounds behind the write position, words
+written under the old map are still read after the switch. The scheduler and
+each demapper therefore keep the old map and the old Cm until their read
+position passes the boundary. Each demapper selects Cm by the multiframe of
+the word it reads, not by the write position. ``MAP_STATUS.passed`` is set when
+all lanes have passed, and a new pending map may be written only then.
+
+8.2 Hazards
+-----------
+
+The hazards of the switch and the rule that removes each are listed below.
+
++----------------------------------------+----------------------------------------+
+| Hazard                                 | Rule                                   |
++========================================+========================================+
+| A slot moves from lane 0 to lane 1     | The request carries the ring address   |
+| while lane 0 lags by several rounds.   | and the write address comes from the   |
+| With a read pointer per slot, lane 1   | common round count, so no slice keeps  |
+| would read an old-map word under the   | a read pointer. Lane 0 still reads the |
+| new channel tag.                       | rounds before the switch.              |
++----------------------------------------+----------------------------------------+
+| A demapper applies the new Cm to       | Cm is selected by the multiframe of    |
+| old-map words still in the rings.      | the word read.                         |
++----------------------------------------+----------------------------------------+
+| Software writes a second pending map   | A ``PMAP`` write between a switch and  |
+| while old-map words are unread.        | ``MAP_STATUS.passed`` is refused with  |
+|                                        | SLVERR and ignored.                    |
++----------------------------------------+----------------------------------------+
+| The strobe reaches one slice a cycle   | ``map_switch`` is a one-cycle path     |
+| late, which writes one round of that   | from a register in the resize          |
+| slice under the wrong map.             | controller to a register in each       |
+|                                        | slice, with no reserve stage.          |
++----------------------------------------+----------------------------------------+
+| A switch meets a ``dsk_read`` in the   | The word read in that cycle is the     |
+| same cycle.                            | first word written under the new map.  |
++----------------------------------------+----------------------------------------+
+| A switch arrives while common reading  | The maps swap at once.                 |
+| is stopped.                            |                                        |
++----------------------------------------+----------------------------------------+
+| Alignment restarts between a switch    | The flush empties every ring, so no    |
+| and ``MAP_STATUS.passed``.             | old-map word is left, and ``passed``   |
+|                                        | is set by the flush.                   |
++----------------------------------------+----------------------------------------+
+| The old lane falls so far behind that  | The ring overrun alarm, its counter    |
+| its ring is overwritten. At the        | and a restart of alignment catch it.   |
+| boundary where the switch happens,     | Section 14.2 gives the lag that each   |
+| rounds 948 to 951 are overwritten only | part of the multiframe allows.         |
+| 4 rounds later.                        |                                        |
++----------------------------------------+----------------------------------------+
+
+8.3 Model checking
+------------------
+
+Two small Murphi models are checked before the resize controller's RTL is
+written. One covers the resize message exchange, in which a message that a
+state does not expect is an error. The other covers the map-switch pipeline
+cycle by cycle, at two slices, two lanes, two channels and two slots, with the
+tables and only the stalls and bypasses stated here. Both check ownership,
+data, order and deadlock, and ``make model`` runs them outside CI. Their
+results, what their writer had to decide and what each model leaves out are
+given in Barreleye-TSE resize control.
+
+9 Lane bonding
+==============
+
+The owner map gives every tributary slot a channel and a lane. A lane carries
+at most 20 slots and at most ``NUM_CHANNELS / 4`` channels. Twenty slots are
+the lane's capacity at the line rate with 22% headroom (section 14.3).
+
+A channel of more than 20 slots spans several lanes, each carrying a fixed
+subset of its slots in client order, as the map states. A 40-slot channel,
+for example, is carried on two lanes of 20 slots. Each lane that carries a
+channel receives the channel's Cm reports, holds a context for it, and
+makes the same data or stuff decision for each entity, because the decision
+depends only on Cm and the round. The fabric merges the lanes by the slot
+order that the map gives. Two channels of unequal size can share a lane within
+both limits. The commit of a pending map checks the limits, as given in the
+Barreleye-TSE interface specification, section 8.1.
+
+10 Deskew recovery
+==================
+
+The events that restart alignment are listed in the Barreleye-TSE interface
+specification, section 6.2. On any of them the deskew controller stops the
+common read and pulses ``dsk_flush`` to the slices. The scheduler drops all
+outstanding word and window, which empties the slot rings without writing
+them. The lanes go low, and each demapper context returns to the state it has
+after reset, so the first multiframe after realignment uses ``CH_CM_INIT`` if
+its valid bit is set and is otherwise discarded. The controller then waits for
+a common multiframe as at start-up.
+
+An instance that stops sending words is caught by this rule even though its
+aligner may still be in frame. Common reading waits for the silent slice,
+and the other slices fill their buffers until one of them overruns, within
+about 310 ns. Reading starts again only when all enabled slices are back in
+frame and in multiframe lock, so the returning slice is realigned with the
+others.
+
+A change of the enabled set also restarts alignment. A slice that is
+disabled is held in reset with its root gate open for 4 cycles, so that its
+status is cleared before its clock stops, and no stale word of it is counted
+when it is enabled again.
+
+11 Framer bursts and budgets
+============================
+
+The framer's bursts are bounded by the largest excess over the mean rate in
+any window, 16 words (Barreleye-TSE interface specification, section 4.5). The
+bound enters the deskew budget twice, once for the earliest instance, whose
+buffer may hold 16 words more than the mean, and once for the latest, which
+may be 16 words short when the read must start. Section 14.1 gives the range
+that is left.
+
+The reorder budget sees the bound through the common read, which follows the
+slowest instance. A burst can raise the write rate of the rings by at most 16
+words over the mean, which is under one round. Before the RTL, a planning model
+of full load put the peak ring lag under one round for a smooth input and
+under five rounds after full-rate bursts of 500 cycles, which exceed the mean
+by about 89 words. The goal of 8 rounds (section 14.2) therefore covers the
+specification's bound with margin. The capacity model repeats this analysis on
+the matching logic for the specification's bound.
+
+12 Resize control overhead
+==========================
+
+G.709 does not fix where the G.7044 resize control overhead stands in the
+OPUCn tributary slot overhead. This design carries it in JC4 and JC5 of the
+tributary slot overhead of each slot that a channel occupies or is about to
+occupy. The field layout is given in the Barreleye-TSE interface
+specification, section 4.4.
+
+The placement rests on three points. The G.7044 link connection resize works
+slot by slot (ITU-T G.7044, Hitless adjustment of ODUflex(GFP), clauses 6.2 and
+6.3), so a slot being added must carry a message before it holds data.
+Each slot's overhead arrives once per multiframe, so each slot carries one
+message in 23.3 us. In G.709 the JC4 to JC6 bytes carry the GMP CnD fields,
+which serve client clock recovery. This block delivers words to the fabric and
+recovers no client clock, so it has no use for them. The transmitting end of
+the line must use the same placement. The controller's states and its response
+to each message are given in Barreleye-TSE resize control.
+
+13 Floorplan and clocking
+=========================
+
+13.1 Top
+--------
+
+The slices stand in two rows of four with a horizontal spine between them that
+carries the read data from west to east. The north row (``u_slice0`` to
+``u_slice3``, west to east) is placed R0, so that its line pins face the north
+edge. The south row (``u_slice4`` to ``u_slice7``) is placed MX, so that its
+line pins face the south edge and its read ports face the spine. Channels
+between slices in a row are plain routing channels of at most 12 um. The
+regions are listed below, and their sizes are derived in section 14.
+
+====================  ======================================================
+Region                Contents
+====================  ======================================================
+Slice                 One instance, core at 54% utilization and 1:2 aspect
+Spine                 Scheduler, spine registers, deskew and resize
+                      controllers
+East strip            Crossbar, resequencing buffers, GMP demappers, lane
+                      registers and lane pins
+West strip            AXI4-Lite slave, reset synchronizers, scan ports and
+                      clock entry
+North, south strips   Line port buffers, 516 along each edge
+====================  ======================================================
+
+The placement scripts and pin plan of the top are described in Barreleye-TSE
+top floorplan.
+
+13.2 Slice
+----------
+
+In the slice the deskew macros stand in the north half, near the line input,
+and the reorder macros in the south half, near the read port. The macros sit
+flush with the west and east core edges, the bits 63:0 macros in the west
+column and the bits 127:64 macros in the east column. The west column is
+mirrored, so that the pins of each macro (its west edge, M4) face the
+logic in the middle. Each macro keeps room beside its input pins for hold
+buffers. The line pins are on the slice's north edge and all other pins on its
+south edge, with the clock pin at the centre of the south edge.
+
+13.3 Layers and power grid
+--------------------------
+
+Slices route on M1 to M6 and the top on M1 to M7. The top crosses a slice only
+on M7. M8 and M9 carry power alone. The slice's grid ends in M6 straps, which
+are its supply pins. The top's grid is an M8 and M9 mesh fed from the chip's
+bumps and joined to the slices through M7. The static drop is shared between
+the levels as derived in section 14.7.
+
+13.4 Clock tree
+---------------
+
+The ``clk_core`` trunk runs from the southwest pin up the west strip to the
+spine and then as a balanced tree along the spine to the clock pin of each
+slice and to the top's registers, on M6 and M7 with large buffers. The top's
+registers that exchange data with the slices are balanced against the slices'
+internal insertion delay. The ``clk_cfg`` tree serves the west strip and is
+balanced against ``clk_core`` at the bridge. The budgets are derived in
+section 14.8.
+
+14 Sizes and margins
+====================
+
+14.1 Deskew range
+-----------------
+
+The deskew range that the 256-word depth gives, with the burst bound at the
+earliest and the latest instance and the 3-cycle status loop, is derived in
+the Barreleye-TSE interface specification, section 6.1, as 262 ns. This leaves
+12 ns over the required 250 ns. The same depth with a smooth input would reach
+about 301 ns, which is why the range is measured with the worst burst. The
+rebanked buffer keeps the depth and the status loop of the withdrawn one, so
+its range must measure no less than this figure.
+
+Each added cycle in the ``dsk_*`` loop takes one word, about 1.2 ns, from the
+range. The multiframe report ahead of the deskew write and the absence of a
+reserve stage on these paths keep the loop at 3 cycles.
+
+14.2 Ring depth and lag
+-----------------------
+
+Twenty rings of 12 words are 240 words, the most that fit in the 256-word
+depth (20 rings of 13 words would need 260). Within a multiframe, a word of
+round r is overwritten when round r + 12 of its slot is written, so it must be
+read at a lag of at most 11 rounds. The goal on the peak lag is 8 rounds. The
+3 rounds left over, about 73 cycles at the full line rate, cover the 2 cycles
+from the request register to the SRAM read and a burst beyond the
+specification's bound. A lag above 8 at full load means that the scheduler falls behind.
+
+The multiframe boundary is tighter. The ring address takes r as the round
+within the multiframe (Barreleye-TSE interface specification, sections 4.2 and
+7), and 952 rounds are 79 turns of the ring and 4 rounds more. Rounds 0 to 3
+of a multiframe therefore overwrite rounds 948 to 951 of the one before, 4
+rounds later, and those words must be read at a lag of at most 3 rounds.
+Rounds 4 to 11 overwrite rounds 940 to 947, 16 rounds later. A larger lag at
+the boundary is a ring overrun, which raises the alarm and restarts alignment.
+With a smooth input the planning estimate puts the lag under one round, so the
+boundary is met, but its margin is smaller than the goal of 8 suggests. A ring
+overrun fails the testbench, so the workload run shows whether it holds.
+
+14.3 Lane capacity and interchange rate
+---------------------------------------
+
+One slot of one instance carries 822.3 x 952 / 956 / 20 = 40.9 words per 1,000
+cycles. Twenty slots take 819 words per 1,000 cycles of a lane that moves
+1,000, which is 22% headroom. The whole line offers 6,551 words per 1,000
+cycles to the interchange. The goal of at least 6,540 leaves 0.2% for the
+measurement window. At the 0.8% shortfall that a weaker goal of 6,500 allowed,
+the rings' 1,920 words of slack (12 rounds of 160 slots) would overrun after
+about 38,000 cycles.
+
+14.4 Slice core size
+--------------------
+
+The slice core is sized from its planned cell count, an average cell area of
+0.16 um2 (planned, for a flop-heavy ASAP7 netlist with scan flops of 0.36 um2),
+and eight macros of 8.36 x 33.6 um. The derivation is below.
+
+===============================  ===================================
+Item                             Value
+===============================  ===================================
+Standard cells                   22,000 x 0.16 = 3,520 um2
+Macros                           8 x 280.9 = 2,247 um2
+Placed area                      5,767 um2
+Core at 54% utilization          10,680 um2
+Core at 1:2 aspect (tall)        73 x 146 um
+Macro column (4 macros)          134.4 um of 146 um
+Logic between the columns        56 um wide
+===============================  ===================================
+
+Utilization here counts macro and cell area against the core area. The core
+size is set again from the first synthesis of the slice.
+
+14.5 Spine height
+-----------------
+
+The spine is sized from its busiest cut, at its east end before the crossbar.
+There it carries the 1,032 bits of read data and valid from the eight slices
+and the reports and control bound for the east strip, about 1,100 bits east,
+and about 50 bits of status west. The planned figures are below.
+
+===========================================  ==========================
+Item                                         Value
+===========================================  ==========================
+Signals across the cut                       about 1,150
+Track use at most                            55%
+Usable tracks needed                         2,091
+M4 (0.048 um pitch) and M6 (0.064 um pitch)  36.5 tracks per um
+Share kept for M6 straps and pin access      15%
+Usable tracks                                31.0 per um
+Spine height (2,091 / 31.0)                  67.5 um
+===========================================  ==========================
+
+An earlier 50 um spine with the crossbar in the middle had 1,822 tracks for a
+cut of 1,576 bits plus reports, which is why the crossbar stands at the east
+end.
+
+14.6 Die size
+-------------
+
+The die size is the sum of the regions, as below.
+
+=========  ======================================================  ========
+Direction  Regions                                                 Size
+=========  ======================================================  ========
+Width      West strip 10, four slices of 73, three channels of     368 um
+           12, east strip 30
+Height     South strip 5, slice 146, spine 67.5, slice 146, north  370 um
+           strip 5
+=========  ======================================================  ========
+
+The line port buffers take strips about 5 um tall along the north and south
+edges, because the slice rows would otherwise reach the die edge and leave no
+row for the buffer at each of the 1,032 line ports.
+
+14.7 IR drop split
+------------------
+
+The static drop limit of 3% per rail is shared between the levels, because the
+drop inside a slice adds to the drop of the top's mesh at the slice's supply
+pins. The split is below, at 2.5 mW per SRAM macro.
+
+=========  =====  ==================================================
+Level      Limit  Basis
+=========  =====  ==================================================
+tse_slice  0.5%   A block's own grid on this kit drops about 0.2%
+tse_top    2.5%   A bump-fed top mesh drops 1.3% to 2.7% at this
+                  power density
+=========  =====  ==================================================
+
+The 64 macros alone draw 160 mW over the 0.136 mm2 die, about 1.2 W/mm2
+before the logic. The top's ir check takes its sources at the chip's bump
+pattern. The figures in the basis column are planning figures, and the ir check
+at each level gives the measured drop.
+
+14.8 Clock insertion and skew
+-----------------------------
+
+The longest ``clk_core`` path runs from the southwest pin about 185 um up the
+west strip and about 335 um along the spine to the clock pin of ``u_slice3`` or
+``u_slice7``, and then up to about 185 um inside the slice. A trunk of M6 and
+M7 with repeaters costs about 30 ps per 100 um at the slow corner, from the
+kit's layer resistance and capacitance. The planned budget is below.
+
+========================================  ========  ===========
+Segment                                   Length    Budget
+========================================  ========  ===========
+Clock pin to spine (west strip)           185 um    80 ps
+Spine tree to the farthest slice pin      335 um    120 ps
+Slice pin to slice registers              185 um    200 ps
+Total planned                                       400 ps
+Limit                                               595 ps
+========================================  ========  ===========
+
+The 195 ps left covers OCV and the slow corner's spread. The east strip's
+registers, the farthest of which are at the northeast corner, are balanced to
+the slices' mean register arrival rather than placed on a short branch. The ``clk_cfg`` tree is set to the ``clk_core`` mean arrival at the
+bridge, well under its 714 ps limit.
+
+The 100 ps skew limit applies across all registers of both levels and is
+shared as follows.
+
+===============================================  ======
+Share                                            Budget
+===============================================  ======
+Inside one slice                                 40 ps
+Between the eight slice clock pins               25 ps
+Top registers against the slices' mean arrival   35 ps
+===============================================  ======
+
+These are planned figures. The clock tree of each level gives the measured
+insertion and skew.
+
+14.9 Port budgets
+-----------------
+
+Each slice input is registered next to its pin and each slice output is
+driven from a register, so each crossing between the levels is one
+register-to-register path of one ``clk_core`` cycle. After the 30 ps setup
+uncertainty it has 970 ps, shared between the slice's side of the pin and the
+top's wire. The per-port split is given in Barreleye-TSE slice port budgets.
+The block's own ports have the external budgets below, which leave the time
+shown inside the block.
+
+===================  =======  ======================  ================
+Ports                Clock    External budget         Left inside
+===================  =======  ======================  ================
+Line inputs          1.0 ns   400 ps input delay      570 ps
+Lane outputs         1.0 ns   500 ps output delay     470 ps
+AXI4-Lite            2.0 ns   1,000 ps each way       970 ps
+Slice and top        1.0 ns   Shared between levels   970 ps
+===================  =======  ======================  ================
+
+The top's share of each path is given in Barreleye-TSE top port budgets.
+
+15 Figures held by the limits
+=============================
+
+The testbench prints four figures that the sign-off limits hold. They are
+listed below with the run that gives each and the planned value.
+
+=================================  ================  =========  ================
+Figure                             Run               Limit      Planned
+=================================  ================  =========  ================
+``interchange_words_per_kcycle``   +test=workload    >= 6,540   6,551 offered
+``read_latency_cycles``            +test=workload    <= 8       5
+``reorder_peak_lag_rounds``        +test=workload    <= 8       under 5
+``deskew_range_ns``                +test=skew_sweep  >= 250     262 (derived)
+=================================  ================  =========  ================
+
+The limit on the read latency takes the largest figure over all runs, not the
+workload run alone. The workload and the skew sweep are also run on the
+netlist, and those two runs give the hand-off measurements of section 7.
