@@ -297,18 +297,18 @@ four words and a four-entry resequencing buffer per lane.
 7.1 Scheduling rule
 -------------------
 
-Each lane has an ordered list of its slots for the active map: the pairs
-(slot, instance) that the map gives it, in client order, up to 20. The lane's
-head is the next word it must deliver, as (round, list index). Its window is
-the head and the next three words in client order, wrapping to the next round
-after the last list entry. Window position w uses resequencing entry
-``(head + w) mod 4``.
+Each lane has an ordered list of its slots for the map in force in each
+multiframe: the pairs (slot, instance) that the map gives it, in client order,
+up to 20. The lane's head is the next word it must deliver. Its resequencing
+buffer has ten entries, and each entry is allocated to one word in client
+order, from the head onward, before that word is requested. The look-ahead
+window is every allocated entry, so up to ten words from the head can be in
+the buffer, in flight or waiting for a request.
 
-A window word is a candidate in a cycle when it has not been requested yet and
-it has been written (its ``dsk_read`` was at least ``DSK_TO_REQUEST`` cycles
-earlier). The age of a candidate is its place in client order: a lower round
-is older, then a lower slot, then a lower instance. Each cycle the requests
-are chosen by two passes of oldest-first matching:
+A window word is a candidate when it has not been requested yet and it has
+been written (its ``dsk_read`` was at least ``DSK_TO_REQUEST`` cycles earlier).
+The age of a candidate is its place in client order: a lower round is older,
+then a lower slot. Requests are chosen by two passes of oldest-first matching:
 
 1. Each lane proposes its oldest candidate. Each slice grants the oldest
    proposal that names it, the lower lane number first on a tie.
@@ -316,9 +316,17 @@ are chosen by two passes of oldest-first matching:
    granted nothing in pass 1. Each such slice grants the oldest of these, the
    lower lane number first.
 
-A lane receives at most one grant and a slice at most one request in a cycle.
-The lane drains its resequencing buffer in order, one entry per cycle at most.
-A data word leaves on the lane, and a stuff word is dropped.
+The two passes of one batch take consecutive cycles and their requests leave
+together. A word chosen in one batch is never offered to the next. A lane
+receives at most one grant and a slice at most one request in a cycle. The
+lane drains its buffer in order, one entry per cycle at most. A data word
+leaves on the lane, and a stuff word is dropped.
+
+Ten entries are needed because an entry stays allocated from its request to
+its drain, at least 8 cycles with the 5-cycle round trip. A full lane takes
+0.82 words a cycle, so about 6.6 entries are busy on average, and the rest
+give the matching a choice. Four entries would carry at most 0.8 words a
+cycle even with no contention.
 
 7.2 Latency figures
 -------------------

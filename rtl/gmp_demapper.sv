@@ -1,0 +1,212 @@
+// =============================================================================
+// gmp_demapper.sv : GMP data and stuff decision for one lane
+// =============================================================================
+
+module gmp_demapper
+  import tse_pkg::*;
+#(
+  parameter int NUM_CHANNELS = 16,
+  parameter int CHANNEL_BITS = $clog2(NUM_CHANNELS),
+  parameter int CONTEXTS     = NUM_CHANNELS / 4,
+  parameter int CONTEXT_BITS = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1,
+  parameter int ENTRY_BITS   = 4
+) (
+  input  logic clk_core,
+  input  logic rst_n,
+  input  logic flush,
+
+  // ---------------------------------------------------------------------------
+  // Window refill
+  // ---------------------------------------------------------------------------
+  input  logic                                       refill_valid,
+  input  logic [ENTRY_BITS-1:0]                      refill_entry,
+  input  logic [CONTEXT_BITS-1:0]                    refill_context,
+  input  logic                                       refill_first,
+  input  logic                                       refill_round_zero,
+  input  logic                                       refill_parity,
+  input  logic                                       refill_bank,
+  input  logic [1:0][CONTEXTS-1:0][CHANNEL_BITS-1:0] context_channel,
+  input  logic [NUM_CHANNELS-1:0][1:0][9:0]          channel_cm,
+  input  logic [NUM_CHANNELS-1:0][1:0]               channel_cm_valid,
+  output logic                                       decision_valid,
+  output logic [ENTRY_BITS-1:0]                      decision_entry,
+  output logic                                       decision_data,
+  output logic [CHANNEL_BITS-1:0]                    decision_channel,
+
+  // ---------------------------------------------------------------------------
+  // Drain and lane register
+  // ---------------------------------------------------------------------------
+  input  logic                    drain_valid,
+  input  logic                    drain_data,
+  input  logic [WORD_BITS-1:0]    drain_word,
+  input  logic [CHANNEL_BITS-1:0] drain_channel,
+  input  logic [7:0]              drain_stamp,
+  input  logic [7:0]              now,
+  output logic [WORD_BITS-1:0]    lane_data,
+  output logic                    lane_valid,
+  output logic [CHANNEL_BITS-1:0] lane_channel,
+  output logic                    delivery_valid,
+  output logic [7:0]              delivery_cycles
+);
+
+  localparam logic [10:0] ENTITIES = 11'(MF_ROUNDS);
+
+  // ---------------------------------------------------------------------------
+  // Cm lookup
+  // ---------------------------------------------------------------------------
+  logic                    lookup_valid;
+  logic [ENTRY_BITS-1:0]   lookup_entry;
+  logic [CONTEXT_BITS-1:0] lookup_context;
+  logic                    lookup_first;
+  logic                    lookup_round_zero;
+  logic [CHANNEL_BITS-1:0] lookup_channel;
+  logic [9:0]              lookup_cm;
+  logic                    lookup_cm_valid;
+  logic [CHANNEL_BITS-1:0] refill_channel;
+
+  assign refill_channel = context_channel[refill_bank][refill_context];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= refill_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lookup_entry      <= refill_entry;
+    lookup_context    <= refill_context;
+    lookup_first      <= refill_first;
+    lookup_round_zero <= refill_round_zero;
+    lookup_channel    <= refill_channel;
+    lookup_cm         <= channel_cm[refill_channel][refill_parity];
+    lookup_cm_valid   <= channel_cm_valid[refill_channel][refill_parity];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cm modulo the entity count
+  // ---------------------------------------------------------------------------
+  logic                    reduce_valid;
+  logic [ENTRY_BITS-1:0]   reduce_entry;
+  logic [CONTEXT_BITS-1:0] reduce_context;
+  logic                    reduce_first;
+  logic                    reduce_round_zero;
+  logic [CHANNEL_BITS-1:0] reduce_channel;
+  logic [9:0]              reduce_cm;
+  logic                    reduce_cm_valid;
+  logic [9:0]              reduce_step;
+  logic [10:0]             reduce_step_wrap;
+  logic [9:0]              lookup_step;
+
+  assign lookup_step = ({1'b0, lookup_cm} >= ENTITIES) ? 10'({1'b0, lookup_cm} - ENTITIES) : lookup_cm;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush) begin
+      reduce_valid <= 1'b0;
+    end else begin
+      reduce_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    reduce_entry      <= lookup_entry;
+    reduce_context    <= lookup_context;
+    reduce_first      <= lookup_first;
+    reduce_round_zero <= lookup_round_zero;
+    reduce_channel    <= lookup_channel;
+    reduce_cm         <= lookup_cm;
+    reduce_cm_valid   <= lookup_cm_valid;
+    reduce_step       <= lookup_step;
+    reduce_step_wrap  <= {1'b0, lookup_step} - ENTITIES;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entity accumulator
+  // ---------------------------------------------------------------------------
+  // The accumulator of a context holds (j * Cm) mod 952 for the round of
+  // the context's last first word, so it advances once a round and the
+  // later words of the round reuse it.
+  logic [CONTEXTS-1:0][9:0] accumulator;
+  logic [9:0]               current;
+  logic [9:0]               sum;
+  logic [10:0]              sum_wrap;
+  logic [9:0]               advanced;
+  logic [9:0]               entity;
+
+  assign current  = accumulator[reduce_context];
+  assign sum      = current + reduce_step;
+  assign sum_wrap = {1'b0, current} + reduce_step_wrap;
+  assign advanced = sum_wrap[10] ? sum : sum_wrap[9:0];
+
+  always_comb begin
+    if (!reduce_first) begin
+      entity = current;
+    end else if (reduce_round_zero) begin
+      entity = reduce_step;
+    end else begin
+      entity = advanced;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reduce_valid && reduce_first) begin
+      accumulator[reduce_context] <= entity;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+  logic                    decide_valid;
+  logic [ENTRY_BITS-1:0]   decide_entry;
+  logic [CHANNEL_BITS-1:0] decide_channel;
+  logic [9:0]              decide_cm;
+  logic                    decide_cm_valid;
+  logic [9:0]              decide_entity;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush) begin
+      decide_valid <= 1'b0;
+    end else begin
+      decide_valid <= reduce_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    decide_entry    <= reduce_entry;
+    decide_channel  <= reduce_channel;
+    decide_cm       <= reduce_cm;
+    decide_cm_valid <= reduce_cm_valid;
+    decide_entity   <= entity;
+  end
+
+  assign decision_valid   = decide_valid;
+  assign decision_entry   = decide_entry;
+  assign decision_data    = decide_cm_valid && (decide_entity < decide_cm);
+  assign decision_channel = decide_channel;
+
+  // ---------------------------------------------------------------------------
+  // Lane register
+  // ---------------------------------------------------------------------------
+  logic deliver;
+
+  assign deliver = drain_valid && drain_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush) begin
+      lane_valid      <= 1'b0;
+      lane_data       <= '0;
+      lane_channel    <= '0;
+      delivery_valid  <= 1'b0;
+      delivery_cycles <= '0;
+    end else begin
+      lane_valid      <= deliver;
+      lane_data       <= deliver ? drain_word : '0;
+      lane_channel    <= deliver ? drain_channel : '0;
+      delivery_valid  <= deliver;
+      delivery_cycles <= now + 8'd1 - drain_stamp;
+    end
+  end
+
+endmodule

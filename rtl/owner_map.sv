@@ -1,0 +1,182 @@
+// =============================================================================
+// owner_map.sv : active and pending owner maps, switch state
+// =============================================================================
+
+module owner_map
+  import tse_pkg::*;
+(
+  input  logic clk_core,
+  input  logic rst_n,
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+  input  logic                                                        pmap_write,
+  input  logic [2:0]                                                  map_instance,
+  input  logic [4:0]                                                  map_slot,
+  input  logic [MAP_ENTRY_BITS-1:0]                                   pmap_wdata,
+  input  logic                                                        map_commit,
+  input  logic                                                        map_force,
+  input  logic                                                        switch_request,
+  output logic [MAP_ENTRY_BITS-1:0]                                   pmap_rdata,
+  output logic [MAP_ENTRY_BITS-1:0]                                   amap_rdata,
+  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] active_map,
+  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map,
+
+  // ---------------------------------------------------------------------------
+  // List build
+  // ---------------------------------------------------------------------------
+  output logic build_start,
+  output logic build_bank,
+  input  logic build_done,
+  input  logic build_ok,
+
+  // ---------------------------------------------------------------------------
+  // Switch
+  // ---------------------------------------------------------------------------
+  input  logic       map_switch,
+  input  logic       switch_immediate,
+  input  logic       mf_parity,
+  input  logic       lanes_in_current_mf,
+  output logic [1:0] bank_for_parity,
+  output logic       source_bank,
+  output logic       pending_ready,
+  output logic       map_error,
+  output logic       map_error_event,
+  output logic       switch_pending,
+  output logic       switch_busy,
+  output logic       lanes_passed,
+  output logic       switch_done_event
+);
+
+  logic       active_bank;
+  logic       old_parity;
+  logic       switched;
+  logic [1:0] settle;
+  logic       building;
+  logic       build_dirty;
+  logic       commit_waiting;
+
+  // ---------------------------------------------------------------------------
+  // Map storage
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      active_map  <= '0;
+      pending_map <= '0;
+    end else if (map_switch) begin
+      active_map  <= pending_map;
+      pending_map <= active_map;
+    end else if (pmap_write && (map_slot < 5'(NUM_SLOTS))) begin
+      pending_map[map_instance][map_slot] <= pmap_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      pmap_rdata <= '0;
+      amap_rdata <= '0;
+    end else if (map_slot < 5'(NUM_SLOTS)) begin
+      pmap_rdata <= pending_map[map_instance][map_slot];
+      amap_rdata <= active_map[map_instance][map_slot];
+    end else begin
+      pmap_rdata <= '0;
+      amap_rdata <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit
+  // ---------------------------------------------------------------------------
+  // A commit that arrives while a switch is outstanding is held until the
+  // old lists are released, because it is built into the bank they occupy.
+  logic commit_go;
+
+  assign commit_go   = (map_commit || commit_waiting) && !switch_busy;
+  assign build_start = commit_go;
+  assign build_bank  = !active_bank;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      building        <= 1'b0;
+      build_dirty     <= 1'b0;
+      commit_waiting  <= 1'b0;
+      pending_ready   <= 1'b0;
+      map_error       <= 1'b0;
+      map_error_event <= 1'b0;
+    end else begin
+      map_error_event <= 1'b0;
+      if (commit_go) begin
+        building       <= 1'b1;
+        build_dirty    <= 1'b0;
+        commit_waiting <= 1'b0;
+        pending_ready  <= 1'b0;
+        map_error      <= 1'b0;
+      end else begin
+        if (map_commit) begin
+          commit_waiting <= 1'b1;
+        end
+        if (pmap_write) begin
+          build_dirty   <= 1'b1;
+          pending_ready <= 1'b0;
+        end
+        if (map_switch) begin
+          pending_ready <= 1'b0;
+        end
+        if (building && build_done) begin
+          building        <= 1'b0;
+          pending_ready   <= build_ok && !build_dirty && !pmap_write;
+          map_error       <= !build_ok;
+          map_error_event <= !build_ok;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Switch and list banks
+  // ---------------------------------------------------------------------------
+  // The lanes' state is one cycle late against mf_parity, so the pass check
+  // waits two cycles after a switch before it trusts the lanes.
+  logic request_go;
+
+  assign request_go = (map_force || switch_request) && pending_ready && !switch_busy;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      active_bank       <= 1'b0;
+      old_parity        <= 1'b0;
+      switched          <= 1'b0;
+      settle            <= '0;
+      switch_pending    <= 1'b0;
+      lanes_passed      <= 1'b0;
+      switch_done_event <= 1'b0;
+    end else begin
+      switch_done_event <= map_switch;
+      if (request_go) begin
+        switch_pending <= 1'b1;
+      end
+      if (map_switch) begin
+        switch_pending <= 1'b0;
+        active_bank    <= !active_bank;
+        old_parity     <= mf_parity;
+        switched       <= !switch_immediate;
+        lanes_passed   <= switch_immediate;
+        settle         <= '0;
+      end else if (switched) begin
+        if (settle != 2'd2) begin
+          settle <= settle + 2'd1;
+        end else if (lanes_in_current_mf) begin
+          switched     <= 1'b0;
+          lanes_passed <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign bank_for_parity[0] = (switched && (old_parity == 1'b0)) ? !active_bank : active_bank;
+  assign bank_for_parity[1] = (switched && (old_parity == 1'b1)) ? !active_bank : active_bank;
+  assign source_bank        = switch_pending ? !active_bank : active_bank;
+  assign switch_busy        = switch_pending || switched;
+
+endmodule
