@@ -1,0 +1,61 @@
+# =============================================================================
+# tse_top.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/tse_top.limits.toml"
+design = "designs/tse_top.json"
+
+# clk_cfg is divided from clk_core outside the block and edge-aligned with it.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/tse_top/1_synth.v"
+def = "build/tse_top/6_final.def"
+gds = "build/tse_top/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+# The top's constraints read SIGNOFF_MODE for the periods and the case analysis
+# of scan_en and test_mode, as the slice's do.
+[[mode]]
+name = "func"
+sdc = ["constraints/tse_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tse_top.sdc"]
+
+# -----------------------------------------------------------------------------
+# Hardened slice and macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "tse_slice"
+lef = "build/tse_slice/tse_slice.lef"
+gds = "build/tse_slice/6_final.gds"
+lib = { slow = "build/tse_slice/tse_slice_slow.lib", typical = "build/tse_slice/tse_slice_typical.lib", fast = "build/tse_slice/tse_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Resets and scan
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through the reset synchronizer wrappers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers, so the tester drives both resets directly"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched by location after global placement"
