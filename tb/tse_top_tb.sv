@@ -1,0 +1,1557 @@
+// =============================================================================
+// tse_top_tb.sv : self-checking testbench of tse_top
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module tse_top_tb;
+
+  import tse_pkg::*;
+  import tse_tb_pkg::*;
+  import tse_line_pkg::*;
+  import tse_lane_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  real  period_ns;
+  logic clk_core   = 1'b0;
+  logic clk_cfg    = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n  = 1'b0;
+  bit   cfg_phase  = 1'b0;
+
+  // clk_cfg is made in the same process as clk_core, so both edges fall in
+  // one time step and no flop sees a delta-delayed clock.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    #(period_ns);
+    forever begin
+      clk_core = 1'b1;
+      clk_cfg  = !cfg_phase;
+      cfg_phase = !cfg_phase;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+  logic [127:0]            line_data    [NUM_INSTANCES];
+  logic                    line_valid   [NUM_INSTANCES];
+  logic [127:0]            lane_data    [NUM_LANES];
+  logic                    lane_valid   [NUM_LANES];
+  logic [CHANNEL_BITS-1:0] lane_channel [NUM_LANES];
+
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        cfg_irq;
+
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in   = 8'h00;
+  logic [7:0]  scan_out;
+
+  initial begin
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      line_data[i]  = '0;
+      line_valid[i] = 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+  tse_top dut (
+    .clk_core      (clk_core),
+    .clk_cfg       (clk_cfg),
+    .rst_core_n    (rst_core_n),
+    .rst_cfg_n     (rst_cfg_n),
+    .line0_data    (line_data[0]),
+    .line0_valid   (line_valid[0]),
+    .line1_data    (line_data[1]),
+    .line1_valid   (line_valid[1]),
+    .line2_data    (line_data[2]),
+    .line2_valid   (line_valid[2]),
+    .line3_data    (line_data[3]),
+    .line3_valid   (line_valid[3]),
+    .line4_data    (line_data[4]),
+    .line4_valid   (line_valid[4]),
+    .line5_data    (line_data[5]),
+    .line5_valid   (line_valid[5]),
+    .line6_data    (line_data[6]),
+    .line6_valid   (line_valid[6]),
+    .line7_data    (line_data[7]),
+    .line7_valid   (line_valid[7]),
+    .lane0_data    (lane_data[0]),
+    .lane0_valid   (lane_valid[0]),
+    .lane0_channel (lane_channel[0]),
+    .lane1_data    (lane_data[1]),
+    .lane1_valid   (lane_valid[1]),
+    .lane1_channel (lane_channel[1]),
+    .lane2_data    (lane_data[2]),
+    .lane2_valid   (lane_valid[2]),
+    .lane2_channel (lane_channel[2]),
+    .lane3_data    (lane_data[3]),
+    .lane3_valid   (lane_valid[3]),
+    .lane3_channel (lane_channel[3]),
+    .lane4_data    (lane_data[4]),
+    .lane4_valid   (lane_valid[4]),
+    .lane4_channel (lane_channel[4]),
+    .lane5_data    (lane_data[5]),
+    .lane5_valid   (lane_valid[5]),
+    .lane5_channel (lane_channel[5]),
+    .lane6_data    (lane_data[6]),
+    .lane6_valid   (lane_valid[6]),
+    .lane6_channel (lane_channel[6]),
+    .lane7_data    (lane_data[7]),
+    .lane7_valid   (lane_valid[7]),
+    .lane7_channel (lane_channel[7]),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .cfg_irq       (cfg_irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  tse_axi_master axi (
+    .clk_cfg   (clk_cfg),
+    .rst_cfg_n (rst_cfg_n),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .awaddr    (s_axi_awaddr),
+    .awprot    (s_axi_awprot),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .araddr    (s_axi_araddr),
+    .arprot    (s_axi_arprot),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+  localparam int START_MF        = 63;
+  localparam int START_FRAME     = 15;
+  localparam int WATCHDOG_CYCLES = 400_000;
+  localparam int LAG_MARGIN      = 32;
+
+  tb_plan       plan;
+  tb_random     random;
+  tb_line       line  [NUM_INSTANCES];
+  tb_lane_check lanes [NUM_LANES];
+  tb_map        active_map;
+  bit           commit_switch_reported = 0;
+  int           trace_lane = -1;
+  longint       trace_from = 0;
+
+  string  test;
+  longint cycle = 0;
+  bit     checking = 0;
+  int     core_reset_cycles = 0;
+  int     cfg_reset_cycles = 0;
+  int     line_offset [NUM_INSTANCES] = '{0, 5, 11, 3, 14, 7, 9, 1};
+  longint line_skew   [NUM_INSTANCES] = '{0, 37, 12, 90, 61, 25, 140, 73};
+  longint jc3_cycle [longint];
+
+  // ===========================================================================
+  // Line drive and lane check, every clk_core cycle
+  // ===========================================================================
+  always begin
+    bit           valid;
+    logic [127:0] data;
+
+    tick();
+    cycle = cycle + 1;
+    if (plan != null)
+      plan.cycle = cycle;
+
+    if (checking)
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (l == trace_lane && lane_valid[l] && cycle >= trace_from)
+          $display("TRACE cycle %0d lane %0d: %s channel %0d", cycle, l, describe(lane_data[l]),
+                   lane_channel[l]);
+        lanes[l].check(lane_valid[l], lane_data[l], lane_channel[l]);
+      end
+
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      valid = 1'b0;
+      data  = '0;
+      if (line[i] != null) begin
+        if (i == NUM_INSTANCES - 1 && line[i].running && line[i].delay == 0
+            && line[i].position % FRAME_WORDS == 2 * ROW_WORDS)
+          jc3_cycle[line[i].frame()] = cycle;
+        line[i].step(valid, data);
+      end
+      line_valid[i] = valid;
+      line_data[i]  = data;
+    end
+  end
+
+  // ===========================================================================
+  // Reset monitors
+  // ===========================================================================
+  // Lanes must be low from the fifth clk_core edge after rst_core_n falls.
+  always begin
+    tick();
+    if (!rst_core_n)
+      core_reset_cycles = core_reset_cycles + 1;
+    else
+      core_reset_cycles = 0;
+    if (checking && !rst_core_n && core_reset_cycles >= 5)
+      for (int l = 0; l < NUM_LANES; l++)
+        if (lane_valid[l])
+          plan.fail($sformatf("lane %0d valid %0d cycles into rst_core_n", l, core_reset_cycles));
+  end
+
+  // No AXI transfer may be accepted while either domain is in reset. Two
+  // clk_cfg edges are allowed for the reset synchronizers.
+  always begin
+    cfg_tick();
+    if (!rst_cfg_n)
+      cfg_reset_cycles = cfg_reset_cycles + 1;
+    else
+      cfg_reset_cycles = 0;
+    if (checking && ((!rst_cfg_n && cfg_reset_cycles >= 3)
+                     || (!rst_core_n && core_reset_cycles >= 5))
+        && (s_axi_awready || s_axi_wready || s_axi_arready))
+      plan.fail($sformatf("AXI ready high in reset (aw %0b w %0b ar %0b)",
+                          s_axi_awready, s_axi_wready, s_axi_arready));
+  end
+
+  // ===========================================================================
+  // Small helpers
+  // ===========================================================================
+  // Every bench action is taken a quarter period after a clock edge, where
+  // every simulator shows the registers' new values.
+  task automatic tick();
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic cfg_tick();
+    @(posedge clk_cfg);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  function automatic void expect_equal(string what, logic [31:0] seen, logic [31:0] expected);
+    if (seen !== expected)
+      plan.fail($sformatf("%s: read %08h, expected %08h", what, seen, expected));
+  endfunction
+
+  task automatic read_expect(logic [15:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    axi.read(addr, value);
+    expect_equal(what, value, expected);
+  endtask
+
+  task automatic read_expect_masked(logic [15:0] addr, logic [31:0] mask,
+                                    logic [31:0] expected, string what);
+    logic [31:0] value;
+    axi.read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      plan.fail($sformatf("%s: read %08h, expected %08h under mask %08h", what, value,
+                          expected, mask));
+  endtask
+
+  task automatic wait_frame(int inst, longint frame, int timeout);
+    int waited = 0;
+    while (line[inst].frame() < frame) begin
+      tick();
+      waited++;
+      if (waited > timeout) begin
+        plan.fail($sformatf("instance %0d did not reach frame %0d", inst, frame));
+        return;
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Maps
+  // ===========================================================================
+  // Full load: 160 slots, 16 channels of unequal sizes, 20 slots on every
+  // lane and at most four channels per lane, placed at random.
+  function automatic tb_map workload_map();
+    tb_map map;
+    int    sizes [CHANNELS] = '{20, 13, 7, 11, 9, 16, 4, 10, 7, 3, 17, 3, 12, 8, 19, 1};
+    int    lane_of [CHANNELS] = '{0, 1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 6, 6, 7, 7};
+    int    pair_inst [$];
+    int    pair_slot [$];
+    int    j;
+    int    swap;
+    int    next;
+    map = new();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        pair_inst.push_back(i);
+        pair_slot.push_back(s);
+      end
+    for (int k = pair_inst.size() - 1; k > 0; k--) begin
+      j = random.below(k + 1);
+      swap = pair_inst[k];
+      pair_inst[k] = pair_inst[j];
+      pair_inst[j] = swap;
+      swap = pair_slot[k];
+      pair_slot[k] = pair_slot[j];
+      pair_slot[j] = swap;
+    end
+    next = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      // The Cm report of a channel must not sit in the first frames of a
+      // multiframe, because the change is decided after alignment is seen.
+      for (int k = next; k < pair_inst.size(); k++)
+        if (pair_slot[k] >= 4) begin
+          swap = pair_inst[k];
+          pair_inst[k] = pair_inst[next];
+          pair_inst[next] = swap;
+          swap = pair_slot[k];
+          pair_slot[k] = pair_slot[next];
+          pair_slot[next] = swap;
+          break;
+        end
+      for (int n = 0; n < sizes[c]; n++) begin
+        map.assign_slot(pair_inst[next], pair_slot[next], lane_of[c], c);
+        next++;
+      end
+    end
+    map.build();
+    return map;
+  endfunction
+
+  // Every channel has its last slot, 4 + c, on instance 7, so slice 7
+  // carries one Cm report in each of frames 4 to 19.
+  function automatic tb_map carrier_map();
+    tb_map map;
+    int    pair;
+    map = new();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        if (s >= 4) begin
+          map.assign_slot(i, s, (s - 4) / 2, s - 4);
+        end else begin
+          pair = s * NUM_INSTANCES + i;
+          map.assign_slot(i, s, (pair / 2) / 2, pair / 2);
+        end
+      end
+    map.build();
+    return map;
+  endfunction
+
+  // A 30-slot channel on lanes 0 and 1, a 45-slot channel on lanes 2 to 4,
+  // and unequal channels sharing lanes 1, 4, 6 and 7.
+  function automatic tb_map bonding_map();
+    tb_map map;
+    int    sizes   [11] = '{30, 7, 3, 45, 12, 3, 20, 5, 14, 1, 19};
+    int    splits  [11][3] = '{'{20, 10, 0}, '{7, 0, 0}, '{3, 0, 0}, '{20, 20, 5},
+                               '{12, 0, 0}, '{3, 0, 0}, '{20, 0, 0}, '{5, 0, 0},
+                               '{14, 0, 0}, '{1, 0, 0}, '{19, 0, 0}};
+    int    first_lane [11] = '{0, 1, 1, 2, 4, 4, 5, 6, 6, 7, 7};
+    int    pair_inst [$];
+    int    pair_slot [$];
+    int    j;
+    int    swap;
+    int    next;
+    int    part;
+    int    used;
+    map = new();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        pair_inst.push_back(i);
+        pair_slot.push_back(s);
+      end
+    for (int k = pair_inst.size() - 1; k > 0; k--) begin
+      j = random.below(k + 1);
+      swap = pair_inst[k];
+      pair_inst[k] = pair_inst[j];
+      pair_inst[j] = swap;
+      swap = pair_slot[k];
+      pair_slot[k] = pair_slot[j];
+      pair_slot[j] = swap;
+    end
+    next = 0;
+    for (int c = 0; c < 11; c++) begin
+      for (int k = next; k < pair_inst.size(); k++)
+        if (pair_slot[k] >= 4) begin
+          swap = pair_inst[k];
+          pair_inst[k] = pair_inst[next];
+          pair_inst[next] = swap;
+          swap = pair_slot[k];
+          pair_slot[k] = pair_slot[next];
+          pair_slot[next] = swap;
+          break;
+        end
+      part = 0;
+      used = 0;
+      for (int n = 0; n < sizes[c]; n++) begin
+        if (used == splits[c][part]) begin
+          part++;
+          used = 0;
+        end
+        map.assign_slot(pair_inst[next], pair_slot[next], first_lane[c] + part, c);
+        used++;
+        next++;
+      end
+    end
+    map.build();
+    return map;
+  endfunction
+
+  // Instances 0 to 3 only, so that the map holds for ODUC4 and ODUC8.
+  function automatic tb_map half_line_map();
+    tb_map map;
+    int    sizes   [8] = '{14, 6, 10, 10, 12, 8, 19, 1};
+    int    lane_of [8] = '{0, 0, 1, 2, 3, 3, 4, 5};
+    int    next;
+    map = new();
+    next = 0;
+    for (int c = 0; c < 8; c++)
+      for (int n = 0; n < sizes[c]; n++) begin
+        map.assign_slot(next % 4, NUM_SLOTS - 1 - next / 4, lane_of[c], c);
+        next++;
+      end
+    map.build();
+    return map;
+  endfunction
+
+  // ===========================================================================
+  // Configuration
+  // ===========================================================================
+  task automatic reset_both();
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    wait_cycles(16);
+    cfg_tick();
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    wait_cycles(8);
+    checking = 1;
+  endtask
+
+  task automatic program_cm_init();
+    for (int c = 0; c < CHANNELS; c++)
+      axi.write(REG_CH_CM_INIT + 16'(4 * c), 32'h8000_0000 | 32'(plan.cm_base[c]));
+  endtask
+
+  // Writes every entry, because the pending copy after a switch is not
+  // relied on.
+  task automatic program_map(tb_map map);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        axi.write(pmap_reg(i, s), map.entry(i, s));
+  endtask
+
+  task automatic commit_map(bit expect_error);
+    logic [31:0] status;
+    int          polls;
+    axi.write(REG_MAP_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      wait_cycles(8);
+      axi.read(REG_MAP_STATUS, status);
+      polls++;
+    end while (!status[MAP_PENDING_READY] && !status[MAP_ERROR] && polls < 60);
+    plan.note($sformatf("commit decided after %0d polls of MAP_STATUS", polls));
+    if (status[MAP_ERROR] != expect_error)
+      plan.fail($sformatf("MAP_STATUS %08h after commit, error expected %0b", status, expect_error));
+    if (!expect_error && !status[MAP_PENDING_READY]) begin
+      plan.fail($sformatf("MAP_STATUS %08h after commit: pending_ready low", status));
+      axi.read(pmap_reg(1, 5), status);
+      plan.note($sformatf("PMAP[37] reads %08h", status));
+      axi.read(slice_reg(1, SL_PMAP + 16'd20), status);
+      plan.note($sformatf("SL_PMAP[5] of slice 1 reads %08h", status));
+      axi.read(REG_ALARM, status);
+      plan.note($sformatf("ALARM reads %08h", status));
+    end
+  endtask
+
+  // A forced switch while common reading is stopped acts at once.
+  task automatic force_map(tb_map map);
+    logic [31:0] status;
+    int          polls;
+    axi.write(REG_MAP_CONTROL, 32'h2);
+    polls = 0;
+    do begin
+      wait_cycles(8);
+      axi.read(REG_MAP_STATUS, status);
+      polls++;
+    end while (status[MAP_SWITCH_PENDING] && polls < 50);
+    if (status[MAP_SWITCH_PENDING])
+      plan.fail($sformatf("forced switch still pending, MAP_STATUS %08h", status));
+    for (int k = 0; k < 8; k++)
+      read_expect(amap_reg((3 * k) % NUM_INSTANCES, (7 * k + 2) % NUM_SLOTS),
+                  map.entry((3 * k) % NUM_INSTANCES, (7 * k + 2) % NUM_SLOTS),
+                  $sformatf("AMAP[%0d] after forced switch", 32 * ((3 * k) % NUM_INSTANCES)
+                            + (7 * k + 2) % NUM_SLOTS));
+  endtask
+
+  // A commit only arms the pending map. If the active map has already
+  // changed, the fault is reported once and the force is left out, so that
+  // the rest of the run still checks traffic.
+  task automatic configure(tb_map map);
+    logic [31:0] value;
+    int          probe_inst;
+    int          probe_slot;
+    program_cm_init();
+    program_map(map);
+    commit_map(0);
+    probe_inst = 0;
+    probe_slot = 0;
+    for (int k = 0; k < NUM_INSTANCES * NUM_SLOTS; k++)
+      if (map.entry(k % NUM_INSTANCES, k / NUM_INSTANCES) != active_map.entry(k % NUM_INSTANCES,
+                                                                              k / NUM_INSTANCES)) begin
+        probe_inst = k % NUM_INSTANCES;
+        probe_slot = k / NUM_INSTANCES;
+        break;
+      end
+    axi.read(amap_reg(probe_inst, probe_slot), value);
+    if (value == map.entry(probe_inst, probe_slot)
+        && value != active_map.entry(probe_inst, probe_slot)) begin
+      if (!commit_switch_reported)
+        plan.fail($sformatf("MAP_CONTROL.commit alone switched the map (AMAP[%0d] = %08h)",
+                            32 * probe_inst + probe_slot, value));
+      commit_switch_reported = 1;
+    end else begin
+      force_map(map);
+    end
+    active_map = map;
+  endtask
+
+  task automatic start_lines(int mf, longint skew [NUM_INSTANCES]);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].start(longint'(mf) * MF_FRAMES + START_FRAME, skew[i]);
+  endtask
+
+  // Waits until every lane that carries slots delivers in the current epoch.
+  task automatic wait_delivery(int timeout);
+    int  waited = 0;
+    bit  ready;
+    do begin
+      tick();
+      waited++;
+      ready = plan.epoch_mf >= 0;
+      for (int l = 0; l < NUM_LANES; l++)
+        if (lanes[l].carries_slots(plan.epoch_mf >= 0 ? plan.epoch_mf : 0)
+            && (!lanes[l].started || lanes[l].mf < plan.epoch_mf))
+          ready = 0;
+    end while (!ready && waited < timeout);
+    if (!ready)
+      plan.fail($sformatf("lanes did not start delivering within %0d cycles", timeout));
+  endtask
+
+  task automatic wait_lanes_at(longint position, int timeout);
+    int waited = 0;
+    bit ready;
+    do begin
+      tick();
+      waited++;
+      ready = 1;
+      for (int l = 0; l < NUM_LANES; l++)
+        if (lanes[l].carries_slots(int'(position / MF_ROUNDS)) && lanes[l].position() < position)
+          ready = 0;
+    end while (!ready && waited < timeout);
+    if (!ready)
+      plan.fail($sformatf("lanes did not reach multiframe %0d round %0d within %0d cycles",
+                          position / MF_ROUNDS, position % MF_ROUNDS, timeout));
+  endtask
+
+  // A restart of alignment is allowed from here until close_restart.
+  function automatic void open_restart();
+    plan.restart_allowed = 1;
+    plan.epoch_mf = -1;
+    plan.epoch++;
+    foreach (plan.lane_restarted[l])
+      plan.lane_restarted[l] = 0;
+  endfunction
+
+  function automatic void close_restart();
+    plan.restart_allowed = 0;
+  endfunction
+
+  task automatic bring_up(tb_map map);
+    plan.set_map(map, 0);
+    plan.start_cm(START_MF);
+    configure(map);
+    axi.write(REG_IRQ_ENABLE, 32'h0);
+    start_lines(START_MF, line_skew);
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+  endtask
+
+  // Restarts the streams at frame 17 of a later multiframe, after the block
+  // was reset or disabled.
+  task automatic restart_lines(longint skew [NUM_INSTANCES]);
+    int mf;
+    mf = line[0].mf() + 2;
+    open_restart();
+    plan.start_cm(mf);
+    start_lines(mf, skew);
+  endtask
+
+  // ===========================================================================
+  // Throughput and end of run
+  // ===========================================================================
+  task automatic read_counters(output longint words, output longint cycles);
+    logic [31:0] value;
+    axi.read(REG_XBAR_WORDS, value);
+    words = longint'(value);
+    axi.read(REG_CYCLES, value);
+    cycles = longint'(value);
+  endtask
+
+  function automatic longint lowest_position();
+    longint lowest = -1;
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      if (plan.slice_enabled[i] && line[i].running
+          && (lowest < 0 || line[i].rounds() < lowest))
+        lowest = line[i].rounds();
+    return lowest;
+  endfunction
+
+  // Every lane must have kept up with the line: a lane that stopped early
+  // has lost its last words.
+  function automatic void check_progress(string when);
+    longint reference;
+    reference = lowest_position();
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (!lanes[l].carries_slots(int'(reference / MF_ROUNDS)))
+        continue;
+      if (!lanes[l].started)
+        plan.fail($sformatf("%s: lane %0d delivered nothing", when, l));
+      else if (lanes[l].position() < reference - LAG_MARGIN)
+        plan.fail($sformatf("%s: lane %0d at multiframe %0d round %0d, line at %0d round %0d",
+                            when, l, lanes[l].mf, lanes[l].round,
+                            reference / MF_ROUNDS, reference % MF_ROUNDS));
+    end
+  endfunction
+
+  task automatic finish_run(bit check_lag);
+    logic [31:0] value;
+
+    check_progress("end of run");
+
+    axi.read(REG_ALARM, value);
+    if (value[ALARM_RING_OVERRUN])
+      plan.fail("ALARM.ring_overrun set");
+    if (value[ALARM_LATENCY_ERROR])
+      plan.fail("ALARM.latency_error set");
+    axi.read(REG_RING_OVERRUNS, value);
+    if (value != 0)
+      plan.fail($sformatf("RING_OVERRUNS is %0d", value));
+
+    axi.read(REG_READ_LATENCY, value);
+    $display("FIGURE read_latency_cycles %0d", value);
+    if (value != READ_LATENCY)
+      plan.fail($sformatf("READ_LATENCY_MAX %0d, the read round trip is fixed at %0d",
+                          value, READ_LATENCY));
+    axi.read(REG_RING_LAG, value);
+    $display("FIGURE reorder_peak_lag_rounds %0d", value);
+    if (check_lag && value > 8)
+      plan.fail($sformatf("RING_LAG_MAX %0d rounds", value));
+    axi.read(REG_DELIVERY_LATENCY, value);
+    $display("FIGURE delivery_latency_cycles %0d", value);
+
+    for (int l = 0; l < NUM_LANES; l++)
+      plan.note($sformatf("lane %0d delivered %0d words", l, lanes[l].words));
+
+    plan.errors += axi.errors;
+    if (plan.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", plan.errors, test);
+    end
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  // ---------------------------------------------------------------------------
+  // workload
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    longint words_begin;
+    longint cycles_begin;
+    longint words_end;
+    longint cycles_end;
+    real    rate;
+    int     m0;
+    logic [31:0] value;
+
+    plan.cm_mode = 1;
+    bring_up(workload_map());
+    m0 = plan.aligned_mf;
+
+    wait_frame(0, longint'(m0) * MF_FRAMES + 1, 4 * FRAME_WORDS);
+    read_counters(words_begin, cycles_begin);
+    wait_frame(0, longint'(m0) * MF_FRAMES + 19, 20 * FRAME_WORDS * 2);
+    read_counters(words_end, cycles_end);
+    rate = 1000.0 * real'((words_end - words_begin) & 64'hFFFF_FFFF)
+           / real'((cycles_end - cycles_begin) & 64'hFFFF_FFFF);
+    $display("FIGURE interchange_words_per_kcycle %0.1f", rate);
+    if (rate < 6540.0)
+      plan.fail($sformatf("interchange carries %0.1f words per 1,000 cycles", rate));
+
+    wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 120, 4 * FRAME_WORDS * 2);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (plan.cm(c, m0 + 1) == plan.cm(c, m0))
+        plan.fail($sformatf("channel %0d: no Cm change at multiframe %0d", c, m0 + 1));
+      axi.read(REG_CH_STATUS + 16'(4 * c), value);
+      if (value[9:0] != 10'(plan.cm(c, m0 + 1)) || !value[15])
+        plan.fail($sformatf("CH_STATUS[%0d] %08h, Cm in use should be %0d", c, value,
+                            plan.cm(c, m0 + 1)));
+    end
+    finish_run(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // skew_sweep
+  // ---------------------------------------------------------------------------
+  task automatic run_skew_sweep();
+    int     points [4] = '{200, 240, 250, 262};
+    longint skew [NUM_INSTANCES];
+    int     errors_before;
+    int     passed_range;
+    bit     all_passed;
+    logic [31:0] value;
+
+    passed_range = 0;
+    all_passed   = 1;
+    plan.set_map(workload_map(), 0);
+    plan.start_cm(START_MF);
+    configure(plan.map_at(0));
+
+    foreach (points[p]) begin
+      errors_before = plan.errors;
+      for (int i = 0; i < NUM_INSTANCES; i++)
+        skew[i] = longint'($rtoi(real'(points[p]) * real'(i) / real'(NUM_INSTANCES - 1)
+                                  / period_ns + 0.5));
+      plan.note($sformatf("skew point %0d ns: latest instance delayed %0d cycles",
+                          points[p], skew[NUM_INSTANCES - 1]));
+      if (p == 0) begin
+        open_restart();
+        start_lines(START_MF, skew);
+      end else begin
+        axi.write(REG_LINE_CONFIG, 32'd0);
+        for (int i = 0; i < NUM_INSTANCES; i++)
+          line[i].stop();
+        wait_cycles(64);
+        restart_lines(skew);
+        axi.write(REG_LINE_CONFIG, 32'd8);
+      end
+      wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+      close_restart();
+      axi.read(REG_REALIGN_COUNT, value);
+      for (int i = 0; i < NUM_INSTANCES; i++)
+        axi.write(slice_reg(i, SL_ALARM), 32'h1F);
+      axi.read(REG_ALARM, value);
+      plan.note($sformatf("skew %0d ns: ALARM %08h after alignment", points[p], value));
+      axi.write(REG_ALARM, 32'hFF);
+
+      // Worst burst in the skew window: the earliest instance runs 16 words
+      // ahead of the mean while the latest falls 16 words behind.
+      wait_cycles(600);
+      line[0].excess = BURST_BOUND;
+      line[NUM_INSTANCES - 1].excess = -BURST_BOUND;
+      wait_cycles(500);
+      line[0].excess = 0;
+      line[NUM_INSTANCES - 1].excess = 0;
+      wait_cycles(1500);
+
+      axi.read(REG_REALIGN_COUNT, value);
+      if (value != 0)
+        plan.fail($sformatf("skew %0d ns: %0d realignments after lock", points[p], value));
+      axi.read(REG_ALARM, value);
+      if (value[ALARM_RING_OVERRUN] || value[ALARM_LATENCY_ERROR])
+        plan.fail($sformatf("skew %0d ns: ALARM %08h", points[p], value));
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        axi.read(slice_reg(i, SL_ALARM), value);
+        if (value[2])
+          plan.fail($sformatf("skew %0d ns: deskew overrun in slice %0d", points[p], i));
+      end
+      axi.read(slice_reg(0, SL_DSK_PEAK), value);
+      plan.note($sformatf("skew %0d ns: slice 0 deskew peak %0d words", points[p], value));
+      check_progress($sformatf("skew %0d ns", points[p]));
+
+      if (plan.errors == errors_before && all_passed)
+        passed_range = points[p];
+      else
+        all_passed = 0;
+    end
+    $display("FIGURE deskew_range_ns %0d", passed_range);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_core
+  // ---------------------------------------------------------------------------
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          aborted;
+    tb_map       map;
+
+    map = workload_map();
+    bring_up(map);
+    wait_cycles(1500);
+
+    // Core reset with a slice read in flight
+    fork
+      begin
+        axi.read_checked(slice_reg(3, SL_STATUS), value, resp, aborted);
+        if (aborted)
+          plan.fail("read in flight at rst_core_n was never answered");
+        else
+          plan.note($sformatf("read in flight at rst_core_n answered %0d", resp));
+      end
+      begin
+        wait_cycles(3);
+        #(period_ns * 0.3);
+        rst_core_n = 1'b0;
+      end
+    join
+    wait_cycles(60);
+
+    // The first access after release
+    cfg_tick();
+    rst_core_n = 1'b1;
+    axi.write_strobed(REG_CH_CM_INIT, 32'h8000_0123, 4'hF, resp, aborted);
+    if (aborted || resp != RESP_OKAY)
+      plan.fail($sformatf("first write after rst_core_n release: response %0d aborted %0b",
+                          resp, aborted));
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].stop();
+    read_expect(REG_CH_CM_INIT, 32'h8000_0123, "CH_CM_INIT[0] after the first write");
+
+    // Every clk_core register is back at its reset value
+    read_expect(REG_LINE_CONFIG, 32'd8, "LINE_CONFIG after rst_core_n");
+    read_expect(REG_CH_CM_INIT + 16'd4, 32'h0, "CH_CM_INIT[1] after rst_core_n");
+    read_expect(pmap_reg(2, 9), 32'h0, "PMAP after rst_core_n");
+    read_expect(amap_reg(5, 13), 32'h0, "AMAP after rst_core_n");
+    read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS after rst_core_n");
+    read_expect(slice_reg(6, SL_AMAP + 16'd4 * 3), 32'h0, "SL_AMAP after rst_core_n");
+    active_map = new();
+    active_map.build();
+
+    configure(map);
+    restart_lines(line_skew);
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    wait_cycles(2000);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_cfg
+  // ---------------------------------------------------------------------------
+  task automatic check_configuration(tb_map map, string when);
+    for (int c = 0; c < CHANNELS; c++)
+      read_expect(REG_CH_CM_INIT + 16'(4 * c), 32'h8000_0000 | 32'(plan.cm_base[c]),
+                  $sformatf("CH_CM_INIT[%0d] %s", c, when));
+    for (int k = 0; k < 24; k++)
+      read_expect(amap_reg(k % NUM_INSTANCES, (5 * k + 1) % NUM_SLOTS),
+                  map.entry(k % NUM_INSTANCES, (5 * k + 1) % NUM_SLOTS),
+                  $sformatf("AMAP %s", when));
+    read_expect(REG_LINE_CONFIG, 32'd8, $sformatf("LINE_CONFIG %s", when));
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          aborted;
+    tb_map       map;
+
+    map = workload_map();
+    bring_up(map);
+    axi.write(REG_IRQ_ENABLE, 32'h0000_0011);
+    axi.read(REG_REALIGN_COUNT, value);
+    wait_cycles(1000);
+
+    // Configuration reset during a write
+    fork
+      begin
+        axi.write_strobed(REG_IRQ_ENABLE, 32'h0000_005A, 4'hF, resp, aborted);
+        plan.note($sformatf("write at rst_cfg_n: aborted %0b response %0d", aborted, resp));
+      end
+      begin
+        wait_cycles(1);
+        #(period_ns * 0.3);
+        rst_cfg_n = 1'b0;
+      end
+    join
+    wait_cycles(40);
+    cfg_tick();
+    rst_cfg_n = 1'b1;
+    axi.read_checked(REG_LINE_CONFIG, value, resp, aborted);
+    if (aborted || resp != RESP_OKAY || value != 32'd8)
+      plan.fail($sformatf("first read after rst_cfg_n release: %08h response %0d aborted %0b",
+                          value, resp, aborted));
+    axi.read(REG_IRQ_ENABLE, value);
+    if (value != 32'h11 && value != 32'h5A)
+      plan.fail($sformatf("IRQ_ENABLE %08h after a write cut by rst_cfg_n", value));
+    check_configuration(map, "after rst_cfg_n in a write");
+    wait_cycles(800);
+
+    // Configuration reset during a slice read
+    fork
+      begin
+        axi.read_checked(slice_reg(5, SL_STATUS), value, resp, aborted);
+        plan.note($sformatf("read at rst_cfg_n: aborted %0b response %0d", aborted, resp));
+      end
+      begin
+        wait_cycles(4);
+        #(period_ns * 0.3);
+        rst_cfg_n = 1'b0;
+      end
+    join
+    wait_cycles(40);
+    cfg_tick();
+    rst_cfg_n = 1'b1;
+    axi.write_strobed(REG_IRQ_ENABLE, 32'h0000_0003, 4'hF, resp, aborted);
+    if (aborted || resp != RESP_OKAY)
+      plan.fail($sformatf("first write after rst_cfg_n release: response %0d aborted %0b",
+                          resp, aborted));
+    read_expect(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE after the first write");
+    check_configuration(map, "after rst_cfg_n in a read");
+
+    // Traffic never stopped
+    read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT across rst_cfg_n");
+    wait_cycles(1500);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // instance_stop
+  // ---------------------------------------------------------------------------
+  task automatic stop_instance(int inst, int length_ns);
+    logic [31:0] value;
+    plan.note($sformatf("instance %0d stopped for %0d ns", inst, length_ns));
+    axi.write(REG_ALARM, 32'hFF);
+    axi.read(REG_REALIGN_COUNT, value);
+    open_restart();
+    line[inst].outage = 1;
+    wait_cycles($rtoi(real'(length_ns) / period_ns));
+    line[inst].outage = 0;
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    axi.read(REG_REALIGN_COUNT, value);
+    if (value == 0)
+      plan.fail("REALIGN_COUNT did not count the restart");
+    axi.read(REG_ALARM, value);
+    if (!value[ALARM_REALIGN])
+      plan.fail($sformatf("ALARM.realign not set after the stop, ALARM %08h", value));
+    axi.write(REG_ALARM, 32'h1 << ALARM_REALIGN);
+    wait_cycles(1500);
+    check_progress($sformatf("after a %0d ns stop", length_ns));
+  endtask
+
+  task automatic run_instance_stop();
+    bring_up(workload_map());
+    wait_cycles(1000);
+    stop_instance(3, 1000);
+    stop_instance(5, 10000);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // line_mode
+  // ---------------------------------------------------------------------------
+  task automatic change_line_mode(int instances);
+    logic [31:0] value;
+    plan.note($sformatf("LINE_CONFIG set to %0d", instances));
+    open_restart();
+    axi.write(REG_LINE_CONFIG, 32'(instances));
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      plan.slice_enabled[i] = i < instances;
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    axi.read(REG_DESKEW_STATUS, value);
+    if (!value[0] || value[15:8] != 8'((1 << instances) - 1))
+      plan.fail($sformatf("DESKEW_STATUS %08h with %0d instances", value, instances));
+    read_expect_masked(slice_reg(NUM_INSTANCES - 1, SL_STATUS), 32'h8,
+                       (instances == NUM_INSTANCES) ? 32'h8 : 32'h0, "SL_STATUS.enabled of slice 7");
+    wait_cycles(1500);
+    check_progress($sformatf("with %0d instances", instances));
+  endtask
+
+  task automatic run_line_mode();
+    bring_up(half_line_map());
+    wait_cycles(1000);
+    change_line_mode(4);
+    change_line_mode(8);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // bonding
+  // ---------------------------------------------------------------------------
+  task automatic run_bonding();
+    tb_map map;
+    map = bonding_map();
+    if (map.lanes_of(0) != 2 || map.lanes_of(3) != 3 || map.limit_fault() != "")
+      plan.fail($sformatf("bonding map is not as intended: %s", map.limit_fault()));
+    bring_up(map);
+    wait_cycles(4000);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // crc_errors
+  // ---------------------------------------------------------------------------
+  task automatic run_crc_errors();
+    logic [31:0] value;
+    int          m0;
+    int          expected;
+
+    plan.cm_mode  = 1;
+    plan.crc_mode = 1;
+    plan.crc_channel[1]  = 1;
+    plan.crc_channel[6]  = 1;
+    plan.crc_channel[11] = 1;
+    bring_up(carrier_map());
+    m0 = plan.aligned_mf;
+    axi.write(REG_IRQ_ENABLE, 32'h1 << ALARM_CRC_ERROR);
+
+    wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 120, 25 * FRAME_WORDS * 2);
+    for (int c = 0; c < CHANNELS; c++) begin
+      axi.read(REG_CH_STATUS + 16'(4 * c), value);
+      expected = plan.crc_channel[c] ? plan.cm_base[c] : plan.cm_next[c];
+      if (plan.cm(c, m0 + 1) != expected)
+        plan.fail($sformatf("channel %0d: the plan's Cm is %0d, not %0d", c, plan.cm(c, m0 + 1),
+                            expected));
+      if (value[9:0] != 10'(expected) || !value[15])
+        plan.fail($sformatf("CH_STATUS[%0d] %08h, Cm in use should be %0d", c, value, expected));
+    end
+
+    // Counters and alarms
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'(plan.bad_reports[i]),
+                  $sformatf("SL_CRC_ERRORS of slice %0d", i));
+    read_expect(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), 32'h0, "SL_CRC_ERRORS after its read");
+    read_expect_masked(slice_reg(NUM_INSTANCES - 1, SL_ALARM), 32'h8, 32'h8,
+                       "SL_ALARM.crc_error of slice 7");
+    read_expect_masked(slice_reg(0, SL_ALARM), 32'h8, 32'h0, "SL_ALARM.crc_error of slice 0");
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_CRC_ERROR, 32'h1 << ALARM_CRC_ERROR,
+                       "ALARM.crc_error");
+    if (!cfg_irq)
+      plan.fail("cfg_irq low with ALARM.crc_error set and enabled");
+    axi.write(REG_ALARM, 32'h1 << ALARM_CRC_ERROR);
+    axi.write(slice_reg(NUM_INSTANCES - 1, SL_ALARM), 32'h8);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_CRC_ERROR, 32'h0, "ALARM.crc_error after its clear");
+    read_expect_masked(slice_reg(NUM_INSTANCES - 1, SL_ALARM), 32'h8, 32'h0,
+                       "SL_ALARM.crc_error after its clear");
+    wait_cycles(4);
+    if (cfg_irq)
+      plan.fail("cfg_irq high after ALARM was cleared");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers
+  // ---------------------------------------------------------------------------
+  task automatic check_reset_values();
+    logic [31:0] first;
+    logic [31:0] second;
+    read_expect(REG_ID, 32'h5453_4501, "ID");
+    read_expect(REG_LINE_CONFIG, 32'd8, "LINE_CONFIG reset value");
+    read_expect(REG_DESKEW_STATUS, 32'h0, "DESKEW_STATUS reset value");
+    read_expect(REG_ALARM, 32'h0, "ALARM reset value");
+    read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+    read_expect(REG_MAP_CONTROL, 32'h0, "MAP_CONTROL reads zero");
+    read_expect(REG_MAP_STATUS, 32'h0, "MAP_STATUS reset value");
+    read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS reset value");
+    read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT reset value");
+    read_expect(REG_READ_LATENCY, 32'h0, "READ_LATENCY_MAX reset value");
+    read_expect(REG_DELIVERY_LATENCY, 32'h0, "DELIVERY_LATENCY_MAX reset value");
+    read_expect(REG_RING_LAG, 32'h0, "RING_LAG_MAX reset value");
+    read_expect(REG_XBAR_WORDS, 32'h0, "XBAR_WORDS without traffic");
+    axi.read(REG_CYCLES, first);
+    axi.read(REG_CYCLES, second);
+    if (second <= first)
+      plan.fail($sformatf("CYCLES does not count: %0d then %0d", first, second));
+    for (int c = 0; c < CHANNELS; c += 5) begin
+      read_expect(REG_CH_CM_INIT + 16'(4 * c), 32'h0, "CH_CM_INIT reset value");
+      read_expect(REG_CH_STATUS + 16'(4 * c), 32'h0, "CH_STATUS reset value");
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_expect(pmap_reg(k, (3 * k) % NUM_SLOTS), 32'h0, "PMAP reset value");
+      read_expect(amap_reg(k, (3 * k + 1) % NUM_SLOTS), 32'h0, "AMAP reset value");
+    end
+    for (int i = 0; i < NUM_INSTANCES; i += 3) begin
+      read_expect_masked(slice_reg(i, SL_STATUS), 32'hFFFF_FFF7, 32'h0, "SL_STATUS reset value");
+      read_expect(slice_reg(i, SL_ALARM), 32'h0, "SL_ALARM reset value");
+      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'h0, "SL_CRC_ERRORS reset value");
+      read_expect(slice_reg(i, SL_OOF_COUNT), 32'h0, "SL_OOF_COUNT reset value");
+      read_expect(slice_reg(i, SL_DSK_PEAK), 32'h0, "SL_DSK_PEAK reset value");
+      read_expect(slice_reg(i, SL_PT), 32'h0, "SL_PT reset value");
+      read_expect(slice_reg(i, SL_PMAP + 16'd4 * 7), 32'h0, "SL_PMAP reset value");
+      read_expect(slice_reg(i, SL_AMAP + 16'd4 * 7), 32'h0, "SL_AMAP reset value");
+      read_expect(slice_reg(i, SL_MSI + 16'd4 * 7), 32'h0, "SL_MSI reset value");
+    end
+  endtask
+
+  task automatic check_access_rules();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    logic [1:0]  rresp_seen;
+    bit          aborted;
+
+    // Read and write
+    axi.write(REG_IRQ_ENABLE, 32'h0000_00FF);
+    read_expect(REG_IRQ_ENABLE, 32'h0000_00FF, "IRQ_ENABLE written");
+    axi.write(REG_IRQ_ENABLE, 32'h0);
+
+    // A partial strobe is refused and has no effect
+    axi.write_strobed(REG_CH_CM_INIT + 16'd8, 32'h8000_0155, 4'b0111, resp, aborted);
+    if (resp != RESP_SLVERR)
+      plan.fail($sformatf("write with wstrb 0111 answered %0d", resp));
+    read_expect(REG_CH_CM_INIT + 16'd8, 32'h0, "CH_CM_INIT[2] after a refused write");
+
+    // Unmapped addresses
+    axi.write_strobed(16'h0300, 32'hFFFF_FFFF, 4'hF, resp, aborted);
+    if (resp != RESP_SLVERR)
+      plan.fail($sformatf("write to unmapped 0x0300 answered %0d", resp));
+    axi.write_strobed(16'h3FFC, 32'hFFFF_FFFF, 4'hF, resp, aborted);
+    if (resp != RESP_SLVERR)
+      plan.fail($sformatf("write to unmapped 0x3FFC answered %0d", resp));
+    axi.read_checked(16'h0038, value, resp, aborted);
+    if (resp != RESP_SLVERR || value != 0)
+      plan.fail($sformatf("read of unmapped 0x0038: %08h response %0d", value, resp));
+    axi.read_checked(16'h0C00, value, resp, aborted);
+    if (resp != RESP_SLVERR || value != 0)
+      plan.fail($sformatf("read of unmapped 0x0C00: %08h response %0d", value, resp));
+
+    // Read-only registers ignore writes
+    axi.write_strobed(REG_ID, 32'h0, 4'hF, resp, aborted);
+    if (resp != RESP_OKAY)
+      plan.fail($sformatf("write to ID answered %0d", resp));
+    read_expect(REG_ID, 32'h5453_4501, "ID after a write");
+
+    // PMAP reaches the slice copy, and the slice window refuses SL_PMAP
+    axi.write(pmap_reg(2, 5), 32'h0000_8305);
+    read_expect(slice_reg(2, SL_PMAP + 16'd4 * 5), 32'h0000_8305, "SL_PMAP mirror of PMAP");
+    axi.write_strobed(slice_reg(2, SL_PMAP + 16'd4 * 5), 32'h0000_8107, 4'hF, resp, aborted);
+    if (resp != RESP_SLVERR)
+      plan.fail($sformatf("write to SL_PMAP through the slice window answered %0d", resp));
+    read_expect(slice_reg(2, SL_PMAP + 16'd4 * 5), 32'h0000_8305, "SL_PMAP after a refused write");
+    read_expect(pmap_reg(2, 5), 32'h0000_8305, "PMAP after a refused SL_PMAP write");
+    axi.write(pmap_reg(2, 5), 32'h0);
+
+    // Write and read in one cycle: the write is served first
+    axi.write_and_read(REG_CH_CM_INIT + 16'd12, 32'h8000_02A1, REG_CH_CM_INIT + 16'd12,
+                       resp, value, rresp_seen);
+    if (resp != RESP_OKAY || rresp_seen != RESP_OKAY || value != 32'h8000_02A1)
+      plan.fail($sformatf("write and read in one cycle: read %08h, responses %0d %0d",
+                          value, resp, rresp_seen));
+    axi.write(REG_CH_CM_INIT + 16'd12, 32'h0);
+  endtask
+
+  // Commits that break a limit set MAP_STATUS.error and ALARM.map_error.
+  task automatic check_map_limits();
+    tb_map crowded;
+    logic [31:0] value;
+
+    crowded = new();
+    for (int k = 0; k < 21; k++)
+      crowded.assign_slot(k % NUM_INSTANCES, k / NUM_INSTANCES, 0, 0);
+    crowded.build();
+    program_map(crowded);
+    commit_map(1);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
+                       "ALARM.map_error after a lane of 21 slots");
+    axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
+
+    crowded.clear();
+    for (int k = 0; k < 5; k++)
+      crowded.assign_slot(k, 10, 3, k);
+    crowded.build();
+    program_map(crowded);
+    commit_map(1);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
+                       "ALARM.map_error after a lane of 5 channels");
+    axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0, "ALARM.map_error after its clear");
+    read_expect(amap_reg(0, 0), 32'h0, "AMAP after refused commits");
+  endtask
+
+  // The access is swept across the Cm report event of slice 7 in steps of
+  // one clk_cfg cycle, one frame per step. The exact cycle of the event is
+  // not visible at the ports, so the checks are that no event is lost and
+  // that the alarm pattern over the sweep has one edge.
+  task automatic sweep_event_races(int m0);
+    longint frame;
+    longint base;
+    longint found;
+    longint start;
+    logic [31:0] value;
+    int     total;
+    int     reads;
+    int     pattern [$];
+    int     edges;
+
+    frame = longint'(m0) * MF_FRAMES + 4;
+    wait_frame(NUM_INSTANCES - 1, frame, 6 * FRAME_WORDS);
+    axi.read(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), value);
+    while (!jc3_cycle.exists(frame))
+      tick();
+    total = 0;
+
+    // Find the event by polling in frame 4
+    found = -1;
+    while (found < 0 && cycle < jc3_cycle[frame] + 900) begin
+      start = cycle;
+      axi.read(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), value);
+      total += value;
+      if (value != 0)
+        found = start - jc3_cycle[frame];
+    end
+    if (found < 0) begin
+      plan.fail("no Cm CRC error counted in frame 4 of the sweep");
+      return;
+    end
+    plan.note($sformatf("CRC error counted by a read presented %0d cycles after the report left",
+                        found));
+
+    // Clear-on-read counter across the event, frames 5 to 10
+    for (int step = 0; step < 6; step++) begin
+      frame++;
+      wait_frame(NUM_INSTANCES - 1, frame, 2 * FRAME_WORDS);
+      while (!jc3_cycle.exists(frame))
+        tick();
+      while (cycle < jc3_cycle[frame] + found - 2 * step)
+        tick();
+      axi.read(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), value);
+      total += value;
+      wait_cycles(300);
+      axi.read(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), value);
+      total += value;
+    end
+    wait_cycles(300);
+    axi.read(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), value);
+    total += value;
+    if (total != 7)
+      plan.fail($sformatf("SL_CRC_ERRORS read %0d errors over frames 4 to 10, 7 were sent", total));
+
+    // Write-one-to-clear alarm across the event, frames 11 to 19
+    for (int step = 0; step < 9; step++) begin
+      frame++;
+      wait_frame(NUM_INSTANCES - 1, frame, 2 * FRAME_WORDS);
+      while (!jc3_cycle.exists(frame))
+        tick();
+      while (cycle < jc3_cycle[frame] + found - 8 + 2 * step)
+        tick();
+      axi.write(REG_ALARM, 32'h1 << ALARM_CRC_ERROR);
+      wait_cycles(300);
+      axi.read(REG_ALARM, value);
+      pattern.push_back(value[ALARM_CRC_ERROR]);
+      if (value[ALARM_CRC_ERROR] != cfg_irq)
+        plan.fail($sformatf("cfg_irq %0b while ALARM.crc_error is %0b and enabled", cfg_irq,
+                            value[ALARM_CRC_ERROR]));
+    end
+    edges = 0;
+    foreach (pattern[k])
+      if (k > 0 && pattern[k] != pattern[k - 1])
+        edges++;
+    plan.note($sformatf("ALARM.crc_error after each clear, clear moving later: %p", pattern));
+    if (edges != 1 || pattern[0] != 1)
+      plan.fail($sformatf("ALARM.crc_error after clears across the event: %p", pattern));
+  endtask
+
+  task automatic run_registers();
+    tb_map map;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          aborted;
+    int          m0;
+
+    check_reset_values();
+    check_access_rules();
+    check_map_limits();
+
+    map = carrier_map();
+    plan.crc_mode = 2;
+    plan.crc_from_frame = 0;
+    plan.crc_to_frame = -1;
+    bring_up(map);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_SWITCH_DONE, 32'h1 << ALARM_SWITCH_DONE,
+                       "ALARM.switch_done after the forced switch");
+    m0 = plan.aligned_mf;
+    plan.crc_from_frame = longint'(m0) * MF_FRAMES + 4;
+    plan.crc_to_frame   = longint'(m0) * MF_FRAMES + 19;
+    axi.write(REG_ALARM, 32'hFF);
+    axi.write(REG_IRQ_ENABLE, 32'h1 << ALARM_CRC_ERROR);
+
+    // Status of an aligned block
+    axi.read(REG_DESKEW_STATUS, value);
+    if (value[0] != 1 || value[15:8] != 8'hFF || value[23:16] != 8'hFF)
+      plan.fail($sformatf("DESKEW_STATUS %08h while reading", value));
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      axi.read(slice_reg(i, SL_STATUS), value);
+      if (value[3:0] != 4'hF || (value[7:4] != 4'(line_offset[i])
+                                 && value[7:4] != 4'((16 - line_offset[i]) % 16)))
+        plan.fail($sformatf("SL_STATUS of slice %0d is %08h, byte offset %0d", i, value,
+                            line_offset[i]));
+    end
+    sweep_event_races(m0);
+
+    // Payload type and MSI, which arrive with MFAS 0 to 3
+    read_expect(slice_reg(4, SL_PT), 32'(PAYLOAD_TYPE), "SL_PT");
+    read_expect(slice_reg(4, SL_MSI), 32'(plan.msi(4, 0, map)), "SL_MSI[0] of slice 4");
+
+    // PMAP refused while a forced switch waits for the boundary
+    program_map(map);
+    commit_map(0);
+    axi.write(REG_MAP_CONTROL, 32'h2);
+    axi.read(REG_MAP_STATUS, value);
+    if (!value[MAP_SWITCH_PENDING])
+      plan.fail($sformatf("MAP_STATUS %08h after force while reading", value));
+    axi.write_strobed(pmap_reg(6, 11), 32'h0000_8000, 4'hF, resp, aborted);
+    if (resp != RESP_SLVERR)
+      plan.fail($sformatf("PMAP write with a switch outstanding answered %0d", resp));
+    read_expect(pmap_reg(6, 11), map.entry(6, 11), "PMAP after a refused write");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resize
+  // ---------------------------------------------------------------------------
+  // Near full load: channel l on lane l, in blocks of client order, with
+  // lanes 1 and 2 one and two slots short and slot 4 of instances 5 and 6
+  // free for the increase.
+  function automatic tb_map resize_base_map();
+    tb_map map;
+    int    sizes [NUM_LANES] = '{20, 19, 18, 20, 20, 20, 20, 20};
+    int    lane_number;
+    int    used;
+    map = new();
+    lane_number = 0;
+    used = 0;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        if (s == 4 && (i == 5 || i == 6))
+          continue;
+        if (used == sizes[lane_number]) begin
+          lane_number++;
+          used = 0;
+        end
+        if (lane_number < NUM_LANES) begin
+          map.assign_slot(i, s, lane_number, lane_number);
+          used++;
+        end
+      end
+    map.build();
+    return map;
+  endfunction
+
+  function automatic void send_resize(int mf, tb_map map, int channel_number,
+                                      logic [7:0] slot_control [NUM_INSTANCES][NUM_SLOTS],
+                                      logic [7:0] ramp);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (slot_control[i][s] != 8'h00)
+          plan.resize_oh[plan.oh_key(i, s, mf)] = {slot_control[i][s], ramp};
+        else if (map.valid[i][s] && map.channel[i][s] == channel_number)
+          plan.resize_oh[plan.oh_key(i, s, mf)] = {8'h00, ramp};
+  endfunction
+
+  task automatic expect_state(int channel_number, int state, string when);
+    logic [31:0] value;
+    axi.read(REG_CH_STATUS + 16'(4 * channel_number), value);
+    if (value[19:16] != 4'(state))
+      plan.fail($sformatf("%s: CH_STATUS[%0d] %08h, state %0d expected", when, channel_number,
+                          value, state));
+  endtask
+
+  // An increase of channel 2 by slot 4 of instances 5 and 6, sent as ADD,
+  // NORM and a ramp. The same pending map moves slot 0 of instance 0 from
+  // lane 0 to lane 1, and a common full-rate burst before the switch makes
+  // the lanes lag, so that lane 0 must still deliver the old words of that
+  // slot after the switch.
+  task automatic run_resize();
+    tb_map       old_map;
+    tb_map       new_map;
+    logic [7:0]  control [NUM_INSTANCES][NUM_SLOTS];
+    logic [31:0] value;
+    int          m0;
+    int          grow;
+
+    grow = 2;
+    old_map = resize_base_map();
+    bring_up(old_map);
+    m0 = plan.aligned_mf;
+
+    new_map = old_map.copy();
+    new_map.assign_slot(5, 4, 2, grow);
+    new_map.assign_slot(6, 4, 2, grow);
+    new_map.assign_slot(0, 0, 1, 0);
+    new_map.build();
+    if (new_map.limit_fault() != "")
+      plan.fail($sformatf("resize map breaks a limit: %s", new_map.limit_fault()));
+    program_map(new_map);
+    commit_map(0);
+
+    // Transmitter: ADD in m0 + 1, NORM in m0 + 2, ramp in m0 + 3, then idle
+    foreach (control[i, s])
+      control[i][s] = 8'h00;
+    control[5][4] = {CTRL_ADD, 6'(grow)};
+    control[6][4] = {CTRL_ADD, 6'(grow)};
+    send_resize(m0 + 1, old_map, grow, control, 8'h08);
+    control[5][4] = {CTRL_NORM, 6'(grow)};
+    control[6][4] = {CTRL_NORM, 6'(grow)};
+    send_resize(m0 + 2, old_map, grow, control, 8'h08);
+    foreach (control[i, s])
+      control[i][s] = 8'h00;
+    send_resize(m0 + 3, new_map, grow, control, 8'h18);
+    plan.cm_override[plan.key(grow, m0 + 4)] = plan.cm_base[grow] + 23;
+    plan.set_map(new_map, m0 + 3);
+
+    wait_frame(0, longint'(m0 + 1) * MF_FRAMES + 8, 30 * FRAME_WORDS * 2);
+    expect_state(grow, 1, "ADD sent");
+    wait_frame(0, longint'(m0 + 2) * MF_FRAMES + 8, 22 * FRAME_WORDS * 2);
+    expect_state(grow, 3, "NORM sent");
+    read_expect_masked(amap_reg(5, 4), 32'hFFFF, 32'h0, "AMAP of an added slot before the switch");
+
+    // Lag before the switch
+    wait_frame(0, longint'(m0 + 2) * MF_FRAMES + 19, 30 * FRAME_WORDS * 2);
+    axi.read(REG_RING_LAG, value);
+    // This burst is far beyond the framer bound of the interface
+    // specification, section 4.5, because a burst within it leaves a lag of
+    // under one round.
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].full_rate = 1;
+    wait_cycles(500);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].full_rate = 0;
+    wait_frame(0, longint'(m0 + 3) * MF_FRAMES + 2, 4 * FRAME_WORDS * 2);
+    axi.read(REG_RING_LAG, value);
+    plan.note($sformatf("largest ring lag around the switch: %0d rounds", value));
+    if (value < 3)
+      plan.fail($sformatf("the lanes lagged only %0d rounds at the switch", value));
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_SWITCH_DONE, 32'h1 << ALARM_SWITCH_DONE,
+                       "ALARM.switch_done after the resize switch");
+    read_expect(amap_reg(5, 4), new_map.entry(5, 4), "AMAP of an added slot after the switch");
+    read_expect(amap_reg(0, 0), new_map.entry(0, 0), "AMAP of the moved slot after the switch");
+
+    wait_frame(0, longint'(m0 + 3) * MF_FRAMES + 8, 8 * FRAME_WORDS * 2);
+    expect_state(grow, 5, "ramp sent");
+    wait_frame(0, longint'(m0 + 4) * MF_FRAMES + 8, 22 * FRAME_WORDS * 2);
+    expect_state(grow, 0, "ramp ended");
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_RESIZE_DONE, 32'h1 << ALARM_RESIZE_DONE,
+                       "ALARM.resize_done");
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_RESIZE_ERROR, 32'h0, "ALARM.resize_error");
+    axi.read(REG_CH_STATUS + 16'(4 * grow), value);
+    if (value[9:0] != 10'(plan.cm(grow, m0 + 4)))
+      plan.fail($sformatf("CH_STATUS[%0d] %08h after the ramp, Cm %0d expected", grow, value,
+                          plan.cm(grow, m0 + 4)));
+    wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS + 400, 8 * FRAME_WORDS * 2);
+    finish_run(0);
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin
+    int unsigned seed;
+    plan   = new();
+    active_map = new();
+    active_map.build();
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 32'd20261219;
+    random = new(seed);
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan.cm_base[c] = 900 + random.below(45);
+      plan.cm_next[c] = plan.cm_base[c] + ((c % 2 == 0) ? 1 + random.below(6) : -1 - random.below(6));
+    end
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i] = new(plan, i, line_offset[i]);
+    for (int l = 0; l < NUM_LANES; l++)
+      lanes[l] = new(plan, l);
+    if (!$value$plusargs("trace_lane=%d", trace_lane))
+      trace_lane = -1;
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+
+    fork
+      begin
+        wait (cycle >= WATCHDOG_CYCLES);
+        $display("ERROR watchdog: run %s still going after %0d cycles", test, WATCHDOG_CYCLES);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    reset_both();
+    plan.note($sformatf("run %s, clk_core period %0.3f ns", test, period_ns));
+    case (test)
+      "workload":      run_workload();
+      "skew_sweep":    run_skew_sweep();
+      "reset_core":    run_reset_core();
+      "reset_cfg":     run_reset_cfg();
+      "instance_stop": run_instance_stop();
+      "resize":        run_resize();
+      "bonding":       run_bonding();
+      "crc_errors":    run_crc_errors();
+      "line_mode":     run_line_mode();
+      "registers":     run_registers();
+      default: begin
+        plan.fail($sformatf("unknown run %s", test));
+        finish_run(0);
+      end
+    endcase
+  end
+
+endmodule
