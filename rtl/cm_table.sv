@@ -36,6 +36,7 @@ module cm_table
   output logic [NUM_CHANNELS-1:0][1:0]      channel_cm_valid,
   output logic [NUM_CHANNELS-1:0][9:0]      ch_cm,
   output logic [NUM_CHANNELS-1:0]           ch_cm_valid,
+  output logic [NUM_CHANNELS-1:0][10:0]     ch_cm_init,
   output logic                              crc_error_event
 );
 
@@ -176,6 +177,7 @@ module cm_table
       end
       ch_cm[c]       = channel_cm[c][mf_parity];
       ch_cm_valid[c] = channel_cm_valid[c][mf_parity];
+      ch_cm_init[c]  = {init_valid[c], init_cm[c]};
     end
   end
 

@@ -202,8 +202,8 @@ module gmp_demapper
       delivery_cycles <= '0;
     end else begin
       lane_valid      <= deliver;
-      lane_data       <= deliver ? drain_word : '0;
-      lane_channel    <= deliver ? drain_channel : '0;
+      lane_data       <= drain_word;
+      lane_channel    <= drain_channel;
       delivery_valid  <= deliver;
       delivery_cycles <= now + 8'd1 - drain_stamp;
     end

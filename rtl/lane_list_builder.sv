@@ -14,7 +14,9 @@ module lane_list_builder
   input  logic clk_core,
   input  logic rst_n,
 
-  input  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map,
+  output logic [2:0]                                                  scan_instance,
+  output logic [4:0]                                                  scan_slot,
+  input  logic [MAP_ENTRY_BITS-1:0]                                   scan_entry,
   input  logic                                                        build_start,
   input  logic                                                        build_bank,
   output logic                                                        build_done,
@@ -69,8 +71,11 @@ module lane_list_builder
     end
   end
 
+  assign scan_instance = scan_step[2:0];
+  assign scan_slot     = scan_step[7:3];
+
   always_ff @(posedge clk_core) begin
-    fetch_entry    <= pending_map[scan_step[2:0]][scan_step[7:3]];
+    fetch_entry    <= scan_entry;
     fetch_slot     <= scan_step[7:3];
     fetch_instance <= scan_step[2:0];
   end

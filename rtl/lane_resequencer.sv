@@ -93,6 +93,7 @@ module lane_resequencer
   logic [ENTRIES-1:0][7:0]              stamp;
   logic [ENTRIES-1:0][WORD_BITS-1:0]    word;
   logic [ENTRY_BITS-1:0]                head;
+  logic [ENTRIES-1:0]                   head_onehot;
 
   // ---------------------------------------------------------------------------
   // Tail of the window
@@ -106,20 +107,42 @@ module lane_resequencer
   logic [ENTRY_BITS-1:0] tail_pointer;
 
   logic                 tail_bank;
+  logic [NUM_SLOTS-1:0] tail_select;
   logic [LIST_BITS-1:0] tail_entry;
   logic [4:0]           tail_slot;
   logic [2:0]           tail_instance;
+  logic [ENTRIES-1:0]   tail_onehot;
+  logic [ENTRIES-1:0]   complete;
+  logic [ENTRIES-1:0]   deliver_select;
   logic                 drain;
   logic                 refill;
   logic                 list_end;
   logic                 crossing;
 
-  assign drain         = allocated[head] && filled[head] && decided[head];
-  assign tail_bank     = bank_for_parity[tail_parity];
-  assign tail_entry    = lane_list[tail_bank][tail_index];
+  // Entries are selected by one-hot vectors, so no read can pass the end
+  // of an array of 10 or 20.
+  assign complete       = allocated & filled & decided;
+  assign drain          = |(head_onehot & complete);
+  assign deliver_select = head_onehot & complete & is_data;
+  assign tail_bank      = bank_for_parity[tail_parity];
+
+  always_comb begin
+    tail_entry = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      tail_select[s] = (tail_index == 5'(s));
+      tail_entry     = tail_entry | ({LIST_BITS{tail_select[s]}} & lane_list[tail_bank][s]);
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      tail_onehot[e] = (tail_pointer == ENTRY_BITS'(e));
+    end
+  end
+
   assign tail_slot     = tail_entry[4:0];
   assign tail_instance = tail_entry[7:5];
-  assign refill        = !tail_wait && (!allocated[tail_pointer] || (drain && (head == tail_pointer))) && !flush;
+  assign refill        = !tail_wait && (!(|(tail_onehot & allocated)) || (drain && (head == tail_pointer))) && !flush;
   assign list_end      = tail_index == list_length[tail_bank] - 5'd1;
   assign crossing      = tail_wait && (tail_parity != mf_parity);
 
@@ -174,8 +197,9 @@ module lane_resequencer
       requested <= '0;
       filled    <= '0;
       decided   <= '0;
-      head      <= '0;
-      head_upper <= '1;
+      head        <= '0;
+      head_onehot <= ENTRIES'(1);
+      head_upper  <= '1;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (refill && (tail_pointer == ENTRY_BITS'(e))) begin
@@ -198,8 +222,9 @@ module lane_resequencer
         end
       end
       if (drain) begin
-        head       <= (head == ENTRY_BITS'(ENTRIES - 1)) ? '0 : head + ENTRY_BITS'(1);
-        head_upper <= (head == ENTRY_BITS'(ENTRIES - 1)) ? '1 : head_upper << 1;
+        head        <= (head == ENTRY_BITS'(ENTRIES - 1)) ? '0 : head + ENTRY_BITS'(1);
+        head_onehot <= {head_onehot[ENTRIES-2:0], head_onehot[ENTRIES-1]};
+        head_upper  <= (head == ENTRY_BITS'(ENTRIES - 1)) ? '1 : head_upper << 1;
       end
     end
   end
@@ -226,11 +251,21 @@ module lane_resequencer
     end
   end
 
-  assign drain_valid   = drain;
-  assign drain_data    = is_data[head];
-  assign drain_word    = word[head];
-  assign drain_channel = channel[head];
-  assign drain_stamp   = stamp[head];
+  // The drained word, channel and stamp are zero unless the head is a data
+  // word, so the lane register needs no gating of its own.
+  always_comb begin
+    drain_word    = '0;
+    drain_channel = '0;
+    drain_stamp   = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      drain_word    = drain_word | ({WORD_BITS{deliver_select[e]}} & word[e]);
+      drain_channel = drain_channel | ({CHANNEL_BITS{deliver_select[e]}} & channel[e]);
+      drain_stamp   = drain_stamp | ({8{deliver_select[e]}} & stamp[e]);
+    end
+  end
+
+  assign drain_valid = drain;
+  assign drain_data  = |deliver_select;
 
   // ---------------------------------------------------------------------------
   // Candidates against the write frontier
@@ -273,29 +308,43 @@ module lane_resequencer
   logic [5:0] oldest_rseq;
   logic [4:0] oldest_slot;
 
-  always_ff @(posedge clk_core) begin
-    logic                  found;
-    logic [ENTRY_BITS:0]   e;
-    logic [ENTRY_BITS-1:0] index;
-    found = 1'b0;
-    oldest_rseq <= tail_rseq;
-    oldest_slot <= tail_slot;
-    for (int w = ENTRIES - 1; w >= 0; w--) begin
-      e = {1'b0, head} + (ENTRY_BITS + 1)'(w);
-      if (e >= (ENTRY_BITS + 1)'(ENTRIES)) begin
-        e = e - (ENTRY_BITS + 1)'(ENTRIES);
-      end
-      index = e[ENTRY_BITS-1:0];
-      if (allocated[index] && !requested[index]) begin
-        found = 1'b1;
-        oldest_rseq <= rseq[index];
-        oldest_slot <= slot[index];
+  // Window order is from the head to the end, then from the start.
+  logic [ENTRIES-1:0] unrequested;
+  logic [ENTRIES-1:0] unrequested_late;
+  logic [ENTRIES-1:0] oldest_select;
+  logic [5:0]         selected_rseq;
+  logic [4:0]         selected_slot;
+
+  always_comb begin
+    unrequested      = allocated & ~requested;
+    unrequested_late = unrequested & head_upper;
+    oldest_select    = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if ((|unrequested_late) ? unrequested_late[e] : unrequested[e]) begin
+        oldest_select = ENTRIES'(1) << e;
       end
     end
+  end
+
+  always_comb begin
+    selected_rseq = '0;
+    selected_slot = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      selected_rseq = selected_rseq | ({6{oldest_select[e]}} & rseq[e]);
+      selected_slot = selected_slot | ({5{oldest_select[e]}} & slot[e]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    oldest_rseq <= (|unrequested) ? selected_rseq : tail_rseq;
+    oldest_slot <= (|unrequested) ? selected_slot : tail_slot;
+  end
+
+  always_ff @(posedge clk_core) begin
     if (!rst_n || flush) begin
       oldest_valid <= 1'b0;
     end else begin
-      oldest_valid <= found || !tail_wait;
+      oldest_valid <= (|unrequested) || !tail_wait;
     end
   end
 
@@ -303,7 +352,10 @@ module lane_resequencer
     logic [5:0] lag;
     logic       holds;
     lag   = check_rseq - oldest_rseq;
-    holds = slot_mask[bank_for_parity[check_old_parity]][check_slot];
+    holds = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      holds = holds | ((check_slot == 5'(s)) && slot_mask[bank_for_parity[check_old_parity]][s]);
+    end
     if (!rst_n || flush) begin
       overrun <= 1'b0;
     end else begin
@@ -315,6 +367,11 @@ module lane_resequencer
   refill_from_list : assert property (@(posedge clk_core) disable iff (!rst_n)
     !(refill && (list_length[tail_bank] == 5'd0)));
 
-  assign in_current_mf = allocated[head] ? (parity[head] == mf_parity) : (tail_parity == mf_parity);
+  logic head_allocated;
+  logic head_parity;
+
+  assign head_allocated = |(head_onehot & allocated);
+  assign head_parity    = |(head_onehot & parity);
+  assign in_current_mf  = head_allocated ? (head_parity == mf_parity) : (tail_parity == mf_parity);
 
 endmodule

@@ -20,8 +20,17 @@ module owner_map
   input  logic                                                        switch_request,
   output logic [MAP_ENTRY_BITS-1:0]                                   pmap_rdata,
   output logic [MAP_ENTRY_BITS-1:0]                                   amap_rdata,
-  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] active_map,
-  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map,
+
+  // ---------------------------------------------------------------------------
+  // Read ports of the list build and the resize controller
+  // ---------------------------------------------------------------------------
+  input  logic [2:0]                                                  scan_instance,
+  input  logic [4:0]                                                  scan_slot,
+  output logic [MAP_ENTRY_BITS-1:0]                                   scan_entry,
+  input  logic [2:0]                                                  lookup_instance,
+  input  logic [4:0]                                                  lookup_slot,
+  output logic [MAP_ENTRY_BITS-1:0]                                   lookup_active,
+  output logic [MAP_ENTRY_BITS-1:0]                                   lookup_pending,
 
   // ---------------------------------------------------------------------------
   // List build
@@ -49,6 +58,8 @@ module owner_map
   output logic       switch_done_event
 );
 
+  logic [1:0][NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] map_bank;
+
   logic       active_bank;
   logic       old_parity;
   logic       switched;
@@ -60,15 +71,50 @@ module owner_map
   // ---------------------------------------------------------------------------
   // Map storage
   // ---------------------------------------------------------------------------
+  // The active map is the bank that active_bank names and the pending map
+  // the other one, so a switch only flips active_bank.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      active_map  <= '0;
-      pending_map <= '0;
-    end else if (map_switch) begin
-      active_map  <= pending_map;
-      pending_map <= active_map;
-    end else if (pmap_write && (map_slot < 5'(NUM_SLOTS))) begin
-      pending_map[map_instance][map_slot] <= pmap_wdata;
+      map_bank <= '0;
+    end else if (pmap_write && !map_switch) begin
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        for (int s = 0; s < NUM_SLOTS; s++) begin
+          if ((map_instance == 3'(i)) && (map_slot == 5'(s))) begin
+            map_bank[!active_bank][i][s] <= pmap_wdata;
+          end
+        end
+      end
+    end
+  end
+
+  // Reads are an AND-OR over a decoded index, so a slot number past the
+  // last reads as zero.
+  function automatic logic [MAP_ENTRY_BITS-1:0] read_entry(
+    input logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] map,
+    input logic [2:0]                                                  index_instance,
+    input logic [4:0]                                                  index_slot
+  );
+    logic [MAP_ENTRY_BITS-1:0] entry;
+    entry = '0;
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if ((index_instance == 3'(i)) && (index_slot == 5'(s))) begin
+          entry = entry | map[i][s];
+        end
+      end
+    end
+    return entry;
+  endfunction
+
+  logic [1:0][MAP_ENTRY_BITS-1:0] register_entry;
+  logic [1:0][MAP_ENTRY_BITS-1:0] scan_bank_entry;
+  logic [1:0][MAP_ENTRY_BITS-1:0] lookup_entry;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      register_entry[b]  = read_entry(map_bank[b], map_instance, map_slot);
+      scan_bank_entry[b] = read_entry(map_bank[b], scan_instance, scan_slot);
+      lookup_entry[b]    = read_entry(map_bank[b], lookup_instance, lookup_slot);
     end
   end
 
@@ -76,14 +122,15 @@ module owner_map
     if (!rst_n) begin
       pmap_rdata <= '0;
       amap_rdata <= '0;
-    end else if (map_slot < 5'(NUM_SLOTS)) begin
-      pmap_rdata <= pending_map[map_instance][map_slot];
-      amap_rdata <= active_map[map_instance][map_slot];
     end else begin
-      pmap_rdata <= '0;
-      amap_rdata <= '0;
+      pmap_rdata <= register_entry[!active_bank];
+      amap_rdata <= register_entry[active_bank];
     end
   end
+
+  assign scan_entry     = scan_bank_entry[!active_bank];
+  assign lookup_active  = lookup_entry[active_bank];
+  assign lookup_pending = lookup_entry[!active_bank];
 
   // ---------------------------------------------------------------------------
   // Commit

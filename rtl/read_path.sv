@@ -65,15 +65,18 @@ module read_path
   input  logic [10:0]                  cm_init_wdata,
   output logic [NUM_CHANNELS-1:0][9:0] ch_cm,
   output logic [NUM_CHANNELS-1:0]      ch_cm_valid,
+  output logic [NUM_CHANNELS-1:0][10:0] ch_cm_init,
 
   // ---------------------------------------------------------------------------
   // Resize controller
   // ---------------------------------------------------------------------------
-  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] active_map,
-  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map,
-  output logic                                                        pending_ready,
-  output logic                                                        switch_busy,
-  input  logic                                                        switch_request,
+  input  logic [2:0]                map_lookup_instance,
+  input  logic [4:0]                map_lookup_slot,
+  output logic [MAP_ENTRY_BITS-1:0] map_lookup_active,
+  output logic [MAP_ENTRY_BITS-1:0] map_lookup_pending,
+  output logic                      pending_ready,
+  output logic                      switch_busy,
+  input  logic                      switch_request,
 
   // ---------------------------------------------------------------------------
   // Status and events
@@ -176,6 +179,9 @@ module read_path
   logic [1:0][NUM_LANES-1:0][CONTEXTS-1:0][CHANNEL_BITS-1:0] context_channel;
   logic [1:0][NUM_LANES-1:0][NUM_SLOTS-1:0]                  slot_mask;
   logic [1:0][NUM_CHANNELS-1:0][8:0]                         cm_source;
+  logic [2:0]                                                scan_instance;
+  logic [4:0]                                                scan_slot;
+  logic [MAP_ENTRY_BITS-1:0]                                 scan_entry;
 
   owner_map u_owner_map (
     .clk_core            (clk_core),
@@ -189,8 +195,13 @@ module read_path
     .switch_request      (switch_request),
     .pmap_rdata          (pmap_rdata),
     .amap_rdata          (amap_rdata),
-    .active_map          (active_map),
-    .pending_map         (pending_map),
+    .scan_instance       (scan_instance),
+    .scan_slot           (scan_slot),
+    .scan_entry          (scan_entry),
+    .lookup_instance     (map_lookup_instance),
+    .lookup_slot         (map_lookup_slot),
+    .lookup_active       (map_lookup_active),
+    .lookup_pending      (map_lookup_pending),
     .build_start         (build_start),
     .build_bank          (build_bank),
     .build_done          (build_done),
@@ -216,7 +227,9 @@ module read_path
   ) u_lane_list_builder (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
-    .pending_map     (pending_map),
+    .scan_instance   (scan_instance),
+    .scan_slot       (scan_slot),
+    .scan_entry      (scan_entry),
     .build_start     (build_start),
     .build_bank      (build_bank),
     .build_done      (build_done),
@@ -257,6 +270,7 @@ module read_path
     .channel_cm_valid (channel_cm_valid),
     .ch_cm            (ch_cm),
     .ch_cm_valid      (ch_cm_valid),
+    .ch_cm_init       (ch_cm_init),
     .crc_error_event  (crc_error_event)
   );
 

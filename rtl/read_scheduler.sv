@@ -88,11 +88,9 @@ module read_scheduler
       slice_1[l]   = '0;
       address_1[l] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (pick_1[l][e]) begin
-          key_1[l]     = candidate_key[l][e];
-          slice_1[l]   = entry_instance[l][e];
-          address_1[l] = entry_address[l][e];
-        end
+        key_1[l]     = key_1[l] | ({10{pick_1[l][e]}} & candidate_key[l][e]);
+        slice_1[l]   = slice_1[l] | ({NUM_INSTANCES{pick_1[l][e]}} & entry_instance[l][e]);
+        address_1[l] = address_1[l] | ({ROB_ADDR_BITS{pick_1[l][e]}} & entry_address[l][e]);
       end
     end
     for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -140,33 +138,40 @@ module read_scheduler
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // A slice grants at most one lane, so the grant vectors select by AND-OR.
+  logic [NUM_LANES-1:0][ENTRY_BITS-1:0]        entry_1;
+  logic [NUM_INSTANCES-1:0][ROB_ADDR_BITS-1:0] grant_address_1;
+  logic [NUM_INSTANCES-1:0][2:0]               grant_lane_1;
+  logic [NUM_INSTANCES-1:0][ENTRY_BITS-1:0]    grant_entry_1;
+  logic [NUM_INSTANCES-1:0][4:0]               grant_lag_1;
+
+  always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      won_entry_1[l] <= '0;
+      entry_1[l] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (pick_1[l][e]) begin
-          won_entry_1[l] <= ENTRY_BITS'(e);
-        end
+        entry_1[l] = entry_1[l] | ({ENTRY_BITS{pick_1[l][e]}} & ENTRY_BITS'(e));
       end
     end
     for (int i = 0; i < NUM_INSTANCES; i++) begin
-      busy_address_1[i] <= '0;
-      busy_lane_1[i]    <= '0;
-      busy_entry_1[i]   <= '0;
-      busy_lag_1[i]     <= '0;
+      grant_address_1[i] = '0;
+      grant_lane_1[i]    = '0;
+      grant_entry_1[i]   = '0;
+      grant_lag_1[i]     = '0;
       for (int l = 0; l < NUM_LANES; l++) begin
-        if (grant_1[i][l]) begin
-          busy_address_1[i] <= address_1[l];
-          busy_lane_1[i]    <= 3'(l);
-          busy_lag_1[i]     <= key_1[l][9:5];
-          for (int e = 0; e < ENTRIES; e++) begin
-            if (pick_1[l][e]) begin
-              busy_entry_1[i] <= ENTRY_BITS'(e);
-            end
-          end
-        end
+        grant_address_1[i] = grant_address_1[i] | ({ROB_ADDR_BITS{grant_1[i][l]}} & address_1[l]);
+        grant_lane_1[i]    = grant_lane_1[i] | ({3{grant_1[i][l]}} & 3'(l));
+        grant_entry_1[i]   = grant_entry_1[i] | ({ENTRY_BITS{grant_1[i][l]}} & entry_1[l]);
+        grant_lag_1[i]     = grant_lag_1[i] | ({5{grant_1[i][l]}} & key_1[l][9:5]);
       end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    won_entry_1    <= entry_1;
+    busy_address_1 <= grant_address_1;
+    busy_lane_1    <= grant_lane_1;
+    busy_entry_1   <= grant_entry_1;
+    busy_lag_1     <= grant_lag_1;
   end
 
   // ---------------------------------------------------------------------------
@@ -198,12 +203,10 @@ module read_scheduler
       address_2[l] = '0;
       entry_2[l]   = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (pick_2[l][e]) begin
-          key_2[l]     = candidate_key[l][e];
-          slice_2[l]   = entry_instance[l][e];
-          address_2[l] = entry_address[l][e];
-          entry_2[l]   = ENTRY_BITS'(e);
-        end
+        key_2[l]     = key_2[l] | ({10{pick_2[l][e]}} & candidate_key[l][e]);
+        slice_2[l]   = slice_2[l] | ({NUM_INSTANCES{pick_2[l][e]}} & entry_instance[l][e]);
+        address_2[l] = address_2[l] | ({ROB_ADDR_BITS{pick_2[l][e]}} & entry_address[l][e]);
+        entry_2[l]   = entry_2[l] | ({ENTRY_BITS{pick_2[l][e]}} & ENTRY_BITS'(e));
       end
     end
     for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -241,26 +244,32 @@ module read_scheduler
     end
   end
 
+  logic [NUM_INSTANCES-1:0][ROB_ADDR_BITS-1:0] grant_address_2;
+  logic [NUM_INSTANCES-1:0][2:0]               grant_lane_2;
+  logic [NUM_INSTANCES-1:0][ENTRY_BITS-1:0]    grant_entry_2;
+  logic [NUM_INSTANCES-1:0][4:0]               grant_lag_2;
+
+  always_comb begin
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      grant_address_2[i] = '0;
+      grant_lane_2[i]    = '0;
+      grant_entry_2[i]   = '0;
+      grant_lag_2[i]     = '0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        grant_address_2[i] = grant_address_2[i] | ({ROB_ADDR_BITS{grant_2[i][l]}} & address_2[l]);
+        grant_lane_2[i]    = grant_lane_2[i] | ({3{grant_2[i][l]}} & 3'(l));
+        grant_entry_2[i]   = grant_entry_2[i] | ({ENTRY_BITS{grant_2[i][l]}} & entry_2[l]);
+        grant_lag_2[i]     = grant_lag_2[i] | ({5{grant_2[i][l]}} & key_2[l][9:5]);
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < NUM_INSTANCES; i++) begin
-      rd_addr[i]    <= busy_address_1[i];
-      rd_lane[i]    <= busy_lane_1[i];
-      rd_entry[i]   <= busy_entry_1[i];
-      lag_rounds[i] <= busy_lag_1[i];
-      if (!busy_1[i]) begin
-        rd_addr[i]    <= '0;
-        rd_lane[i]    <= '0;
-        rd_entry[i]   <= '0;
-        lag_rounds[i] <= '0;
-        for (int l = 0; l < NUM_LANES; l++) begin
-          if (grant_2[i][l]) begin
-            rd_addr[i]    <= address_2[l];
-            rd_lane[i]    <= 3'(l);
-            rd_entry[i]   <= entry_2[l];
-            lag_rounds[i] <= key_2[l][9:5];
-          end
-        end
-      end
+      rd_addr[i]    <= busy_1[i] ? busy_address_1[i] : grant_address_2[i];
+      rd_lane[i]    <= busy_1[i] ? busy_lane_1[i] : grant_lane_2[i];
+      rd_entry[i]   <= busy_1[i] ? busy_entry_1[i] : grant_entry_2[i];
+      lag_rounds[i] <= busy_1[i] ? busy_lag_1[i] : grant_lag_2[i];
     end
   end
 

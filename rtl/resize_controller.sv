@@ -24,8 +24,10 @@ module resize_controller
   // ---------------------------------------------------------------------------
   // Owner maps and switch
   // ---------------------------------------------------------------------------
-  input  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] active_map,
-  input  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map,
+  output logic [2:0]                                                 map_instance,
+  output logic [4:0]                                                 map_slot,
+  input  logic [MAP_ENTRY_BITS-1:0]                                  map_active,
+  input  logic [MAP_ENTRY_BITS-1:0]                                  map_pending,
   input  logic                                                       pending_ready,
   input  logic                                                       pmap_write,
   input  logic                                                       map_switch,
@@ -282,15 +284,13 @@ module resize_controller
   assign map_slot_index     = (sequence_state == SEQ_LOOKUP) ? report_slot : scan_slot;
   assign map_instance_index = (sequence_state == SEQ_LOOKUP) ? report_instance : scan_instance;
 
-  // A report of a slot number past the last is read as a free slot.
+  // A report of a slot number past the last reads as a free slot.
+  assign map_instance = map_instance_index;
+  assign map_slot     = map_slot_index;
+
   always_ff @(posedge clk_core) begin
-    if (map_slot_index < 5'(NUM_SLOTS)) begin
-      active_entry  <= {active_map[map_instance_index][map_slot_index][MAP_ENTRY_BITS-1], active_map[map_instance_index][map_slot_index][MAP_CHANNEL_BITS-1:0]};
-      pending_entry <= {pending_map[map_instance_index][map_slot_index][MAP_ENTRY_BITS-1], pending_map[map_instance_index][map_slot_index][MAP_CHANNEL_BITS-1:0]};
-    end else begin
-      active_entry  <= '0;
-      pending_entry <= '0;
-    end
+    active_entry  <= {map_active[MAP_ENTRY_BITS-1], map_active[MAP_CHANNEL_BITS-1:0]};
+    pending_entry <= {map_pending[MAP_ENTRY_BITS-1], map_pending[MAP_CHANNEL_BITS-1:0]};
   end
 
   always_ff @(posedge clk_core) begin

@@ -67,6 +67,7 @@ module top_regs
   output logic [10:0]                           cm_init_wdata,
   input  logic [NUM_CHANNELS-1:0][9:0]          ch_cm,
   input  logic [NUM_CHANNELS-1:0]               ch_cm_valid,
+  input  logic [NUM_CHANNELS-1:0][10:0]         ch_cm_init,
   input  logic [NUM_CHANNELS-1:0][3:0]          ch_resize_state,
 
   // ---------------------------------------------------------------------------
@@ -412,18 +413,11 @@ module top_regs
   // ===========================================================================
   // Channel registers
   // ===========================================================================
-  logic [NUM_CHANNELS-1:0][10:0] cm_init;
-  logic [CHANNEL_BITS-1:0]       channel;
+  // The read path holds the initial Cm, and CH_CM_INIT reads it back from
+  // there.
+  logic [CHANNEL_BITS-1:0] channel;
 
   assign channel = access_index[CHANNEL_BITS-1:0];
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      cm_init <= '0;
-    end else if (access && access_write && cm_init_hit) begin
-      cm_init[channel] <= {access_wdata[31], access_wdata[9:0]};
-    end
-  end
 
   assign cm_init_write   = access && access_write && cm_init_hit;
   assign cm_init_channel = channel;
@@ -474,7 +468,7 @@ module top_regs
   always_comb begin
     channel_rdata = '0;
     if (cm_init_hit) begin
-      channel_rdata = {cm_init[channel][10], 21'd0, cm_init[channel][9:0]};
+      channel_rdata = {ch_cm_init[channel][10], 21'd0, ch_cm_init[channel][9:0]};
     end
     if (ch_status_hit) begin
       channel_rdata = {12'd0, ch_resize_state[channel], ch_cm_valid[channel], 5'd0, ch_cm[channel]};

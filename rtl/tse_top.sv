@@ -563,9 +563,12 @@ module tse_top
   logic [10:0]                            cm_init_wdata;
   logic [NUM_CHANNELS-1:0][9:0]           ch_cm;
   logic [NUM_CHANNELS-1:0]                ch_cm_valid;
+  logic [NUM_CHANNELS-1:0][10:0]          ch_cm_init;
 
-  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] active_map;
-  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map;
+  logic [2:0]                             map_lookup_instance;
+  logic [4:0]                             map_lookup_slot;
+  logic [MAP_ENTRY_BITS-1:0]              map_lookup_active;
+  logic [MAP_ENTRY_BITS-1:0]              map_lookup_pending;
   logic                                   pending_ready;
   logic                                   switch_busy;
   logic                                   switch_request;
@@ -629,8 +632,11 @@ module tse_top
     .cm_init_wdata          (cm_init_wdata),
     .ch_cm                  (ch_cm),
     .ch_cm_valid            (ch_cm_valid),
-    .active_map             (active_map),
-    .pending_map            (pending_map),
+    .ch_cm_init             (ch_cm_init),
+    .map_lookup_instance    (map_lookup_instance),
+    .map_lookup_slot        (map_lookup_slot),
+    .map_lookup_active      (map_lookup_active),
+    .map_lookup_pending     (map_lookup_pending),
     .pending_ready          (pending_ready),
     .switch_busy            (switch_busy),
     .switch_request         (switch_request),
@@ -705,8 +711,10 @@ module tse_top
     .oh_tpid        (oh_tpid),
     .oh_bwr         (oh_bwr),
     .oh_rp          (oh_rp),
-    .active_map     (active_map),
-    .pending_map    (pending_map),
+    .map_instance   (map_lookup_instance),
+    .map_slot       (map_lookup_slot),
+    .map_active     (map_lookup_active),
+    .map_pending    (map_lookup_pending),
     .pending_ready  (pending_ready),
     .pmap_write     (pmap_write),
     .map_switch     (map_switch),
@@ -808,6 +816,7 @@ module tse_top
     .cm_init_wdata          (cm_init_wdata),
     .ch_cm                  (ch_cm),
     .ch_cm_valid            (ch_cm_valid),
+    .ch_cm_init             (ch_cm_init),
     .ch_resize_state        (ch_resize_state),
     .ring_overrun_event     (ring_overrun_event),
     .realign_event          (realign_event),
