@@ -233,6 +233,33 @@ Over any window of n consecutive cycles, the number of valid words on one line
 input differs from ``0.8223 * n`` by at most 16. The deskew range of section
 6 includes this bound at both the earliest and the latest instance.
 
+4.6 Frame and multiframe lock
+-----------------------------
+
+Each slice finds the frame and the multiframe by the rules below, which follow
+the frame alignment process of ITU-T G.798 for OTU frames.
+
+=====================  =====================================================
+State change           Condition
+=====================  =====================================================
+Out of frame to        The FAS is found at the same byte offset in two
+in frame               consecutive frames, 956 valid words apart
+In frame to            Five consecutive frames without the FAS at the
+out of frame           expected place
+MFAS lock              Two consecutive frames whose MFAS increments by one
+MFAS lock lost         Five consecutive frames whose MFAS differs from the
+                       expected value
+OMFI lock              Two consecutive frames whose OMFI (0 to 19) increments
+                       by one, modulo 20
+OMFI lock lost         Five consecutive mismatches, as for MFAS
+=====================  =====================================================
+
+Out of frame clears both multiframe locks. When the FAS matches at several byte
+offsets, the lowest offset is taken. The byte offset is the position in the
+line word (0 for bits 127:120) of the first byte of the frame. A multiframe
+start is reported only while both locks are held, at the first frame with
+OMFI 0.
+
 5 Client lanes
 ==============
 
@@ -335,8 +362,10 @@ The read round trip is fixed at 5 cycles from the request register to the
 lane's resequencing buffer entry. ``READ_LATENCY_MAX`` reports the longest
 round trip measured in hardware since it was last read, and
 ``DELIVERY_LATENCY_MAX`` the longest time from the request register to the
-lane output register, waiting included. ``RING_LAG_MAX`` reports the largest
-number of rounds between the write of a word and its read.
+lane output register, waiting included. ``ALARM.latency_error`` is set when a
+word returns at other than 5 cycles, when a word returns with no request, or
+when a request made since the last flush gets no word. ``RING_LAG_MAX``
+reports the largest number of rounds between the write of a word and its read.
 
 A slot ring overruns when a word is about to be overwritten before it was
 read. This sets ``ALARM.ring_overrun``, increments ``RING_OVERRUNS`` and
@@ -372,6 +401,12 @@ lanes of the old map, with the old Cm. ``MAP_STATUS.passed`` is set when every
 lane's read position has passed the boundary. Software must not write
 ``PMAP`` between a switch and ``MAP_STATUS.passed``, and a write then is
 answered with SLVERR and ignored.
+
+A commit is checked by a scan of the pending map that takes about 160
+cycles, after which ``MAP_STATUS.pending_ready`` (or ``MAP_STATUS.error``)
+is set. A switch needs ``pending_ready``: a force written while it is low is
+ignored. A write to ``PMAP`` or a switch clears ``pending_ready``, so each
+map needs its own commit.
 
 A switch is requested in one of two ways:
 
@@ -464,7 +499,7 @@ byte offsets within the window.
 Offset     Name                 Kind  Reset  Fields
 =========  ===================  ====  =====  ==========================================
 0x000      ``SL_STATUS``        RO    0      [0] in frame, [1] MFAS lock, [2] OMFI lock,
-                                             [3] enabled, [7:4] byte offset found
+                                             [3] enabled, [7:4] byte offset (4.6)
 0x004      ``SL_ALARM``         W1C   0      [0] out of frame, [1] multiframe lost,
                                              [2] deskew overrun, [3] CRC error,
                                              [4] MSI changed

@@ -79,7 +79,9 @@ module slot_interchange
           measured[i] = 4'(k + 2);
         end
       end
-      lost[i] = tag[i][TAG_STAGES].valid && !match[i][TAG_STAGES];
+      // A request made before a flush may meet a slice that the flush
+      // disabled, so its missing word is expected and is not an error.
+      lost[i] = tag[i][TAG_STAGES].valid && !tag[i][TAG_STAGES].drop && !flush && !match[i][TAG_STAGES];
     end
   end
 
