@@ -1,0 +1,451 @@
+=============================
+Barreleye-TSE resize control
+=============================
+
+1 Design
+========
+
+The resize controller in ``tse_top`` follows, for each channel, the receiving
+half of the G.7044 link connection resize (LCR) and bandwidth resize (BWR)
+protocols (ITU-T G.7044, Hitless adjustment of ODUflex(GFP), clauses 6.2 and
+6.3). It reads the resize control overhead that the slices report on
+``oh_*``, checks each message against the pending owner map, and asserts
+``map_switch`` to all slices, the scheduler and the demappers in one cycle at
+the multiframe boundary that the sequence sets. The field layout is given in
+the Barreleye-TSE interface specification, section 4.4.
+
+An increase runs the LCR first and then the BWR ramp. A decrease runs the BWR
+ramp first and then the LCR. The map switch happens at the end of the LCR in
+both cases, at the boundary that ends the multiframe in which NORM was seen
+on every affected slot.
+
+In this document a slot is one of the 160 pairs of slot number and instance.
+For a channel c, the added slots are those whose pending owner is c and whose
+active owner is not c, and the removed slots are those whose active owner is c
+and whose pending owner is not c. A channel is changed when it has an added or
+a removed slot. A change of lane alone does not change a channel.
+
+2 Fields used
+=============
+
+The controller uses the report fields in the way listed below.
+
+===========  ==========================  =======================================
+Field        Read from                   Use
+===========  ==========================  =======================================
+CTRL, TPID   Every slot                  LCR messages. TPID names the channel
+                                         when CTRL is not IDLE and is ignored
+                                         when CTRL is IDLE
+BWR_IND, RP  The channel's Cm slot only  BWR ramp phases
+TSCC, NCS,   Not used                    Reported on ``oh_*`` only
+TSGS
+===========  ==========================  =======================================
+
+The Cm slot of a channel is its last slot in client order under the active
+map (highest slot number, then highest instance), which is the slot whose
+report also carries the channel's Cm. It moves when a switch changes the last
+slot. The transmitter must therefore send BWR_IND and RP on every slot of the
+channel.
+
+When a report is the Cm slot of a channel, its BWR_IND and RP are processed
+before its CTRL. The reports of one frame from several instances arrive in the
+same cycle and are processed in instance order. An implementation that
+handles them in parallel must give the same result.
+
+3 States
+========
+
+Each channel has the states below. The code is shown in
+``CH_STATUS[19:16]``. Codes 11 to 15 are never shown.
+
+====  ==============  ==========================================================
+Code  State           Meaning
+====  ==============  ==========================================================
+0     ``IDLE``        No resize in progress
+1     ``INC_ADD``     First multiframe of ADD on the added slots
+2     ``INC_READY``   ADD seen on every added slot in one multiframe
+3     ``INC_ARMED``   NORM seen on every added slot, switch at the boundary
+4     ``INC_WAIT``    Switched, waiting for the ramp to start
+5     ``INC_RAMP``    BWR_IND high, rate ramping up
+6     ``DEC_RAMP``    BWR_IND high, rate ramping down
+7     ``DEC_WAIT``    Ramp ended, waiting for REMOVE
+8     ``DEC_REMOVE``  First multiframe of REMOVE on the removed slots
+9     ``DEC_READY``   REMOVE seen on every removed slot in one multiframe
+10    ``DEC_ARMED``   NORM seen on every removed slot, switch at the boundary
+====  ==============  ==========================================================
+
+4 Messages
+==========
+
+4.1 Control field
+-----------------
+
+A report with CTRL other than IDLE is taken as a message for channel c = TPID.
+It is accepted only in the cases below and is an error in every other case.
+Every case also needs ``MAP_STATUS.pending_ready``.
+
+=======  ===============================  ====================================  =========================
+CTRL     State of c                       Condition on the slot                 Action
+=======  ===============================  ====================================  =========================
+ADD      ``IDLE``                         Added to c, and c has no removed      Go to ``INC_ADD``, mark
+                                          slot                                  ADD
+ADD      ``INC_ADD``                      Added to c                            Mark ADD
+ADD      ``INC_READY``, no NORM marked    Added to c                            Mark ADD
+         in this multiframe
+REMOVE   ``DEC_WAIT``                     Removed from c                        Go to ``DEC_REMOVE``,
+                                                                                mark REMOVE
+REMOVE   ``DEC_REMOVE``                   Removed from c                        Mark REMOVE
+REMOVE   ``DEC_READY``, no NORM marked    Removed from c                        Mark REMOVE
+         in this multiframe
+NORM     ``INC_READY``                    Added to c                            Mark NORM. Go to
+                                                                                ``INC_ARMED`` when NORM
+                                                                                is marked on every added
+                                                                                slot
+NORM     ``DEC_READY``                    Removed from c                        Mark NORM. Go to
+                                                                                ``DEC_ARMED`` when NORM
+                                                                                is marked on every
+                                                                                removed slot
+=======  ===============================  ====================================  =========================
+
+A TPID of ``NUM_CHANNELS`` or more is an error for the active owner of the
+slot, or for its pending owner if the slot is not active, and sets only the
+alarm if the slot has neither.
+
+4.2 Ramp fields
+---------------
+
+The BWR_IND and RP of a channel's Cm slot are judged as below. BWR_IND high
+with RP low is an error in every state.
+
+===============================  =============================  =====================================
+State                            Accepted                       Action
+===============================  =============================  =====================================
+``IDLE``                         BWR_IND low, any RP            None
+``IDLE``                         BWR_IND high, with             Go to ``DEC_RAMP``
+                                 ``pending_ready`` and c
+                                 having removed slots and no
+                                 added slot
+``INC_WAIT``                     RP high                        Go to ``INC_RAMP`` if BWR_IND is high
+``INC_RAMP``                     Any                            Go to ``IDLE`` with ``resize_done``
+                                                                if BWR_IND is low
+``DEC_RAMP``                     RP high                        Go to ``DEC_WAIT`` if BWR_IND is low
+``DEC_WAIT``                     RP high, BWR_IND low           None
+``INC_ADD`` to ``INC_ARMED``,    BWR_IND low, any RP            None
+``DEC_REMOVE`` to ``DEC_ARMED``
+===============================  =============================  =====================================
+
+5 Multiframe boundary
+=====================
+
+The boundary of multiframe M is the cycle of the ``dsk_read`` that reads the
+first word of M + 1, or a cycle without reading in which that word is the
+next to be read. At the boundary each channel is judged on the marks of M, and
+the marks are then cleared.
+
+===============  ===================================================  ================
+State            Marks of M                                           Next state
+===============  ===================================================  ================
+``INC_ADD``      ADD on every added slot                              ``INC_READY``
+``INC_ADD``      Any other                                            Error
+``INC_READY``    ADD on every added slot and no NORM                  ``INC_READY``
+``INC_READY``    Any other                                            Error
+``DEC_REMOVE``   REMOVE on every removed slot                         ``DEC_READY``
+``DEC_REMOVE``   Any other                                            Error
+``DEC_READY``    REMOVE on every removed slot and no NORM             ``DEC_READY``
+``DEC_READY``    Any other                                            Error
+===============  ===================================================  ================
+
+After these checks the switch is decided. If any channel is in ``INC_ARMED``
+or ``DEC_ARMED``, and every changed channel is in one of these two states,
+``map_switch`` is asserted in this boundary cycle. Channels in ``INC_ARMED``
+then go to ``INC_WAIT``, and channels in ``DEC_ARMED`` go to ``IDLE`` with
+``resize_done``. If any changed channel is not armed, no switch is made and
+every armed channel is an error.
+
+A switch of any kind clears ``MAP_STATUS.pending_ready``, because the pending
+copy then holds the old active map. A commit that passes the checks of the
+interface specification, section 8.1, sets it.
+
+6 Errors and completion
+=======================
+
+An error sets ``ALARM.resize_error`` and returns the channel to ``IDLE`` with
+its marks cleared. An error in a report is flagged in the cycle that the
+report is processed, and an error at a boundary in the boundary cycle. The
+pending map is left as it is, and no switch is made for the channel. Software
+recovers with a new commit or ``MAP_CONTROL.force``.
+
+``ALARM.resize_done`` is set when an increase leaves ``INC_RAMP`` and when a
+decrease is switched. ``ALARM.switch_done`` is set by every switch.
+
+These cases are not covered by the models and are decided as follows:
+
+* A ``PMAP`` write clears ``pending_ready``, and every channel in states 1 to
+  3 or 6 to 10 goes to ``IDLE`` with ``resize_error``.
+* ``MAP_CONTROL.force`` switches at the next boundary, or at once while
+  common reading is stopped. Channels in states 1 to 3 or 6 to 10 go to
+  ``IDLE`` with ``resize_error`` at that switch, and channels in states 4 and
+  5 continue. A forced switch and a resize switch at the same boundary are
+  one switch.
+* A restart of alignment returns every channel to ``IDLE`` without an alarm.
+
+7 Transmitter sequences
+=======================
+
+The testbench transmitter must send the values below, which are the legal
+sequences that the exchange model uses. Each step lasts whole multiframes,
+and within one multiframe every slot listed carries the same values. Fields not
+listed are zero, and slots not listed carry CTRL IDLE and TPID 0, with the RP
+and BWR_IND of their channel.
+
+An increase of channel c by the added slots A is sent as follows.
+
+====  ==================  ==========================  ===========================
+Step  Multiframes         Slots A                     Every slot of c
+====  ==================  ==========================  ===========================
+1     1 or more           CTRL ADD, TPID c            RP 1, BWR_IND 0
+2     Exactly 1           CTRL NORM, TPID c           RP 1, BWR_IND 0
+3     0 or more           CTRL IDLE                   RP 1, BWR_IND 0
+4     1 or more           CTRL IDLE                   RP 1, BWR_IND 1
+5     From then on        CTRL IDLE                   RP 0, BWR_IND 0
+====  ==================  ==========================  ===========================
+
+The switch is at the end of step 2, and the slots of A belong to c from step
+3. Cm ramps up in step 4. ``resize_done`` is set at the Cm slot report of
+the first multiframe of step 5.
+
+A decrease of channel c by the removed slots R is sent as follows.
+
+====  ==================  ==========================  ===========================
+Step  Multiframes         Slots R                     Every slot of c
+====  ==================  ==========================  ===========================
+1     1 or more           CTRL IDLE                   RP 1, BWR_IND 1
+2     1 or more           CTRL IDLE                   RP 1, BWR_IND 0
+3     1 or more           CTRL REMOVE, TPID c         RP 1, BWR_IND 0
+4     Exactly 1           CTRL NORM, TPID c           RP 1, BWR_IND 0
+5     From then on        CTRL IDLE                   RP 0, BWR_IND 0
+====  ==================  ==========================  ===========================
+
+Cm ramps down in step 1. Step 2 must not be left out, because the ramp end is
+read from the Cm slot only and a removed slot before it in the multiframe
+would carry REMOVE first. The switch and ``resize_done`` are at the end of
+step 4.
+
+A slot that moves between lanes and keeps its channel is not a resize. The
+transmitter sends CTRL IDLE, RP 0 and BWR_IND 0 throughout, and software
+writes and commits the new map and sets ``MAP_CONTROL.force``. The lane move
+also takes effect if the map is switched by a resize of another channel.
+
+Several channels can be changed by one pending map only if the transmitter
+sends NORM for all of them in the same multiframe. A slot that moves from one
+channel to another needs two maps: a decrease of the old channel, switched,
+then an increase of the new one.
+
+8 Exchange model
+================
+
+8.1 Scope
+---------
+
+The exchange model (``model/murphi/resize_exchange.m``) has two channels and
+four slots of one instance. One multiframe is one report from each slot in
+slot order, followed by the boundary. A source process runs the sequences of
+section 7 for each changed channel, with each step lasting one or two
+multiframes (ADD and REMOVE longer while another channel is not ready), and
+moves its own data at the boundary after it has sent NORM on all its slots.
+In a run it may replace up to two reports by arbitrary values of CTRL, TPID
+(including an invalid channel), BWR_IND and RP. The start maps are the five
+below.
+
+=============  =====================  =====================  ======================
+Run            Active map (slots      Pending map            Change
+               0 to 3)
+=============  =====================  =====================  ======================
+Increase       0, 1, free, free       0, 1, 0, 0             Channel 0 adds two
+Decrease       0, 1, 1, 1             0, free, free, 1       Channel 1 removes two
+                                                             ahead of its Cm slot
+Both           0, 1, 1, free          0, free, 1, 0          Channel 0 adds one,
+                                                             channel 1 removes one
+Slot move      0, 1, 1, free          0, 1, 0, free          Slot 2 from channel 1
+                                                             to channel 0
+Two increases  0, 1, free, free       0, 1, 0, 1             Both channels add one
+=============  =====================  =====================  ======================
+
+The model checks these properties:
+
+* ownership: after every boundary, each slot's active owner is the channel
+  whose source sends data in it, unless that channel has an error;
+* order: ``INC_RAMP`` is entered only after the added slots are switched, and
+  removed slots leave the active map only after the ramp down;
+* unexpected messages: every report that section 4 does not accept sets the
+  error in that report, checked against a separate copy of the tables;
+* a legal source never causes an error, except in the slot move run, in which
+  an error must be raised;
+* deadlock: from every state a state is reachable in which every source has
+  finished and every channel is in ``IDLE``, with ``resize_done`` for every
+  changed channel in legal runs.
+
+The model leaves out several instances, the Cm values, the map checks at
+commit, ``PMAP`` writes during a resize, forced switches and restarts of
+alignment.
+
+8.2 Results
+-----------
+
+The model explored 46,368 states and fired 394,272 rules in 6 s with no error
+(``model/murphi/run_models.sh``, four threads). Each receiver change below
+was checked in a copy of the model, and each was caught, which shows that the
+properties can fail. The script repeats the first and the fifth, and the
+others were run once outside it. The state count at which a faulty copy is
+caught depends on the order in which the threads explore, in this model and
+the next, so it differs from run to run.
+
+=============================================  =====================================  ===========
+Receiver change                                Property that failed                   States
+=============================================  =====================================  ===========
+Switch when any channel is armed               Slots removed only after ramp down     5,337
+Source sends NORM of two channels apart        Legal source never raises an error     9,039
+No ``pending_ready`` condition                 Unexpected ramp field flagged at once  11,985
+No boundary check in ``INC_READY``             Deadlock (liveness)                    47,384
+ADD accepted on a slot that is not added       Unexpected control field flagged       19
+ADD accepted after NORM in one multiframe      Unexpected control field flagged       5,500
+Armed at the first NORM                        Legal source never raises an error     8,084
+BWR_IND accepted with RP low                   Unexpected ramp field flagged at once  198
+=============================================  =====================================  ===========
+
+9 Map-switch model
+==================
+
+9.1 Scope
+---------
+
+The map-switch model (``model/murphi/map_switch.m``) follows the read path
+cycle by cycle at two slices, two slots, two lanes and two channels: the
+common ``dsk_read``, the reorder buffer write four cycles later, the slot
+rings, the active and pending maps in the slices and the top, the
+``map_switch`` strobe, the lane windows with their resequencing entries, the
+two-pass oldest-first matching of the interface specification, section 7.1,
+the 5-cycle read, the in-order drain and the Cm table. It contains only the
+stalls and bypasses that the specifications state. Three maps are used: the
+start map, a map that moves slot 0 of slice 1 to lane 1 and slot 1 of slice 1
+to lane 0, each with the channel of its new lane, and a map that frees slot 1
+of slice 1. Software may commit any of them once ``MAP_STATUS.passed``
+allows it, and the strobe may come at any multiframe boundary with a
+committed map, with or without a read in that cycle.
+
+The model is cut down in the ways listed below.
+
+==========================  ===================  ===================
+Quantity                    Design               Model
+==========================  ===================  ===================
+Slot ring depth             12 rounds            3 rounds
+Multiframe                  952 rounds           4 rounds
+Cm report point             Round 35 or later    Round 3
+Run                         Unbounded            3 multiframes
+Common read rate            Up to 1 a cycle      At most 2 in 3
+==========================  ===================  ===================
+
+The checks are these:
+
+* ownership: every word read from a ring was written by its own round and is
+  read by the lane, and tagged with the channel, that owned its slot when it
+  was written;
+* data: the Cm that a lane uses for a word is the Cm of the word's
+  multiframe, and every word of a multiframe is written under one map;
+* order: each lane drains in client order, and every word written is
+  delivered once;
+* no ring entry is read and written in the same cycle;
+* deadlock: every run reaches the state in which all words are delivered.
+
+The model leaves out alignment restarts, CRC errors, the resize controller
+(the switch may come at any boundary), more than two slices, lanes or
+channels, and the data values, Cm being a multiframe label.
+
+9.2 Decisions
+-------------
+
+The model fixed the following points, which the RTL must follow.
+
+* The scheduler reads every round before the switch round with the old map,
+  which the pending copy holds after the swap, and the new map from the
+  switch round on. A lane's window runs across the switch without a stall,
+  its later places taking the new list.
+* The switch round is the round of the next word that ``dsk_read`` will read
+  when the strobe is asserted.
+* A lane has passed when its head round is at or after the switch round. A
+  lane with no word before the switch round passes as soon as that round is
+  read. ``MAP_STATUS.passed`` is set when every lane has passed.
+* The Cm table holds two multiframes per channel, selected by multiframe
+  parity. The report carried in multiframe m overwrites the Cm of
+  multiframe m - 1, which is safe because the earliest report (Cm slot 0,
+  after row 3 of frame 0, round 35) comes later than the deepest lag that
+  the 12-round ring allows.
+
+9.3 Results
+-----------
+
+The model explored 244,171 states and fired 960,213 rules in 32 s with no
+error (``model/murphi/run_models.sh``, four threads). The faulty copies below
+were each caught. The script repeats the first two, and the others were run
+once outside it.
+
+=============================================  ============================================  ===========
+Change                                         Check that failed                             States
+=============================================  ============================================  ===========
+Old rounds read with the new map               Word read by a lane that did not own it       8,042
+``PMAP`` committed before ``passed``           Word read by a lane that did not own it       5,854
+Strobe at any round boundary                   Word written under another map than its       205
+                                               multiframe
+Switch round one round late                    Ring entry overwritten or not yet written     10,073
+Cm chosen by the write position                Out-of-range multiframe (range check)         50,731
+Request 3 cycles after ``dsk_read``            Ring entry never written                      28
+Lane head stops one round early                Deadlock                                      177,654
+Common read at 3 in 4 cycles                   Cm of another multiframe                      6,349
+=============================================  ============================================  ===========
+
+10 Counterexamples and tests
+============================
+
+Each counterexample that the models gave is listed below with what was
+decided and the test that the testbench must run for it.
+
+====  ==================================  ==================================  ==================================
+Case  Counterexample                      Decision                            Test
+====  ==================================  ==================================  ==================================
+X1    A decrease sent REMOVE in the       The transmitter sends at least one  Decrease removing slots ahead of
+      multiframe after the ramp ended.    multiframe with RP 1 and BWR_IND 0  the Cm slot, once with step 2 and
+      A removed slot ahead of the Cm      before REMOVE (step 2 of the        once without, which must give
+      slot gave REMOVE while the channel  decrease).                          ``resize_error`` and no switch.
+      was still in ``DEC_RAMP``.
+X2    Two increases in one pending map    One switch serves every changed     Two increases in one map with NORM
+      sent NORM in different              channel, and a channel armed alone  in the same multiframe give one
+      multiframes. The first armed        is refused.                         switch and two ``resize_done``.
+      channel could not be switched                                           With NORM one multiframe apart,
+      alone.                                                                  ``resize_error`` and no switch.
+X3    With a switch on the first armed    The switch waits for every changed  Slot moved from channel 1 to
+      channel, a slot moving from         channel to be armed. A slot moves   channel 0 in one map: the ADD and
+      channel 1 to channel 0 was taken    between channels in two maps.       NORM of channel 0 give
+      from channel 1 before its ramp                                          ``resize_error``, and the active
+      down.                                                                   map is unchanged.
+X4    After a switch the pending copy     Resize messages need                After an increase, a BWR_IND of 1
+      holds the old map, so a stray       ``pending_ready``, which a switch   on a channel in ``IDLE`` without a
+      BWR_IND of 1 looked like the start  clears and a commit sets.           new commit gives ``resize_error``.
+      of a decrease.
+X5    Without the boundary check, NORM    NORM on only some affected slots    NORM on one of two added slots
+      on only some added slots left the   is an error at the boundary.        gives ``resize_error`` at the
+      channel waiting forever.                                                boundary and no switch.
+M1    At 3 reads in 4 cycles the lanes    The Cm report point must come       Full-load workload with a Cm slot
+      lagged 4 rounds, and the Cm report  later than the deepest lag. The     of slot 0 and a Cm that changes in
+      of multiframe 1 overwrote the Cm    design meets it by 23 rounds, and   every multiframe: every lane's
+      of multiframe 0 before lane 1 had   the model holds its input to 2      data and stuff decisions match the
+      drained it.                         reads in 3 cycles.                  reference model.
+M2    At 3 reads in 4 cycles a lane       The window of 4 holds each entry    Full-load workload: interchange
+      carrying half the words fell        for 6 cycles, so a lane takes at    throughput and peak ring lag
+      behind and its ring entry was read  most 4 words in 6 cycles. Given in  against the goals (Barreleye-TSE
+      and written in one cycle.           Barreleye-TSE capacity model.       capacity model).
+M3    Old rounds read with the new map,   The old map stays in the pending    Slot moved between lanes while the
+      or ``PMAP`` committed before        copy until ``passed``, and a        old lane lags several rounds, with
+      ``passed``, gave a word to a lane   ``PMAP`` write before it is         a ``PMAP`` write before
+      that did not own it.                refused.                            ``passed``: SLVERR, and every word
+                                                                              on its old lane.
+====  ==================================  ==================================  ==================================
