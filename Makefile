@@ -43,7 +43,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_DIR)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place lec early check-targets image ci ci-flow-slice ci-flow-top clean
+.PHONY: all synth floorplan place lec early check-targets image ci ci-flow-slice ci-flow-top clean model
 
 all: place
 
@@ -125,6 +125,13 @@ ci-flow-slice:
 
 ci-flow-top:
 	$(MAKE) DESIGN=tse_top synth early
+
+# -----------------------------------------------------------------------------
+# Protocol models, outside CI
+# -----------------------------------------------------------------------------
+# Needs the Debian package rumur.
+model:
+	model/murphi/run_models.sh build/model
 
 clean:
 	rm -rf $(BUILD_DIR)
