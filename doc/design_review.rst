@@ -138,6 +138,43 @@ the Barreleye-TSE specification.
 |     |           | 2.0% and 1.0%.                     |                                      |                            |
 +-----+-----------+------------------------------------+--------------------------------------+----------------------------+
 
+1.1 Findings after the plan was fixed
+-------------------------------------
+
+The implementation changed the architecture in three places. Each change was
+checked in the same way as the plan, with a failing case, and is listed below.
+
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| ID  | Severity  | Failing case                       | Fix, or reason for none              | Covered by                 |
++=====+===========+====================================+======================================+============================+
+| I1  | Serious   | A resequencing entry is held from  | Ten entries a lane, every allocated  | ``+test=workload`` and the |
+|     |           | its request to its drain, at least | entry in the look-ahead window       | capacity model run of      |
+|     |           | 6 cycles with the 5-cycle round    | (interface specification, section    | windows 4 to 8 (capacity   |
+|     |           | trip, so the planned four entries  | 7.1). Eight entries carry full load  | model, section 3)          |
+|     |           | carry at most 0.667 words a cycle  | at the burst bound. Ten keep it with |                            |
+|     |           | against 0.819 for a 20-slot lane.  | the two reserve read stages in use.  |                            |
+|     |           | The capacity model falls to 4,706  |                                      |                            |
+|     |           | words per 1,000 cycles and the     |                                      |                            |
+|     |           | rings overrun within 1,600 cycles. |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| I2  | Serious   | The ring address took the round    | The ring round runs on across        | ``+test=workload`` and     |
+|     |           | within the multiframe. 952 is not  | multiframes in the slices and the    | ``+test=resize``, which    |
+|     |           | a multiple of 12, so round 948 is  | top (interface specification,        | cross multiframe           |
+|     |           | overwritten by round 0 of the next | section 7).                          | boundaries under load      |
+|     |           | multiframe after 4 rounds, and a   |                                      |                            |
+|     |           | lane lagging 5 rounds at a map     |                                      |                            |
+|     |           | switch reads wrong words.          |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| I3  | Moderate  | The ten 128-bit entries of eight   | No cut in function. The top's count  | The cell count of the      |
+|     |           | lanes are 10,240 flops, and with   | stands as an open item of the size   | first synthesis of each    |
+|     |           | the maps, lists and crossbar the   | check, and the slice's as an open    | level (specification,      |
+|     |           | top synthesizes to about 86,000    | item of the utilization target       | section 1.1)               |
+|     |           | cells, over the ceiling of 48,000. | (specification, section 1.1).        |                            |
+|     |           | The slice, at about 6,700 cells,   |                                      |                            |
+|     |           | can't fill 54% of a 1:2 core that  |                                      |                            |
+|     |           | its SRAM columns set.              |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+
 2 Tests and runs
 ================
 

@@ -1,0 +1,51 @@
+# =============================================================================
+# pdn.tcl : tse_top power grid from the bump mesh to the slices
+# =============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis. The
+# resistances are those of the extraction rules. The layers carry no signal,
+# so their capacitance is a token value.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# -----------------------------------------------------------------------------
+# Top grid
+# -----------------------------------------------------------------------------
+# M9 and M8 form the mesh under the bumps. M7 runs over the whole core and
+# lands on the slices' M6 straps. M5 and M6 feed the top's own rows in the
+# strips and the spine, and stop at the slices' halo.
+define_pdn_grid -name top -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.70
+add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 12.5 -offset 3.00
+add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 12.5 -offset 3.00
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default V6 and V8 arrays break the cut spacing rules, so their cut pitch
+# is widened.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+set halo $::env(MACRO_ROW_HALO)
+define_pdn_grid -name slices -macro -cells $::env(SLICE_CELL) \
+    -halo [list $halo $halo $halo $halo] -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+source flow/$::env(DESIGN)/bumps.tcl

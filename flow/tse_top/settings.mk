@@ -1,0 +1,61 @@
+# =============================================================================
+# settings.mk : tse_top implementation settings
+# =============================================================================
+
+# The SRAMs sit inside the slices, so the top has no kit macros of its own.
+MACROS            :=
+
+# -----------------------------------------------------------------------------
+# Slice views
+# -----------------------------------------------------------------------------
+SLICE_CELL        := tse_slice
+BLACKBOXES        := tse_slice
+BLOCK_LEFS        := build/tse_slice/tse_slice.lef
+BLOCK_SLOW_LIBS   := build/tse_slice/tse_slice_slow.lib
+BLOCK_FAST_LIBS   := build/tse_slice/tse_slice_fast.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Sizes in um, derived in the floorplan document. The die follows from the
+# slice's LEF and these strips. Strips and spine are row areas, and the core
+# margin lies outside them.
+CORE_MARGIN       := 1.08
+WEST_STRIP        := 10.0
+EAST_STRIP        := 30.0
+EDGE_STRIP        := 5.0
+SPINE_HEIGHT      := 67.0
+CHANNEL_WIDTH     := 10.0
+TAP_DISTANCE      := 25
+MACRO_ROW_HALO    := 1.0
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+# M8 and M9 carry power alone, and over a slice only M7 is free.
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+MIN_CLOCK_LAYER   := M4
+PIN_LAYER         := M5
+SUPPLY_PIN_LAYER  := M9
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# One chain for each slice, which the top's own flops extend.
+SCAN_CHAINS       := 8
+SCAN_ENABLE       := scan_en
+SCAN_IN           := scan_in
+SCAN_OUT          := scan_out
+SCAN_BAND         := 4.32
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+PLACE_DENSITY     := 0.45
+
+export MACROS SLICE_CELL BLACKBOXES BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
+export CORE_MARGIN WEST_STRIP EAST_STRIP EDGE_STRIP SPINE_HEIGHT CHANNEL_WIDTH
+export TAP_DISTANCE MACRO_ROW_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export MIN_CLOCK_LAYER PIN_LAYER SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_ENABLE
+export SCAN_IN SCAN_OUT SCAN_BAND PLACE_DENSITY
