@@ -78,7 +78,8 @@
       "+test=bonding",
       "+test=crc_errors",
       "+test=line_mode",
-      "+test=registers"
+      "+test=registers",
+      "+test=resize_errors"
     ]
   },
   "spec": "doc/specification.rst",

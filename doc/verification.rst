@@ -86,7 +86,9 @@ Lane progress                     At the end, every lane that carries slots is w
                                   of the slowest enabled instance
 Slot ring overrun                 ``ALARM.ring_overrun`` clear and ``RING_OVERRUNS`` zero
 Latency alarm                     ``ALARM.latency_error`` clear
-Read latency                      ``READ_LATENCY_MAX`` equals ``READ_LATENCY`` (5)
+Read latency                      Every read of ``READ_LATENCY_MAX`` gives 0 or
+                                  ``READ_LATENCY`` (5), and the largest of the run is 5
+Ring lag                          The largest ``RING_LAG_MAX`` of the run is at most 8 rounds
 Reset                             Lanes low from the fifth edge after ``rst_core_n`` falls, and
                                   no AXI ready high while either reset is held
 AXI                               Every access answered within 400 ``clk_cfg`` cycles, and no
@@ -121,12 +123,12 @@ reset                                        read. Traffic checked throughout wi
 Instance stop       ``+test=instance_stop``  Instance 3 stopped for 1 us and instance 5 for 10 us.
                                              ``REALIGN_COUNT``, ``ALARM.realign`` and the data after
                                              each realignment
-Resize              ``+test=resize``         An increase of channel 2 by two slots (ADD, NORM, ramp).
-                                             The same pending map moves a slot of channel 0 from lane
-                                             0 to lane 1, and the switch comes after a common 500-cycle
-                                             full-rate burst, so lane 0 must deliver the slot's old
-                                             words while lagging. ``CH_STATUS`` states 1, 3, 5 and 0,
-                                             ``AMAP``, ``switch_done``, ``resize_done``, the ramped Cm
+Resize              ``+test=resize``         Channels 1 and 2 each gain a slot and channel 6 loses two
+                                             slots ahead of its Cm slot, in one pending map with one
+                                             switch. The same map moves a slot of channel 0 from lane
+                                             0 to lane 2, after a common 500-cycle full-rate burst.
+                                             A force with ``pending_ready`` low, a stray ramp and X4
+                                             afterwards (section 4.1)
 Bonding             ``+test=bonding``        A 30-slot channel on two lanes, a 45-slot channel on
                                              three, and unequal channels sharing lanes
 CRC errors          ``+test=crc_errors``     Broken Cm reports of three channels in the multiframe
@@ -139,9 +141,14 @@ Line mode           ``+test=line_mode``      ``LINE_CONFIG`` 8, 4, 8 in traffic,
 Registers           ``+test=registers``      ID and reset values, wstrb, unmapped read and write,
                                              read-only writes, ``PMAP`` mirror and refused
                                              ``SL_PMAP``, write and read in one cycle, commits that
-                                             break each limit, ``SL_STATUS``, ``SL_PT``, ``SL_MSI``,
-                                             ``PMAP`` refused while a forced switch is pending, and
-                                             the clear-on-read and write-one-to-clear sweeps
+                                             break each limit, ``SL_STATUS`` with the exact byte
+                                             offset, ``SL_PT``, ``SL_MSI``, ``PMAP`` refused while a
+                                             forced switch is pending, and the clear-on-read and
+                                             write-one-to-clear sweeps
+Resize errors       ``+test=resize_errors``  X1 without step 2, X2 with NORM a multiframe apart, X3,
+                                             X5, REMOVE in ``INC_READY`` and TPID 20, all in one
+                                             pending map that must never switch, and a force written
+                                             before a commit check ends (section 4.1)
 ==================  =======================  ==========================================================
 
 The clear-on-read and write-one-to-clear cases of the interface specification,
@@ -151,43 +158,168 @@ that ``SL_CRC_ERRORS`` loses no event over seven frames and that
 ``ALARM.crc_error``, read after each clear, changes exactly once over nine
 frames.
 
+4.1 Resize tests
+----------------
+
+The two resize runs send the transmitter sequences of the Barreleye-TSE
+resize control document, section 7, and read ``CH_STATUS[19:16]`` of each
+channel between reports. A report of frame f is expected from frame f + 2 of
+line 0, and not yet at frame f, because line 0 leads the deskewed stream by
+less than 150 cycles and a report is processed after row 3 of its frame.
+``ALARM.resize_error`` is cleared after each time it is seen, so every read of
+it covers only the reports and boundaries named for that point. The first
+multiframe after alignment is m0 (multiframe 64), and both runs commit their
+pending map before it.
+
+The resize run sends the sequences below. Channel 6 gives up slot 15 of
+instances 0 and 1, which come ahead of its Cm slot (slot 17, instance 2).
+Channels 1 and 2 gain slot 4 of instances 5 and 6.
+
+==========  =========================  ==========================  =====================================
+Multiframe  Channel 6                  Channels 1 and 2            Checked
+==========  =========================  ==========================  =====================================
+m0          BWR_IND 1, RP 1            CTRL IDLE                   Channel 6 in ``DEC_RAMP``
+m0 + 1      RP 1                       ADD, RP 1                   ``INC_ADD``, then ``DEC_WAIT``
+m0 + 2      REMOVE                     ADD                         ``INC_READY``, then ``DEC_REMOVE``
+m0 + 3      NORM                       NORM                        ``DEC_READY``, ``INC_ARMED``,
+                                                                   ``DEC_ARMED``, ``AMAP`` unchanged
+m0 + 4      RP 0                       BWR_IND 1, RP 1             One switch with ``switch_done`` and
+                                                                   ``resize_done``, ``IDLE`` and
+                                                                   ``INC_WAIT``, then ``INC_RAMP``
+m0 + 5      RP 0                       RP 0                        ``resize_done`` at the Cm slot of
+                                                                   channel 1 (frame 5), then at that
+                                                                   of channel 2 (frame 7), new Cm
+m0 + 6      RP 0                       Channel 1 BWR_IND 1, RP 1   X4: ``resize_error``, channel 1 stays
+                                                                   in ``IDLE``
+==========  =========================  ==========================  =====================================
+
+The lane scoreboard takes the new map from m0 + 4, so every word of m0 + 3 must
+be delivered under the old map and every word of m0 + 4 under the new one. In
+m0 + 4 the run also checks that ``pending_ready`` is low, writes a force that
+must not set ``switch_pending`` or switch at the next boundary, sends a stray
+ramp on channel 0 (which has no changed slot) and expects ``resize_error``,
+reads the pending copy to find the map that was active before the switch, and
+writes the next map into it as changes while channels 1 and 2 are in
+``INC_WAIT``. That map is not committed, so X4 in m0 + 6 meets
+``pending_ready`` low.
+
+The resize errors run holds the cases below in one pending map. No case may
+switch, so the scoreboard keeps the start map throughout.
+
+================  =======  ==========================================  ===========================================
+Case              Channel  Messages                                    Expected
+================  =======  ==========================================  ===========================================
+X1, no step 2     1        BWR_IND 1 in m0, REMOVE on slot 3 of        Error at the REMOVE, ``DEC_RAMP`` to
+                           instances 0 and 1 in m0 + 1                 ``IDLE``. ``pending_ready`` stays set
+X2, NORM apart    3, 2     ADD in m0. Channel 3 NORM in m0 + 1.        Channel 3 refused at the boundary of
+                           Channel 2 ADD in m0 + 1, NORM in m0 + 2     m0 + 1, channel 2 at that of m0 + 2
+X3                5        ADD and NORM on slot 10 of instance 0,      Refused at the boundary of m0 + 1, and
+                           which channel 4 holds                       the slot stays with channel 4
+X5                6        ADD on slot 11 of instances 6 and 7, then   ``INC_READY`` until the boundary of
+                           NORM on instance 6 alone                    m0 + 1, then error
+Unexpected CTRL   7        REMOVE on its added slot in ``INC_READY``   Error at the report
+Invalid TPID      0        NORM with TPID 20 on its added slot in      Error for the slot's pending owner
+                           ``INC_READY``
+================  =======  ==========================================  ===========================================
+
+Before alignment the same run writes the commit and then at once the force, so
+that the force is written while the commit is still being checked and
+``pending_ready`` reads low. With common reading stopped an accepted force
+would switch at once, so the run checks ``AMAP`` and ``switch_done`` after
+``pending_ready`` rises.
+
+The X1 test of the resize control document, section 10, is split between the
+two runs (with step 2 in the resize run, without it in the resize errors run).
+The passing half of X2 is the resize run, whose one switch serves both
+increases and the decrease.
+
+4.2 Faults that the resize tests catch
+--------------------------------------
+
+Each receiver fault below was put into a scratch copy of the RTL, selected by
+a plusarg, and the run named failed on it. The copies are not kept. The
+unchanged RTL passed the same build.
+
++------------------------------------------+-----------------+--------------------------------------------+
+| Fault                                    | Run             | First failing check                        |
++==========================================+=================+============================================+
+| ``BWR_IND`` in ``IDLE`` taken without    | Resize          | X4: no ``resize_error``, channel 1 in      |
+| ``pending_ready``                        |                 | ``DEC_RAMP``                               |
++------------------------------------------+-----------------+--------------------------------------------+
+| Switch when any channel is armed         | Resize errors   | Lanes see the pending map from m0 + 2      |
++------------------------------------------+-----------------+--------------------------------------------+
+| No boundary check in ``INC_READY``       | Resize errors   | X5: channel 6 stays in ``INC_READY``       |
++------------------------------------------+-----------------+--------------------------------------------+
+| REMOVE taken in ``DEC_RAMP``             | Resize errors   | X1: no ``resize_error``                    |
++------------------------------------------+-----------------+--------------------------------------------+
+| TPID of 16 or more taken as a channel    | Resize errors   | Channel 0 armed instead of ``IDLE``        |
++------------------------------------------+-----------------+--------------------------------------------+
+| A ``PMAP`` write or a switch also ends   | Resize          | ``resize_error`` at the switch             |
+| ``INC_WAIT`` and ``INC_RAMP``            |                 |                                            |
++------------------------------------------+-----------------+--------------------------------------------+
+| Force held until ``pending_ready`` rises | Resize errors   | ``pending_ready`` cleared and ``AMAP``     |
+|                                          |                 | switched by the early force                |
++------------------------------------------+-----------------+--------------------------------------------+
+| Force taken without ``pending_ready``    | Resize, resize  | ``switch_pending`` set by the force after  |
+|                                          | errors          | the switch, ``AMAP`` switched by the early |
+|                                          |                 | force                                      |
++------------------------------------------+-----------------+--------------------------------------------+
+| ``SL_STATUS[7:4]`` as 16 less the        | Registers       | Byte offset of slices 1 to 7               |
+| position                                 |                 |                                            |
++------------------------------------------+-----------------+--------------------------------------------+
+
 5 Figures
 =========
 
 The figures that the runs print are listed below with the values of one pass
-of all ten runs on the RTL in Verilator 5.046, which took 26 s together.
+of all eleven runs on the RTL in Verilator 5.046, run one after another. Two
+such passes on a shared machine took 33 s and 36 s together. Each run prints the largest value of every read of the
+clear-on-read register behind the figure, because each read clears it.
 
 ===================================  =================  =========  ===========
 Figure                               Run                Value      Limit
 ===================================  =================  =========  ===========
 ``interchange_words_per_kcycle``     Workload           6,550.9    6,540 min
 ``read_latency_cycles``              Every run          5          8 max
-``reorder_peak_lag_rounds``          Every run          1          8 max
-``delivery_latency_cycles``          Every run          12 to 18   none
+``reorder_peak_lag_rounds``          Every run          1 to 3     8 max
+``delivery_latency_cycles``          Every run          12 to 17   none
 ``deskew_range_ns``                  Skew sweep         262        250 min
 ===================================  =================  =========  ===========
 
 The throughput is ``XBAR_WORDS`` over ``CYCLES`` between OMFI 1 and OMFI 19
-of the first multiframe after alignment. The lag figure is read at the end of
-each run, so in the resize run it does not include the burst before the
-switch, which reached 4 rounds.
+of the first multiframe after alignment. The lag of 3 rounds and the delivery
+latency of 17 cycles come from the resize runs, the lag from the burst before
+the switch. Every other run stays at a lag of 1 round.
 
 6 Limits of the testbench
 =========================
 
 The cases below are not covered or are covered only in part:
 
-* The resize run has no decrease, and the counterexample tests X1 to X5 of
-  the resize control document are not written.
+* The negative resize cases share one pending map, and the rules refuse an
+  armed channel whenever any changed channel is not armed. The refusals of
+  X2, X3 and X5 at the boundary of m0 + 1 therefore each have more than one
+  cause, and ``resize_error``, one bit, shows them as one event. Each
+  channel's return to ``IDLE`` and the unchanged ``AMAP`` are checked.
+* The exact cycle of a resize error, at the report or at the boundary, is only
+  placed within a frame.
+* Not tested: a restart of alignment or a forced switch during a resize, a
+  ``PMAP`` write in states 1 to 3 or 6 to 10, a forced and a resize switch at
+  one boundary, BWR_IND 1 with RP 0, and a TPID of 16 or more on an active
+  slot or on a slot with no owner.
+* M1 of the resize control document, section 10, is not covered as written.
+  The workload run changes Cm at one boundary only, and its maps keep every
+  Cm slot at slot 4 or later.
+* M3 is covered for the lane move under lag, but ``PMAP`` is refused only
+  while a forced switch waits for its boundary. No write lands between a
+  switch and ``MAP_STATUS.passed``, which follows the switch by a few rounds.
 * The exact cycle of an event is not visible at the ports, so the
   clear-on-read and write-one-to-clear sweeps show that no event is lost but
   can't show that the access met the event in the same cycle.
 * The burst before the resize switch is far beyond the framer bound of the
   interface specification, section 4.5. Within the bound the lag stays under
   one round.
-* The interface specification doesn't say how long a commit takes or what
-  sets ``ALARM.latency_error``. The testbench polls ``MAP_STATUS`` for up to
-  60 reads after a commit and requires ``latency_error`` clear at the end of
-  every run and after each skew point's burst.
-* ``PMAP`` is rewritten in full before every commit, because the contents of
-  the pending copy after a switch are not relied on.
+* ``ALARM.latency_error`` is required clear at the end of every run and after
+  each skew point's burst, but no run provokes it.
+* ``PMAP`` is rewritten in full before every commit, except for the resize
+  run's last map, which is written as changes to the pending copy.

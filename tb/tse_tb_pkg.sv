@@ -283,6 +283,12 @@ package tse_tb_pkg;
       channel[inst][slot] = channel_number;
     endfunction
 
+    function void free_slot(int inst, int slot);
+      valid[inst][slot]   = 0;
+      lane[inst][slot]    = 0;
+      channel[inst][slot] = 0;
+    endfunction
+
     function tb_map copy();
       tb_map other = new();
       other.valid   = valid;

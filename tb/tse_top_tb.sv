@@ -184,6 +184,8 @@ module tse_top_tb;
   localparam int START_FRAME     = 15;
   localparam int WATCHDOG_CYCLES = 400_000;
   localparam int LAG_MARGIN      = 32;
+  localparam int RING_LAG_LIMIT  = 8;
+  localparam int WORD_BYTES      = WORD_BITS / 8;
 
   tb_plan       plan;
   tb_random     random;
@@ -202,6 +204,9 @@ module tse_top_tb;
   int     line_offset [NUM_INSTANCES] = '{0, 5, 11, 3, 14, 7, 9, 1};
   longint line_skew   [NUM_INSTANCES] = '{0, 37, 12, 90, 61, 25, 140, 73};
   longint jc3_cycle [longint];
+  int     read_latency_peak = 0;
+  int     delivery_latency_peak = 0;
+  int     ring_lag_peak = 0;
 
   // ===========================================================================
   // Line drive and lane check, every clk_core cycle
@@ -677,7 +682,31 @@ module tse_top_tb;
     end
   endfunction
 
-  task automatic finish_run(bit check_lag);
+  // The latency and lag registers clear on read, so every read of them goes
+  // through here and the run keeps the largest value of each.
+  task automatic sample_figures(output int lag);
+    logic [31:0] value;
+    axi.read(REG_READ_LATENCY, value);
+    if (value != 0 && value != READ_LATENCY)
+      plan.fail($sformatf("READ_LATENCY_MAX %0d, the read round trip is fixed at %0d",
+                          value, READ_LATENCY));
+    if (int'(value) > read_latency_peak)
+      read_latency_peak = int'(value);
+    axi.read(REG_DELIVERY_LATENCY, value);
+    if (int'(value) > delivery_latency_peak)
+      delivery_latency_peak = int'(value);
+    axi.read(REG_RING_LAG, value);
+    lag = int'(value);
+    if (lag > ring_lag_peak)
+      ring_lag_peak = lag;
+  endtask
+
+  task automatic sample_figures_quiet();
+    int lag;
+    sample_figures(lag);
+  endtask
+
+  task automatic finish_run();
     logic [31:0] value;
 
     check_progress("end of run");
@@ -691,17 +720,15 @@ module tse_top_tb;
     if (value != 0)
       plan.fail($sformatf("RING_OVERRUNS is %0d", value));
 
-    axi.read(REG_READ_LATENCY, value);
-    $display("FIGURE read_latency_cycles %0d", value);
-    if (value != READ_LATENCY)
-      plan.fail($sformatf("READ_LATENCY_MAX %0d, the read round trip is fixed at %0d",
-                          value, READ_LATENCY));
-    axi.read(REG_RING_LAG, value);
-    $display("FIGURE reorder_peak_lag_rounds %0d", value);
-    if (check_lag && value > 8)
-      plan.fail($sformatf("RING_LAG_MAX %0d rounds", value));
-    axi.read(REG_DELIVERY_LATENCY, value);
-    $display("FIGURE delivery_latency_cycles %0d", value);
+    sample_figures_quiet();
+    $display("FIGURE read_latency_cycles %0d", read_latency_peak);
+    if (read_latency_peak != READ_LATENCY)
+      plan.fail($sformatf("largest READ_LATENCY_MAX of the run %0d, the read round trip is %0d",
+                          read_latency_peak, READ_LATENCY));
+    $display("FIGURE reorder_peak_lag_rounds %0d", ring_lag_peak);
+    if (ring_lag_peak > RING_LAG_LIMIT)
+      plan.fail($sformatf("RING_LAG_MAX reached %0d rounds", ring_lag_peak));
+    $display("FIGURE delivery_latency_cycles %0d", delivery_latency_peak);
 
     for (int l = 0; l < NUM_LANES; l++)
       plan.note($sformatf("lane %0d delivered %0d words", l, lanes[l].words));
@@ -753,7 +780,7 @@ module tse_top_tb;
         plan.fail($sformatf("CH_STATUS[%0d] %08h, Cm in use should be %0d", c, value,
                             plan.cm(c, m0 + 1)));
     end
-    finish_run(1);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -823,6 +850,7 @@ module tse_top_tb;
       end
       axi.read(slice_reg(0, SL_DSK_PEAK), value);
       plan.note($sformatf("skew %0d ns: slice 0 deskew peak %0d words", points[p], value));
+      sample_figures_quiet();
       check_progress($sformatf("skew %0d ns", points[p]));
 
       if (plan.errors == errors_before && all_passed)
@@ -831,7 +859,7 @@ module tse_top_tb;
         all_passed = 0;
     end
     $display("FIGURE deskew_range_ns %0d", passed_range);
-    finish_run(0);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -846,6 +874,7 @@ module tse_top_tb;
     map = workload_map();
     bring_up(map);
     wait_cycles(1500);
+    sample_figures_quiet();
 
     // Core reset with a slice read in flight
     fork
@@ -890,7 +919,7 @@ module tse_top_tb;
     wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
     close_restart();
     wait_cycles(2000);
-    finish_run(0);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -969,7 +998,7 @@ module tse_top_tb;
     // Traffic never stopped
     read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT across rst_cfg_n");
     wait_cycles(1500);
-    finish_run(0);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1002,7 +1031,7 @@ module tse_top_tb;
     wait_cycles(1000);
     stop_instance(3, 1000);
     stop_instance(5, 10000);
-    finish_run(0);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1031,7 +1060,7 @@ module tse_top_tb;
     wait_cycles(1000);
     change_line_mode(4);
     change_line_mode(8);
-    finish_run(0);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1044,7 +1073,7 @@ module tse_top_tb;
       plan.fail($sformatf("bonding map is not as intended: %s", map.limit_fault()));
     bring_up(map);
     wait_cycles(4000);
-    finish_run(0);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1095,7 +1124,7 @@ module tse_top_tb;
     wait_cycles(4);
     if (cfg_irq)
       plan.fail("cfg_irq high after ALARM was cleared");
-    finish_run(0);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1309,6 +1338,12 @@ module tse_top_tb;
       plan.fail($sformatf("ALARM.crc_error after clears across the event: %p", pattern));
   endtask
 
+  // The generator sends aligned bytes 16 * n + offset onwards in line word
+  // n, so the first byte of a frame sits at byte 16 - offset of a word.
+  function automatic int frame_byte_position(int inst);
+    return (WORD_BYTES - line_offset[inst]) % WORD_BYTES;
+  endfunction
+
   task automatic run_registers();
     tb_map map;
     logic [31:0] value;
@@ -1339,10 +1374,9 @@ module tse_top_tb;
       plan.fail($sformatf("DESKEW_STATUS %08h while reading", value));
     for (int i = 0; i < NUM_INSTANCES; i++) begin
       axi.read(slice_reg(i, SL_STATUS), value);
-      if (value[3:0] != 4'hF || (value[7:4] != 4'(line_offset[i])
-                                 && value[7:4] != 4'((16 - line_offset[i]) % 16)))
-        plan.fail($sformatf("SL_STATUS of slice %0d is %08h, byte offset %0d", i, value,
-                            line_offset[i]));
+      if (value[3:0] != 4'hF || value[7:4] != 4'(frame_byte_position(i)))
+        plan.fail($sformatf("SL_STATUS of slice %0d is %08h, the frame starts at byte %0d of the line word",
+                            i, value, frame_byte_position(i)));
     end
     sweep_event_races(m0);
 
@@ -1361,7 +1395,158 @@ module tse_top_tb;
     if (resp != RESP_SLVERR)
       plan.fail($sformatf("PMAP write with a switch outstanding answered %0d", resp));
     read_expect(pmap_reg(6, 11), map.entry(6, 11), "PMAP after a refused write");
-    finish_run(0);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resize helpers
+  // ---------------------------------------------------------------------------
+  localparam logic [7:0]  RAMP_RP          = 8'h08;
+  localparam logic [7:0]  RAMP_BWR         = 8'h18;
+  localparam logic [31:0] BIT_RESIZE_ERROR = 32'h1 << ALARM_RESIZE_ERROR;
+  localparam logic [31:0] BIT_SWITCH_DONE  = 32'h1 << ALARM_SWITCH_DONE;
+  localparam logic [31:0] BIT_RESIZE_DONE  = 32'h1 << ALARM_RESIZE_DONE;
+  localparam int          OBSERVE_DELAY    = 150;
+  localparam int          INVALID_TPID     = 20;
+
+  // Channel state codes of CH_STATUS[19:16]
+  localparam int IDLE       = 0;
+  localparam int INC_ADD    = 1;
+  localparam int INC_READY  = 2;
+  localparam int INC_ARMED  = 3;
+  localparam int INC_WAIT   = 4;
+  localparam int INC_RAMP   = 5;
+  localparam int DEC_RAMP   = 6;
+  localparam int DEC_WAIT   = 7;
+  localparam int DEC_REMOVE = 8;
+  localparam int DEC_READY  = 9;
+  localparam int DEC_ARMED  = 10;
+
+  // Channel l on lane l in blocks of client order. Slots in the skip list
+  // stay free.
+  function automatic tb_map block_map(int size, int skip_inst [$], int skip_slot [$]);
+    tb_map map;
+    int    lane_number;
+    int    used;
+    bit    skipped;
+    map = new();
+    lane_number = 0;
+    used = 0;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        skipped = 0;
+        foreach (skip_inst[k])
+          if (skip_inst[k] == i && skip_slot[k] == s)
+            skipped = 1;
+        if (skipped)
+          continue;
+        if (used == size) begin
+          lane_number++;
+          used = 0;
+        end
+        if (lane_number < NUM_LANES) begin
+          map.assign_slot(i, s, lane_number, lane_number);
+          used++;
+        end
+      end
+    map.build();
+    return map;
+  endfunction
+
+  function automatic void expect_carrier(tb_map map, int channel_number, int inst, int slot);
+    if (map.carrier_inst[channel_number] != inst || map.carrier_slot[channel_number] != slot)
+      plan.fail($sformatf("test map: Cm slot of channel %0d is slot %0d of instance %0d, not %0d of %0d",
+                          channel_number, map.carrier_slot[channel_number],
+                          map.carrier_inst[channel_number], slot, inst));
+  endfunction
+
+  function automatic void send_control(int mf, int inst, int slot, logic [1:0] control, int tpid,
+                                       logic [7:0] ramp);
+    plan.resize_oh[plan.oh_key(inst, slot, mf)] = {control, 6'(tpid), ramp};
+  endfunction
+
+  // RP and BWR_IND go on every slot of the channel, CTRL IDLE
+  function automatic void send_ramp(int mf, tb_map map, int channel_number, logic [7:0] ramp);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (map.valid[i][s] && map.channel[i][s] == channel_number)
+          send_control(mf, i, s, CTRL_IDLE, 0, ramp);
+  endfunction
+
+  task automatic expect_state(int channel_number, int state, string when);
+    logic [31:0] value;
+    axi.read(REG_CH_STATUS + 16'(4 * channel_number), value);
+    if (value[19:16] != 4'(state))
+      plan.fail($sformatf("%s: CH_STATUS[%0d] %08h, state %0d expected", when, channel_number,
+                          value, state));
+  endtask
+
+  task automatic expect_alarm(logic [31:0] mask, logic [31:0] expected, string when);
+    read_expect_masked(REG_ALARM, mask, expected, $sformatf("ALARM %s", when));
+  endtask
+
+  task automatic expect_amap(tb_map map, int inst, int slot, string when);
+    read_expect(amap_reg(inst, slot), map.entry(inst, slot),
+                $sformatf("AMAP[%0d] %s", 32 * inst + slot, when));
+  endtask
+
+  // Checks are made just after frame f of multiframe mf starts on line 0,
+  // which leads the deskewed stream by less than 150 cycles. A report of
+  // frame f is processed after row 3 of f is read, so it shows from frame
+  // f + 2 and does not yet show at frame f.
+  task automatic wait_at(int mf, int frame_in_mf);
+    longint target;
+    longint late;
+    target = longint'(mf) * MF_FRAMES + frame_in_mf;
+    late   = line[0].position - target * FRAME_WORDS;
+    if (late > FRAME_WORDS / 4)
+      plan.fail($sformatf("check for multiframe %0d frame %0d came %0d words late", mf,
+                          frame_in_mf, late));
+    if (late < 0)
+      wait_frame(0, target, int'((-late / FRAME_WORDS + 2) * FRAME_WORDS * 2));
+    wait_cycles(OBSERVE_DELAY);
+  endtask
+
+  task automatic wait_pending_ready();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      wait_cycles(8);
+      axi.read(REG_MAP_STATUS, status);
+      polls++;
+    end while (!status[MAP_PENDING_READY] && polls < 60);
+    if (!status[MAP_PENDING_READY])
+      plan.fail($sformatf("MAP_STATUS.pending_ready not set after a commit, MAP_STATUS %08h", status));
+  endtask
+
+  task automatic wait_passed();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      axi.read(REG_MAP_STATUS, status);
+      polls++;
+    end while (!status[MAP_PASSED] && polls < 100);
+    if (!status[MAP_PASSED])
+      plan.fail($sformatf("MAP_STATUS.passed not set, MAP_STATUS %08h", status));
+  endtask
+
+  // Brings the block up on map with the pending map already committed, so
+  // that the first multiframe after alignment, START_MF + 1, can carry
+  // resize overhead. The plan must be set before the streams start.
+  task automatic bring_up_pending(tb_map map, tb_map pending);
+    configure(map);
+    axi.write(REG_IRQ_ENABLE, 32'h0);
+    start_lines(START_MF, line_skew);
+    program_map(pending);
+    commit_map(0);
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    if (plan.aligned_mf != START_MF + 1)
+      plan.fail($sformatf("delivery starts at multiframe %0d, the resize plan assumes %0d",
+                          plan.aligned_mf, START_MF + 1));
+    axi.write(REG_ALARM, 32'hFF);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1369,7 +1554,7 @@ module tse_top_tb;
   // ---------------------------------------------------------------------------
   // Near full load: channel l on lane l, in blocks of client order, with
   // lanes 1 and 2 one and two slots short and slot 4 of instances 5 and 6
-  // free for the increase.
+  // free for the increases.
   function automatic tb_map resize_base_map();
     tb_map map;
     int    sizes [NUM_LANES] = '{20, 19, 18, 20, 20, 20, 20, 20};
@@ -1395,108 +1580,375 @@ module tse_top_tb;
     return map;
   endfunction
 
-  function automatic void send_resize(int mf, tb_map map, int channel_number,
-                                      logic [7:0] slot_control [NUM_INSTANCES][NUM_SLOTS],
-                                      logic [7:0] ramp);
-    for (int i = 0; i < NUM_INSTANCES; i++)
-      for (int s = 0; s < NUM_SLOTS; s++)
-        if (slot_control[i][s] != 8'h00)
-          plan.resize_oh[plan.oh_key(i, s, mf)] = {slot_control[i][s], ramp};
-        else if (map.valid[i][s] && map.channel[i][s] == channel_number)
-          plan.resize_oh[plan.oh_key(i, s, mf)] = {8'h00, ramp};
-  endfunction
-
-  task automatic expect_state(int channel_number, int state, string when);
-    logic [31:0] value;
-    axi.read(REG_CH_STATUS + 16'(4 * channel_number), value);
-    if (value[19:16] != 4'(state))
-      plan.fail($sformatf("%s: CH_STATUS[%0d] %08h, state %0d expected", when, channel_number,
-                          value, state));
-  endtask
-
-  // An increase of channel 2 by slot 4 of instances 5 and 6, sent as ADD,
-  // NORM and a ramp. The same pending map moves slot 0 of instance 0 from
-  // lane 0 to lane 1, and a common full-rate burst before the switch makes
-  // the lanes lag, so that lane 0 must still deliver the old words of that
-  // slot after the switch.
+  // Channels 1 and 2 gain slot 4 of instances 5 and 6, and channel 6 gives
+  // up slot 15 of instances 0 and 1, ahead of its Cm slot (17, instance 2).
+  // One pending map holds all three, so the transmitter sends their NORM in
+  // one multiframe and one switch serves them. The same map moves slot 0 of
+  // instance 0 from lane 0 to lane 2, and a common full-rate burst before
+  // the switch makes the lanes lag, so that lane 0 must still deliver the
+  // old words of that slot after the switch.
   task automatic run_resize();
     tb_map       old_map;
     tb_map       new_map;
-    logic [7:0]  control [NUM_INSTANCES][NUM_SLOTS];
+    tb_map       next_map;
     logic [31:0] value;
     int          m0;
-    int          grow;
+    int          lag;
+    int          grow [2] = '{1, 2};
+    int          shrink;
 
-    grow = 2;
+    shrink  = 6;
+    m0      = START_MF + 1;
     old_map = resize_base_map();
-    bring_up(old_map);
-    m0 = plan.aligned_mf;
-
     new_map = old_map.copy();
-    new_map.assign_slot(5, 4, 2, grow);
-    new_map.assign_slot(6, 4, 2, grow);
-    new_map.assign_slot(0, 0, 1, 0);
+    new_map.assign_slot(5, 4, 1, grow[0]);
+    new_map.assign_slot(6, 4, 2, grow[1]);
+    new_map.assign_slot(0, 0, 2, 0);
+    new_map.free_slot(0, 15);
+    new_map.free_slot(1, 15);
     new_map.build();
     if (new_map.limit_fault() != "")
       plan.fail($sformatf("resize map breaks a limit: %s", new_map.limit_fault()));
-    program_map(new_map);
-    commit_map(0);
+    expect_carrier(new_map, grow[0], 0, 5);
+    expect_carrier(new_map, grow[1], 2, 7);
+    expect_carrier(old_map, shrink, 2, 17);
+    expect_carrier(new_map, shrink, 2, 17);
 
-    // Transmitter: ADD in m0 + 1, NORM in m0 + 2, ramp in m0 + 3, then idle
-    foreach (control[i, s])
-      control[i][s] = 8'h00;
-    control[5][4] = {CTRL_ADD, 6'(grow)};
-    control[6][4] = {CTRL_ADD, 6'(grow)};
-    send_resize(m0 + 1, old_map, grow, control, 8'h08);
-    control[5][4] = {CTRL_NORM, 6'(grow)};
-    control[6][4] = {CTRL_NORM, 6'(grow)};
-    send_resize(m0 + 2, old_map, grow, control, 8'h08);
-    foreach (control[i, s])
-      control[i][s] = 8'h00;
-    send_resize(m0 + 3, new_map, grow, control, 8'h18);
-    plan.cm_override[plan.key(grow, m0 + 4)] = plan.cm_base[grow] + 23;
-    plan.set_map(new_map, m0 + 3);
+    // Decrease of channel 6: ramp down, ramp ended, REMOVE, NORM
+    send_ramp(m0, old_map, shrink, RAMP_BWR);
+    plan.cm_override[plan.key(shrink, m0 + 1)] = plan.cm_base[shrink] - 31;
+    for (int m = m0 + 1; m <= m0 + 3; m++)
+      send_ramp(m, old_map, shrink, RAMP_RP);
+    for (int i = 0; i < 2; i++) begin
+      send_control(m0 + 2, i, 15, CTRL_REMOVE, shrink, RAMP_RP);
+      send_control(m0 + 3, i, 15, CTRL_NORM, shrink, RAMP_RP);
+    end
 
-    wait_frame(0, longint'(m0 + 1) * MF_FRAMES + 8, 30 * FRAME_WORDS * 2);
-    expect_state(grow, 1, "ADD sent");
-    wait_frame(0, longint'(m0 + 2) * MF_FRAMES + 8, 22 * FRAME_WORDS * 2);
-    expect_state(grow, 3, "NORM sent");
-    read_expect_masked(amap_reg(5, 4), 32'hFFFF, 32'h0, "AMAP of an added slot before the switch");
+    // Increase of channels 1 and 2: ADD twice, NORM, ramp up
+    foreach (grow[g]) begin
+      for (int m = m0 + 1; m <= m0 + 3; m++)
+        send_ramp(m, old_map, grow[g], RAMP_RP);
+      send_control(m0 + 1, 5 + g, 4, CTRL_ADD, grow[g], RAMP_RP);
+      send_control(m0 + 2, 5 + g, 4, CTRL_ADD, grow[g], RAMP_RP);
+      send_control(m0 + 3, 5 + g, 4, CTRL_NORM, grow[g], RAMP_RP);
+      send_ramp(m0 + 4, new_map, grow[g], RAMP_BWR);
+      plan.cm_override[plan.key(grow[g], m0 + 5)] = plan.cm_base[grow[g]] + 3 + g;
+    end
 
-    // Lag before the switch
-    wait_frame(0, longint'(m0 + 2) * MF_FRAMES + 19, 30 * FRAME_WORDS * 2);
-    axi.read(REG_RING_LAG, value);
+    // Stray ramps after the switch, with no map committed. Channel 0 has no
+    // changed slot. Channel 1 is X4: the pending copy still holds the map
+    // without its added slot, so its stray ramp looks like a decrease.
+    send_ramp(m0 + 4, new_map, 0, RAMP_BWR);
+    send_ramp(m0 + 6, new_map, grow[0], RAMP_BWR);
+
+    plan.set_map(old_map, 0);
+    plan.set_map(new_map, m0 + 4);
+    plan.start_cm(START_MF);
+    bring_up_pending(old_map, new_map);
+
+    // Ramp down, then ADD
+    wait_at(m0, 19);
+    expect_state(shrink, DEC_RAMP, "ramp down sent");
+    expect_state(grow[0], IDLE, "before ADD");
+    wait_at(m0 + 1, 6);
+    expect_state(grow[0], INC_ADD, "ADD sent");
+    expect_state(grow[1], INC_ADD, "ADD sent");
+    expect_state(shrink, DEC_RAMP, "ramp down still sent");
+    wait_at(m0 + 1, 19);
+    expect_state(shrink, DEC_WAIT, "ramp ended");
+
+    // REMOVE, then NORM on every changed channel
+    wait_at(m0 + 2, 2);
+    expect_state(grow[0], INC_READY, "ADD seen for a multiframe");
+    expect_state(grow[1], INC_READY, "ADD seen for a multiframe");
+    expect_state(shrink, DEC_WAIT, "before REMOVE");
+    wait_at(m0 + 2, 17);
+    expect_state(shrink, DEC_REMOVE, "REMOVE sent");
+    wait_at(m0 + 3, 2);
+    expect_state(shrink, DEC_READY, "REMOVE seen for a multiframe");
+    expect_state(grow[0], INC_READY, "ADD seen for two multiframes");
+    wait_at(m0 + 3, 6);
+    expect_state(grow[0], INC_ARMED, "NORM sent");
+    expect_state(grow[1], INC_ARMED, "NORM sent");
+    wait_at(m0 + 3, 17);
+    expect_state(shrink, DEC_ARMED, "NORM sent");
+    expect_amap(old_map, 5, 4, "before the switch");
+    expect_amap(old_map, 0, 15, "before the switch");
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, 32'h0, "before the switch");
+    sample_figures_quiet();
+
     // This burst is far beyond the framer bound of the interface
     // specification, section 4.5, because a burst within it leaves a lag of
     // under one round.
+    wait_at(m0 + 3, 19);
     for (int i = 0; i < NUM_INSTANCES; i++)
       line[i].full_rate = 1;
     wait_cycles(500);
     for (int i = 0; i < NUM_INSTANCES; i++)
       line[i].full_rate = 0;
-    wait_frame(0, longint'(m0 + 3) * MF_FRAMES + 2, 4 * FRAME_WORDS * 2);
-    axi.read(REG_RING_LAG, value);
-    plan.note($sformatf("largest ring lag around the switch: %0d rounds", value));
-    if (value < 3)
-      plan.fail($sformatf("the lanes lagged only %0d rounds at the switch", value));
-    read_expect_masked(REG_ALARM, 32'h1 << ALARM_SWITCH_DONE, 32'h1 << ALARM_SWITCH_DONE,
-                       "ALARM.switch_done after the resize switch");
-    read_expect(amap_reg(5, 4), new_map.entry(5, 4), "AMAP of an added slot after the switch");
-    read_expect(amap_reg(0, 0), new_map.entry(0, 0), "AMAP of the moved slot after the switch");
 
-    wait_frame(0, longint'(m0 + 3) * MF_FRAMES + 8, 8 * FRAME_WORDS * 2);
-    expect_state(grow, 5, "ramp sent");
-    wait_frame(0, longint'(m0 + 4) * MF_FRAMES + 8, 22 * FRAME_WORDS * 2);
-    expect_state(grow, 0, "ramp ended");
-    read_expect_masked(REG_ALARM, 32'h1 << ALARM_RESIZE_DONE, 32'h1 << ALARM_RESIZE_DONE,
-                       "ALARM.resize_done");
-    read_expect_masked(REG_ALARM, 32'h1 << ALARM_RESIZE_ERROR, 32'h0, "ALARM.resize_error");
-    axi.read(REG_CH_STATUS + 16'(4 * grow), value);
-    if (value[9:0] != 10'(plan.cm(grow, m0 + 4)))
-      plan.fail($sformatf("CH_STATUS[%0d] %08h after the ramp, Cm %0d expected", grow, value,
-                          plan.cm(grow, m0 + 4)));
-    wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS + 400, 8 * FRAME_WORDS * 2);
-    finish_run(0);
+    // One switch for all three channels
+    wait_at(m0 + 4, 1);
+    sample_figures(lag);
+    plan.note($sformatf("largest ring lag around the switch: %0d rounds", lag));
+    if (lag < 3)
+      plan.fail($sformatf("the lanes lagged only %0d rounds at the switch", lag));
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE | BIT_RESIZE_DONE,
+                 BIT_SWITCH_DONE | BIT_RESIZE_DONE, "after the switch");
+    axi.write(REG_ALARM, BIT_SWITCH_DONE | BIT_RESIZE_DONE);
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_PENDING_READY, 32'h0,
+                       "MAP_STATUS.pending_ready after the switch");
+    expect_state(shrink, IDLE, "decrease switched");
+    expect_state(grow[0], INC_WAIT, "increase switched");
+    expect_state(grow[1], INC_WAIT, "increase switched");
+    expect_amap(new_map, 5, 4, "after the switch");
+    expect_amap(new_map, 6, 4, "after the switch");
+    expect_amap(new_map, 0, 0, "after the switch");
+    expect_amap(new_map, 0, 15, "after the switch");
+    expect_amap(new_map, 1, 15, "after the switch");
+
+    // A force without a committed map is ignored. The pending copy now holds
+    // the old map, which a wrong switch would bring back.
+    axi.write(REG_MAP_CONTROL, 32'h2);
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_SWITCH_PENDING, 32'h0,
+                       "MAP_STATUS.switch_pending after a force with pending_ready low");
+
+    // Stray ramp on channel 0
+    wait_at(m0 + 4, 4);
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "after a stray BWR_IND on channel 0");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
+    expect_state(0, IDLE, "stray BWR_IND");
+    expect_state(grow[0], INC_WAIT, "after a stray BWR_IND on another channel");
+
+    // The next map is written as changes to the pending copy, which holds
+    // the map that was active before the switch. It moves slot 0 of
+    // instance 0 back to lane 0 and is not committed, so pending_ready stays
+    // low for X4.
+    next_map = new_map.copy();
+    next_map.assign_slot(0, 0, 0, 0);
+    next_map.build();
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (next_map.entry(i, s) != old_map.entry(i, s) || (i == 0 && s == 0))
+          read_expect(pmap_reg(i, s), old_map.entry(i, s),
+                      $sformatf("PMAP[%0d] after the switch", 32 * i + s));
+    wait_passed();
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (next_map.entry(i, s) != old_map.entry(i, s))
+          axi.write(pmap_reg(i, s), next_map.entry(i, s));
+
+    // PMAP writes leave INC_WAIT and INC_RAMP alone
+    wait_at(m0 + 4, 9);
+    expect_state(grow[0], INC_RAMP, "ramp up sent");
+    expect_state(grow[1], INC_RAMP, "ramp up sent");
+    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after PMAP writes during the ramp");
+
+    // No switch at the next boundary from the ignored force
+    wait_at(m0 + 5, 1);
+    expect_alarm(BIT_SWITCH_DONE, 32'h0, "a multiframe after the ignored force");
+    expect_amap(new_map, 0, 0, "a multiframe after the ignored force");
+
+    // Each increase completes at its own Cm slot
+    wait_at(m0 + 5, 7);
+    expect_alarm(BIT_RESIZE_DONE, BIT_RESIZE_DONE, "after the ramp of channel 1");
+    axi.write(REG_ALARM, BIT_RESIZE_DONE);
+    expect_state(grow[0], IDLE, "ramp ended");
+    expect_state(grow[1], INC_RAMP, "ramp ending after its Cm slot");
+    wait_at(m0 + 5, 9);
+    expect_alarm(BIT_RESIZE_DONE | BIT_RESIZE_ERROR, BIT_RESIZE_DONE, "after the ramp of channel 2");
+    axi.write(REG_ALARM, BIT_RESIZE_DONE);
+    expect_state(grow[1], IDLE, "ramp ended");
+    foreach (grow[g]) begin
+      axi.read(REG_CH_STATUS + 16'(4 * grow[g]), value);
+      if (value[9:0] != 10'(plan.cm(grow[g], m0 + 5)))
+        plan.fail($sformatf("CH_STATUS[%0d] %08h after the ramp, Cm %0d expected", grow[g], value,
+                            plan.cm(grow[g], m0 + 5)));
+    end
+    axi.read(REG_CH_STATUS + 16'(4 * shrink), value);
+    if (value[9:0] != 10'(plan.cm(shrink, m0 + 5)))
+      plan.fail($sformatf("CH_STATUS[%0d] %08h after the decrease, Cm %0d expected", shrink, value,
+                          plan.cm(shrink, m0 + 5)));
+
+    // X4: stray ramp on channel 1 in IDLE, without a new commit
+    wait_at(m0 + 6, 7);
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_RESIZE_ERROR, "X4, stray BWR_IND on channel 1");
+    expect_state(grow[0], IDLE, "X4, stray BWR_IND");
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_PENDING_READY, 32'h0,
+                       "MAP_STATUS.pending_ready with PMAP written and not committed");
+    expect_amap(new_map, 5, 4, "X4, stray BWR_IND");
+    wait_lanes_at(longint'(m0 + 6) * MF_ROUNDS + 340, 4 * FRAME_WORDS * 2);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resize_errors
+  // ---------------------------------------------------------------------------
+  // Channel l on lane l, 18 slots each, with six slots free for additions.
+  // One pending map holds every case below, none of which may switch:
+  //
+  //   channel 1  X1, REMOVE of slot 3 in the multiframe after the ramp down
+  //   channel 3  X2, NORM a multiframe before that of channel 2
+  //   channel 2  X2, NORM a multiframe after that of channel 3
+  //   channel 5  X3, takes slot 10 of instance 0 from channel 4
+  //   channel 6  X5, NORM on one of its two added slots
+  //   channel 7  REMOVE on its added slot in INC_READY
+  //   channel 0  NORM with TPID 20 on its added slot in INC_READY
+  function automatic tb_map error_base_map();
+    return block_map(18, '{7, 7, 6, 7, 7, 7}, '{7, 8, 11, 11, 13, 15});
+  endfunction
+
+  task automatic run_resize_errors();
+    tb_map       base_map;
+    tb_map       pending_map;
+    logic [31:0] value;
+    int          m0;
+    int          added_inst [6] = '{7, 7, 6, 7, 7, 7};
+    int          added_slot [6] = '{7, 8, 11, 11, 13, 15};
+    int          added_to [6]   = '{3, 2, 6, 6, 7, 0};
+
+    m0       = START_MF + 1;
+    base_map = error_base_map();
+    pending_map = base_map.copy();
+    foreach (added_inst[k])
+      pending_map.assign_slot(added_inst[k], added_slot[k], added_to[k], added_to[k]);
+    pending_map.assign_slot(0, 10, 5, 5);
+    pending_map.free_slot(0, 3);
+    pending_map.free_slot(1, 3);
+    pending_map.build();
+    if (pending_map.limit_fault() != "")
+      plan.fail($sformatf("error map breaks a limit: %s", pending_map.limit_fault()));
+    expect_carrier(base_map, 1, 3, 4);
+    expect_carrier(base_map, 4, 3, 11);
+
+    // Every changed channel carries RP 1 from the first multiframe
+    for (int m = m0; m <= m0 + 2; m++)
+      foreach (added_to[k])
+        send_ramp(m, base_map, added_to[k], RAMP_RP);
+
+    // X1: ramp down, then REMOVE at once
+    send_ramp(m0, base_map, 1, RAMP_BWR);
+    plan.cm_override[plan.key(1, m0 + 1)] = plan.cm_base[1] - 20;
+    send_ramp(m0 + 1, base_map, 1, RAMP_RP);
+    send_ramp(m0 + 2, base_map, 1, RAMP_RP);
+    send_control(m0 + 1, 0, 3, CTRL_REMOVE, 1, RAMP_RP);
+    send_control(m0 + 1, 1, 3, CTRL_REMOVE, 1, RAMP_RP);
+
+    // ADD on every added slot
+    foreach (added_inst[k])
+      send_control(m0, added_inst[k], added_slot[k], CTRL_ADD, added_to[k], RAMP_RP);
+    send_control(m0, 0, 10, CTRL_ADD, 5, RAMP_RP);
+
+    // Second multiframe
+    send_control(m0 + 1, 7, 7, CTRL_NORM, 3, RAMP_RP);
+    send_control(m0 + 1, 7, 8, CTRL_ADD, 2, RAMP_RP);
+    send_control(m0 + 1, 0, 10, CTRL_NORM, 5, RAMP_RP);
+    send_control(m0 + 1, 6, 11, CTRL_NORM, 6, RAMP_RP);
+    send_control(m0 + 1, 7, 11, CTRL_IDLE, 0, RAMP_RP);
+    send_control(m0 + 1, 7, 13, CTRL_REMOVE, 7, RAMP_RP);
+    send_control(m0 + 1, 7, 15, CTRL_NORM, INVALID_TPID, RAMP_RP);
+
+    // Third multiframe
+    send_control(m0 + 2, 7, 8, CTRL_NORM, 2, RAMP_RP);
+
+    plan.set_map(base_map, 0);
+    plan.start_cm(START_MF);
+
+    // A force written while the commit is still being checked is ignored,
+    // even with common reading stopped, where a force acts at once.
+    program_cm_init();
+    program_map(base_map);
+    axi.write(REG_MAP_CONTROL, 32'h1);
+    axi.write(REG_MAP_CONTROL, 32'h2);
+    axi.read(REG_MAP_STATUS, value);
+    if (value[MAP_PENDING_READY])
+      plan.fail($sformatf("MAP_STATUS %08h two accesses after a commit, so the force probe shows nothing",
+                          value));
+    wait_pending_ready();
+    expect_amap(active_map, 3, 9, "after a force written before pending_ready");
+    expect_alarm(BIT_SWITCH_DONE, 32'h0, "after a force written before pending_ready");
+    force_map(base_map);
+    active_map = base_map;
+    axi.write(REG_IRQ_ENABLE, 32'h0);
+    start_lines(START_MF, line_skew);
+    program_map(pending_map);
+    commit_map(0);
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    if (plan.aligned_mf != m0)
+      plan.fail($sformatf("delivery starts at multiframe %0d, the resize plan assumes %0d",
+                          plan.aligned_mf, m0));
+    axi.write(REG_ALARM, 32'hFF);
+
+    // First multiframe: ramp down and ADD
+    wait_at(m0, 17);
+    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after ramp down and ADD");
+    expect_state(1, DEC_RAMP, "ramp down sent");
+    foreach (added_to[k])
+      expect_state(added_to[k], INC_ADD, "ADD sent");
+    expect_state(5, INC_ADD, "ADD sent on a slot of channel 4");
+    expect_state(4, IDLE, "its slot taken by channel 5");
+
+    // Second multiframe
+    wait_at(m0 + 1, 2);
+    foreach (added_to[k])
+      expect_state(added_to[k], INC_READY, "ADD seen for a multiframe");
+    expect_state(5, INC_READY, "ADD seen for a multiframe");
+    expect_state(1, DEC_RAMP, "before REMOVE");
+    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after the first boundary");
+
+    wait_at(m0 + 1, 5);
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "X1, REMOVE in DEC_RAMP");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
+    expect_state(1, IDLE, "X1, REMOVE in DEC_RAMP");
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_PENDING_READY, 32'h1 << MAP_PENDING_READY,
+                       "MAP_STATUS.pending_ready after a resize error");
+
+    wait_at(m0 + 1, 13);
+    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after legal NORM, ADD and partial NORM");
+    expect_state(3, INC_ARMED, "X2, first NORM");
+    expect_state(2, INC_READY, "X2, ADD again");
+    expect_state(5, INC_ARMED, "X3, NORM");
+    expect_state(6, INC_READY, "X5, NORM on one of two slots");
+    expect_state(7, INC_READY, "before REMOVE on an added slot");
+    expect_state(0, INC_READY, "before TPID 20");
+
+    wait_at(m0 + 1, 15);
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "REMOVE in INC_READY");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
+    expect_state(7, IDLE, "REMOVE in INC_READY");
+    expect_state(0, INC_READY, "before TPID 20");
+
+    wait_at(m0 + 1, 17);
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "TPID 20 on a slot added to channel 0");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
+    expect_state(0, IDLE, "TPID 20 on its added slot");
+
+    // Second boundary: X5 fails its marks, and the armed channels are refused
+    wait_at(m0 + 2, 2);
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_RESIZE_ERROR, "after the second boundary");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
+    expect_state(6, IDLE, "X5, NORM on one of two slots");
+    expect_state(3, IDLE, "X2, armed alone");
+    expect_state(5, IDLE, "X3, armed while channel 4 is not");
+    expect_state(2, INC_READY, "X2, ADD again");
+    for (int k = 0; k < 2; k++)
+      expect_amap(base_map, added_inst[k], added_slot[k], "after refused NORM");
+    expect_amap(base_map, 0, 10, "X3, slot kept by channel 4");
+
+    // Third boundary: channel 2 armed alone
+    wait_at(m0 + 2, 10);
+    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after the late NORM");
+    expect_state(2, INC_ARMED, "X2, late NORM");
+    wait_at(m0 + 3, 2);
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_RESIZE_ERROR, "after the third boundary");
+    expect_state(2, IDLE, "X2, armed alone");
+    foreach (added_inst[k])
+      expect_amap(base_map, added_inst[k], added_slot[k], "at the end");
+    expect_amap(base_map, 0, 10, "at the end");
+    expect_amap(base_map, 0, 3, "at the end");
+    expect_amap(base_map, 1, 3, "at the end");
+    finish_run();
   endtask
 
   // ===========================================================================
@@ -1543,13 +1995,14 @@ module tse_top_tb;
       "reset_cfg":     run_reset_cfg();
       "instance_stop": run_instance_stop();
       "resize":        run_resize();
+      "resize_errors": run_resize_errors();
       "bonding":       run_bonding();
       "crc_errors":    run_crc_errors();
       "line_mode":     run_line_mode();
       "registers":     run_registers();
       default: begin
         plan.fail($sformatf("unknown run %s", test));
-        finish_run(0);
+        finish_run();
       end
     endcase
   end
