@@ -221,7 +221,7 @@ the block, and the others are not checked.
 +----------------------------------------------------------+----------------------+
 | A valid slot belongs to an enabled instance              | Not checked          |
 +----------------------------------------------------------+----------------------+
-| A channel number is below ``NUM_CHANNELS``               | Not checked          |
+| A channel number is below ``NUM_CHANNELS``               | Checked at commit    |
 +----------------------------------------------------------+----------------------+
 | A lane carries at most 20 slots                          | Checked at commit    |
 +----------------------------------------------------------+----------------------+

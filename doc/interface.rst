@@ -12,7 +12,7 @@ Barreleye-TSE receives one ODUC8 line as eight 100G instances on eight
 registers of both levels, ``tse_top`` and the partition ``tse_slice``. Every
 number that a testbench needs is stated here once.
 
-``NUM_CHANNELS`` is a parameter of ``tse_top`` (default 16, accepted 8 to 32).
+``NUM_CHANNELS`` is a parameter of ``tse_top`` (default 8, accepted 8 to 32).
 ``CHANNEL_BITS`` is ``$clog2(NUM_CHANNELS)``. Constants shared by the RTL stand
 in ``tse_pkg``.
 
@@ -385,6 +385,7 @@ the top checks when the map is committed:
 
 * a lane carries at most 20 slots;
 * a lane carries at most ``NUM_CHANNELS / 4`` channels;
+* a valid entry names a channel below ``NUM_CHANNELS``;
 * a channel that is valid has its slots on lanes that each carry it in client
   order.
 
@@ -485,6 +486,9 @@ Address     Name                      Kind  Reset        Fields
 0x0800+4k   ``AMAP[k]``               RO    0            Active map, as PMAP
 0x4000+     Slice windows             --    --           Slice i at 0x4000 + 0x400 * i
 ==========  ========================  ====  ===========  ===========================================
+
+``CH_CM_INIT[c]`` and ``CH_STATUS[c]`` exist for c below ``NUM_CHANNELS``.
+Higher channel addresses are outside the map.
 
 ``cfg_irq`` is high while any bit of ``ALARM`` with its ``IRQ_ENABLE`` bit set
 is high.

@@ -6,7 +6,10 @@ Barreleye-TSE top-level testbench
 ===========
 
 The top-level testbench ``tse_top_tb`` instantiates ``tse_top`` as ``dut``
-with its default parameters and drives it only through its ports. It was
+with its default parameters and drives it only through its ports. It is built
+for ``NUM_CHANNELS`` of 8, held as ``CHANNELS`` in ``tse_tb_pkg``, which must
+equal the default of ``tse_top``. A run fails at its start when the width of
+``lane0_channel`` does not match. It was
 written from the Barreleye-TSE interface specification, the shared constants
 in ``tse_pkg`` and the Barreleye-TSE resize control document. It uses no DPI,
 writes no files and reads no inputs other than its plusargs.
@@ -104,10 +107,12 @@ Each run is one plusargs entry. The runs are listed below.
 Run                 Plusargs                 What it checks
 ==================  =======================  ==========================================================
 Workload            ``+test=workload``       Eight instances at 822.3 words per 1,000 cycles, 160
-                                             slots in 16 channels of unequal size placed at random,
-                                             20 slots on every lane. A whole multiframe and the next
-                                             120 rounds, with every channel's Cm changed at the
-                                             boundary. ``CH_STATUS`` shows the new Cm
+                                             slots in 8 channels of unequal size placed at random,
+                                             20 slots and at most two channels on every lane, and
+                                             channels 0, 4, 6 and 7 on two lanes each. A whole
+                                             multiframe and the next 120 rounds, with every
+                                             channel's Cm changed at the boundary. ``CH_STATUS``
+                                             shows the new Cm
 Skew sweep          ``+test=skew_sweep``     Skew of 200, 240, 250 and 262 ns spread over the
                                              instances, each point after ``LINE_CONFIG`` 0 then 8.
                                              The earliest instance runs 16 words ahead and the latest
@@ -130,7 +135,7 @@ Resize              ``+test=resize``         Channels 1 and 2 each gain a slot a
                                              A force with ``pending_ready`` low, a stray ramp and X4
                                              afterwards (section 4.1)
 Bonding             ``+test=bonding``        A 30-slot channel on two lanes, a 45-slot channel on
-                                             three, and unequal channels sharing lanes
+                                             three, and unequal channels sharing lanes 1, 4 and 6
 CRC errors          ``+test=crc_errors``     Broken Cm reports of three channels in the multiframe
                                              of a Cm change: those keep their Cm, the rest change.
                                              ``SL_CRC_ERRORS``, ``SL_ALARM``, ``ALARM``, ``cfg_irq``
@@ -140,23 +145,32 @@ Line mode           ``+test=line_mode``      ``LINE_CONFIG`` 8, 4, 8 in traffic,
                                              ``SL_STATUS.enabled``
 Registers           ``+test=registers``      ID and reset values, wstrb, unmapped read and write,
                                              read-only writes, ``PMAP`` mirror and refused
-                                             ``SL_PMAP``, write and read in one cycle, commits that
-                                             break each limit, ``SL_STATUS`` with the exact byte
+                                             ``SL_PMAP``, write and read in one cycle,
+                                             ``CH_CM_INIT[8]`` and ``CH_STATUS[8]`` outside the map,
+                                             commits that break each limit, a slot of channel 8
+                                             refused and one of channel 7 accepted at commit,
+                                             ``SL_STATUS`` with the exact byte
                                              offset, ``SL_PT``, ``SL_MSI``, ``PMAP`` refused while a
                                              forced switch is pending, and the clear-on-read and
                                              write-one-to-clear sweeps
 Resize errors       ``+test=resize_errors``  X1 without step 2, X2 with NORM a multiframe apart, X3,
-                                             X5, REMOVE in ``INC_READY`` and TPID 20, all in one
+                                             X5, REMOVE in ``INC_READY`` and TPID 8, all in one
                                              pending map that must never switch, and a force written
                                              before a commit check ends (section 4.1)
 ==================  =======================  ==========================================================
 
 The clear-on-read and write-one-to-clear cases of the interface specification,
 section 9.1, are tested by sweeping the access across the Cm report event of
-slice 7 in steps of one ``clk_cfg`` cycle, one frame per step. The run checks
-that ``SL_CRC_ERRORS`` loses no event over seven frames and that
+slice 7, one report per step. The registers run uses a map in which channel c
+holds slots 4 + 2c and 5 + 2c of every instance, so slice 7 carries a report
+with a broken CRC in every odd frame from 5 to 19, and the sweep takes the
+reports of two multiframes. The run checks that ``SL_CRC_ERRORS``, read in
+steps of one ``clk_cfg`` cycle, loses no event over seven reports, and that
 ``ALARM.crc_error``, read after each clear, changes exactly once over nine
-frames.
+reports. The clear moves by three ``clk_cfg`` cycles per step, because the
+event moves by up to 4 cycles against the line from report to report with the
+deskew read rhythm, and steps of one ``clk_cfg`` cycle gave a pattern with
+three edges on a correct sequence.
 
 4.1 Resize tests
 ----------------
@@ -218,7 +232,7 @@ X3                5        ADD and NORM on slot 10 of instance 0,      Refused a
 X5                6        ADD on slot 11 of instances 6 and 7, then   ``INC_READY`` until the boundary of
                            NORM on instance 6 alone                    m0 + 1, then error
 Unexpected CTRL   7        REMOVE on its added slot in ``INC_READY``   Error at the report
-Invalid TPID      0        NORM with TPID 20 on its added slot in      Error for the slot's pending owner
+Invalid TPID      0        NORM with TPID 8 on its added slot in       Error for the slot's pending owner
                            ``INC_READY``
 ================  =======  ==========================================  ===========================================
 
@@ -236,9 +250,9 @@ increases and the decrease.
 4.2 Faults that the resize tests catch
 --------------------------------------
 
-Each receiver fault below was put into a scratch copy of the RTL, selected by
-a plusarg, and the run named failed on it. The copies are not kept. The
-unchanged RTL passed the same build.
+Each receiver fault below was put into a scratch copy of the RTL with
+``NUM_CHANNELS`` of 8, selected by a plusarg, and the run named failed on it.
+The copies are not kept. The unchanged RTL passed the same build.
 
 +------------------------------------------+-----------------+--------------------------------------------+
 | Fault                                    | Run             | First failing check                        |
@@ -252,13 +266,14 @@ unchanged RTL passed the same build.
 +------------------------------------------+-----------------+--------------------------------------------+
 | REMOVE taken in ``DEC_RAMP``             | Resize errors   | X1: no ``resize_error``                    |
 +------------------------------------------+-----------------+--------------------------------------------+
-| TPID of 16 or more taken as a channel    | Resize errors   | Channel 0 armed instead of ``IDLE``        |
+| TPID of 8 or more taken as a channel     | Resize errors   | TPID 8: no ``resize_error``                |
 +------------------------------------------+-----------------+--------------------------------------------+
 | A ``PMAP`` write or a switch also ends   | Resize          | ``resize_error`` at the switch             |
 | ``INC_WAIT`` and ``INC_RAMP``            |                 |                                            |
 +------------------------------------------+-----------------+--------------------------------------------+
-| Force held until ``pending_ready`` rises | Resize errors   | ``pending_ready`` cleared and ``AMAP``     |
-|                                          |                 | switched by the early force                |
+| Force held until ``pending_ready`` rises | Resize errors   | ``pending_ready`` not set after the        |
+|                                          |                 | commit, ``AMAP`` switched by the early     |
+|                                          |                 | force                                      |
 +------------------------------------------+-----------------+--------------------------------------------+
 | Force taken without ``pending_ready``    | Resize, resize  | ``switch_pending`` set by the force after  |
 |                                          | errors          | the switch, ``AMAP`` switched by the early |
@@ -267,19 +282,25 @@ unchanged RTL passed the same build.
 | ``SL_STATUS[7:4]`` as 16 less the        | Registers       | Byte offset of slices 1 to 7               |
 | position                                 |                 |                                            |
 +------------------------------------------+-----------------+--------------------------------------------+
+| No channel range check at commit         | Registers       | ``MAP_STATUS.error`` low after the commit  |
+|                                          |                 | of a slot of channel 8                     |
++------------------------------------------+-----------------+--------------------------------------------+
+| Channel registers decoded past channel 7 | Registers       | Write to ``CH_CM_INIT[8]`` answered OKAY   |
++------------------------------------------+-----------------+--------------------------------------------+
 
 5 Figures
 =========
 
 The figures that the runs print are listed below with the values of one pass
-of all eleven runs on the RTL in Verilator 5.046, run one after another. Two
-such passes on a shared machine took 33 s and 36 s together. Each run prints the largest value of every read of the
+of all eleven runs on the RTL with ``NUM_CHANNELS`` of 8 in Verilator 5.046,
+run one after another. Two such passes on a shared machine took 31 s and 29 s
+together. Each run prints the largest value of every read of the
 clear-on-read register behind the figure, because each read clears it.
 
 ===================================  =================  =========  ===========
 Figure                               Run                Value      Limit
 ===================================  =================  =========  ===========
-``interchange_words_per_kcycle``     Workload           6,550.9    6,540 min
+``interchange_words_per_kcycle``     Workload           6,551.0    6,540 min
 ``read_latency_cycles``              Every run          5          8 max
 ``reorder_peak_lag_rounds``          Every run          1 to 3     8 max
 ``delivery_latency_cycles``          Every run          12 to 17   none
@@ -305,7 +326,7 @@ The cases below are not covered or are covered only in part:
   placed within a frame.
 * Not tested: a restart of alignment or a forced switch during a resize, a
   ``PMAP`` write in states 1 to 3 or 6 to 10, a forced and a resize switch at
-  one boundary, BWR_IND 1 with RP 0, and a TPID of 16 or more on an active
+  one boundary, BWR_IND 1 with RP 0, and a TPID of 8 or more on an active
   slot or on a slot with no owner.
 * M1 of the resize control document, section 10, is not covered as written.
   The workload run changes Cm at one boundary only, and its maps keep every

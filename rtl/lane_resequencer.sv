@@ -5,7 +5,7 @@
 module lane_resequencer
   import tse_pkg::*;
 #(
-  parameter int NUM_CHANNELS = 16,
+  parameter int NUM_CHANNELS = 8,
   parameter int CHANNEL_BITS = $clog2(NUM_CHANNELS),
   parameter int CONTEXTS     = NUM_CHANNELS / 4,
   parameter int CONTEXT_BITS = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1,

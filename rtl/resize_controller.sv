@@ -5,7 +5,7 @@
 module resize_controller
   import tse_pkg::*;
 #(
-  parameter int NUM_CHANNELS = 16,
+  parameter int NUM_CHANNELS = 8,
   parameter int CHANNEL_BITS = $clog2(NUM_CHANNELS)
 ) (
   input  logic                                                       clk_core,

@@ -11,7 +11,9 @@ package tse_tb_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int CHANNELS       = 16;
+  // Must equal NUM_CHANNELS of tse_top, which the testbench does not
+  // override.
+  localparam int CHANNELS       = 8;
   localparam int CHANNEL_BITS   = $clog2(CHANNELS);
   localparam int LANE_CHANNELS  = CHANNELS / 4;
   localparam int PAYLOAD_WORDS  = ROW_WORDS - 1;

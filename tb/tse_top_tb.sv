@@ -327,17 +327,19 @@ module tse_top_tb;
   // ===========================================================================
   // Maps
   // ===========================================================================
-  // Full load: 160 slots, 16 channels of unequal sizes, 20 slots on every
-  // lane and at most four channels per lane, placed at random.
-  function automatic tb_map workload_map();
+  // Channel c takes sizes[c] slots placed at random, splits[c][0] of them
+  // on lane first_lane[c], the next splits[c][1] on the lane after, and so
+  // on.
+  function automatic tb_map placed_map(int sizes [CHANNELS], int splits [CHANNELS][3],
+                                       int first_lane [CHANNELS]);
     tb_map map;
-    int    sizes [CHANNELS] = '{20, 13, 7, 11, 9, 16, 4, 10, 7, 3, 17, 3, 12, 8, 19, 1};
-    int    lane_of [CHANNELS] = '{0, 1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 6, 6, 7, 7};
     int    pair_inst [$];
     int    pair_slot [$];
     int    j;
     int    swap;
     int    next;
+    int    part;
+    int    used;
     map = new();
     for (int s = 0; s < NUM_SLOTS; s++)
       for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -367,77 +369,6 @@ module tse_top_tb;
           pair_slot[next] = swap;
           break;
         end
-      for (int n = 0; n < sizes[c]; n++) begin
-        map.assign_slot(pair_inst[next], pair_slot[next], lane_of[c], c);
-        next++;
-      end
-    end
-    map.build();
-    return map;
-  endfunction
-
-  // Every channel has its last slot, 4 + c, on instance 7, so slice 7
-  // carries one Cm report in each of frames 4 to 19.
-  function automatic tb_map carrier_map();
-    tb_map map;
-    int    pair;
-    map = new();
-    for (int s = 0; s < NUM_SLOTS; s++)
-      for (int i = 0; i < NUM_INSTANCES; i++) begin
-        if (s >= 4) begin
-          map.assign_slot(i, s, (s - 4) / 2, s - 4);
-        end else begin
-          pair = s * NUM_INSTANCES + i;
-          map.assign_slot(i, s, (pair / 2) / 2, pair / 2);
-        end
-      end
-    map.build();
-    return map;
-  endfunction
-
-  // A 30-slot channel on lanes 0 and 1, a 45-slot channel on lanes 2 to 4,
-  // and unequal channels sharing lanes 1, 4, 6 and 7.
-  function automatic tb_map bonding_map();
-    tb_map map;
-    int    sizes   [11] = '{30, 7, 3, 45, 12, 3, 20, 5, 14, 1, 19};
-    int    splits  [11][3] = '{'{20, 10, 0}, '{7, 0, 0}, '{3, 0, 0}, '{20, 20, 5},
-                               '{12, 0, 0}, '{3, 0, 0}, '{20, 0, 0}, '{5, 0, 0},
-                               '{14, 0, 0}, '{1, 0, 0}, '{19, 0, 0}};
-    int    first_lane [11] = '{0, 1, 1, 2, 4, 4, 5, 6, 6, 7, 7};
-    int    pair_inst [$];
-    int    pair_slot [$];
-    int    j;
-    int    swap;
-    int    next;
-    int    part;
-    int    used;
-    map = new();
-    for (int s = 0; s < NUM_SLOTS; s++)
-      for (int i = 0; i < NUM_INSTANCES; i++) begin
-        pair_inst.push_back(i);
-        pair_slot.push_back(s);
-      end
-    for (int k = pair_inst.size() - 1; k > 0; k--) begin
-      j = random.below(k + 1);
-      swap = pair_inst[k];
-      pair_inst[k] = pair_inst[j];
-      pair_inst[j] = swap;
-      swap = pair_slot[k];
-      pair_slot[k] = pair_slot[j];
-      pair_slot[j] = swap;
-    end
-    next = 0;
-    for (int c = 0; c < 11; c++) begin
-      for (int k = next; k < pair_inst.size(); k++)
-        if (pair_slot[k] >= 4) begin
-          swap = pair_inst[k];
-          pair_inst[k] = pair_inst[next];
-          pair_inst[next] = swap;
-          swap = pair_slot[k];
-          pair_slot[k] = pair_slot[next];
-          pair_slot[next] = swap;
-          break;
-        end
       part = 0;
       used = 0;
       for (int n = 0; n < sizes[c]; n++) begin
@@ -452,6 +383,43 @@ module tse_top_tb;
     end
     map.build();
     return map;
+  endfunction
+
+  // Full load: 160 slots in 8 channels of unequal sizes, 20 slots and at
+  // most two channels on every lane. Channels 0, 4, 6 and 7 span two lanes.
+  function automatic tb_map workload_map();
+    int sizes  [CHANNELS]    = '{27, 13, 9, 11, 34, 6, 23, 37};
+    int splits [CHANNELS][3] = '{'{20, 7, 0}, '{13, 0, 0}, '{9, 0, 0}, '{11, 0, 0},
+                                 '{20, 14, 0}, '{6, 0, 0}, '{20, 3, 0}, '{17, 20, 0}};
+    int first_lane [CHANNELS] = '{0, 1, 2, 2, 3, 4, 5, 6};
+    return placed_map(sizes, splits, first_lane);
+  endfunction
+
+  // Channel c holds slots 4 + 2c and 5 + 2c of every instance and four of
+  // slots 0 to 3, so its Cm slot is 5 + 2c of instance 7 and slice 7
+  // carries a Cm report in every odd frame from 5 to 19.
+  function automatic tb_map carrier_map();
+    tb_map map;
+    map = new();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      for (int i = 0; i < NUM_INSTANCES; i++) begin
+        if (s >= 4)
+          map.assign_slot(i, s, (s - 4) / 2, (s - 4) / 2);
+        else
+          map.assign_slot(i, s, (s * NUM_INSTANCES + i) / 4, (s * NUM_INSTANCES + i) / 4);
+      end
+    map.build();
+    return map;
+  endfunction
+
+  // A 30-slot channel on lanes 0 and 1, a 45-slot channel on lanes 2 to 4,
+  // and unequal channels sharing lanes 1, 4 and 6.
+  function automatic tb_map bonding_map();
+    int sizes  [CHANNELS]    = '{30, 7, 45, 12, 20, 5, 14, 19};
+    int splits [CHANNELS][3] = '{'{20, 10, 0}, '{7, 0, 0}, '{20, 20, 5}, '{12, 0, 0},
+                                 '{20, 0, 0}, '{5, 0, 0}, '{14, 0, 0}, '{19, 0, 0}};
+    int first_lane [CHANNELS] = '{0, 1, 2, 4, 5, 6, 6, 7};
+    return placed_map(sizes, splits, first_lane);
   endfunction
 
   // Instances 0 to 3 only, so that the map holds for ODUC4 and ODUC8.
@@ -755,10 +723,17 @@ module tse_top_tb;
     longint cycles_end;
     real    rate;
     int     m0;
+    tb_map  map;
     logic [31:0] value;
 
     plan.cm_mode = 1;
-    bring_up(workload_map());
+    map = workload_map();
+    for (int l = 0; l < NUM_LANES; l++)
+      if (map.lane_inst[l].size() != NUM_SLOTS)
+        plan.fail($sformatf("workload map puts %0d slots on lane %0d", map.lane_inst[l].size(), l));
+    if (map.lanes_of(0) != 2 || map.limit_fault() != "")
+      plan.fail($sformatf("workload map is not as intended: %s", map.limit_fault()));
+    bring_up(map);
     m0 = plan.aligned_mf;
 
     wait_frame(0, longint'(m0) * MF_FRAMES + 1, 4 * FRAME_WORDS);
@@ -1069,7 +1044,7 @@ module tse_top_tb;
   task automatic run_bonding();
     tb_map map;
     map = bonding_map();
-    if (map.lanes_of(0) != 2 || map.lanes_of(3) != 3 || map.limit_fault() != "")
+    if (map.lanes_of(0) != 2 || map.lanes_of(2) != 3 || map.limit_fault() != "")
       plan.fail($sformatf("bonding map is not as intended: %s", map.limit_fault()));
     bring_up(map);
     wait_cycles(4000);
@@ -1086,9 +1061,9 @@ module tse_top_tb;
 
     plan.cm_mode  = 1;
     plan.crc_mode = 1;
-    plan.crc_channel[1]  = 1;
-    plan.crc_channel[6]  = 1;
-    plan.crc_channel[11] = 1;
+    plan.crc_channel[1] = 1;
+    plan.crc_channel[4] = 1;
+    plan.crc_channel[6] = 1;
     bring_up(carrier_map());
     m0 = plan.aligned_mf;
     axi.write(REG_IRQ_ENABLE, 32'h1 << ALARM_CRC_ERROR);
@@ -1202,6 +1177,18 @@ module tse_top_tb;
     if (resp != RESP_SLVERR || value != 0)
       plan.fail($sformatf("read of unmapped 0x0C00: %08h response %0d", value, resp));
 
+    // Channel registers stop at channel 7
+    axi.write_strobed(REG_CH_CM_INIT + 16'(4 * CHANNELS), 32'h8000_0155, 4'hF, resp, aborted);
+    if (resp != RESP_SLVERR)
+      plan.fail($sformatf("write to CH_CM_INIT[%0d] answered %0d", CHANNELS, resp));
+    axi.read_checked(REG_CH_CM_INIT + 16'(4 * CHANNELS), value, resp, aborted);
+    if (resp != RESP_SLVERR || value != 0)
+      plan.fail($sformatf("read of CH_CM_INIT[%0d]: %08h response %0d", CHANNELS, value, resp));
+    axi.read_checked(REG_CH_STATUS + 16'(4 * CHANNELS), value, resp, aborted);
+    if (resp != RESP_SLVERR || value != 0)
+      plan.fail($sformatf("read of CH_STATUS[%0d]: %08h response %0d", CHANNELS, value, resp));
+    read_expect(REG_CH_CM_INIT, 32'h0, "CH_CM_INIT[0] after a write to CH_CM_INIT[8]");
+
     // Read-only registers ignore writes
     axi.write_strobed(REG_ID, 32'h0, 4'hF, resp, aborted);
     if (resp != RESP_OKAY)
@@ -1243,41 +1230,68 @@ module tse_top_tb;
     axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
 
     crowded.clear();
-    for (int k = 0; k < 5; k++)
+    for (int k = 0; k <= LANE_CHANNELS; k++)
       crowded.assign_slot(k, 10, 3, k);
     crowded.build();
     program_map(crowded);
     commit_map(1);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
-                       "ALARM.map_error after a lane of 5 channels");
+                       $sformatf("ALARM.map_error after a lane of %0d channels", LANE_CHANNELS + 1));
+    axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
+
+    // One slot of channel 8, then of channel 7. The map is written as changes.
+    for (int k = 0; k <= LANE_CHANNELS; k++)
+      axi.write(pmap_reg(k, 10), 32'h0);
+    axi.write(pmap_reg(4, 9), 32'h0000_8200 | 32'(CHANNELS));
+    commit_map(1);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
+                       $sformatf("ALARM.map_error after a slot of channel %0d", CHANNELS));
     axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0, "ALARM.map_error after its clear");
+    axi.write(pmap_reg(4, 9), 32'h0000_8200 | 32'(CHANNELS - 1));
+    commit_map(0);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0,
+                       $sformatf("ALARM.map_error after a slot of channel %0d", CHANNELS - 1));
     read_expect(amap_reg(0, 0), 32'h0, "AMAP after refused commits");
+    read_expect(amap_reg(4, 9), 32'h0, "AMAP after a commit without a switch");
   endtask
 
   // The access is swept across the Cm report event of slice 7 in steps of
-  // one clk_cfg cycle, one frame per step. The exact cycle of the event is
-  // not visible at the ports, so the checks are that no event is lost and
-  // that the alarm pattern over the sweep has one edge.
-  task automatic sweep_event_races(int m0);
+  // one clk_cfg cycle, one report per step. Slice 7 carries eight reports
+  // in a multiframe, so the sweep takes the reports of m0 and m0 + 1. The
+  // exact cycle of the event is not visible at the ports, so the checks are
+  // that no event is lost and that the alarm pattern over the sweep has one
+  // edge.
+  task automatic sweep_event_races(int m0, tb_map map);
+    longint reports [$];
     longint frame;
-    longint base;
     longint found;
     longint start;
     logic [31:0] value;
     int     total;
-    int     reads;
+    int     next;
     int     pattern [$];
     int     edges;
 
-    frame = longint'(m0) * MF_FRAMES + 4;
+    for (int m = m0; m <= m0 + 1; m++)
+      for (int f = 0; f < MF_FRAMES; f++)
+        if (map.is_carrier(NUM_INSTANCES - 1, f))
+          reports.push_back(longint'(m) * MF_FRAMES + f);
+    if (reports.size() < 16) begin
+      plan.fail($sformatf("sweep map gives slice 7 only %0d reports in two multiframes",
+                          reports.size()));
+      return;
+    end
+
+    next = 0;
+    frame = reports[next++];
     wait_frame(NUM_INSTANCES - 1, frame, 6 * FRAME_WORDS);
     axi.read(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), value);
     while (!jc3_cycle.exists(frame))
       tick();
     total = 0;
 
-    // Find the event by polling in frame 4
+    // Find the event by polling in the first report frame
     found = -1;
     while (found < 0 && cycle < jc3_cycle[frame] + 900) begin
       start = cycle;
@@ -1287,16 +1301,16 @@ module tse_top_tb;
         found = start - jc3_cycle[frame];
     end
     if (found < 0) begin
-      plan.fail("no Cm CRC error counted in frame 4 of the sweep");
+      plan.fail($sformatf("no Cm CRC error counted in frame %0d of the sweep", frame % MF_FRAMES));
       return;
     end
     plan.note($sformatf("CRC error counted by a read presented %0d cycles after the report left",
                         found));
 
-    // Clear-on-read counter across the event, frames 5 to 10
+    // Clear-on-read counter across the next six events
     for (int step = 0; step < 6; step++) begin
-      frame++;
-      wait_frame(NUM_INSTANCES - 1, frame, 2 * FRAME_WORDS);
+      frame = reports[next++];
+      wait_frame(NUM_INSTANCES - 1, frame, 10 * FRAME_WORDS);
       while (!jc3_cycle.exists(frame))
         tick();
       while (cycle < jc3_cycle[frame] + found - 2 * step)
@@ -1311,15 +1325,18 @@ module tse_top_tb;
     axi.read(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), value);
     total += value;
     if (total != 7)
-      plan.fail($sformatf("SL_CRC_ERRORS read %0d errors over frames 4 to 10, 7 were sent", total));
+      plan.fail($sformatf("SL_CRC_ERRORS read %0d errors over seven reports, 7 were sent", total));
 
-    // Write-one-to-clear alarm across the event, frames 11 to 19
+    // Write-one-to-clear alarm across the next nine events. The event moves
+    // by up to 4 cycles against the line from frame to frame, following the
+    // deskew read rhythm, so the clear moves by 3 clk_cfg cycles per step to
+    // keep the sweep monotonic.
     for (int step = 0; step < 9; step++) begin
-      frame++;
-      wait_frame(NUM_INSTANCES - 1, frame, 2 * FRAME_WORDS);
+      frame = reports[next++];
+      wait_frame(NUM_INSTANCES - 1, frame, 10 * FRAME_WORDS);
       while (!jc3_cycle.exists(frame))
         tick();
-      while (cycle < jc3_cycle[frame] + found - 8 + 2 * step)
+      while (cycle < jc3_cycle[frame] + found - 24 + 6 * step)
         tick();
       axi.write(REG_ALARM, 32'h1 << ALARM_CRC_ERROR);
       wait_cycles(300);
@@ -1363,8 +1380,8 @@ module tse_top_tb;
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_SWITCH_DONE, 32'h1 << ALARM_SWITCH_DONE,
                        "ALARM.switch_done after the forced switch");
     m0 = plan.aligned_mf;
-    plan.crc_from_frame = longint'(m0) * MF_FRAMES + 4;
-    plan.crc_to_frame   = longint'(m0) * MF_FRAMES + 19;
+    plan.crc_from_frame = longint'(m0) * MF_FRAMES;
+    plan.crc_to_frame   = longint'(m0 + 1) * MF_FRAMES + MF_FRAMES - 1;
     axi.write(REG_ALARM, 32'hFF);
     axi.write(REG_IRQ_ENABLE, 32'h1 << ALARM_CRC_ERROR);
 
@@ -1378,7 +1395,7 @@ module tse_top_tb;
         plan.fail($sformatf("SL_STATUS of slice %0d is %08h, the frame starts at byte %0d of the line word",
                             i, value, frame_byte_position(i)));
     end
-    sweep_event_races(m0);
+    sweep_event_races(m0, map);
 
     // Payload type and MSI, which arrive with MFAS 0 to 3
     read_expect(slice_reg(4, SL_PT), 32'(PAYLOAD_TYPE), "SL_PT");
@@ -1407,7 +1424,7 @@ module tse_top_tb;
   localparam logic [31:0] BIT_SWITCH_DONE  = 32'h1 << ALARM_SWITCH_DONE;
   localparam logic [31:0] BIT_RESIZE_DONE  = 32'h1 << ALARM_RESIZE_DONE;
   localparam int          OBSERVE_DELAY    = 150;
-  localparam int          INVALID_TPID     = 20;
+  localparam int          INVALID_TPID     = CHANNELS;
 
   // Channel state codes of CH_STATUS[19:16]
   localparam int IDLE       = 0;
@@ -1793,7 +1810,7 @@ module tse_top_tb;
   //   channel 5  X3, takes slot 10 of instance 0 from channel 4
   //   channel 6  X5, NORM on one of its two added slots
   //   channel 7  REMOVE on its added slot in INC_READY
-  //   channel 0  NORM with TPID 20 on its added slot in INC_READY
+  //   channel 0  NORM with TPID 8 on its added slot in INC_READY
   function automatic tb_map error_base_map();
     return block_map(18, '{7, 7, 6, 7, 7, 7}, '{7, 8, 11, 11, 13, 15});
   endfunction
@@ -1911,18 +1928,18 @@ module tse_top_tb;
     expect_state(5, INC_ARMED, "X3, NORM");
     expect_state(6, INC_READY, "X5, NORM on one of two slots");
     expect_state(7, INC_READY, "before REMOVE on an added slot");
-    expect_state(0, INC_READY, "before TPID 20");
+    expect_state(0, INC_READY, "before TPID 8");
 
     wait_at(m0 + 1, 15);
     expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "REMOVE in INC_READY");
     axi.write(REG_ALARM, BIT_RESIZE_ERROR);
     expect_state(7, IDLE, "REMOVE in INC_READY");
-    expect_state(0, INC_READY, "before TPID 20");
+    expect_state(0, INC_READY, "before TPID 8");
 
     wait_at(m0 + 1, 17);
-    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "TPID 20 on a slot added to channel 0");
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "TPID 8 on a slot added to channel 0");
     axi.write(REG_ALARM, BIT_RESIZE_ERROR);
-    expect_state(0, IDLE, "TPID 20 on its added slot");
+    expect_state(0, IDLE, "TPID 8 on its added slot");
 
     // Second boundary: X5 fails its marks, and the armed channels are refused
     wait_at(m0 + 2, 2);
