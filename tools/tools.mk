@@ -23,7 +23,11 @@ LEC_RUN     = tools/lec.sh
 LOG_GATE    = tools/log_gate.sh
 SIM_RUN     = $(SIM_TOOL) sim
 
-export SYNTH_TOOL LEC_TOOL THREADS
+# The tree builder balances to this bound, and without it spends skew on
+# timing. CTS_MAX_SKEW (ps) comes from the level's settings.
+CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+
+export SYNTH_TOOL LEC_TOOL THREADS CTS_TOOL_OPTIONS
 
 .PHONY: tools-present
 tools-present:
