@@ -13,6 +13,15 @@ BUILD_DIR    := build/$(DESIGN)
 REPORT_DIR   := $(BUILD_DIR)/reports
 LOG_DIR      := $(BUILD_DIR)/logs
 
+# A block's own make, started from its parent, must not take over the
+# parent's list of blocks from the environment.
+BLACKBOXES          :=
+BLOCK_LEFS          :=
+BLOCK_SLOW_LIBS     :=
+BLOCK_TYPICAL_LIBS  :=
+BLOCK_FAST_LIBS     :=
+BLOCK_GDS           :=
+
 include tools/tools.mk
 include flow/kit.mk
 include flow/$(DESIGN)/settings.mk
@@ -28,24 +37,47 @@ DESIGN_RESETS := $(shell python3 flow/design_fields.py $(DESIGN_JSON) resets)
 SDC_FILE     := constraints/$(DESIGN).sdc
 
 SYNTH_LIBS   := $(SLOW_VIEWS)
+TYPICAL_VIEWS = $(TYPICAL_LIBS) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
 LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) DFFHQN*
 
 export DESIGN BUILD_DIR REPORT_DIR RTL_FILES SDC_FILE SYNTH_LIBS DESIGN_CLOCKS DESIGN_RESETS
 export SC_LEFS MACRO_LEFS SLOW_VIEWS FAST_VIEWS LAYOUT_DONT_USE BLACKBOXES
 
-# Each stage logs, times itself and leaves its database behind.
+# Each stage logs, times itself and leaves its database behind. The fourth
+# argument adds variables to the stage's environment.
 define run_stage
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	@start=$$(date +%s); \
-	STAGE_NAME=$(1) STAGE_INPUT=$(2) $(PNR_RUN) flow/$(3).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	STAGE_NAME=$(1) STAGE_INPUT=$(2) $(4) $(PNR_RUN) flow/$(3).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }; \
 	$(LOG_GATE) $(LOG_DIR)/$(1).log; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_DIR)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place lec early check-targets image ci ci-flow-slice ci-flow-top clean model
+.PHONY: all synth floorplan place cts grt route final gds views lec early check-targets image
+.PHONY: ci ci-flow-slice ci-flow-top clean model
 
 all: place
+
+# -----------------------------------------------------------------------------
+# Views of hardened blocks
+# -----------------------------------------------------------------------------
+# A level that holds hardened blocks has their builds make the views first.
+# The sub-make decides whether they are up to date, and the stages here follow
+# their dates.
+BLOCK_VIEWS  := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS)
+
+FORCE:
+
+ifneq ($(strip $(BLOCK_VIEWS)),)
+$(BLOCK_VIEWS) &: FORCE
+	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block views; done
+endif
+
+ifneq ($(strip $(BLOCK_GDS)),)
+$(BLOCK_GDS) &: FORCE
+	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block gds; done
+endif
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -56,7 +88,7 @@ SYNTH_HINTS   := $(BUILD_DIR)/1_synth_hints
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(DESIGN_JSON)
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(DESIGN_JSON) $(BLOCK_SLOW_LIBS)
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	@rm -rf $(SYNTH_STAGES) $(SYNTH_HINTS)
 	@start=$$(date +%s); \
@@ -69,7 +101,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(DESIGN_JSON)
 # -----------------------------------------------------------------------------
 FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
 PLACE_DB     := $(BUILD_DIR)/3_place.odb
-STAGE_COMMON := flow/load.tcl flow/save.tcl flow/checks.tcl $(SDC_FILE) flow/$(DESIGN)/settings.mk
+STAGE_COMMON := flow/load.tcl flow/save.tcl flow/checks.tcl $(SDC_FILE) flow/$(DESIGN)/settings.mk \
+                $(BLOCK_VIEWS)
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -80,6 +113,78 @@ place: $(PLACE_DB)
 
 $(PLACE_DB): $(FLOORPLAN_DB) $(STAGE_COMMON) flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(DESIGN)/*.tcl)
 	$(call run_stage,3_place,$<,place)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# -----------------------------------------------------------------------------
+CTS_DB       := $(BUILD_DIR)/4_cts.odb
+GRT_DB       := $(BUILD_DIR)/5_1_grt.odb
+ROUTE_DB     := $(BUILD_DIR)/5_2_route.odb
+FINAL_DB     := $(BUILD_DIR)/6_final.odb
+FINAL_GDS    := $(BUILD_DIR)/6_final.gds
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACE_DB) $(STAGE_COMMON) flow/cts.tcl
+	$(call run_stage,4_cts,$<,cts)
+
+grt: $(GRT_DB)
+
+$(GRT_DB): $(CTS_DB) $(STAGE_COMMON) flow/global_route.tcl
+	$(call run_stage,5_1_grt,$<,global_route)
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(GRT_DB) $(STAGE_COMMON) flow/detail_route.tcl
+	$(call run_stage,5_2_route,$<,detail_route)
+
+final: $(FINAL_DB)
+
+$(FINAL_DB): $(ROUTE_DB) $(STAGE_COMMON) flow/finish.tcl
+	$(call run_stage,6_final,$<,finish)
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(FINAL_DB) ;
+
+# The cell and block layouts are merged into the final DEF by KLayout. A kit
+# macro without a layout (the fakeregfile) stays an empty cell.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(BUILD_DIR)/6_final.def flow/gds_merge.py $(BLOCK_GDS)
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds_merge.py -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_lef="$(TECH_LEF)" -rd lefs="$(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd gds_files="$(SC_GDS) $(BLOCK_GDS)" -rd empty_cells="$(MACROS)" \
+	  > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 30 $(LOG_DIR)/6_gds.log; exit 1; }; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_DIR)/runtime.txt
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# The abstract and the three timing views of a hardened level come from the
+# database that VIEW_STAGE names, the routed one unless a run asks for the
+# placed one (CI), whose views are estimates. The record changes only with
+# VIEW_STAGE, so that a change of source writes the views again.
+VIEW_STAGE   ?= 6_final
+VIEW_DB      := $(BUILD_DIR)/$(VIEW_STAGE).odb
+VIEW_RECORD  := $(BUILD_DIR)/view_stage.txt
+VIEW_FILES   := $(BUILD_DIR)/$(DESIGN).lef \
+                $(foreach corner,slow typical fast,$(BUILD_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIBS_slow    = $(SLOW_VIEWS)
+VIEW_LIBS_typical = $(TYPICAL_VIEWS)
+VIEW_LIBS_fast    = $(FAST_VIEWS)
+
+views: $(VIEW_FILES)
+
+$(VIEW_RECORD): FORCE
+	@mkdir -p $(@D)
+	@echo $(VIEW_STAGE) | cmp -s - $@ || echo $(VIEW_STAGE) > $@
+
+$(BUILD_DIR)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_RECORD) flow/views.tcl
+	$(call run_stage,views_lef,$(VIEW_DB),views,VIEW_CORNER=lef VIEW_FILE=$@)
+
+$(BUILD_DIR)/$(DESIGN)_%.lib: $(VIEW_DB) $(VIEW_RECORD) flow/views.tcl $(SDC_FILE)
+	$(call run_stage,views_$*,$(VIEW_DB),views,VIEW_CORNER=$* VIEW_FILE=$@ VIEW_LIBS="$(VIEW_LIBS_$*)" SDC_FOR_VIEWS=1)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -104,27 +209,36 @@ early: $(EARLY_INPUT)
 check-targets: $(PLACE_DB)
 	python3 flow/check_targets.py $(DESIGN)
 
+# The picture is drawn large by the layout viewer and reduced by ImageMagick
+# to 600 pixels and 64 colours, which keeps it near 50 KB.
 image: doc/images/$(DESIGN)_placed.png
 
-doc/images/$(DESIGN)_placed.png: $(PLACE_DB) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/3_place.def IMAGE_FILE=$@ \
+doc/images/$(DESIGN)_placed.png: $(BUILD_DIR)/3_place.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(BUILD_DIR)/placed_full.png \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+	convert $(BUILD_DIR)/placed_full.png -resize 600x600 -colors 64 $@
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Every part runs, and any failure fails the whole.
+# Every part runs, and any failure fails the whole. The flows come first,
+# because the top's sign-off configuration reads the bump sources that its
+# floorplan writes.
 ci:
-	$(MAKE) -k ci-bench-slice ci-bench-top ci-flow-slice ci-flow-top
+	$(MAKE) -k ci-flow-slice ci-flow-top ci-bench-slice ci-bench-top
 
+# Mutants repeat the bench many times, so they get most of the machine.
 ci-bench-%:
-	signoff run signoff/tse_$*.toml --only lock,design,bench --out build/signoff/ci-$*
+	signoff run signoff/tse_$*.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-$*
 
 ci-flow-slice:
 	$(MAKE) DESIGN=tse_slice place lec check-targets early
 
+# The top is placed on views of the placed slice, which are estimates. Its
+# early sign-off runs on the synthesized netlist, because on the placed DEF it
+# took longer than the whole of CI may.
 ci-flow-top:
-	$(MAKE) DESIGN=tse_top synth early
+	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place place check-targets early
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -135,3 +249,5 @@ model:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include flow/checks.mk

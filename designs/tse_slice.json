@@ -57,7 +57,17 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew_sweep",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=instance_stop",
+      "+test=resize",
+      "+test=bonding",
+      "+test=crc_errors",
+      "+test=line_mode",
+      "+test=registers",
+      "+test=resize_errors"
     ]
   },
   "spec": "doc/specification.rst",

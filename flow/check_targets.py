@@ -3,7 +3,7 @@
 # check_targets.py : placed layout against floorplan and scan targets
 # =============================================================================
 
-"""Usage: check_targets.py DESIGN [--def FILE] [--chains FILE]
+"""Usage: check_targets.py DESIGN [--def FILE] [--chains FILE] [--block-lef FILE]
 
 Reads the placed DEF, the design's settings and its sign-off limits, and
 fails on any miss that signoff/pending does not list under targets.DESIGN.NAME.
@@ -16,6 +16,7 @@ import sys
 import tomllib
 
 PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+ROW_HEIGHT = 0.27
 
 
 # -----------------------------------------------------------------------------
@@ -30,17 +31,26 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lefs(paths):
+    """Returns the size and the pin directions of every macro in the files."""
     sizes = {}
+    directions = {}
     for path in paths:
-        macro = None
+        macro = pin = None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 macro = words[1]
+                directions.setdefault(macro, {})
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and macro and pin:
+                directions[macro][pin] = words[1].rstrip(";")
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+    return sizes, directions
 
 
 def read_def(path):
@@ -90,6 +100,7 @@ def read_def(path):
     for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
         name, rest = match.groups()
         layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+        layout.setdefault("net_layers", {})[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", rest))
 
     layout["soft_blockages"] = []
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
@@ -99,8 +110,18 @@ def read_def(path):
     return layout
 
 
+def read_pending(path):
+    pending = {}
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return pending
+
+
 # -----------------------------------------------------------------------------
-# Checks
+# Results
 # -----------------------------------------------------------------------------
 class Results:
     def __init__(self, design, pending):
@@ -119,42 +140,151 @@ class Results:
             self.failed += 1
 
 
-def read_pending(path):
-    pending = {}
-    if os.path.exists(path):
-        for line in open(path):
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#"):
-                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
-    return pending
-
-
 def core_box(layout):
     rows = layout["rows"]
-    height = 0.27
     return (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[2] for row in rows), max(row[1] for row in rows) + height)
+            max(row[2] for row in rows), max(row[1] for row in rows) + ROW_HEIGHT)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("design")
-    parser.add_argument("--def", dest="def_file")
-    parser.add_argument("--chains")
-    args = parser.parse_args()
+def layer_number(layer):
+    return int(layer[1:])
 
-    design = args.design
-    build = f"build/{design}"
-    settings = read_settings(f"flow/{design}/settings.mk")
-    limits = tomllib.load(open(f"signoff/{design}.limits.toml", "rb"))
-    layout = read_def(args.def_file or f"{build}/3_place.def")
-    chains_file = args.chains or f"{build}/scan_chains.tsv"
-    results = Results(design, read_pending("signoff/pending"))
 
-    lefs = [os.path.join(PLATFORM_DIR, "lef", name) for name in os.listdir(os.path.join(PLATFORM_DIR, "lef"))]
-    sizes = read_lef_sizes(lefs)
+# -----------------------------------------------------------------------------
+# Checks of every level
+# -----------------------------------------------------------------------------
+def check_vt_mix(results, layout, sizes, macro_masters):
+    slvt = logic = 0
+    for item in layout["components"].values():
+        if item["master"] not in sizes:
+            results.report("views", False, f"no LEF size for {item['master']}")
+            return
+        if item["master"] not in macro_masters and not item["master"].startswith("TAPCELL"):
+            logic += 1
+            slvt += item["master"].endswith("_SL")
+    share = 100.0 * slvt / max(logic, 1)
+    results.report("vt_mix", share <= 25.0, f"SLVT {slvt} of {logic} cells ({share:.1f}%), at most 25%")
+
+
+def check_layers(results, layout, settings, limits):
+    """Settings agree with the limits, and no signal pin or wire lies above the top layer."""
+    top_layer = limits["routing"]["top_layer"]
+    supply_layer = limits["routing"]["top_supply_layer"]
+    faults = []
+    if settings["MAX_ROUTING_LAYER"] != top_layer:
+        faults.append(f"signals routed to {settings['MAX_ROUTING_LAYER']}, limit {top_layer}")
+    if settings["SUPPLY_PIN_LAYER"] != supply_layer:
+        faults.append(f"supply pins on {settings['SUPPLY_PIN_LAYER']}, limit {supply_layer}")
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layers"] != [supply_layer]:
+                faults.append(f"supply pin {name} on {pin['layers']}")
+        elif any(layer_number(layer) > layer_number(top_layer) for layer in pin["layers"]):
+            faults.append(f"{name} on {pin['layers']}")
+    for name, layers in layout.get("net_layers", {}).items():
+        high = [layer for layer in layers if layer_number(layer) > layer_number(top_layer)]
+        if high:
+            faults.append(f"net {name} routed on {sorted(high)}")
+    results.report("layers", not faults, "; ".join(faults[:4])
+                   or f"signals to {top_layer}, supply pins on {supply_layer}, nothing above {top_layer} but supply")
+
+
+class Netlist:
+    """Drivers and loads of the DEF's nets, with pin directions from the LEFs."""
+
+    def __init__(self, layout, directions):
+        self.components = layout["components"]
+        self.load_net = {}
+        self.driver = {}
+        self.buffer_input = {}
+        for net, terms in layout["nets"].items():
+            for inst, pin in terms:
+                if inst == "PIN":
+                    if layout["pins"][pin]["direction"] == "OUTPUT":
+                        self.load_net[("PIN", pin)] = net
+                    else:
+                        self.driver[net] = ("PIN", pin)
+                    continue
+                master = self.components[inst]["master"]
+                if directions.get(master, {}).get(pin) == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.load_net[(inst, pin)] = net
+                if master.startswith(("BUF", "HB", "INV")) and pin == "A":
+                    self.buffer_input[inst] = (net, master.startswith("INV"))
+
+    def source(self, net):
+        """Follows a net back through buffers and inverters to its source, which
+        counts only if the inverters come in pairs."""
+        inverted = False
+        for _ in range(64):
+            origin = self.driver.get(net)
+            if origin is None or origin[0] == "PIN" or origin[0] not in self.buffer_input:
+                return None if inverted else origin
+            net, inverting = self.buffer_input[origin[0]]
+            inverted ^= inverting
+        return None
+
+    def source_of(self, inst, pin):
+        return self.source(self.load_net.get((inst, pin)))
+
+
+def mark_outputs(layout, text_directions):
+    for name, pin in layout["pins"].items():
+        pin["direction"] = text_directions.get(name)
+
+
+def read_pin_directions(path):
+    text = open(path).read()
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    return {block.split()[0]: re.search(r"\+ DIRECTION (\S+)", block).group(1)
+            for block in section.split("\n    - ")[1:]}
+
+
+def read_chain_record(chains_file, faults):
+    recorded = {}
+    if os.path.exists(chains_file):
+        for line in open(chains_file).readlines()[1:]:
+            chain, position, name = line.split()
+            recorded.setdefault(int(chain), []).append(name)
+    else:
+        faults.append(f"no chain record {chains_file}")
+    return recorded
+
+
+def check_scan_enable(netlist, settings, faults):
+    enable = ("PIN", settings["SCAN_ENABLE"])
+    for name, item in netlist.components.items():
+        if item["master"].startswith(("SDFH", "ICG")) and netlist.source_of(name, "SE") != enable:
+            faults.append(f"{name}/SE not on {settings['SCAN_ENABLE']}")
+            return
+
+
+def plain_flops(components, faults):
+    plain = [name for name, item in components.items() if re.match(r"DFF|DFFHQN", item["master"])]
+    if plain:
+        faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+
+
+def trace_flops(netlist, origin, seen):
+    """Walks back from a source through scan flops (QN to SI) and returns them
+    in chain order with the source that the walk stopped at."""
+    order = []
+    while origin and origin[0] != "PIN" and origin[1] == "QN" and origin[0] not in seen:
+        seen.add(origin[0])
+        order.append(origin[0])
+        origin = netlist.source_of(origin[0], "SI")
+    order.reverse()
+    return order, origin
+
+
+# -----------------------------------------------------------------------------
+# Slice
+# -----------------------------------------------------------------------------
+def check_slice(results, layout, settings, limits, sizes, directions, chains_file):
     components = layout["components"]
-    macros = {name: item for name, item in components.items() if item["master"] in settings["MACROS"].split()}
+    macro_masters = settings["MACROS"].split()
+    macros = {name: item for name, item in components.items() if item["master"] in macro_masters}
 
     # Outline: core from the settings, 1:2 and tall
     west, south, east, north = core_box(layout)
@@ -166,25 +296,14 @@ def main():
                    f"core {width:.2f} x {height:.2f} um, aspect 1:{height / width:.3f}")
 
     # Utilization: cells, taps and macros over the core
-    area = 0.0
-    slvt = logic = 0
-    for item in components.values():
-        size = sizes.get(item["master"])
-        if size is None:
-            results.report("views", False, f"no LEF size for {item['master']}")
-            continue
-        area += size[0] * size[1]
-        if item["master"] not in settings["MACROS"].split() and not item["master"].startswith("TAPCELL"):
-            logic += 1
-            slvt += item["master"].endswith("_SL")
+    area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
+               for item in components.values() if item["master"] in sizes)
     utilization = 100.0 * area / (width * height)
     target = float(settings["UTILIZATION_TARGET"])
     results.report("utilization", abs(utilization - target) <= 3.0,
                    f"{utilization:.1f}% of the core, target {target:.0f}% within 3 points")
 
-    # Threshold mix
-    share = 100.0 * slvt / max(logic, 1)
-    results.report("vt_mix", share <= 25.0, f"SLVT {slvt} of {logic} cells ({share:.1f}%), at most 25%")
+    check_vt_mix(results, layout, sizes, macro_masters)
 
     # Macros: count, column, half, orientation
     faults = []
@@ -216,7 +335,7 @@ def main():
         box = (item["x"] - halo + 0.01, item["y"] - halo + 0.01,
                item["x"] + macro_width + halo - 0.01, item["y"] + macro_height + halo - 0.01)
         for row in layout["rows"]:
-            if row[0] < box[2] and row[2] > box[0] and row[1] + 0.27 > box[1] and row[1] < box[3]:
+            if row[0] < box[2] and row[2] > box[0] and row[1] + ROW_HEIGHT > box[1] and row[1] < box[3]:
                 faults.append(f"row at y {row[1]:.2f} inside the halo of {name}")
                 break
         pin_edge = item["x"] + macro_width if item["orient"] == "FN" else item["x"]
@@ -228,20 +347,12 @@ def main():
             faults.append(f"no {room} um hold room before the pins of {name}")
     results.report("keepouts", not faults, "; ".join(faults[:4]) or f"halo {halo} um and {room} um hold room at every SRAM")
 
-    # Pin sides and layers
+    # Pin sides
     faults = []
     die_west, die_south, die_east, die_north = layout["die"]
-    max_layer = settings["MAX_ROUTING_LAYER"]
-    top_layer = limits["routing"]["top_layer"]
-    supply_layer = limits["routing"]["top_supply_layer"]
-    layer_number = lambda layer: int(layer[1:])
     for name, pin in layout["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
-            if pin["layers"] != [supply_layer]:
-                faults.append(f"supply pin {name} on {pin['layers']}")
             continue
-        if any(layer_number(layer) > layer_number(top_layer) for layer in pin["layers"]):
-            faults.append(f"{name} on {pin['layers']}")
         edge = "north" if abs(pin["y"] - die_north) < 0.5 else "south" if abs(pin["y"] - die_south) < 0.5 else "side"
         wanted = "north" if name.startswith("line_") else "south"
         if edge != wanted:
@@ -251,98 +362,215 @@ def main():
         faults.append("clk_core not at the centre of the south edge")
     results.report("pins", not faults, "; ".join(faults[:4]) or "line pins north, others south, clock centred")
 
-    # Routing layers: the settings and the limits agree
-    results.report("layers", max_layer == top_layer and settings["SUPPLY_PIN_LAYER"] == supply_layer,
-                   f"signals to {max_layer} (limit {top_layer}), supply pins on {settings['SUPPLY_PIN_LAYER']} (limit {supply_layer})")
+    check_layers(results, layout, settings, limits)
 
-    # Scan chains
-    faults = check_chains(layout, settings, chains_file)
-    results.report("scan", not faults, "; ".join(faults[:4]) or "every flop on a chain, chains balanced and as recorded")
-
-    return 1 if results.failed else 0
-
-
-# -----------------------------------------------------------------------------
-# Scan chains
-# -----------------------------------------------------------------------------
-def check_chains(layout, settings, chains_file):
-    components = layout["components"]
+    # Scan chains from each scan input port to its scan output port
     faults = []
-    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
-    plain = [name for name, item in components.items() if re.match(r"DFF|DFFHQN", item["master"])]
-    if plain:
-        faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
-
-    # Net of each input pin, driver of each net, input of each buffer
-    load_net = {}
-    driver = {}
-    buffer_input = {}
-    for net, terms in layout["nets"].items():
-        for inst, pin in terms:
-            if inst == "PIN":
-                if pin.startswith(settings["SCAN_OUT"]):
-                    load_net[("PIN", pin)] = net
-                else:
-                    driver[net] = ("PIN", pin)
-                continue
-            master = components[inst]["master"]
-            if pin in ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN") or pin.startswith("rdata_out"):
-                driver[net] = (inst, pin)
-            else:
-                load_net[(inst, pin)] = net
-            if master.startswith(("BUF", "HB", "INV")) and pin == "A":
-                buffer_input[inst] = (net, master.startswith("INV"))
-
-    # Follows a net back through buffers and inverters to its source, which
-    # counts only if the inverters come in pairs.
-    def source(net):
-        inverted = False
-        for _ in range(64):
-            origin = driver.get(net)
-            if origin is None or origin[0] == "PIN" or origin[0] not in buffer_input:
-                return None if inverted else origin
-            net, inverting = buffer_input[origin[0]]
-            inverted ^= inverting
-        return None
-
-    # Scan enable reaches every scan flop and clock gate
-    enable = ("PIN", settings["SCAN_ENABLE"])
-    for name, item in components.items():
-        pin = "SE" if item["master"].startswith(("SDFH", "ICG")) else None
-        if pin and source(load_net.get((name, pin))) != enable:
-            faults.append(f"{name}/{pin} not on {settings['SCAN_ENABLE']}")
-            break
-
-    # Each chain from its scan input to its scan output
-    chains = int(settings["SCAN_CHAINS"])
-    recorded = {}
-    if os.path.exists(chains_file):
-        for line in open(chains_file).readlines()[1:]:
-            chain, position, name = line.split()
-            recorded.setdefault(int(chain), []).append(name)
-    else:
-        faults.append(f"no chain record {chains_file}")
-
+    plain_flops(components, faults)
+    netlist = Netlist(layout, directions)
+    check_scan_enable(netlist, settings, faults)
+    recorded = read_chain_record(chains_file, faults)
     seen = set()
     lengths = []
-    for chain in range(chains):
-        origin = source(load_net.get(("PIN", f"{settings['SCAN_OUT']}[{chain}]")))
-        order = []
-        while origin and origin[0] != "PIN" and origin[1] == "QN" and origin[0] not in seen:
-            seen.add(origin[0])
-            order.append(origin[0])
-            origin = source(load_net.get((origin[0], "SI")))
-        order.reverse()
+    for chain in range(int(settings["SCAN_CHAINS"])):
+        order, origin = trace_flops(netlist, netlist.source_of("PIN", f"{settings['SCAN_OUT']}[{chain}]"), seen)
         if origin != ("PIN", f"{settings['SCAN_IN']}[{chain}]"):
             faults.append(f"chain {chain} does not start at {settings['SCAN_IN']}[{chain}]")
         if recorded.get(chain) != order:
             faults.append(f"chain {chain} differs from the record")
         lengths.append(len(order))
+    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
     if seen != flops:
         faults.append(f"{len(flops - seen)} scan flops on no chain")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chain lengths {lengths}")
-    return faults
+    results.report("scan", not faults, "; ".join(faults[:4]) or "every flop on a chain, chains balanced and as recorded")
+
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+def check_top(results, layout, settings, limits, sizes, directions, chains_file):
+    components = layout["components"]
+    slice_cell = settings["SLICE_CELL"]
+    slices = {}
+    for name, item in components.items():
+        match = re.fullmatch(r"u_slice([0-9]+)", name)
+        if item["master"] == slice_cell and match:
+            slices[int(match.group(1))] = item
+    die_west, die_south, die_east, die_north = layout["die"]
+
+    # Slice rows: 0 to 3 north in R0, 4 to 7 south in MX, west to east
+    faults = []
+    if sorted(slices) != list(range(8)):
+        faults.append(f"slices {sorted(slices)}, expected u_slice0 to u_slice7")
+    else:
+        width, height = sizes[slice_cell]
+        for index, item in slices.items():
+            wanted = "N" if index < 4 else "FS"
+            if not item["placed"] or item["orient"] != wanted:
+                faults.append(f"u_slice{index} in {item['orient']}, expected {wanted}")
+        for row in ([0, 1, 2, 3], [4, 5, 6, 7]):
+            if len({round(slices[index]["y"], 3) for index in row}) != 1:
+                faults.append(f"slices {row} not in one row")
+            xs = [slices[index]["x"] for index in row]
+            if xs != sorted(xs):
+                faults.append(f"slices {row} not west to east")
+        if slices[0]["y"] < slices[4]["y"] + height:
+            faults.append("north row not above the south row")
+    results.report("slices", not faults, "; ".join(faults[:4])
+                   or "u_slice0 to 3 north in R0, u_slice4 to 7 south in MX")
+
+    # Channels between slices in a row: at most 12 um and free of rows and cells
+    faults = []
+    widest = 0.0
+    if sorted(slices) == list(range(8)):
+        width, height = sizes[slice_cell]
+        for row in ([0, 1, 2, 3], [4, 5, 6, 7]):
+            for left, right in zip(row, row[1:]):
+                x0 = slices[left]["x"] + width
+                x1 = slices[right]["x"]
+                y0 = slices[left]["y"]
+                y1 = y0 + height
+                widest = max(widest, x1 - x0)
+                if x1 - x0 > 12.0 + 1e-6:
+                    faults.append(f"channel u_slice{left} to u_slice{right} {x1 - x0:.2f} um")
+                for rx0, ry, rx1 in layout["rows"]:
+                    if rx0 < x1 - 0.01 and rx1 > x0 + 0.01 and ry < y1 - 0.01 and ry + ROW_HEIGHT > y0 + 0.01:
+                        faults.append(f"row at y {ry:.2f} in channel u_slice{left} to u_slice{right}")
+                        break
+                for name, item in components.items():
+                    if item["master"] == slice_cell or not item["placed"]:
+                        continue
+                    if x0 + 0.01 < item["x"] < x1 - 0.01 and y0 < item["y"] < y1:
+                        faults.append(f"{name} placed in channel u_slice{left} to u_slice{right}")
+                        break
+    results.report("channels", not faults and widest > 0, "; ".join(faults[:4])
+                   or f"plain channels, widest {widest:.2f} um, at most 12 um")
+
+    check_vt_mix(results, layout, sizes, [slice_cell])
+
+    # Pin edges by interface
+    faults = []
+    margin = float(settings["CORE_MARGIN"])
+    west_strip = float(settings["WEST_STRIP"])
+
+    def edge_of(pin):
+        if abs(pin["y"] - die_north) < 0.5:
+            return "north"
+        if abs(pin["y"] - die_south) < 0.5:
+            return "south"
+        if abs(pin["x"] - die_east) < 0.5:
+            return "east"
+        if abs(pin["x"] - die_west) < 0.5:
+            return "west"
+        return "inside"
+
+    lane_spans = {}
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            faults.append(f"{name} not placed")
+            continue
+        edge = edge_of(pin)
+        line = re.match(r"line([0-7])_", name)
+        lane = re.match(r"lane([0-7])_", name)
+        if line:
+            wanted = "north" if int(line.group(1)) < 4 else "south"
+        elif lane:
+            wanted = "east"
+            span = lane_spans.setdefault(int(lane.group(1)), [pin["y"], pin["y"]])
+            span[0] = min(span[0], pin["y"])
+            span[1] = max(span[1], pin["y"])
+        elif name in ("clk_core", "clk_cfg"):
+            wanted = "south"
+            if pin["x"] > die_west + margin + west_strip:
+                faults.append(f"{name} at x {pin['x']:.2f}, east of the west strip")
+        elif re.match(r"(s_axi_|cfg_irq|rst_|scan_|test_mode)", name):
+            wanted = "west"
+        else:
+            faults.append(f"{name} belongs to no interface")
+            continue
+        if edge != wanted:
+            faults.append(f"{name} on the {edge} edge, expected {wanted}")
+    for lane in range(7):
+        if lane in lane_spans and lane + 1 in lane_spans and lane_spans[lane][0] <= lane_spans[lane + 1][1]:
+            faults.append(f"lane {lane} not north of lane {lane + 1}")
+    if sorted(lane_spans) != list(range(8)):
+        faults.append(f"lane pins for lanes {sorted(lane_spans)}")
+    results.report("pins", not faults, "; ".join(faults[:4])
+                   or "lines 0 to 3 north and 4 to 7 south, lanes east from lane 0 down, "
+                      "AXI4-Lite, resets and test west, clocks at the southwest corner")
+
+    check_layers(results, layout, settings, limits)
+
+    # Scan: scan_in[n], the four chains of slice n in series, top flops, scan_out[n]
+    faults = []
+    plain_flops(components, faults)
+    netlist = Netlist(layout, directions)
+    check_scan_enable(netlist, settings, faults)
+    recorded = read_chain_record(chains_file, faults)
+    seen = set()
+    slice_chains = 4
+    for chain in range(int(settings["SCAN_CHAINS"])):
+        inst = f"u_slice{chain}"
+        order, origin = trace_flops(netlist, netlist.source_of("PIN", f"{settings['SCAN_OUT']}[{chain}]"), seen)
+        if recorded.get(chain, []) != order:
+            faults.append(f"chain {chain} differs from the record")
+        if origin != (inst, f"scan_out[{slice_chains - 1}]"):
+            faults.append(f"chain {chain} does not come from {inst}/scan_out[{slice_chains - 1}]")
+            continue
+        for inner in range(slice_chains - 1, 0, -1):
+            if netlist.source_of(inst, f"scan_in[{inner}]") != (inst, f"scan_out[{inner - 1}]"):
+                faults.append(f"{inst}/scan_in[{inner}] not fed by its scan_out[{inner - 1}]")
+        if netlist.source_of(inst, "scan_in[0]") != ("PIN", f"{settings['SCAN_IN']}[{chain}]"):
+            faults.append(f"chain {chain} does not start at {settings['SCAN_IN']}[{chain}]")
+        if netlist.source_of(inst, settings["SCAN_ENABLE"]) != ("PIN", settings["SCAN_ENABLE"]):
+            faults.append(f"{inst}/{settings['SCAN_ENABLE']} not on the port")
+    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+    if seen != flops:
+        faults.append(f"{len(flops - seen)} top scan flops on no chain")
+    lengths = [len(recorded.get(chain, [])) for chain in range(int(settings["SCAN_CHAINS"]))]
+    results.report("scan", not faults, "; ".join(faults[:4])
+                   or f"8 chains through the slices, then {min(lengths)} to {max(lengths)} top flops each")
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--chains")
+    parser.add_argument("--block-lef", action="append", default=[])
+    args = parser.parse_args()
+
+    design = args.design
+    build = f"build/{design}"
+    settings = read_settings(f"flow/{design}/settings.mk")
+    limits = tomllib.load(open(f"signoff/{design}.limits.toml", "rb"))
+    def_file = args.def_file or f"{build}/3_place.def"
+    layout = read_def(def_file)
+    mark_outputs(layout, read_pin_directions(def_file))
+    chains_file = args.chains or f"{build}/scan_chains.tsv"
+    results = Results(design, read_pending("signoff/pending"))
+
+    lef_dir = os.path.join(PLATFORM_DIR, "lef")
+    lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir)) if name.endswith(".lef")]
+    block_lefs = args.block_lef or settings.get("BLOCK_LEFS", "").split()
+    missing = [path for path in block_lefs if not os.path.exists(path)]
+    if missing:
+        results.report("views", False, f"no block LEF {missing[0]}")
+        return 1
+    sizes, directions = read_lefs(lefs + block_lefs)
+
+    if "SLICE_CELL" in settings:
+        check_top(results, layout, settings, limits, sizes, directions, chains_file)
+    else:
+        check_slice(results, layout, settings, limits, sizes, directions, chains_file)
+    return 1 if results.failed else 0
 
 
 if __name__ == "__main__":

@@ -11,8 +11,15 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
+# The viewer leaves out cells that come out under a pixel or so, which at the
+# top's size is every standard cell. The layout is drawn about 2,000 pixels
+# across and scaled down afterwards, so that the cells show as a texture.
+set die [[ord::get_db_block] getDieArea]
+set longest [ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]]
+set resolution [expr {$longest / 2000.0}]
+
 # Supply straps hide the cells, so they are left out.
-save_image -width 400 \
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)

@@ -30,9 +30,22 @@ if {[file extension $stage_input] eq ".odb"} {
     link_design $::env(DESIGN)
 }
 
+# Behind the clock tree the port budgets count from the mean arrival at the
+# registers, which the constraints find once ::clock_tree_built is set.
+set tree_built [regexp {/[4-6]_[^/]*$} $stage_input]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(RC_TCL)
 set_dont_use $::env(LAYOUT_DONT_USE)
+
+# The platform prices clock wires at 51 ohm/um. The tree runs on M5 and above,
+# where it is 19, so the estimate takes M5 for clocks.
+set_wire_rc -clock -layer M5
 
 # A netlist has no tracks yet: the floorplan sets the layers once it has.
 if {[file extension $stage_input] eq ".odb"} {

@@ -2,7 +2,9 @@
 # tse_top.toml : sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/tse_top.limits.toml"
+# The drop sources are the bump pattern, which the top's floorplan writes from
+# its M9 straps, so this configuration reads only after that stage.
+include = ["signoff/tse_top.limits.toml", "build/tse_top/power_sources.toml"]
 design = "designs/tse_top.json"
 
 # clk_cfg is divided from clk_core outside the block and edge-aligned with it.

@@ -8,11 +8,15 @@ MACROS            :=
 # -----------------------------------------------------------------------------
 # Slice views
 # -----------------------------------------------------------------------------
+# The slice's own build writes these from its routed database, or from its
+# placed one when VIEW_STAGE asks for that.
 SLICE_CELL        := tse_slice
 BLACKBOXES        := tse_slice
 BLOCK_LEFS        := build/tse_slice/tse_slice.lef
 BLOCK_SLOW_LIBS   := build/tse_slice/tse_slice_slow.lib
+BLOCK_TYPICAL_LIBS := build/tse_slice/tse_slice_typical.lib
 BLOCK_FAST_LIBS   := build/tse_slice/tse_slice_fast.lib
+BLOCK_GDS         := build/tse_slice/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -54,7 +58,8 @@ SCAN_BAND         := 4.32
 # -----------------------------------------------------------------------------
 PLACE_DENSITY     := 0.45
 
-export MACROS SLICE_CELL BLACKBOXES BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
+export MACROS SLICE_CELL BLACKBOXES BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_TYPICAL_LIBS BLOCK_FAST_LIBS
+export BLOCK_GDS
 export CORE_MARGIN WEST_STRIP EAST_STRIP EDGE_STRIP SPINE_HEIGHT CHANNEL_WIDTH
 export TAP_DISTANCE MACRO_ROW_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER PIN_LAYER SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_ENABLE

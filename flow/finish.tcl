@@ -1,0 +1,36 @@
+# =============================================================================
+# finish.tcl : fill, parasitics, final checks and reports
+# =============================================================================
+
+source flow/load.tcl
+set reports $::env(REPORT_DIR)
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# -----------------------------------------------------------------------------
+# Parasitics and timing
+# -----------------------------------------------------------------------------
+# The timer takes a full extraction only through SPEF.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/6_final.spef
+read_spef $::env(BUILD_DIR)/6_final.spef
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full \
+    -fields {fanout capacitance slew} > $reports/6_final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 > $reports/6_final_hold.txt
+report_worst_slack -max -digits 1 > $reports/6_final_timing.txt
+report_tns -max -digits 1 >> $reports/6_final_timing.txt
+report_worst_slack -min -digits 1 >> $reports/6_final_timing.txt
+report_tns -min -digits 1 >> $reports/6_final_timing.txt
+report_clock_skew >> $reports/6_final_timing.txt
+report_clock_latency >> $reports/6_final_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_design_area
+
+set ::env(STAGE_NAME) 6_final
+source flow/checks.tcl
+source flow/save.tcl
