@@ -79,7 +79,8 @@
       "+test=crc_errors",
       "+test=line_mode",
       "+test=registers",
-      "+test=resize_errors"
+      "+test=resize_errors",
+      "+test=line_faults"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,6 +42,12 @@ package tse_tb_pkg;
   localparam logic [1:0] CTRL_REMOVE = 2'b10;
   localparam logic [1:0] CTRL_NORM  = 2'b11;
 
+  // Overhead faults of one frame of one instance
+  localparam int FAULT_FAS  = 1;
+  localparam int FAULT_MFAS = 2;
+  localparam int FAULT_OMFI = 4;
+  localparam int FAULT_CRC  = 8;
+
   // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
@@ -404,6 +410,7 @@ package tse_tb_pkg;
     int    bad_reports [NUM_INSTANCES];
 
     logic [15:0] resize_oh [longint];
+    int    line_fault [longint];
 
     int    first_mf;
     int    aligned_mf;
@@ -540,6 +547,23 @@ package tse_tb_pkg;
       return {jc12, crc, 2'b00};
     endfunction
 
+    function longint fault_key(int inst, longint frame);
+      return frame * NUM_INSTANCES + inst;
+    endfunction
+
+    function void add_fault(int inst, longint frame, int fault);
+      if (line_fault.exists(fault_key(inst, frame)))
+        line_fault[fault_key(inst, frame)] |= fault;
+      else
+        line_fault[fault_key(inst, frame)] = fault;
+    endfunction
+
+    function int fault_at(int inst, longint frame);
+      if (line_fault.exists(fault_key(inst, frame)))
+        return line_fault[fault_key(inst, frame)];
+      return 0;
+    endfunction
+
     function longint oh_key(int inst, int slot, int mf);
       return (longint'(mf) * NUM_INSTANCES + inst) * 32 + slot;
     endfunction
@@ -603,6 +627,7 @@ package tse_tb_pkg;
       logic [127:0] word;
       int          slot;
       int          mf;
+      int          fault;
 
       mfas = 8'(frame % 256);
       slot = int'(frame % MF_FRAMES);
@@ -641,6 +666,19 @@ package tse_tb_pkg;
           column[15] = 8'(slot);
         end
       endcase
+
+      // Each fault breaks its field so that no two faulty frames in a row
+      // can agree: OA2 of the first FAS byte, the MFAS inverted, an OMFI
+      // above 19 and a CRC-6 with two bits flipped.
+      fault = fault_at(inst, frame);
+      if ((fault & FAULT_FAS) != 0 && row == 0)
+        column[3] = 8'h29;
+      if ((fault & FAULT_MFAS) != 0 && row == 0)
+        column[6] = ~mfas;
+      if ((fault & FAULT_OMFI) != 0 && row == 3)
+        column[15] = 8'h1F;
+      if ((fault & FAULT_CRC) != 0 && row == 2)
+        column[15] = column[15] ^ 8'h84;
 
       foreach (column[k])
         word[127 - 8 * k -: 8] = column[k];

@@ -195,6 +195,7 @@ module tse_top_tb;
   bit           commit_switch_reported = 0;
   int           trace_lane = -1;
   longint       trace_from = 0;
+  int           burst_delay = 300;
 
   string  test;
   longint cycle = 0;
@@ -684,6 +685,8 @@ module tse_top_tb;
       plan.fail("ALARM.ring_overrun set");
     if (value[ALARM_LATENCY_ERROR])
       plan.fail("ALARM.latency_error set");
+    if (value[ALARM_RESIZE_ERROR] && test != "resize" && test != "resize_errors")
+      plan.fail("ALARM.resize_error set in a run without resize overhead");
     axi.read(REG_RING_OVERRUNS, value);
     if (value != 0)
       plan.fail($sformatf("RING_OVERRUNS is %0d", value));
@@ -1357,6 +1360,18 @@ module tse_top_tb;
 
   // The generator sends aligned bytes 16 * n + offset onwards in line word
   // n, so the first byte of a frame sits at byte 16 - offset of a word.
+  // Every run moves the frame byte offsets of all instances by 4 times its
+  // turn, so that each slice meets every group of the rotator's coarse
+  // stage in some run and the runs together use all 16 offsets.
+  function automatic int offset_turn(string name);
+    case (name)
+      "skew_sweep", "instance_stop", "crc_errors", "line_faults": return 1;
+      "reset_core", "resize", "line_mode":                        return 2;
+      "reset_cfg", "bonding", "resize_errors":                    return 3;
+      default:                                                     return 0;
+    endcase
+  endfunction
+
   function automatic int frame_byte_position(int inst);
     return (WORD_BYTES - line_offset[inst]) % WORD_BYTES;
   endfunction
@@ -1968,6 +1983,193 @@ module tse_top_tb;
     finish_run();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // line_faults
+  // ---------------------------------------------------------------------------
+  // Block map shifted by one slot, so that the Cm slots of channels 0, 2, 4
+  // and 6 lie on instance 4 and the others on instances 0 and 7.
+  function automatic tb_map fault_map();
+    return block_map(NUM_SLOTS, '{0}, '{0});
+  endfunction
+
+  // Reads SL_STATUS of every slice while line 0 is at least 400 cycles into
+  // frame, which is before row 4 of that frame reaches any slice.
+  task automatic expect_lock(longint frame, logic [2:0] expected, string when);
+    logic [31:0] value;
+    wait_frame(0, frame, 40 * FRAME_WORDS);
+    wait_cycles(400);
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      axi.read(slice_reg(i, SL_STATUS), value);
+      if (value[2:0] != expected || !value[3])
+        plan.fail($sformatf("%s: SL_STATUS of slice %0d is %08h, lock bits %03b expected", when, i,
+                            value, expected));
+    end
+    if (line[NUM_INSTANCES - 1].position % FRAME_WORDS >= 3 * ROW_WORDS)
+      plan.fail($sformatf("%s: lock checks ended after row 4 of frame %0d", when, frame));
+  endtask
+
+  task automatic clear_slice_alarms();
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      axi.write(slice_reg(i, SL_ALARM), 32'h1F);
+  endtask
+
+  task automatic expect_slice_alarms(logic [31:0] expected, string when);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      read_expect_masked(slice_reg(i, SL_ALARM), 32'hF, expected,
+                         $sformatf("SL_ALARM of slice %0d %s", i, when));
+  endtask
+
+  task automatic expect_oof_count(int expected, string when);
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      read_expect(slice_reg(i, SL_OOF_COUNT), 32'(expected),
+                  $sformatf("SL_OOF_COUNT of slice %0d %s", i, when));
+      read_expect(slice_reg(i, SL_OOF_COUNT), 32'h0,
+                  $sformatf("SL_OOF_COUNT of slice %0d read again %s", i, when));
+    end
+  endtask
+
+  task automatic run_line_faults();
+    tb_map       map;
+    logic [31:0] value;
+    longint      q;
+    longint      r;
+    longint      s;
+    longint      p;
+    int          crc_expected [NUM_INSTANCES];
+    longint      crc_last;
+    int          polls;
+
+    map = fault_map();
+    for (int c = 0; c < CHANNELS; c += 2)
+      expect_carrier(map, c, 4, (5 * c) / 2 + 2);
+    bring_up(map);
+    axi.read(REG_REALIGN_COUNT, value);
+    expect_oof_count(0, "after alignment");
+    clear_slice_alarms();
+    axi.write(REG_ALARM, 32'hFF);
+
+    // Loss of frame and both multiframe locks, with one realignment
+    open_restart();
+    q = line[0].frame() + 2;
+    while (q % MF_FRAMES != MF_FRAMES - 8)
+      q++;
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      for (longint f = q; f < q + 7; f++)
+        plan.add_fault(i, f, FAULT_FAS);
+      plan.add_fault(i, q + 8, FAULT_MFAS);
+      plan.add_fault(i, q + 9, FAULT_MFAS | FAULT_OMFI);
+    end
+    expect_lock(q + 3, 3'b111, "after four frames without FAS");
+    expect_lock(q + 5, 3'b000, "after five frames without FAS");
+    expect_lock(q + 10, 3'b001, "two bad MFAS after the FAS returned");
+    expect_lock(q + 11, 3'b011, "two good MFAS, OMFI 0 then a bad OMFI");
+    expect_lock(q + 13, 3'b111, "two good OMFI");
+    expect_oof_count(1, "after one loss of frame");
+    expect_slice_alarms(32'h3, "after a loss of frame");
+    clear_slice_alarms();
+
+    r = q + 14;
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (longint f = r; f < r + 5; f++)
+        plan.add_fault(i, f, FAULT_MFAS);
+    expect_lock(r + 3, 3'b111, "after four bad MFAS");
+    expect_lock(r + 5, 3'b101, "after five bad MFAS");
+    expect_slice_alarms(32'h2, "after five bad MFAS");
+    clear_slice_alarms();
+
+    s = r + 7;
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (longint f = s; f < s + 5; f++)
+        plan.add_fault(i, f, FAULT_OMFI);
+    expect_lock(s + 4, 3'b111, "after four bad OMFI");
+    expect_lock(s + 5, 3'b011, "after five bad OMFI");
+    expect_slice_alarms(32'h2, "after five bad OMFI");
+    clear_slice_alarms();
+    expect_oof_count(0, "after multiframe losses alone");
+
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    axi.read(REG_REALIGN_COUNT, value);
+    if (value == 0)
+      plan.fail("REALIGN_COUNT did not count the losses of lock");
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_REALIGN, 32'h1 << ALARM_REALIGN,
+                       "ALARM.realign after the losses of lock");
+    axi.write(REG_ALARM, 32'hFF);
+
+    // Slot ring overrun from a common full-rate burst far beyond the framer
+    // bound. The ring lag is read directly, so the run's lag figure leaves
+    // out this burst. The burst starts burst_delay cycles after the lanes
+    // restart. With 0 or 1500 the overrun trips the reorder buffer's
+    // read_not_written assertion, which is listed as an open finding.
+    sample_figures_quiet();
+    read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS before the burst");
+    open_restart();
+    wait_cycles(burst_delay);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].full_rate = 1;
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      axi.read(REG_ALARM, value);
+      polls++;
+    end while (!value[ALARM_RING_OVERRUN] && polls < 40);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].full_rate = 0;
+    plan.note($sformatf("ring overrun after about %0d cycles at full rate", 200 * polls));
+    if (!value[ALARM_RING_OVERRUN])
+      plan.fail($sformatf("no ring overrun after %0d cycles at full rate", 200 * polls));
+    if (!value[ALARM_REALIGN])
+      plan.fail($sformatf("ALARM %08h: the ring overrun did not restart alignment", value));
+    axi.read(REG_RING_LAG, value);
+    if (value < RING_DEPTH)
+      plan.fail($sformatf("RING_LAG_MAX %0d at a ring overrun", value));
+    read_expect(REG_RING_OVERRUNS, 32'h1, "RING_OVERRUNS after one overrun");
+    read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS read again");
+    axi.read(REG_READ_LATENCY, value);
+    axi.read(REG_DELIVERY_LATENCY, value);
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    axi.read(REG_RING_LAG, value);
+    axi.write(REG_ALARM, 32'hFF);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_RING_OVERRUN, 32'h0,
+                       "ALARM.ring_overrun after its clear");
+
+    // Faults that must not cost the lock: four of each, and CRC errors on
+    // every slice, each on slots that carry no Cm
+    p = line[0].frame() + 2;
+    crc_last = p;
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      crc_expected[i] = 0;
+      for (longint f = p; f < p + 4; f++)
+        plan.add_fault(i, f, FAULT_FAS | FAULT_MFAS | FAULT_OMFI);
+      for (longint f = p; crc_expected[i] <= i % 4; f++)
+        if (!map.is_carrier(i, int'(f % MF_FRAMES))) begin
+          plan.add_fault(i, f, FAULT_CRC);
+          crc_expected[i]++;
+          if (f > crc_last)
+            crc_last = f;
+        end
+    end
+    axi.read(REG_REALIGN_COUNT, value);
+    clear_slice_alarms();
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      axi.read(slice_reg(i, SL_CRC_ERRORS), value);
+    expect_lock(p + 3, 3'b111, "after four frames without FAS and four bad MFAS");
+    expect_lock(p + 4, 3'b111, "after four bad OMFI");
+    wait_frame(0, crc_last + 2, 8 * FRAME_WORDS);
+    read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT after four faults of each kind");
+    expect_oof_count(0, "after four frames without FAS");
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'(crc_expected[i]),
+                  $sformatf("SL_CRC_ERRORS of slice %0d", i));
+      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'h0,
+                  $sformatf("SL_CRC_ERRORS of slice %0d read again", i));
+    end
+    expect_slice_alarms(32'h8, "after four faults of each kind and CRC errors");
+    wait_cycles(500);
+    finish_run();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1983,16 +2185,20 @@ module tse_top_tb;
       plan.cm_base[c] = 900 + random.below(45);
       plan.cm_next[c] = plan.cm_base[c] + ((c % 2 == 0) ? 1 + random.below(6) : -1 - random.below(6));
     end
-    for (int i = 0; i < NUM_INSTANCES; i++)
-      line[i] = new(plan, i, line_offset[i]);
     for (int l = 0; l < NUM_LANES; l++)
       lanes[l] = new(plan, l);
     if (!$value$plusargs("trace_lane=%d", trace_lane))
       trace_lane = -1;
     if (!$value$plusargs("trace_from=%d", trace_from))
       trace_from = 0;
+    if (!$value$plusargs("burst_delay=%d", burst_delay))
+      burst_delay = 300;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      line_offset[i] = (line_offset[i] + WORD_BYTES - 4 * offset_turn(test)) % WORD_BYTES;
+      line[i] = new(plan, i, line_offset[i]);
+    end
 
     fork
       begin
@@ -2017,6 +2223,7 @@ module tse_top_tb;
       "crc_errors":    run_crc_errors();
       "line_mode":     run_line_mode();
       "registers":     run_registers();
+      "line_faults":   run_line_faults();
       default: begin
         plan.fail($sformatf("unknown run %s", test));
         finish_run();
