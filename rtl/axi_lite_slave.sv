@@ -285,8 +285,19 @@ module axi_lite_slave (
   // ===========================================================================
   // Assertions
   // ===========================================================================
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   one_access : assert property (
-    @(posedge clk_cfg) disable iff (!cfg_rst_n)
+    @(posedge clk_cfg) disable iff (!cfg_rst_n || !checks_armed)
     (start_write || start_read) |-> !busy
   );
 

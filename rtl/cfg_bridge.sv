@@ -123,18 +123,29 @@ module cfg_bridge (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   strobe_one_cycle : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || !checks_armed)
     cfg_req |=> !cfg_req
   );
 
   ack_only_when_busy : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || !checks_armed)
     cfg_ack |-> busy
   );
 
   ack_once : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || !checks_armed)
     cfg_ack |=> !cfg_ack
   );
 

@@ -166,7 +166,27 @@ module cm_table
     end
   end
 
-  carry_clear_of_reports : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // The checks start at the first reset, because a netlist simulation
+
+  // starts every flop at random and the synchronized reset can read
+
+  // high before the reset input has reached it.
+
+  logic checks_armed = 1'b0;
+
+
+  always_ff @(posedge clk_core) begin
+
+    if (!rst_n) begin
+
+      checks_armed <= 1'b1;
+
+    end
+
+  end
+
+
+  carry_clear_of_reports : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     !(cm_carry && serve_valid));
 
   always_comb begin

@@ -293,13 +293,24 @@ module deskew_buffer
   // ---------------------------------------------------------------------------
   // The top reads only through dsk_avail, which leaves the word being written
   // and an empty buffer out of reach.
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   read_not_written : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !(read_accept && write_enable && (read_pointer == write_address))
   );
 
   read_not_empty : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !(read_accept && (fill == 8'd0))
   );
 

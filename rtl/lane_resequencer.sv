@@ -364,7 +364,27 @@ module lane_resequencer
     end
   end
 
-  refill_from_list : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // The checks start at the first reset, because a netlist simulation
+
+  // starts every flop at random and the synchronized reset can read
+
+  // high before the reset input has reached it.
+
+  logic checks_armed = 1'b0;
+
+
+  always_ff @(posedge clk_core) begin
+
+    if (!rst_n) begin
+
+      checks_armed <= 1'b1;
+
+    end
+
+  end
+
+
+  refill_from_list : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     !(refill && (list_length[tail_bank] == 5'd0)));
 
   logic head_allocated;

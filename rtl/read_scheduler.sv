@@ -276,13 +276,24 @@ module read_scheduler
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_check
-    one_grant_per_lane : assert property (@(posedge clk_core) disable iff (!rst_n)
+    one_grant_per_lane : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
       !(won_1[l] && lane_won_2[l]));
   end
 
   for (genvar i = 0; i < NUM_INSTANCES; i++) begin : g_slice_check
-    one_request_per_slice : assert property (@(posedge clk_core) disable iff (!rst_n)
+    one_request_per_slice : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
       !(busy_1[i] && (|grant_2[i])));
   end
 

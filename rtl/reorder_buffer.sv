@@ -163,8 +163,19 @@ module reorder_buffer
   // ---------------------------------------------------------------------------
   // The scheduler requests a word from the fourth cycle after its dsk_read,
   // which keeps every read off the address written at the same edge.
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   read_not_written : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !(request && write_enable && (request_address == write_address))
   );
 

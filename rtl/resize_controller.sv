@@ -739,13 +739,24 @@ module resize_controller
   // ===========================================================================
   // Assertions
   // ===========================================================================
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   reports_never_overlap : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     (|oh_valid) |-> (reports_waiting == '0)
   );
 
   switch_not_mid_batch : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     map_switch |-> ((sequence_state == SEQ_IDLE) || (sequence_state == SEQ_SCAN) || (sequence_state == SEQ_SCAN_LAST))
   );
 

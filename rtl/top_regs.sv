@@ -532,18 +532,29 @@ module top_regs
   // ===========================================================================
   // Assertions
   // ===========================================================================
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   request_while_idle : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     cfg_req |-> !(access || access_2 || access_3)
   );
 
   slice_answers_in_time : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     $past(slice_cfg_rd, CFG_READ_LATENCY) |-> ((slice_cfg_rvalid & $past(slice_cfg_sel, CFG_READ_LATENCY)) != '0)
   );
 
   slice_strobe_one_cycle : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     (slice_cfg_wr || slice_cfg_rd) |=> !(slice_cfg_wr || slice_cfg_rd)
   );
 

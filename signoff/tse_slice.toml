@@ -94,3 +94,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and the chains are stitched by location after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata", "test_mode"]
+reason = "the slice's registers are narrower than the 32-bit register bus (map entries use bits 15, 10:8 and 4:0, alarm clears bits 4:0), and test_mode has no use inside the slice, whose reset arrives already synchronized from the top"
