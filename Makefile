@@ -55,7 +55,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan place cts grt route final gds views lec early check-targets image
-.PHONY: ci ci-flow-slice ci-flow-top clean model
+.PHONY: ci ci-flow-slice ci-flow-top clean model signoff
 
 all: place
 
@@ -241,6 +241,22 @@ ci-flow-top:
 	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place place check-targets early
 
 # -----------------------------------------------------------------------------
+# Full sign-off of both levels, outside CI
+# -----------------------------------------------------------------------------
+# Each level is rebuilt to GDS and judged whole, the slice first because the
+# top's levels check reads its run. The project's own checks follow. Make
+# stops at the first failure, which is the next piece of work.
+signoff:
+	$(MAKE) DESIGN=tse_slice gds views check-targets
+	signoff run signoff/tse_slice.toml
+	$(MAKE) DESIGN=tse_slice check-scan
+	$(MAKE) DESIGN=tse_top gds check-targets
+	signoff run signoff/tse_top.toml
+	$(MAKE) DESIGN=tse_top check-scan
+	$(MAKE) check-xprop check-netlist-latency
+	$(MAKE) DESIGN=tse_top check-flat
+
+# -----------------------------------------------------------------------------
 # Protocol models, outside CI
 # -----------------------------------------------------------------------------
 # Needs the Debian package rumur.
@@ -251,3 +267,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include flow/checks.mk
+include flow/flat.mk

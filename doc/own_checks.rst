@@ -187,3 +187,148 @@ The cases below are not covered, or only in part:
   check there is trivial.
 * The cycle counts rest on the project's SRAM model, a registered read written
   from the macro's Liberty pins, not on the macro's own timing.
+
+9 Flat timing
+=============
+
+Sign-off times the top with each slice as its timing view. A path inside a
+slice is therefore not timed together with the real clock arrival at the
+slice's registers, and the top's clock figures count only its own registers.
+``check-flat`` in ``flow/flat.mk`` times the whole block flat. It reads the
+final netlists of the level and of the slice, links the level from Liberty
+alone, and reads the level's SPEF and then the slice's SPEF once for each slice
+instance, by its instance path. The level's own constraints are read in the
+``func`` mode behind the built tree, clocks are propagated, and the SRAMs take
+the 10% derate of the slice's constraints. Each corner runs in its own session
+of the layout tool, and ``flow/check_flat.py`` gives the verdict on the two
+reports.
+
+9.1 Corners and figures
+-----------------------
+
+The two sessions are listed below. Uncertainty and the 5% derates on cells and
+nets come from the level's constraints.
+
+========  ==================  ==================  ============================
+Session   Liberty             Uncertainty         Judged
+========  ==================  ==================  ============================
+slow      SS, 0.63 V, 100 C   30 ps setup, 8 ps   Setup and hold slack, clock
+                              hold                insertion and skew
+fast      FF, 0.77 V, 0 C     30 ps setup, 8 ps   Setup and hold slack, clock
+                              hold                insertion and skew
+========  ==================  ==================  ============================
+
+Every register clock pin and every clock pin of an SRAM, write clock included,
+is a clock sink. The insertion of a clock is its latest late arrival at any
+sink, derates included. The skew is the spread of the sinks' arrivals, each
+taken midway between its early and late value, so that the derates are left
+out of it. The SRAM clock pins count in the skew, and the report also gives
+the spread of the flops alone.
+
+The limits are the specification's clock targets, as listed below.
+
+========================  ==========  ==========================
+Figure                    Limit       Sinks
+========================  ==========  ==========================
+``clk_core`` insertion    595 ps      Every sink of both levels
+``clk_cfg`` insertion     714 ps      Every sink of both levels
+Skew of each clock        100 ps      Every sink of both levels
+========================  ==========  ==========================
+
+The verdict fails on any of the following, at either corner:
+
+* a setup or hold slack below zero, clock gating checks included
+* an insertion or a skew over its limit
+* a SPEF that is missing, a driver with loads that has no parasitics, or a net
+  that is only partly annotated
+* a register clock pin that no clock reaches
+* a missing report, a missing section in one, or a line that it can't read.
+
+A driver whose net reaches no other pin or port has no entry in the SPEF and is
+counted apart as floating. The slice has 16 of them, unused full-adder carries
+and a tie cell.
+
+9.2 Running
+-----------
+
+``make DESIGN=tse_top check-flat`` times the top with its eight slices, and
+``make DESIGN=tse_slice check-flat`` times the slice alone. The netlists and
+SPEFs are read as they stand, and nothing is rebuilt. The reports, logs and
+the twenty worst paths of each side go to ``FLAT_DIR``, which is
+``build/DESIGN/flat`` unless it is given. With ``PLANT_FAULT=1`` the level's
+SPEF is replaced by a file that does not exist.
+
+9.3 Results
+-----------
+
+The slice timed alone must repeat its own sign-off timing, since the two runs
+read the same layout (the DEF of both has MD5 sum ``5c559759``). The
+comparison below is from one ``make DESIGN=tse_slice check-flat`` and the
+slice's sign-off timing report.
+
+=================================  ==============  ==============  ==========
+Figure                             Sign-off        Flat, alone     Endpoint
+=================================  ==============  ==============  ==========
+Setup, SS, worst register or gate  202.4 ps        202.2 ps        ``clockgate$_327/ENA``
+Setup, SS, ``dsk_in_frame``        209.5 ps        188.7 ps        Output port
+Hold, FF                           7.0 ps          7.4 ps          ``u_reorder.request_address[4]``
+Hold, SS                           13.3 ps         14.5 ps         Sign-off as at FF, flat ``u_regs.write_data[0]``
+Setup, FF                          276.2 ps        275.6 ps        ``clockgate$_327/ENA``
+=================================  ==============  ==============  ==========
+
+The clock figures of that run are below.
+
+=======  ============  ==========  =============  ===========
+Corner   Sinks         Insertion   Skew, all      Skew, flops
+=======  ============  ==========  =============  ===========
+slow     2,234 (16     215.8 ps    31.8 ps        23.7 ps
+         SRAM pins)
+fast     2,234         131.5 ps    21.8 ps        17.2 ps
+=======  ============  ==========  =============  ===========
+
+The latest sink is the read clock of ``u_deskew.u_ram_b0_hi``. Each session
+took 1 to 2 s. The top has not yet been timed flat, because no routed netlist
+and SPEF of the top existed for this run.
+
+9.4 Planted faults
+------------------
+
+The check was run once on each bad input below and failed.
+
+==============================================  ==========================================
+Bad input                                       Result
+==============================================  ==========================================
+``PLANT_FAULT=1`` on the slice                  SPEF missing and 10,753 drivers without
+                                                parasitics at both corners, hold at FF
+                                                -6.1 ps. Exit 2
+``FLAT_SKEW=20`` and a ``clk_core`` insertion   Insertion 215.8 ps over 200 at SS, skew
+limit of 200 ps on the slice                    31.8 and 21.8 ps over 20. Exit 2
+A netlist that does not exist                   Both sessions stop, each report lacks
+                                                every section after ``corner``. Exit 2
+``tests/cases/flat_bad.rpt``                    Each of its nine faults is reported,
+                                                and the fast report is missing. Exit 1
+==============================================  ==========================================
+
+The case file is judged by the verdict alone::
+
+    python3 flow/check_flat.py --skew 100 --insertion clk_core=595 \
+        --insertion clk_cfg=714 tests/cases/flat_bad.rpt
+
+9.5 Limits
+----------
+
+The cases below are not covered, or only in part:
+
+* The ``shift`` mode is not timed flat.
+* The SPEFs are the flow's own extraction, not sign-off's, which sets its own
+  via resistance. Slack can differ by a few ps for that reason.
+* The port budgets count from a register near the mean clock arrival, which
+  the constraints choose in the session. The layout tool and sign-off's timer
+  choose different registers (``u_reorder.rd_data[101]`` and
+  ``u_regs.msi[4][8]`` in the slice), which moved the slice's worst output path
+  from 209.5 to 188.7 ps. At the top the choice is made among all registers
+  of the block, slices included, so the top's port paths are judged against
+  another reference than in its own sign-off.
+* The SRAMs are not marked as macros when the design is linked from Liberty
+  alone, so the constraints' mean arrival includes their read clocks.
+* The slice's timing view is not compared with its flat timing.
