@@ -20,39 +20,39 @@ specification.
 The design has two levels. The partition ``tse_slice`` handles one instance
 and is hardened once and placed eight times. The top level ``tse_top`` holds
 the slices, the slot interchange, the GMP demappers, the resize controller and
-the AXI4-Lite slave. The cell counts below are planned figures.
+the AXI4-Lite slave. The planned cell counts and those of the first synthesis
+in the flow (run 001 for the slice, run 002 for the top, ``NUM_CHANNELS`` = 8)
+are listed below.
 
-===========  ==============================  ===============  ============
-Level        Instances                       Cells (planned)  SRAM macros
-===========  ==============================  ===============  ============
-tse_slice    ``u_slice0`` to ``u_slice7``    22,000 each      8 each
-tse_top      1                               16,000           none
-Whole block                                  192,000          64
-===========  ==============================  ===============  ============
+===========  ==============================  ========  ============  ============
+Level        Instances                       Planned   Synthesized   SRAM macros
+===========  ==============================  ========  ============  ============
+tse_slice    ``u_slice0`` to ``u_slice7``    22,000    6,709 each    8 each
+tse_top      1                               16,000    78,515        none
+Whole block                                  192,000   132,187       64
+===========  ==============================  ========  ============  ============
 
-A bottom-up count of the top's fixed structure (resequencing buffers, spine
-and lane registers, crossbar and resequencing selects) comes to about 12,000
-cells before any control, so the top is expected near 20,000 cells. The first
-synthesis of each level gives the measured count, which then replaces the
-planned figure in this table together with the name of its run. If the top
-stays above 16,000 cells with ``NUM_CHANNELS`` set as in section 1.2, the
-planned size is corrected to the measured one. No logic is added or removed to
-meet a count.
-
-The cell ceilings in the sign-off limits are 44,000 for the slice and 32,000
-for the top, twice each level's planned count. They are kept as they stand,
-because synthesis settings alone move a count by about half. The planned size
-is held instead by the choice of ``NUM_CHANNELS`` and by the slice's 54%
-utilization (section 14.4).
+The plan's bottom-up count of the top's fixed structure assumed four
+resequencing entries a lane. Four entries can't carry full load at the 5-cycle
+round trip (Barreleye-TSE design review, finding I1), and the ten that the
+design needs, 128 bits wide on eight lanes, are 10,240 flops with their read
+multiplexers. With the two 160-entry owner maps, the per-lane slot lists and
+the 8 x 8 interchange they make the top about five times its plan. The slice,
+by contrast, comes to about a third of its plan, because its units are mostly
+wide registers and the two SRAM arrays. No logic was added or removed to
+approach a count. The top's count is above the sign-off ceiling of 48,000
+synthesized cells, and the slice can't reach 54% utilization in a core that
+its SRAM columns set, so both stand as open items.
 
 1.2 Parameters
 --------------
 
 ``NUM_CHANNELS`` sets the number of client channels (planned 16, accepted 8 to
 32). It sizes the channel tag, the number of GMP contexts per lane
-(``NUM_CHANNELS / 4``) and the per-channel registers. After the first
-synthesis it is set to the accepted value that comes nearest to the planned
-cell counts. The other sizes are fixed and stand in ``tse_pkg``.
+(``NUM_CHANNELS / 4``) and the per-channel registers. The first synthesis gave
+85,955 top cells at 8 channels and 92,834 at 16 (slices as black boxes, same
+settings), so the parameter is set to 8, the accepted value nearest the
+planned size. The other sizes are fixed and stand in ``tse_pkg``.
 
 2 Line facts used by the design
 ===============================
@@ -239,8 +239,9 @@ which words are written from ``dsk_read`` alone, without status from the
 slices.
 
 The read scheduler follows the rule of the Barreleye-TSE interface
-specification, section 7.1. Each lane offers a window of four words, and two
-passes of oldest-first matching pick the requests. A scheduler that offers only
+specification, section 7.1. Each lane offers every word allocated in its
+ten-entry resequencing buffer, and two passes of oldest-first matching pick
+the requests. A scheduler that offers only
 each lane's head word is blocked at the head of the line. A planning model of
 full load (160 slots in random and structured assignments) found that such a
 scheduler, with oldest-first arbitration or with a single
@@ -249,8 +250,8 @@ of the chosen rule on the matching logic is given in Barreleye-TSE capacity
 model.
 
 Each GMP demapper holds a context (channel, Cm, next Cm, entity count) for up
-to ``NUM_CHANNELS / 4`` channels on its lane. It writes returning words into a
-four-entry resequencing buffer, drains it in client order, drops stuff
+to ``NUM_CHANNELS / 4`` channels on its lane. It takes returning words from a
+ten-entry resequencing buffer, drains it in client order, drops stuff
 entities and drives the lane with data words and the channel tag.
 
 6 Read pipeline
@@ -444,12 +445,16 @@ that is left.
 
 The reorder budget sees the bound through the common read, which follows the
 slowest instance. A burst can raise the write rate of the rings by at most 16
-words over the mean, which is under one round. Before the RTL, a planning model
-of full load put the peak ring lag under one round for a smooth input and
-under five rounds after full-rate bursts of 500 cycles, which exceed the mean
-by about 89 words. The goal of 8 rounds (section 14.2) therefore covers the
-specification's bound with margin. The capacity model repeats this analysis on
-the matching logic for the specification's bound.
+words over the mean, which is under one round. The capacity model ran the
+scheduling rule on fourteen slot assignments (Barreleye-TSE capacity model):
+with eight entries the peak ring lag stays at one round at the
+specification's bound and at four rounds after full-rate bursts of 500
+cycles, which exceed the mean by about 89 words, and ten entries keep full
+load even with the reserve read stages in use. The planning study's figures
+hold only with eight entries or more, not with the four it assumed. The
+bench measures a peak of 3 rounds with the design's ten entries. The goal
+of 8 rounds (section 14.2) therefore covers the specification's bound with
+margin.
 
 12 Resize control overhead
 ==========================
@@ -561,16 +566,11 @@ read at a lag of at most 11 rounds. The goal on the peak lag is 8 rounds. The
 from the request register to the SRAM read and a burst beyond the
 specification's bound. A lag above 8 at full load means that the scheduler falls behind.
 
-The multiframe boundary is tighter. The ring address takes r as the round
-within the multiframe (Barreleye-TSE interface specification, sections 4.2 and
-7), and 952 rounds are 79 turns of the ring and 4 rounds more. Rounds 0 to 3
-of a multiframe therefore overwrite rounds 948 to 951 of the one before, 4
-rounds later, and those words must be read at a lag of at most 3 rounds.
-Rounds 4 to 11 overwrite rounds 940 to 947, 16 rounds later. A larger lag at
-the boundary is a ring overrun, which raises the alarm and restarts alignment.
-With a smooth input the planning estimate puts the lag under one round, so the
-boundary is met, but its margin is smaller than the goal of 8 suggests. A ring
-overrun fails the testbench, so the workload run shows whether it holds.
+The ring round runs on across multiframe boundaries (Barreleye-TSE interface
+specification, section 7), because 952 rounds are 79 turns of the ring and 4
+rounds more. A round count that restarted at each multiframe would let rounds
+0 to 3 overwrite rounds 948 to 951 only 4 rounds later (Barreleye-TSE design
+review, finding I2), so the 11-round limit now holds at every round.
 
 14.3 Lane capacity and interchange rate
 ---------------------------------------
