@@ -8,20 +8,30 @@ Runs
 Each run of the flow that decided something is listed below, with the commit
 of the sources it was made from. WNS and TNS are setup at the slow corner and
 hold is the worst hold slack at the fast corner, all in ps, with ideal clocks
-before the clock tree. Overflow is the global route's, and DRC the detailed
-router's count. Area is the standard-cell and macro area in um2.
+before the clock tree. Overflow is the number of gcell edges that the global
+route leaves short of tracks, and DRC the detailed router's count. Area is the
+standard-cell and macro area in um2.
 
-========  =========  =========  =========  ======  ======  ==========  =====  ==========
-Run       Commit     Level      Stage      WNS     TNS     Hold        Ovfl   Area
-========  =========  =========  =========  ======  ======  ==========  =====  ==========
-001       fb08be2    tse_slice  placed     +169.8  0       -11.3       --     3,331
-002       5f2fa29    tse_top    placed     +28.6   0       -3.5        --     44,606
-002       5f2fa29    tse_top    glob. rt.  -46.8   -317.7  -3.5        0      44,606
-003       5f2fa29    tse_slice  routed     +182.7  0       +9.6        0      3,331
-========  =========  =========  =========  ======  ======  ==========  =====  ==========
+========  =========  =========  =========  ======  ========  ======  =====  =====  ==========
+Run       Commit     Level      Stage      WNS     TNS       Hold    Ovfl   DRC    Area
+========  =========  =========  =========  ======  ========  ======  =====  =====  ==========
+001       fb08be2    tse_slice  placed     +169.8  0         -11.3   --     --     3,331
+002       5f2fa29    tse_top    placed     +28.6   0         -3.5    --     --     44,606
+002       5f2fa29    tse_top    glob. rt.  -46.8   -317.7    -3.5    0      --     44,606
+003       5f2fa29    tse_slice  routed     +182.7  0         +9.6    0      0      3,331
+004       dfd45af    tse_top    placed     -82.9   -4,977.5  -3.5    --     --     44,770
+004       dfd45af    tse_top    tree       +0.4    0         +9.9    --     --     45,840
+004       dfd45af    tse_top    glob. rt.  -133.8  -807.3    +10.0   3      --     46,875
+005       dfd45af    tse_top    tree       -107.5  -5,213.2  +1.3    --     --     --
+006       dfd45af    tse_top    tree       +9.8    0         +5.0    --     --     45,416
+006       dfd45af    tse_top    glob. rt.  -70.9   -157.9    +6.5    4      --     46,616
+006       dfd45af    tse_top    routed     +35.6   0         +6.5    --     0      46,671
+========  =========  =========  =========  ======  ========  ======  =====  =====  ==========
 
-The top's area includes the eight slices at the area of their views.
-DRC counts stand in the run records.
+The top's area includes the eight slices at the area of their views. Runs
+004 to 006 were made from the commit shown with the flow changes that their
+records describe. The row of run 005 is its trial without rows in the west
+strip.
 
 2 Records
 =========
@@ -31,3 +41,10 @@ DRC counts stand in the run records.
 * ``002_top_first_placement.rst``: the top's first placement on the routed
   slice's views, and its spine congestion.
 * ``003_slice_routed.rst``: the slice routed, with sign-off's timing checks.
+* ``004_top_clock_tree.rst``: the top's first clock tree, balanced chains and
+  the congestion of the west strip.
+* ``005_top_west_strip.rst``: floorplan and chain trials against the west
+  strip's congestion, none kept.
+* ``006_top_routed.rst``: the top routed to GDS, with sign-off's timing
+  checks.
+* ``010_slice_grid.rst``: the slice's static drop, from 0.83% to 0.25%.

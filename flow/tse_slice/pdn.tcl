@@ -15,11 +15,56 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
+set strap_pitch 5.4
+set strap_offset 0.3
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# -----------------------------------------------------------------------------
+# Dense straps over the SRAM columns
+# -----------------------------------------------------------------------------
+# The eight SRAMs draw about 8 mW each in the workload, some 94% of the
+# slice's power (an estimate, on the typical-only SRAM view). On the 5.4 um
+# pitch a single M5 strap of each net crossed a macro and took all of its
+# current through one via per M4 bar. Each column of SRAMs therefore gets M5
+# straps at a quarter of the pitch and in phase with it, so six pairs cross
+# every macro and every M6 strap above it. They run the full core height and
+# also feed the rows in the gap between the two buffers.
+#
+# The straps also cover the macro halo and the hold room, where the SRAM leaf
+# clock buffers (BUFx12f) and the hold buffers sit. On the plain pitch the
+# east rows there end 4.5 um from the nearest strap with a via.
+set column_pitch [expr {$strap_pitch / 4}]
+set pair_width [expr {0.12 + 0.072 + 0.12}]
+set reach [expr {$::env(MACRO_ROW_HALO) + $::env(HOLD_ROOM)}]
+set core_west [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+set core_east [ord::dbu_to_microns [[ord::get_db_core] xMax]]
+
+set columns [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west [expr {max($core_west, [ord::dbu_to_microns [$box xMin]] - $reach)}]
+    set east [expr {min($core_east, [ord::dbu_to_microns [$box xMax]] + $reach)}]
+    dict set columns $west $east
+}
+if {[dict size $columns] != 2} {
+    error "pdn: SRAMs stand in [dict size $columns] columns, 2 expected"
+}
+
+dict for {west east} $columns {
+    set step [expr {int(ceil(($west - $core_west - $strap_offset) / $column_pitch))}]
+    set first [format %.3f [expr {$strap_offset + $step * $column_pitch}]]
+    set count [expr {int(floor(($east - $core_west - $pair_width - $first) / $column_pitch)) + 1}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $column_pitch \
+        -offset $first -number_of_straps $count
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
