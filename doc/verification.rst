@@ -61,10 +61,19 @@ broken FAS has 0x29 in column 4, a broken MFAS is the inverted count, a broken
 OMFI is 31 (outside 0 to 19), and a broken CRC-6 has bits 7 and 2 of JC3
 flipped. No two broken frames in a row can agree with each other.
 
-The streams start at OMFI 15 of multiframe 63 (MFAS 252), four frames before
+The streams start at OMFI 15 of multiframe 63 (MFAS 251), five frames before
 a multiframe boundary, which is the least that lets the aligner lock in time.
-Every run programs ``CH_CM_INIT`` so that data flows in the first multiframe
-after alignment.
+They start before the block is configured, because configuring takes about
+2,800 cycles and locking about 5,800. Every run programs ``CH_CM_INIT`` so
+that data flows in the first multiframe after alignment, and a force that met
+common reading would wait for a boundary and fail the run.
+
+PSI byte n is sent in the frame whose MFAS is n. PSI[0] is the payload type,
+0x22 + 16i for instance i. The MSI of slot s of instance i, PSI[2 + 2s] and
+PSI[3 + 2s], is 20i + s in the first byte and 0xA0 + 3i + s in the second, so
+every slot of every instance has its own value. The plan can move the MFAS
+from a chosen frame on and change PSI[2] of the even instances and PSI[3] of
+the odd ones (four bits inverted), which the registers run uses.
 
 2.2 Payload words
 -----------------
@@ -127,9 +136,9 @@ Workload            ``+test=workload``       Eight instances at 822.3 words per 
                                              multiframe and the next 120 rounds, with every
                                              channel's Cm changed at the boundary. ``CH_STATUS``
                                              shows the new Cm
-Skew sweep          ``+test=skew_sweep``     Skew of 200, 240, 250 and 262 ns spread over the
-                                             instances, each point after ``LINE_CONFIG`` 0 then 8.
-                                             The earliest instance runs 16 words ahead and the latest
+Skew sweep          ``+test=skew_sweep``     Skew of 250 and 262 ns spread over the instances, the
+                                             second point after ``LINE_CONFIG`` 0 then 8. The
+                                             earliest instance runs 16 words ahead and the latest
                                              16 behind at once. No realignment, no deskew overrun
 Core reset          ``+test=reset_core``     ``rst_core_n`` alone in traffic with a slice read in
                                              flight. Lanes and AXI ready low, a write in the first
@@ -164,13 +173,14 @@ Registers           ``+test=registers``      ID and reset values, wstrb, unmappe
                                              commits that break each limit, a slot of channel 8
                                              refused and one of channel 7 accepted at commit,
                                              ``SL_STATUS`` with the exact byte
-                                             offset, ``SL_PT``, ``SL_MSI``, ``PMAP`` refused while a
-                                             forced switch is pending, and the clear-on-read and
-                                             write-one-to-clear sweeps
+                                             offset, ``PMAP`` refused while a forced switch is
+                                             pending, the clear-on-read and write-one-to-clear
+                                             sweeps, and the MSI capture (section 4.4)
 Resize errors       ``+test=resize_errors``  X1 without step 2, X2 with NORM a multiframe apart, X3,
-                                             X5, REMOVE in ``INC_READY`` and TPID 8, all in one
-                                             pending map that must never switch, and a force written
-                                             before a commit check ends (section 4.1)
+                                             X5, REMOVE in ``INC_READY``, TPID 8 and an increase
+                                             with ADD missing on one added slot, all in one pending
+                                             map that must never switch, and a force written before
+                                             a commit check ends (section 4.1)
 Line faults         ``+test=line_faults``    Loss of frame, MFAS lock and OMFI lock on every slice, a
                                              slot ring overrun, and four faults of each kind with CRC
                                              errors on every slice that must cost no lock (section
@@ -245,13 +255,17 @@ X1, no step 2     1        BWR_IND 1 in m0, REMOVE on slot 3 of        Error at 
                            instances 0 and 1 in m0 + 1                 ``IDLE``. ``pending_ready`` stays set
 X2, NORM apart    3, 2     ADD in m0. Channel 3 NORM in m0 + 1.        Channel 3 refused at the boundary of
                            Channel 2 ADD in m0 + 1, NORM in m0 + 2     m0 + 1, channel 2 at that of m0 + 2
-X3                5        ADD and NORM on slot 10 of instance 0,      Refused at the boundary of m0 + 1, and
-                           which channel 4 holds                       the slot stays with channel 4
+X3                5        ADD and NORM on slot 4 of instance 0,       Refused at the boundary of m0 + 1, and
+                           which channel 1 holds                       the slot stays with channel 1
 X5                6        ADD on slot 11 of instances 6 and 7, then   ``INC_READY`` until the boundary of
                            NORM on instance 6 alone                    m0 + 1, then error
 Unexpected CTRL   7        REMOVE on its added slot in ``INC_READY``   Error at the report
 Invalid TPID      0        NORM with TPID 8 on its added slot in       Error for the slot's pending owner
                            ``INC_READY``
+ADD missing       4        ADD on slot 17 of instance 4 in m0, none    ``INC_ADD`` at frame 19 of m0, error at
+                           on slot 18 of instance 7, then NORM on      the boundary of m0 and ``IDLE``. The
+                           both in m0 + 1                              NORM is an error at the report and
+                                                                       no switch follows
 ================  =======  ==========================================  ===========================================
 
 Before alignment the same run writes the commit and then at once the force, so
@@ -269,8 +283,10 @@ increases and the decrease.
 --------------------------------------
 
 Each receiver fault below was put into a scratch copy of the RTL with
-``NUM_CHANNELS`` of 8, selected by a plusarg, and the run named failed on it.
-The copies are not kept. The unchanged RTL passed the same build.
+``NUM_CHANNELS`` of 8, and the run named failed on it. The copies are not
+kept. The unchanged RTL passed the same build. The last fault was checked on
+the present runs. The others were checked on the runs before this revision
+and were not run again.
 
 +------------------------------------------+-----------------+--------------------------------------------+
 | Fault                                    | Run             | First failing check                        |
@@ -305,6 +321,9 @@ The copies are not kept. The unchanged RTL passed the same build.
 +------------------------------------------+-----------------+--------------------------------------------+
 | Channel registers decoded past channel 7 | Registers       | Write to ``CH_CM_INIT[8]`` answered OKAY   |
 +------------------------------------------+-----------------+--------------------------------------------+
+| No boundary check in ``INC_ADD``         | Resize errors   | ADD missing: channel 4 in ``INC_READY``    |
+|                                          |                 | and no ``resize_error`` at m0 + 1          |
++------------------------------------------+-----------------+--------------------------------------------+
 
 4.3 Line faults
 ---------------
@@ -329,6 +348,15 @@ is applied to all eight instances in the same frames. ``SL_STATUS[3:0]`` of
 every slice is read 400 cycles into frame n of line 0, which is after the
 row 1 word and before the row 4 word of frame n reaches any slice. Frame q
 below has OMFI 12, so frame q + 8 has OMFI 0.
+
+First, in the multiframe in which delivery starts, four frames have no FAS, a
+bad MFAS and a bad OMFI at once, and slice i receives ``(i mod 4) + 1``
+broken CRC-6 on slots that carry no Cm. Every slice must keep both locks and
+frame, ``REALIGN_COUNT`` must read 0, ``SL_OOF_COUNT`` 0, ``SL_CRC_ERRORS``
+exactly its count and then 0, and ``SL_ALARM[3:0]`` only the CRC bit.
+``ALARM.resize_error`` must stay clear to the end, so a wrong ``BWR_IND`` from
+slice 4 at a Cm slot fails the run. The faults that cost the lock follow from
+frame 12 of the same multiframe.
 
 ==============================  ===============================  ==========================================
 Frames                          Fault                            Checked
@@ -357,23 +385,28 @@ rounds, ``RING_OVERRUNS`` 1 and then 0, and clean data after the next
 realignment. The lag registers are read directly here, so the run's lag
 figure leaves out the burst.
 
-Last, four frames have no FAS, a bad MFAS and a bad OMFI at once, and slice i
-receives ``(i mod 4) + 1`` broken CRC-6 on slots that carry no Cm. Every slice
-must keep both locks and frame, ``REALIGN_COUNT`` must read 0,
-``SL_OOF_COUNT`` 0, ``SL_CRC_ERRORS`` exactly its count and then 0, and
-``SL_ALARM[3:0]`` only the CRC bit. ``ALARM.resize_error`` must stay clear, so
-a wrong ``BWR_IND`` from slice 4 at a Cm slot fails the run.
+4.4 MSI capture
+---------------
+
+The registers run reads ``SL_PT`` and all 20 ``SL_MSI`` registers of every
+slice against the values of section 2.1 once PSI[0] to PSI[41] have passed,
+which is frame 1 of m0 + 2, and expects ``SL_ALARM[4]`` clear on every slice.
+Because the next PSI[2] would come 256 frames later, the MFAS of every
+instance then jumps from frame 2 of m0 + 2 on, so that frame 0 of m0 + 3
+carries MFAS 2. The five frames that lose the MFAS lock carry MFAS 240 to 244
+in place of 42 to 46, so no PSI byte below 42 is stored in them whichever of
+the two counts indexes PSI. After the realignment at m0 + 3 every instance
+sends one changed byte of ``SL_MSI[0]``. The run then expects ``SL_ALARM[4]``
+set on every slice, clear after a write of one, and every ``SL_PT`` and
+``SL_MSI`` register at its new value.
 
 5 Figures
 =========
 
 The figures that the runs print are listed below with the values of one pass
 of all twelve runs on the RTL with ``NUM_CHANNELS`` of 8 in Verilator 5.046,
-run one after another. The twelve runs simulate 621 us together, of which the
-line faults run takes 88 us. One pass on a loaded shared machine took 44 s,
-with the line faults run at 5.2 s, so the 40 s budget was not shown on a quiet
-machine. Each run prints the largest value of every read of the
-clear-on-read register behind the figure, because each read clears it.
+run one after another. Each run prints the largest value of every read of
+the clear-on-read register behind the figure, because each read clears it.
 
 ===================================  =================  =========  ===========
 Figure                               Run                Value      Limit
@@ -389,6 +422,43 @@ The throughput is ``XBAR_WORDS`` over ``CYCLES`` between OMFI 1 and OMFI 19
 of the first multiframe after alignment. The lag of 3 rounds and the delivery
 latency of 17 cycles come from the resize runs, the lag from the burst before
 the switch. Every other run stays at a lag of 1 round.
+
+5.1 Run time
+------------
+
+The bench check of the sign-off command was run on a loaded shared machine
+before and after the runs were shortened. The times below are the
+simulator's wall times from that check.
+
+=====================  =============  =============  ============  ============
+Run                    Simulated      Simulated      Wall time     Wall time
+                       before (us)    after (us)     before (s)    after (s)
+=====================  =============  =============  ============  ============
+Workload               35             32             2.4           2.4
+Skew sweep             39             16             2.7           1.1
+Core reset             21             14             1.6           1.0
+Configuration reset    13             9              0.9           0.6
+Instance stop          57             53             4.9           3.9
+Resize                 157            154            11.1          10.8
+Bonding                13             9              0.9           0.6
+CRC errors             35             33             2.4           2.4
+Line mode              57             53             3.9           3.9
+Registers              65             86             4.3           6.3
+Resize errors          81             78             5.9           6.2
+Line faults            88             76             6.3           5.3
+Total                  661            613            47            44
+=====================  =============  =============  ============  ============
+
+The savings come from starting the streams before configuration, dropping
+the skew points of 200 and 240 ns (below the 250 ns floor, with the same
+order of arrival), shorter settling waits, the no-loss line faults moved into
+the first multiframe, and the map limit commits written as changes. The
+registers run grew by the MSI capture, which needs 42 frames of PSI and one
+realignment. The 40 s budget is not met. A multiframe is 23,250 cycles, and
+most runs are set by the multiframes that their sequence needs: six after
+alignment for the resize run, three for the resize errors run, and one for
+each realignment in the instance stop, line mode, line faults and registers
+runs.
 
 6 Limits of the testbench
 =========================
@@ -421,7 +491,8 @@ The cases below are not covered or are covered only in part:
 * ``ALARM.latency_error`` is required clear at the end of every run and after
   each skew point's burst, but no run provokes it.
 * ``PMAP`` is rewritten in full before every commit, except for the resize
-  run's last map, which is written as changes to the pending copy.
+  run's last map and the limit commits of the registers run, which are
+  written as changes to the pending copy.
 * Open finding. When the full-rate burst of the line faults run starts 0 or
   1,500 cycles after the lanes restart (``+burst_delay=0`` or
   ``+burst_delay=1500``), the ring overrun trips the reorder buffer's
@@ -431,6 +502,11 @@ The cases below are not covered or are covered only in part:
   The two failing starts are not in the run table.
 * The lock rules are checked at the frame, not the cycle, and only with the
   same faults on all eight instances at once.
-* An increase with ADD missing on one added slot before NORM is not tested.
+* The MSI is captured and changed only in traffic with every slice enabled.
+  Whether ``SL_MSI`` keeps its value across a disable of the slice is not
+  tested, and no run decides which count indexes PSI in a frame with a bad
+  MFAS, because the interface specification does not say.
+* Every slice gets one changed MSI byte in the same frames, so a change that
+  sets ``SL_ALARM[4]`` of another slice is not told apart.
 * No run checks a strict ring lag at full load, so a change of the
   scheduler's order of grants that keeps the lag within 8 rounds passes.

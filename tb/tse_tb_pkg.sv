@@ -412,6 +412,12 @@ package tse_tb_pkg;
     logic [15:0] resize_oh [longint];
     int    line_fault [longint];
 
+    // MFAS moved by mfas_shift from frame mfas_shift_from on, and one MSI
+    // byte of every instance changed from frame msi_change_from on
+    longint mfas_shift_from;
+    int    mfas_shift;
+    longint msi_change_from;
+
     int    first_mf;
     int    aligned_mf;
     int    epoch_mf;
@@ -433,6 +439,9 @@ package tse_tb_pkg;
       epoch_mf        = -1;
       epoch           = 0;
       restart_allowed = 0;
+      mfas_shift_from = -1;
+      mfas_shift      = 0;
+      msi_change_from = -1;
       errors          = 0;
       printed         = 0;
       cycle           = 0;
@@ -630,6 +639,8 @@ package tse_tb_pkg;
       int          fault;
 
       mfas = 8'(frame % 256);
+      if (mfas_shift_from >= 0 && frame >= mfas_shift_from)
+        mfas = 8'((frame + mfas_shift) % 256);
       slot = int'(frame % MF_FRAMES);
       mf   = int'(frame / MF_FRAMES);
       foreach (column[k])
@@ -662,7 +673,7 @@ package tse_tb_pkg;
             bad_reports[inst]++;
         end
         default: begin
-          column[14] = psi(inst, int'(mfas), map);
+          column[14] = psi(inst, int'(mfas), frame);
           column[15] = 8'(slot);
         end
       endcase
@@ -685,20 +696,47 @@ package tse_tb_pkg;
       return word;
     endfunction
 
-    function logic [7:0] psi(int inst, int index, tb_map map);
-      int slot;
-      if (index == 0)
-        return PAYLOAD_TYPE;
-      if (index < 2 || index >= 2 + 2 * NUM_SLOTS)
-        return 8'h00;
-      slot = (index - 2) / 2;
-      if (!map.valid[inst][slot])
-        return 8'h00;
-      return (index % 2 == 0) ? 8'h80 : 8'(map.channel[inst][slot]);
+    // PSI[0] is the payload type and PSI[2 + 2s], PSI[3 + 2s] the MSI of
+    // slot s. Each instance sends its own values, so a slice that stores
+    // another slice's bytes or another slot's fails.
+    function logic [7:0] payload_type(int inst);
+      return PAYLOAD_TYPE + 8'(16 * inst);
     endfunction
 
-    function logic [15:0] msi(int inst, int slot, tb_map map);
-      return {psi(inst, 2 + 2 * slot, map), psi(inst, 3 + 2 * slot, map)};
+    function logic [15:0] msi(int inst, int slot);
+      return {8'(20 * inst + slot), 8'(8'hA0 + 8'(3 * inst + slot))};
+    endfunction
+
+    // From msi_change_from on, even instances send PSI[2] and odd ones
+    // PSI[3] with four bits inverted, so each byte of SL_MSI[0] changes on
+    // four slices.
+    function int msi_changed_index(int inst);
+      return 2 + inst % 2;
+    endfunction
+
+    function logic [15:0] msi_after_change(int inst, int slot);
+      logic [15:0] value;
+      value = msi(inst, slot);
+      if (slot == (msi_changed_index(inst) - 2) / 2) begin
+        if (msi_changed_index(inst) % 2 == 0)
+          value[15:8] = value[15:8] ^ 8'h3C;
+        else
+          value[7:0] = value[7:0] ^ 8'h3C;
+      end
+      return value;
+    endfunction
+
+    function logic [7:0] psi(int inst, int index, longint frame);
+      logic [15:0] value;
+      if (index == 0)
+        return payload_type(inst);
+      if (index < 2 || index >= 2 + 2 * NUM_SLOTS)
+        return 8'h00;
+      if (msi_change_from >= 0 && frame >= msi_change_from)
+        value = msi_after_change(inst, (index - 2) / 2);
+      else
+        value = msi(inst, (index - 2) / 2);
+      return (index % 2 == 0) ? value[15:8] : value[7:0];
     endfunction
   endclass
 

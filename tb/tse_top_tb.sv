@@ -196,6 +196,8 @@ module tse_top_tb;
   int           trace_lane = -1;
   longint       trace_from = 0;
   int           burst_delay = 300;
+  longint       msi_jump = 0;
+  longint       msi_restart = 0;
 
   string  test;
   longint cycle = 0;
@@ -467,6 +469,15 @@ module tse_top_tb;
         axi.write(pmap_reg(i, s), map.entry(i, s));
   endtask
 
+  // Writes only the entries that differ from the pending copy, which must
+  // hold previous.
+  task automatic program_map_changes(tb_map map, tb_map previous);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (map.entry(i, s) != previous.entry(i, s))
+          axi.write(pmap_reg(i, s), map.entry(i, s));
+  endtask
+
   task automatic commit_map(bit expect_error);
     logic [31:0] status;
     int          polls;
@@ -594,12 +605,15 @@ module tse_top_tb;
     plan.restart_allowed = 0;
   endfunction
 
+  // The streams start before the block is configured, because locking takes
+  // longer than configuring. A force that met common reading would wait for
+  // a boundary, which force_map reports.
   task automatic bring_up(tb_map map);
     plan.set_map(map, 0);
     plan.start_cm(START_MF);
+    start_lines(START_MF, line_skew);
     configure(map);
     axi.write(REG_IRQ_ENABLE, 32'h0);
-    start_lines(START_MF, line_skew);
     wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
     close_restart();
   endtask
@@ -765,7 +779,7 @@ module tse_top_tb;
   // skew_sweep
   // ---------------------------------------------------------------------------
   task automatic run_skew_sweep();
-    int     points [4] = '{200, 240, 250, 262};
+    int     points [2] = '{250, 262};
     longint skew [NUM_INSTANCES];
     int     errors_before;
     int     passed_range;
@@ -776,7 +790,6 @@ module tse_top_tb;
     all_passed   = 1;
     plan.set_map(workload_map(), 0);
     plan.start_cm(START_MF);
-    configure(plan.map_at(0));
 
     foreach (points[p]) begin
       errors_before = plan.errors;
@@ -788,6 +801,7 @@ module tse_top_tb;
       if (p == 0) begin
         open_restart();
         start_lines(START_MF, skew);
+        configure(plan.map_at(0));
       end else begin
         axi.write(REG_LINE_CONFIG, 32'd0);
         for (int i = 0; i < NUM_INSTANCES; i++)
@@ -807,13 +821,13 @@ module tse_top_tb;
 
       // Worst burst in the skew window: the earliest instance runs 16 words
       // ahead of the mean while the latest falls 16 words behind.
-      wait_cycles(600);
+      wait_cycles(300);
       line[0].excess = BURST_BOUND;
       line[NUM_INSTANCES - 1].excess = -BURST_BOUND;
       wait_cycles(500);
       line[0].excess = 0;
       line[NUM_INSTANCES - 1].excess = 0;
-      wait_cycles(1500);
+      wait_cycles(600);
 
       axi.read(REG_REALIGN_COUNT, value);
       if (value != 0)
@@ -851,7 +865,7 @@ module tse_top_tb;
 
     map = workload_map();
     bring_up(map);
-    wait_cycles(1500);
+    wait_cycles(800);
     sample_figures_quiet();
 
     // Core reset with a slice read in flight
@@ -892,11 +906,11 @@ module tse_top_tb;
     active_map = new();
     active_map.build();
 
-    configure(map);
     restart_lines(line_skew);
+    configure(map);
     wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
     close_restart();
-    wait_cycles(2000);
+    wait_cycles(800);
     finish_run();
   endtask
 
@@ -924,7 +938,7 @@ module tse_top_tb;
     bring_up(map);
     axi.write(REG_IRQ_ENABLE, 32'h0000_0011);
     axi.read(REG_REALIGN_COUNT, value);
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // Configuration reset during a write
     fork
@@ -949,7 +963,7 @@ module tse_top_tb;
     if (value != 32'h11 && value != 32'h5A)
       plan.fail($sformatf("IRQ_ENABLE %08h after a write cut by rst_cfg_n", value));
     check_configuration(map, "after rst_cfg_n in a write");
-    wait_cycles(800);
+    wait_cycles(400);
 
     // Configuration reset during a slice read
     fork
@@ -975,7 +989,7 @@ module tse_top_tb;
 
     // Traffic never stopped
     read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT across rst_cfg_n");
-    wait_cycles(1500);
+    wait_cycles(600);
     finish_run();
   endtask
 
@@ -1000,13 +1014,13 @@ module tse_top_tb;
     if (!value[ALARM_REALIGN])
       plan.fail($sformatf("ALARM.realign not set after the stop, ALARM %08h", value));
     axi.write(REG_ALARM, 32'h1 << ALARM_REALIGN);
-    wait_cycles(1500);
+    wait_cycles(600);
     check_progress($sformatf("after a %0d ns stop", length_ns));
   endtask
 
   task automatic run_instance_stop();
     bring_up(workload_map());
-    wait_cycles(1000);
+    wait_cycles(500);
     stop_instance(3, 1000);
     stop_instance(5, 10000);
     finish_run();
@@ -1029,13 +1043,13 @@ module tse_top_tb;
       plan.fail($sformatf("DESKEW_STATUS %08h with %0d instances", value, instances));
     read_expect_masked(slice_reg(NUM_INSTANCES - 1, SL_STATUS), 32'h8,
                        (instances == NUM_INSTANCES) ? 32'h8 : 32'h0, "SL_STATUS.enabled of slice 7");
-    wait_cycles(1500);
+    wait_cycles(600);
     check_progress($sformatf("with %0d instances", instances));
   endtask
 
   task automatic run_line_mode();
     bring_up(half_line_map());
-    wait_cycles(1000);
+    wait_cycles(500);
     change_line_mode(4);
     change_line_mode(8);
     finish_run();
@@ -1050,7 +1064,7 @@ module tse_top_tb;
     if (map.lanes_of(0) != 2 || map.lanes_of(2) != 3 || map.limit_fault() != "")
       plan.fail($sformatf("bonding map is not as intended: %s", map.limit_fault()));
     bring_up(map);
-    wait_cycles(4000);
+    wait_cycles(2500);
     finish_run();
   endtask
 
@@ -1217,26 +1231,31 @@ module tse_top_tb;
     axi.write(REG_CH_CM_INIT + 16'd12, 32'h0);
   endtask
 
-  // Commits that break a limit set MAP_STATUS.error and ALARM.map_error.
+  // Commits that break a limit set MAP_STATUS.error and ALARM.map_error. No
+  // map is switched here, so the pending copy is written as changes.
   task automatic check_map_limits();
     tb_map crowded;
+    tb_map previous;
     logic [31:0] value;
 
     crowded = new();
+    previous = new();
+    previous.build();
     for (int k = 0; k < 21; k++)
       crowded.assign_slot(k % NUM_INSTANCES, k / NUM_INSTANCES, 0, 0);
     crowded.build();
-    program_map(crowded);
+    program_map_changes(crowded, previous);
     commit_map(1);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
                        "ALARM.map_error after a lane of 21 slots");
     axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
 
+    previous = crowded.copy();
     crowded.clear();
     for (int k = 0; k <= LANE_CHANNELS; k++)
       crowded.assign_slot(k, 10, 3, k);
     crowded.build();
-    program_map(crowded);
+    program_map_changes(crowded, previous);
     commit_map(1);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
                        $sformatf("ALARM.map_error after a lane of %0d channels", LANE_CHANNELS + 1));
@@ -1376,6 +1395,24 @@ module tse_top_tb;
     return (WORD_BYTES - line_offset[inst]) % WORD_BYTES;
   endfunction
 
+  // PSI is indexed by MFAS, so the MSI is captured once in 256 frames. A
+  // jump of the MFAS in frame 2 of m0 + 2, after PSI[41], brings PSI[2] to
+  // the first frame of m0 + 3. The frames in between carry MFAS 240 to 1,
+  // and the five frames that break the lock carry no PSI index below 42 under
+  // either count.
+  task automatic check_psi(bit changed, string when);
+    logic [15:0] expected;
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      read_expect(slice_reg(i, SL_PT), 32'(plan.payload_type(i)),
+                  $sformatf("SL_PT of slice %0d %s", i, when));
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        expected = changed ? plan.msi_after_change(i, s) : plan.msi(i, s);
+        read_expect(slice_reg(i, SL_MSI + 16'(4 * s)), 32'(expected),
+                    $sformatf("SL_MSI[%0d] of slice %0d %s", s, i, when));
+      end
+    end
+  endtask
+
   task automatic run_registers();
     tb_map map;
     logic [31:0] value;
@@ -1391,10 +1428,18 @@ module tse_top_tb;
     plan.crc_mode = 2;
     plan.crc_from_frame = 0;
     plan.crc_to_frame = -1;
+    m0 = START_MF + 1;
+    msi_jump    = longint'(m0 + 2) * MF_FRAMES + 2;
+    msi_restart = longint'(m0 + 3) * MF_FRAMES;
+    plan.mfas_shift_from = msi_jump;
+    plan.mfas_shift      = int'((512 + 2 - msi_restart % 256) % 256);
+    plan.msi_change_from = msi_jump;
     bring_up(map);
+    if (plan.aligned_mf != m0)
+      plan.fail($sformatf("delivery starts at multiframe %0d, the MSI test assumes %0d",
+                          plan.aligned_mf, m0));
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_SWITCH_DONE, 32'h1 << ALARM_SWITCH_DONE,
                        "ALARM.switch_done after the forced switch");
-    m0 = plan.aligned_mf;
     plan.crc_from_frame = longint'(m0) * MF_FRAMES;
     plan.crc_to_frame   = longint'(m0 + 1) * MF_FRAMES + MF_FRAMES - 1;
     axi.write(REG_ALARM, 32'hFF);
@@ -1412,9 +1457,32 @@ module tse_top_tb;
     end
     sweep_event_races(m0, map);
 
-    // Payload type and MSI, which arrive with MFAS 0 to 3
-    read_expect(slice_reg(4, SL_PT), 32'(PAYLOAD_TYPE), "SL_PT");
-    read_expect(slice_reg(4, SL_MSI), 32'(plan.msi(4, 0, map)), "SL_MSI[0] of slice 4");
+    // First capture of the payload type and MSI, PSI[0] to PSI[41]
+    wait_frame(0, msi_jump, 8 * FRAME_WORDS);
+    open_restart();
+    check_psi(0, "after the first capture");
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      read_expect_masked(slice_reg(i, SL_ALARM), 32'h10, 32'h0,
+                         $sformatf("SL_ALARM.msi_changed of slice %0d after the first capture", i));
+
+    // The MFAS jump costs the multiframe lock and one realignment, after
+    // which every instance sends one changed MSI byte
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    if (plan.epoch_mf != m0 + 3)
+      plan.fail($sformatf("delivery restarts at multiframe %0d after the MFAS jump, not %0d",
+                          plan.epoch_mf, m0 + 3));
+    wait_frame(0, msi_restart + 2, 8 * FRAME_WORDS);
+    wait_cycles(400);
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      read_expect_masked(slice_reg(i, SL_ALARM), 32'h10, 32'h10,
+                         $sformatf("SL_ALARM.msi_changed of slice %0d after PSI[%0d] changed", i,
+                                   plan.msi_changed_index(i)));
+      axi.write(slice_reg(i, SL_ALARM), 32'h10);
+      read_expect_masked(slice_reg(i, SL_ALARM), 32'h10, 32'h0,
+                         $sformatf("SL_ALARM.msi_changed of slice %0d after its clear", i));
+    end
+    check_psi(1, "after one byte changed");
 
     // PMAP refused while a forced switch waits for the boundary
     program_map(map);
@@ -1568,9 +1636,9 @@ module tse_top_tb;
   // that the first multiframe after alignment, START_MF + 1, can carry
   // resize overhead. The plan must be set before the streams start.
   task automatic bring_up_pending(tb_map map, tb_map pending);
+    start_lines(START_MF, line_skew);
     configure(map);
     axi.write(REG_IRQ_ENABLE, 32'h0);
-    start_lines(START_MF, line_skew);
     program_map(pending);
     commit_map(0);
     wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
@@ -1816,18 +1884,19 @@ module tse_top_tb;
   // ---------------------------------------------------------------------------
   // resize_errors
   // ---------------------------------------------------------------------------
-  // Channel l on lane l, 18 slots each, with six slots free for additions.
+  // Channel l on lane l, 18 slots each, with seven slots free for additions.
   // One pending map holds every case below, none of which may switch:
   //
   //   channel 1  X1, REMOVE of slot 3 in the multiframe after the ramp down
   //   channel 3  X2, NORM a multiframe before that of channel 2
   //   channel 2  X2, NORM a multiframe after that of channel 3
-  //   channel 5  X3, takes slot 10 of instance 0 from channel 4
+  //   channel 5  X3, takes slot 4 of instance 0 from channel 1
   //   channel 6  X5, NORM on one of its two added slots
   //   channel 7  REMOVE on its added slot in INC_READY
   //   channel 0  NORM with TPID 8 on its added slot in INC_READY
+  //   channel 4  ADD on one of its two added slots, then NORM on both
   function automatic tb_map error_base_map();
-    return block_map(18, '{7, 7, 6, 7, 7, 7}, '{7, 8, 11, 11, 13, 15});
+    return block_map(18, '{7, 7, 6, 7, 7, 7, 4}, '{7, 8, 11, 11, 13, 15, 17});
   endfunction
 
   task automatic run_resize_errors();
@@ -1835,16 +1904,16 @@ module tse_top_tb;
     tb_map       pending_map;
     logic [31:0] value;
     int          m0;
-    int          added_inst [6] = '{7, 7, 6, 7, 7, 7};
-    int          added_slot [6] = '{7, 8, 11, 11, 13, 15};
-    int          added_to [6]   = '{3, 2, 6, 6, 7, 0};
+    int          added_inst [8] = '{7, 7, 6, 7, 7, 7, 4, 7};
+    int          added_slot [8] = '{7, 8, 11, 11, 13, 15, 17, 18};
+    int          added_to [8]   = '{3, 2, 6, 6, 7, 0, 4, 4};
 
     m0       = START_MF + 1;
     base_map = error_base_map();
     pending_map = base_map.copy();
     foreach (added_inst[k])
       pending_map.assign_slot(added_inst[k], added_slot[k], added_to[k], added_to[k]);
-    pending_map.assign_slot(0, 10, 5, 5);
+    pending_map.assign_slot(0, 4, 5, 5);
     pending_map.free_slot(0, 3);
     pending_map.free_slot(1, 3);
     pending_map.build();
@@ -1852,6 +1921,8 @@ module tse_top_tb;
       plan.fail($sformatf("error map breaks a limit: %s", pending_map.limit_fault()));
     expect_carrier(base_map, 1, 3, 4);
     expect_carrier(base_map, 4, 3, 11);
+    if (base_map.valid[4][17] || base_map.valid[7][18] || !base_map.valid[6][18])
+      plan.fail("error map: slot 17 of instance 4 and slot 18 of instance 7 should be free");
 
     // Every changed channel carries RP 1 from the first multiframe
     for (int m = m0; m <= m0 + 2; m++)
@@ -1866,25 +1937,29 @@ module tse_top_tb;
     send_control(m0 + 1, 0, 3, CTRL_REMOVE, 1, RAMP_RP);
     send_control(m0 + 1, 1, 3, CTRL_REMOVE, 1, RAMP_RP);
 
-    // ADD on every added slot
+    // ADD on every added slot, except slot 18 of instance 7 for channel 4
     foreach (added_inst[k])
-      send_control(m0, added_inst[k], added_slot[k], CTRL_ADD, added_to[k], RAMP_RP);
-    send_control(m0, 0, 10, CTRL_ADD, 5, RAMP_RP);
+      if (k != 7)
+        send_control(m0, added_inst[k], added_slot[k], CTRL_ADD, added_to[k], RAMP_RP);
+    send_control(m0, 0, 4, CTRL_ADD, 5, RAMP_RP);
 
     // Second multiframe
     send_control(m0 + 1, 7, 7, CTRL_NORM, 3, RAMP_RP);
     send_control(m0 + 1, 7, 8, CTRL_ADD, 2, RAMP_RP);
-    send_control(m0 + 1, 0, 10, CTRL_NORM, 5, RAMP_RP);
+    send_control(m0 + 1, 0, 4, CTRL_NORM, 5, RAMP_RP);
     send_control(m0 + 1, 6, 11, CTRL_NORM, 6, RAMP_RP);
     send_control(m0 + 1, 7, 11, CTRL_IDLE, 0, RAMP_RP);
     send_control(m0 + 1, 7, 13, CTRL_REMOVE, 7, RAMP_RP);
     send_control(m0 + 1, 7, 15, CTRL_NORM, INVALID_TPID, RAMP_RP);
+    send_control(m0 + 1, 4, 17, CTRL_NORM, 4, RAMP_RP);
+    send_control(m0 + 1, 7, 18, CTRL_NORM, 4, RAMP_RP);
 
     // Third multiframe
     send_control(m0 + 2, 7, 8, CTRL_NORM, 2, RAMP_RP);
 
     plan.set_map(base_map, 0);
     plan.start_cm(START_MF);
+    start_lines(START_MF, line_skew);
 
     // A force written while the commit is still being checked is ignored,
     // even with common reading stopped, where a force acts at once.
@@ -1901,8 +1976,8 @@ module tse_top_tb;
     expect_alarm(BIT_SWITCH_DONE, 32'h0, "after a force written before pending_ready");
     force_map(base_map);
     active_map = base_map;
+    read_expect_masked(REG_DESKEW_STATUS, 32'h1, 32'h0, "DESKEW_STATUS.reading after the force probe");
     axi.write(REG_IRQ_ENABLE, 32'h0);
-    start_lines(START_MF, line_skew);
     program_map(pending_map);
     commit_map(0);
     wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
@@ -1917,17 +1992,25 @@ module tse_top_tb;
     expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after ramp down and ADD");
     expect_state(1, DEC_RAMP, "ramp down sent");
     foreach (added_to[k])
-      expect_state(added_to[k], INC_ADD, "ADD sent");
-    expect_state(5, INC_ADD, "ADD sent on a slot of channel 4");
-    expect_state(4, IDLE, "its slot taken by channel 5");
+      if (added_to[k] != 4)
+        expect_state(added_to[k], INC_ADD, "ADD sent");
+    expect_state(5, INC_ADD, "ADD sent on a slot of channel 1");
+
+    // ADD on one of the two slots added to channel 4
+    wait_at(m0, 19);
+    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after ADD on one slot of channel 4");
+    expect_state(4, INC_ADD, "ADD on one of two added slots");
 
     // Second multiframe
     wait_at(m0 + 1, 2);
     foreach (added_to[k])
-      expect_state(added_to[k], INC_READY, "ADD seen for a multiframe");
+      if (added_to[k] != 4)
+        expect_state(added_to[k], INC_READY, "ADD seen for a multiframe");
     expect_state(5, INC_READY, "ADD seen for a multiframe");
     expect_state(1, DEC_RAMP, "before REMOVE");
-    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after the first boundary");
+    expect_state(4, IDLE, "ADD missing on one added slot");
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "ADD missing on one slot of channel 4");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
 
     wait_at(m0 + 1, 5);
     expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "X1, REMOVE in DEC_RAMP");
@@ -1956,17 +2039,24 @@ module tse_top_tb;
     axi.write(REG_ALARM, BIT_RESIZE_ERROR);
     expect_state(0, IDLE, "TPID 8 on its added slot");
 
+    // NORM of channel 4 after its refused ADD
+    wait_at(m0 + 1, 19);
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "NORM on channel 4 in IDLE");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
+    expect_state(4, IDLE, "NORM after a refused ADD");
+
     // Second boundary: X5 fails its marks, and the armed channels are refused
     wait_at(m0 + 2, 2);
     expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_RESIZE_ERROR, "after the second boundary");
     axi.write(REG_ALARM, BIT_RESIZE_ERROR);
     expect_state(6, IDLE, "X5, NORM on one of two slots");
     expect_state(3, IDLE, "X2, armed alone");
-    expect_state(5, IDLE, "X3, armed while channel 4 is not");
+    expect_state(5, IDLE, "X3, armed while channel 1 is not");
+    expect_state(4, IDLE, "NORM after a refused ADD");
     expect_state(2, INC_READY, "X2, ADD again");
     for (int k = 0; k < 2; k++)
       expect_amap(base_map, added_inst[k], added_slot[k], "after refused NORM");
-    expect_amap(base_map, 0, 10, "X3, slot kept by channel 4");
+    expect_amap(base_map, 0, 4, "X3, slot kept by channel 1");
 
     // Third boundary: channel 2 armed alone
     wait_at(m0 + 2, 10);
@@ -1977,7 +2067,7 @@ module tse_top_tb;
     expect_state(2, IDLE, "X2, armed alone");
     foreach (added_inst[k])
       expect_amap(base_map, added_inst[k], added_slot[k], "at the end");
-    expect_amap(base_map, 0, 10, "at the end");
+    expect_amap(base_map, 0, 4, "at the end");
     expect_amap(base_map, 0, 3, "at the end");
     expect_amap(base_map, 1, 3, "at the end");
     finish_run();
@@ -2047,6 +2137,41 @@ module tse_top_tb;
     expect_oof_count(0, "after alignment");
     clear_slice_alarms();
     axi.write(REG_ALARM, 32'hFF);
+
+    // Faults that must not cost the lock: four of each, and CRC errors on
+    // every slice, each on slots that carry no Cm. They come first, in the
+    // first multiframe, so that the losses of lock below start at OMFI 12.
+    p = line[0].frame() + 2;
+    crc_last = p;
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      crc_expected[i] = 0;
+      for (longint f = p; f < p + 4; f++)
+        plan.add_fault(i, f, FAULT_FAS | FAULT_MFAS | FAULT_OMFI);
+      for (longint f = p; crc_expected[i] <= i % 4; f++)
+        if (!map.is_carrier(i, int'(f % MF_FRAMES))) begin
+          plan.add_fault(i, f, FAULT_CRC);
+          crc_expected[i]++;
+          if (f > crc_last)
+            crc_last = f;
+        end
+    end
+    axi.read(REG_REALIGN_COUNT, value);
+    clear_slice_alarms();
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      axi.read(slice_reg(i, SL_CRC_ERRORS), value);
+    expect_lock(p + 3, 3'b111, "after four frames without FAS and four bad MFAS");
+    expect_lock(p + 4, 3'b111, "after four bad OMFI");
+    wait_frame(0, crc_last + 2, 8 * FRAME_WORDS);
+    read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT after four faults of each kind");
+    expect_oof_count(0, "after four frames without FAS");
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'(crc_expected[i]),
+                  $sformatf("SL_CRC_ERRORS of slice %0d", i));
+      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'h0,
+                  $sformatf("SL_CRC_ERRORS of slice %0d read again", i));
+    end
+    expect_slice_alarms(32'h8, "after four faults of each kind and CRC errors");
+    clear_slice_alarms();
 
     // Loss of frame and both multiframe locks, with one realignment
     open_restart();
@@ -2134,39 +2259,7 @@ module tse_top_tb;
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_RING_OVERRUN, 32'h0,
                        "ALARM.ring_overrun after its clear");
 
-    // Faults that must not cost the lock: four of each, and CRC errors on
-    // every slice, each on slots that carry no Cm
-    p = line[0].frame() + 2;
-    crc_last = p;
-    for (int i = 0; i < NUM_INSTANCES; i++) begin
-      crc_expected[i] = 0;
-      for (longint f = p; f < p + 4; f++)
-        plan.add_fault(i, f, FAULT_FAS | FAULT_MFAS | FAULT_OMFI);
-      for (longint f = p; crc_expected[i] <= i % 4; f++)
-        if (!map.is_carrier(i, int'(f % MF_FRAMES))) begin
-          plan.add_fault(i, f, FAULT_CRC);
-          crc_expected[i]++;
-          if (f > crc_last)
-            crc_last = f;
-        end
-    end
-    axi.read(REG_REALIGN_COUNT, value);
-    clear_slice_alarms();
-    for (int i = 0; i < NUM_INSTANCES; i++)
-      axi.read(slice_reg(i, SL_CRC_ERRORS), value);
-    expect_lock(p + 3, 3'b111, "after four frames without FAS and four bad MFAS");
-    expect_lock(p + 4, 3'b111, "after four bad OMFI");
-    wait_frame(0, crc_last + 2, 8 * FRAME_WORDS);
-    read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT after four faults of each kind");
-    expect_oof_count(0, "after four frames without FAS");
-    for (int i = 0; i < NUM_INSTANCES; i++) begin
-      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'(crc_expected[i]),
-                  $sformatf("SL_CRC_ERRORS of slice %0d", i));
-      read_expect(slice_reg(i, SL_CRC_ERRORS), 32'h0,
-                  $sformatf("SL_CRC_ERRORS of slice %0d read again", i));
-    end
-    expect_slice_alarms(32'h8, "after four faults of each kind and CRC errors");
-    wait_cycles(500);
+    wait_cycles(300);
     finish_run();
   endtask
 
