@@ -139,8 +139,10 @@ if {$mode eq "flow"} {
 # bounded by a maximum delay instead.
 if {$mode ne "flow"} {
     # cfg_irq has no budget of its own. Its wire from the interrupt register
-    # is held to the AXI4-Lite output budget of 1,000 ps.
-    set_max_delay 1000 -to [get_ports cfg_irq]
+    # is held to the AXI4-Lite output budget of 1,000 ps. The bound counts
+    # from the register's clock pin, because the clock tree's insertion of
+    # about 500 ps is not part of the wire that it bounds.
+    set_max_delay 1000 -ignore_clock_latency -to [get_ports cfg_irq]
 
     # The resets are asserted asynchronously and enter through two-stage
     # synchronizers, or in shift mode straight into the reset tree. Their wires
@@ -154,9 +156,10 @@ if {$mode ne "flow"} {
 if {$mode eq "func"} {
     # The scan ports carry no data in functional mode. Their wires to and
     # from the slices are held to 800 ps, the period less the 20% that the
-    # flow gives the outside.
+    # flow gives the outside. Both bounds leave out the clock tree's
+    # insertion, as for cfg_irq.
     set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-    set_max_delay 800 -to [get_ports {scan_out[*]}]
+    set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 }
 
 if {$mode eq "shift"} {

@@ -9,13 +9,14 @@ set reports $::env(REPORT_DIR)
 # -----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # -----------------------------------------------------------------------------
-# The tree builder gives macros a tree of their own and clocks them well ahead
-# of the registers. Their clock pins come off before the tree is built and go
-# onto the register tree after it.
+# The tree builder gives the kit's SRAMs a tree of their own and clocks them
+# well ahead of the registers. Their clock pins come off before the tree is
+# built and go onto the register tree after it. Hardened blocks stay on, since
+# their timing views carry the insertion delay that the tree balances against.
 set macro_clocks [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] || [$master getName] ni $::env(MACROS)} {
         continue
     }
     foreach term [$inst getITerms] {
@@ -120,6 +121,69 @@ dict for {name entries} $macro_clocks {
     puts [format "cts: %s on clkbuf_macro_%d from %s, beside %s" $name $count [$parent getName] [$nearest getName]]
     incr count
 }
+
+# -----------------------------------------------------------------------------
+# Clock alignment
+# -----------------------------------------------------------------------------
+# Mean late arrival at the slow corner over the clock pins of the registers of
+# one clock, leaving out the clock pins of hardened blocks, whose registers lie
+# behind their own insertion delay.
+proc register_arrival {clock_name} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set master [[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} {
+        error "cts: clock $clock_name reaches no register"
+    }
+    expr {$total / $count}
+}
+
+# Each pair FOLLOWER:LEADER in CTS_ALIGN_CLOCKS gets a chain of buffers at the
+# follower's port until its registers are clocked at the leader's mean
+# arrival. The tree builder balances each clock alone, and a divided clock's
+# small tree would otherwise run hundreds of ps ahead of the core tree, which
+# costs hold buffers on every synchronous crossing and scan hop between them.
+# A level that lacks one of the two clocks has nothing to align.
+set align_pairs [expr {[info exists ::env(CTS_ALIGN_CLOCKS)] ? $::env(CTS_ALIGN_CLOCKS) : ""}]
+set align_buffer [lindex $::env(CTS_BUFFERS) 0]
+foreach pair $align_pairs {
+    lassign [split $pair :] follower leader
+    if {[get_clocks -quiet $follower] eq "" || [get_clocks -quiet $leader] eq ""} {
+        puts "cts: $follower or $leader is not a clock of this level, nothing aligned"
+        continue
+    }
+    estimate_parasitics -placement
+    set target [register_arrival $leader]
+    set port [$block findBTerm $follower]
+    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] \
+        [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 1.0}]]
+
+    set added 0
+    set arrival [register_arrival $follower]
+    set before $arrival
+    while {$arrival < $target} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $align_buffer -location $location \
+            -buffer_name clkalign_$follower -net_name clkalign_$follower
+        estimate_parasitics -placement
+        set last $arrival
+        set arrival [register_arrival $follower]
+        incr added
+        if {$arrival <= $last} {
+            error "cts: a buffer at $follower gained nothing"
+        }
+    }
+    puts [format "cts: %s aligned to %s with %d buffers, mean arrival %.1f to %.1f ps against %.1f ps" \
+        $follower $leader $added $before $arrival $target]
+}
+
 global_connect
 detailed_placement
 
@@ -145,6 +209,28 @@ estimate_parasitics -placement
 # Reports and gates
 # -----------------------------------------------------------------------------
 report_cts -out_file $reports/4_cts_tree.txt
+
+# Insertion by clock at the slow corner, late: each macro's clock pin, ahead
+# of any insertion inside it, then the registers.
+set channel [open $reports/4_cts_insertion.txt w]
+foreach clock [get_clocks *] {
+    set clock_name [get_property $clock name]
+    set arrivals {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set master [[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} {
+            puts $channel [format "%-10s  %-28s  %8.1f ps" $clock_name [get_full_name $pin] $arrival]
+        } else {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    puts $channel [format "%-10s  %-28s  %8.1f ps" $clock_name "registers, earliest" [lindex $arrivals 0]]
+    puts $channel [format "%-10s  %-28s  %8.1f ps" $clock_name "registers, mean" [register_arrival $clock_name]]
+    puts $channel [format "%-10s  %-28s  %8.1f ps" $clock_name "registers, latest" [lindex $arrivals end]]
+}
+close $channel
 report_clock_latency > $reports/4_cts_latency.txt
 report_clock_skew > $reports/4_cts_skew.txt
 report_clock_skew -hold >> $reports/4_cts_skew.txt

@@ -3,9 +3,9 @@
 # =============================================================================
 
 # Top chain n enters at scan_in[n], runs through the four chains of slice n,
-# which the RTL joins in series, and then through the top's own flops on the
-# same side of the spine and in the same slice column, to scan_out[n]. Chains
-# invert at every stage because the scan flops only have QN.
+# which the RTL joins in series, and then through an eighth of the top's own
+# flops on the slice's side of the die, to scan_out[n]. Chains invert at every
+# stage because the scan flops only have QN.
 
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu $::env(SCAN_BAND)]
@@ -35,30 +35,20 @@ proc serpentine {flops band upward} {
 }
 
 # -----------------------------------------------------------------------------
-# Slice columns
+# Flops by chain
 # -----------------------------------------------------------------------------
-# Each slice's column runs to the midpoint between it and its neighbours, and
-# its side of the die to the middle of the spine.
-set centres {}
-set spine_middle 0
+# The top's flops are cut into eight groups of equal count: the northern half
+# by y goes to the north chains and the southern half to the south chains,
+# and each half is cut by x into four columns, west to east, one for each
+# slice. The lane logic crowds the east strip, so columns of equal width would
+# give the eastern chains several times the flops of the western ones.
 foreach index {0 1 2 3 4 5 6 7} {
-    set slice [$block findInst u_slice$index]
-    if {$slice eq "NULL"} {
+    if {[$block findInst u_slice$index] eq "NULL"} {
         error "scan: u_slice$index is missing"
-    }
-    set box [$slice getBBox]
-    dict set centres $index [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$index < 4} {
-        set spine_middle [expr {$spine_middle + [$box yMin] / 8}]
-    } else {
-        set spine_middle [expr {$spine_middle + [$box yMax] / 8}]
     }
 }
 
-# -----------------------------------------------------------------------------
-# Flops by chain
-# -----------------------------------------------------------------------------
-set segments [dict create]
+set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -66,15 +56,22 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set column 0
-    foreach index {1 2 3} {
-        set boundary [expr {([dict get $centres [expr {$index - 1}]] + [dict get $centres $index]) / 2}]
-        if {$x > $boundary} {
-            set column $index
-        }
+    lappend flops [list $inst $x $y]
+}
+
+set by_height [lsort -integer -index 2 $flops]
+set half [expr {[llength $by_height] / 2}]
+set halves [list 4 [lrange $by_height 0 [expr {$half - 1}]] 0 [lrange $by_height $half end]]
+
+set segments [dict create]
+foreach {first_chain members} $halves {
+    set by_column [lsort -integer -index 1 $members]
+    set count [llength $by_column]
+    for {set column 0} {$column < 4} {incr column} {
+        set from [expr {$column * $count / 4}]
+        set to   [expr {($column + 1) * $count / 4 - 1}]
+        dict set segments [expr {$first_chain + $column}] [lrange $by_column $from $to]
     }
-    set chain [expr {$y >= $spine_middle ? $column : $column + 4}]
-    dict lappend segments $chain [list $inst $x $y]
 }
 
 # -----------------------------------------------------------------------------

@@ -58,9 +58,35 @@ SCAN_BAND         := 4.32
 # -----------------------------------------------------------------------------
 PLACE_DENSITY     := 0.45
 
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# Skew and margins in ps. The slices stay on the tree as sinks, and the tree
+# builder balances their clock pins against the top's registers by the
+# insertion delay that the slice's timing views give.
+CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS       := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MACRO_BUFFER  := BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW      := 40
+CTS_CLUSTER_SIZE  := 24
+CTS_CLUSTER_DIAMETER := 25
+SETUP_MARGIN      := 20
+HOLD_MARGIN       := 5
+
+# clk_cfg is clocked at the mean arrival of the clk_core registers.
+CTS_ALIGN_CLOCKS  := clk_cfg:clk_core
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+ROUTING_ADJUSTMENT := 0.25
+FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
 export MACROS SLICE_CELL BLACKBOXES BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_TYPICAL_LIBS BLOCK_FAST_LIBS
 export BLOCK_GDS
 export CORE_MARGIN WEST_STRIP EAST_STRIP EDGE_STRIP SPINE_HEIGHT CHANNEL_WIDTH
 export TAP_DISTANCE MACRO_ROW_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER PIN_LAYER SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_ENABLE
-export SCAN_IN SCAN_OUT SCAN_BAND PLACE_DENSITY
+export SCAN_IN SCAN_OUT SCAN_BAND PLACE_DENSITY CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER
+export CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN CTS_ALIGN_CLOCKS
+export ROUTING_ADJUSTMENT FILL_CELLS
