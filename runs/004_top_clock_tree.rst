@@ -6,13 +6,13 @@ Run 004: first clock tree of top
 ========
 
 The top was taken from the netlist through placement, the clock tree and the
-global route with its repair (``make DESIGN=tse_top grt``, 4 threads, from commit dfd45af with the
-flow changes below, on the routed slice's views). Two changes were new in this run.
-The top's chains were cut into eight groups of equal flop count, and the
-slices stayed on the clock tree as sinks, so that the tree builder balanced
-their clock pins by the insertion delay in the slice's timing views. The
-figures are listed below, in ps, with setup at the slow corner and hold at
-the fast one.
+global route with its repair (``make DESIGN=tse_top grt``, 4 threads, from
+commit dfd45af with the flow changes below, on the routed slice's views). Two
+changes were new in this run. The top's chains were cut into eight groups of
+equal flop count, and the slices stayed on the clock tree as sinks, so that
+the tree builder balanced their clock pins by the insertion delay in the
+slice's timing views. The figures are listed below, in ps, with setup at the
+slow corner and hold at the fast one.
 
 ==========================  ========  =========  =======  =======================
 Stage                       WNS       TNS        Hold     Overflow

@@ -46,7 +46,25 @@ and a largest insertion of 540 ps against 595 ps. ``clk_cfg`` reaches 544 ps
 against 714 ps. The tree builder's own ``report_clock_skew`` reads 268 ps,
 because it counts the slice clock pins as registers.
 
-2 Notes
+2 Sign-off
+==========
+
+Sign-off's timing checks were run on the final DEF (``signoff run
+signoff/tse_top.toml --only slack,electrical,clocks``), which times the
+slices by their Liberty views as given and not flat. They gave these lines::
+
+    PASS  electrical   13 of 13 items passed, 1919 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 1923 s
+            note: timed by the project's Liberty views as given, not flat: tse_slice
+
+Setup is +226.6 ps at the slow corner in the functional mode, on the bound of
+``scan_out[3]``, and hold +7.7 ps at the fast corner. The clocks check had
+not ended when this record was written, 85 minutes into the run, and is
+unchecked here. Paths through the slices rest on the slice's views and its
+SRAMs' typical-only view, so these figures are estimates.
+
+3 Notes
 =======
 
 The tree holds 15 buffers at the ``clk_cfg`` port, which bring its mean
@@ -61,7 +79,7 @@ to ``u_resize.active_entry[5]``, -70.9 ps on estimated wires, with one wire
 of 181 ps across the die and a launch clock 72 ps later than the capture
 clock. On extracted wires it met timing.
 
-3 Open items
+4 Open items
 ============
 
 The global route left 4 gcell edges short of tracks, with the tightest place
