@@ -48,3 +48,5 @@ strip.
 * ``006_top_routed.rst``: the top routed to GDS, with sign-off's timing
   checks.
 * ``010_slice_grid.rst``: the slice's static drop, from 0.83% to 0.25%.
+* ``011_slice_whole_signoff.rst``: the slice's whole sign-off run on the
+  new grid, cut short before gatesim and mutants finished.
