@@ -29,7 +29,8 @@ corners         PASS
 slack           PASS, SRAM paths estimated on the typical-only view
 clocks          PASS
 electrical      PASS
-sdc, exceptions PASS
+sdc             PASS
+exceptions      PASS
 power           PASS (estimate: SRAM power from Liberty and 2.5 mW)
 ir              PASS (estimate)
 coverage        PASS
