@@ -89,7 +89,7 @@ if {$mode ne "shift"} {
     set_input_delay {*}$core_arrival -min 0   $line_ports
 
     # Client lanes
-    set lane_ports [get_ports {lane*_data[*] lane*_valid lane*_channel[*]}]
+    set lane_ports [get_ports {lane*_data[*] lane*_valid lane*_channel[*] lane*_first lane*_map}]
     set_output_delay {*}$core_arrival -max 500 $lane_ports
     set_output_delay {*}$core_arrival -min 0   $lane_ports
 
@@ -168,5 +168,5 @@ if {$mode eq "shift"} {
     set_max_delay $core_period -ignore_clock_latency \
         -from [get_ports {line*_data[*] line*_valid s_axi_*} -filter "direction == input"]
     set_max_delay $core_period \
-        -to [get_ports {lane*_data[*] lane*_valid lane*_channel[*] s_axi_*} -filter "direction == output"]
+        -to [get_ports {lane*_data[*] lane*_valid lane*_channel[*] lane*_first lane*_map s_axi_*} -filter "direction == output"]
 }

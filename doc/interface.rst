@@ -101,6 +101,8 @@ Port                                   Dir     Clock           Function
 ``laneN_data[127:0]``                  out     ``clk_core``    Client data word of lane N
 ``laneN_valid``                        out     ``clk_core``    ``laneN_data`` holds a data word
 ``laneN_channel[CHANNEL_BITS-1:0]``    out     ``clk_core``    Channel of the word
+``laneN_first``                        out     ``clk_core``    First word of an entity on lane N
+``laneN_map``                          out     ``clk_core``    Map version of the word
 ``s_axi_awvalid``, ``awready``         in/out  ``clk_cfg``     Write address handshake
 ``s_axi_awaddr[15:0]``                 in      ``clk_cfg``     Write byte address
 ``s_axi_awprot[2:0]``                  in      ``clk_cfg``     Ignored
@@ -125,7 +127,8 @@ Port                                   Dir     Clock           Function
 The ``s_axi_*`` handshake names above are abbreviated. The full names carry the
 prefix, for example ``s_axi_awready``.
 
-When ``laneN_valid`` is low, ``laneN_data`` and ``laneN_channel`` are zero.
+When ``laneN_valid`` is low, ``laneN_data``, ``laneN_channel``,
+``laneN_first`` and ``laneN_map`` are zero.
 
 4 Line input
 ============
@@ -273,6 +276,28 @@ make the same data or stuff decision for each entity.
 Delivery starts with the first entity of a multiframe after alignment, and
 stops, with every lane output low, on any event that restarts alignment
 (section 6.2).
+
+Two sideband bits let the fabric merge a channel that spans lanes. The first
+data word of each entity on a lane is delivered with ``laneN_first`` high,
+so the words of one entity on one lane run from a word marked first to the
+word before the next one. ``laneN_map`` gives the map version under which the
+word's multiframe was written. The version is 0 after reset and toggles at
+every map switch, and its current value is ``MAP_STATUS.version``.
+
+The fabric merges a channel as follows. On each lane that carries the
+channel, the entities of one version are taken in the order delivered. The
+n-th entity of a version on one lane and the n-th entity of the same version
+on every other lane of that version's map are one entity of the channel, and
+its words are put in client order by the slots that this map gives each
+lane. A lane that gains the channel at a switch delivers its first entity
+with the new version, and a lane that loses it delivers its last entity with
+the old one. Stuff entities are delivered on no lane. Because every lane of a
+channel makes the same decision for each entity, each lane delivers the same
+entities of each version, and the merge needs no other timing between lanes.
+After a restart of alignment the count starts again on every lane.
+As an example, a channel of 20 slots on lane 0 and 4 on lane 1 that gains a
+slot on lane 1 has entities of 20 and 4 words under the old version and 20
+and 5 words under the new one, whichever lane passes the switch first.
 
 6 Deskew
 ========
@@ -468,7 +493,8 @@ Address     Name                      Kind  Reset        Fields
 0x0010      ``IRQ_ENABLE``            RW    0            Same bits as ALARM
 0x0014      ``MAP_CONTROL``           WO    0            [0] commit, [1] force
 0x0018      ``MAP_STATUS``            RO    0            [0] pending_ready, [1] error,
-                                                         [2] switch_pending, [3] passed
+                                                         [2] switch_pending, [3] passed,
+                                                         [4] version
 0x001C      ``RING_OVERRUNS``         COR   0            Count of slot ring overruns
 0x0020      ``REALIGN_COUNT``         COR   0            Count of alignment restarts
 0x0024      ``READ_LATENCY_MAX``      COR   0            Longest read round trip, cycles

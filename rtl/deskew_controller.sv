@@ -281,4 +281,30 @@ module deskew_controller
     check_old_parity <= (pos_round < 10'(RING_DEPTH)) ? !mf_parity : mf_parity;
   end
 
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // The checks start at the first reset, because a netlist simulation
+  // starts every flop at random and the synchronized reset can read
+  // high before the reset input has reached it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // A ring index that restarted with the multiframe would let round 0
+  // overwrite round 948 only four rounds later.
+  logic       last_round_end;
+  logic [3:0] next_ring;
+
+  assign last_round_end = dsk_read && payload && !dsk_align &&
+                          (pos_slot == 5'(NUM_SLOTS - 1)) && (pos_round == 10'(MF_ROUNDS - 1));
+  assign next_ring      = (pos_ring == 4'(RING_DEPTH - 1)) ? 4'd0 : pos_ring + 4'd1;
+
+  ring_runs_on : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
+    last_round_end |=> (pos_round == 10'd0) && (pos_ring == $past(next_ring)));
+
 endmodule

@@ -40,11 +40,15 @@ module gmp_demapper
   input  logic                    drain_data,
   input  logic [WORD_BITS-1:0]    drain_word,
   input  logic [CHANNEL_BITS-1:0] drain_channel,
+  input  logic                    drain_first,
+  input  logic                    drain_map,
   input  logic [7:0]              drain_stamp,
   input  logic [7:0]              now,
   output logic [WORD_BITS-1:0]    lane_data,
   output logic                    lane_valid,
   output logic [CHANNEL_BITS-1:0] lane_channel,
+  output logic                    lane_first,
+  output logic                    lane_map,
   output logic                    delivery_valid,
   output logic [7:0]              delivery_cycles
 );
@@ -198,12 +202,16 @@ module gmp_demapper
       lane_valid      <= 1'b0;
       lane_data       <= '0;
       lane_channel    <= '0;
+      lane_first      <= 1'b0;
+      lane_map        <= 1'b0;
       delivery_valid  <= 1'b0;
       delivery_cycles <= '0;
     end else begin
       lane_valid      <= deliver;
       lane_data       <= drain_word;
       lane_channel    <= drain_channel;
+      lane_first      <= drain_first;
+      lane_map        <= drain_map;
       delivery_valid  <= deliver;
       delivery_cycles <= now + 8'd1 - drain_stamp;
     end

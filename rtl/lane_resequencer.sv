@@ -76,6 +76,8 @@ module lane_resequencer
   output logic                    drain_data,
   output logic [WORD_BITS-1:0]    drain_word,
   output logic [CHANNEL_BITS-1:0] drain_channel,
+  output logic                    drain_first,
+  output logic                    drain_map,
   output logic [7:0]              drain_stamp
 );
 
@@ -87,6 +89,8 @@ module lane_resequencer
   logic [ENTRIES-1:0]                   decided;
   logic [ENTRIES-1:0]                   is_data;
   logic [ENTRIES-1:0]                   parity;
+  logic [ENTRIES-1:0]                   first;
+  logic [ENTRIES-1:0]                   map_bank;
   logic [ENTRIES-1:0][5:0]              rseq;
   logic [ENTRIES-1:0][4:0]              slot;
   logic [ENTRIES-1:0][CHANNEL_BITS-1:0] channel;
@@ -233,6 +237,8 @@ module lane_resequencer
     for (int e = 0; e < ENTRIES; e++) begin
       if (refill && (tail_pointer == ENTRY_BITS'(e))) begin
         parity[e]         <= tail_parity;
+        first[e]          <= tail_entry[LIST_BITS-1];
+        map_bank[e]       <= tail_bank;
         rseq[e]           <= tail_rseq;
         slot[e]           <= tail_slot;
         entry_instance[e] <= NUM_INSTANCES'(1) << tail_instance;
@@ -251,15 +257,19 @@ module lane_resequencer
     end
   end
 
-  // The drained word, channel and stamp are zero unless the head is a data
-  // word, so the lane register needs no gating of its own.
+  // The drained fields are zero unless the head is a data word, so the lane
+  // register needs no gating of its own.
   always_comb begin
     drain_word    = '0;
     drain_channel = '0;
+    drain_first   = 1'b0;
+    drain_map     = 1'b0;
     drain_stamp   = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       drain_word    = drain_word | ({WORD_BITS{deliver_select[e]}} & word[e]);
       drain_channel = drain_channel | ({CHANNEL_BITS{deliver_select[e]}} & channel[e]);
+      drain_first   = drain_first | (deliver_select[e] & first[e]);
+      drain_map     = drain_map | (deliver_select[e] & map_bank[e]);
       drain_stamp   = drain_stamp | ({8{deliver_select[e]}} & stamp[e]);
     end
   end
@@ -365,24 +375,15 @@ module lane_resequencer
   end
 
   // The checks start at the first reset, because a netlist simulation
-
   // starts every flop at random and the synchronized reset can read
-
   // high before the reset input has reached it.
-
   logic checks_armed = 1'b0;
 
-
   always_ff @(posedge clk_core) begin
-
     if (!rst_n) begin
-
       checks_armed <= 1'b1;
-
     end
-
   end
-
 
   refill_from_list : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     !(refill && (list_length[tail_bank] == 5'd0)));

@@ -55,6 +55,7 @@ module owner_map
   output logic       switch_pending,
   output logic       switch_busy,
   output logic       lanes_passed,
+  output logic       map_version,
   output logic       switch_done_event
 );
 
@@ -225,5 +226,6 @@ module owner_map
   assign bank_for_parity[1] = (switched && (old_parity == 1'b1)) ? !active_bank : active_bank;
   assign source_bank        = switch_pending ? !active_bank : active_bank;
   assign switch_busy        = switch_pending || switched;
+  assign map_version        = active_bank;
 
 endmodule

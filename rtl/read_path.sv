@@ -44,6 +44,8 @@ module read_path
   output logic [NUM_LANES-1:0][WORD_BITS-1:0]    lane_data,
   output logic [NUM_LANES-1:0]                   lane_valid,
   output logic [NUM_LANES-1:0][CHANNEL_BITS-1:0] lane_channel,
+  output logic [NUM_LANES-1:0]                   lane_first,
+  output logic [NUM_LANES-1:0]                   lane_map,
 
   // ---------------------------------------------------------------------------
   // Owner map access
@@ -85,6 +87,7 @@ module read_path
   output logic       map_error,
   output logic       switch_pending,
   output logic       lanes_passed,
+  output logic       map_version,
   output logic       realign_event,
   output logic       ring_overrun_event,
   output logic       map_error_event,
@@ -218,6 +221,7 @@ module read_path
     .switch_pending      (switch_pending),
     .switch_busy         (switch_busy),
     .lanes_passed        (lanes_passed),
+    .map_version         (map_version),
     .switch_done_event   (switch_done_event)
   );
 
@@ -323,6 +327,8 @@ module read_path
     logic                    drain_data;
     logic [WORD_BITS-1:0]    drain_word;
     logic [CHANNEL_BITS-1:0] drain_channel;
+    logic                    drain_first;
+    logic                    drain_map;
     logic [7:0]              drain_stamp;
 
     lane_resequencer #(
@@ -377,6 +383,8 @@ module read_path
       .drain_data        (drain_data),
       .drain_word        (drain_word),
       .drain_channel     (drain_channel),
+      .drain_first       (drain_first),
+      .drain_map         (drain_map),
       .drain_stamp       (drain_stamp)
     );
 
@@ -406,11 +414,15 @@ module read_path
       .drain_data        (drain_data),
       .drain_word        (drain_word),
       .drain_channel     (drain_channel),
+      .drain_first       (drain_first),
+      .drain_map         (drain_map),
       .drain_stamp       (drain_stamp),
       .now               (now),
       .lane_data         (lane_data[l]),
       .lane_valid        (lane_valid[l]),
       .lane_channel      (lane_channel[l]),
+      .lane_first        (lane_first[l]),
+      .lane_map          (lane_map[l]),
       .delivery_valid    (delivery_valid[l]),
       .delivery_cycles   (delivery_cycles[l])
     );

@@ -58,6 +58,7 @@ module top_regs
   input  logic                                  map_error,
   input  logic                                  switch_pending,
   input  logic                                  lanes_passed,
+  input  logic                                  map_version,
 
   // ---------------------------------------------------------------------------
   // Channels
@@ -446,7 +447,7 @@ module top_regs
     fixed_value[REG_DESKEW]      = {8'd0, dsk_mf_lock, dsk_in_frame, 7'd0, reading};
     fixed_value[REG_ALARM]       = {24'd0, alarm};
     fixed_value[REG_IRQ_ENABLE]  = {24'd0, irq_enable};
-    fixed_value[REG_MAP_STATUS]  = {28'd0, lanes_passed, switch_pending, map_error, pending_ready};
+    fixed_value[REG_MAP_STATUS]  = {27'd0, map_version, lanes_passed, switch_pending, map_error, pending_ready};
     fixed_value[REG_OVERRUNS]    = ring_overruns;
     fixed_value[REG_REALIGNS]    = realign_count;
     fixed_value[REG_READ_LAT]    = {24'd0, read_latency_max};

@@ -39,27 +39,43 @@ module tse_top
   output logic [WORD_BITS-1:0]       lane0_data,
   output logic                       lane0_valid,
   output logic [CHANNEL_BITS-1:0]    lane0_channel,
+  output logic                       lane0_first,
+  output logic                       lane0_map,
   output logic [WORD_BITS-1:0]       lane1_data,
   output logic                       lane1_valid,
   output logic [CHANNEL_BITS-1:0]    lane1_channel,
+  output logic                       lane1_first,
+  output logic                       lane1_map,
   output logic [WORD_BITS-1:0]       lane2_data,
   output logic                       lane2_valid,
   output logic [CHANNEL_BITS-1:0]    lane2_channel,
+  output logic                       lane2_first,
+  output logic                       lane2_map,
   output logic [WORD_BITS-1:0]       lane3_data,
   output logic                       lane3_valid,
   output logic [CHANNEL_BITS-1:0]    lane3_channel,
+  output logic                       lane3_first,
+  output logic                       lane3_map,
   output logic [WORD_BITS-1:0]       lane4_data,
   output logic                       lane4_valid,
   output logic [CHANNEL_BITS-1:0]    lane4_channel,
+  output logic                       lane4_first,
+  output logic                       lane4_map,
   output logic [WORD_BITS-1:0]       lane5_data,
   output logic                       lane5_valid,
   output logic [CHANNEL_BITS-1:0]    lane5_channel,
+  output logic                       lane5_first,
+  output logic                       lane5_map,
   output logic [WORD_BITS-1:0]       lane6_data,
   output logic                       lane6_valid,
   output logic [CHANNEL_BITS-1:0]    lane6_channel,
+  output logic                       lane6_first,
+  output logic                       lane6_map,
   output logic [WORD_BITS-1:0]       lane7_data,
   output logic                       lane7_valid,
   output logic [CHANNEL_BITS-1:0]    lane7_channel,
+  output logic                       lane7_first,
+  output logic                       lane7_map,
 
   // ---------------------------------------------------------------------------
   // AXI4-Lite
@@ -548,6 +564,8 @@ module tse_top
   logic [NUM_LANES-1:0][WORD_BITS-1:0]    lane_data;
   logic [NUM_LANES-1:0]                   lane_valid;
   logic [NUM_LANES-1:0][CHANNEL_BITS-1:0] lane_channel;
+  logic [NUM_LANES-1:0]                   lane_first;
+  logic [NUM_LANES-1:0]                   lane_map;
 
   logic                                   pmap_write;
   logic [2:0]                             map_instance;
@@ -577,6 +595,7 @@ module tse_top
   logic                                   map_error;
   logic                                   switch_pending;
   logic                                   lanes_passed;
+  logic                                   map_version;
   logic                                   realign_event;
   logic                                   ring_overrun_event;
   logic                                   map_error_event;
@@ -619,6 +638,8 @@ module tse_top
     .lane_data              (lane_data),
     .lane_valid             (lane_valid),
     .lane_channel           (lane_channel),
+    .lane_first             (lane_first),
+    .lane_map               (lane_map),
     .pmap_write             (pmap_write),
     .map_instance           (map_instance),
     .map_slot               (map_slot),
@@ -644,6 +665,7 @@ module tse_top
     .map_error              (map_error),
     .switch_pending         (switch_pending),
     .lanes_passed           (lanes_passed),
+    .map_version            (map_version),
     .realign_event          (realign_event),
     .ring_overrun_event     (ring_overrun_event),
     .map_error_event        (map_error_event),
@@ -663,34 +685,50 @@ module tse_top
   assign lane0_data    = lane_data[0];
   assign lane0_valid   = lane_valid[0];
   assign lane0_channel = lane_channel[0];
+  assign lane0_first   = lane_first[0];
+  assign lane0_map     = lane_map[0];
 
   assign lane1_data    = lane_data[1];
   assign lane1_valid   = lane_valid[1];
   assign lane1_channel = lane_channel[1];
+  assign lane1_first   = lane_first[1];
+  assign lane1_map     = lane_map[1];
 
   assign lane2_data    = lane_data[2];
   assign lane2_valid   = lane_valid[2];
   assign lane2_channel = lane_channel[2];
+  assign lane2_first   = lane_first[2];
+  assign lane2_map     = lane_map[2];
 
   assign lane3_data    = lane_data[3];
   assign lane3_valid   = lane_valid[3];
   assign lane3_channel = lane_channel[3];
+  assign lane3_first   = lane_first[3];
+  assign lane3_map     = lane_map[3];
 
   assign lane4_data    = lane_data[4];
   assign lane4_valid   = lane_valid[4];
   assign lane4_channel = lane_channel[4];
+  assign lane4_first   = lane_first[4];
+  assign lane4_map     = lane_map[4];
 
   assign lane5_data    = lane_data[5];
   assign lane5_valid   = lane_valid[5];
   assign lane5_channel = lane_channel[5];
+  assign lane5_first   = lane_first[5];
+  assign lane5_map     = lane_map[5];
 
   assign lane6_data    = lane_data[6];
   assign lane6_valid   = lane_valid[6];
   assign lane6_channel = lane_channel[6];
+  assign lane6_first   = lane_first[6];
+  assign lane6_map     = lane_map[6];
 
   assign lane7_data    = lane_data[7];
   assign lane7_valid   = lane_valid[7];
   assign lane7_channel = lane_channel[7];
+  assign lane7_first   = lane_first[7];
+  assign lane7_map     = lane_map[7];
 
   // ===========================================================================
   // Resize controller
@@ -811,6 +849,7 @@ module tse_top
     .map_error              (map_error),
     .switch_pending         (switch_pending),
     .lanes_passed           (lanes_passed),
+    .map_version            (map_version),
     .cm_init_write          (cm_init_write),
     .cm_init_channel        (cm_init_channel),
     .cm_init_wdata          (cm_init_wdata),

@@ -100,11 +100,12 @@ foreach bterm [$block getBTerms] {
 # -----------------------------------------------------------------------------
 # Client lanes
 # -----------------------------------------------------------------------------
-# Lane 0 is northmost, each lane with its valid, channel and data in turn.
+# Lane 0 is northmost, each lane with its valid, entity and map marks,
+# channel and data in turn.
 set lane_layer M4
 set lane_ports {}
 for {set lane 0} {$lane < 8} {incr lane} {
-    lappend lane_ports {*}[ports_matching [list lane${lane}_valid lane${lane}_channel* lane${lane}_data*]]
+    lappend lane_ports {*}[ports_matching [list lane${lane}_valid lane${lane}_first lane${lane}_map lane${lane}_channel* lane${lane}_data*]]
 }
 set lane_step [expr {($core_top - $core_bottom) / [llength $lane_ports]}]
 place_column $lane_ports $lane_layer $die_width [expr {$core_top - $lane_step / 2}] $lane_step
