@@ -175,6 +175,63 @@ checked in the same way as the plan, with a failing case, and is listed below.
 |     |           | its SRAM columns set.              |                                      |                            |
 +-----+-----------+------------------------------------+--------------------------------------+----------------------------+
 
+1.2 Cases from a second reading of the plan
+-------------------------------------------
+
+A second reading of the plan against the requirements gave six more cases.
+Each was run as a directed test or an assertion on the design as it stood,
+and each that held for the plan is listed below. R5 and R6 had already been
+found during implementation as I2 and I1.
+
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| ID  | Severity  | Failing case                       | Fix, or reason for none              | Covered by                 |
++=====+===========+====================================+======================================+============================+
+| R1  | Serious   | A channel of 20 slots on lane 0    | Each lane word carries a             | ``+test=resize_lane``, and |
+|     |           | and 4 on lane 1 gains a slot on    | first-of-entity mark and the map     | the fabric model in every  |
+|     |           | lane 1. Lane words carried no      | version, which toggles at every      | run without a restart of   |
+|     |           | entity boundary, and the lanes     | switch, and the interface            | alignment                  |
+|     |           | pass the switch at different       | specification states how the fabric  |                            |
+|     |           | times, so the fabric could not     | merges a channel by them (interface  |                            |
+|     |           | tell where entities of 24 words    | specification, section 5).           |                            |
+|     |           | became entities of 25.             |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| R2  | Serious   | One pending map enlarges channels  | Open. One switch serves every        | ``+test=resize_stagger``,  |
+|     |           | 3 and 5, whose far ends switch at  | changed channel, so the design       | a listed miss that fails   |
+|     |           | multiframes 100 and 102. The plan  | refuses the first switch with        |                            |
+|     |           | swaps the whole map at 100 and     | ``resize_error`` and never swaps     |                            |
+|     |           | back at 102.                       | back, but channel 3 is wrong until   |                            |
+|     |           |                                    | software forces a new map. A switch  |                            |
+|     |           |                                    | by channel mask, with the old map    |                            |
+|     |           |                                    | kept for lagging lanes, is not built |                            |
+|     |           |                                    | (specification, section 8.1).        |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| R3  | Serious   | A lane gains channel X at a        | None needed. The Cm table is held    | ``+test=resize_lane``,     |
+|     |           | switch. In the plan the Cm reports | for each channel and multiframe      | with the lane full and one |
+|     |           | reach only the lanes that carry X, | parity, not for each lane, and each  | of its channels moving     |
+|     |           | so the new lane has no Cm for the  | lane keeps the contexts of the old   | away                       |
+|     |           | first multiframe, nor a free       | and the new map apart, so the new    |                            |
+|     |           | context if one of its channels     | lane has X's Cm and context from the |                            |
+|     |           | leaves at the same switch.         | first multiframe after the switch.   |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| R4  | Serious   | After an odd number of accesses a  | None needed. A ``clk_cfg`` reset     | ``+test=reset_cfg`` and    |
+|     |           | reset of one domain alone leaves   | clears the toggle and its copy       | ``+test=reset_core``, with |
+|     |           | the request toggle and its copy    | together, and a ``clk_core`` reset   | a sweep of the reset after |
+|     |           | unequal, which invents or repeats  | sets the copy and the answer to the  | a write                    |
+|     |           | an access, or loses a write that   | toggle and answers an accepted       |                            |
+|     |           | appears complete.                  | access with SLVERR (interface        |                            |
+|     |           |                                    | specification, section 2.2).         |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| R5  | Serious   | The ring index restarts at each    | As I2. The deskew controller also    | ``+test=resize``, with a   |
+|     |           | multiframe, so round 948 is        | asserts that the index runs on at    | lag of 5 rounds across a   |
+|     |           | overwritten 4 rounds later.        | every boundary, and the assertion    | boundary                   |
+|     |           |                                    | fired on a planted restart.          |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| R6  | Serious   | Four resequencing entries held     | As I1, with ten entries a lane.      | ``+test=workload``, with a |
+|     |           | from request to departure carry at |                                      | throughput floor on each   |
+|     |           | most 667 words per 1,000 cycles    |                                      | lane                       |
+|     |           | against 819.                       |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+
 2 Tests and runs
 ================
 

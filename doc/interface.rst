@@ -56,7 +56,9 @@ Reset           Effect of this reset alone
                 aligned again after release. Line words are discarded.
                 The AXI4-Lite slave holds ``s_axi_awready``, ``s_axi_wready``
                 and ``s_axi_arready`` low, so no access is accepted. An
-                access already accepted is answered with SLVERR.
+                access already accepted is answered with SLVERR. Its
+                strobe may have been issued before the reset, which then
+                returns the register to its reset value.
 ``rst_cfg_n``   The AXI4-Lite slave and the ``clk_cfg`` half of the bridge
                 return to idle, and the ready outputs are held low. Traffic
                 and every configuration register are unaffected. An access

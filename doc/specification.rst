@@ -330,6 +330,16 @@ strobe is registered in the resize controller and must reach a register in
 every slice in one cycle. Words of multiframe M are written under the old map
 and words of M + 1 under the new one.
 
+One switch serves every channel that the pending map changes. A pending map
+may change several channels only if their far ends send NORM in the same
+multiframe. If one channel is armed while another changed channel is not, no
+switch is made, the armed channel is an error, and its data is wrong from
+the boundary at which its far end switched until software commits a new map
+and forces it. Channels whose far ends resize independently must use
+separate pending maps, one after the other. A switch by channel, which the
+G.7044 sequences of independent channels need, is not built (Barreleye-TSE
+design review, finding R2).
+
 Because the lanes read up to several rounds behind the write position, words
 written under the old map are still read after the switch. The scheduler and
 each demapper therefore keep the old map and the old Cm until their read
@@ -405,7 +415,10 @@ for example, is carried on two lanes of 20 slots. Each lane that carries a
 channel receives the channel's Cm reports, holds a context for it, and
 makes the same data or stuff decision for each entity, because the decision
 depends only on Cm and the round. The fabric merges the lanes by the slot
-order that the map gives. Two channels of unequal size can share a lane within
+order that the map gives. Each lane marks the first word of an entity and the
+map version of each word, so the merge also holds across a switch that
+changes the channel's lanes (Barreleye-TSE interface specification, section
+5). Two channels of unequal size can share a lane within
 both limits. The commit of a pending map checks the limits, as given in the
 Barreleye-TSE interface specification, section 8.1.
 
@@ -565,6 +578,10 @@ read at a lag of at most 11 rounds. The goal on the peak lag is 8 rounds. The
 3 rounds left over, about 73 cycles at the full line rate, cover the 2 cycles
 from the request register to the SRAM read and a burst beyond the
 specification's bound. A lag above 8 at full load means that the scheduler falls behind.
+``RING_LAG_MAX`` counts whole rounds from the write frontier to the word read,
+so a word can read at a lag of 12 and still be intact if it is read before
+its own slot of the later round is written. Only the overrun check judges an
+overwrite.
 
 The ring round runs on across multiframe boundaries (Barreleye-TSE interface
 specification, section 7), because 952 rounds are 79 turns of the ring and 4

@@ -98,7 +98,18 @@ owner map of the word's multiframe and the Cm of its channel, and compares
 data and channel tag every cycle. A lane must start at the first data word of
 a multiframe, and all lanes must start at the same one. A jump to a later
 multiframe is accepted only inside a window that the run opens for an expected
-restart. While a lane is low its data and channel must be zero.
+restart. While a lane is low its data, channel, ``laneN_first`` and
+``laneN_map`` must be zero.
+
+In the workload, bonding, resize, CRC errors and resize errors runs, and in
+the two runs of section 4.5, a fabric model also merges every channel from
+the lane outputs alone, by the rule of the interface specification, section
+5. It cuts each lane's words of a channel into entities at ``laneN_first``,
+takes the map of each entity from ``laneN_map``, joins the n-th entity of a
+version on every lane of that version's map in client order, and checks the
+merged stream against the channel's sequence numbers, so a missing, extra or
+misplaced mark fails the run. The model counts map versions from the first
+word delivered, so it is left out of the runs that restart alignment.
 
 The checks made in every run are listed below.
 
@@ -109,6 +120,9 @@ Lane content                      Every word equals the prediction, so no stuff,
                                   extra or reordered word passes
 Lane progress                     At the end, every lane that carries slots is within 32 rounds
                                   of the slowest enabled instance
+Fabric merge                      In the runs named above, every merged entity holds the next
+                                  sequence numbers of its channel, and every channel that spans
+                                  lanes in some map is merged
 Slot ring overrun                 ``ALARM.ring_overrun`` clear and ``RING_OVERRUNS`` zero
 Latency alarm                     ``ALARM.latency_error`` clear
 Resize alarm                      ``ALARM.resize_error`` clear, except in the two resize runs
@@ -135,7 +149,10 @@ Workload            ``+test=workload``       Eight instances at 822.3 words per 
                                              channels 0, 4, 6 and 7 on two lanes each. A whole
                                              multiframe and the next 120 rounds, with every
                                              channel's Cm changed at the boundary. ``CH_STATUS``
-                                             shows the new Cm
+                                             shows the new Cm. Each lane must pass at least
+                                             817.5 slot places per 1,000 cycles (section 4.6),
+                                             and every line runs 16 words ahead of its mean
+                                             across the boundary
 Skew sweep          ``+test=skew_sweep``     Skew of 250 and 262 ns spread over the instances, the
                                              second point after ``LINE_CONFIG`` 0 then 8. The
                                              earliest instance runs 16 words ahead and the latest
@@ -143,22 +160,25 @@ Skew sweep          ``+test=skew_sweep``     Skew of 250 and 262 ns spread over 
 Core reset          ``+test=reset_core``     ``rst_core_n`` alone in traffic with a slice read in
                                              flight. Lanes and AXI ready low, a write in the first
                                              ``clk_cfg`` cycle after release, reset values, then a
-                                             new alignment checked again
+                                             new alignment checked again. Before traffic, the two
+                                             core reset cases of section 4.7
 Configuration       ``+test=reset_cfg``      ``rst_cfg_n`` alone during a write and during a slice
 reset                                        read. Traffic checked throughout with no restart
                                              allowed, registers unchanged, an access in the first
-                                             cycle after each release
+                                             cycle after each release. First, the idle case of
+                                             section 4.7
 Instance stop       ``+test=instance_stop``  Instance 3 stopped for 1 us and instance 5 for 10 us.
                                              ``REALIGN_COUNT``, ``ALARM.realign`` and the data after
                                              each realignment
 Resize              ``+test=resize``         Channels 1 and 2 each gain a slot and channel 6 loses two
                                              slots ahead of its Cm slot, in one pending map with one
                                              switch. The same map moves a slot of channel 0 from lane
-                                             0 to lane 2, after a common 500-cycle full-rate burst.
-                                             A force with ``pending_ready`` low, a stray ramp and X4
-                                             afterwards (section 4.1)
+                                             0 to lane 2, after a common full-rate burst across the
+                                             switch (section 4.6). A force with ``pending_ready``
+                                             low, a stray ramp and X4 afterwards (section 4.1)
 Bonding             ``+test=bonding``        A 30-slot channel on two lanes, a 45-slot channel on
-                                             three, and unequal channels sharing lanes 1, 4 and 6
+                                             three, and unequal channels sharing lanes 1, 4 and 6,
+                                             merged by the fabric model
 CRC errors          ``+test=crc_errors``     Broken Cm reports of three channels in the multiframe
                                              of a Cm change: those keep their Cm, the rest change.
                                              ``SL_CRC_ERRORS``, ``SL_ALARM``, ``ALARM``, ``cfg_irq``
@@ -400,6 +420,108 @@ sends one changed byte of ``SL_MSI[0]``. The run then expects ``SL_ALARM[4]``
 set on every slice, clear after a write of one, and every ``SL_PT`` and
 ``SL_MSI`` register at its new value.
 
+4.5 Runs outside the sign-off list
+----------------------------------
+
+The two runs below are built into the same testbench but are not in the
+plusargs list of ``designs/tse_top.json``. The sign-off bench takes twelve
+runs at most and the list is full, so the passing run is started by hand.
+The failing run is a listed miss (section 6).
+
+==================  ===========================  ==========================================================
+Run                 Plusargs                     What it checks
+==================  ===========================  ==========================================================
+Lane resize         ``+test=resize_lane``        Channel 0 holds 20 slots on lane 0 and 4 on lane 1, and
+                                                 gains slot 17 of instance 3 on lane 1. Channel 3 holds 20
+                                                 slots on lane 3 and gains slot 16 of instance 5 on lane
+                                                 4, which already carries channels 4 and 5, and the same
+                                                 map moves channel 5 to lane 5. ADD in m0, NORM in
+                                                 m0 + 1, one switch. Both added slots come after the old
+                                                 Cm slots, and the Cm of channels 0 and 3 changes in
+                                                 m0 + 1, m0 + 2 and m0 + 3. Every lane word, the merge of
+                                                 both channels, ``MAP_STATUS.version`` and ``AMAP``
+                                                 through the first 60 rounds of m0 + 3
+Staggered resize    ``+test=resize_stagger``     One pending map enlarges channels 1 and 2 by slot 4 of
+                                                 instances 5 and 6. The transmitter sends NORM for
+                                                 channel 1 in m0 + 1 and for channel 2 in m0 + 3, each a
+                                                 legal sequence on its own, and moves each channel at its
+                                                 own boundary. The run expects the hitless result: no
+                                                 ``resize_error``, channel 1 switched at m0 + 2, channel 2
+                                                 at m0 + 4, and clean lanes throughout
+==================  ===========================  ==========================================================
+
+4.6 Throughput and ring lag
+---------------------------
+
+A lane of 20 slots receives 0.8223 x 238/239 = 0.8189 words per cycle. The
+workload run counts the slot places that each lane passes, stuff included,
+between OMFI 1 and OMFI 19 of m0, and requires at least 817.5 per 1,000
+cycles on every lane, which is the interchange minimum of 6,540 shared over
+eight lanes. A resequencing buffer that overflowed would show as a lost or
+reordered word on the lane.
+
+Because 952 is not a multiple of 12, a ring index that restarted at each
+multiframe would let round 0 overwrite round 948 four rounds later. Two
+checks cross a boundary with the lanes behind. In the workload run every
+line runs 16 words ahead of its mean, the framer bound, from about 260
+cycles before the deskewed boundary of m0 + 1, with the random map giving
+contention at the slices. In the resize run a common full-rate burst of
+1,300 cycles starts at frame 19 of m0 + 3 and runs past the switch. There
+``RING_LAG_MAX`` is cleared when the lanes reach round 940 and read when
+they reach round 0 of the next multiframe, and the run requires a lag of 5
+to 11 rounds. Both runs also report how far each lane is behind the slowest
+line when it delivers its first word after the boundary. The resize run
+reads the lag register directly around the burst, so its lag figure leaves
+the burst out.
+
+The lags reached are listed below.
+
+==============  ==========================  ===========================  ===========================
+Run             Traffic at the boundary     ``RING_LAG_MAX`` (rounds)    Lanes behind the slowest
+                                                                         line (rounds)
+==============  ==========================  ===========================  ===========================
+Workload        Framer bound, contention    1                            1
+Resize          Full-rate burst             5                            5
+==============  ==========================  ===========================  ===========================
+
+With traffic within the framer bound no lag above 1 round was reached at
+a boundary. Both runs passed the lane checks through the boundary.
+
+4.7 Reset of one domain after an odd number of accesses
+-------------------------------------------------------
+
+The bridge toggles a request bit once for each access, so after an odd
+number of accesses the toggles differ from their reset values. The cases
+below follow the interface specification, section 2.2, with the bridge
+idle except in the sweep. The testbench counts the accesses that the access
+rules accept and makes the count odd before each idle reset.
+
+==========================  =============================================  ==========================================
+Case                        Sequence                                       Expected
+==========================  =============================================  ==========================================
+``rst_cfg_n`` alone         In traffic, the last read clears               ``ALARM.crc_error`` set and
+(configuration reset run)   ``SL_CRC_ERRORS`` of a slice and the last      ``SL_CRC_ERRORS`` equal to the broken
+                            write clears ``ALARM.crc_error``. Broken Cm    reports sent, so no access was repeated
+                            reports then reach that slice, and             or invented
+                            ``rst_cfg_n`` is held for 40 cycles
+``rst_core_n`` alone        Before traffic, the last access writes 0x55    ``IRQ_ENABLE`` reads 0 200 cycles after
+(core reset run)            to ``IRQ_ENABLE``, and ``rst_core_n`` is held  the release
+                            for 30 cycles
+``rst_core_n`` in a write   Before traffic, ``ALARM.map_error`` is set     One response each, SLVERR, or OKAY only
+(core reset run)            by a refused commit, and a write to            with ``cfg_irq`` seen high. ``IRQ_ENABLE``
+                            ``IRQ_ENABLE`` enables it. ``rst_core_n`` is   and ``ALARM`` read 0 after the release
+                            asserted 0 to 13 cycles after the write's
+                            handshake edge
+==========================  =============================================  ==========================================
+
+In the sweep the answer was SLVERR with the reset 0 to 6 cycles after the
+handshake, and OKAY from 7 cycles on. ``cfg_irq`` rose for every OKAY
+answer and for the SLVERR answers at 3 to 6 cycles, where the write acted
+before the reset cleared it, which the interface specification allows. A
+write that acted and was then cleared by the reset can't be told apart at
+the ports from one that never acted, so for the SLVERR answers the
+sweep shows only that nothing acted after the release.
+
 5 Figures
 =========
 
@@ -413,43 +535,53 @@ Figure                               Run                Value      Limit
 ===================================  =================  =========  ===========
 ``interchange_words_per_kcycle``     Workload           6,551.0    6,540 min
 ``read_latency_cycles``              Every run          5          8 max
-``reorder_peak_lag_rounds``          Every run          1 to 3     8 max
+``reorder_peak_lag_rounds``          Every run          1          8 max
 ``delivery_latency_cycles``          Every run          12 to 17   none
 ``deskew_range_ns``                  Skew sweep         262        250 min
 ===================================  =================  =========  ===========
 
 The throughput is ``XBAR_WORDS`` over ``CYCLES`` between OMFI 1 and OMFI 19
-of the first multiframe after alignment. The lag of 3 rounds and the delivery
-latency of 17 cycles come from the resize runs, the lag from the burst before
-the switch. Every other run stays at a lag of 1 round.
+of the first multiframe after alignment. The delivery latency of 17 cycles
+comes from the resize runs. The full-rate bursts of the resize and line
+faults runs go beyond the framer bound, so their lag is read directly and
+left out of the figure (section 4.6), and every run stays at a lag of 1
+round.
 
 5.1 Run time
 ------------
 
 The bench check of the sign-off command was run on a loaded shared machine
-before and after the runs were shortened. The times below are the
-simulator's wall times from that check.
+before and after the runs were shortened, and again after the runs of
+sections 4.6 and 4.7 were added, while a layout run used four of the
+machine's cores. The times below are the simulator's wall times from those
+checks. The two runs outside the sign-off list were timed on their own and
+are shown with their simulated time only.
 
-=====================  =============  =============  ============  ============
-Run                    Simulated      Simulated      Wall time     Wall time
-                       before (us)    after (us)     before (s)    after (s)
-=====================  =============  =============  ============  ============
-Workload               35             32             2.4           2.4
-Skew sweep             39             16             2.7           1.1
-Core reset             21             14             1.6           1.0
-Configuration reset    13             9              0.9           0.6
-Instance stop          57             53             4.9           3.9
-Resize                 157            154            11.1          10.8
-Bonding                13             9              0.9           0.6
-CRC errors             35             33             2.4           2.4
-Line mode              57             53             3.9           3.9
-Registers              65             86             4.3           6.3
-Resize errors          81             78             5.9           6.2
-Line faults            88             76             6.3           5.3
-Total                  661            613            47            44
-=====================  =============  =============  ============  ============
+=====================  =============  =============  ============  ============  =============  ============
+Run                    Simulated      Simulated      Wall time     Wall time     Simulated,     Wall time,
+                       before (us)    after (us)     before (s)    after (s)     now (us)       now (s)
+=====================  =============  =============  ============  ============  =============  ============
+Workload               35             32             2.4           2.4           32             4.1
+Skew sweep             39             16             2.7           1.1           16             1.5
+Core reset             21             14             1.6           1.0           19             1.8
+Configuration reset    13             9              0.9           0.6           30             2.6
+Instance stop          57             53             4.9           3.9           53             5.2
+Resize                 157            154            11.1          10.8          154            18.7
+Bonding                13             9              0.9           0.6           9              0.8
+CRC errors             35             33             2.4           2.4           33             3.6
+Line mode              57             53             3.9           3.9           53             4.3
+Registers              65             86             4.3           6.3           86             7.5
+Resize errors          81             78             5.9           6.2           78             8.5
+Line faults            88             76             6.3           5.3           76             7.3
+Total                  661            613            47            44            639            64
+Lane resize                                                                      77
+Staggered resize                                                                 100
+=====================  =============  =============  ============  ============  =============  ============
 
-The savings come from starting the streams before configuration, dropping
+The core reset run grew by the sweep of section 4.7, and the configuration
+reset run by the wait for broken Cm reports, whose Cm slots in the workload
+map lie late in the multiframe. The savings come from starting the streams
+before configuration, dropping
 the skew points of 200 and 240 ns (below the 250 ns floor, with the same
 order of arrival), shorter settling waits, the no-loss line faults moved into
 the first multiframe, and the map limit commits written as changes. The
@@ -510,3 +642,27 @@ The cases below are not covered or are covered only in part:
   sets ``SL_ALARM[4]`` of another slice is not told apart.
 * No run checks a strict ring lag at full load, so a change of the
   scheduler's order of grants that keeps the lag within 8 rounds passes.
+* Miss. The staggered resize run (section 4.5) fails on the present design,
+  as the resize control rules require. At the boundary of m0 + 1 the
+  receiver raises ``resize_error`` and makes no switch, because channel 2
+  is not armed. From the first word of m0 + 2 every lane still marks the
+  old map version, and lane 1 skips slot 4 of instance 5, which the far end
+  already fills with channel 1's data (first fault at cycle 52,531).
+  ``ALARM`` reads 0x08 and ``AMAP`` of both added slots reads 0 after the
+  boundary of each channel. The run is not in the sign-off list.
+* The lane resize run passes but is not in the sign-off list, because that
+  list holds its limit of twelve runs.
+* The fabric model is not used in the runs that restart alignment (skew
+  sweep, both reset runs, instance stop, line mode, registers and line
+  faults), because it counts map versions from the first word delivered.
+  Those runs check only that ``laneN_first`` and ``laneN_map`` are zero
+  while a lane is low.
+* With traffic within the framer bound the ring lag at a boundary stays at
+  1 round, so the lag of 5 rounds across a boundary is reached only with the
+  full-rate burst of the resize run. A longer burst of 2,200 cycles, tried
+  once with ``+resize_burst=2200`` on the previous form of the run, gave
+  ``RING_LAG_MAX`` 12 with no ``ALARM.ring_overrun`` and no lane fault (the
+  run failed on its lag limit and a late check). The interface
+  specification does not say whether a lag of 12 is an overrun.
+* The per-lane throughput is taken at the lane output from the last word
+  delivered, so it is not a count at the resequencing buffer.

@@ -94,6 +94,7 @@ package tse_tb_pkg;
   localparam int MAP_ERROR           = 1;
   localparam int MAP_SWITCH_PENDING  = 2;
   localparam int MAP_PASSED          = 3;
+  localparam int MAP_VERSION         = 4;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

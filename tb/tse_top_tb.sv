@@ -45,6 +45,8 @@ module tse_top_tb;
   logic [127:0]            lane_data    [NUM_LANES];
   logic                    lane_valid   [NUM_LANES];
   logic [CHANNEL_BITS-1:0] lane_channel [NUM_LANES];
+  logic                    lane_first   [NUM_LANES];
+  logic                    lane_map     [NUM_LANES];
 
   logic        s_axi_awvalid;
   logic        s_axi_awready;
@@ -106,27 +108,43 @@ module tse_top_tb;
     .lane0_data    (lane_data[0]),
     .lane0_valid   (lane_valid[0]),
     .lane0_channel (lane_channel[0]),
+    .lane0_first   (lane_first[0]),
+    .lane0_map     (lane_map[0]),
     .lane1_data    (lane_data[1]),
     .lane1_valid   (lane_valid[1]),
     .lane1_channel (lane_channel[1]),
+    .lane1_first   (lane_first[1]),
+    .lane1_map     (lane_map[1]),
     .lane2_data    (lane_data[2]),
     .lane2_valid   (lane_valid[2]),
     .lane2_channel (lane_channel[2]),
+    .lane2_first   (lane_first[2]),
+    .lane2_map     (lane_map[2]),
     .lane3_data    (lane_data[3]),
     .lane3_valid   (lane_valid[3]),
     .lane3_channel (lane_channel[3]),
+    .lane3_first   (lane_first[3]),
+    .lane3_map     (lane_map[3]),
     .lane4_data    (lane_data[4]),
     .lane4_valid   (lane_valid[4]),
     .lane4_channel (lane_channel[4]),
+    .lane4_first   (lane_first[4]),
+    .lane4_map     (lane_map[4]),
     .lane5_data    (lane_data[5]),
     .lane5_valid   (lane_valid[5]),
     .lane5_channel (lane_channel[5]),
+    .lane5_first   (lane_first[5]),
+    .lane5_map     (lane_map[5]),
     .lane6_data    (lane_data[6]),
     .lane6_valid   (lane_valid[6]),
     .lane6_channel (lane_channel[6]),
+    .lane6_first   (lane_first[6]),
+    .lane6_map     (lane_map[6]),
     .lane7_data    (lane_data[7]),
     .lane7_valid   (lane_valid[7]),
     .lane7_channel (lane_channel[7]),
+    .lane7_first   (lane_first[7]),
+    .lane7_map     (lane_map[7]),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -191,11 +209,13 @@ module tse_top_tb;
   tb_random     random;
   tb_line       line  [NUM_INSTANCES];
   tb_lane_check lanes [NUM_LANES];
+  tb_fabric     fabric;
   tb_map        active_map;
   bit           commit_switch_reported = 0;
   int           trace_lane = -1;
   longint       trace_from = 0;
   int           burst_delay = 300;
+  int           resize_burst = 1300;
   longint       msi_jump = 0;
   longint       msi_restart = 0;
 
@@ -208,6 +228,9 @@ module tse_top_tb;
   longint line_skew   [NUM_INSTANCES] = '{0, 37, 12, 90, 61, 25, 140, 73};
   longint jc3_cycle [longint];
   int     read_latency_peak = 0;
+  int     boundary_mf = -1;
+  longint boundary_lag [NUM_LANES];
+  bit     boundary_seen [NUM_LANES];
   int     delivery_latency_peak = 0;
   int     ring_lag_peak = 0;
 
@@ -228,7 +251,8 @@ module tse_top_tb;
         if (l == trace_lane && lane_valid[l] && cycle >= trace_from)
           $display("TRACE cycle %0d lane %0d: %s channel %0d", cycle, l, describe(lane_data[l]),
                    lane_channel[l]);
-        lanes[l].check(lane_valid[l], lane_data[l], lane_channel[l]);
+        lanes[l].check(lane_valid[l], lane_data[l], lane_channel[l], lane_first[l], lane_map[l]);
+        fabric.take(l, lane_valid[l], lane_data[l], lane_channel[l], lane_first[l], lane_map[l]);
       end
 
     for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -243,6 +267,22 @@ module tse_top_tb;
       line_valid[i] = valid;
       line_data[i]  = data;
     end
+  end
+
+  // ===========================================================================
+  // Lag at a multiframe boundary
+  // ===========================================================================
+  // Rounds between the slowest line and each lane when the lane delivers its
+  // first word of boundary_mf. The line leads the ring write by the deskew
+  // fill, so this is above the ring lag by less than one round.
+  always begin
+    tick();
+    if (boundary_mf >= 0)
+      for (int l = 0; l < NUM_LANES; l++)
+        if (!boundary_seen[l] && lanes[l].started && lanes[l].mf >= boundary_mf) begin
+          boundary_seen[l] = 1;
+          boundary_lag[l]  = lowest_position() - lanes[l].position();
+        end
   end
 
   // ===========================================================================
@@ -631,6 +671,29 @@ module tse_top_tb;
   // ===========================================================================
   // Throughput and end of run
   // ===========================================================================
+  // The interchange minimum shared over eight full lanes
+  localparam real LANE_RATE_MIN = 6540.0 / 8.0;
+
+  function automatic void watch_boundary(int mf);
+    foreach (boundary_seen[l])
+      boundary_seen[l] = 0;
+    boundary_mf = mf;
+  endfunction
+
+  function automatic void report_boundary_lag(int lag);
+    longint largest;
+    largest = 0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (!boundary_seen[l])
+        plan.fail($sformatf("lane %0d did not reach multiframe %0d", l, boundary_mf));
+      else if (boundary_lag[l] > largest)
+        largest = boundary_lag[l];
+    end
+    plan.note($sformatf("across the boundary into multiframe %0d: RING_LAG_MAX %0d, lanes up to %0d rounds behind the slowest line",
+                        boundary_mf, lag, largest));
+    boundary_mf = -1;
+  endfunction
+
   task automatic read_counters(output longint words, output longint cycles);
     logic [31:0] value;
     axi.read(REG_XBAR_WORDS, value);
@@ -699,7 +762,8 @@ module tse_top_tb;
       plan.fail("ALARM.ring_overrun set");
     if (value[ALARM_LATENCY_ERROR])
       plan.fail("ALARM.latency_error set");
-    if (value[ALARM_RESIZE_ERROR] && test != "resize" && test != "resize_errors")
+    if (value[ALARM_RESIZE_ERROR] && test != "resize" && test != "resize_errors"
+        && test != "resize_stagger")
       plan.fail("ALARM.resize_error set in a run without resize overhead");
     axi.read(REG_RING_OVERRUNS, value);
     if (value != 0)
@@ -717,6 +781,7 @@ module tse_top_tb;
 
     for (int l = 0; l < NUM_LANES; l++)
       plan.note($sformatf("lane %0d delivered %0d words", l, lanes[l].words));
+    fabric.finish();
 
     plan.errors += axi.errors;
     if (plan.errors == 0) begin
@@ -740,10 +805,16 @@ module tse_top_tb;
     longint cycles_end;
     real    rate;
     int     m0;
+    int     lag;
     tb_map  map;
     logic [31:0] value;
+    longint places_begin [NUM_LANES];
+    longint lane_cycle_begin;
+    real    lane_rate;
+    real    lowest_rate;
 
     plan.cm_mode = 1;
+    fabric.enabled = 1;
     map = workload_map();
     for (int l = 0; l < NUM_LANES; l++)
       if (map.lane_inst[l].size() != NUM_SLOTS)
@@ -755,6 +826,9 @@ module tse_top_tb;
 
     wait_frame(0, longint'(m0) * MF_FRAMES + 1, 4 * FRAME_WORDS);
     read_counters(words_begin, cycles_begin);
+    for (int l = 0; l < NUM_LANES; l++)
+      places_begin[l] = lanes[l].places();
+    lane_cycle_begin = cycle;
     wait_frame(0, longint'(m0) * MF_FRAMES + 19, 20 * FRAME_WORDS * 2);
     read_counters(words_end, cycles_end);
     rate = 1000.0 * real'((words_end - words_begin) & 64'hFFFF_FFFF)
@@ -762,6 +836,32 @@ module tse_top_tb;
     $display("FIGURE interchange_words_per_kcycle %0.1f", rate);
     if (rate < 6540.0)
       plan.fail($sformatf("interchange carries %0.1f words per 1,000 cycles", rate));
+
+    // Every lane holds 20 slots, so each must keep pace with the line. The
+    // count is of slot places passed, stuff included, at the lane output.
+    lowest_rate = 1.0e6;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_rate = 1000.0 * real'(lanes[l].places() - places_begin[l])
+                  / real'(cycle - lane_cycle_begin);
+      if (lane_rate < lowest_rate)
+        lowest_rate = lane_rate;
+      if (lane_rate < LANE_RATE_MIN)
+        plan.fail($sformatf("lane %0d carries %0.1f words per 1,000 cycles", l, lane_rate));
+    end
+    plan.note($sformatf("slowest lane carries %0.1f words per 1,000 cycles", lowest_rate));
+
+    // Bursts at the framer bound on every line across the next boundary
+    sample_figures_quiet();
+    watch_boundary(m0 + 1);
+    wait_cycles(900);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].excess = BURST_BOUND;
+    wait_cycles(600);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].excess = 0;
+    wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 10, 4 * FRAME_WORDS * 2);
+    sample_figures(lag);
+    report_boundary_lag(lag);
 
     wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 120, 4 * FRAME_WORDS * 2);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -857,12 +957,103 @@ module tse_top_tb;
   // ---------------------------------------------------------------------------
   // reset_core
   // ---------------------------------------------------------------------------
+  task automatic pulse_core_reset(int length);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    wait_cycles(length);
+    cfg_tick();
+    rst_core_n = 1'b1;
+  endtask
+
+  // rst_core_n alone with the bridge idle after an odd number of accesses,
+  // the last a write. The write must not act again after the release.
+  task automatic core_reset_after_odd();
+    logic [31:0] value;
+    if (axi.accesses % 2 == 1)
+      axi.read(REG_ID, value);
+    axi.write(REG_IRQ_ENABLE, 32'h0000_0055);
+    wait_cycles(20);
+    pulse_core_reset(30);
+    wait_cycles(200);
+    read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_core_n with the last write idle");
+  endtask
+
+  // rst_core_n asserted 0 to 13 clk_core cycles after the handshake of a
+  // write to IRQ_ENABLE that enables a set ALARM.map_error. The answer must
+  // be SLVERR, or OKAY from a write that acted, which cfg_irq shows.
+  // Nothing may act after the release.
+  task automatic core_reset_sweep();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          aborted;
+    bit          address_next;
+    bit          data_next;
+    bit          write_done;
+    bit          reset_done;
+    bit          irq_seen;
+    string       pattern;
+    pattern = "";
+    for (int delay = 0; delay < 14; delay++) begin
+      axi.write(pmap_reg(4, 9), 32'h0000_8200 | 32'(CHANNELS));
+      commit_map(1);
+      write_done = 0;
+      reset_done = 0;
+      irq_seen   = 0;
+      fork
+        begin
+          axi.write_strobed(REG_IRQ_ENABLE, 32'h1 << ALARM_MAP_ERROR, 4'hF, resp, aborted);
+          write_done = 1;
+        end
+        begin
+          // The write drives its valids at once, so the first look is now
+          address_next = 0;
+          data_next    = 0;
+          forever begin
+            #(period_ns / 8.0);
+            address_next |= s_axi_awvalid && s_axi_awready;
+            data_next    |= s_axi_wvalid && s_axi_wready;
+            if (address_next && data_next)
+              break;
+            cfg_tick();
+          end
+          @(posedge clk_cfg);
+          repeat (delay)
+            @(posedge clk_core);
+          pulse_core_reset(20);
+          reset_done = 1;
+        end
+        begin
+          while (!write_done || !reset_done) begin
+            cfg_tick();
+            irq_seen |= cfg_irq;
+          end
+        end
+      join
+      pattern = {pattern, $sformatf(" %0d:%s%s", delay, resp == RESP_OKAY ? "OKAY" : "SLVERR",
+                                    irq_seen ? "+irq" : "")};
+      if (aborted)
+        plan.fail($sformatf("write with rst_core_n %0d cycles after its handshake never answered", delay));
+      else if (resp == RESP_OKAY && !irq_seen)
+        plan.fail($sformatf("write with rst_core_n %0d cycles after its handshake answered OKAY without acting",
+                            delay));
+      else if (resp != RESP_OKAY && resp != RESP_SLVERR)
+        plan.fail($sformatf("write with rst_core_n %0d cycles after its handshake answered %0d", delay, resp));
+      wait_cycles(100);
+      read_expect(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after rst_core_n %0d cycles into a write",
+                                                   delay));
+      read_expect(REG_ALARM, 32'h0, $sformatf("ALARM after rst_core_n %0d cycles into a write", delay));
+    end
+    plan.note($sformatf("rst_core_n n cycles after a write handshake, n:response:%s", pattern));
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     logic [1:0]  resp;
     bit          aborted;
     tb_map       map;
 
+    core_reset_after_odd();
+    core_reset_sweep();
     map = workload_map();
     bring_up(map);
     wait_cycles(800);
@@ -928,6 +1119,52 @@ module tse_top_tb;
     read_expect(REG_LINE_CONFIG, 32'd8, $sformatf("LINE_CONFIG %s", when));
   endtask
 
+  // rst_cfg_n alone with the bridge idle after an odd number of accesses.
+  // The last read clears SL_CRC_ERRORS of a slice and the last write clears
+  // ALARM.crc_error, and Cm reports with a broken CRC then set both again,
+  // so an access repeated or invented at the release shows in either.
+  task automatic cfg_reset_after_odd(tb_map map);
+    logic [31:0] value;
+    longint      window;
+    int          slice;
+    window = line[0].frame() + 3;
+    slice  = -1;
+    while (slice < 0) begin
+      for (int i = 0; i < NUM_INSTANCES; i++)
+        if (slice < 0 && map.is_carrier(i, int'(window % MF_FRAMES)))
+          slice = i;
+      if (slice < 0)
+        window++;
+    end
+    plan.crc_mode       = 2;
+    plan.crc_from_frame = window;
+    plan.crc_to_frame   = window + 1;
+
+    if (axi.accesses % 2 == 1)
+      axi.read(REG_ID, value);
+    axi.read(slice_reg(slice, SL_CRC_ERRORS), value);
+    axi.write(REG_ALARM, 32'h1 << ALARM_CRC_ERROR);
+    wait_frame(0, window + 3, 24 * FRAME_WORDS * 2);
+    if (plan.bad_reports[slice] == 0)
+      plan.fail($sformatf("no broken Cm report sent to slice %0d", slice));
+
+    pulse_cfg_reset(40);
+    wait_cycles(200);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_CRC_ERROR, 32'h1 << ALARM_CRC_ERROR,
+                       "ALARM.crc_error after rst_cfg_n with the last write idle");
+    read_expect(slice_reg(slice, SL_CRC_ERRORS), 32'(plan.bad_reports[slice]),
+                $sformatf("SL_CRC_ERRORS of slice %0d after rst_cfg_n with the last read idle", slice));
+    axi.write(REG_ALARM, 32'h1 << ALARM_CRC_ERROR);
+  endtask
+
+  task automatic pulse_cfg_reset(int length);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b0;
+    wait_cycles(length);
+    cfg_tick();
+    rst_cfg_n = 1'b1;
+  endtask
+
   task automatic run_reset_cfg();
     logic [31:0] value;
     logic [1:0]  resp;
@@ -936,6 +1173,7 @@ module tse_top_tb;
 
     map = workload_map();
     bring_up(map);
+    cfg_reset_after_odd(map);
     axi.write(REG_IRQ_ENABLE, 32'h0000_0011);
     axi.read(REG_REALIGN_COUNT, value);
     wait_cycles(500);
@@ -1060,6 +1298,7 @@ module tse_top_tb;
   // ---------------------------------------------------------------------------
   task automatic run_bonding();
     tb_map map;
+    fabric.enabled = 1;
     map = bonding_map();
     if (map.lanes_of(0) != 2 || map.lanes_of(2) != 3 || map.limit_fault() != "")
       plan.fail($sformatf("bonding map is not as intended: %s", map.limit_fault()));
@@ -1076,6 +1315,7 @@ module tse_top_tb;
     int          m0;
     int          expected;
 
+    fabric.enabled = 1;
     plan.cm_mode  = 1;
     plan.crc_mode = 1;
     plan.crc_channel[1] = 1;
@@ -1385,8 +1625,8 @@ module tse_top_tb;
   function automatic int offset_turn(string name);
     case (name)
       "skew_sweep", "instance_stop", "crc_errors", "line_faults": return 1;
-      "reset_core", "resize", "line_mode":                        return 2;
-      "reset_cfg", "bonding", "resize_errors":                    return 3;
+      "reset_core", "resize", "line_mode", "resize_lane":         return 2;
+      "reset_cfg", "bonding", "resize_errors", "resize_stagger":  return 3;
       default:                                                     return 0;
     endcase
   endfunction
@@ -1697,6 +1937,7 @@ module tse_top_tb;
     int          grow [2] = '{1, 2};
     int          shrink;
 
+    fabric.enabled = 1;
     shrink  = 6;
     m0      = START_MF + 1;
     old_map = resize_base_map();
@@ -1779,20 +2020,38 @@ module tse_top_tb;
 
     // This burst is far beyond the framer bound of the interface
     // specification, section 4.5, because a burst within it leaves a lag of
-    // under one round.
+    // under one round. It runs across the boundary, so that rounds 940 to
+    // 951 of the ring are read after round 0 of the next multiframe is
+    // written.
+    // The lag register is read directly around the burst, so the run's lag
+    // figure leaves it out.
     wait_at(m0 + 3, 19);
-    for (int i = 0; i < NUM_INSTANCES; i++)
-      line[i].full_rate = 1;
-    wait_cycles(500);
-    for (int i = 0; i < NUM_INSTANCES; i++)
-      line[i].full_rate = 0;
+    watch_boundary(m0 + 4);
+    fork
+      begin
+        for (int i = 0; i < NUM_INSTANCES; i++)
+          line[i].full_rate = 1;
+        wait_cycles(resize_burst);
+        for (int i = 0; i < NUM_INSTANCES; i++)
+          line[i].full_rate = 0;
+      end
+      begin
+        wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS - 12, 2 * FRAME_WORDS * 2);
+        axi.read(REG_RING_LAG, value);
+        wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS, 2 * FRAME_WORDS * 2);
+        axi.read(REG_RING_LAG, value);
+        lag = int'(value);
+      end
+    join
 
     // One switch for all three channels
     wait_at(m0 + 4, 1);
-    sample_figures(lag);
-    plan.note($sformatf("largest ring lag around the switch: %0d rounds", lag));
-    if (lag < 3)
-      plan.fail($sformatf("the lanes lagged only %0d rounds at the switch", lag));
+    axi.read(REG_RING_LAG, value);
+    plan.note($sformatf("RING_LAG_MAX %0d after the lanes crossed the boundary", value));
+    report_boundary_lag(lag);
+    if (lag < 5 || lag >= RING_DEPTH)
+      plan.fail($sformatf("the lanes lagged %0d rounds while crossing the switch", lag));
+    sample_figures_quiet();
     expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE | BIT_RESIZE_DONE,
                  BIT_SWITCH_DONE | BIT_RESIZE_DONE, "after the switch");
     axi.write(REG_ALARM, BIT_SWITCH_DONE | BIT_RESIZE_DONE);
@@ -1881,6 +2140,188 @@ module tse_top_tb;
     finish_run();
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // resize_lane
+  // ---------------------------------------------------------------------------
+  // Channels in blocks of client order: channel 0 on lanes 0 and 1 (20 and
+  // 4 slots), channel 1 also on lane 1, channel 3 alone on lane 3, and
+  // channels 4 and 5 on lane 4. Lanes 5 and 6 take channels 6 and 7.
+  function automatic tb_map lane_base_map();
+    tb_map map;
+    int    sizes   [9] = '{20, 4, 12, 18, 20, 10, 8, 12, 18};
+    int    owner   [9] = '{0, 0, 1, 2, 3, 4, 5, 6, 7};
+    int    lane_of [9] = '{0, 1, 1, 2, 3, 4, 4, 5, 6};
+    int    next;
+    map = new();
+    next = 0;
+    foreach (sizes[b])
+      for (int n = 0; n < sizes[b]; n++) begin
+        map.assign_slot(next % NUM_INSTANCES, next / NUM_INSTANCES, lane_of[b], owner[b]);
+        next++;
+      end
+    map.build();
+    return map;
+  endfunction
+
+  // One pending map increases channel 0 by a slot on lane 1 and channel 3
+  // by a slot on lane 4, so lane 4 gains channel 3 at the switch while it
+  // already carries two channels. The same map moves channel 5 from lane 4
+  // to lane 5. Both added slots come after the old Cm slots, so each
+  // channel's Cm slot moves, and the Cm of both channels changes in every
+  // multiframe around the switch.
+  task automatic run_resize_lane();
+    tb_map       old_map;
+    tb_map       new_map;
+    logic [31:0] value;
+    logic        version_before;
+    int          m0;
+    int          grow [2] = '{0, 3};
+    int          added_inst [2] = '{3, 5};
+    int          added_slot [2] = '{17, 16};
+    int          added_lane [2] = '{1, 4};
+
+    fabric.enabled = 1;
+    m0      = START_MF + 1;
+    old_map = lane_base_map();
+    new_map = old_map.copy();
+    foreach (grow[g])
+      new_map.assign_slot(added_inst[g], added_slot[g], added_lane[g], grow[g]);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (old_map.valid[i][s] && old_map.channel[i][s] == 5)
+          new_map.assign_slot(i, s, 5, 5);
+    new_map.build();
+    if (old_map.limit_fault() != "" || new_map.limit_fault() != "")
+      plan.fail($sformatf("lane map breaks a limit: %s%s", old_map.limit_fault(),
+                          new_map.limit_fault()));
+    if (old_map.lanes_of(0) != 2 || old_map.lanes_of(3) != 1 || new_map.lanes_of(3) != 2
+        || old_map.lane_inst[4].size() != 18 || new_map.lane_inst[5].size() != NUM_SLOTS)
+      plan.fail("lane map is not as intended");
+    expect_carrier(new_map, 0, added_inst[0], added_slot[0]);
+    expect_carrier(new_map, 3, added_inst[1], added_slot[1]);
+
+    // Increases: ADD in m0, NORM in m0 + 1, ramp from m0 + 3
+    foreach (grow[g]) begin
+      for (int m = m0; m <= m0 + 1; m++)
+        send_ramp(m, old_map, grow[g], RAMP_RP);
+      send_control(m0, added_inst[g], added_slot[g], CTRL_ADD, grow[g], RAMP_RP);
+      send_control(m0 + 1, added_inst[g], added_slot[g], CTRL_NORM, grow[g], RAMP_RP);
+      send_ramp(m0 + 2, new_map, grow[g], RAMP_RP);
+      send_ramp(m0 + 3, new_map, grow[g], RAMP_BWR);
+      for (int m = m0 + 1; m <= m0 + 3; m++)
+        plan.cm_override[plan.key(grow[g], m)] = plan.cm_base[grow[g]] - 9 + 5 * (m - m0) + g;
+    end
+
+    plan.set_map(old_map, 0);
+    plan.set_map(new_map, m0 + 2);
+    plan.start_cm(START_MF);
+    bring_up_pending(old_map, new_map);
+
+    wait_at(m0 + 1, 2);
+    expect_state(grow[0], INC_READY, "ADD seen for a multiframe");
+    expect_state(grow[1], INC_READY, "ADD seen for a multiframe");
+    axi.read(REG_MAP_STATUS, value);
+    version_before = value[MAP_VERSION];
+    wait_at(m0 + 1, 19);
+    expect_state(grow[0], INC_ARMED, "NORM sent");
+    expect_state(grow[1], INC_ARMED, "NORM sent");
+
+    wait_at(m0 + 2, 1);
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_SWITCH_DONE, "after the switch");
+    expect_amap(new_map, added_inst[0], added_slot[0], "after the switch");
+    expect_amap(new_map, added_inst[1], added_slot[1], "after the switch");
+    expect_amap(new_map, 4, 10, "after the lane move");
+    axi.read(REG_MAP_STATUS, value);
+    if (value[MAP_VERSION] == version_before)
+      plan.fail($sformatf("MAP_STATUS %08h: version did not toggle at the switch", value));
+    expect_state(grow[0], INC_WAIT, "switched");
+    expect_state(grow[1], INC_WAIT, "switched");
+    wait_lanes_at(longint'(m0 + 3) * MF_ROUNDS + 60, 25 * FRAME_WORDS * 2);
+    for (int m = m0 + 1; m <= m0 + 3; m++)
+      foreach (grow[g])
+        if (plan.cm(grow[g], m) == plan.cm(grow[g], m - 1))
+          plan.fail($sformatf("channel %0d: no Cm change at multiframe %0d", grow[g], m));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resize_stagger
+  // ---------------------------------------------------------------------------
+  // One pending map increases channels 1 and 2, and the transmitter sends
+  // NORM for channel 1 in m0 + 1 and for channel 2 two multiframes later,
+  // each a legal sequence on its own, and moves each channel's data at its
+  // own boundary. A hitless receiver switches each channel there. The
+  // resize control rules refuse an armed channel while another changed
+  // channel is not armed, so this run is expected to fail.
+  // Lane faults fill the error printout first, so the state is also shown
+  task automatic show_resize_state(string when);
+    logic [31:0] alarm;
+    logic [31:0] first;
+    logic [31:0] second;
+    axi.read(REG_ALARM, alarm);
+    axi.read(amap_reg(5, 4), first);
+    axi.read(amap_reg(6, 4), second);
+    plan.note($sformatf("%s: ALARM %08h, AMAP[164] %08h, AMAP[196] %08h", when, alarm, first,
+                        second));
+  endtask
+
+  task automatic run_resize_stagger();
+    tb_map base_map;
+    tb_map first_map;
+    tb_map both_map;
+    int    m0;
+
+    fabric.enabled = 1;
+    m0        = START_MF + 1;
+    base_map  = resize_base_map();
+    first_map = base_map.copy();
+    first_map.assign_slot(5, 4, 1, 1);
+    first_map.build();
+    both_map  = first_map.copy();
+    both_map.assign_slot(6, 4, 2, 2);
+    both_map.build();
+
+    // Channel 1: ADD, NORM, then the ramp
+    for (int m = m0; m <= m0 + 1; m++)
+      send_ramp(m, base_map, 1, RAMP_RP);
+    send_control(m0, 5, 4, CTRL_ADD, 1, RAMP_RP);
+    send_control(m0 + 1, 5, 4, CTRL_NORM, 1, RAMP_RP);
+    send_ramp(m0 + 2, first_map, 1, RAMP_RP);
+    send_ramp(m0 + 3, first_map, 1, RAMP_BWR);
+
+    // Channel 2: three multiframes of ADD, then NORM
+    for (int m = m0; m <= m0 + 3; m++)
+      send_ramp(m, base_map, 2, RAMP_RP);
+    for (int m = m0; m <= m0 + 2; m++)
+      send_control(m, 6, 4, CTRL_ADD, 2, RAMP_RP);
+    send_control(m0 + 3, 6, 4, CTRL_NORM, 2, RAMP_RP);
+
+    plan.set_map(base_map, 0);
+    plan.set_map(first_map, m0 + 2);
+    plan.set_map(both_map, m0 + 4);
+    plan.start_cm(START_MF);
+    bring_up_pending(base_map, both_map);
+
+    wait_at(m0 + 1, 19);
+    expect_state(1, INC_ARMED, "channel 1 NORM sent");
+    expect_state(2, INC_READY, "channel 2 still sends ADD");
+    wait_at(m0 + 2, 1);
+    show_resize_state("after the boundary of channel 1");
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_SWITCH_DONE,
+                 "after the boundary of channel 1");
+    expect_amap(first_map, 5, 4, "channel 1 switched at its own boundary");
+    expect_amap(base_map, 6, 4, "channel 2 not yet switched");
+    wait_at(m0 + 3, 19);
+    expect_state(2, INC_ARMED, "channel 2 NORM sent");
+    wait_at(m0 + 4, 1);
+    show_resize_state("after the boundary of channel 2");
+    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after the boundary of channel 2");
+    expect_amap(both_map, 6, 4, "channel 2 switched at its own boundary");
+    wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS + 20, 25 * FRAME_WORDS * 2);
+    finish_run();
+  endtask
+
   // ---------------------------------------------------------------------------
   // resize_errors
   // ---------------------------------------------------------------------------
@@ -1908,6 +2349,7 @@ module tse_top_tb;
     int          added_slot [8] = '{7, 8, 11, 11, 13, 15, 17, 18};
     int          added_to [8]   = '{3, 2, 6, 6, 7, 0, 4, 4};
 
+    fabric.enabled = 1;
     m0       = START_MF + 1;
     base_map = error_base_map();
     pending_map = base_map.copy();
@@ -2280,12 +2722,15 @@ module tse_top_tb;
     end
     for (int l = 0; l < NUM_LANES; l++)
       lanes[l] = new(plan, l);
+    fabric = new(plan);
     if (!$value$plusargs("trace_lane=%d", trace_lane))
       trace_lane = -1;
     if (!$value$plusargs("trace_from=%d", trace_from))
       trace_from = 0;
     if (!$value$plusargs("burst_delay=%d", burst_delay))
       burst_delay = 300;
+    if (!$value$plusargs("resize_burst=%d", resize_burst))
+      resize_burst = 1300;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -2312,6 +2757,8 @@ module tse_top_tb;
       "instance_stop": run_instance_stop();
       "resize":        run_resize();
       "resize_errors": run_resize_errors();
+      "resize_lane":   run_resize_lane();
+      "resize_stagger": run_resize_stagger();
       "bonding":       run_bonding();
       "crc_errors":    run_crc_errors();
       "line_mode":     run_line_mode();
