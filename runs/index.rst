@@ -26,6 +26,7 @@ Run       Commit     Level      Stage      WNS     TNS       Hold    Ovfl   DRC 
 006       dfd45af    tse_top    tree       +9.8    0         +5.0    --     --     45,416
 006       dfd45af    tse_top    glob. rt.  -70.9   -157.9    +6.5    4      --     46,616
 006       dfd45af    tse_top    routed     +35.6   0         +6.5    --     0      46,671
+012       50d323f    tse_slice  signoff    +183.5  0         +8.1    0      0      3,856
 ========  =========  =========  =========  ======  ========  ======  =====  =====  ==========
 
 The top's area includes the eight slices at the area of their views. Runs
@@ -50,3 +51,5 @@ strip.
 * ``010_slice_grid.rst``: the slice's static drop, from 0.83% to 0.25%.
 * ``011_slice_whole_signoff.rst``: the slice's whole sign-off run on the
   new grid, cut short before gatesim and mutants finished.
+* ``012_slice_whole_signoff.rst``: the slice's whole sign-off run,
+  ``SIGNOFF OPEN`` with the mutant check the only open item.

@@ -1,0 +1,18 @@
+name,figure,value
+tse_slice,bench_delivery_latency_cycles,12
+tse_slice,bench_deskew_range_ns,262
+tse_slice,bench_interchange_words_per_kcycle,6551
+tse_slice,bench_read_latency_cycles,5
+tse_slice,bench_reorder_peak_lag_rounds,1
+tse_slice,cell_area_um2,1608.79
+tse_slice,core_area_um2,9555.15
+tse_slice,die_area_um2,10469.6
+tse_slice,excepted_endpoints,0
+tse_slice,exceptions,4
+tse_slice,hold_slack_ns,0.008147
+tse_slice,period_ns,1
+tse_slice,power_mw,68.4864
+tse_slice,setup_slack_ns,0.183532
+tse_slice,synth_cells,6701
+tse_slice,timed_endpoints,11214
+tse_slice,wire_length_um,71637
