@@ -39,6 +39,9 @@ module lane_list_builder
   logic                      scanning;
   logic                      bank;
   logic [7:0]                scan_step;
+  logic                      read_valid;
+  logic                      read_last;
+  logic [7:0]                read_step;
   logic                      fetch_valid;
   logic                      fetch_last;
   logic [MAP_ENTRY_BITS-1:0] fetch_entry;
@@ -51,17 +54,23 @@ module lane_list_builder
       scanning    <= 1'b0;
       bank        <= 1'b0;
       scan_step   <= '0;
+      read_valid  <= 1'b0;
+      read_last   <= 1'b0;
       fetch_valid <= 1'b0;
       fetch_last  <= 1'b0;
     end else if (build_start) begin
       scanning    <= 1'b1;
       bank        <= build_bank;
       scan_step   <= '0;
+      read_valid  <= 1'b0;
+      read_last   <= 1'b0;
       fetch_valid <= 1'b0;
       fetch_last  <= 1'b0;
     end else begin
-      fetch_valid <= scanning;
-      fetch_last  <= scanning && (scan_step == 8'(SCAN_STEPS - 1));
+      read_valid  <= scanning;
+      read_last   <= scanning && (scan_step == 8'(SCAN_STEPS - 1));
+      fetch_valid <= read_valid;
+      fetch_last  <= read_last;
       if (scanning) begin
         scan_step <= scan_step + 8'd1;
         if (scan_step == 8'(SCAN_STEPS - 1)) begin
@@ -74,10 +83,13 @@ module lane_list_builder
   assign scan_instance = scan_step[2:0];
   assign scan_slot     = scan_step[7:3];
 
+  // The map answers in the cycle after the index, so the step is carried
+  // one cycle along with the read.
   always_ff @(posedge clk_core) begin
+    read_step      <= scan_step;
     fetch_entry    <= scan_entry;
-    fetch_slot     <= scan_step[7:3];
-    fetch_instance <= scan_step[2:0];
+    fetch_slot     <= read_step[7:3];
+    fetch_instance <= read_step[2:0];
   end
 
   // ---------------------------------------------------------------------------

@@ -24,6 +24,7 @@ module owner_map
   // ---------------------------------------------------------------------------
   // Read ports of the list build and the resize controller
   // ---------------------------------------------------------------------------
+  // Each answers in the cycle after its index.
   input  logic [2:0]                                                  scan_instance,
   input  logic [4:0]                                                  scan_slot,
   output logic [MAP_ENTRY_BITS-1:0]                                   scan_entry,
@@ -88,24 +89,57 @@ module owner_map
     end
   end
 
-  // Reads are an AND-OR over a decoded index, so a slot number past the
-  // last reads as zero.
-  function automatic logic [MAP_ENTRY_BITS-1:0] read_entry(
+  // Reads are an AND-OR over a decoded index, taken in two registered steps:
+  // the slot within each instance, then the instance. The map spreads over
+  // the spine, and a read across all 160 entries in one cycle missed the
+  // clock by 140 ps after routing. A slot number past the last reads as zero.
+  function automatic logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] slot_entries(
     input logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] map,
-    input logic [2:0]                                                  index_instance,
     input logic [4:0]                                                  index_slot
+  );
+    logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] entries;
+    entries = '0;
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (index_slot == 5'(s)) begin
+          entries[i] = entries[i] | map[i][s];
+        end
+      end
+    end
+    return entries;
+  endfunction
+
+  function automatic logic [MAP_ENTRY_BITS-1:0] instance_entry(
+    input logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] entries,
+    input logic [2:0]                                   index_instance
   );
     logic [MAP_ENTRY_BITS-1:0] entry;
     entry = '0;
     for (int i = 0; i < NUM_INSTANCES; i++) begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        if ((index_instance == 3'(i)) && (index_slot == 5'(s))) begin
-          entry = entry | map[i][s];
-        end
+      if (index_instance == 3'(i)) begin
+        entry = entry | entries[i];
       end
     end
     return entry;
   endfunction
+
+  logic [1:0][NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] register_slots;
+  logic [1:0][NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] scan_slots;
+  logic [1:0][NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] lookup_slots;
+  logic [2:0]                                        register_instance;
+  logic [2:0]                                        scan_instance_held;
+  logic [2:0]                                        lookup_instance_held;
+
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < 2; b++) begin
+      register_slots[b] <= slot_entries(map_bank[b], map_slot);
+      scan_slots[b]     <= slot_entries(map_bank[b], scan_slot);
+      lookup_slots[b]   <= slot_entries(map_bank[b], lookup_slot);
+    end
+    register_instance    <= map_instance;
+    scan_instance_held   <= scan_instance;
+    lookup_instance_held <= lookup_instance;
+  end
 
   logic [1:0][MAP_ENTRY_BITS-1:0] register_entry;
   logic [1:0][MAP_ENTRY_BITS-1:0] scan_bank_entry;
@@ -113,9 +147,9 @@ module owner_map
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      register_entry[b]  = read_entry(map_bank[b], map_instance, map_slot);
-      scan_bank_entry[b] = read_entry(map_bank[b], scan_instance, scan_slot);
-      lookup_entry[b]    = read_entry(map_bank[b], lookup_instance, lookup_slot);
+      register_entry[b]  = instance_entry(register_slots[b], register_instance);
+      scan_bank_entry[b] = instance_entry(scan_slots[b], scan_instance_held);
+      lookup_entry[b]    = instance_entry(lookup_slots[b], lookup_instance_held);
     end
   end
 

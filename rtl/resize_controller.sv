@@ -66,8 +66,10 @@ module resize_controller
     SEQ_IDLE,
     SEQ_SCAN,
     SEQ_SCAN_LAST,
+    SEQ_SCAN_FLUSH,
     SEQ_SELECT,
     SEQ_LOOKUP,
+    SEQ_LOOKUP_WAIT,
     SEQ_RAMP_PICK,
     SEQ_RAMP_READ,
     SEQ_RAMP_EXEC,
@@ -123,7 +125,9 @@ module resize_controller
   logic [2:0]                 map_instance_index;
   logic [OWNER_BITS-1:0]      active_entry;
   logic [OWNER_BITS-1:0]      pending_entry;
+  logic [POSITION_BITS-1:0]   read_position;
   logic [POSITION_BITS-1:0]   entry_position;
+  logic                       read_scanned;
   logic                       entry_scanned;
 
   always_comb begin
@@ -155,12 +159,18 @@ module resize_controller
           end
         end
         SEQ_SCAN_LAST: begin
+          sequence_state <= SEQ_SCAN_FLUSH;
+        end
+        SEQ_SCAN_FLUSH: begin
           sequence_state <= SEQ_IDLE;
         end
         SEQ_SELECT: begin
           sequence_state <= SEQ_LOOKUP;
         end
         SEQ_LOOKUP: begin
+          sequence_state <= SEQ_LOOKUP_WAIT;
+        end
+        SEQ_LOOKUP_WAIT: begin
           sequence_state <= SEQ_RAMP_PICK;
         end
         SEQ_RAMP_PICK: begin
@@ -254,7 +264,7 @@ module resize_controller
   always_ff @(posedge clk_core) begin
     if (!rst_n || !pending_ready) begin
       counts_valid <= 1'b0;
-    end else if (sequence_state == SEQ_SCAN_LAST) begin
+    end else if (sequence_state == SEQ_SCAN_FLUSH) begin
       counts_valid <= !scan_wanted;
     end else if (sequence_state == SEQ_SCAN) begin
       counts_valid <= 1'b0;
@@ -280,7 +290,9 @@ module resize_controller
   // ---------------------------------------------------------------------------
   // Map read
   // ---------------------------------------------------------------------------
-  // One read port serves both the scan and the report lookup.
+  // One read port serves both the scan and the report lookup. The map
+  // answers in the cycle after the index, so a lookup waits a cycle and the
+  // scan's position and valid flag are carried one cycle along.
   assign map_slot_index     = (sequence_state == SEQ_LOOKUP) ? report_slot : scan_slot;
   assign map_instance_index = (sequence_state == SEQ_LOOKUP) ? report_instance : scan_instance;
 
@@ -294,14 +306,17 @@ module resize_controller
   end
 
   always_ff @(posedge clk_core) begin
-    entry_position <= {map_slot_index, map_instance_index};
+    read_position  <= {map_slot_index, map_instance_index};
+    entry_position <= read_position;
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      read_scanned  <= 1'b0;
       entry_scanned <= 1'b0;
     end else begin
-      entry_scanned <= (sequence_state == SEQ_SCAN);
+      read_scanned  <= (sequence_state == SEQ_SCAN);
+      entry_scanned <= read_scanned;
     end
   end
 
@@ -757,7 +772,8 @@ module resize_controller
 
   switch_not_mid_batch : assert property (
     @(posedge clk_core) disable iff (!rst_n || !checks_armed)
-    map_switch |-> ((sequence_state == SEQ_IDLE) || (sequence_state == SEQ_SCAN) || (sequence_state == SEQ_SCAN_LAST))
+    map_switch |-> ((sequence_state == SEQ_IDLE) || (sequence_state == SEQ_SCAN) ||
+                    (sequence_state == SEQ_SCAN_LAST) || (sequence_state == SEQ_SCAN_FLUSH))
   );
 
 endmodule
