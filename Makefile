@@ -54,7 +54,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_DIR)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds views lec early check-targets image
+.PHONY: all synth floorplan place cts grt route eco final gds views lec early check-targets image
 .PHONY: ci ci-flow-slice ci-flow-top clean model signoff
 
 all: place
@@ -138,9 +138,19 @@ route: $(ROUTE_DB)
 $(ROUTE_DB): $(GRT_DB) $(STAGE_COMMON) flow/detail_route.tcl
 	$(call run_stage,5_2_route,$<,detail_route)
 
+# A level whose settings ask for it gets one more round of repair on the
+# routed layout's extracted wires before the finish.
+ECO_DB       := $(BUILD_DIR)/5_3_eco.odb
+FINAL_INPUT  := $(if $(filter 1,$(ROUTE_ECO)),$(ECO_DB),$(ROUTE_DB))
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) $(STAGE_COMMON) flow/eco.tcl
+	$(call run_stage,5_3_eco,$<,eco)
+
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ROUTE_DB) $(STAGE_COMMON) flow/finish.tcl
+$(FINAL_DB): $(FINAL_INPUT) $(STAGE_COMMON) flow/finish.tcl
 	$(call run_stage,6_final,$<,finish)
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(FINAL_DB) ;
@@ -234,11 +244,11 @@ ci-bench-%:
 ci-flow-slice:
 	$(MAKE) DESIGN=tse_slice place lec check-targets early
 
-# The top is placed on views of the placed slice, which are estimates. Its
-# early sign-off runs on the synthesized netlist, because on the placed DEF it
-# took longer than the whole of CI may.
+# The top is taken to its floorplan on views of the placed slice, which
+# writes the bump sources that its sign-off configuration reads. Its placement
+# and early sign-off (16 minutes) run in the full sign-off build instead.
 ci-flow-top:
-	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place place check-targets early
+	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place floorplan
 
 # -----------------------------------------------------------------------------
 # Full sign-off of both levels, outside CI

@@ -12,22 +12,25 @@ before the clock tree. Overflow is the number of gcell edges that the global
 route leaves short of tracks, and DRC the detailed router's count. Area is the
 standard-cell and macro area in um2.
 
-========  =========  =========  =========  ======  ========  ======  =====  =====  ==========
-Run       Commit     Level      Stage      WNS     TNS       Hold    Ovfl   DRC    Area
-========  =========  =========  =========  ======  ========  ======  =====  =====  ==========
-001       fb08be2    tse_slice  placed     +169.8  0         -11.3   --     --     3,331
-002       5f2fa29    tse_top    placed     +28.6   0         -3.5    --     --     44,606
-002       5f2fa29    tse_top    glob. rt.  -46.8   -317.7    -3.5    0      --     44,606
-003       5f2fa29    tse_slice  routed     +182.7  0         +9.6    0      0      3,331
-004       dfd45af    tse_top    placed     -82.9   -4,977.5  -3.5    --     --     44,770
-004       dfd45af    tse_top    tree       +0.4    0         +9.9    --     --     45,840
-004       dfd45af    tse_top    glob. rt.  -133.8  -807.3    +10.0   3      --     46,875
-005       dfd45af    tse_top    tree       -107.5  -5,213.2  +1.3    --     --     --
-006       dfd45af    tse_top    tree       +9.8    0         +5.0    --     --     45,416
-006       dfd45af    tse_top    glob. rt.  -70.9   -157.9    +6.5    4      --     46,616
-006       dfd45af    tse_top    routed     +35.6   0         +6.5    --     0      46,671
-012       50d323f    tse_slice  signoff    +183.5  0         +8.1    0      0      3,856
-========  =========  =========  =========  ======  ========  ======  =====  =====  ==========
+========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
+Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl   DRC    Area
+========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
+001       fb08be2    tse_slice  placed     +169.8  0          -11.3   --     --     3,331
+002       5f2fa29    tse_top    placed     +28.6   0          -3.5    --     --     44,606
+002       5f2fa29    tse_top    glob. rt.  -46.8   -317.7     -3.5    0      --     44,606
+003       5f2fa29    tse_slice  routed     +182.7  0          +9.6    0      0      3,331
+004       dfd45af    tse_top    placed     -82.9   -4,977.5   -3.5    --     --     44,770
+004       dfd45af    tse_top    tree       +0.4    0          +9.9    --     --     45,840
+004       dfd45af    tse_top    glob. rt.  -133.8  -807.3     +10.0   3      --     46,875
+005       dfd45af    tse_top    tree       -107.5  -5,213.2   +1.3    --     --     --
+006       dfd45af    tse_top    tree       +9.8    0          +5.0    --     --     45,416
+006       dfd45af    tse_top    glob. rt.  -70.9   -157.9     +6.5    4      --     46,616
+006       dfd45af    tse_top    routed     +35.6   0          +6.5    --     0      46,671
+012       50d323f    tse_slice  signoff    +183.5  0          +8.1    0      0      3,856
+013       b4f19bc    tse_top    glob. rt.  -234.8  -3,992.2   +6.9    4      --     --
+013       b4f19bc    tse_top    routed     -140.6  -382.8     +6.7    --     0      --
+013       b4f19bc    tse_top    rt. ECO    -724.8  -17,397.8  +6.7    --     0      --
+========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
 
 The top's area includes the eight slices at the area of their views. Runs
 004 to 006 were made from the commit shown with the flow changes that their
@@ -53,3 +56,5 @@ strip.
   new grid, cut short before gatesim and mutants finished.
 * ``012_slice_whole_signoff.rst``: the slice's whole sign-off run,
   ``SIGNOFF OPEN`` with the mutant check the only open item.
+* ``013_top_map_reads.rst``: the top's setup miss on the owner map's read
+  ports, and a repair of the routed layout that made it worse.

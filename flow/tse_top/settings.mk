@@ -80,6 +80,11 @@ CTS_ALIGN_CLOCKS  := clk_cfg:clk_core
 # Routing and finish
 # -----------------------------------------------------------------------------
 ROUTING_ADJUSTMENT := 0.25
+
+# The repair of the routed layout (ROUTE_ECO) is off: on the top its
+# reroute of the repaired nets detoured through the crowded west strip and
+# lost 584 ps (run 013).
+ROUTE_ECO         := 0
 FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export MACROS SLICE_CELL BLACKBOXES BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_TYPICAL_LIBS BLOCK_FAST_LIBS
