@@ -26,6 +26,22 @@ module reset_sync (
   // ---------------------------------------------------------------------------
   // Test bypass
   // ---------------------------------------------------------------------------
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // The bypass is built from kit cells. Written as a mux, synthesis merged it
+  // into the reset logic behind it with a redundant term, and the raw reset
+  // then reached 8,226 registers and clock gates in functional mode.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -50,11 +50,20 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through the reset synchronizer wrappers"
 
+# Shift mode only shifts the chains and is not searched, so the reset bypass
+# of test_mode needs no entry of its own.
+
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizers, so the tester drives both resets directly"
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in carries data in shift mode only; in functional mode scan_en holds every scan mux of the slices on its functional input, so nothing from scan_in is captured"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the interface specification ignores the AXI4-Lite protection bits, which the ports carry for the bus's completeness"
 
 [[inserted]]
 hold = { scan_en = 0 }
