@@ -122,7 +122,10 @@ Each is asserted asynchronously and released through a two-stage synchronizer
 wrapper in the top. Registers reset synchronously from the synchronizer output,
 because no ASAP7 scan flop has an asynchronous reset. The synchronized core
 reset reaches each slice through one pipeline register in the spine and enters
-it as ``rst_n``. What each reset alone does at the ports, and how the slave
+it as ``rst_n``. The synchronizer's test bypass is an inverter and an AO22
+cell instantiated in the wrapper, so that synthesis can't merge it into the
+reset logic behind it and functional case analysis cuts the raw reset off at
+that gate. What each reset alone does at the ports, and how the slave
 refuses accesses during a reset, is given in the Barreleye-TSE interface
 specification, section 2.2.
 
@@ -248,6 +251,15 @@ scheduler, with oldest-first arbitration or with a single
 request-grant-accept pass, falls behind without bound. The capacity analysis
 of the chosen rule on the matching logic is given in Barreleye-TSE capacity
 model.
+
+The top's owner map is read on three ports: the register read, the scan
+of a commit's list build and the resize controller's lookup. Each port picks
+the slot within every instance in one cycle and the instance in the next,
+because a read across all 160 entries of both banks in one cycle missed the
+clock once the map's 2,880 flops were spread over the spine and the west
+strip (run 013). The register read already allowed two cycles, the list build
+carries its step along, and the resize controller waits a cycle after each
+lookup.
 
 Each GMP demapper holds a context (channel, Cm, next Cm, entity count) for up
 to ``NUM_CHANNELS / 4`` channels on its lane. It takes returning words from a
