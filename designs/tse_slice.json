@@ -63,7 +63,7 @@
       "+test=reset_cfg",
       "+test=instance_stop",
       "+test=resize",
-      "+test=bonding",
+      "+test=resize_lane",
       "+test=crc_errors",
       "+test=line_mode",
       "+test=registers",

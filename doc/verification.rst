@@ -51,10 +51,11 @@ keeps its timing and its words are lost.
 The base byte offsets of instances 0 to 7 place the first frame byte at line
 word bytes 0, 11, 5, 13, 2, 9, 7 and 15. Each run adds 4 times its turn,
 modulo 16, to every offset: turn 0 for workload and registers, 1 for skew
-sweep, instance stop, CRC errors and line faults, 2 for core reset, resize and
-line mode, and 3 for configuration reset, bonding and resize errors. Every
-slice therefore meets all four coarse shifts of the rotator (byte offsets 0 to
-3, 4 to 7, 8 to 11 and 12 to 15), and the runs together use all 16 offsets.
+sweep, instance stop, CRC errors and line faults, 2 for core reset, resize,
+lane resize and line mode, and 3 for configuration reset, bonding and resize
+errors. Every slice therefore meets all four coarse shifts of the rotator
+(byte offsets 0 to 3, 4 to 7, 8 to 11 and 12 to 15), and the runs together
+use all 16 offsets.
 
 The plan can also break the overhead of chosen frames of chosen instances. A
 broken FAS has 0x29 in column 4, a broken MFAS is the inverted count, a broken
@@ -66,14 +67,18 @@ a multiframe boundary, which is the least that lets the aligner lock in time.
 They start before the block is configured, because configuring takes about
 2,800 cycles and locking about 5,800. Every run programs ``CH_CM_INIT`` so
 that data flows in the first multiframe after alignment, and a force that met
-common reading would wait for a boundary and fail the run.
+common reading would wait for a boundary and fail the run. In the workload
+run the MFAS starts at 243 in place of 251, so it wraps from 255 to 0 in
+frame 8 of the first multiframe after alignment while every lock is held.
 
 PSI byte n is sent in the frame whose MFAS is n. PSI[0] is the payload type,
 0x22 + 16i for instance i. The MSI of slot s of instance i, PSI[2 + 2s] and
-PSI[3 + 2s], is 20i + s in the first byte and 0xA0 + 3i + s in the second, so
-every slot of every instance has its own value. The plan can move the MFAS
-from a chosen frame on and change PSI[2] of the even instances and PSI[3] of
-the odd ones (four bits inverted), which the registers run uses.
+PSI[3 + 2s], is 20i + s in the first byte and 0x20 + 3i + s in the second,
+plus 0x80 on the odd instances. Every slot of every instance therefore has
+its own value, and bit 7 of each byte is set on some slices and clear on
+others. The plan can move the MFAS from a chosen frame on and change PSI[30]
+of the even instances and PSI[31] of the odd ones (four bits inverted), which
+the registers run uses.
 
 2.2 Payload words
 -----------------
@@ -101,7 +106,7 @@ multiframe is accepted only inside a window that the run opens for an expected
 restart. While a lane is low its data, channel, ``laneN_first`` and
 ``laneN_map`` must be zero.
 
-In the workload, bonding, resize, CRC errors and resize errors runs, and in
+In the workload, lane resize, resize, CRC errors and resize errors runs, and in
 the two runs of section 4.5, a fabric model also merges every channel from
 the lane outputs alone, by the rule of the interface specification, section
 5. It cuts each lane's words of a channel into entities at ``laneN_first``,
@@ -147,12 +152,14 @@ Workload            ``+test=workload``       Eight instances at 822.3 words per 
                                              slots in 8 channels of unequal size placed at random,
                                              20 slots and at most two channels on every lane, and
                                              channels 0, 4, 6 and 7 on two lanes each. A whole
-                                             multiframe and the next 120 rounds, with every
+                                             multiframe and the next 40 rounds, with every
                                              channel's Cm changed at the boundary. ``CH_STATUS``
                                              shows the new Cm. Each lane must pass at least
                                              817.5 slot places per 1,000 cycles (section 4.6),
                                              and every line runs 16 words ahead of its mean
-                                             across the boundary
+                                             across the boundary. The MFAS wraps from 255 to
+                                             0 in m0, and ``SL_ALARM[1:0]`` of every slice must
+                                             read clear at the end
 Skew sweep          ``+test=skew_sweep``     Skew of 250 and 262 ns spread over the instances, the
                                              second point after ``LINE_CONFIG`` 0 then 8. The
                                              earliest instance runs 16 words ahead and the latest
@@ -160,8 +167,11 @@ Skew sweep          ``+test=skew_sweep``     Skew of 250 and 262 ns spread over 
 Core reset          ``+test=reset_core``     ``rst_core_n`` alone in traffic with a slice read in
                                              flight. Lanes and AXI ready low, a write in the first
                                              ``clk_cfg`` cycle after release, reset values, then a
-                                             new alignment checked again. Before traffic, the two
-                                             core reset cases of section 4.7
+                                             new alignment checked again. Every ``PMAP``, ``AMAP``,
+                                             ``SL_PMAP`` and ``SL_AMAP`` entry, all set by the
+                                             workload map before the reset, must read 0 after it.
+                                             Before traffic, the two core reset cases of section
+                                             4.7
 Configuration       ``+test=reset_cfg``      ``rst_cfg_n`` alone during a write and during a slice
 reset                                        read. Traffic checked throughout with no restart
                                              allowed, registers unchanged, an access in the first
@@ -176,11 +186,21 @@ Resize              ``+test=resize``         Channels 1 and 2 each gain a slot a
                                              0 to lane 2, after a common full-rate burst across the
                                              switch (section 4.6). A force with ``pending_ready``
                                              low, a stray ramp and X4 afterwards (section 4.1)
-Bonding             ``+test=bonding``        A 30-slot channel on two lanes, a 45-slot channel on
-                                             three, and unequal channels sharing lanes 1, 4 and 6,
-                                             merged by the fabric model
+Lane resize         ``+test=resize_lane``    A 30-slot channel 0 on lanes 0 and 1, a 45-slot channel
+                                             2 on lanes 2 to 4, and unequal channels sharing lanes
+                                             1, 4 and 6. Channel 0 gains slot 17 of instance 3 on
+                                             lane 1, and channel 3, which holds 20 slots on lane 5,
+                                             gains slot 16 of instance 5 on lane 6, which already
+                                             carries channels 5 and 6. The same map moves channel 5
+                                             to lane 7. ADD in m0, NORM in m0 + 1, one switch. Both
+                                             added slots come after the old Cm slots, and the Cm of
+                                             channels 0 and 3 changes in m0 + 1, m0 + 2 and m0 + 3.
+                                             Every lane word, the merge of every channel by the
+                                             fabric model, ``MAP_STATUS.version`` and ``AMAP``
+                                             through the first 60 rounds of m0 + 3
 CRC errors          ``+test=crc_errors``     Broken Cm reports of three channels in the multiframe
                                              of a Cm change: those keep their Cm, the rest change.
+                                             The broken reports reach slices 0, 1 and 7.
                                              ``SL_CRC_ERRORS``, ``SL_ALARM``, ``ALARM``, ``cfg_irq``
                                              and their clearing
 Line mode           ``+test=line_mode``      ``LINE_CONFIG`` 8, 4, 8 in traffic, on a map of
@@ -383,18 +403,19 @@ Frames                          Fault                            Checked
 ==============================  ===============================  ==========================================
 q to q + 6                      No FAS                           In frame at q + 3, out of frame with both
                                                                  locks clear at q + 5
-q + 8, q + 9                    Bad MFAS                         At q + 10 in frame, no lock. At q + 11
-q + 9                           Bad OMFI                         MFAS lock only. At q + 13 both locks.
+q + 8                           Bad MFAS                         At q + 10 and q + 11 in frame with MFAS
+q + 9                           Bad OMFI                         lock only. At q + 13 both locks.
                                                                  ``SL_OOF_COUNT`` 1 then 0,
                                                                  ``SL_ALARM`` bits 0 and 1
-q + 14 to q + 18                Bad MFAS                         Lock held at q + 17, lost at q + 19,
+q + 11 to q + 15                Bad MFAS                         Lock held at q + 14, lost at q + 16,
                                                                  ``SL_ALARM.multiframe_lost``
-q + 21 to q + 25                Bad OMFI                         Lock held at q + 25, lost at q + 26
+q + 18 to q + 22                Bad OMFI                         Lock held at q + 22, lost at q + 23
 ==============================  ===============================  ==========================================
 
-The two bad MFAS after the frame returns leave an odd number of samples before
-the lock, which a lock counter that does not hold its count while hunting
-would carry into the lock. After these faults the run expects one
+The slice is in frame again from q + 8, so the MFAS lock takes the samples
+of q + 8 to q + 10, an odd number, and the bad MFAS start in the next frame. A lock
+counter that counted misses while hunting and did not clear them at the lock
+would lose the lock two frames early. After these faults the run expects one
 realignment, with ``REALIGN_COUNT`` nonzero, ``ALARM.realign`` and clean data
 from the next common multiframe.
 
@@ -411,36 +432,34 @@ figure leaves out the burst.
 The registers run reads ``SL_PT`` and all 20 ``SL_MSI`` registers of every
 slice against the values of section 2.1 once PSI[0] to PSI[41] have passed,
 which is frame 1 of m0 + 2, and expects ``SL_ALARM[4]`` clear on every slice.
-Because the next PSI[2] would come 256 frames later, the MFAS of every
+Because a byte comes again only 256 frames later, the MFAS of every
 instance then jumps from frame 2 of m0 + 2 on, so that frame 0 of m0 + 3
-carries MFAS 2. The five frames that lose the MFAS lock carry MFAS 240 to 244
-in place of 42 to 46, so no PSI byte below 42 is stored in them whichever of
-the two counts indexes PSI. After the realignment at m0 + 3 every instance
-sends one changed byte of ``SL_MSI[0]``. The run then expects ``SL_ALARM[4]``
-set on every slice, clear after a write of one, and every ``SL_PT`` and
-``SL_MSI`` register at its new value.
+carries MFAS 28. The five frames that lose the MFAS lock carry MFAS 10 to 14
+in place of 42 to 46. Those PSI bytes are sent unchanged, so the stored MSI
+is the same whichever of the two counts indexes PSI. The slices take the
+overhead from the deskewed stream, so the first bytes taken after the
+realignment at m0 + 3 are PSI[28] and PSI[29], which are unchanged.
+``SL_ALARM[4]`` must read clear on every slice 500 cycles into frame 2 of
+m0 + 3, before the deskewed row that carries PSI[30]. Every instance then
+sends one changed byte of ``SL_MSI[14]`` in frame 2 or 3. The run expects
+``SL_ALARM[4]`` set on every slice 400 cycles into frame 4, clear after a
+write of one, and every ``SL_PT`` and ``SL_MSI`` register at its new value.
 
 4.5 Runs outside the sign-off list
 ----------------------------------
 
 The two runs below are built into the same testbench but are not in the
 plusargs list of ``designs/tse_top.json``. The sign-off bench takes twelve
-runs at most and the list is full, so the passing run is started by hand.
+runs at most and the list is full. The bonding run holds the map shapes that
+the lane resize run now also holds, without a resize, and is started by hand.
 The failing run is a listed miss (section 6).
 
 ==================  ===========================  ==========================================================
 Run                 Plusargs                     What it checks
 ==================  ===========================  ==========================================================
-Lane resize         ``+test=resize_lane``        Channel 0 holds 20 slots on lane 0 and 4 on lane 1, and
-                                                 gains slot 17 of instance 3 on lane 1. Channel 3 holds 20
-                                                 slots on lane 3 and gains slot 16 of instance 5 on lane
-                                                 4, which already carries channels 4 and 5, and the same
-                                                 map moves channel 5 to lane 5. ADD in m0, NORM in
-                                                 m0 + 1, one switch. Both added slots come after the old
-                                                 Cm slots, and the Cm of channels 0 and 3 changes in
-                                                 m0 + 1, m0 + 2 and m0 + 3. Every lane word, the merge of
-                                                 both channels, ``MAP_STATUS.version`` and ``AMAP``
-                                                 through the first 60 rounds of m0 + 3
+Bonding             ``+test=bonding``            A 30-slot channel on two lanes, a 45-slot channel on
+                                                 three, and unequal channels sharing lanes 1, 4 and 6,
+                                                 merged by the fabric model
 Staggered resize    ``+test=resize_stagger``     One pending map enlarges channels 1 and 2 by slot 4 of
                                                  instances 5 and 6. The transmitter sends NORM for
                                                  channel 1 in m0 + 1 and for channel 2 in m0 + 3, each a
@@ -522,6 +541,74 @@ write that acted and was then cleared by the reset can't be told apart at
 the ports from one that never acted, so for the SLVERR answers the
 sweep shows only that nothing acted after the release.
 
+4.8 Mutants
+-----------
+
+The sign-off mutant check draws 30 mutants at each level and 20 more in
+control logic. The survivors of the latest draws are answered by the checks
+below. Each slice mutant was put into a scratch copy of the RTL behind a
+plusarg, so that one build held them all, and the run named failed on it.
+With no mutant selected, the build before the last change of the registers
+run passed all twelve listed runs and the last build passed the registers
+run. Every mutant was then run on the mutated netlist of the latest draw of
+its level, built with the present testbench. There each failed the run
+named, every mutant of that draw that was caught before failed the run that
+caught it (or the skew sweep, for those that the bonding run caught first),
+and every run passed with no mutant selected. The sign-off bench check passed
+all twelve runs on the unchanged RTL.
+
++-----------------------------------------------+----------------+-----------------------------------------------+
+| Mutant                                        | Run            | First failing check                           |
++===============================================+================+===============================================+
+| MSI, bit 7 of the stored second byte of slot  | Registers      | ``SL_ALARM.msi_changed`` after PSI[28] and    |
+| 13 read as 1 in the change compare            |                | PSI[29] came again                            |
++-----------------------------------------------+----------------+-----------------------------------------------+
+| Slice pending map, reset of slot 12 written   | Core reset     | ``SL_PMAP[12]`` after ``rst_core_n``          |
+| to slot 13                                    |                |                                               |
++-----------------------------------------------+----------------+-----------------------------------------------+
+| Slice pending map, slot 19 not reset          | Core reset     | ``SL_PMAP[19]`` after ``rst_core_n``          |
++-----------------------------------------------+----------------+-----------------------------------------------+
+| Slice active map not reset (control draw)     | Core reset     | ``SL_AMAP[0]`` after ``rst_core_n``           |
++-----------------------------------------------+----------------+-----------------------------------------------+
+| Reorder buffer of slice 5 writes slots 0 to 6 | CRC errors     | Lane 1 data of instance 5, slot 0, because    |
+| only while slot 7 is owned                    |                | slot 7 of instance 5 is free                  |
++-----------------------------------------------+----------------+-----------------------------------------------+
+| Cm table takes the CRC flag of instance 1     | CRC errors     | Lane 1 data of channel 1 in m0 + 1            |
+| when instance 1 does not report               |                |                                               |
++-----------------------------------------------+----------------+-----------------------------------------------+
+| MFAS lock of slice 6 toggles its miss count   | Line faults    | Lock bits at q + 13                           |
+| while hunting                                 |                |                                               |
++-----------------------------------------------+----------------+-----------------------------------------------+
+
+The sign-off mutant check itself was not run again after these changes. The
+survivors below were not answered. Those that no port or register can see
+are argued, and the others are listed as weaknesses in section 6.
+
+* The II, DI, TSCC, NCS and TSGS fields of the slice's report (``oh_ii``,
+  ``oh_di``, ``oh_tscc``, ``oh_ncs`` and ``oh_tsgs``) are driven by every
+  slice and read by nothing in ``tse_top``, so no port or register of the
+  block can see a mutant on them. Five survivors of the slice draws are of
+  this kind.
+* A reorder buffer that writes every payload word, owned slot or not, only
+  adds writes to the ring entries of free slots. A slot's entries are read
+  only in rounds in which the active map owns it, and each of those entries
+  is written in that round, 12 rounds before it can be overwritten. The
+  extra writes can show only at a ring lag of 12 rounds, which is an overrun.
+* In the frame search, bit 0 of the row count forced to 0 while hunting with
+  no match changes a count that is read only while a candidate is held or
+  the slice is in frame, and every candidate starts from a match that sets
+  the row to 0.
+* The upper half of the 32-bit ``REALIGN_COUNT`` changes only after 65,536
+  realignments.
+
+The MFAS wrap of the workload run fails a lock whose count after a held lock
+wraps at 251 (put into the RTL copy, where the run fails on its throughput).
+The drawn mutant of the slice level makes that error only in the count after
+a hunting sample, so the lock is seeded one frame late when it first samples
+MFAS 251. The lane resize run was tried on the slice's mutated netlist with
+the streams starting 0 to 5 below MFAS 251, and it passed in every case,
+because the later lock still aligns at m0. This mutant stays a survivor.
+
 5 Figures
 =========
 
@@ -550,47 +637,47 @@ round.
 5.1 Run time
 ------------
 
-The bench check of the sign-off command was run on a loaded shared machine
-before and after the runs were shortened, and again after the runs of
-sections 4.6 and 4.7 were added, while a layout run used four of the
-machine's cores. The times below are the simulator's wall times from those
-checks. The two runs outside the sign-off list were timed on their own and
-are shown with their simulated time only.
+The bench check of the sign-off command was run twice on the loaded shared
+machine with four jobs, on the testbench before this revision and on the
+present one. The times below are the simulator's own wall times from the
+logs of those checks. The check itself reported 67 s for the first and 64 s
+for the second. No run on an unloaded machine was made.
 
-=====================  =============  =============  ============  ============  =============  ============
-Run                    Simulated      Simulated      Wall time     Wall time     Simulated,     Wall time,
-                       before (us)    after (us)     before (s)    after (s)     now (us)       now (s)
-=====================  =============  =============  ============  ============  =============  ============
-Workload               35             32             2.4           2.4           32             4.1
-Skew sweep             39             16             2.7           1.1           16             1.5
-Core reset             21             14             1.6           1.0           19             1.8
-Configuration reset    13             9              0.9           0.6           30             2.6
-Instance stop          57             53             4.9           3.9           53             5.2
-Resize                 157            154            11.1          10.8          154            18.7
-Bonding                13             9              0.9           0.6           9              0.8
-CRC errors             35             33             2.4           2.4           33             3.6
-Line mode              57             53             3.9           3.9           53             4.3
-Registers              65             86             4.3           6.3           86             7.5
-Resize errors          81             78             5.9           6.2           78             8.5
-Line faults            88             76             6.3           5.3           76             7.3
-Total                  661            613            47            44            639            64
-Lane resize                                                                      77
-Staggered resize                                                                 100
-=====================  =============  =============  ============  ============  =============  ============
+=====================  =============  =============  ============  ============
+Run                    Simulated      Simulated      Wall time     Wall time
+                       before (us)    after (us)     before (s)    after (s)
+=====================  =============  =============  ============  ============
+Workload               32             31             4.1           2.8
+Skew sweep             16             16             2.1           1.3
+Core reset             19             28             2.1           2.2
+Configuration reset    30             30             3.1           2.5
+Instance stop          53             53             5.4           4.3
+Resize                 154            154            20.1          14.8
+Bonding                9                             1.0
+Lane resize                           77                           6.9
+CRC errors             33             33             5.0           2.8
+Line mode              53             53             5.9           4.7
+Registers              86             89             8.9           7.4
+Resize errors          78             78             9.4           8.0
+Line faults            76             76             7.5           7.1
+Total                  639            718            74.7          64.8
+=====================  =============  =============  ============  ============
 
-The core reset run grew by the sweep of section 4.7, and the configuration
-reset run by the wait for broken Cm reports, whose Cm slots in the workload
-map lie late in the multiframe. The savings come from starting the streams
-before configuration, dropping
-the skew points of 200 and 240 ns (below the 250 ns floor, with the same
-order of arrival), shorter settling waits, the no-loss line faults moved into
-the first multiframe, and the map limit commits written as changes. The
-registers run grew by the MSI capture, which needs 42 frames of PSI and one
-realignment. The 40 s budget is not met. A multiframe is 23,250 cycles, and
-most runs are set by the multiframes that their sequence needs: six after
-alignment for the resize run, three for the resize errors run, and one for
+The fabric model now takes the number of a channel's slots on a lane from a
+table that each map builds once, in place of counting it for every word. That
+took about a sixth of the run time of the runs that merge, which gives most
+of the saving. The workload run checks 40 rounds after the boundary in place
+of 120. The lane resize run, which replaced the bonding run in the list, adds
+68 us, the reset sweep of the four map copies adds 9 us (640 reads) to the
+core reset run, and the MSI check adds two frames to the registers run.
+
+The 40 s guideline is not met. A multiframe is 23,250 cycles, and most runs
+are set by the multiframes that their sequence needs: six after alignment for
+the resize run, three for the lane resize and resize errors runs, and one for
 each realignment in the instance stop, line mode, line faults and registers
-runs.
+runs. A profile of the resize errors run after the change shows no part of
+the testbench above 4% of the time, so further savings must come from the
+sequences themselves.
 
 6 Limits of the testbench
 =========================
@@ -640,6 +727,9 @@ The cases below are not covered or are covered only in part:
   MFAS, because the interface specification does not say.
 * Every slice gets one changed MSI byte in the same frames, so a change that
   sets ``SL_ALARM[4]`` of another slice is not told apart.
+* Only PSI[28] and PSI[29] are taken a second time unchanged before the
+  changed byte, so a false ``SL_ALARM[4]`` from a repeated byte of another
+  slot is not tested. Each further byte costs a frame of the registers run.
 * No run checks a strict ring lag at full load, so a change of the
   scheduler's order of grants that keeps the lag within 8 rounds passes.
 * Miss. The staggered resize run (section 4.5) fails on the present design,
@@ -650,8 +740,16 @@ The cases below are not covered or are covered only in part:
   already fills with channel 1's data (first fault at cycle 52,531).
   ``ALARM`` reads 0x08 and ``AMAP`` of both added slots reads 0 after the
   boundary of each channel. The run is not in the sign-off list.
-* The lane resize run passes but is not in the sign-off list, because that
-  list holds its limit of twelve runs.
+* The bonding run passes but is not in the sign-off list, because that list
+  holds its limit of twelve runs. The lane resize run holds its map shapes.
+* Mutants not answered (section 4.8). In the lane resequencer, an entry
+  marked decided in every cycle drains before its GMP decision only if its
+  read data returns first, and an overrun check with the slot compare
+  inverted for one slot differs only at a ring lag at the overrun distance on
+  a slot that the lane does not carry. No run was found to produce either.
+  In the slice's control draw, the report's CTRL field loaded in every cycle
+  differs only if a report waits past the first row of the next frame, and
+  no stimulus for that was tried.
 * The fabric model is not used in the runs that restart alignment (skew
   sweep, both reset runs, instance stop, line mode, registers and line
   faults), because it counts map versions from the first word delivered.

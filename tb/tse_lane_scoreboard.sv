@@ -248,13 +248,9 @@ package tse_lane_pkg;
     endfunction
 
     function int slots_on_lane(tb_map map, int channel_number, int lane_number);
-      int count;
-      count = 0;
-      foreach (map.lane_inst[lane_number][k])
-        if (map.channel[map.lane_inst[lane_number][k]][map.lane_slot[lane_number][k]]
-            == channel_number)
-          count++;
-      return count;
+      if (channel_number < 0 || channel_number >= CHANNELS)
+        return 0;
+      return map.lane_share[lane_number][channel_number];
     endfunction
 
     function void take(int lane_number, bit valid, logic [127:0] data,

@@ -272,6 +272,7 @@ package tse_tb_pkg;
     int carrier_slot [CHANNELS];
     int lane_inst [NUM_LANES][$];
     int lane_slot [NUM_LANES][$];
+    int lane_share [NUM_LANES][CHANNELS];
 
     function new();
       clear();
@@ -317,6 +318,8 @@ package tse_tb_pkg;
       for (int l = 0; l < NUM_LANES; l++) begin
         lane_inst[l].delete();
         lane_slot[l].delete();
+        for (int c = 0; c < CHANNELS; c++)
+          lane_share[l][c] = 0;
       end
       for (int s = 0; s < NUM_SLOTS; s++)
         for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -328,6 +331,7 @@ package tse_tb_pkg;
             carrier_slot[channel[i][s]] = s;
             lane_inst[lane[i][s]].push_back(i);
             lane_slot[lane[i][s]].push_back(s);
+            lane_share[lane[i][s]][channel[i][s]] += 1;
           end
         end
     endfunction
@@ -699,20 +703,21 @@ package tse_tb_pkg;
 
     // PSI[0] is the payload type and PSI[2 + 2s], PSI[3 + 2s] the MSI of
     // slot s. Each instance sends its own values, so a slice that stores
-    // another slice's bytes or another slot's fails.
+    // another slice's bytes or another slot's fails. Bit 7 of the second
+    // byte is set on the odd instances only, and the first byte passes 128.
     function logic [7:0] payload_type(int inst);
       return PAYLOAD_TYPE + 8'(16 * inst);
     endfunction
 
     function logic [15:0] msi(int inst, int slot);
-      return {8'(20 * inst + slot), 8'(8'hA0 + 8'(3 * inst + slot))};
+      return {8'(20 * inst + slot), 8'(128 * (inst % 2) + 8'h20 + 3 * inst + slot)};
     endfunction
 
-    // From msi_change_from on, even instances send PSI[2] and odd ones
-    // PSI[3] with four bits inverted, so each byte of SL_MSI[0] changes on
+    // From msi_change_from on, even instances send PSI[30] and odd ones
+    // PSI[31] with four bits inverted, so each byte of SL_MSI[14] changes on
     // four slices.
     function int msi_changed_index(int inst);
-      return 2 + inst % 2;
+      return 30 + inst % 2;
     endfunction
 
     function logic [15:0] msi_after_change(int inst, int slot);

@@ -815,6 +815,11 @@ module tse_top_tb;
 
     plan.cm_mode = 1;
     fabric.enabled = 1;
+
+    // The MFAS starts at 243, so it wraps from 255 to 0 in frame 8 of m0
+    // with every multiframe lock held
+    plan.mfas_shift_from = 0;
+    plan.mfas_shift      = 248;
     map = workload_map();
     for (int l = 0; l < NUM_LANES; l++)
       if (map.lane_inst[l].size() != NUM_SLOTS)
@@ -863,7 +868,7 @@ module tse_top_tb;
     sample_figures(lag);
     report_boundary_lag(lag);
 
-    wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 120, 4 * FRAME_WORDS * 2);
+    wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 40, 4 * FRAME_WORDS * 2);
     for (int c = 0; c < CHANNELS; c++) begin
       if (plan.cm(c, m0 + 1) == plan.cm(c, m0))
         plan.fail($sformatf("channel %0d: no Cm change at multiframe %0d", c, m0 + 1));
@@ -872,6 +877,9 @@ module tse_top_tb;
         plan.fail($sformatf("CH_STATUS[%0d] %08h, Cm in use should be %0d", c, value,
                             plan.cm(c, m0 + 1)));
     end
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      read_expect_masked(slice_reg(i, SL_ALARM), 32'h3, 32'h0,
+                         $sformatf("SL_ALARM of slice %0d after the MFAS wrap", i));
     finish_run();
   endtask
 
@@ -1090,10 +1098,19 @@ module tse_top_tb;
     // Every clk_core register is back at its reset value
     read_expect(REG_LINE_CONFIG, 32'd8, "LINE_CONFIG after rst_core_n");
     read_expect(REG_CH_CM_INIT + 16'd4, 32'h0, "CH_CM_INIT[1] after rst_core_n");
-    read_expect(pmap_reg(2, 9), 32'h0, "PMAP after rst_core_n");
-    read_expect(amap_reg(5, 13), 32'h0, "AMAP after rst_core_n");
     read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS after rst_core_n");
-    read_expect(slice_reg(6, SL_AMAP + 16'd4 * 3), 32'h0, "SL_AMAP after rst_core_n");
+
+    // The workload map owns every slot, so each entry read here was set
+    // before the reset
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        read_expect(pmap_reg(i, s), 32'h0, $sformatf("PMAP[%0d] after rst_core_n", 32 * i + s));
+        read_expect(amap_reg(i, s), 32'h0, $sformatf("AMAP[%0d] after rst_core_n", 32 * i + s));
+        read_expect(slice_reg(i, SL_PMAP + 16'(4 * s)), 32'h0,
+                    $sformatf("SL_PMAP[%0d] of slice %0d after rst_core_n", s, i));
+        read_expect(slice_reg(i, SL_AMAP + 16'(4 * s)), 32'h0,
+                    $sformatf("SL_AMAP[%0d] of slice %0d after rst_core_n", s, i));
+      end
     active_map = new();
     active_map.build();
 
@@ -1314,6 +1331,7 @@ module tse_top_tb;
     logic [31:0] value;
     int          m0;
     int          expected;
+    tb_map       map;
 
     fabric.enabled = 1;
     plan.cm_mode  = 1;
@@ -1321,7 +1339,18 @@ module tse_top_tb;
     plan.crc_channel[1] = 1;
     plan.crc_channel[4] = 1;
     plan.crc_channel[6] = 1;
-    bring_up(carrier_map());
+
+    // Channel 1 reports on instance 1 and channel 4 on instance 0, so the
+    // broken reports reach slices 0, 1 and 7
+    map = carrier_map();
+    for (int i = 2; i < NUM_INSTANCES; i++)
+      map.free_slot(i, 7);
+    for (int i = 1; i < NUM_INSTANCES; i++)
+      map.free_slot(i, 13);
+    map.build();
+    expect_carrier(map, 1, 1, 7);
+    expect_carrier(map, 4, 0, 13);
+    bring_up(map);
     m0 = plan.aligned_mf;
     axi.write(REG_IRQ_ENABLE, 32'h1 << ALARM_CRC_ERROR);
 
@@ -1343,7 +1372,7 @@ module tse_top_tb;
     read_expect(slice_reg(NUM_INSTANCES - 1, SL_CRC_ERRORS), 32'h0, "SL_CRC_ERRORS after its read");
     read_expect_masked(slice_reg(NUM_INSTANCES - 1, SL_ALARM), 32'h8, 32'h8,
                        "SL_ALARM.crc_error of slice 7");
-    read_expect_masked(slice_reg(0, SL_ALARM), 32'h8, 32'h0, "SL_ALARM.crc_error of slice 0");
+    read_expect_masked(slice_reg(3, SL_ALARM), 32'h8, 32'h0, "SL_ALARM.crc_error of slice 3");
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_CRC_ERROR, 32'h1 << ALARM_CRC_ERROR,
                        "ALARM.crc_error");
     if (!cfg_irq)
@@ -1636,10 +1665,12 @@ module tse_top_tb;
   endfunction
 
   // PSI is indexed by MFAS, so the MSI is captured once in 256 frames. A
-  // jump of the MFAS in frame 2 of m0 + 2, after PSI[41], brings PSI[2] to
-  // the first frame of m0 + 3. The frames in between carry MFAS 240 to 1,
-  // and the five frames that break the lock carry no PSI index below 42 under
-  // either count.
+  // jump of the MFAS in frame 2 of m0 + 2, after PSI[41], brings PSI[28] to
+  // the first frame of m0 + 3. The five frames that break the lock carry
+  // MFAS 10 to 14 in place of 42 to 46, and those PSI bytes are unchanged,
+  // so the stored MSI is the same whichever count indexes PSI. The slices
+  // take overhead from the deskewed stream, so PSI[28] and PSI[29] are the
+  // first bytes taken after the realignment, and both are unchanged.
   task automatic check_psi(bit changed, string when);
     logic [15:0] expected;
     for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -1672,7 +1703,7 @@ module tse_top_tb;
     msi_jump    = longint'(m0 + 2) * MF_FRAMES + 2;
     msi_restart = longint'(m0 + 3) * MF_FRAMES;
     plan.mfas_shift_from = msi_jump;
-    plan.mfas_shift      = int'((512 + 2 - msi_restart % 256) % 256);
+    plan.mfas_shift      = int'((512 + 28 - msi_restart % 256) % 256);
     plan.msi_change_from = msi_jump;
     bring_up(map);
     if (plan.aligned_mf != m0)
@@ -1705,14 +1736,24 @@ module tse_top_tb;
       read_expect_masked(slice_reg(i, SL_ALARM), 32'h10, 32'h0,
                          $sformatf("SL_ALARM.msi_changed of slice %0d after the first capture", i));
 
-    // The MFAS jump costs the multiframe lock and one realignment, after
-    // which every instance sends one changed MSI byte
+    // The MFAS jump costs the multiframe lock and one realignment
     wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
     close_restart();
     if (plan.epoch_mf != m0 + 3)
       plan.fail($sformatf("delivery restarts at multiframe %0d after the MFAS jump, not %0d",
                           plan.epoch_mf, m0 + 3));
+
+    // Bytes taken again unchanged must not count as a change. The read
+    // comes before the deskewed row 3 of frame 2, which holds PSI[30].
     wait_frame(0, msi_restart + 2, 8 * FRAME_WORDS);
+    wait_cycles(500);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      read_expect_masked(slice_reg(i, SL_ALARM), 32'h10, 32'h0,
+                         $sformatf("SL_ALARM.msi_changed of slice %0d after PSI[28] and PSI[29] came again",
+                                   i));
+
+    // Every instance then sends one changed MSI byte
+    wait_frame(0, msi_restart + 4, 8 * FRAME_WORDS);
     wait_cycles(400);
     for (int i = 0; i < NUM_INSTANCES; i++) begin
       read_expect_masked(slice_reg(i, SL_ALARM), 32'h10, 32'h10,
@@ -2147,16 +2188,22 @@ module tse_top_tb;
   // Channels in blocks of client order: channel 0 on lanes 0 and 1 (20 and
   // 4 slots), channel 1 also on lane 1, channel 3 alone on lane 3, and
   // channels 4 and 5 on lane 4. Lanes 5 and 6 take channels 6 and 7.
+  // A 30-slot channel 0 on lanes 0 and 1, a 45-slot channel 2 on lanes 2 to
+  // 4, and unequal channels sharing lanes 1, 4 and 6, in blocks of client
+  // order. Slot 17 of instance 3 and slot 16 of instance 5 stay free for
+  // the increases, after the Cm slots of channels 0 and 3.
   function automatic tb_map lane_base_map();
     tb_map map;
-    int    sizes   [9] = '{20, 4, 12, 18, 20, 10, 8, 12, 18};
-    int    owner   [9] = '{0, 0, 1, 2, 3, 4, 5, 6, 7};
-    int    lane_of [9] = '{0, 1, 1, 2, 3, 4, 4, 5, 6};
+    int    sizes   [11] = '{20, 10, 8, 20, 20, 5, 12, 20, 6, 12, 13};
+    int    owner   [11] = '{0, 0, 1, 2, 2, 2, 4, 3, 5, 6, 7};
+    int    lane_of [11] = '{0, 1, 1, 2, 3, 4, 4, 5, 6, 6, 7};
     int    next;
     map = new();
     next = 0;
     foreach (sizes[b])
       for (int n = 0; n < sizes[b]; n++) begin
+        while (next == 16 * NUM_INSTANCES + 5 || next == 17 * NUM_INSTANCES + 3)
+          next++;
         map.assign_slot(next % NUM_INSTANCES, next / NUM_INSTANCES, lane_of[b], owner[b]);
         next++;
       end
@@ -2164,10 +2211,19 @@ module tse_top_tb;
     return map;
   endfunction
 
+  function automatic int channel_size(tb_map map, int channel_number);
+    int count = 0;
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (map.valid[i][s] && map.channel[i][s] == channel_number)
+          count++;
+    return count;
+  endfunction
+
   // One pending map increases channel 0 by a slot on lane 1 and channel 3
-  // by a slot on lane 4, so lane 4 gains channel 3 at the switch while it
-  // already carries two channels. The same map moves channel 5 from lane 4
-  // to lane 5. Both added slots come after the old Cm slots, so each
+  // by a slot on lane 6, so lane 6 gains channel 3 at the switch while it
+  // already carries two channels. The same map moves channel 5 from lane 6
+  // to lane 7. Both added slots come after the old Cm slots, so each
   // channel's Cm slot moves, and the Cm of both channels changes in every
   // multiframe around the switch.
   task automatic run_resize_lane();
@@ -2179,7 +2235,9 @@ module tse_top_tb;
     int          grow [2] = '{0, 3};
     int          added_inst [2] = '{3, 5};
     int          added_slot [2] = '{17, 16};
-    int          added_lane [2] = '{1, 4};
+    int          added_lane [2] = '{1, 6};
+    int          moved_inst;
+    int          moved_slot;
 
     fabric.enabled = 1;
     m0      = START_MF + 1;
@@ -2189,14 +2247,19 @@ module tse_top_tb;
       new_map.assign_slot(added_inst[g], added_slot[g], added_lane[g], grow[g]);
     for (int i = 0; i < NUM_INSTANCES; i++)
       for (int s = 0; s < NUM_SLOTS; s++)
-        if (old_map.valid[i][s] && old_map.channel[i][s] == 5)
-          new_map.assign_slot(i, s, 5, 5);
+        if (old_map.valid[i][s] && old_map.channel[i][s] == 5) begin
+          new_map.assign_slot(i, s, 7, 5);
+          moved_inst = i;
+          moved_slot = s;
+        end
     new_map.build();
     if (old_map.limit_fault() != "" || new_map.limit_fault() != "")
       plan.fail($sformatf("lane map breaks a limit: %s%s", old_map.limit_fault(),
                           new_map.limit_fault()));
-    if (old_map.lanes_of(0) != 2 || old_map.lanes_of(3) != 1 || new_map.lanes_of(3) != 2
-        || old_map.lane_inst[4].size() != 18 || new_map.lane_inst[5].size() != NUM_SLOTS)
+    if (channel_size(old_map, 0) != 30 || old_map.lanes_of(0) != 2
+        || channel_size(old_map, 2) != 45 || old_map.lanes_of(2) != 3
+        || old_map.lanes_of(3) != 1 || new_map.lanes_of(3) != 2
+        || old_map.lane_inst[6].size() != 18 || new_map.lane_inst[7].size() != 19)
       plan.fail("lane map is not as intended");
     expect_carrier(new_map, 0, added_inst[0], added_slot[0]);
     expect_carrier(new_map, 3, added_inst[1], added_slot[1]);
@@ -2231,7 +2294,7 @@ module tse_top_tb;
     expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_SWITCH_DONE, "after the switch");
     expect_amap(new_map, added_inst[0], added_slot[0], "after the switch");
     expect_amap(new_map, added_inst[1], added_slot[1], "after the switch");
-    expect_amap(new_map, 4, 10, "after the lane move");
+    expect_amap(new_map, moved_inst, moved_slot, "after the lane move");
     axi.read(REG_MAP_STATUS, value);
     if (value[MAP_VERSION] == version_before)
       plan.fail($sformatf("MAP_STATUS %08h: version did not toggle at the switch", value));
@@ -2615,30 +2678,32 @@ module tse_top_tb;
     expect_slice_alarms(32'h8, "after four faults of each kind and CRC errors");
     clear_slice_alarms();
 
-    // Loss of frame and both multiframe locks, with one realignment
+    // Loss of frame and both multiframe locks, with one realignment. The
+    // MFAS lock takes three samples after the frame returns, and the bad
+    // MFAS start in the next frame, so a miss count carried over from the
+    // hunt would lose the lock early.
     open_restart();
     q = line[0].frame() + 2;
     while (q % MF_FRAMES != MF_FRAMES - 8)
       q++;
+    r = q + 11;
     for (int i = 0; i < NUM_INSTANCES; i++) begin
       for (longint f = q; f < q + 7; f++)
         plan.add_fault(i, f, FAULT_FAS);
       plan.add_fault(i, q + 8, FAULT_MFAS);
-      plan.add_fault(i, q + 9, FAULT_MFAS | FAULT_OMFI);
+      plan.add_fault(i, q + 9, FAULT_OMFI);
+      for (longint f = r; f < r + 5; f++)
+        plan.add_fault(i, f, FAULT_MFAS);
     end
     expect_lock(q + 3, 3'b111, "after four frames without FAS");
     expect_lock(q + 5, 3'b000, "after five frames without FAS");
-    expect_lock(q + 10, 3'b001, "two bad MFAS after the FAS returned");
-    expect_lock(q + 11, 3'b011, "two good MFAS, OMFI 0 then a bad OMFI");
-    expect_lock(q + 13, 3'b111, "two good OMFI");
+    expect_lock(q + 10, 3'b011, "one bad MFAS after the FAS returned");
+    expect_lock(q + 11, 3'b011, "OMFI 0 then a bad OMFI");
+    expect_lock(q + 13, 3'b111, "two good OMFI and three bad MFAS");
     expect_oof_count(1, "after one loss of frame");
     expect_slice_alarms(32'h3, "after a loss of frame");
     clear_slice_alarms();
 
-    r = q + 14;
-    for (int i = 0; i < NUM_INSTANCES; i++)
-      for (longint f = r; f < r + 5; f++)
-        plan.add_fault(i, f, FAULT_MFAS);
     expect_lock(r + 3, 3'b111, "after four bad MFAS");
     expect_lock(r + 5, 3'b101, "after five bad MFAS");
     expect_slice_alarms(32'h2, "after five bad MFAS");
