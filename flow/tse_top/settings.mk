@@ -64,9 +64,12 @@ PLACE_DENSITY     := 0.45
 # Skew and margins in ps. The slices stay on the tree as sinks, and the tree
 # builder balances their clock pins against the top's registers by the
 # insertion delay that the slice's timing views give.
-CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
-CTS_BUFFERS       := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_MACRO_BUFFER  := BUFx12f_ASAP7_75t_L
+# The tree is built of SLVT buffers. With LVT ones its registers sat at 602
+# to 636 ps at the slow corner, over the 595 ps insertion limit, and with
+# SLVT at 467 to 504 ps (run 014).
+CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_MACRO_BUFFER  := BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW      := 40
 CTS_CLUSTER_SIZE  := 24
 CTS_CLUSTER_DIAMETER := 25
