@@ -143,24 +143,24 @@ which holds figures beyond every limit, and failed on each of them::
 =========
 
 The results below come from one pass of the three targets on the netlists of
-the current flow, with the top-level testbench of commit ec9cae7. The
-synthesized netlists had MD5 sums ``cfcfa431`` (top) and ``d4ed7dc0`` (slice),
-and the placed netlists ``dcaa6f6d`` (top) and ``2a0124ce`` (slice).
+commit fa3867f, with the top-level testbench of that commit. The synthesized
+netlists had MD5 sums ``e6d7e50f`` (top) and ``d4ed7dc0`` (slice), and the
+placed netlists ``ec4b6058`` (top) and ``efec66df`` (slice).
 
 ======================================  =========================  =========  ===============
 Result                                  Run                        Value      Limit
 ======================================  =========================  =========  ===============
 Slice chain lengths                     ``check-scan``             554, 555,  as recorded
                                                                    554, 555
-Top chain lengths                       ``check-scan``             4,174 to   as recorded
-                                                                   9,330
+Top chain lengths                       ``check-scan``             5,752 and  as recorded
+                                                                   5,753
 Chains shifted without mismatch         ``check-scan``             4 and 8    every chain
 Watched outputs unknown                 ``check-xprop``            0          0
 ``read_latency_cycles``                 Workload and skew sweep    5          8 max
 ``deskew_range_ns``                     Skew sweep                 262        250 min
 Slice port read (probe)                 Workload and skew sweep    3          3
-``interchange_words_per_kcycle``        Workload                   6,551      none here
-``delivery_latency_cycles``             Workload and skew sweep    13         none
+``interchange_words_per_kcycle``        Workload                   6,550.9    none here
+``delivery_latency_cycles``             Workload and skew sweep    12         none
 ======================================  =========================  =========  ===============
 
 The four reset runs take 1 to 4 s each. The scan shift takes under 1 s on the
@@ -287,8 +287,35 @@ fast     2,234         131.5 ps    21.8 ps        17.2 ps
 =======  ============  ==========  =============  ===========
 
 The latest sink is the read clock of ``u_deskew.u_ram_b0_hi``. Each session
-took 1 to 2 s. The top has not yet been timed flat, because no routed netlist
-and SPEF of the top existed for this run.
+took 1 to 2 s.
+
+The top was first timed flat on its layout of commit 77ad674, whose clock tree
+was built of LVT buffers. Setup and hold were met, but the clock figures were
+not, and the check failed on the three lines below.
+
+::
+
+    FAIL slow: clk_core insertion 700.08 ps at u_read_path.g_lane[0].u_lane_resequencer.channel[15]$_DFFE_PP_/CLK, limit 595
+    FAIL slow: clk_core skew 161.08 ps from u_slice4/u_reorder.u_ram_b1_hi.u_macro/wclk to u_read_path.g_lane[0].u_lane_resequencer.channel[15]$_DFFE_PP_/CLK, limit 100
+    FAIL fast: clk_core skew 126.96 ps from u_slice4/u_regs.pending_map[8][5]$_SDFFE_PP0P_/CLK to u_read_path.g_lane[0].u_lane_resequencer.channel[15]$_DFFE_PP_/CLK, limit 100
+
+The tree was rebuilt of SLVT buffers (commit fa3867f, run 014), and the
+check then passed. Its figures on that layout (top DEF ``597473f5``, SPEF
+``12b79966``) are below, with 46,034 ``clk_core`` sinks, 128 of them SRAM
+clock pins, and 114 ``clk_cfg`` sinks.
+
+=======  ============  =============  ==========  ========================  ===========
+Corner   Setup slack   Hold slack     Clock       Arrival, earliest to      Skew, all
+                                                  insertion                 (flops)
+=======  ============  =============  ==========  ========================  ===========
+slow     +42.2 ps      +15.6 ps       clk_core    347.8 to 492.5 ps         88.8 ps
+                                                                            (79.8 ps)
+slow                                  clk_cfg     432.6 to 504.0 ps         13.1 ps
+fast     +233.3 ps     +5.7 ps        clk_core    231.0 to 351.1 ps         81.0 ps
+fast                                  clk_cfg     280.1 to 325.2 ps         9.1 ps
+=======  ============  =============  ==========  ========================  ===========
+
+Each session of the top took about 16 s.
 
 9.4 Planted faults
 ------------------
