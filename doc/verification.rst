@@ -580,6 +580,23 @@ all twelve runs on the unchanged RTL.
 | while hunting                                 |                |                                               |
 +-----------------------------------------------+----------------+-----------------------------------------------+
 
+A survivor of the top level held the ``test_mode`` input (pin A1) of the
+AO22 bypass cell of the reset synchronizers at 1, so each reset was released
+as soon as its input rose instead of after the two stages. The reset monitor
+counts the edges of each clock from the first one after its reset input rises
+and fails when ``s_axi_awready``, ``s_axi_wready`` or ``s_axi_arready`` is
+high at the first or second edge of either domain, because the synchronizer
+output rises at the second edge and no register leaves reset before the
+third. The core reset is seen through the ``clk_cfg`` ready registers. The
+testbench releases each reset just after a ``clk_cfg`` edge, so the first
+``clk_cfg`` edge after the release is the second ``clk_core`` edge. With this
+fault put into a scratch copy of the RTL, the core reset run failed at each of
+its 16 releases ("AXI ready high 2 clk_core and 38 clk_cfg edges after a
+reset release") and the configuration reset run at the first and second
+``clk_cfg`` edges of each of its three releases, with no other error in
+either run. The unchanged RTL passed all twelve runs of the bench check. The
+check adds no cycle to either run, and it was not run on a netlist.
+
 The sign-off mutant check itself was not run again after these changes. The
 survivors below were not answered. Those that no port or register can see
 are argued, and the others are listed as weaknesses in section 6.

@@ -224,6 +224,8 @@ module tse_top_tb;
   bit     checking = 0;
   int     core_reset_cycles = 0;
   int     cfg_reset_cycles = 0;
+  int     core_release_edges = 0;
+  int     cfg_release_edges = 0;
   int     line_offset [NUM_INSTANCES] = '{0, 5, 11, 3, 14, 7, 9, 1};
   longint line_skew   [NUM_INSTANCES] = '{0, 37, 12, 90, 61, 25, 140, 73};
   longint jc3_cycle [longint];
@@ -314,7 +316,22 @@ module tse_top_tb;
         && (s_axi_awready || s_axi_wready || s_axi_arready))
       plan.fail($sformatf("AXI ready high in reset (aw %0b w %0b ar %0b)",
                           s_axi_awready, s_axi_wready, s_axi_arready));
+
+    // The synchronizer output rises at the second edge after a release, so
+    // no register of that domain leaves reset before the third.
+    if (checking && (core_release_edges inside {[1:2]} || cfg_release_edges inside {[1:2]})
+        && (s_axi_awready || s_axi_wready || s_axi_arready))
+      plan.fail($sformatf("AXI ready high %0d clk_core and %0d clk_cfg edges after a reset release",
+                          core_release_edges, cfg_release_edges));
   end
+
+  // Edges since each release are counted at the edge itself, where the bench
+  // never moves a reset, to keep the count free of process order.
+  always @(posedge clk_core)
+    core_release_edges = rst_core_n ? core_release_edges + 1 : 0;
+
+  always @(posedge clk_cfg)
+    cfg_release_edges = rst_cfg_n ? cfg_release_edges + 1 : 0;
 
   // ===========================================================================
   // Small helpers
