@@ -112,8 +112,10 @@ floorplan.
 
 Each of the 64 SRAM macros is assumed to draw 2.5 mW, 160 mW in all. The
 power of the logic is taken from the sign-off power check on the full-load
-workload, which is not yet run. Because the macro has a typical Liberty view
-alone, all power figures of the block are estimates.
+workload: 68.5 mW for one slice at TT, 64.1 mW of it the SRAMs (run 012), and
+44.5 mW for the top's own logic (run 014), about 0.59 W for the block.
+Because the macro has a typical Liberty view alone, all power figures of the
+block are estimates.
 
 7 Views
 =======

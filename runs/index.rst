@@ -30,9 +30,13 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl   DRC
 013       b4f19bc    tse_top    glob. rt.  -234.8  -3,992.2   +6.9    4      --     --
 013       b4f19bc    tse_top    routed     -140.6  -382.8     +6.7    --     0      --
 013       b4f19bc    tse_top    rt. ECO    -724.8  -17,397.8  +6.7    --     0      --
+014       fa3867f    tse_top    tree       +17.6   0          +5.0    --     --     --
+014       fa3867f    tse_top    glob. rt.  +49.0   0          +5.6    14     --     --
+014       fa3867f    tse_top    signoff    +55.0   0          +5.6    --     0      20,276
 ========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
 
-The top's area includes the eight slices at the area of their views. Runs
+The top's area includes the eight slices at the area of their views up to
+run 006, and counts the top's own cells alone from run 014 on. Runs
 004 to 006 were made from the commit shown with the flow changes that their
 records describe. The row of run 005 is its trial without rows in the west
 strip.
@@ -58,3 +62,5 @@ strip.
   ``SIGNOFF OPEN`` with the mutant check the only open item.
 * ``013_top_map_reads.rst``: the top's setup miss on the owner map's read
   ports, and a repair of the routed layout that made it worse.
+* ``014_top_whole_signoff.rst``: the top routed with pipelined map reads and
+  an SLVT clock tree, its flat timing and its whole sign-off run.

@@ -7,6 +7,10 @@
 include = ["signoff/tse_top.limits.toml", "build/tse_top/power_sources.toml"]
 design = "designs/tse_top.json"
 
+# The timing audit of the final netlist in functional mode had not finished
+# after 60 minutes at the default time-outs (run 014).
+patience = 8
+
 # clk_cfg is divided from clk_core outside the block and edge-aligned with it.
 related_clocks = [["clk_core", "clk_cfg"]]
 
