@@ -33,6 +33,7 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl   DRC
 014       fa3867f    tse_top    tree       +17.6   0          +5.0    --     --     --
 014       fa3867f    tse_top    glob. rt.  +49.0   0          +5.6    14     --     --
 014       fa3867f    tse_top    signoff    +55.0   0          +5.6    --     0      20,276
+015       193e965    tse_slice  signoff    +183.5  0          +8.1    0      0      3,856
 ========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
@@ -64,3 +65,5 @@ strip.
   ports, and a repair of the routed layout that made it worse.
 * ``014_top_whole_signoff.rst``: the top routed with pipelined map reads and
   an SLVT clock tree, its flat timing and its whole sign-off run.
+* ``015_slice_signoff_pass.rst``: the slice's whole sign-off run with the
+  improved bench, ``SIGNOFF PASS``.

@@ -11,7 +11,7 @@ tse_slice,excepted_endpoints,0
 tse_slice,exceptions,4
 tse_slice,hold_slack_ns,0.008147
 tse_slice,period_ns,1
-tse_slice,power_mw,68.4864
+tse_slice,power_mw,68.4726
 tse_slice,setup_slack_ns,0.183532
 tse_slice,synth_cells,6701
 tse_slice,timed_endpoints,11214
