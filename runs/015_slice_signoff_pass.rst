@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 015: the slice signed off, SIGNOFF PASS
-==========================================
+===========================================
 
 1 Result
 ========
