@@ -7,16 +7,18 @@ MACROS            := fakeregfile_128x64
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The SRAM columns set the height: four macros of 33.6 um and a 3.84 um gap,
-# at 1:2. Both sides are whole multiples of 2.16 um, which is a row (0.27)
-# and an M4 track (0.048) at once.
-CORE_WIDTH        := 69.12
-CORE_HEIGHT       := 138.24
+# Each buffer is one row of four SRAMs, 33.6 um high, along the north or the
+# south edge. The core holds the placed area at 54% and 1:2. Both sides are
+# whole multiples of 2.16 um, which is a row (0.27) and an M4 track (0.048)
+# at once. The hold room is shared by the two SRAMs whose pins face each
+# other across one channel.
+CORE_WIDTH        := 58.32
+CORE_HEIGHT       := 116.64
 CORE_MARGIN       := 2.16
 UTILIZATION_TARGET := 54
 TAP_DISTANCE      := 25
 MACRO_ROW_HALO    := 1.08
-HOLD_ROOM         := 2.16
+HOLD_ROOM         := 4.32
 
 # -----------------------------------------------------------------------------
 # Layers
