@@ -305,31 +305,47 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
 
     check_vt_mix(results, layout, sizes, macro_masters)
 
-    # Macros: count, column, half, orientation
-    faults = []
-    middle = (south + north) / 2
-    for name, item in sorted(macros.items()):
-        macro_width, macro_height = sizes[item["master"]]
-        match = re.match(r"u_(deskew|reorder)\.u_ram_b[01]_(lo|hi)\.", name)
-        if not match or not item["placed"]:
-            faults.append(f"{name} unplaced or unknown")
-            continue
-        buffer, half = match.groups()
-        centre = item["y"] + macro_height / 2
-        if (buffer == "deskew") != (centre > middle):
-            faults.append(f"{name} in the wrong half")
-        if half == "lo" and (abs(item["x"] - west) > 0.001 or item["orient"] != "FN"):
-            faults.append(f"{name} not flush west and mirrored")
-        if half == "hi" and (abs(item["x"] + macro_width - east) > 0.001 or item["orient"] != "N"):
-            faults.append(f"{name} not flush east in R0")
-    if len(macros) != 8:
-        faults.append(f"{len(macros)} macros, 8 expected")
-    results.report("macros", not faults, "; ".join(faults) or f"{len(macros)} SRAMs in place, pins facing the middle")
-
-    # Keep-outs: row halo and hold-buffer room in front of each pin edge
+    # Macros: one row per buffer at its edge, pairs facing across a channel
     faults = []
     halo = float(settings["MACRO_ROW_HALO"])
     room = float(settings["HOLD_ROOM"])
+    channel = 2 * halo + room
+    slots = ["b0_lo", "b1_lo", "b0_hi", "b1_hi"]
+    rows = {"deskew": {}, "reorder": {}}
+    for name, item in sorted(macros.items()):
+        match = re.match(r"u_(deskew|reorder)\.u_ram_(b[01]_(?:lo|hi))\.", name)
+        if not match or not item["placed"]:
+            faults.append(f"{name} unplaced or unknown")
+            continue
+        rows[match.group(1)][match.group(2)] = item
+    for buffer, row in rows.items():
+        if sorted(row) != sorted(slots):
+            faults.append(f"{buffer} has macros {sorted(row)}")
+            continue
+        macro_width, macro_height = sizes[row["b0_lo"]["master"]]
+        edge_y = north - macro_height if buffer == "deskew" else south
+        if any(abs(row[slot]["y"] - edge_y) > 0.001 for slot in slots):
+            faults.append(f"{buffer} row not flush with the {'north' if buffer == 'deskew' else 'south'} edge")
+        for slot in slots:
+            wanted = "FN" if slot.startswith("b0") else "N"
+            if row[slot]["orient"] != wanted:
+                faults.append(f"{buffer} {slot} in {row[slot]['orient']}, expected {wanted}")
+        xs = [row[slot]["x"] for slot in slots]
+        if abs(xs[0] - west) > 0.001 or abs(xs[3] + macro_width - east) > 0.001:
+            faults.append(f"{buffer} row not flush with both side edges")
+        for first, second in ((0, 1), (2, 3)):
+            gap = xs[second] - xs[first] - macro_width
+            if abs(gap - channel) > 0.024:
+                faults.append(f"{buffer} {slots[first]} and {slots[second]} {gap:.2f} um apart, channel {channel:.2f}")
+        if xs[2] - xs[1] < macro_width:
+            faults.append(f"{buffer} pairs overlap")
+    if len(macros) != 8:
+        faults.append(f"{len(macros)} macros, 8 expected")
+    results.report("macros", not faults, "; ".join(faults[:4])
+                   or f"{len(macros)} SRAMs in two rows, pins of each pair facing across {channel:.2f} um")
+
+    # Keep-outs: row halo and hold-buffer room in front of each pin edge
+    faults = []
     for name, item in macros.items():
         macro_width, macro_height = sizes[item["master"]]
         box = (item["x"] - halo + 0.01, item["y"] - halo + 0.01,
