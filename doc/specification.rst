@@ -41,8 +41,8 @@ the 8 x 8 interchange they make the top about five times its plan. The slice,
 by contrast, comes to about a third of its plan, because its units are mostly
 wide registers and the two SRAM arrays. No logic was added or removed to
 approach a count. The top's count is above the sign-off ceiling of 48,000
-synthesized cells, and the slice can't reach 54% utilization in a core that
-its SRAM columns set, so both stand as open items.
+synthesized cells and stands as an open item. The slice reaches its 54%
+utilization with each buffer laid out as one row of macros (section 14.4).
 
 1.2 Parameters
 --------------
@@ -533,14 +533,18 @@ top floorplan.
 13.2 Slice
 ----------
 
-In the slice the deskew macros stand in the north half, near the line input,
-and the reorder macros in the south half, near the read port. The macros sit
-flush with the west and east core edges, the bits 63:0 macros in the west
-column and the bits 127:64 macros in the east column. The west column is
-mirrored, so that the pins of each macro (its west edge, M4) face the
-logic in the middle. Each macro keeps room beside its input pins for hold
-buffers. The line pins are on the slice's north edge and all other pins on its
-south edge, with the clock pin at the centre of the south edge.
+Each buffer stands as one row of four macros, one macro high. The deskew row
+lies along the north core edge, next to the line input, and the reorder row
+along the south core edge, next to the read port. The logic fills the band
+between the rows. The pins of a macro are on its west edge (M4), so in each
+row the two macros of one half face each other across a channel. West to east
+a row holds ``b0_lo`` (mirrored), ``b1_lo``, ``b0_hi`` (mirrored) and
+``b1_hi``, the outer two flush with the side edges of the core. Both banks of
+a half thus share the write data and the read select of that half in one
+channel. Each channel keeps room for the hold buffers of both macros' inputs.
+The line pins are on the slice's north edge and all other pins on its south
+edge, with the clock pin at the centre of the south edge. The positions are
+derived in section 14.4 and in Barreleye-TSE top floorplan.
 
 13.3 Layers and power grid
 --------------------------
@@ -615,24 +619,29 @@ about 38,000 cycles.
 14.4 Slice core size
 --------------------
 
-The slice core is sized from its planned cell count, an average cell area of
-0.16 um2 (planned, for a flop-heavy ASAP7 netlist with scan flops of 0.36 um2),
-and eight macros of 8.36 x 33.6 um. The derivation is below.
+The slice core is sized from the placed area of the first synthesis, which is
+far below the planned 22,000 cells, and set to 54% utilization at 1:2 aspect.
+Utilization counts the macro, cell and tap area against the core area. The
+derivation is below.
 
-===============================  ===================================
+===============================  ==========================================
 Item                             Value
-===============================  ===================================
-Standard cells                   22,000 x 0.16 = 3,520 um2
-Macros                           8 x 280.9 = 2,247 um2
-Placed area                      5,767 um2
-Core at 54% utilization          10,680 um2
-Core at 1:2 aspect (tall)        73 x 146 um
-Macro column (4 macros)          134.4 um of 146 um
-Logic between the columns        56 um wide
-===============================  ===================================
+===============================  ==========================================
+Macros                           8 x 8.36 x 33.6 um = 2,247 um2
+Cells and taps after placement   1,438 um2 (6,709 cells synthesized)
+Placed area                      3,685 um2
+Core at 54% utilization          6,824 um2, 58.4 x 116.8 um at 1:2
+Core as built                    58.32 x 116.64 um (27 and 54 x 2.16 um)
+Die with a 2.16 um margin        62.64 x 120.96 um, 7,577 um2
+Row of four macros               33.44 um of the 58.32 um width
+Two rows of macros               67.2 um of the 116.64 um height
+===============================  ==========================================
 
-Utilization here counts macro and cell area against the core area. The core
-size is set again from the first synthesis of the slice.
+Both core sides are whole multiples of 2.16 um, which is a row (0.27 um) and
+an M4 track (0.048 um) at once. A column of four macros (134.4 um) would not
+fit this core, and neither would two columns of two on each side with both
+buffers in the same columns. The placed area is that of run 016, and the
+utilization that the floorplan target check measures on it is 54.2%.
 
 14.5 Spine height
 -----------------
