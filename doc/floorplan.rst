@@ -286,3 +286,110 @@ West strip 16 um                        -86.9 ps       not counted       Failed,
 None improved on the planned sizes, because the logic spreads into whatever
 room is added. The top's size, over four times the plan, is the cause, and
 detailed routing of the spine and of the west strip is the open risk.
+
+10 Slice
+========
+
+10.1 Outline
+------------
+
+The slice ``tse_slice`` has its deskew SRAMs in one row along the north core
+edge and its reorder SRAMs in one row along the south core edge, with the logic
+in the band between them. Its core size is derived from the placed area in
+the Barreleye-TSE specification (section 14.4). The build-up of the die is
+below.
+
+==========  ===========================================================  ==========
+Direction   Terms                                                        Size
+==========  ===========================================================  ==========
+Width       Margin 2.16, macro 8.36, channel 6.464, macro 8.36,          62.64 um
+            gap 11.952, macro 8.36, channel 6.464, macro 8.36,
+            margin 2.16
+Height      Margin 2.16, reorder row 33.6, halo 1.08, logic band 47.28,   120.96 um
+            halo 1.08, deskew row 33.6, margin 2.16
+==========  ===========================================================  ==========
+
+The die takes 7,577 um2, against the goal of at most 8,100 um2. The margin is
+2.16 um (eight rows) on every side, and the pin placer keeps the same distance
+clear at each corner.
+
+10.2 SRAM rows
+--------------
+
+A macro is 8.36 x 33.6 um with every signal pin on its west edge, on M4. In
+each row the macros of one half (``lo`` for bits 63:0, ``hi`` for bits
+127:64) form a pair, the bank 0 macro mirrored (MY) so that the pin edges of
+both banks face each other across one channel. The pair that holds a half
+shares its write data and its read select there. The lower left corners of
+the macros, in um from the die's lower left corner, are listed below.
+
+==========================  =======  =======  ======  ==========
+Instance                    x        y        Orient  Pin edge x
+==========================  =======  =======  ======  ==========
+``u_deskew/u_ram_b0_lo``    2.160    85.200   MY      10.520
+``u_deskew/u_ram_b1_lo``    16.984   85.200   R0      16.984
+``u_deskew/u_ram_b0_hi``    37.296   85.200   MY      45.656
+``u_deskew/u_ram_b1_hi``    52.120   85.200   R0      52.120
+``u_reorder/u_ram_b0_lo``   2.160    2.160    MY      10.520
+``u_reorder/u_ram_b1_lo``   16.984   2.160    R0      16.984
+``u_reorder/u_ram_b0_hi``   37.296   2.160    MY      45.656
+``u_reorder/u_ram_b1_hi``   52.120   2.160    R0      52.120
+==========================  =======  =======  ======  ==========
+
+The outer macros are flush with the core's side edges, so that no short row
+is left between a macro and the core edge. The inner macros start from a
+channel of 6.48 um and are moved by up to half an M5 pitch (0.024 um), so that
+each pin edge has the M5 track phase of the outer macro of its orientation.
+Without that move the pin edge of ``b1_lo`` stood 4 nm west of an M5 track,
+and the router left 544 spacing faults at its pins (run 016). The channels
+are therefore 6.464 um wide.
+
+The deskew row sits flush with the north core edge, where the line input
+enters, and the reorder row flush with the south core edge, where the read
+port leaves. The script finds the macros by their cell name and fails unless
+it finds all eight, each a bank and half of one buffer.
+
+10.3 Channels and hold room
+---------------------------
+
+Each channel holds a row halo of 1.08 um beside each pin edge and 4.304 um
+between them, where rows of 79 sites (4.266 um) run the height of the macros
+and open into the logic band at the channel's inner end. Each macro has 80
+timed inputs (write data, both addresses and both enables), and each input
+needs about five hold buffers, because the macro's timing view sets 50 ps of
+hold on it. A pair then needs about 800 buffers of 0.0875 um2 (BUFx2), some
+70 um2, against 143 um2 of rows in the channel beside the macros. A soft
+blockage over those rows keeps global placement out, and hold repair fills
+them. After routing, 796 of the slice's 2,070 hold buffers stand in the four
+channels (run 016).
+
+10.4 Rows
+---------
+
+The core has 432 rows of 0.27 um. The 174 rows of the logic band run the
+full core width. Beside the macro rows the rows are cut at the halo and
+remain in the channels and in the 11.952 um gap between the two pairs of each
+row, where they are 180 sites (9.72 um) long. Tap cells stand at both ends of
+every row segment and within the full rows at the 25 um tap distance.
+
+10.5 Pins
+---------
+
+The line input (``line_data``, ``line_valid``) is on the north edge and every
+other signal pin on the south edge, on M5. The clock pin is at the centre of
+the south edge, at x = 31.32 um. The pin script sorts ports by name prefix
+alone, so a new port of the slice goes to the south edge unless its name
+starts with ``line_``. The pins are spread by the pin placer within their edge
+after the first global placement, with 2.16 um kept clear at each corner.
+
+10.6 Power grid
+---------------
+
+The slice grid has M1 and M2 rails, M5 straps north to south and M6 straps
+east to west, which are its supply pins. The M5 straps stand at a pitch of
+5.4 um, and at a quarter of it (1.35 um) over each pair of SRAMs with its
+channel (x = 2.16 to 25.34 um and 37.30 to 60.48 um), because the macros draw
+most of the slice's power through their M4 supply bars. The script finds
+those spans from the placed macros, widening each macro on its pin side by
+the halo and the hold room. The dense straps run the full core height and
+also feed the logic band.

@@ -28,7 +28,8 @@ Barreleye-TSE integration notes         Clocks, resets, port timing, power, view
                                         software bring-up for the chip team
 Barreleye-TSE resize control            Resize controller states and the checked models
 Barreleye-TSE capacity model            Reference model of the read scheduling at full load
-Barreleye-TSE top floorplan             Placement of the slices, strips and pins of the top
+Barreleye-TSE top floorplan             Placement of the slices, strips and pins of the top,
+                                        and the slice's SRAM rows, channels and grid
 Barreleye-TSE top port budgets          Timing budgets of the top's ports and paths
 Barreleye-TSE slice port budgets        Timing budgets of the slice's ports
 Barreleye-TSE verification              Testbench runs and what each checks
