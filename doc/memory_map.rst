@@ -18,22 +18,24 @@ the slice, so the full name of the first is ``u_slice0/u_deskew/u_ram_b0_lo``
 in slice 0. Each name is an SRAM wrapper, and the macro is the only cell
 inside it.
 
-==========================  ====  =============  ========  ======
-Instance                    Bank  Addresses      Bits      Column
-==========================  ====  =============  ========  ======
-``u_deskew/u_ram_b0_lo``    0     0 to 127       63:0      West
-``u_deskew/u_ram_b0_hi``    0     0 to 127       127:64    East
-``u_deskew/u_ram_b1_lo``    1     128 to 255     63:0      West
-``u_deskew/u_ram_b1_hi``    1     128 to 255     127:64    East
-``u_reorder/u_ram_b0_lo``   0     0 to 127       63:0      West
-``u_reorder/u_ram_b0_hi``   0     0 to 127       127:64    East
-``u_reorder/u_ram_b1_lo``   1     128 to 255     63:0      West
-``u_reorder/u_ram_b1_hi``   1     128 to 255     127:64    East
-==========================  ====  =============  ========  ======
+==========================  ====  =============  ========  ==========================
+Instance                    Bank  Addresses      Bits      Place, west to east
+==========================  ====  =============  ========  ==========================
+``u_deskew/u_ram_b0_lo``    0     0 to 127       63:0      North row, first (MY)
+``u_deskew/u_ram_b0_hi``    0     0 to 127       127:64    North row, third (MY)
+``u_deskew/u_ram_b1_lo``    1     128 to 255     63:0      North row, second
+``u_deskew/u_ram_b1_hi``    1     128 to 255     127:64    North row, fourth
+``u_reorder/u_ram_b0_lo``   0     0 to 127       63:0      South row, first (MY)
+``u_reorder/u_ram_b0_hi``   0     0 to 127       127:64    South row, third (MY)
+``u_reorder/u_ram_b1_lo``   1     128 to 255     63:0      South row, second
+``u_reorder/u_ram_b1_hi``   1     128 to 255     127:64    South row, fourth
+==========================  ====  =============  ========  ==========================
 
-The deskew macros stand in the north half of the slice and the reorder macros
-in the south half. The west column is mirrored, so that the pins of each
-macro face the logic between the columns.
+The deskew macros stand in one row along the north edge of the slice and the
+reorder macros in one row along the south edge. The two macros of each half
+face each other across a channel, the bank 0 macro mirrored, so that both
+banks of a half share its write data and read select. The positions are given
+in Barreleye-TSE top floorplan, section 10.2.
 
 2 Address and data bits
 =======================
