@@ -34,13 +34,24 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl   DRC
 014       fa3867f    tse_top    glob. rt.  +49.0   0          +5.6    14     --     --
 014       fa3867f    tse_top    signoff    +55.0   0          +5.6    --     0      20,276
 015       193e965    tse_slice  signoff    +183.5  0          +8.1    0      0      3,856
+016       --         tse_slice  placed     +96.7   0          -8.9    --     --     3,681
+016       --         tse_slice  glob. rt.  +114.9  0          +10.0   0      --     --
+016       --         tse_slice  routed     --      --         --      --     544    --
+016       5b6f816    tse_slice  placed     +166.9  0          -8.1    --     --     3,685
+016       5b6f816    tse_slice  tree       +135.7  0          +10.0   --     --     3,841
+016       5b6f816    tse_slice  glob. rt.  +159.0  0          +10.1   0      --     3,874
+016       5b6f816    tse_slice  routed     +167.6  0          +9.5    --     0      3,874
+016       5b6f816    tse_slice  signoff    +175.4  0          +8.4    --     0      3,813
 ========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
 run 006, and counts the top's own cells alone from run 014 on. Runs
 004 to 006 were made from the commit shown with the flow changes that their
 records describe. The row of run 005 is its trial without rows in the west
-strip.
+strip. The first three rows of run 016 are its first pass, made before commit
+c2ea631 from its scripts without the move of the inner SRAMs, whose detailed
+route stopped with 544 violations. The area of its sign-off row is the cell
+and macro area that sign-off reports.
 
 2 Records
 =========
@@ -67,3 +78,6 @@ strip.
   an SLVT clock tree, its flat timing and its whole sign-off run.
 * ``015_slice_signoff_pass.rst``: the slice's whole sign-off run with the
   improved bench, ``SIGNOFF PASS``.
+* ``016_slice_rows.rst``: the slice with one row of SRAMs a buffer, at 54%
+  utilization, routed clean after the inner SRAMs were moved onto the M5
+  track phase.
