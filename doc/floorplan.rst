@@ -313,6 +313,11 @@ The die takes 7,577 um2, against the goal of at most 8,100 um2. The margin is
 2.16 um (eight rows) on every side, and the pin placer keeps the same distance
 clear at each corner.
 
+The placed slice of run 016 is shown below, north up, with the deskew row at
+the top and the reorder row at the bottom.
+
+.. image:: images/tse_slice_placed.png
+
 10.2 SRAM rows
 --------------
 
