@@ -41,6 +41,20 @@ owner map::
     u_regs.oof_count[0] to u_regs.oof_count[31]              167.58 slack (MET)
     u_regs.pending_map[17][8] to u_regs.pending_map[8][2]    9.49 slack (MET)
 
+For a comparison on the same netlist, the column floorplan of commit 08dc993
+was taken through global routing in a build folder of its own. The figures
+are below.
+
+=================================  ==================  ==================
+Figure                             Columns (08dc993)   Rows (run 016)
+=================================  ==================  ==================
+Core                               69.12 x 138.24 um   58.32 x 116.64 um
+Utilization by the target check    38.5%               54.2%
+Setup WNS placed, global route     +167.7, +158.6 ps   +166.9, +159.0 ps
+Hold buffers up to global route    2,441               2,070
+Wire length at global route        89,856 um           84,851 um
+=================================  ==================  ==================
+
 2 First route
 =============
 
