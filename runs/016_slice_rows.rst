@@ -142,5 +142,5 @@ further.
 
 The whole sign-off command was not run on this layout, so DRC, LVS, clocks,
 gate-level simulation, power, coverage and mutants are unchecked here. The
-top's floorplan document, its run records and the README still give the
-figures of the earlier 73.44 x 142.56 um slice.
+top's floorplan document and run records, and the README's slice figures other
+than utilization, still give the earlier 73.44 x 142.56 um slice.
