@@ -70,7 +70,7 @@ foreach span [lsort -real -index 0 $spans] {
     }
 }
 if {[llength $columns] != 2} {
-    error "pdn: SRAMs stand in [llength $columns] pairs of columns, 2 expected"
+    error "pdn: the SRAM pairs give [llength $columns] strap spans, 2 expected"
 }
 
 foreach column $columns {
