@@ -312,6 +312,7 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
     channel = 2 * halo + room
     slots = ["b0_lo", "b1_lo", "b0_hi", "b1_hi"]
     rows = {"deskew": {}, "reorder": {}}
+    gaps = []
     for name, item in sorted(macros.items()):
         match = re.match(r"u_(deskew|reorder)\.u_ram_(b[01]_(?:lo|hi))\.", name)
         if not match or not item["placed"]:
@@ -335,6 +336,7 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
             faults.append(f"{buffer} row not flush with both side edges")
         for first, second in ((0, 1), (2, 3)):
             gap = xs[second] - xs[first] - macro_width
+            gaps.append(gap)
             if abs(gap - channel) > 0.024:
                 faults.append(f"{buffer} {slots[first]} and {slots[second]} {gap:.2f} um apart, channel {channel:.2f}")
         if xs[2] - xs[1] < macro_width:
@@ -342,7 +344,8 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
     if len(macros) != 8:
         faults.append(f"{len(macros)} macros, 8 expected")
     results.report("macros", not faults, "; ".join(faults[:4])
-                   or f"{len(macros)} SRAMs in two rows, pins of each pair facing across {channel:.2f} um")
+                   or f"{len(macros)} SRAMs in two rows, pins of each pair facing across "
+                      f"{min(gaps):.3f} to {max(gaps):.3f} um, {channel:.2f} um set")
 
     # Keep-outs: row halo and hold-buffer room in front of each pin edge
     faults = []
