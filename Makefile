@@ -62,16 +62,16 @@ all: place
 # -----------------------------------------------------------------------------
 # Views of hardened blocks
 # -----------------------------------------------------------------------------
-# A level that holds hardened blocks has their builds make the views first.
-# The sub-make decides whether they are up to date, and the stages here follow
-# their dates.
+# A level that holds hardened blocks has their builds make the abstract and
+# timing views first. The sub-make decides whether they are up to date, and
+# the stages here follow their dates.
 BLOCK_VIEWS  := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS)
 
 FORCE:
 
 ifneq ($(strip $(BLOCK_VIEWS)),)
 $(BLOCK_VIEWS) &: FORCE
-	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block views; done
+	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block block-views; done
 endif
 
 ifneq ($(strip $(BLOCK_GDS)),)
@@ -169,10 +169,10 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def flow/gds_merge.py $(BLOCK_GDS)
 	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_DIR)/runtime.txt
 
 # -----------------------------------------------------------------------------
-# Hand-off views
+# Block and hand-off views
 # -----------------------------------------------------------------------------
-# The abstract and the three timing views of a hardened level come from the
-# database that VIEW_STAGE names, the routed one unless a run asks for the
+# The abstract and the three timing views that a parent level reads come from
+# the database that VIEW_STAGE names, the routed one unless a run asks for the
 # placed one (CI), whose views are estimates. The record changes only with
 # VIEW_STAGE, so that a change of source writes the views again.
 VIEW_STAGE   ?= 6_final
@@ -184,7 +184,9 @@ VIEW_LIBS_slow    = $(SLOW_VIEWS)
 VIEW_LIBS_typical = $(TYPICAL_VIEWS)
 VIEW_LIBS_fast    = $(FAST_VIEWS)
 
-views: $(VIEW_FILES)
+.PHONY: block-views
+
+block-views: $(VIEW_FILES)
 
 $(VIEW_RECORD): FORCE
 	@mkdir -p $(@D)
@@ -195,6 +197,42 @@ $(BUILD_DIR)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_RECORD) flow/views.tcl
 
 $(BUILD_DIR)/$(DESIGN)_%.lib: $(VIEW_DB) $(VIEW_RECORD) flow/views.tcl $(SDC_FILE)
 	$(call run_stage,views_$*,$(VIEW_DB),views,VIEW_CORNER=$* VIEW_FILE=$@ VIEW_LIBS="$(VIEW_LIBS_$*)" SDC_FOR_VIEWS=1)
+
+# The hand-off set in build/DESIGN/views comes from the routed database alone.
+# The kit has one extraction rule set, so one SPEF serves the slow and the
+# fast corner.
+HANDOFF_DIR   := $(BUILD_DIR)/views
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN), .gds .lef _slow.lib _typical.lib _fast.lib \
+                   .v .spef _func.sdc _shift.sdc)
+
+ifeq ($(VIEW_STAGE),6_final)
+views: $(HANDOFF_FILES)
+else
+views:
+	@echo "views: the hand-off set comes from 6_final, not $(VIEW_STAGE)" >&2; exit 1
+endif
+
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_FILES)))
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_DB) flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_netlist,$(FINAL_DB),handoff,HANDOFF_VIEW=netlist VIEW_FILE=$@)
+
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/6_final.spef $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) $(SDC_FILE) flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_sdc_$*,$(FINAL_DB),handoff,HANDOFF_VIEW=sdc VIEW_FILE=$@ SIGNOFF_MODE=$*)
 
 # -----------------------------------------------------------------------------
 # Checks
