@@ -13,10 +13,19 @@ fabric. The chip places four of these blocks. Each block is a hard macro
 ``tse_slice``. Its ports and registers are given in the Barreleye-TSE
 interface specification, and its design in the Barreleye-TSE specification.
 
+Every measured figure below names the run that made it. The run records are
+kept with the implementation, and a figure is replaced when a later run
+measures it again. Figures that rest on the SRAM's typical-only view, or on
+the slice's timing view at the top, are estimates.
+
 2 Clocks
 ========
 
-The block takes two clocks at its southwest corner. Their relation is below.
+2.1 Pins and relation
+---------------------
+
+The block takes two clocks on M7 pins at the southwest corner of the die,
+placed there by the chip's clock plan. Their relation is below.
 
 ============  ========  ===================  =====================================
 Clock         Period    Insertion at most    Relation
@@ -27,36 +36,89 @@ Clock         Period    Insertion at most    Relation
                                              second ``clk_core`` rising edge
 ============  ========  ===================  =====================================
 
-The insertion limits let the chip balance the block against the framer and
-the fabric. The block times all paths between the two clocks as synchronous
-paths and has no synchronizer between them, so the chip's clock plan must
-deliver the two clocks to the block's pins with their edges aligned.
-In the ``shift`` mode both clocks must run at 10 ns and in phase, so the
-divider that makes ``clk_cfg`` must be bypassed while ``test_mode`` is high.
+The block times all paths between the two clocks as synchronous paths and has
+no synchronizer between them, so the chip's clock plan must deliver the two
+clocks to the block's pins with their edges aligned. In the ``shift`` mode both
+clocks must run at 10 ns and in phase, so the divider that makes ``clk_cfg``
+must be bypassed while ``test_mode`` is high.
+
+2.2 Measured insertion and skew
+-------------------------------
+
+The chip balances the framer and the fabric against the insertion below. The
+insertion is the latest arrival, derates included, at any register or SRAM
+clock pin of either level, counted from the block's clock pin. The skew is
+the spread of those arrivals, each taken midway between early and late. The
+figures come from the flat timing check of the whole block at the slow corner
+(SS, 0.63 V, 100 C), on the extracted wires of the final layout.
+
+=================================  ============  ================================
+Figure                             Measured      Run
+=================================  ============  ================================
+``clk_core`` insertion, largest    492.5 ps      Run 014, flat timing
+``clk_cfg`` insertion, largest     504.0 ps      Run 014, flat timing
+Skew over all registers            88.8 ps       Run 014, flat timing
+Slice's own insertion              184 ps        Run 012, slice sign-off clocks
+Slice's own skew                   22 ps         Run 012, slice sign-off clocks
+=================================  ============  ================================
+
+The fast corner's insertion has not been recorded by a run. The top's tree
+brings ``clk_cfg`` to the mean arrival of the ``clk_core`` registers, so the
+two clocks stay aligned at the registers when they are aligned at the pins.
+The slice's insertion is held in its timing views, which the top's tree
+balances against.
 
 3 Resets
 ========
 
 The block has one active-low reset per clock, ``rst_core_n`` and
-``rst_cfg_n``. Each may be asserted at any time without regard to its clock
-and is released inside the block through a two-stage synchronizer. The
-registers reset synchronously, so each reset must be held for at least 8
-cycles of its own clock with that clock running. The two resets may be applied
-in either order or alone. A ``clk_cfg`` reset alone leaves traffic running. A
-``clk_core`` reset alone clears the whole datapath and every configuration
-register, and the AXI4-Lite slave accepts no access while it lasts. The full
-effect of each is given in the Barreleye-TSE interface specification, section
-2.2.
+``rst_cfg_n``. Each passes through a two-stage synchronizer in the west strip
+of the top, which carries both the assertion and the release, because every
+register resets synchronously. A reset therefore acts two edges of its own
+clock after the pin changes, and the core reset reaches the slices one
+``clk_core`` edge later through a pipeline register beside each slice. Each
+clock must run while its reset is asserted. The shortest pulses that the
+top-level testbench applies are 20 ``clk_core`` cycles on ``rst_core_n``
+(``+test=reset_core``) and 40 ``clk_cfg`` cycles on ``rst_cfg_n``
+(``+test=reset_cfg``), so the chip must hold each reset at least that long.
+Shorter pulses are not tested.
 
+The sequence of each domain is below. The two resets may be applied in
+either order or alone.
+
+==============  ==============================================================
+Reset           Sequence
+==============  ==============================================================
+``rst_core_n``  Asserted at any time. Lane outputs go low within 4
+                ``clk_core`` cycles, line words are discarded, and the
+                AXI4-Lite slave holds its ready outputs low. Every
+                ``clk_core`` register, including the configuration registers
+                and both owner maps, returns to its reset value. After
+                release the block aligns again and software must configure
+                it again (section 9).
+``rst_cfg_n``   Asserted at any time. The AXI4-Lite slave and its half of the
+                register bus bridge return to idle and hold their ready
+                outputs low. Traffic and every configuration register are
+                unaffected. No reconfiguration is needed after release.
+==============  ==============================================================
+
+The first AXI4-Lite access presented in the first ``clk_cfg`` cycle after both
+resets are released is accepted. The effect of each reset on an access in
+flight is given in the Barreleye-TSE interface specification, section 2.2.
 With ``test_mode`` high the synchronizers are bypassed and both resets act
 directly from their pins.
 
 4 Port timing
 =============
 
+4.1 Budgets
+-----------
+
 The external budgets that the block's constraints assume are below. Every
-port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and to drive a load of
-10 fF.
+input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to
+drive 10 fF. Port delays count from the mean clock arrival at the block's
+registers, so the chip must time them against the block's clock pin plus the
+insertion of section 2.2.
 
 +----------------------------+----------------+----------------+----------------+
 | Ports                      | Clock          | Input delay    | Output delay   |
@@ -67,16 +129,37 @@ port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and to drive a load of
 +----------------------------+----------------+----------------+----------------+
 | ``s_axi_*``                | ``clk_cfg``    | 0 to 1,000 ps  | 0 to 1,000 ps  |
 +----------------------------+----------------+----------------+----------------+
-| ``cfg_irq``                | ``clk_cfg``    |                | 0 to 1,000 ps  |
-+----------------------------+----------------+----------------+----------------+
-| ``scan_in``, ``scan_out``  | Both, in the   | 0 to 4,000 ps  | 0 to 4,000 ps  |
-|                            | shift mode     |                |                |
+| ``scan_en``, ``scan_in``,  | ``clk_core``,  | 0 to 4,000 ps  | 0 to 4,000 ps  |
+| ``scan_out``               | ``shift`` mode |                |                |
 +----------------------------+----------------+----------------+----------------+
 
-The AXI4-Lite ports and ``cfg_irq`` are on ``clk_cfg`` and must be timed
-against it, not against ``clk_core``. ``cfg_irq`` is a level from a
-``clk_cfg`` register. The reset inputs are asynchronous and go only to the
-synchronizers. ``scan_en`` and ``test_mode`` are static in the ``func`` mode.
+The ports without a budget are bounded inside the block instead. The wire
+from the interrupt register to ``cfg_irq`` is held to 1,000 ps, the reset
+inputs to one ``clk_core`` period, and the scan ports in the ``func`` mode to
+800 ps. ``scan_en`` and ``test_mode`` are static in the ``func`` mode. The
+derivation of each bound is given in Barreleye-TSE top port budgets.
+
+4.2 Port registers
+------------------
+
+The first or last register behind each port group is listed below.
+
+====================================  ==================================================
+Ports                                 Register
+====================================  ==================================================
+``lineN_*``                           Input register of slice N's aligner, at the
+                                      slice's north edge. The top holds only a port
+                                      buffer and the strip wire
+``laneN_*``                           Lane output registers in the east strip, beside
+                                      the lane pins
+``s_axi_*``                           AXI4-Lite slave registers in the west strip
+``cfg_irq``                           Interrupt register of the ``clk_cfg`` domain, in
+                                      the west strip
+``rst_core_n``, ``rst_cfg_n``         First stage of the reset synchronizers, in the
+                                      west strip
+``scan_in[n]``                        First flop of slice n's first chain
+``scan_out[n]``                       Last top flop of chain n
+====================================  ==================================================
 
 5 Pin sides
 ===========
@@ -102,64 +185,171 @@ view.
 6 Power
 =======
 
+6.1 Supply straps
+-----------------
+
 The block has one supply (``VDD``) and one ground (``VSS``), with no power
-switch. Its grid is an M8 and M9 mesh, and its supply pins are the M9 straps,
-which the chip feeds from its bumps. The slices' grids join the mesh through M7
-inside the block. The static drop limit of 3% per rail is shared as 2.5% in
-the top's mesh, measured from the bump sources, and 0.5% inside each slice.
-The bump pattern that the top's ir check assumes is given in Barreleye-TSE top
-floorplan.
+switch. Each level's grid ends in supply pins on its top power layer, as
+below.
 
-Each of the 64 SRAM macros is assumed to draw 2.5 mW, 160 mW in all. The
-power of the logic is taken from the sign-off power check on the full-load
-workload: 68.5 mW for one slice at TT, 64.1 mW of it the SRAMs (run 012), and
-44.5 mW for the top's own logic (run 014), about 0.59 W for the block.
-Because the macro has a typical Liberty view alone, all power figures of the
-block are estimates.
+==========  ==========================================  ========================
+Level       Straps                                      Supply pins
+==========  ==========================================  ========================
+Top         M9 vertical and M8 horizontal, 1.6 um wide  M9 straps
+            at a 12.5 um pitch over the whole core,
+            M7 straps at 10.8 um joining the slices
+Slice       M5 vertical at 5.4 um, denser over the      M6 straps
+            SRAM columns, M6 horizontal at 5.4 um
+==========  ==========================================  ========================
 
-7 Views
-=======
+The chip feeds the M9 straps from its bumps. The top's drop check assumes each
+rail's bumps 50 um apart in both directions, with the ``VSS`` array offset by
+25 um in x and y, as derived in Barreleye-TSE top floorplan. A different bump
+pattern must be checked again.
 
-7.1 Slice views
+6.2 Static drop
 ---------------
 
-The top uses the views of ``tse_slice`` below. All are built from the slice's
-routed database by the project's Makefile.
+The static drop limit of 3% per rail is shared as 0.5% inside each slice and
+2.5% in the top's mesh, because the drops of the two levels add. The measured
+drops are below, each from its level's sign-off drop check with 2.5 mW for
+each SRAM macro. They rest on the SRAM's typical-only view and are
+estimates.
 
-=================  ===========================================================
-View               Use in the top
-=================  ===========================================================
-LEF abstract       Placement and routing. Line pins on the north edge, all
-                   others on the south edge, supply pins as M6 straps, M1 to
-                   M6 blocked
-Liberty            Timing of the top at the slow corner (SS, 0.63 V, 100 C)
-                   and the fast corner (FF)
-Netlist            Gate-level simulation and equivalence of the top
-SPEF               Flat timing across both levels
-GDS                Merged into the top's GDS
-=================  ===========================================================
+============  ==========  =============  =============  ==================
+Level         Share       ``VDD``        ``VSS``        Run
+============  ==========  =============  =============  ==================
+Slice         0.5%        0.25%          0.23%          Runs 012 and 015
+Top           2.5%        1.08%          0.61%          Run 014
+Sum           3%          1.33%          0.84%
+============  ==========  =============  =============  ==================
 
-The slice is placed eight times, R0 in the north row (``u_slice0`` to
-``u_slice3``) and MX in the south row (``u_slice4`` to ``u_slice7``).
+6.3 Power
+---------
 
-7.2 Hand-off views
-------------------
+The power on the full-load workload at the typical corner is 68.5 mW for one
+slice (run 015) and 44.5 mW for the top's own logic (run 014), about 0.59 W
+for the block. Because the SRAM has a typical Liberty view alone, these
+figures are estimates.
 
-The block is handed over as GDS, LEF, Liberty at both corners, netlist, SPEF
-and SDC, built by the project's Makefile. The Liberty timing of the block
-rests on the typical-only SRAM view and is therefore an estimate.
-
-8 Scan
+7 Scan
 ======
 
 All flops are on scan chains. The block has 8 chains at ``scan_in[7:0]`` and
-``scan_out[7:0]``, and each slice has 4. Top-level chain N runs through the
-four chains of slice N in series, and the top's own flops are stitched into
-the same eight chains. The scan flops have an inverting output only, so a
-chain inverts its data at every stage. Shifting runs at 100 MHz in the
-``shift`` mode (``scan_en`` and ``test_mode`` high), with all clock gates open
-and the reset synchronizers bypassed. The chain lengths are reported by the
-scan stitch of each level.
+``scan_out[7:0]``, and each slice has 4. Top-level chain n runs through the
+four chains of slice n in series, and then through the top's own flops on
+that slice's side of the spine to ``scan_out[n]``. The SRAM macros are not
+scanned and have no test access.
+
+The chains are shifted in the ``shift`` mode as follows:
+
+1. Drive ``test_mode`` and ``scan_en`` high. Every clock gate opens and both
+   reset synchronizers are bypassed, so ``rst_core_n`` and ``rst_cfg_n`` must be
+   held high.
+2. Run both clocks at 10 ns with their rising edges together.
+3. Present each bit on ``scan_in[n]`` within the input budget of section 4.1.
+   A bit shifts one flop on each rising edge of ``clk_core``.
+4. Read ``scan_out[n]`` within the output budget of section 4.1. The bit
+   presented before edge k leaves after edge k + L, where L is the chain's
+   length. Every scan flop has an inverting output alone, so the bit is
+   inverted when L is odd.
+
+The chain lengths are below. The scan stitch of each level writes them, and
+the scan shift check confirms them.
+
+============  ===================  ============================================
+Level         Length               Run
+============  ===================  ============================================
+Slice         554, 555, 554, 555   Scan shift check, placed netlists of commit
+                                   fa3867f
+Top           5,752 and 5,753      Scan shift check, placed netlists of commit
+                                   fa3867f
+============  ===================  ============================================
+
+8 Views
+=======
+
+8.1 Hand-off views
+------------------
+
+Each level's views are built from its routed database by
+``make DESIGN=tse_slice gds views`` and ``make DESIGN=tse_top gds views``,
+the slice first, and are written to ``build/DESIGN/views``. The top's build
+takes the slice's views by itself. The views are below. DESIGN is
+``tse_slice`` or ``tse_top``.
+
+=======================  ======================  =========================================
+File                     Corner or mode          Content and basis
+=======================  ======================  =========================================
+``DESIGN.gds``           None                    Final layout merged with the cell layouts
+                                                 and, at the top, the slice's GDS. The
+                                                 kit ships no layout of
+                                                 ``fakeregfile_128x64``, so its 64
+                                                 placements are empty cells of that name
+                                                 that the chip's assembly must fill
+``DESIGN.lef``           None                    Abstract with the pins, and every layer
+                                                 that the level uses blocked over the
+                                                 whole block (M1 to M6 in the slice, M1
+                                                 to M9 at the top). The supply pins are
+                                                 the slice's M6 and the top's M9 straps
+``DESIGN_slow.lib``      SS, 0.63 V, 100 C       Timing model on the extracted wires,
+``DESIGN_typical.lib``   TT, 0.70 V, 25 C        each corner written in a session of its
+``DESIGN_fast.lib``      FF, 0.77 V, 0 C         own, from the constraints without the
+                                                 input driver. Estimates, because the SRAM
+                                                 view is typical only, and at the top
+                                                 because the slices enter by their own
+                                                 timing views
+``DESIGN.v``             None                    Routed netlist without fill and tap
+                                                 cells. At the top the slices are
+                                                 instances of ``tse_slice``
+``DESIGN.spef``          Slow and fast           Extraction of the final layout. The kit
+                                                 has one rule set, so one file serves
+                                                 both corners. The top's file holds the
+                                                 top's wires alone, and the slice's file
+                                                 is read once for each slice instance
+``DESIGN_func.sdc``      ``func``                Constraints of the level read in that
+``DESIGN_shift.sdc``     ``shift``               mode on the routed layout and written in
+                                                 plain commands. Port delays refer to the
+                                                 register clock pin nearest the mean
+                                                 arrival (``-reference_pin``)
+=======================  ======================  =========================================
+
+The Liberty views are written in the flow's own mode, in which ``scan_en`` is
+free and ``test_mode`` low, at the ``func`` periods.
+
+The views of both levels, built from the sources of commit e3956e2, were each
+read back once, as below. The slack figures of these sessions load both
+corners at once and are not sign-off figures.
+
+==================  ==========================================================
+View                Read back
+==================  ==========================================================
+GDS                 Opened in KLayout. Top cell and outline equal the LEF's
+                    (73.44 x 142.56 um and 367.2 x 364.77 um), eight
+                    ``tse_slice`` cells with their layout in the top, and
+                    eight empty SRAM cells in each slice
+LEF                 Read by OpenROAD with the kit's LEF. 399 pins in the
+                    slice and 2,249 in the top, supplies included
+Liberty             All three corners of each level read by OpenROAD, with
+                    the same signal pins as the LEF
+Netlist, SPEF,      Linked from Liberty, the SPEF read, and each mode's SDC
+SDC                 read and timed without error. Every loaded driver is
+                    annotated. The written ``func`` SDC gave the same slack
+                    as the level's own constraints read in that mode
+==================  ==========================================================
+
+8.2 Views that the top's build reads
+------------------------------------
+
+The slice's abstract and timing views also stand in ``build/tse_slice``
+(``tse_slice.lef`` and ``tse_slice_slow.lib``, ``_typical.lib`` and
+``_fast.lib``), where the top's flow and sign-off read them. ``make
+DESIGN=tse_slice block-views`` builds them alone, from the database that
+``VIEW_STAGE`` names. CI takes them from the placed database
+(``VIEW_STAGE=3_place``), and views from a placed database are estimates and
+are never handed off. The slice is placed eight times, R0 in the north row
+(``u_slice0`` to ``u_slice3``) and MX in the south row (``u_slice4`` to
+``u_slice7``).
 
 9 Bringing up a line
 ====================
@@ -207,10 +397,30 @@ switch, and software must rewrite the pending map before it tries again. The
 states of the controller and the messages that each accepts are given in
 Barreleye-TSE resize control.
 
-11 Limits
+11 Bonded channels at the fabric
+================================
+
+A channel of more than 20 slots is carried on several lanes, each with a
+fixed subset of its slots, and every lane of the channel makes the same data
+or stuff decision for each entity. The fabric rebuilds the channel from two
+sideband outputs of each lane. ``laneN_first`` is high on the first data word
+of each entity on lane N, and ``laneN_map`` gives the map version under which
+the word's multiframe was written (0 after reset, toggled at every map
+switch, and shown in ``MAP_STATUS.version``).
+
+The fabric takes the entities of one version on each lane in the order
+delivered. The n-th entity of a version on one lane and the n-th entity of
+the same version on every other lane of that version's map form one entity of
+the channel, whose words are put in client order by the slots that this map
+gives each lane. Stuff entities are delivered on no lane, and after a restart
+of alignment the count starts again on every lane. The rule, with an example
+of a switch that changes a channel's lanes, is specified in the Barreleye-TSE
+interface specification, section 5, which governs where the two differ.
+
+12 Limits
 =========
 
-11.1 Software
+12.1 Software
 -------------
 
 Software must keep the limits below. Those marked as checked are enforced by
@@ -243,7 +453,7 @@ the block, and the others are not checked.
 | The clear-on-read counters are read by one agent only    | Not checked          |
 +----------------------------------------------------------+----------------------+
 
-11.2 Line
+12.2 Line
 ---------
 
 The line must keep the limits below, which the deskew range rests on.
