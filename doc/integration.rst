@@ -57,7 +57,7 @@ Figure                             Measured      Run
 =================================  ============  ================================
 ``clk_core`` insertion, largest    492.5 ps      Run 014, flat timing
 ``clk_cfg`` insertion, largest     504.0 ps      Run 014, flat timing
-Skew over all registers            88.8 ps       Run 014, flat timing
+``clk_core`` skew, every sink      88.8 ps       Run 014, flat timing
 Slice's own insertion              184 ps        Run 012, slice sign-off clocks
 Slice's own skew                   22 ps         Run 012, slice sign-off clocks
 =================================  ============  ================================
@@ -117,8 +117,9 @@ directly from their pins.
 The external budgets that the block's constraints assume are below. Every
 input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to
 drive 10 fF. Port delays count from the mean clock arrival at the block's
-registers, so the chip must time them against the block's clock pin plus the
-insertion of section 2.2.
+registers, not from the clock pin. The block's timing views and its written
+SDC of each mode carry that reference, so the chip's timing of these ports
+takes it from them.
 
 +----------------------------+----------------+----------------+----------------+
 | Ports                      | Clock          | Input delay    | Output delay   |
@@ -413,9 +414,20 @@ delivered. The n-th entity of a version on one lane and the n-th entity of
 the same version on every other lane of that version's map form one entity of
 the channel, whose words are put in client order by the slots that this map
 gives each lane. Stuff entities are delivered on no lane, and after a restart
-of alignment the count starts again on every lane. The rule, with an example
-of a switch that changes a channel's lanes, is specified in the Barreleye-TSE
-interface specification, section 5, which governs where the two differ.
+of alignment the count starts again on every lane.
+
+A switch is made for the channels in its mask, each at its own G.7044
+boundary, but the version toggles at every switch, whatever channels it
+moves. Every lane of a channel passes each switch at the same multiframe
+boundary, so a channel that a switch does not move carries on under the new
+version on the same lanes, and the count of entities stays aligned across its
+lanes. The map of a version is therefore the active map that the switch
+leaves, which can differ from the pending map that software wrote while other
+channels have switches outstanding. ``AMAP`` reads the active map, and
+``MAP_LAST_MASK`` names the channels of the last switch. The rule, with an
+example of a switch that changes a channel's lanes, is specified in the
+Barreleye-TSE interface specification, section 5, and the switch in its
+section 8.2, which govern where this summary differs.
 
 12 Limits
 =========
