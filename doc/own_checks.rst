@@ -21,9 +21,10 @@ Target                     Design                    Passes when
                            ``DESIGN``                bits after exactly its recorded length
 ``check-xprop``            RTL and synthesized       No watched output is X or Z from the
                            netlist of both levels    eighth ``clk_core`` edge onward
-``check-netlist-latency``  Synthesized top with the  Both runs pass, read round trip at most
-                           slices' netlists          8 cycles, deskew range at least 250 ns,
-                                                     every slice port read in 3 cycles
+``check-netlist-latency``  Routed top with the       Both runs pass, read round trip at most
+                           slices' routed netlists   8 cycles, deskew range at least 250 ns
+                                                     and at least the derived 262 ns, every
+                                                     slice port read in 3 cycles
 =========================  ========================  ==========================================
 
 Gate netlists run from X with no delays. The kit ships behavioural models of
@@ -36,19 +37,22 @@ The SRAM macros use the project's own model ``sim/fakeregfile_128x64.sv``.
 
 The variables below select the level, the output folder and the fault.
 
-===============  =========================  ================================================
-Variable         Default                    Meaning
-===============  =========================  ================================================
-``DESIGN``       ``tse_slice``              Level of ``check-scan``
-``CHECK_DIR``    ``build/DESIGN/checks``    Folder of the logs, file lists and cell shells
-``PLANT_FAULT``  ``0``                      With 1, each check runs on a copy holding the
-                                            fault of section 6 and must fail
-===============  =========================  ================================================
+=================  =========================  ================================================
+Variable           Default                    Meaning
+=================  =========================  ================================================
+``DESIGN``         ``tse_slice``              Level of ``check-scan``
+``CHECK_DIR``      ``build/DESIGN/checks``    Folder of the logs, file lists and cell shells
+``PLANT_FAULT``    ``0``                      With 1, each check runs on a copy holding the
+                                              fault of section 6 and must fail
+``LATENCY_STAGE``  ``6_final``                Netlists of ``check-netlist-latency``, the
+                                              routed ones or ``1_synth``
+=================  =========================  ================================================
 
 ``check-scan`` reads the placed netlist and chain record as they stand and
-fails when one is missing. The other two synthesize a level only when its
-netlist is missing. ``check-netlist-latency`` copies both netlists into its
-folder and records their MD5 sums before it starts.
+fails when one is missing. ``check-xprop`` synthesizes a level only when its
+netlist is missing. ``check-netlist-latency`` reads the netlists of both
+levels at ``LATENCY_STAGE`` as they stand, fails when one is missing, and
+copies both into its folder and records their MD5 sums before it starts.
 
 3 Scan shift
 ============
@@ -105,11 +109,15 @@ assertions fail on the unknown start state alone.
 =================
 
 The top-level testbench's workload and skew sweep runs (``+test=workload`` and
-``+test=skew_sweep``) are simulated on the synthesized netlist of ``tse_top``
-with the slice's synthesized netlist in all eight slices. The read round trip
-is the bench figure ``read_latency_cycles``, which the bench reads from
-``READ_LATENCY_MAX``. The deskew range is the bench figure
-``deskew_range_ns``. Both limits are read from the top's sign-off limits.
+``+test=skew_sweep``) are simulated on the routed netlist of ``tse_top`` with
+the slice's routed netlist in all eight slices, fill and tap cells included as
+empty cells. The read round trip is the bench figure ``read_latency_cycles``,
+which the bench reads from ``READ_LATENCY_MAX``. The deskew range is the bench
+figure ``deskew_range_ns``. Both limits are read from the top's sign-off
+limits. The deskew range must also reach the 262 ns that the Barreleye-TSE
+interface specification, section 6.1, derives for the 256-word depth, because
+the rebanking keeps the depth and the status loop. The sweep tries 250 and
+262 ns, so a range that passes both equals the derived figure.
 
 A probe module ``tb/read_probe.sv`` is bound into every slice and times each
 ``rd_req`` to its ``rd_valid`` at the slice's ports, as a measurement made
@@ -134,10 +142,18 @@ Check                      Fault, in a copy                             Result
                                                                         the watchdog. Exit 2
 =========================  ===========================================  =======================================
 
+The latency fault was planted again once the check read the routed netlists
+(commit e3956e2). The workload run ended ``BENCH FAIL`` with 55 errors and
+``read_latency_cycles`` 6, the skew sweep ``BENCH FAIL`` with 38 errors and
+``deskew_range_ns`` 0, and the target ended ``LATENCY FAIL``.
+
 The verdict on the figures was also run on ``tests/cases/latency_figures_bad.txt``,
-which holds figures beyond every limit, and failed on each of them::
+which holds figures beyond every limit, and failed on each of them, and on
+``tests/cases/latency_figures_short_range.txt``, whose deskew range meets the
+250 ns limit but not the derived 262 ns, and failed on that alone::
 
     python3 flow/check_sim.py figures tests/cases/latency_figures_bad.txt
+    python3 flow/check_sim.py figures tests/cases/latency_figures_short_range.txt
 
 7 Results
 =========
@@ -167,6 +183,27 @@ The four reset runs take 1 to 4 s each. The scan shift takes under 1 s on the
 slice and about 8 s on the top. Each netlist latency run takes 20 to 40 s, and
 the target under 90 s in all, at 4 simulator threads.
 
+The latency check was run again on the routed netlists built from the sources
+of commit e3956e2 (MD5 sums ``7f8dad9d`` for the top and ``e38d95dc`` for the
+slice), with the top-level testbench of that commit, and passed. The figures
+are below.
+
+======================================  =========================  =========  ===============
+Result                                  Run                        Value      Limit
+======================================  =========================  =========  ===============
+``read_latency_cycles``                 Workload and skew sweep    5          8 max
+``deskew_range_ns``                     Skew sweep                 262        250 min, 262
+                                                                              derived
+Slice port read (probe)                 Workload and skew sweep    3          3
+``interchange_words_per_kcycle``        Workload                   6,550.9    none here
+``delivery_latency_cycles``             Workload and skew sweep    12         none
+``reorder_peak_lag_rounds``             Workload and skew sweep    1          none here
+======================================  =========================  =========  ===============
+
+At the 262 ns point of the sweep the largest deskew fill of slice 0 was 254
+words, one below the 255 that the buffer accepts. The workload run took 138 s
+and the skew sweep 40 s, at 4 simulator threads.
+
 8 Limits
 ========
 
@@ -177,7 +214,8 @@ The cases below are not covered, or only in part:
   capture are not simulated.
 * The scan check was run on the placed netlists, before the clock tree and
   routing. It must be run again on the final netlists.
-* The latency runs use the synthesized netlists, not the placed ones.
+* The skew sweep tries 250 and 262 ns alone, so no point beyond the derived
+  range shows where the buffer overruns.
 * ``read_latency_cycles`` is counted by the design's own tag pipeline. The probe
   confirms only the slice's 3 cycles, not the two top registers after the slice.
   The planted fault shows this, since the probe still read 3 cycles there.

@@ -25,6 +25,11 @@ LIMITS = "signoff/tse_top.limits.toml"
 SLICE_READ_CYCLES = 3
 SLICES = 8
 
+# The rebanked buffers keep the depth and the status loop, so the deskew range
+# must reach the figure that the interface specification (section 6.1)
+# derives for 256 words, which is also the widest point of the skew sweep.
+DESKEW_RANGE_DERIVED_NS = 262
+
 
 def fail(message):
     sys.exit(f"check_sim.py: {message}")
@@ -248,9 +253,12 @@ def check_figures(logs):
             errors.append(f"read latency {worst:g} above {read_latency_limit}")
     if "deskew_range_ns" in figures:
         best = min(value for value, _ in figures["deskew_range_ns"])
-        print(f"deskew_range_ns            {best:g}  (limit {deskew_range_floor} min)")
+        print(f"deskew_range_ns            {best:g}  (limit {deskew_range_floor} min,"
+              f" derived {DESKEW_RANGE_DERIVED_NS})")
         if best < deskew_range_floor:
             errors.append(f"deskew range {best:g} ns below {deskew_range_floor}")
+        if best < DESKEW_RANGE_DERIVED_NS:
+            errors.append(f"deskew range {best:g} ns below the derived {DESKEW_RANGE_DERIVED_NS}")
     for name in sorted(figures):
         if name not in ("read_latency_cycles", "deskew_range_ns"):
             print(f"{name:<26} " + ", ".join(f"{v:g}" for v, _ in figures[name]))

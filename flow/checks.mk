@@ -87,22 +87,26 @@ endif
 # -----------------------------------------------------------------------------
 # Read round trip and deskew range in netlist simulation
 # -----------------------------------------------------------------------------
-# The top-level testbench's workload and skew sweep runs on the synthesized
-# top with the slices' synthesized netlists, and a probe bound into each slice
-# times its read port. A level is synthesized only when its netlist is
-# missing. Both netlists are copied first, so that a rebuild during the run
-# can't mix two versions.
+# The top-level testbench's workload and skew sweep runs on the routed top with
+# the slices' routed netlists, and a probe bound into each slice times its read
+# port. LATENCY_STAGE=1_synth runs it on the synthesized netlists instead. The
+# check fails when a netlist is missing, and builds none. Both netlists are
+# copied first, so that a rebuild during the run can't mix two versions.
 LATENCY_DIR   := $(CHECK_DIR)/latency
+LATENCY_STAGE ?= 6_final
 LATENCY_RUNS  := workload skew_sweep
+LATENCY_NETLISTS := build/tse_top/$(LATENCY_STAGE).v build/tse_slice/$(LATENCY_STAGE).v
 BENCH_FILES   := rtl/tse_pkg.sv $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tse_top.json'))['bench']['files']))")
 
 check-netlist-latency:
-	@[ -f build/tse_slice/1_synth.v ] || $(MAKE) DESIGN=tse_slice synth
-	@[ -f build/tse_top/1_synth.v ] || $(MAKE) DESIGN=tse_top synth
+	@for file in $(LATENCY_NETLISTS); do \
+	  [ -f $$file ] || { echo "check-netlist-latency: $$file is missing, build the level first" >&2; exit 1; }; \
+	done
 	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
-	cp build/tse_top/1_synth.v $(LATENCY_DIR)/tse_top.v
-	cp build/tse_slice/1_synth.v $(LATENCY_DIR)/tse_slice.v
-	@md5sum $(LATENCY_DIR)/tse_top.v $(LATENCY_DIR)/tse_slice.v | tee $(LATENCY_DIR)/netlists.md5
+	cp build/tse_top/$(LATENCY_STAGE).v $(LATENCY_DIR)/tse_top.v
+	cp build/tse_slice/$(LATENCY_STAGE).v $(LATENCY_DIR)/tse_slice.v
+	@echo "netlists of stage $(LATENCY_STAGE)" > $(LATENCY_DIR)/netlists.md5
+	@md5sum $(LATENCY_DIR)/tse_top.v $(LATENCY_DIR)/tse_slice.v | tee -a $(LATENCY_DIR)/netlists.md5
 ifeq ($(PLANT_FAULT),1)
 	python3 flow/check_sim.py read-fault $(LATENCY_DIR)/tse_top.v
 endif
