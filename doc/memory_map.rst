@@ -16,24 +16,26 @@ signal pins on M4 along its west edge.
 The macros of both buffers are listed below. Instance names are given within
 the slice, so the full name of the first is ``u_slice0/u_deskew/u_ram_b0_lo``
 in slice 0. Each name is an SRAM wrapper, and the macro is the only cell
-inside it.
+inside it. The place is counted in macro heights from the core edge that the
+buffer stands at.
 
-==========================  ====  =============  ========  ======
-Instance                    Bank  Addresses      Bits      Column
-==========================  ====  =============  ========  ======
-``u_deskew/u_ram_b0_lo``    0     0 to 127       63:0      West
-``u_deskew/u_ram_b0_hi``    0     0 to 127       127:64    East
-``u_deskew/u_ram_b1_lo``    1     128 to 255     63:0      West
-``u_deskew/u_ram_b1_hi``    1     128 to 255     127:64    East
-``u_reorder/u_ram_b0_lo``   0     0 to 127       63:0      West
-``u_reorder/u_ram_b0_hi``   0     0 to 127       127:64    East
-``u_reorder/u_ram_b1_lo``   1     128 to 255     63:0      West
-``u_reorder/u_ram_b1_hi``   1     128 to 255     127:64    East
-==========================  ====  =============  ========  ======
+==========================  ====  =============  ========  ======  ===========================
+Instance                    Bank  Addresses      Bits      Column  Place
+==========================  ====  =============  ========  ======  ===========================
+``u_deskew/u_ram_b0_lo``    0     0 to 127       63:0      West    First below the north edge
+``u_deskew/u_ram_b0_hi``    0     0 to 127       127:64    East    First below the north edge
+``u_deskew/u_ram_b1_lo``    1     128 to 255     63:0      West    Second below the north edge
+``u_deskew/u_ram_b1_hi``    1     128 to 255     127:64    East    Second below the north edge
+``u_reorder/u_ram_b0_lo``   0     0 to 127       63:0      West    First above the south edge
+``u_reorder/u_ram_b0_hi``   0     0 to 127       127:64    East    First above the south edge
+``u_reorder/u_ram_b1_lo``   1     128 to 255     63:0      West    Second above the south edge
+``u_reorder/u_ram_b1_hi``   1     128 to 255     127:64    East    Second above the south edge
+==========================  ====  =============  ========  ======  ===========================
 
-The deskew macros stand in the north half of the slice and the reorder macros
-in the south half. The west column is mirrored, so that the pins of each
-macro face the logic between the columns.
+The deskew macros stand in the north half of the slice, next to the line
+input, and the reorder macros in the south half, next to the read port. The
+west column is placed MY, so that the pins of each macro face the logic
+between the columns, and the east column R0.
 
 2 Address and data bits
 =======================
@@ -54,8 +56,8 @@ D[127:64]      Held in ``u_ram_b*_hi``
 ===============
 
 The deskew buffer is a ring over all 256 addresses. The write pointer
-advances by one with each aligned word and wraps from 255 to 0, so the bank
-changes every 128 words. The read pointer advances on each ``dsk_read``, and
+advances by one with each aligned word written and wraps from 255 to 0, so
+the bank changes every 128 words. The read pointer advances on each ``dsk_read``, and
 ``dsk_align`` moves it to the recorded address of the last multiframe start. At
 most 255 words are unread. A word that arrives when 255 are unread is not
 written, and ``dsk_overrun`` reports it. ``dsk_flush`` stops reading and
@@ -84,7 +86,26 @@ its own read and write ports and one read and one write reach the buffer in a
 cycle at most. The 16 unused words are never written and never requested, and
 their contents after power-up reach no output.
 
-5 Macro connections
+5 Software view
+===============
+
+No AXI4-Lite address reaches a word of either buffer. The buffers can't be
+read or written by software, have no test access of their own, and are not on
+the scan chains, so their contents after power-up are unknown and stay
+unseen until the design writes them. Software sees the buffers only through
+the status registers below, which are specified in the Barreleye-TSE
+interface specification, section 9.
+
+==========================  ==============================  ===================================
+Register                    Byte address                    Buffer figure
+==========================  ==============================  ===================================
+``SL_DSK_PEAK`` of slice i  0x4000 + 0x400 * i + 0x010      Largest deskew fill, words
+``RING_OVERRUNS``           0x001C                          Count of slot ring overruns
+``RING_LAG_MAX``            0x002C                          Largest write-to-read lag, rounds
+``READ_LATENCY_MAX``        0x0024                          Longest read round trip, cycles
+==========================  ==============================  ===================================
+
+6 Macro connections
 ===================
 
 The pins of each macro are connected as below. Enables are active high.
@@ -102,10 +123,10 @@ Pin                  Connection
 ``wmask_in[63:0]``   All ones, because each write is a whole word
 ===================  ==========================================================
 
-6 Read and write timing
+7 Read and write timing
 =======================
 
-6.1 Read
+7.1 Read
 --------
 
 The read is registered at the macro's address, as in the withdrawn 256 x 128
@@ -127,9 +148,9 @@ Cycle  Action
 
 A read of the deskew buffer follows the same steps from ``dsk_read``, with the
 read pointer in place of ``rd_addr``. The deskewed word is registered in
-cycle 3, and the reorder buffer write of section 6.2 follows in cycle 4.
+cycle 3, and the reorder buffer write of section 7.2 follows in cycle 4.
 
-6.2 Write
+7.2 Write
 ---------
 
 A write presents ``wen_in``, ``waddr_in`` and ``wdata_in`` during one cycle,
@@ -140,7 +161,7 @@ ends cycle 4, and the word may be requested from cycle 4. Its read address
 then reaches the macro at the end of cycle 5 at the earliest, one edge after
 the write.
 
-6.3 Collisions
+7.3 Collisions
 --------------
 
 The design never reads a word in the cycle in which it is written, so the
@@ -154,7 +175,7 @@ specification, section 14.2). A read that would come after that write is a
 ring overrun, which the top detects and which restarts alignment. Both buffers
 carry simulation assertions against a read of the address being written.
 
-7 Macro timing
+8 Macro timing
 ==============
 
 The macro has a typical Liberty view alone, so the figures below are
@@ -173,20 +194,30 @@ to the output register in the 970 ps left after the setup uncertainty. The
 hold time of 50 ps at each input is larger than that of a standard flop, so
 each macro keeps room beside its input pins for hold buffers.
 
-8 Measurements of the release
+9 Measurements of the release
 =============================
 
-The rebanking is checked by two results measured in netlist simulation. They
-are listed below with the run that gives each and the planned value.
+The rebanking is checked by two results measured in netlist simulation, on
+the routed netlists of both levels (``make check-netlist-latency``). They are
+listed below with the bench run that gives each, the planned value and the
+measured one. The measurement was made on the netlists built from the sources
+of commit e3956e2, with MD5 sums ``7f8dad9d`` (top) and ``e38d95dc`` (slice).
+That top's final report gives the routed slack of run 014 (+42.2 ps setup and
++5.7 ps hold).
 
-===============================  ====================  ===========  ===============
-Result                           Run                   Limit        Planned
-===============================  ====================  ===========  ===============
-Read request to lane register    ``+test=workload``    <= 8 cycles  5 cycles
-Deskew range                     ``+test=skew_sweep``  >= 250 ns    262 ns (derived)
-===============================  ====================  ===========  ===============
+===============================  ====================  ===========  ===============  ==========
+Result                           Run                   Limit        Planned          Measured
+===============================  ====================  ===========  ===============  ==========
+Read request to lane register    ``+test=workload``    <= 8 cycles  5 cycles         5 cycles
+Deskew range                     ``+test=skew_sweep``  >= 250 ns    262 ns, derived  262 ns
+===============================  ====================  ===========  ===============  ==========
 
 The read round trip is defined in the Barreleye-TSE specification, section 6,
 and the deskew range of the 256-word depth is derived in the Barreleye-TSE
 interface specification, section 6.1. The range must measure no less than the
 derived figure, because the rebanking keeps the depth and the status loop.
+The skew sweep tries 250 ns and 262 ns alone, so the measured range is the
+derived figure and no point beyond it was tried. At 262 ns the largest
+deskew fill of slice 0 was 254 words, one below the 255 that the buffer
+accepts. The probe in every slice read each request in 3 cycles, as section
+7.1 gives.
