@@ -49,22 +49,28 @@ The chip balances the framer and the fabric against the insertion below. The
 insertion is the latest arrival, derates included, at any register or SRAM
 clock pin of either level, counted from the block's clock pin. The skew is
 the spread of those arrivals, each taken midway between early and late. The
-figures come from the flat timing check of the whole block at the slow corner
-(SS, 0.63 V, 100 C), on the extracted wires of the final layout.
+figures come from the flat timing check of the whole block on the extracted
+wires of the final layout, at the slow corner (SS, 0.63 V, 100 C) in run 014.
+The same check on the build of commit e3956e2 repeated every slow-corner
+figure of run 014 and gave the fast corner (FF, 0.77 V, 0 C).
 
-=================================  ============  ================================
-Figure                             Measured      Run
-=================================  ============  ================================
-``clk_core`` insertion, largest    492.5 ps      Run 014, flat timing
-``clk_cfg`` insertion, largest     504.0 ps      Run 014, flat timing
-``clk_core`` skew, every sink      88.8 ps       Run 014, flat timing
-Slice's own insertion              184 ps        Run 012, slice sign-off clocks
-Slice's own skew                   22 ps         Run 012, slice sign-off clocks
-=================================  ============  ================================
+=========================  ==========  ==========  ====================================
+Figure                     Slow        Fast        Run
+=========================  ==========  ==========  ====================================
+``clk_core`` insertion     492.5 ps    351.1 ps    Run 014 (slow), flat timing of
+                                                   commit e3956e2 (fast)
+``clk_cfg`` insertion      504.0 ps    325.2 ps    Run 014 (slow), flat timing of
+                                                   commit e3956e2 (fast)
+``clk_core`` skew          88.8 ps     81.0 ps     Run 014 (slow), flat timing of
+                                                   commit e3956e2 (fast)
+``clk_cfg`` skew           13.1 ps     9.1 ps      Flat timing of commit e3956e2
+Slice's own insertion      184 ps                  Run 012, slice sign-off clocks
+Slice's own skew           22 ps                   Run 012, slice sign-off clocks
+=========================  ==========  ==========  ====================================
 
-The fast corner's insertion has not been recorded by a run. The top's tree
-brings ``clk_cfg`` to the mean arrival of the ``clk_core`` registers, so the
-two clocks stay aligned at the registers when they are aligned at the pins.
+The top's tree brings ``clk_cfg`` to the mean arrival of the ``clk_core``
+registers, so the two clocks stay aligned at the registers when they are
+aligned at the pins.
 The slice's insertion is held in its timing views, which the top's tree
 balances against.
 
