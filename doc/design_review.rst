@@ -195,15 +195,15 @@ found during implementation as I2 and I1.
 |     |           | tell where entities of 24 words    | specification, section 5).           |                            |
 |     |           | became entities of 25.             |                                      |                            |
 +-----+-----------+------------------------------------+--------------------------------------+----------------------------+
-| R2  | Serious   | One pending map enlarges channels  | Open. One switch serves every        | ``+test=resize_stagger``,  |
-|     |           | 3 and 5, whose far ends switch at  | changed channel, so the design       | a listed miss that fails   |
-|     |           | multiframes 100 and 102. The plan  | refuses the first switch with        |                            |
-|     |           | swaps the whole map at 100 and     | ``resize_error`` and never swaps     |                            |
-|     |           | back at 102.                       | back, but channel 3 is wrong until   |                            |
-|     |           |                                    | software forces a new map. A switch  |                            |
-|     |           |                                    | by channel mask, with the old map    |                            |
-|     |           |                                    | kept for lagging lanes, is not built |                            |
-|     |           |                                    | (specification, section 8.1).        |                            |
+| R2  | Serious   | One pending map enlarges channels  | The switch is made by channel, with  | ``+test=resize_stagger``   |
+|     |           | 3 and 5, whose far ends switch at  | a mask of the channels that switch   |                            |
+|     |           | multiframes 100 and 102. The plan  | at each boundary. Each slot follows  |                            |
+|     |           | swaps the whole map at 100 and     | the rule of the specification,       |                            |
+|     |           | back at 102.                       | section 8.2, the commit check bounds |                            |
+|     |           |                                    | every mixture of switched and        |                            |
+|     |           |                                    | unswitched channels, and the lanes   |                            |
+|     |           |                                    | keep the old lists until they have   |                            |
+|     |           |                                    | passed (sections 8.3 and 8.4).       |                            |
 +-----+-----------+------------------------------------+--------------------------------------+----------------------------+
 | R3  | Serious   | A lane gains channel X at a        | None needed. The Cm table is held    | ``+test=resize_lane``,     |
 |     |           | switch. In the plan the Cm reports | for each channel and multiframe      | with the lane full and one |

@@ -407,41 +407,59 @@ restarts alignment.
 The owner map gives each of the 160 slots (20 slots of 8 instances) a valid
 bit, a lane and a channel. It is held in an active and a pending copy. Software
 writes the pending copy through ``PMAP`` (section 9), which also writes the
-pending copy inside the slice. A valid pending map obeys these limits, which
-the top checks when the map is committed:
+pending copy inside the slice, and commits it with ``MAP_CONTROL.commit``. The
+commit is checked against the active map as it stands. A pending map passes
+when every valid entry names a channel below ``NUM_CHANNELS`` and, on every
+lane:
 
-* a lane carries at most 20 slots;
-* a lane carries at most ``NUM_CHANNELS / 4`` channels;
-* a valid entry names a channel below ``NUM_CHANNELS``;
-* a channel that is valid has its slots on lanes that each carry it in client
-  order.
+* the sum over the lane's channels of the larger of the old count (active
+  entries of the channel on the lane) and the new count (pending entries of
+  the channel on the lane) is at most 20;
+* the channels with a non-zero old or new count on the lane are at most
+  ``NUM_CHANNELS / 4``.
 
-A commit (``MAP_CONTROL.commit``) that breaks a limit sets ``MAP_STATUS.error``
-and ``ALARM.map_error``, and the pending map is not switched.
+The check takes about 330 cycles, after which ``MAP_STATUS.pending_ready`` or
+``MAP_STATUS.error`` is set. A map that passes gives every channel that it
+changes a switch due, and sets the channel's bit in ``MAP_OUTSTANDING``. A
+channel is changed when an entry whose active or pending owner is that
+channel differs between the two copies. A map that fails sets
+``MAP_STATUS.error`` and ``ALARM.map_error``, leaves ``pending_ready`` low
+and gives no channel a switch due. A write to ``PMAP`` clears
+``pending_ready``, and a switch during the check starts it again.
 
 8.2 Map switch
 --------------
 
-The switch takes effect at a multiframe boundary of the deskewed stream: words
-of multiframe M are written under the old map and words of M + 1 under the
-new one. Words written under the old map are still read and delivered by the
-lanes of the old map, with the old Cm. ``MAP_STATUS.passed`` is set when every
-lane's read position has passed the boundary. Software must not write
-``PMAP`` between a switch and ``MAP_STATUS.passed``, and a write then is
-answered with SLVERR and ignored.
+A switch is made for the channels in its mask, at a multiframe boundary of the
+deskewed stream: words of multiframe M are written under the old map and
+words of M + 1 under the new one. Each active entry is updated by the rule of
+the Barreleye-TSE specification, section 8.2, in the top and in every slice.
+The pending copy is never changed by a switch, so ``PMAP`` and ``SL_PMAP``
+read back what was written. ``MAP_STATUS.version`` and the lanes' map mark
+toggle at every switch, and ``MAP_LAST_MASK`` holds the mask of the last
+one. A switch that meets an entry whose pending owner is in the mask while its
+active owner is another channel outside it leaves that entry unchanged and
+sets ``MAP_STATUS.switch_error`` and ``ALARM.switch_error``.
 
-A commit is checked by a scan of the pending map that takes about 160
-cycles, after which ``MAP_STATUS.pending_ready`` (or ``MAP_STATUS.error``)
-is set. A switch needs ``pending_ready``: a force written while it is low is
-ignored. A write to ``PMAP`` or a switch clears ``pending_ready``, so each
-map needs its own commit.
+Words written under the old map are still read and delivered by the lanes of
+the old map, with the old Cm. ``MAP_STATUS.passed`` is set when every lane's
+read position has passed the switch, or by a restart of alignment. A channel's
+bit in ``MAP_OUTSTANDING`` is cleared once the channel has switched and
+``passed`` has been set after that switch.
 
 A switch is requested in one of two ways:
 
-* ``MAP_CONTROL.force`` switches at the next multiframe boundary, or at once
-  while common reading is stopped;
-* the resize controller switches when a G.7044 sequence of section 8.3
-  completes.
+* the resize controller switches the channels whose G.7044 sequence of
+  section 8.3 completes at the boundary, each at its own boundary;
+* ``MAP_CONTROL.force`` switches every channel with a switch due, at the next
+  boundary, or at once while common reading is stopped.
+
+A force is ignored while ``pending_ready`` is low, while
+``MAP_STATUS.switch_pending`` is high, or after a switch until ``passed`` is
+set. A resize switch decided while a forced one is pending is merged with it
+into one switch. Every switch clears ``pending_ready``, so a force after a
+switch needs a new commit. The switches due of the channels that have not
+switched stay, and their resize sequences go on without one.
 
 8.3 Resize sequences
 --------------------
@@ -460,9 +478,11 @@ returns the channel to IDLE without a switch.
 ----------------
 
 Registers are 32 bits wide at word-aligned byte addresses. A write with
-``s_axi_wstrb`` other than 4'b1111, an address outside the map, or a write to
-``PMAP`` while a switch is outstanding, is answered with SLVERR and has no
-effect. A read outside the map returns zero with SLVERR. Writes to read-only
+``s_axi_wstrb`` other than 4'b1111, or to an address outside the map, is
+answered with SLVERR and has no effect. A write to ``PMAP[k]`` is answered with
+SLVERR and has no effect when the active owner of entry k, its pending owner,
+or the channel that the written value names with its valid bit set, has its
+bit in ``MAP_OUTSTANDING`` set. A read outside the map returns zero with SLVERR. Writes to read-only
 registers are ignored and answered OKAY. One access is handled at a time. When
 a write and a read are presented in the same ``clk_cfg`` cycle, the write is
 served first.
@@ -491,12 +511,13 @@ Address     Name                      Kind  Reset        Fields
 0x000C      ``ALARM``                 W1C   0            [0] ring_overrun, [1] realign,
                                                          [2] map_error, [3] resize_error,
                                                          [4] switch_done, [5] resize_done,
-                                                         [6] crc_error, [7] latency_error
+                                                         [6] crc_error, [7] latency_error,
+                                                         [8] switch_error
 0x0010      ``IRQ_ENABLE``            RW    0            Same bits as ALARM
 0x0014      ``MAP_CONTROL``           WO    0            [0] commit, [1] force
 0x0018      ``MAP_STATUS``            RO    0            [0] pending_ready, [1] error,
                                                          [2] switch_pending, [3] passed,
-                                                         [4] version
+                                                         [4] version, [5] switch_error
 0x001C      ``RING_OVERRUNS``         COR   0            Count of slot ring overruns
 0x0020      ``REALIGN_COUNT``         COR   0            Count of alignment restarts
 0x0024      ``READ_LATENCY_MAX``      COR   0            Longest read round trip, cycles
@@ -505,6 +526,10 @@ Address     Name                      Kind  Reset        Fields
 0x0030      ``XBAR_WORDS``            RO    0            Words through the interchange,
                                                          free running
 0x0034      ``CYCLES``                RO    0            ``clk_core`` cycles, free running
+0x0038      ``MAP_OUTSTANDING``       RO    0            Bit c: channel c has a switch
+                                                         outstanding
+0x003C      ``MAP_LAST_MASK``         RO    0            Bit c: channel c was in the mask
+                                                         of the last switch
 0x0100+4c   ``CH_CM_INIT[c]``         RW    0            [9:0] initial Cm, [31] valid
 0x0200+4c   ``CH_STATUS[c]``          RO    0            [9:0] Cm in use, [15] Cm valid,
                                                          [19:16] resize state
@@ -520,6 +545,14 @@ Higher channel addresses are outside the map.
 
 ``cfg_irq`` is high while any bit of ``ALARM`` with its ``IRQ_ENABLE`` bit set
 is high.
+
+``MAP_STATUS.error`` is set by a commit that fails and cleared by the next
+commit. ``MAP_STATUS.switch_error`` is set by a switch that meets the
+conflict of section 8.2 and cleared by the next commit. ``MAP_STATUS.passed``
+is low after reset until the first switch has been passed.
+``MAP_STATUS.switch_pending`` is high from a switch
+request until its strobe. Bits of ``MAP_OUTSTANDING`` and ``MAP_LAST_MASK``
+at and above ``NUM_CHANNELS`` read as zero.
 
 9.3 Slice registers
 -------------------
@@ -588,7 +621,9 @@ Port                         Dir  Function
 ``oh_tscc``, ``oh_ncs``      out  TSCC and NCS
 ``oh_tsgs``, ``oh_bwr``      out  TSGS and BWR_IND
 ``oh_rp``                    out  RP
-``map_switch``               in   Pulse: swap active and pending owner maps
+``map_switch``               in   Pulse: apply the switch rule with ``map_mask``
+``map_mask[31:0]``           in   Channels that switch, held from the request to
+                                  the strobe
 ``cfg_sel``                  in   This slice is addressed
 ``cfg_wr``, ``cfg_rd``       in   One-cycle write and read strobes
 ``cfg_addr[7:0]``            in   Word offset in the slice window (byte offset / 4)
@@ -614,7 +649,7 @@ Event in cycle 0                    Consequence
                                     for it may be driven from cycle 4.
 ``dsk_read`` with ``map_switch``    The word read in cycle 0 is the first word
                                     written under the new map.
-``map_switch`` without reading      The maps swap at once.
+``map_switch`` without reading      The active map is updated at once.
 ``rd_req``                          ``rd_valid`` and ``rd_data`` are driven in
                                     cycle 3.
 ``cfg_rd``                          ``cfg_rvalid`` and ``cfg_rdata`` in cycle 2.

@@ -9,9 +9,11 @@ The resize controller in ``tse_top`` follows, for each channel, the receiving
 half of the G.7044 link connection resize (LCR) and bandwidth resize (BWR)
 protocols (ITU-T G.7044, Hitless adjustment of ODUflex(GFP), clauses 6.2 and
 6.3). It reads the resize control overhead that the slices report on
-``oh_*``, checks each message against the pending owner map, and asserts
-``map_switch`` to all slices, the scheduler and the demappers in one cycle at
-the multiframe boundary that the sequence sets. The field layout is given in
+``oh_*``, and checks each message against the pending owner map. At the
+multiframe boundary that a channel's sequence sets, it requests a switch with
+a mask of the channels that switch there, and ``map_switch`` and ``map_mask``
+then reach all slices, the scheduler and the demappers in one cycle. Each
+channel switches at its own boundary. The field layout is given in
 the Barreleye-TSE interface specification, section 4.4.
 
 An increase runs the LCR first and then the BWR ramp. A decrease runs the BWR
@@ -82,7 +84,9 @@ Code  State           Meaning
 
 A report with CTRL other than IDLE is taken as a message for channel c = TPID.
 It is accepted only in the cases below and is an error in every other case.
-Every case also needs ``MAP_STATUS.pending_ready``.
+Every case also needs a switch due for c, which a passing commit gives every
+channel that the pending map changes and c's own switch removes
+(Barreleye-TSE specification, section 8.1).
 
 =======  ===============================  ====================================  =========================
 CTRL     State of c                       Condition on the slot                 Action
@@ -121,10 +125,10 @@ with RP low is an error in every state.
 State                            Accepted                       Action
 ===============================  =============================  =====================================
 ``IDLE``                         BWR_IND low, any RP            None
-``IDLE``                         BWR_IND high, with             Go to ``DEC_RAMP``
-                                 ``pending_ready`` and c
-                                 having removed slots and no
-                                 added slot
+``IDLE``                         BWR_IND high, with a switch    Go to ``DEC_RAMP``
+                                 due for c and c having
+                                 removed slots and no added
+                                 slot
 ``INC_WAIT``                     RP high                        Go to ``INC_RAMP`` if BWR_IND is high
 ``INC_RAMP``                     Any                            Go to ``IDLE`` with ``resize_done``
                                                                 if BWR_IND is low
@@ -155,16 +159,18 @@ State            Marks of M                                           Next state
 ``DEC_READY``    Any other                                            Error
 ===============  ===================================================  ================
 
-After these checks the switch is decided. If any channel is in ``INC_ARMED``
-or ``DEC_ARMED``, and every changed channel is in one of these two states,
-``map_switch`` is asserted in this boundary cycle. Channels in ``INC_ARMED``
-then go to ``INC_WAIT``, and channels in ``DEC_ARMED`` go to ``IDLE`` with
-``resize_done``. If any changed channel is not armed, no switch is made and
-every armed channel is an error.
+After these checks the switch is decided. The mask holds every channel in
+``INC_ARMED`` or ``DEC_ARMED``, and if it is not empty, the switch is
+requested with it in this boundary cycle and made at the boundary. Channels in
+``INC_ARMED`` then go to ``INC_WAIT``, and channels in ``DEC_ARMED`` go to
+``IDLE`` with ``resize_done``. Changed channels that are not armed go on with
+their sequences and switch at their own boundaries.
 
-A switch of any kind clears ``MAP_STATUS.pending_ready``, because the pending
-copy then holds the old active map. A commit that passes the checks of the
-interface specification, section 8.1, sets it.
+A switch of any kind clears ``MAP_STATUS.pending_ready`` and the switch due of
+every channel in its mask. A commit that passes the checks of the interface
+specification, section 8.1, sets ``pending_ready`` and gives every changed
+channel a switch due. The map scan that finds the added and removed slots runs
+again after every switch, so a channel that has switched has none.
 
 6 Errors and completion
 =======================
@@ -180,13 +186,14 @@ decrease is switched. ``ALARM.switch_done`` is set by every switch.
 
 These cases are not covered by the models and are decided as follows:
 
-* A ``PMAP`` write clears ``pending_ready``, and every channel in states 1 to
-  3 or 6 to 10 goes to ``IDLE`` with ``resize_error``.
-* ``MAP_CONTROL.force`` switches at the next boundary, or at once while
-  common reading is stopped. Channels in states 1 to 3 or 6 to 10 go to
-  ``IDLE`` with ``resize_error`` at that switch, and channels in states 4 and
-  5 continue. A forced switch and a resize switch at the same boundary are
-  one switch.
+* A ``PMAP`` write that is accepted clears ``pending_ready``. It can't touch an
+  entry of a channel with a switch outstanding, and every channel in states 1
+  to 3 or 6 to 10 has one, so the sequences in progress go on.
+* ``MAP_CONTROL.force`` switches every channel with a switch due, at the next
+  boundary, or at once while common reading is stopped. Channels in states 1
+  to 3 or 6 to 10 are in its mask and go to ``IDLE`` with ``resize_error`` at
+  that switch, and channels in states 4 and 5 continue. A forced switch and a
+  resize switch at the same boundary are one switch with both masks.
 * A restart of alignment returns every channel to ``IDLE`` without an alarm.
 
 7 Transmitter sequences
@@ -234,12 +241,13 @@ step 4.
 A slot that moves between lanes and keeps its channel is not a resize. The
 transmitter sends CTRL IDLE, RP 0 and BWR_IND 0 throughout, and software
 writes and commits the new map and sets ``MAP_CONTROL.force``. The lane move
-also takes effect if the map is switched by a resize of another channel.
+takes effect only at the channel's own switch.
 
-Several channels can be changed by one pending map only if the transmitter
-sends NORM for all of them in the same multiframe. A slot that moves from one
-channel to another needs two maps: a decrease of the old channel, switched,
-then an increase of the new one.
+Several channels can be changed by one pending map, and each switches at the
+boundary that its own sequence sets. A slot that moves from channel A to
+channel B can be in one map if A's decrease switches before B's increase: the
+slot becomes unallocated at A's switch and joins B at B's. If B switches
+first, the slot stays with A and ``ALARM.switch_error`` is set.
 
 8 Exchange model
 ================
@@ -287,7 +295,10 @@ The model checks these properties:
 
 The model leaves out several instances, the Cm values, the map checks at
 commit, ``PMAP`` writes during a resize, forced switches and restarts of
-alignment.
+alignment. It switches the whole map at once when every changed channel is
+armed, which was the rule before the switch by channel, and it has not been
+changed for the rule of the Barreleye-TSE specification, section 8.2. Its
+"Two increases" and "Slot move" runs therefore check the earlier rule.
 
 8.2 Results
 -----------
@@ -359,16 +370,17 @@ The checks are these:
 
 The model leaves out alignment restarts, CRC errors, the resize controller
 (the switch may come at any boundary), more than two slices, lanes or
-channels, and the data values, Cm being a multiframe label.
+channels, and the data values, Cm being a multiframe label. It swaps the
+whole map at each switch and has not been changed for the switch by channel.
 
 9.2 Decisions
 -------------
 
 The model fixed the following points, which the RTL must follow.
 
-* The scheduler reads every round before the switch round with the old map,
-  which the pending copy holds after the swap, and the new map from the
-  switch round on. A lane's window runs across the switch without a stall,
+* The scheduler reads every round before the switch round with the old map
+  and the new map from the switch round on. In the design the old map is the
+  lane list bank that the lanes used before the switch. A lane's window runs across the switch without a stall,
   its later places taking the new list.
 * The switch round is the round of the next word that ``dsk_read`` will read
   when the strobe is asserted.
@@ -417,18 +429,20 @@ X1    A decrease sent REMOVE in the       The transmitter sends at least one  De
       A removed slot ahead of the Cm      before REMOVE (step 2 of the        once without, which must give
       slot gave REMOVE while the channel  decrease).                          ``resize_error`` and no switch.
       was still in ``DEC_RAMP``.
-X2    Two increases in one pending map    One switch serves every changed     Two increases in one map with NORM
-      sent NORM in different              channel, and a channel armed alone  in the same multiframe give one
-      multiframes. The first armed        is refused.                         switch and two ``resize_done``.
-      channel could not be switched                                           With NORM one multiframe apart,
-      alone.                                                                  ``resize_error`` and no switch.
-X3    With a switch on the first armed    The switch waits for every changed  Slot moved from channel 1 to
-      channel, a slot moving from         channel to be armed. A slot moves   channel 0 in one map: the ADD and
-      channel 1 to channel 0 was taken    between channels in two maps.       NORM of channel 0 give
-      from channel 1 before its ramp                                          ``resize_error``, and the active
-      down.                                                                   map is unchanged.
-X4    After a switch the pending copy     Resize messages need                After an increase, a BWR_IND of 1
-      holds the old map, so a stray       ``pending_ready``, which a switch   on a channel in ``IDLE`` without a
+X2    Two increases in one pending map    Each channel switches at its own    Two increases in one map with NORM
+      sent NORM in different              boundary with its own mask          one multiframe apart give two
+      multiframes. The first armed        (Barreleye-TSE specification,       switches, each with the mask of
+      channel could not be switched       section 8.1).                       one channel, two ``resize_done``
+      alone.                                                                  and no error.
+X3    With a switch on the first armed    A slot leaves its old channel at    Slot moved from channel 1 to
+      channel, a slot moving from         that channel's switch and joins     channel 0 in one map: with the
+      channel 1 to channel 0 was taken    the new one at its own switch. A    decrease of 1 switched first, no
+      from channel 1 before its ramp      switch of the new channel first     error and the slot with 0 after
+      down.                               leaves the slot with the old one    0's switch. With 0 switched
+                                          and sets ``switch_error``.          first, ``switch_error`` and the
+                                                                              slot still with 1.
+X4    After a switch the pending copy     Resize messages need a switch due   After an increase, a BWR_IND of 1
+      held the old map, so a stray        for the channel, which its switch   on a channel in ``IDLE`` without a
       BWR_IND of 1 looked like the start  clears and a commit sets.           new commit gives ``resize_error``.
       of a decrease.
 X5    Without the boundary check, NORM    NORM on only some affected slots    NORM on one of two added slots
@@ -443,9 +457,10 @@ M2    At 3 reads in 4 cycles a lane       The window of 4 holds each entry    Fu
       carrying half the words fell        for 6 cycles, so a lane takes at    throughput and peak ring lag
       behind and its ring entry was read  most 4 words in 6 cycles. Given in  against the goals (Barreleye-TSE
       and written in one cycle.           Barreleye-TSE capacity model.       capacity model).
-M3    Old rounds read with the new map,   The old map stays in the pending    Slot moved between lanes while the
-      or ``PMAP`` committed before        copy until ``passed``, and a        old lane lags several rounds, with
-      ``passed``, gave a word to a lane   ``PMAP`` write before it is         a ``PMAP`` write before
-      that did not own it.                refused.                            ``passed``: SLVERR, and every word
-                                                                              on its old lane.
+M3    Old rounds read with the new map,   The old lane lists stay in their    Slot moved between lanes while the
+      or ``PMAP`` committed before        bank until ``passed``, and a        old lane lags several rounds, with
+      ``passed``, gave a word to a lane   ``PMAP`` write to an entry of a     a ``PMAP`` write to the moved
+      that did not own it.                channel with a switch outstanding   channel's entry before ``passed``:
+                                          is refused.                         SLVERR, and every word on its old
+                                                                              lane.
 ====  ==================================  ==================================  ==================================

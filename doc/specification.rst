@@ -49,10 +49,11 @@ its SRAM columns set, so both stand as open items.
 
 ``NUM_CHANNELS`` sets the number of client channels (planned 16, accepted 8 to
 32). It sizes the channel tag, the number of GMP contexts per lane
-(``NUM_CHANNELS / 4``) and the per-channel registers. The first synthesis gave
-85,955 top cells at 8 channels and 92,834 at 16 (slices as black boxes, same
-settings), so the parameter is set to 8, the accepted value nearest the
-planned size. The other sizes are fixed and stand in ``tse_pkg``.
+(``NUM_CHANNELS / 4``), the per-channel registers and the map switch mask.
+It is set to 32, the top of the accepted range, so that the block carries
+as many client channels as the requirements allow. Every context, state
+machine and register that the value adds serves a channel that the block
+then carries. The other sizes are fixed and stand in ``tse_pkg``.
 
 2 Line facts used by the design
 ===============================
@@ -227,8 +228,9 @@ Unit                   Function
 ``gmp_demapper`` (8)   One per lane. Resequences the lane's words, decides
                        data or stuff per entity, and drives the lane outputs
 ``resize_controller``  Follows the G.7044 resize sequences of each channel and
-                       issues ``map_switch`` to the slices, the scheduler and
-                       the demappers in one cycle
+                       requests each switch with its channel mask, which
+                       reaches the slices, the scheduler and the demappers in
+                       one cycle
 ``axi_lite_slave``     32-bit AXI4-Lite slave on ``clk_cfg`` with a 16-bit
                        byte address, and the bridge to the register bus
 =====================  =======================================================
@@ -253,13 +255,14 @@ of the chosen rule on the matching logic is given in Barreleye-TSE capacity
 model.
 
 The top's owner map is read on three ports: the register read, the scan
-of a commit's list build and the resize controller's lookup. Each port picks
+of the commit check and the resize controller's lookup. Each port picks
 the slot within every instance in one cycle and the instance in the next,
 because a read across all 160 entries of both banks in one cycle missed the
 clock once the map's 2,880 flops were spread over the spine and the west
-strip (run 013). The register read already allowed two cycles, the list build
-carries its step along, and the resize controller waits a cycle after each
-lookup.
+strip (run 013). The register read already allowed two cycles, the commit
+check carries its step along, and the resize controller waits a cycle after
+each lookup. The lane lists are built from the next active map at each switch
+request, every lane on its own, as section 8.1 describes.
 
 Each GMP demapper holds a context (channel, Cm, next Cm, entity count) for up
 to ``NUM_CHANNELS / 4`` channels on its lane. It takes returning words from a
@@ -336,30 +339,140 @@ fall below the range that the 256-word depth gives.
 ------------
 
 Software writes the pending owner map into the top and the slices over
-AXI4-Lite. The resize controller, or a forced switch, swaps all copies with
-one ``map_switch`` strobe at a multiframe boundary of the deskewed stream. The
-strobe is registered in the resize controller and must reach a register in
-every slice in one cycle. Words of multiframe M are written under the old map
-and words of M + 1 under the new one.
+AXI4-Lite and commits it. The commit check of section 8.3 runs over the
+active and the pending copies. When it passes, ``MAP_STATUS.pending_ready``
+is set, and every channel that the pending map changes gets a switch due and
+a switch outstanding (section 8.5). A channel is changed when an entry whose
+active or pending owner is that channel differs between the two copies in its
+valid bit, lane or channel.
 
-One switch serves every channel that the pending map changes. A pending map
-may change several channels only if their far ends send NORM in the same
-multiframe. If one channel is armed while another changed channel is not, no
-switch is made, the armed channel is an error, and its data is wrong from
-the boundary at which its far end switched until software commits a new map
-and forces it. Channels whose far ends resize independently must use
-separate pending maps, one after the other. A switch by channel, which the
-G.7044 sequences of independent channels need, is not built (Barreleye-TSE
-design review, finding R2).
+Each channel is resized by its own G.7044 exchange, so two channels of one
+pending map may reach their agreed boundaries at different multiframes. The
+switch is therefore made per channel. When the resize controller judges the
+last frame of multiframe M and finds channels armed, it registers
+``map_mask`` with a bit set for each of them and requests the switch. The
+top then works out the next active map with that mask, and every lane's slot
+list for it is built into the list bank that the lanes are not using, all
+lanes in parallel, in about 30 cycles. The decision comes at least 159
+cycles before the boundary, because the report of frame 19 is issued with
+238 payload words of the multiframe still to be read and the controller
+needs about 80 cycles for the eight reports. At the boundary the deskew
+controller asserts ``map_switch``, and every copy of the map (the slices, the
+scheduler's lists and the demappers' contexts) applies the rule of section
+8.2 in the same word position. Words of multiframe M are written under the
+old map and words of M + 1 under the new one. ``map_mask`` is held from the
+request until the strobe, and both leave registers and reach a register in
+every slice in one cycle.
+
+A switch never changes the pending copy. After the last changed channel has
+switched, the active copy equals the pending one, except where section 8.2
+flags an error.
 
 Because the lanes read up to several rounds behind the write position, words
-written under the old map are still read after the switch. The scheduler and
-each demapper therefore keep the old map and the old Cm until their read
-position passes the boundary. Each demapper selects Cm by the multiframe of
-the word it reads, not by the write position. ``MAP_STATUS.passed`` is set when
-all lanes have passed, and a new pending map may be written only then.
+written before a switch are still read after it. The scheduler and each
+demapper keep the old lists and contexts, and select Cm by the multiframe of
+the word that they read, until their own read position has passed the switch
+(section 8.4). Cm is held for each channel and multiframe parity, not for
+each lane, and every lane reads the same table. A lane that gains a channel
+at a switch therefore has the channel's Cm for the first multiframe after the
+switch, taken from the report in the multiframe before, and opens its context
+at the switch round with it. The report is taken from the channel's Cm slot
+in the active map at the time of the report.
 
-8.2 Hazards
+Every switch clears ``MAP_STATUS.pending_ready``, while the channels that
+have not switched keep their switches due, and their exchanges go on.
+
+``MAP_CONTROL.force`` requests a switch whose mask holds every channel with a
+switch due. It is made at the next boundary after the lists are built, or at
+once when common reading is stopped. A force is ignored while
+``pending_ready`` is low, while a switch is pending, or after a switch until
+the lanes have passed it. A resize decision that finds a forced switch
+pending joins it: the masks are merged, the lists are built again, and one
+switch is made.
+
+8.2 Rule for each slot
+----------------------
+
+At a switch with mask M, each of the 160 entries is updated by the rule below,
+in the top and in the slices alike. The active owner is the channel of the
+valid active entry, and the pending owner that of the valid pending entry.
+
+==================================  ==================================  ==========================  =============
+Active entry                        Pending entry                       New active entry            Flag
+==================================  ==================================  ==========================  =============
+Owner in M                          Owner in M                          The pending entry           None
+Owner in M                          Unallocated                         Unallocated                 None
+Owner in M                          Owner not in M                      Unallocated                 None
+Unallocated                         Owner in M                          The pending entry           None
+Owner not in M                      Owner in M, another channel         Unchanged                   Switch error
+Owner not in M, or unallocated      Owner not in M, or unallocated      Unchanged                   None
+==================================  ==================================  ==========================  =============
+
+A slot that passes from channel A to channel B thus leaves A at A's switch
+and joins B at B's. If B switches first, the slot stays with A, the switch is
+made for B's other slots, and ``MAP_STATUS.switch_error`` and
+``ALARM.switch_error`` are set. B's lane then carries one slot fewer than B's
+Cm assumes until software recovers. When A later switches, the slot becomes
+unallocated by the third row, and a new commit and switch give it to B.
+
+8.3 Commit check
+----------------
+
+Any subset of the changed channels may have switched at a given time, so the
+commit check bounds every mixture of the active and the pending map. For each
+lane, let the old count of a channel be its number of active entries on the
+lane and the new count its number of pending entries on the lane. A pending
+map passes when, on every lane:
+
+* the sum over the lane's channels of the larger of the old and the new count
+  is at most 20;
+* the channels with a non-zero old or new count are at most
+  ``NUM_CHANNELS / 4``;
+
+and every valid pending entry names a channel below ``NUM_CHANNELS``. The
+check reads the active map as it stands, which may itself be a mixture.
+It makes two passes over the 160 entries, one over each copy, and takes about
+330 cycles. A switch during the check restarts it.
+
+A pending map that fails is refused. Software sees ``MAP_STATUS.error`` and
+``ALARM.map_error``, ``pending_ready`` stays low, no channel gets a switch
+due, and a force or a resize message that needs one is ignored or flagged as
+in Barreleye-TSE resize control. Software then splits the change into
+successive maps, each committed and switched before the next is written.
+
+8.4 Passing a switch
+--------------------
+
+The lanes keep two list banks. From the switch round on, a lane takes its
+slots from the new bank, and it reads every earlier round from the old one. A
+lane has passed the switch once it holds no word from a round before the
+switch round. A lane with no word before the switch round, such as a lane
+that loses all its channels or a lane left idle by an ODUC4 line, passes as
+soon as its read position reaches the switch round, which happens at the
+switch itself when the lane is up to date. A flush passes every lane.
+``MAP_STATUS.passed`` is set when every lane has passed, and the old bank is
+then free for the next switch. The lanes pass within 12 rounds of a switch,
+or the ring overrun restarts alignment, so a switch decided a multiframe
+later always finds the old bank free. A switch requested before that is held
+until every lane has passed.
+
+8.5 Outstanding switches
+------------------------
+
+A channel has a switch outstanding from the commit that gives it a switch
+due until it has switched and every lane has passed that switch.
+``MAP_OUTSTANDING`` shows one bit for each channel. Software may rewrite only
+the pending entries of channels with none. A ``PMAP`` write is answered with
+SLVERR and ignored when the entry's active owner, its pending owner or the
+owner that the write names has a switch outstanding. A write that is accepted
+clears ``pending_ready``, as a switch does, and the map must be committed
+again before a force. The switches due of other channels stay, because none of their entries
+can change.
+
+A channel whose exchange fails keeps its switch due and outstanding. Software
+ends it with ``MAP_CONTROL.force``, or with a reset of ``clk_core``.
+
+8.6 Hazards
 -----------
 
 The hazards of the switch and the rule that removes each are listed below.
@@ -376,24 +489,45 @@ The hazards of the switch and the rule that removes each are listed below.
 | A demapper applies the new Cm to       | Cm is selected by the multiframe of    |
 | old-map words still in the rings.      | the word read.                         |
 +----------------------------------------+----------------------------------------+
-| Software writes a second pending map   | A ``PMAP`` write between a switch and  |
-| while old-map words are unread.        | ``MAP_STATUS.passed`` is refused with  |
-|                                        | SLVERR and ignored.                    |
+| At A's switch a slot that passes from  | The slot becomes unallocated at A's    |
+| A to B would be given to B, whose Cm   | switch and joins B at B's (section     |
+| still counts its old slots.            | 8.2).                                  |
 +----------------------------------------+----------------------------------------+
-| The strobe reaches one slice a cycle   | ``map_switch`` is a one-cycle path     |
-| late, which writes one round of that   | from a register in the resize          |
-| slice under the wrong map.             | controller to a register in each       |
-|                                        | slice, with no reserve stage.          |
+| B switches while a slot that it gains  | The slot stays with A, and the switch  |
+| is still carried by A.                 | error is flagged.                      |
++----------------------------------------+----------------------------------------+
+| Between two switches of one pending    | The commit check bounds every mixture  |
+| map a lane carries the larger of two   | (section 8.3).                         |
+| channels' sizes, or a ninth channel.   |                                        |
++----------------------------------------+----------------------------------------+
+| A lane gains a channel at a switch     | Cm is held for each channel, so the    |
+| and has no Cm for the first            | new lane reads the Cm reported in the  |
+| multiframe after it.                   | multiframe before.                     |
++----------------------------------------+----------------------------------------+
+| Software rewrites the pending entries  | The write is refused with SLVERR and   |
+| of B after every lane has passed A's   | ignored while B has a switch           |
+| switch but before B has switched.      | outstanding (section 8.5).             |
++----------------------------------------+----------------------------------------+
+| A lane that loses all its channels,    | A lane with no word before the switch  |
+| or an idle lane, never reads the       | passes when its read position reaches  |
+| switch round and holds ``passed`` low. | the switch round, and a flush passes   |
+|                                        | every lane.                            |
++----------------------------------------+----------------------------------------+
+| The strobe or the mask reaches one     | ``map_switch`` and ``map_mask`` are    |
+| slice a cycle late, which writes one   | one-cycle paths from registers in the  |
+| round of that slice under the wrong    | top to a register in each slice, with  |
+| map.                                   | no reserve stage, and the mask is held |
+|                                        | from the request to the strobe.        |
 +----------------------------------------+----------------------------------------+
 | A switch meets a ``dsk_read`` in the   | The word read in that cycle is the     |
 | same cycle.                            | first word written under the new map.  |
 +----------------------------------------+----------------------------------------+
-| A switch arrives while common reading  | The maps swap at once.                 |
-| is stopped.                            |                                        |
+| A switch arrives while common reading  | The maps switch at once, after the     |
+| is stopped.                            | lists are built.                       |
 +----------------------------------------+----------------------------------------+
 | Alignment restarts between a switch    | The flush empties every ring, so no    |
-| and ``MAP_STATUS.passed``.             | old-map word is left, and ``passed``   |
-|                                        | is set by the flush.                   |
+| and ``MAP_STATUS.passed``.             | old-map word is left, and the flush    |
+|                                        | passes every lane.                     |
 +----------------------------------------+----------------------------------------+
 | The old lane falls so far behind that  | The ring overrun alarm, its counter    |
 | its ring is overwritten. At the        | and a restart of alignment catch it.   |
@@ -402,17 +536,19 @@ The hazards of the switch and the rule that removes each are listed below.
 | 4 rounds later.                        |                                        |
 +----------------------------------------+----------------------------------------+
 
-8.3 Model checking
+8.7 Model checking
 ------------------
 
-Two small Murphi models are checked before the resize controller's RTL is
+Two small Murphi models were checked before the resize controller's RTL was
 written. One covers the resize message exchange, in which a message that a
 state does not expect is an error. The other covers the map-switch pipeline
 cycle by cycle, at two slices, two lanes, two channels and two slots, with the
 tables and only the stalls and bypasses stated here. Both check ownership,
 data, order and deadlock, and ``make model`` runs them outside CI. Their
 results, what their writer had to decide and what each model leaves out are
-given in Barreleye-TSE resize control.
+given in Barreleye-TSE resize control. Both models switch the whole map at
+once. The switch by channel, the rule of section 8.2 and the commit check of
+section 8.3 are not modelled.
 
 9 Lane bonding
 ==============
