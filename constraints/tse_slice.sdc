@@ -111,9 +111,9 @@ set report_out [get_ports {oh_*}]
 set_output_delay {*}$outside -max 500 $report_out
 set_output_delay {*}$outside -min 0 $report_out
 
-# The strobe leaves the resize controller's register and reaches every slice in
-# one cycle, the farthest 250 um away: 75 + 225 + 30 = 330.
-set switch_in [get_ports map_switch]
+# The strobe and its channel mask leave registers in the top and reach every
+# slice in one cycle, the farthest 250 um away: 75 + 225 + 30 = 330.
+set switch_in [get_ports {map_switch map_mask[*]}]
 set_input_delay {*}$outside -max 600 $switch_in
 set_input_delay {*}$outside -min 20 $switch_in
 

@@ -401,8 +401,8 @@ valid active entry, and the pending owner that of the valid pending entry.
 Active entry                        Pending entry                       New active entry            Flag
 ==================================  ==================================  ==========================  =============
 Owner in M                          Owner in M                          The pending entry           None
-Owner in M                          Unallocated                         Unallocated                 None
-Owner in M                          Owner not in M                      Unallocated                 None
+Owner in M                          Unallocated                         The pending entry           None
+Owner in M                          Owner not in M                      Unallocated, all zero       None
 Unallocated                         Owner in M                          The pending entry           None
 Owner not in M                      Owner in M, another channel         Unchanged                   Switch error
 Owner not in M, or unallocated      Owner not in M, or unallocated      Unchanged                   None

@@ -37,7 +37,8 @@ module slice_regs
   input  logic [7:0]  psi_byte,
 
   // Owner map
-  input  logic                 map_swap,
+  input  logic                     map_switch,
+  input  logic [MAP_MASK_BITS-1:0] map_mask,
   output logic [NUM_SLOTS-1:0] slot_valid
 );
 
@@ -228,13 +229,35 @@ module slice_regs
   // ---------------------------------------------------------------------------
   // Owner map
   // ---------------------------------------------------------------------------
-  // A swap copies the pending map as it stood before a write in the same
+  // A switch reads the pending map as it stood before a write in the same
   // cycle, and that write still lands in the pending copy.
   logic [MAP_ENTRY_BITS-1:0] pending_map [NUM_SLOTS];
   logic [MAP_ENTRY_BITS-1:0] active_map  [NUM_SLOTS];
+  logic [MAP_ENTRY_BITS-1:0] switched_map [NUM_SLOTS];
   logic                      write_pmap;
 
   assign write_pmap = write_strobe && (group == SL_PMAP) && index_in_map;
+
+  // Switch rule for each slot
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      logic active_valid;
+      logic pending_valid;
+      logic active_in_mask;
+      logic pending_in_mask;
+      active_valid    = active_map[s][MAP_ENTRY_BITS-1];
+      pending_valid   = pending_map[s][MAP_ENTRY_BITS-1];
+      active_in_mask  = active_valid && map_mask[active_map[s][MAP_CHANNEL_BITS-1:0]];
+      pending_in_mask = pending_valid && map_mask[pending_map[s][MAP_CHANNEL_BITS-1:0]];
+      if (active_in_mask) begin
+        switched_map[s] = (pending_in_mask || !pending_valid) ? pending_map[s] : '0;
+      end else if (!active_valid && pending_in_mask) begin
+        switched_map[s] = pending_map[s];
+      end else begin
+        switched_map[s] = active_map[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
@@ -243,9 +266,9 @@ module slice_regs
         active_map[s]  <= '0;
       end
     end else begin
-      if (map_swap) begin
+      if (map_switch) begin
         for (int s = 0; s < NUM_SLOTS; s++) begin
-          active_map[s] <= pending_map[s];
+          active_map[s] <= switched_map[s];
         end
       end
       if (write_pmap) begin

@@ -41,6 +41,7 @@ package tse_pkg;
   localparam int MAP_CHANNEL_BITS   = 5;
   localparam int MAP_LANE_BITS      = 3;
   localparam int MAP_ENTRY_BITS     = 1 + MAP_LANE_BITS + MAP_CHANNEL_BITS;
+  localparam int MAP_MASK_BITS      = 1 << MAP_CHANNEL_BITS;
 
   // ---------------------------------------------------------------------------
   // Scan

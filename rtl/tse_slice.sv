@@ -52,6 +52,7 @@ module tse_slice
 
   // Map switch
   input  logic         map_switch,
+  input  logic [MAP_MASK_BITS-1:0] map_mask,
 
   // Register bus
   input  logic         cfg_sel,
@@ -111,18 +112,23 @@ module tse_slice
   // ---------------------------------------------------------------------------
   // Map switch pipeline
   // ---------------------------------------------------------------------------
-  // The swap takes effect two edges after the input register, at the stage
+  // The switch takes effect two edges after the input register, at the stage
   // where the word read with map_switch looks up its slot.
-  logic switch_stage1;
-  logic switch_stage2;
+  logic                     switch_stage1;
+  logic                     switch_stage2;
+  logic [MAP_MASK_BITS-1:0] switch_mask;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       switch_stage1 <= 1'b0;
       switch_stage2 <= 1'b0;
+      switch_mask   <= '0;
     end else begin
       switch_stage1 <= map_switch;
       switch_stage2 <= switch_stage1;
+      if (map_switch) begin
+        switch_mask <= map_mask;
+      end
     end
   end
 
@@ -268,7 +274,8 @@ module tse_slice
     .psi_valid     (psi_valid),
     .psi_index     (psi_index),
     .psi_byte      (psi_byte),
-    .map_swap      (switch_stage2),
+    .map_switch    (switch_stage2),
+    .map_mask      (switch_mask),
     .slot_valid    (slot_valid)
   );
 

@@ -156,6 +156,7 @@ module tse_top
   logic                                            dsk_read;
   logic                                            dsk_flush;
   logic                                            map_switch;
+  logic [MAP_MASK_BITS-1:0]                        map_mask;
 
   logic [NUM_INSTANCES-1:0]                        rd_req;
   logic [NUM_INSTANCES-1:0][ROB_ADDR_BITS-1:0]     rd_addr;
@@ -228,6 +229,7 @@ module tse_top
     .oh_bwr       (oh_bwr[0]),
     .oh_rp        (oh_rp[0]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[0]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -273,6 +275,7 @@ module tse_top
     .oh_bwr       (oh_bwr[1]),
     .oh_rp        (oh_rp[1]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[1]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -318,6 +321,7 @@ module tse_top
     .oh_bwr       (oh_bwr[2]),
     .oh_rp        (oh_rp[2]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[2]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -363,6 +367,7 @@ module tse_top
     .oh_bwr       (oh_bwr[3]),
     .oh_rp        (oh_rp[3]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[3]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -408,6 +413,7 @@ module tse_top
     .oh_bwr       (oh_bwr[4]),
     .oh_rp        (oh_rp[4]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[4]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -453,6 +459,7 @@ module tse_top
     .oh_bwr       (oh_bwr[5]),
     .oh_rp        (oh_rp[5]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[5]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -498,6 +505,7 @@ module tse_top
     .oh_bwr       (oh_bwr[6]),
     .oh_rp        (oh_rp[6]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[6]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -543,6 +551,7 @@ module tse_top
     .oh_bwr       (oh_bwr[7]),
     .oh_rp        (oh_rp[7]),
     .map_switch   (map_switch),
+    .map_mask     (map_mask),
     .cfg_sel      (slice_cfg_sel[7]),
     .cfg_wr       (slice_cfg_wr),
     .cfg_rd       (slice_cfg_rd),
@@ -557,6 +566,9 @@ module tse_top
       scan_out[n] = slice_scan_out[n][SLICE_SCAN_CHAINS-1];
     end
   end
+
+  // Every channel switches together.
+  assign map_mask = '1;
 
   // ===========================================================================
   // Read path

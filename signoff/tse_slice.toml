@@ -51,7 +51,7 @@ modes = ["func", "shift"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = "map_switch"
+name = "map_*"
 modes = ["func", "shift"]
 input_ns = [0.02, 0.6]
 

@@ -106,6 +106,7 @@ module scan_shift_tb;
     .rd_req       (1'b0),
     .rd_addr      (8'h0),
     .map_switch   (1'b0),
+    .map_mask     ('0),
     .cfg_sel      (1'b0),
     .cfg_wr       (1'b0),
     .cfg_rd       (1'b0),

@@ -197,6 +197,7 @@ module xprop_tb;
     .oh_bwr       (),
     .oh_rp        (),
     .map_switch   (1'b0),
+    .map_mask     ('0),
     .cfg_sel      (1'b0),
     .cfg_wr       (1'b0),
     .cfg_rd       (1'b0),
