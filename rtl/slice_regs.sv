@@ -251,8 +251,8 @@ module slice_regs
       pending_in_mask = pending_valid && map_mask[pending_map[s][MAP_CHANNEL_BITS-1:0]];
       if (active_in_mask) begin
         switched_map[s] = (pending_in_mask || !pending_valid) ? pending_map[s] : '0;
-      end else if (!active_valid && pending_in_mask) begin
-        switched_map[s] = pending_map[s];
+      end else if (pending_in_mask) begin
+        switched_map[s] = active_valid ? '0 : pending_map[s];
       end else begin
         switched_map[s] = active_map[s];
       end
