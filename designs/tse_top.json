@@ -22,6 +22,7 @@
     "rtl/cm_table.sv",
     "rtl/deskew_controller.sv",
     "rtl/gmp_demapper.sv",
+    "rtl/map_checker.sv",
     "rtl/lane_list_builder.sv",
     "rtl/lane_resequencer.sv",
     "rtl/owner_map.sv",

@@ -22,8 +22,7 @@ module cm_table
   input  logic [NUM_INSTANCES-1:0][4:0]     oh_slot,
   input  logic [NUM_INSTANCES-1:0][9:0]     oh_cm,
   input  logic [NUM_INSTANCES-1:0]          oh_crc_err,
-  input  logic [1:0][NUM_CHANNELS-1:0][8:0] cm_source,
-  input  logic                              source_bank,
+  input  logic [NUM_CHANNELS-1:0][8:0]      cm_source,
 
   // ---------------------------------------------------------------------------
   // Initial Cm
@@ -124,7 +123,7 @@ module cm_table
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      serve_hit[c] = serve_valid && (cm_source[source_bank][c] == {1'b1, serve_instance, serve_slot});
+      serve_hit[c] = serve_valid && (cm_source[c] == {1'b1, serve_instance, serve_slot});
     end
   end
 

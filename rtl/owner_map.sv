@@ -4,9 +4,12 @@
 
 module owner_map
   import tse_pkg::*;
-(
+#(
+  parameter int NUM_CHANNELS = 8
+) (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic flush,
 
   // ---------------------------------------------------------------------------
   // Register access
@@ -17,72 +20,133 @@ module owner_map
   input  logic [MAP_ENTRY_BITS-1:0]                                   pmap_wdata,
   input  logic                                                        map_commit,
   input  logic                                                        map_force,
-  input  logic                                                        switch_request,
+  input  logic [NUM_CHANNELS-1:0]                                     force_mask,
+  input  logic [NUM_CHANNELS-1:0]                                     withdraw,
+  input  logic [NUM_CHANNELS-1:0]                                     exchange_busy,
   output logic [MAP_ENTRY_BITS-1:0]                                   pmap_rdata,
   output logic [MAP_ENTRY_BITS-1:0]                                   amap_rdata,
 
   // ---------------------------------------------------------------------------
-  // Read ports of the list build and the resize controller
+  // Read ports of the commit check and the resize controller
   // ---------------------------------------------------------------------------
   // Each answers in the cycle after its index.
   input  logic [2:0]                                                  scan_instance,
   input  logic [4:0]                                                  scan_slot,
-  output logic [MAP_ENTRY_BITS-1:0]                                   scan_entry,
+  output logic [MAP_ENTRY_BITS-1:0]                                   scan_active,
+  output logic [MAP_ENTRY_BITS-1:0]                                   scan_pending,
   input  logic [2:0]                                                  lookup_instance,
   input  logic [4:0]                                                  lookup_slot,
   output logic [MAP_ENTRY_BITS-1:0]                                   lookup_active,
   output logic [MAP_ENTRY_BITS-1:0]                                   lookup_pending,
 
   // ---------------------------------------------------------------------------
-  // List build
+  // Commit check
   // ---------------------------------------------------------------------------
-  output logic build_start,
-  output logic build_bank,
-  input  logic build_done,
-  input  logic build_ok,
+  output logic                                                        check_start,
+  input  logic                                                        check_done,
+  input  logic                                                        check_ok,
+  input  logic [NUM_CHANNELS-1:0]                                     check_changed,
+
+  // ---------------------------------------------------------------------------
+  // Switch request and lane lists
+  // ---------------------------------------------------------------------------
+  input  logic                                                        switch_request,
+  input  logic [MAP_MASK_BITS-1:0]                                    map_mask,
+  output logic                                                        force_go,
+  output logic [NUM_CHANNELS-1:0]                                     force_channels,
+  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] next_map,
+  output logic                                                        build_start,
+  output logic                                                        build_bank,
+  input  logic                                                        build_done,
 
   // ---------------------------------------------------------------------------
   // Switch
   // ---------------------------------------------------------------------------
-  input  logic       map_switch,
-  input  logic       switch_immediate,
-  input  logic       mf_parity,
-  input  logic       lanes_in_current_mf,
-  output logic [1:0] bank_for_parity,
-  output logic       source_bank,
-  output logic       pending_ready,
-  output logic       map_error,
-  output logic       map_error_event,
-  output logic       switch_pending,
-  output logic       switch_busy,
-  output logic       lanes_passed,
-  output logic       map_version,
-  output logic       switch_done_event
+  input  logic                    map_switch,
+  input  logic                    switch_immediate,
+  input  logic                    mf_parity,
+  input  logic                    lanes_in_current_mf,
+  output logic [1:0]              bank_for_parity,
+  output logic                    switch_ready,
+  output logic                    pending_ready,
+  output logic                    map_error,
+  output logic                    map_error_event,
+  output logic                    switch_pending,
+  output logic                    lanes_passed,
+  output logic                    map_version,
+  output logic                    switch_done_event,
+  output logic                    switch_error,
+  output logic                    switch_error_event,
+  output logic [NUM_CHANNELS-1:0] switch_due,
+  output logic [NUM_CHANNELS-1:0] outstanding,
+  output logic [NUM_CHANNELS-1:0] write_locked,
+  output logic [NUM_CHANNELS-1:0] last_mask
 );
 
-  logic [1:0][NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] map_bank;
+  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] active_map;
+  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map;
 
-  logic       active_bank;
-  logic       old_parity;
-  logic       switched;
-  logic [1:0] settle;
-  logic       building;
-  logic       build_dirty;
-  logic       commit_waiting;
+  // ---------------------------------------------------------------------------
+  // Switch rule for each slot
+  // ---------------------------------------------------------------------------
+  // The mask holds still from the request to the strobe, so its lookups are
+  // registered and the next map settles a cycle after the request. A join
+  // onto a slot that a channel outside the mask still holds leaves the slot
+  // unallocated, because the far end has already switched it and its words
+  // are no longer the old owner's.
+  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0] active_in_mask;
+  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0] pending_in_mask;
+  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0] conflict;
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        active_in_mask[i][s]  <= active_map[i][s][MAP_ENTRY_BITS-1] &&
+                                 map_mask[active_map[i][s][MAP_CHANNEL_BITS-1:0]];
+        pending_in_mask[i][s] <= pending_map[i][s][MAP_ENTRY_BITS-1] &&
+                                 map_mask[pending_map[i][s][MAP_CHANNEL_BITS-1:0]];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < NUM_INSTANCES; i++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        logic active_valid;
+        logic pending_valid;
+        active_valid  = active_map[i][s][MAP_ENTRY_BITS-1];
+        pending_valid = pending_map[i][s][MAP_ENTRY_BITS-1];
+        conflict[i][s] = active_valid && !active_in_mask[i][s] && pending_in_mask[i][s];
+        if (active_in_mask[i][s]) begin
+          next_map[i][s] = (pending_in_mask[i][s] || !pending_valid) ? pending_map[i][s] : '0;
+        end else if (pending_in_mask[i][s]) begin
+          next_map[i][s] = active_valid ? '0 : pending_map[i][s];
+        end else begin
+          next_map[i][s] = active_map[i][s];
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Map storage
   // ---------------------------------------------------------------------------
-  // The active map is the bank that active_bank names and the pending map
-  // the other one, so a switch only flips active_bank.
+  // A switch reads the pending map as it stood before a write in the same
+  // cycle, and that write still lands in the pending copy.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      map_bank <= '0;
-    end else if (pmap_write && !map_switch) begin
-      for (int i = 0; i < NUM_INSTANCES; i++) begin
-        for (int s = 0; s < NUM_SLOTS; s++) begin
-          if ((map_instance == 3'(i)) && (map_slot == 5'(s))) begin
-            map_bank[!active_bank][i][s] <= pmap_wdata;
+      active_map  <= '0;
+      pending_map <= '0;
+    end else begin
+      if (map_switch) begin
+        active_map <= next_map;
+      end
+      if (pmap_write) begin
+        for (int i = 0; i < NUM_INSTANCES; i++) begin
+          for (int s = 0; s < NUM_SLOTS; s++) begin
+            if ((map_instance == 3'(i)) && (map_slot == 5'(s))) begin
+              pending_map[i][s] <= pmap_wdata;
+            end
           end
         end
       end
@@ -123,34 +187,26 @@ module owner_map
     return entry;
   endfunction
 
-  logic [1:0][NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] register_slots;
-  logic [1:0][NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] scan_slots;
-  logic [1:0][NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] lookup_slots;
-  logic [2:0]                                        register_instance;
-  logic [2:0]                                        scan_instance_held;
-  logic [2:0]                                        lookup_instance_held;
+  logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] register_active_slots;
+  logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] register_pending_slots;
+  logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] scan_active_slots;
+  logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] scan_pending_slots;
+  logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] lookup_active_slots;
+  logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] lookup_pending_slots;
+  logic [2:0]                                   register_instance;
+  logic [2:0]                                   scan_instance_held;
+  logic [2:0]                                   lookup_instance_held;
 
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < 2; b++) begin
-      register_slots[b] <= slot_entries(map_bank[b], map_slot);
-      scan_slots[b]     <= slot_entries(map_bank[b], scan_slot);
-      lookup_slots[b]   <= slot_entries(map_bank[b], lookup_slot);
-    end
-    register_instance    <= map_instance;
-    scan_instance_held   <= scan_instance;
-    lookup_instance_held <= lookup_instance;
-  end
-
-  logic [1:0][MAP_ENTRY_BITS-1:0] register_entry;
-  logic [1:0][MAP_ENTRY_BITS-1:0] scan_bank_entry;
-  logic [1:0][MAP_ENTRY_BITS-1:0] lookup_entry;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      register_entry[b]  = instance_entry(register_slots[b], register_instance);
-      scan_bank_entry[b] = instance_entry(scan_slots[b], scan_instance_held);
-      lookup_entry[b]    = instance_entry(lookup_slots[b], lookup_instance_held);
-    end
+    register_active_slots  <= slot_entries(active_map, map_slot);
+    register_pending_slots <= slot_entries(pending_map, map_slot);
+    scan_active_slots      <= slot_entries(active_map, scan_slot);
+    scan_pending_slots     <= slot_entries(pending_map, scan_slot);
+    lookup_active_slots    <= slot_entries(active_map, lookup_slot);
+    lookup_pending_slots   <= slot_entries(pending_map, lookup_slot);
+    register_instance      <= map_instance;
+    scan_instance_held     <= scan_instance;
+    lookup_instance_held   <= lookup_instance;
   end
 
   always_ff @(posedge clk_core) begin
@@ -158,39 +214,41 @@ module owner_map
       pmap_rdata <= '0;
       amap_rdata <= '0;
     end else begin
-      pmap_rdata <= register_entry[!active_bank];
-      amap_rdata <= register_entry[active_bank];
+      pmap_rdata <= instance_entry(register_pending_slots, register_instance);
+      amap_rdata <= instance_entry(register_active_slots, register_instance);
     end
   end
 
-  assign scan_entry     = scan_bank_entry[!active_bank];
-  assign lookup_active  = lookup_entry[active_bank];
-  assign lookup_pending = lookup_entry[!active_bank];
+  assign scan_active    = instance_entry(scan_active_slots, scan_instance_held);
+  assign scan_pending   = instance_entry(scan_pending_slots, scan_instance_held);
+  assign lookup_active  = instance_entry(lookup_active_slots, lookup_instance_held);
+  assign lookup_pending = instance_entry(lookup_pending_slots, lookup_instance_held);
 
   // ---------------------------------------------------------------------------
   // Commit
   // ---------------------------------------------------------------------------
-  // A commit that arrives while a switch is outstanding is held until the
-  // old lists are released, because it is built into the bank they occupy.
-  logic commit_go;
+  // The check reads the active map, so it waits while a switch is pending
+  // and starts again after the strobe when a request meets it. A PMAP write
+  // during the check leaves it without a verdict.
+  logic checking;
+  logic check_dirty;
+  logic commit_waiting;
 
-  assign commit_go   = (map_commit || commit_waiting) && !switch_busy;
-  assign build_start = commit_go;
-  assign build_bank  = !active_bank;
+  assign check_start = (map_commit || commit_waiting) && !switch_pending && !map_switch;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      building        <= 1'b0;
-      build_dirty     <= 1'b0;
+      checking        <= 1'b0;
+      check_dirty     <= 1'b0;
       commit_waiting  <= 1'b0;
       pending_ready   <= 1'b0;
       map_error       <= 1'b0;
       map_error_event <= 1'b0;
     end else begin
       map_error_event <= 1'b0;
-      if (commit_go) begin
-        building       <= 1'b1;
-        build_dirty    <= 1'b0;
+      if (check_start) begin
+        checking       <= 1'b1;
+        check_dirty    <= 1'b0;
         commit_waiting <= 1'b0;
         pending_ready  <= 1'b0;
         map_error      <= 1'b0;
@@ -199,67 +257,138 @@ module owner_map
           commit_waiting <= 1'b1;
         end
         if (pmap_write) begin
-          build_dirty   <= 1'b1;
+          check_dirty   <= 1'b1;
           pending_ready <= 1'b0;
         end
         if (map_switch) begin
           pending_ready <= 1'b0;
         end
-        if (building && build_done) begin
-          building        <= 1'b0;
-          pending_ready   <= build_ok && !build_dirty && !pmap_write;
-          map_error       <= !build_ok;
-          map_error_event <= !build_ok;
+        if (checking && (switch_request || switch_pending)) begin
+          checking       <= 1'b0;
+          commit_waiting <= 1'b1;
+        end else if (checking && check_done) begin
+          checking        <= 1'b0;
+          pending_ready   <= check_ok && !check_dirty && !pmap_write;
+          map_error       <= !check_ok;
+          map_error_event <= !check_ok;
         end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Switch and list banks
+  // Switch request and list build
   // ---------------------------------------------------------------------------
-  // The lanes' state is one cycle late against mf_parity, so the pass check
-  // waits two cycles after a switch before it trusts the lanes.
-  logic request_go;
+  // The lists are built into the bank that the lanes do not use, so a build
+  // waits until the lanes have passed the last switch. A second request
+  // before the strobe merges its mask and builds again.
+  logic list_bank;
+  logic switched;
+  logic build_wanted;
+  logic building;
+  logic lists_ready;
 
-  assign request_go = (map_force || switch_request) && pending_ready && !switch_busy;
+  assign force_channels = force_mask & switch_due;
+  assign force_go       = map_force && pending_ready && !switch_pending && !switched;
+  assign build_start = build_wanted && !switched;
+  assign build_bank  = !list_bank;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      active_bank       <= 1'b0;
-      old_parity        <= 1'b0;
-      switched          <= 1'b0;
-      settle            <= '0;
-      switch_pending    <= 1'b0;
-      lanes_passed      <= 1'b0;
-      switch_done_event <= 1'b0;
+      switch_pending <= 1'b0;
+      build_wanted   <= 1'b0;
+      building       <= 1'b0;
+      lists_ready    <= 1'b0;
+    end else if (map_switch) begin
+      switch_pending <= 1'b0;
+      build_wanted   <= 1'b0;
+      building       <= 1'b0;
+      lists_ready    <= 1'b0;
     end else begin
-      switch_done_event <= map_switch;
-      if (request_go) begin
+      if (switch_request) begin
         switch_pending <= 1'b1;
+        build_wanted   <= 1'b1;
+        lists_ready    <= 1'b0;
+      end else if (build_start) begin
+        build_wanted <= 1'b0;
+        building     <= 1'b1;
+      end else if (building && build_done) begin
+        building    <= 1'b0;
+        lists_ready <= 1'b1;
+      end
+    end
+  end
+
+  assign switch_ready = switch_pending && lists_ready;
+
+  // ---------------------------------------------------------------------------
+  // Switch and passing
+  // ---------------------------------------------------------------------------
+  // The lanes' state is one cycle late against mf_parity, so the pass check
+  // waits two cycles after a switch before it trusts the lanes.
+  logic                    old_parity;
+  logic [1:0]              settle;
+  logic                    passing;
+  logic [NUM_CHANNELS-1:0] waiting_pass;
+
+  assign passing = switched && !map_switch &&
+                   (flush || ((settle == 2'd2) && lanes_in_current_mf));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      list_bank          <= 1'b0;
+      old_parity         <= 1'b0;
+      switched           <= 1'b0;
+      settle             <= '0;
+      lanes_passed       <= 1'b0;
+      switch_done_event  <= 1'b0;
+      switch_error       <= 1'b0;
+      switch_error_event <= 1'b0;
+      switch_due         <= '0;
+      waiting_pass       <= '0;
+      last_mask          <= '0;
+    end else begin
+      switch_done_event  <= map_switch;
+      switch_error_event <= map_switch && (|conflict);
+      if (check_start) begin
+        switch_error <= 1'b0;
       end
       if (map_switch) begin
-        switch_pending <= 1'b0;
-        active_bank    <= !active_bank;
-        old_parity     <= mf_parity;
-        switched       <= !switch_immediate;
-        lanes_passed   <= switch_immediate;
-        settle         <= '0;
-      end else if (switched) begin
-        if (settle != 2'd2) begin
-          settle <= settle + 2'd1;
-        end else if (lanes_in_current_mf) begin
+        list_bank    <= !list_bank;
+        old_parity   <= mf_parity;
+        switched     <= !switch_immediate;
+        lanes_passed <= switch_immediate;
+        settle       <= '0;
+        switch_due   <= switch_due & ~map_mask[NUM_CHANNELS-1:0];
+        waiting_pass <= switch_immediate ? '0 : (waiting_pass | map_mask[NUM_CHANNELS-1:0]);
+        last_mask    <= map_mask[NUM_CHANNELS-1:0];
+        if (|conflict) begin
+          switch_error <= 1'b1;
+        end
+      end else begin
+        if (checking && check_done && check_ok && !check_dirty && !pmap_write && !switch_request && !switch_pending) begin
+          switch_due <= switch_due | check_changed;
+        end else if (pmap_write) begin
+          switch_due <= switch_due & ~withdraw;
+        end
+        if (passing) begin
           switched     <= 1'b0;
           lanes_passed <= 1'b1;
+          waiting_pass <= '0;
+        end else if (switched && (settle != 2'd2)) begin
+          settle <= settle + 2'd1;
         end
       end
     end
   end
 
-  assign bank_for_parity[0] = (switched && (old_parity == 1'b0)) ? !active_bank : active_bank;
-  assign bank_for_parity[1] = (switched && (old_parity == 1'b1)) ? !active_bank : active_bank;
-  assign source_bank        = switch_pending ? !active_bank : active_bank;
-  assign switch_busy        = switch_pending || switched;
-  assign map_version        = active_bank;
+  // A channel with a switch due may still be withdrawn by a PMAP write while
+  // its exchange has not started and no pending switch holds it.
+  assign outstanding        = switch_due | waiting_pass;
+  assign write_locked       = waiting_pass | (switch_due & exchange_busy) |
+                              (switch_pending ? (switch_due & map_mask[NUM_CHANNELS-1:0]) : '0);
+  assign bank_for_parity[0] = (switched && (old_parity == 1'b0)) ? !list_bank : list_bank;
+  assign bank_for_parity[1] = (switched && (old_parity == 1'b1)) ? !list_bank : list_bank;
+  assign map_version        = list_bank;
 
 endmodule

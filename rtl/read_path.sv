@@ -56,6 +56,9 @@ module read_path
   input  logic [MAP_ENTRY_BITS-1:0] pmap_wdata,
   input  logic                      map_commit,
   input  logic                      map_force,
+  input  logic [NUM_CHANNELS-1:0]   force_mask,
+  input  logic [NUM_CHANNELS-1:0]   withdraw,
+  input  logic [NUM_CHANNELS-1:0]   exchange_busy,
   output logic [MAP_ENTRY_BITS-1:0] pmap_rdata,
   output logic [MAP_ENTRY_BITS-1:0] amap_rdata,
 
@@ -77,8 +80,15 @@ module read_path
   output logic [MAP_ENTRY_BITS-1:0] map_lookup_active,
   output logic [MAP_ENTRY_BITS-1:0] map_lookup_pending,
   output logic                      pending_ready,
-  output logic                      switch_busy,
   input  logic                      switch_request,
+  input  logic [MAP_MASK_BITS-1:0]  map_mask,
+  output logic                      force_go,
+  output logic [NUM_CHANNELS-1:0]   force_channels,
+  input  logic [NUM_CHANNELS-1:0][8:0] cm_source,
+  output logic [NUM_CHANNELS-1:0]   switch_due,
+  output logic [NUM_CHANNELS-1:0]   outstanding,
+  output logic [NUM_CHANNELS-1:0]   write_locked,
+  output logic [NUM_CHANNELS-1:0]   last_mask,
 
   // ---------------------------------------------------------------------------
   // Status and events
@@ -86,12 +96,14 @@ module read_path
   output logic       reading,
   output logic       map_error,
   output logic       switch_pending,
+  output logic       switch_error,
   output logic       lanes_passed,
   output logic       map_version,
   output logic       realign_event,
   output logic       ring_overrun_event,
   output logic       map_error_event,
   output logic       switch_done_event,
+  output logic       switch_error_event,
   output logic       crc_error_event,
   output logic       latency_error_event,
   output logic [3:0] xbar_word_event,
@@ -122,6 +134,7 @@ module read_path
   logic       flush;
   logic       ring_overrun;
   logic       switch_immediate;
+  logic       switch_ready;
   logic       mf_parity;
   logic [5:0] mf_start_rseq;
   logic [3:0] mf_start_ring;
@@ -149,7 +162,7 @@ module read_path
     .dsk_read         (dsk_read),
     .dsk_flush        (dsk_flush),
     .ring_overrun     (ring_overrun),
-    .switch_armed     (switch_pending),
+    .switch_armed     (switch_ready),
     .map_switch       (map_switch),
     .switch_immediate (switch_immediate),
     .reading          (reading),
@@ -168,82 +181,99 @@ module read_path
   );
 
   // ---------------------------------------------------------------------------
-  // Owner maps and lane lists
+  // Owner maps and commit check
   // ---------------------------------------------------------------------------
-  logic                                                      build_start;
-  logic                                                      build_bank;
-  logic                                                      build_done;
-  logic                                                      build_ok;
-  logic [1:0]                                                bank_for_parity;
-  logic                                                      source_bank;
-  logic                                                      lanes_in_current_mf;
-  logic [1:0][NUM_LANES-1:0][NUM_SLOTS-1:0][LIST_BITS-1:0]   lane_list;
-  logic [1:0][NUM_LANES-1:0][4:0]                            list_length;
-  logic [1:0][NUM_LANES-1:0][CONTEXTS-1:0][CHANNEL_BITS-1:0] context_channel;
-  logic [1:0][NUM_LANES-1:0][NUM_SLOTS-1:0]                  slot_mask;
-  logic [1:0][NUM_CHANNELS-1:0][8:0]                         cm_source;
-  logic [2:0]                                                scan_instance;
-  logic [4:0]                                                scan_slot;
-  logic [MAP_ENTRY_BITS-1:0]                                 scan_entry;
+  logic                                                        check_start;
+  logic                                                        check_done;
+  logic                                                        check_ok;
+  logic [NUM_CHANNELS-1:0]                                     check_changed;
+  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] next_map;
+  logic                                                        build_start;
+  logic                                                        build_bank;
+  logic [NUM_LANES-1:0]                                        lane_built;
+  logic                                                        build_done;
+  logic [1:0]                                                  bank_for_parity;
+  logic                                                        lanes_in_current_mf;
+  logic [2:0]                                                  scan_instance;
+  logic [4:0]                                                  scan_slot;
+  logic [MAP_ENTRY_BITS-1:0]                                   scan_active;
+  logic [MAP_ENTRY_BITS-1:0]                                   scan_pending;
 
-  owner_map u_owner_map (
+  owner_map #(
+    .NUM_CHANNELS (NUM_CHANNELS)
+  ) u_owner_map (
     .clk_core            (clk_core),
     .rst_n               (rst_n),
+    .flush               (flush),
     .pmap_write          (pmap_write),
     .map_instance        (map_instance),
     .map_slot            (map_slot),
     .pmap_wdata          (pmap_wdata),
     .map_commit          (map_commit),
     .map_force           (map_force),
-    .switch_request      (switch_request),
+    .force_mask          (force_mask),
+    .withdraw            (withdraw),
+    .exchange_busy       (exchange_busy),
     .pmap_rdata          (pmap_rdata),
     .amap_rdata          (amap_rdata),
     .scan_instance       (scan_instance),
     .scan_slot           (scan_slot),
-    .scan_entry          (scan_entry),
+    .scan_active         (scan_active),
+    .scan_pending        (scan_pending),
     .lookup_instance     (map_lookup_instance),
     .lookup_slot         (map_lookup_slot),
     .lookup_active       (map_lookup_active),
     .lookup_pending      (map_lookup_pending),
+    .check_start         (check_start),
+    .check_done          (check_done),
+    .check_ok            (check_ok),
+    .check_changed       (check_changed),
+    .switch_request      (switch_request),
+    .map_mask            (map_mask),
+    .force_go            (force_go),
+    .force_channels      (force_channels),
+    .next_map            (next_map),
     .build_start         (build_start),
     .build_bank          (build_bank),
     .build_done          (build_done),
-    .build_ok            (build_ok),
     .map_switch          (map_switch),
     .switch_immediate    (switch_immediate),
     .mf_parity           (mf_parity),
     .lanes_in_current_mf (lanes_in_current_mf),
     .bank_for_parity     (bank_for_parity),
-    .source_bank         (source_bank),
+    .switch_ready        (switch_ready),
     .pending_ready       (pending_ready),
     .map_error           (map_error),
     .map_error_event     (map_error_event),
     .switch_pending      (switch_pending),
-    .switch_busy         (switch_busy),
     .lanes_passed        (lanes_passed),
     .map_version         (map_version),
-    .switch_done_event   (switch_done_event)
+    .switch_done_event   (switch_done_event),
+    .switch_error        (switch_error),
+    .switch_error_event  (switch_error_event),
+    .switch_due          (switch_due),
+    .outstanding         (outstanding),
+    .write_locked        (write_locked),
+    .last_mask           (last_mask)
   );
 
-  lane_list_builder #(
+  map_checker #(
     .NUM_CHANNELS (NUM_CHANNELS),
     .CHANNEL_BITS (CHANNEL_BITS)
-  ) u_lane_list_builder (
-    .clk_core        (clk_core),
-    .rst_n           (rst_n),
-    .scan_instance   (scan_instance),
-    .scan_slot       (scan_slot),
-    .scan_entry      (scan_entry),
-    .build_start     (build_start),
-    .build_bank      (build_bank),
-    .build_done      (build_done),
-    .build_ok        (build_ok),
-    .lane_list       (lane_list),
-    .list_length     (list_length),
-    .context_channel (context_channel),
-    .slot_mask       (slot_mask),
-    .cm_source       (cm_source)
+  ) u_map_checker (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .scan_instance (scan_instance),
+    .scan_slot     (scan_slot),
+    .scan_active   (scan_active),
+    .scan_pending  (scan_pending),
+    .check_start   (check_start),
+    .check_done    (check_done),
+    .check_ok      (check_ok),
+    .check_changed (check_changed)
   );
+
+  assign build_done = &lane_built;
 
   // ---------------------------------------------------------------------------
   // Channel Cm
@@ -266,7 +296,6 @@ module read_path
     .oh_cm            (oh_cm),
     .oh_crc_err       (oh_crc_err),
     .cm_source        (cm_source),
-    .source_bank      (source_bank),
     .cm_init_write    (cm_init_write),
     .cm_init_channel  (cm_init_channel),
     .cm_init_wdata    (cm_init_wdata),
@@ -312,6 +341,10 @@ module read_path
   logic [NUM_LANES-1:0][7:0]                            delivery_cycles;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    logic [1:0][NUM_SLOTS-1:0][LIST_BITS-1:0]   lane_list;
+    logic [1:0][4:0]                            list_length;
+    logic [1:0][CONTEXTS-1:0][CHANNEL_BITS-1:0] context_channel;
+    logic [1:0][NUM_SLOTS-1:0]                  slot_mask;
     logic                    refill_valid;
     logic [ENTRY_BITS-1:0]   refill_entry;
     logic [CONTEXT_BITS-1:0] refill_context;
@@ -331,6 +364,23 @@ module read_path
     logic                    drain_map;
     logic [7:0]              drain_stamp;
 
+    lane_list_builder #(
+      .LANE         (l),
+      .NUM_CHANNELS (NUM_CHANNELS),
+      .CHANNEL_BITS (CHANNEL_BITS)
+    ) u_lane_list_builder (
+      .clk_core        (clk_core),
+      .rst_n           (rst_n),
+      .next_map        (next_map),
+      .build_start     (build_start),
+      .build_bank      (build_bank),
+      .build_done      (lane_built[l]),
+      .lane_list       (lane_list),
+      .list_length     (list_length),
+      .context_channel (context_channel),
+      .slot_mask       (slot_mask)
+    );
+
     lane_resequencer #(
       .NUM_CHANNELS (NUM_CHANNELS),
       .CHANNEL_BITS (CHANNEL_BITS),
@@ -339,9 +389,9 @@ module read_path
       .clk_core          (clk_core),
       .rst_n             (rst_n),
       .flush             (flush),
-      .lane_list         ({lane_list[1][l], lane_list[0][l]}),
-      .list_length       ({list_length[1][l], list_length[0][l]}),
-      .slot_mask         ({slot_mask[1][l], slot_mask[0][l]}),
+      .lane_list         (lane_list),
+      .list_length       (list_length),
+      .slot_mask         (slot_mask),
       .bank_for_parity   (bank_for_parity),
       .mf_parity         (mf_parity),
       .mf_start_rseq     (mf_start_rseq),
@@ -403,7 +453,7 @@ module read_path
       .refill_round_zero (refill_round_zero),
       .refill_parity     (refill_parity),
       .refill_bank       (refill_bank),
-      .context_channel   ({context_channel[1][l], context_channel[0][l]}),
+      .context_channel   (context_channel),
       .channel_cm        (channel_cm),
       .channel_cm_valid  (channel_cm_valid),
       .decision_valid    (decision_valid),

@@ -29,17 +29,23 @@ module resize_controller
   input  logic [MAP_ENTRY_BITS-1:0]                                  map_active,
   input  logic [MAP_ENTRY_BITS-1:0]                                  map_pending,
   input  logic                                                       pending_ready,
-  input  logic                                                       pmap_write,
+  input  logic [NUM_CHANNELS-1:0]                                    switch_due,
+  input  logic [NUM_CHANNELS-1:0]                                    force_channels,
+  input  logic                                                       switch_pending,
+  input  logic                                                       force_go,
   input  logic                                                       map_switch,
   input  logic                                                       realign,
   output logic                                                       switch_request,
+  output logic [MAP_MASK_BITS-1:0]                                   map_mask,
+  output logic [NUM_CHANNELS-1:0][8:0]                               cm_source,
 
   // ---------------------------------------------------------------------------
   // Events and status
   // ---------------------------------------------------------------------------
   output logic                                                       resize_error,
   output logic                                                       resize_done,
-  output logic [NUM_CHANNELS-1:0][3:0]                               ch_state
+  output logic [NUM_CHANNELS-1:0][3:0]                               ch_state,
+  output logic [NUM_CHANNELS-1:0]                                    exchange_busy
 );
 
   // ===========================================================================
@@ -107,6 +113,7 @@ module resize_controller
   logic                       scan_wanted;
   logic                       counts_valid;
   logic                       ready;
+  logic                       work_due;
   logic                       pending_ready_last;
   logic                       batch_ends_multiframe;
   logic [2:0]                 first_waiting;
@@ -245,8 +252,8 @@ module resize_controller
   // ---------------------------------------------------------------------------
   // The slot counts and the Cm slot of every channel are found by one pass
   // over the maps in client order. The pass runs after reset, after every
-  // switch and whenever pending_ready rises. Reports wait for it, and
-  // pending_ready is only taken once the counts belong to the maps.
+  // switch and whenever pending_ready rises. Reports wait for it, and a
+  // message is only taken once the counts belong to the maps.
   always_ff @(posedge clk_core) begin
     pending_ready_last <= pending_ready;
   end
@@ -262,7 +269,7 @@ module resize_controller
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n || !pending_ready) begin
+    if (!rst_n) begin
       counts_valid <= 1'b0;
     end else if (sequence_state == SEQ_SCAN_FLUSH) begin
       counts_valid <= !scan_wanted;
@@ -271,7 +278,9 @@ module resize_controller
     end
   end
 
-  assign ready = pending_ready && counts_valid;
+  // A message needs the channel's switch due, which only a passing commit
+  // gives, and counts that belong to the maps.
+  assign ready = counts_valid && work_due;
 
   always_ff @(posedge clk_core) begin
     if ((sequence_state == SEQ_SCAN) && !scan_at_end) begin
@@ -360,10 +369,32 @@ module resize_controller
     end
   end
 
-  // The last active slot of the client-order scan is the Cm slot.
+  // The last active slot of the client-order scan is the Cm slot. The Cm
+  // table takes the slots only once the scan has ended, so that a report
+  // during a scan still finds its channel.
+  logic scan_finished;
+
   always_ff @(posedge clk_core) begin
     if (entry_scanned && active_owned) begin
       cm_position[active_owner] <= entry_position;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      scan_finished <= 1'b0;
+    end else begin
+      scan_finished <= (sequence_state == SEQ_SCAN_FLUSH) && !scan_wanted;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cm_source <= '0;
+    end else if (scan_finished) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        cm_source[c] <= {cm_known[c], cm_position[c][2:0], cm_position[c][7:3]};
+      end
     end
   end
 
@@ -449,6 +480,7 @@ module resize_controller
       work_lcr_marks    <= lcr_marks[read_channel];
       work_norm_marks   <= norm_marks[read_channel];
       work_cm_slot      <= cm_known[read_channel] && (cm_position[read_channel] == report_position);
+      work_due          <= switch_due[read_channel];
     end
   end
 
@@ -621,7 +653,6 @@ module resize_controller
   // the boundary itself, and no report arrives in between.
   logic                     boundary;
   logic [NUM_CHANNELS-1:0]  armed;
-  logic [NUM_CHANNELS-1:0]  changed;
   logic                     switch_now;
   logic [NUM_CHANNELS-1:0][3:0] boundary_state;
   logic [NUM_CHANNELS-1:0]  boundary_error;
@@ -632,11 +663,10 @@ module resize_controller
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       armed[c]   = (state[c] == INC_ARMED) || (state[c] == DEC_ARMED);
-      changed[c] = (add_count[c] != '0) || (remove_count[c] != '0);
     end
   end
 
-  assign switch_now = (|armed) && ((armed | ~changed) == '1);
+  assign switch_now = |armed;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -669,19 +699,11 @@ module resize_controller
           end
         end
         INC_ARMED: begin
-          if (switch_now) begin
-            boundary_state[c] = INC_WAIT;
-          end else begin
-            boundary_error[c] = 1'b1;
-          end
+          boundary_state[c] = INC_WAIT;
         end
         DEC_ARMED: begin
-          if (switch_now) begin
-            boundary_state[c] = IDLE;
-            boundary_done[c]  = 1'b1;
-          end else begin
-            boundary_error[c] = 1'b1;
-          end
+          boundary_state[c] = IDLE;
+          boundary_done[c]  = 1'b1;
         end
         default: begin
         end
@@ -695,31 +717,38 @@ module resize_controller
   // ===========================================================================
   // Events outside the exchange
   // ===========================================================================
-  // A PMAP write, or a switch that the resize did not arm, ends every
-  // exchange in progress with an error. A restart of alignment ends them
-  // without one.
+  // A switch that the resize did not arm, which only a force makes, ends
+  // the exchanges of the channels in its mask with an error. A restart of
+  // alignment ends them without one, and keeps the channels that have
+  // already switched and wait for or run their ramp.
   logic [NUM_CHANNELS-1:0] in_exchange;
-  logic                    exchange_cut;
+  logic [NUM_CHANNELS-1:0] exchange_cut;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      in_exchange[c] = (state[c] != IDLE) && (state[c] != INC_WAIT) && (state[c] != INC_RAMP);
+      in_exchange[c]   = (state[c] != IDLE) && (state[c] != INC_WAIT) && (state[c] != INC_RAMP);
+      exchange_cut[c]  = map_switch && map_mask[c] && in_exchange[c];
+      exchange_busy[c] = (state[c] != IDLE);
     end
   end
-
-  assign exchange_cut = pmap_write || map_switch;
 
   // ===========================================================================
   // Record update
   // ===========================================================================
   always_ff @(posedge clk_core) begin
-    if (!rst_n || realign) begin
+    if (!rst_n) begin
       state      <= '0;
       lcr_marks  <= '0;
       norm_marks <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (exchange_cut && in_exchange[c]) begin
+        if (realign) begin
+          if (in_exchange[c]) begin
+            state[c] <= IDLE;
+          end
+          lcr_marks[c]  <= '0;
+          norm_marks[c] <= '0;
+        end else if (exchange_cut[c]) begin
           state[c]      <= IDLE;
           lcr_marks[c]  <= '0;
           norm_marks[c] <= '0;
@@ -739,14 +768,38 @@ module resize_controller
   // ===========================================================================
   // Outputs
   // ===========================================================================
+  // The mask leaves this register for every slice and the top's maps. A
+  // request while another is pending adds its channels to that one.
+  logic                     resize_switch;
+  logic [MAP_MASK_BITS-1:0] request_mask;
+
+  assign resize_switch = boundary && switch_now;
+
+  always_comb begin
+    request_mask = switch_pending ? map_mask : '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if ((resize_switch && armed[c]) || (force_go && force_channels[c])) begin
+        request_mask[c] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      map_mask <= '0;
+    end else if (resize_switch || force_go) begin
+      map_mask <= request_mask;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n || realign) begin
       switch_request <= 1'b0;
       resize_error   <= 1'b0;
       resize_done    <= 1'b0;
     end else begin
-      switch_request <= boundary && switch_now;
-      resize_error   <= (exchange_cut && (|in_exchange)) || (boundary && (|boundary_error)) || step_error || orphan_error;
+      switch_request <= resize_switch || force_go;
+      resize_error   <= (|exchange_cut) || (boundary && (|boundary_error)) || step_error || orphan_error;
       resize_done    <= (boundary && (|boundary_done)) || step_done;
     end
   end

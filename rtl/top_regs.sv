@@ -53,10 +53,16 @@ module top_regs
   output logic                                  map_force,
   input  logic [MAP_ENTRY_BITS-1:0]             pmap_rdata,
   input  logic [MAP_ENTRY_BITS-1:0]             amap_rdata,
-  input  logic                                  switch_busy,
+  input  logic [NUM_CHANNELS-1:0]               outstanding,
+  input  logic [NUM_CHANNELS-1:0]               write_locked,
+  input  logic [NUM_CHANNELS-1:0]               switch_due,
+  output logic [NUM_CHANNELS-1:0]               force_mask,
+  output logic [NUM_CHANNELS-1:0]               withdraw,
+  input  logic [NUM_CHANNELS-1:0]               last_mask,
   input  logic                                  pending_ready,
   input  logic                                  map_error,
   input  logic                                  switch_pending,
+  input  logic                                  switch_error,
   input  logic                                  lanes_passed,
   input  logic                                  map_version,
 
@@ -79,6 +85,7 @@ module top_regs
   input  logic                                  map_error_event,
   input  logic                                  resize_error_event,
   input  logic                                  switch_done_event,
+  input  logic                                  switch_error_event,
   input  logic                                  resize_done_event,
   input  logic                                  crc_error_event,
   input  logic                                  latency_error_event,
@@ -95,7 +102,7 @@ module top_regs
   // Register map
   // ===========================================================================
   localparam logic [31:0] ID_VALUE        = 32'h5453_4501;
-  localparam int          FIXED_COUNT     = 14;
+  localparam int          FIXED_COUNT     = 17;
   localparam int          REG_ID          = 0;
   localparam int          REG_LINE_CONFIG = 1;
   localparam int          REG_DESKEW      = 2;
@@ -110,6 +117,10 @@ module top_regs
   localparam int          REG_RING_LAG    = 11;
   localparam int          REG_XBAR_WORDS  = 12;
   localparam int          REG_CYCLES      = 13;
+  localparam int          REG_OUTSTANDING = 14;
+  localparam int          REG_LAST_MASK   = 15;
+  localparam int          REG_FORCE_MASK  = 16;
+  localparam int          ALARM_BITS      = 9;
 
   localparam logic [3:0]  LINE_DEFAULT    = 4'd8;
   localparam logic [7:0]  SL_ALARM_WORD   = 8'h01;
@@ -135,12 +146,10 @@ module top_regs
   logic                   slice_table_offset;
   logic                   slice_pmap_offset;
   logic                   slice_readable;
-  logic                   pmap_locked;
   logic                   decode_error;
   logic [FIXED_COUNT-1:0] fixed_decode;
   logic                   to_slice_read;
   logic                   to_slice_write;
-  logic                   to_pmap_write;
 
   assign word         = cfg_addr;
   assign slice_offset = word[7:0];
@@ -148,7 +157,7 @@ module top_regs
   assign slot_in_range    = (word[4:0] < 5'(NUM_SLOTS));
   assign channel_in_range = (word[5:0] < 6'(NUM_CHANNELS));
 
-  assign fixed_region     = (word[13:4] == 10'd0) && (word[3:0] < 4'(FIXED_COUNT));
+  assign fixed_region     = (word[13:5] == 9'd0) && (word[4:0] < 5'(FIXED_COUNT));
   assign cm_init_region   = (word[13:6] == 8'd1) && channel_in_range;
   assign ch_status_region = (word[13:6] == 8'd2) && channel_in_range;
   assign pmap_region      = (word[13:8] == 6'd1) && slot_in_range;
@@ -162,17 +171,14 @@ module top_regs
 
   always_comb begin
     for (int r = 0; r < FIXED_COUNT; r++) begin
-      fixed_decode[r] = fixed_region && (word[3:0] == 4'(r));
+      fixed_decode[r] = fixed_region && (word[4:0] == 5'(r));
     end
   end
 
-  // Out of the map, a partial slice window, a PMAP write while a switch is
-  // outstanding, and a write to SL_PMAP through the window are refused.
+  // Out of the map, a partial slice window and a write to SL_PMAP through
+  // the window are refused here. A PMAP write is judged in stage 3.
   always_comb begin
     decode_error = !(fixed_region || cm_init_region || ch_status_region || pmap_region || amap_region || (slice_region && slice_readable));
-    if (cfg_write && pmap_region && pmap_locked) begin
-      decode_error = 1'b1;
-    end
     if (cfg_write && slice_region && slice_pmap_offset) begin
       decode_error = 1'b1;
     end
@@ -180,18 +186,22 @@ module top_regs
 
   assign to_slice_read  = cfg_req && !cfg_write && slice_region && slice_readable;
   assign to_slice_write = cfg_req && cfg_write && slice_region && (slice_offset == SL_ALARM_WORD);
-  assign to_pmap_write  = cfg_req && cfg_write && pmap_region && !pmap_locked;
 
   // ===========================================================================
   // Stage 1: access registers
   // ===========================================================================
   logic                   access;
+  logic                   access_2;
+  logic                   access_3;
+  logic                   pmap_locked;
+  logic                   pmap_accept;
   logic                   access_write;
   logic                   access_error;
   logic [FIXED_COUNT-1:0] fixed_hit;
   logic                   cm_init_hit;
   logic                   ch_status_hit;
   logic                   map_read_hit;
+  logic                   pmap_write_hit;
   logic                   amap_hit;
   logic                   slice_read_hit;
   logic [7:0]             access_index;
@@ -213,6 +223,7 @@ module top_regs
       cm_init_hit    <= 1'b0;
       ch_status_hit  <= 1'b0;
       map_read_hit   <= 1'b0;
+      pmap_write_hit <= 1'b0;
       amap_hit       <= 1'b0;
       slice_read_hit <= 1'b0;
     end else if (cfg_req) begin
@@ -222,6 +233,7 @@ module top_regs
       cm_init_hit    <= cm_init_region;
       ch_status_hit  <= ch_status_region;
       map_read_hit   <= !cfg_write && (pmap_region || amap_region);
+      pmap_write_hit <= cfg_write && pmap_region;
       amap_hit       <= amap_region;
       slice_read_hit <= to_slice_read;
     end
@@ -247,20 +259,20 @@ module top_regs
       slice_cfg_rd  <= 1'b0;
     end else begin
       slice_cfg_sel <= '0;
-      slice_cfg_wr  <= to_slice_write || to_pmap_write;
+      slice_cfg_wr  <= to_slice_write || pmap_accept;
       slice_cfg_rd  <= to_slice_read;
       if (to_slice_read || to_slice_write) begin
         slice_cfg_sel[word[10:8]] <= 1'b1;
       end
-      if (to_pmap_write) begin
-        slice_cfg_sel[word[7:5]] <= 1'b1;
+      if (pmap_accept) begin
+        slice_cfg_sel[access_index[7:5]] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (to_pmap_write) begin
-      slice_cfg_addr <= {SL_PMAP_GROUP, word[4:0]};
+    if (pmap_accept) begin
+      slice_cfg_addr <= {SL_PMAP_GROUP, access_index[4:0]};
     end else if (cfg_req) begin
       slice_cfg_addr <= slice_offset;
     end
@@ -281,15 +293,43 @@ module top_regs
       map_commit <= 1'b0;
       map_force  <= 1'b0;
     end else begin
-      pmap_write <= to_pmap_write;
+      pmap_write <= pmap_accept;
       map_commit <= cfg_req && cfg_write && fixed_decode[REG_MAP_CONTROL] && cfg_wdata[0];
       map_force  <= cfg_req && cfg_write && fixed_decode[REG_MAP_CONTROL] && cfg_wdata[1];
     end
   end
 
-  // switch_busy covers both the wait for the boundary and the time until
-  // every lane has passed it.
-  assign pmap_locked = switch_busy;
+  // A PMAP write reads the entry's two owners on the register port. It is
+  // refused when one of them or the written owner has a switch outstanding
+  // that can't be withdrawn, and otherwise withdraws the switches due of the
+  // channels it touches.
+  function automatic logic [NUM_CHANNELS-1:0] owner_of(input logic [MAP_ENTRY_BITS-1:0] entry);
+    logic [NUM_CHANNELS-1:0] owner;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      owner[c] = entry[MAP_ENTRY_BITS-1] && (entry[MAP_CHANNEL_BITS-1:0] == 5'(c));
+    end
+    return owner;
+  endfunction
+
+  logic [NUM_CHANNELS-1:0] touched;
+
+  assign touched     = owner_of(amap_rdata) | owner_of(pmap_rdata) | owner_of(pmap_wdata);
+  assign pmap_locked = |(touched & write_locked);
+  assign pmap_accept = access_3 && pmap_write_hit && !pmap_locked;
+
+  always_ff @(posedge clk_core) begin
+    if (pmap_accept) begin
+      withdraw <= touched & switch_due;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      force_mask <= '1;
+    end else if (access && access_write && fixed_hit[REG_FORCE_MASK]) begin
+      force_mask <= access_wdata[NUM_CHANNELS-1:0];
+    end
+  end
 
   // ===========================================================================
   // Line configuration
@@ -322,14 +362,14 @@ module top_regs
   // ===========================================================================
   // Alarms and interrupt
   // ===========================================================================
-  logic [7:0] alarm;
-  logic [7:0] alarm_events;
-  logic [7:0] alarm_clear;
-  logic [7:0] irq_enable;
+  logic [ALARM_BITS-1:0] alarm;
+  logic [ALARM_BITS-1:0] alarm_events;
+  logic [ALARM_BITS-1:0] alarm_clear;
+  logic [ALARM_BITS-1:0] irq_enable;
 
-  assign alarm_events = {latency_error_event, crc_error_event, resize_done_event, switch_done_event, resize_error_event, map_error_event, realign_event, ring_overrun_event};
+  assign alarm_events = {switch_error_event, latency_error_event, crc_error_event, resize_done_event, switch_done_event, resize_error_event, map_error_event, realign_event, ring_overrun_event};
 
-  assign alarm_clear = (access && access_write && fixed_hit[REG_ALARM]) ? access_wdata[7:0] : 8'd0;
+  assign alarm_clear = (access && access_write && fixed_hit[REG_ALARM]) ? access_wdata[ALARM_BITS-1:0] : '0;
 
   // An event in the cycle of the clearing write wins.
   always_ff @(posedge clk_core) begin
@@ -344,7 +384,7 @@ module top_regs
     if (!rst_n) begin
       irq_enable <= '0;
     end else if (access && access_write && fixed_hit[REG_IRQ_ENABLE]) begin
-      irq_enable <= access_wdata[7:0];
+      irq_enable <= access_wdata[ALARM_BITS-1:0];
     end
   end
 
@@ -435,8 +475,6 @@ module top_regs
   logic [MAP_ENTRY_BITS-1:0]    map_entry;
   logic [31:0]                  map_rdata;
   logic                         slice_missing;
-  logic                         access_2;
-  logic                         access_3;
   logic [31:0]                  read_data;
   logic                         read_error;
 
@@ -445,9 +483,9 @@ module top_regs
     fixed_value[REG_ID]          = ID_VALUE;
     fixed_value[REG_LINE_CONFIG] = {28'd0, line_count};
     fixed_value[REG_DESKEW]      = {8'd0, dsk_mf_lock, dsk_in_frame, 7'd0, reading};
-    fixed_value[REG_ALARM]       = {24'd0, alarm};
-    fixed_value[REG_IRQ_ENABLE]  = {24'd0, irq_enable};
-    fixed_value[REG_MAP_STATUS]  = {27'd0, map_version, lanes_passed, switch_pending, map_error, pending_ready};
+    fixed_value[REG_ALARM]       = 32'(alarm);
+    fixed_value[REG_IRQ_ENABLE]  = 32'(irq_enable);
+    fixed_value[REG_MAP_STATUS]  = {26'd0, switch_error, map_version, lanes_passed, switch_pending, map_error, pending_ready};
     fixed_value[REG_OVERRUNS]    = ring_overruns;
     fixed_value[REG_REALIGNS]    = realign_count;
     fixed_value[REG_READ_LAT]    = {24'd0, read_latency_max};
@@ -455,6 +493,9 @@ module top_regs
     fixed_value[REG_RING_LAG]    = {24'd0, ring_lag_max};
     fixed_value[REG_XBAR_WORDS]  = xbar_words;
     fixed_value[REG_CYCLES]      = cycles;
+    fixed_value[REG_OUTSTANDING] = 32'(outstanding);
+    fixed_value[REG_LAST_MASK]   = 32'(last_mask);
+    fixed_value[REG_FORCE_MASK]  = 32'(force_mask);
   end
 
   always_comb begin
@@ -466,17 +507,39 @@ module top_regs
     end
   end
 
-  always_comb begin
-    channel_rdata = '0;
-    if (cm_init_hit) begin
-      channel_rdata = {ch_cm_init[channel][10], 21'd0, ch_cm_init[channel][9:0]};
-    end
-    if (ch_status_hit) begin
-      channel_rdata = {12'd0, ch_resize_state[channel], ch_cm_valid[channel], 5'd0, ch_cm[channel]};
+  // Channel registers are read in two steps, eight channels in stage 1 and
+  // the group in stage 2, because a select across 32 channels and the Cm
+  // table behind it missed the clock.
+  localparam int GROUPS = (NUM_CHANNELS + 7) / 8;
+
+  logic [GROUPS-1:0][31:0] group_rdata;
+
+  always_ff @(posedge clk_core) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_rdata[g] <= '0;
+      for (int k = 0; k < 8; k++) begin
+        if ((g * 8 + k < NUM_CHANNELS) && (access_index[2:0] == 3'(k))) begin
+          if (cm_init_hit) begin
+            group_rdata[g] <= {ch_cm_init[g * 8 + k][10], 21'd0, ch_cm_init[g * 8 + k][9:0]};
+          end
+          if (ch_status_hit) begin
+            group_rdata[g] <= {12'd0, ch_resize_state[g * 8 + k], ch_cm_valid[g * 8 + k], 5'd0, ch_cm[g * 8 + k]};
+          end
+        end
+      end
     end
   end
 
-  assign top_rdata = (access_write || access_error) ? 32'd0 : (fixed_rdata | channel_rdata);
+  always_comb begin
+    channel_rdata = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (32'(access_index[5:3]) == 32'(g)) begin
+        channel_rdata = group_rdata[g];
+      end
+    end
+  end
+
+  assign top_rdata = (access_write || access_error) ? 32'd0 : fixed_rdata;
 
   always_comb begin
     slice_rdata = '0;
@@ -504,9 +567,9 @@ module top_regs
     end
   end
 
-  // Top registers are taken in stage 1. Slice data returns in stage 3, two
-  // cycles after the registered strobe, and the map read port has had two
-  // cycles to settle by then.
+  // Top registers are taken in stage 1 and channel registers in stage 2.
+  // Slice data returns in stage 3, two cycles after the registered strobe,
+  // and the map read port has had two cycles to settle by then.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       read_data  <= '0;
@@ -514,6 +577,10 @@ module top_regs
     end else if (access) begin
       read_data  <= top_rdata;
       read_error <= access_error;
+    end else if (access_2) begin
+      if ((cm_init_hit || ch_status_hit) && !access_write && !access_error) begin
+        read_data <= channel_rdata;
+      end
     end else if (access_3) begin
       if (slice_read_hit) begin
         read_data <= slice_rdata;
@@ -521,7 +588,7 @@ module top_regs
       if (map_read_hit) begin
         read_data <= map_rdata;
       end
-      if (slice_missing) begin
+      if (slice_missing || (pmap_write_hit && pmap_locked)) begin
         read_error <= 1'b1;
       end
     end

@@ -5,7 +5,7 @@
 module tse_top
   import tse_pkg::*;
 #(
-  parameter int NUM_CHANNELS = 8,
+  parameter int NUM_CHANNELS = 32,
   parameter int CHANNEL_BITS = $clog2(NUM_CHANNELS)
 ) (
   input  logic                       clk_core,
@@ -567,9 +567,6 @@ module tse_top
     end
   end
 
-  // Every channel switches together.
-  assign map_mask = '1;
-
   // ===========================================================================
   // Read path
   // ===========================================================================
@@ -600,8 +597,19 @@ module tse_top
   logic [MAP_ENTRY_BITS-1:0]              map_lookup_active;
   logic [MAP_ENTRY_BITS-1:0]              map_lookup_pending;
   logic                                   pending_ready;
-  logic                                   switch_busy;
   logic                                   switch_request;
+  logic                                   force_go;
+  logic [NUM_CHANNELS-1:0][8:0]           cm_source;
+  logic [NUM_CHANNELS-1:0]                switch_due;
+  logic [NUM_CHANNELS-1:0]                outstanding;
+  logic [NUM_CHANNELS-1:0]                write_locked;
+  logic [NUM_CHANNELS-1:0]                force_mask;
+  logic [NUM_CHANNELS-1:0]                force_channels;
+  logic [NUM_CHANNELS-1:0]                withdraw;
+  logic [NUM_CHANNELS-1:0]                exchange_busy;
+  logic [NUM_CHANNELS-1:0]                last_mask;
+  logic                                   switch_error;
+  logic                                   switch_error_event;
 
   logic                                   reading;
   logic                                   map_error;
@@ -658,6 +666,9 @@ module tse_top
     .pmap_wdata             (pmap_wdata),
     .map_commit             (map_commit),
     .map_force              (map_force),
+    .force_mask             (force_mask),
+    .withdraw               (withdraw),
+    .exchange_busy          (exchange_busy),
     .pmap_rdata             (pmap_rdata),
     .amap_rdata             (amap_rdata),
     .cm_init_write          (cm_init_write),
@@ -671,17 +682,26 @@ module tse_top
     .map_lookup_active      (map_lookup_active),
     .map_lookup_pending     (map_lookup_pending),
     .pending_ready          (pending_ready),
-    .switch_busy            (switch_busy),
     .switch_request         (switch_request),
+    .map_mask               (map_mask),
+    .force_go               (force_go),
+    .force_channels         (force_channels),
+    .cm_source              (cm_source),
+    .switch_due             (switch_due),
+    .outstanding            (outstanding),
+    .write_locked           (write_locked),
+    .last_mask              (last_mask),
     .reading                (reading),
     .map_error              (map_error),
     .switch_pending         (switch_pending),
+    .switch_error           (switch_error),
     .lanes_passed           (lanes_passed),
     .map_version            (map_version),
     .realign_event          (realign_event),
     .ring_overrun_event     (ring_overrun_event),
     .map_error_event        (map_error_event),
     .switch_done_event      (switch_done_event),
+    .switch_error_event     (switch_error_event),
     .crc_error_event        (crc_error_event),
     .latency_error_event    (latency_error_event),
     .xbar_word_event        (xbar_word_event),
@@ -766,13 +786,19 @@ module tse_top
     .map_active     (map_lookup_active),
     .map_pending    (map_lookup_pending),
     .pending_ready  (pending_ready),
-    .pmap_write     (pmap_write),
+    .switch_due     (switch_due),
+    .force_channels (force_channels),
+    .switch_pending (switch_pending),
+    .force_go       (force_go),
     .map_switch     (map_switch),
     .realign        (realign_event),
     .switch_request (switch_request),
+    .map_mask       (map_mask),
+    .cm_source      (cm_source),
     .resize_error   (resize_error_event),
     .resize_done    (resize_done_event),
-    .ch_state       (ch_resize_state)
+    .ch_state       (ch_resize_state),
+    .exchange_busy  (exchange_busy)
   );
 
   // ===========================================================================
@@ -856,10 +882,16 @@ module tse_top
     .map_force              (map_force),
     .pmap_rdata             (pmap_rdata),
     .amap_rdata             (amap_rdata),
-    .switch_busy            (switch_busy),
+    .outstanding            (outstanding),
+    .write_locked           (write_locked),
+    .switch_due             (switch_due),
+    .force_mask             (force_mask),
+    .withdraw               (withdraw),
+    .last_mask              (last_mask),
     .pending_ready          (pending_ready),
     .map_error              (map_error),
     .switch_pending         (switch_pending),
+    .switch_error           (switch_error),
     .lanes_passed           (lanes_passed),
     .map_version            (map_version),
     .cm_init_write          (cm_init_write),
@@ -874,6 +906,7 @@ module tse_top
     .map_error_event        (map_error_event),
     .resize_error_event     (resize_error_event),
     .switch_done_event      (switch_done_event),
+    .switch_error_event     (switch_error_event),
     .resize_done_event      (resize_done_event),
     .crc_error_event        (crc_error_event),
     .latency_error_event    (latency_error_event),
