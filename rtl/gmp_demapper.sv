@@ -56,6 +56,37 @@ module gmp_demapper
   localparam logic [10:0] ENTITIES = 11'(MF_ROUNDS);
 
   // ---------------------------------------------------------------------------
+  // Channel of the context
+  // ---------------------------------------------------------------------------
+  // The channel is registered before the Cm table is read, because with 32
+  // channels the table select and the context select together missed the
+  // clock.
+  logic                    select_valid;
+  logic [ENTRY_BITS-1:0]   select_entry;
+  logic [CONTEXT_BITS-1:0] select_context;
+  logic                    select_first;
+  logic                    select_round_zero;
+  logic                    select_parity;
+  logic [CHANNEL_BITS-1:0] select_channel;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= refill_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    select_entry      <= refill_entry;
+    select_context    <= refill_context;
+    select_first      <= refill_first;
+    select_round_zero <= refill_round_zero;
+    select_parity     <= refill_parity;
+    select_channel    <= context_channel[refill_bank][refill_context];
+  end
+
+  // ---------------------------------------------------------------------------
   // Cm lookup
   // ---------------------------------------------------------------------------
   logic                    lookup_valid;
@@ -66,26 +97,23 @@ module gmp_demapper
   logic [CHANNEL_BITS-1:0] lookup_channel;
   logic [9:0]              lookup_cm;
   logic                    lookup_cm_valid;
-  logic [CHANNEL_BITS-1:0] refill_channel;
-
-  assign refill_channel = context_channel[refill_bank][refill_context];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || flush) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= refill_valid;
+      lookup_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    lookup_entry      <= refill_entry;
-    lookup_context    <= refill_context;
-    lookup_first      <= refill_first;
-    lookup_round_zero <= refill_round_zero;
-    lookup_channel    <= refill_channel;
-    lookup_cm         <= channel_cm[refill_channel][refill_parity];
-    lookup_cm_valid   <= channel_cm_valid[refill_channel][refill_parity];
+    lookup_entry      <= select_entry;
+    lookup_context    <= select_context;
+    lookup_first      <= select_first;
+    lookup_round_zero <= select_round_zero;
+    lookup_channel    <= select_channel;
+    lookup_cm         <= channel_cm[select_channel][select_parity];
+    lookup_cm_valid   <= channel_cm_valid[select_channel][select_parity];
   end
 
   // ---------------------------------------------------------------------------
@@ -101,7 +129,9 @@ module gmp_demapper
   logic                    reduce_cm_valid;
   logic [9:0]              reduce_step;
   logic [10:0]             reduce_step_wrap;
+  logic [9:0]              reduce_current;
   logic [9:0]              lookup_step;
+  logic [9:0]              lookup_current;
 
   assign lookup_step = ({1'b0, lookup_cm} >= ENTITIES) ? 10'({1'b0, lookup_cm} - ENTITIES) : lookup_cm;
 
@@ -123,6 +153,7 @@ module gmp_demapper
     reduce_cm_valid   <= lookup_cm_valid;
     reduce_step       <= lookup_step;
     reduce_step_wrap  <= {1'b0, lookup_step} - ENTITIES;
+    reduce_current    <= lookup_current;
   end
 
   // ---------------------------------------------------------------------------
@@ -130,15 +161,21 @@ module gmp_demapper
   // ---------------------------------------------------------------------------
   // The accumulator of a context holds (j * Cm) mod 952 for the round of
   // the context's last first word, so it advances once a round and the
-  // later words of the round reuse it.
+  // later words of the round reuse it. The context's value is selected a
+  // stage ahead of the sum, and takes the sum being written when the word
+  // ahead updates the same context.
   logic [CONTEXTS-1:0][9:0] accumulator;
   logic [9:0]               current;
   logic [9:0]               sum;
   logic [10:0]              sum_wrap;
   logic [9:0]               advanced;
   logic [9:0]               entity;
+  logic                     bypass;
 
-  assign current  = accumulator[reduce_context];
+  assign bypass         = reduce_valid && reduce_first && (reduce_context == lookup_context);
+  assign lookup_current = bypass ? entity : accumulator[lookup_context];
+
+  assign current  = reduce_current;
   assign sum      = current + reduce_step;
   assign sum_wrap = {1'b0, current} + reduce_step_wrap;
   assign advanced = sum_wrap[10] ? sum : sum_wrap[9:0];
