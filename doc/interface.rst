@@ -12,8 +12,10 @@ Barreleye-TSE receives one ODUC8 line as eight 100G instances on eight
 registers of both levels, ``tse_top`` and the partition ``tse_slice``. Every
 number that a testbench needs is stated here once.
 
-``NUM_CHANNELS`` is a parameter of ``tse_top`` (default 8, accepted 8 to 32).
-``CHANNEL_BITS`` is ``$clog2(NUM_CHANNELS)``. Constants shared by the RTL stand
+``NUM_CHANNELS`` is a parameter of ``tse_top``, accepted from 8 to 32 and set
+to 32, the most client channels that the requirements allow.
+``CHANNEL_BITS`` is ``$clog2(NUM_CHANNELS)``, and a lane carries up to
+``NUM_CHANNELS / 4`` channels (8 at the design's setting). Constants shared by the RTL stand
 in ``tse_pkg``.
 
 2 Clocks, resets and modes
@@ -297,6 +299,12 @@ the old one. Stuff entities are delivered on no lane. Because every lane of a
 channel makes the same decision for each entity, each lane delivers the same
 entities of each version, and the merge needs no other timing between lanes.
 After a restart of alignment the count starts again on every lane.
+The version toggles at every switch, whichever channels are in its mask. A
+channel's slots change only at a switch whose mask holds it, so for each
+version the fabric uses the channel's slots as they stood after the last such
+switch. Software reads ``MAP_LAST_MASK`` and ``AMAP`` after each
+``ALARM.switch_done`` to follow them. Two switches come at least a
+multiframe apart, about 23 us.
 As an example, a channel of 20 slots on lane 0 and 4 on lane 1 that gains a
 slot on lane 1 has entities of 20 and 4 words under the old version and 20
 and 5 words under the new one, whichever lane passes the switch first.
@@ -345,8 +353,8 @@ first round after alignment. The count must run on because 952 is not a
 multiple of 12: with the round within the multiframe, round 948 would be
 overwritten by round 0 of the next multiframe only 4 rounds later. The
 top reads slot rings by address, one request to each slice and one word into
-each lane in each cycle, in client order for each lane, with a look-ahead of
-four words and a four-entry resequencing buffer per lane.
+each lane in each cycle, in client order for each lane, by the rule of
+section 7.1.
 
 7.1 Scheduling rule
 -------------------
@@ -416,16 +424,23 @@ lane:
   entries of the channel on the lane) and the new count (pending entries of
   the channel on the lane) is at most 20;
 * the channels with a non-zero old or new count on the lane are at most
-  ``NUM_CHANNELS / 4``.
+  ``NUM_CHANNELS / 4``;
 
-The check takes about 330 cycles, after which ``MAP_STATUS.pending_ready`` or
+and no channel both gains slots (pending owner and not active owner of an
+entry) and loses slots (active owner and not pending owner of an entry).
+
+The check takes about 650 cycles, after which ``MAP_STATUS.pending_ready`` or
 ``MAP_STATUS.error`` is set. A map that passes gives every channel that it
 changes a switch due, and sets the channel's bit in ``MAP_OUTSTANDING``. A
 channel is changed when an entry whose active or pending owner is that
-channel differs between the two copies. A map that fails sets
-``MAP_STATUS.error`` and ``ALARM.map_error``, leaves ``pending_ready`` low
-and gives no channel a switch due. A write to ``PMAP`` clears
-``pending_ready``, and a switch during the check starts it again.
+channel differs between the two copies in its valid bit, lane or channel. A
+map that fails sets ``MAP_STATUS.error`` and ``ALARM.map_error``, leaves
+``pending_ready`` low and gives no channel a switch due, while the switches
+due of earlier commits stay. A write to ``PMAP`` clears ``pending_ready``. A
+``PMAP`` write during the check ends it with neither ``pending_ready`` nor
+``error`` set, a second commit during the check starts it again, and a switch
+request during the check, or a commit while a switch is pending, makes it
+run again after the strobe.
 
 8.2 Map switch
 --------------
@@ -438,8 +453,10 @@ The pending copy is never changed by a switch, so ``PMAP`` and ``SL_PMAP``
 read back what was written. ``MAP_STATUS.version`` and the lanes' map mark
 toggle at every switch, and ``MAP_LAST_MASK`` holds the mask of the last
 one. A switch that meets an entry whose pending owner is in the mask while its
-active owner is another channel outside it leaves that entry unchanged and
-sets ``MAP_STATUS.switch_error`` and ``ALARM.switch_error``.
+active owner is another channel outside it makes that entry unallocated and
+sets ``MAP_STATUS.switch_error`` and ``ALARM.switch_error``. ``AMAP`` shows
+the new entries from the cycle after the strobe, and ``SL_AMAP`` from the
+third cycle after it.
 
 Words written under the old map are still read and delivered by the lanes of
 the old map, with the old Cm. ``MAP_STATUS.passed`` is set when every lane's
@@ -451,13 +468,15 @@ A switch is requested in one of two ways:
 
 * the resize controller switches the channels whose G.7044 sequence of
   section 8.3 completes at the boundary, each at its own boundary;
-* ``MAP_CONTROL.force`` switches every channel with a switch due, at the next
-  boundary, or at once while common reading is stopped.
+* ``MAP_CONTROL.force`` switches every channel that has a switch due and its
+  bit set in ``MAP_FORCE_MASK``, at the first boundary after the lists are
+  built, or at once while common reading is stopped. A force whose mask is
+  empty makes a switch in which no entry changes.
 
 A force is ignored while ``pending_ready`` is low, while
 ``MAP_STATUS.switch_pending`` is high, or after a switch until ``passed`` is
-set. A resize switch decided while a forced one is pending is merged with it
-into one switch. Every switch clears ``pending_ready``, so a force after a
+set, which never holds before the first switch after reset. A resize switch
+decided while a forced one is pending is merged with it into one switch. Every switch clears ``pending_ready``, so a force after a
 switch needs a new commit. The switches due of the channels that have not
 switched stay, and their resize sequences go on without one.
 
@@ -479,10 +498,14 @@ returns the channel to IDLE without a switch.
 
 Registers are 32 bits wide at word-aligned byte addresses. A write with
 ``s_axi_wstrb`` other than 4'b1111, or to an address outside the map, is
-answered with SLVERR and has no effect. A write to ``PMAP[k]`` is answered with
-SLVERR and has no effect when the active owner of entry k, its pending owner,
-or the channel that the written value names with its valid bit set, has its
-bit in ``MAP_OUTSTANDING`` set. A read outside the map returns zero with SLVERR. Writes to read-only
+answered with SLVERR and has no effect. A write to ``PMAP[k]`` touches the
+active owner of entry k, its pending owner and the channel that the written
+value names with its valid bit set. It is answered with SLVERR and has no
+effect when a channel that it touches has its bit in ``MAP_OUTSTANDING`` set
+and can't be withdrawn. A channel can be withdrawn when its switch is due,
+its resize state (``CH_STATUS[19:16]``) is 0 and no pending switch holds it.
+An accepted write clears the switch due and the ``MAP_OUTSTANDING`` bit of
+every channel that it touches. A read outside the map returns zero with SLVERR. Writes to read-only
 registers are ignored and answered OKAY. One access is handled at a time. When
 a write and a read are presented in the same ``clk_cfg`` cycle, the write is
 served first.
@@ -530,6 +553,7 @@ Address     Name                      Kind  Reset        Fields
                                                          outstanding
 0x003C      ``MAP_LAST_MASK``         RO    0            Bit c: channel c was in the mask
                                                          of the last switch
+0x0040      ``MAP_FORCE_MASK``        RW    0xFFFFFFFF   Bit c: a force may switch channel c
 0x0100+4c   ``CH_CM_INIT[c]``         RW    0            [9:0] initial Cm, [31] valid
 0x0200+4c   ``CH_STATUS[c]``          RO    0            [9:0] Cm in use, [15] Cm valid,
                                                          [19:16] resize state
@@ -551,8 +575,9 @@ commit. ``MAP_STATUS.switch_error`` is set by a switch that meets the
 conflict of section 8.2 and cleared by the next commit. ``MAP_STATUS.passed``
 is low after reset until the first switch has been passed.
 ``MAP_STATUS.switch_pending`` is high from a switch
-request until its strobe. Bits of ``MAP_OUTSTANDING`` and ``MAP_LAST_MASK``
-at and above ``NUM_CHANNELS`` read as zero.
+request until its strobe. Bits of ``MAP_OUTSTANDING``, ``MAP_LAST_MASK`` and
+``MAP_FORCE_MASK`` at and above ``NUM_CHANNELS`` read as zero, so the reset
+value of ``MAP_FORCE_MASK`` is 0xFFFFFFFF at 32 channels.
 
 9.3 Slice registers
 -------------------
@@ -578,8 +603,11 @@ Offset     Name                 Kind  Reset  Fields
 =========  ===================  ====  =====  ==========================================
 
 A write to the top's ``PMAP[32 * i + s]`` also writes ``SL_PMAP[s]`` of slice
-i. Writes through the slice window to ``SL_PMAP`` are refused with SLVERR, so
-the two copies always agree.
+i, within two cycles of the top's copy. Writes through the slice window to
+``SL_PMAP`` are refused with SLVERR, so the two copies always agree. The
+slice's map copies are configuration registers. They keep their contents
+while the slice is disabled, and a switch is applied to them then too, so a
+slice that is enabled again holds the top's maps.
 
 10 Slice ports
 ==============
@@ -649,7 +677,10 @@ Event in cycle 0                    Consequence
                                     for it may be driven from cycle 4.
 ``dsk_read`` with ``map_switch``    The word read in cycle 0 is the first word
                                     written under the new map.
-``map_switch`` without reading      The active map is updated at once.
+``map_switch`` without reading      The words read before cycle 0 are written
+                                    under the old map, whatever the stalls. The
+                                    slice's active map changes at the edge that
+                                    ends cycle 2.
 ``rd_req``                          ``rd_valid`` and ``rd_data`` are driven in
                                     cycle 3.
 ``cfg_rd``                          ``cfg_rvalid`` and ``cfg_rdata`` in cycle 2.

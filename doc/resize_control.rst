@@ -24,8 +24,11 @@ on every affected slot.
 In this document a slot is one of the 160 pairs of slot number and instance.
 For a channel c, the added slots are those whose pending owner is c and whose
 active owner is not c, and the removed slots are those whose active owner is c
-and whose pending owner is not c. A channel is changed when it has an added or
-a removed slot. A change of lane alone does not change a channel.
+and whose pending owner is not c. A channel is resized when it has an added
+or a removed slot, and a change of lane alone does not resize it. A channel
+is changed, as in Barreleye-TSE specification, section 8.1, when any of its
+entries differs between the two maps, so a resized channel is always
+changed, and a channel whose lane alone changes is changed but not resized.
 
 2 Fields used
 =============
@@ -141,10 +144,11 @@ State                            Accepted                       Action
 5 Multiframe boundary
 =====================
 
-The boundary of multiframe M is the cycle of the ``dsk_read`` that reads the
-first word of M + 1, or a cycle without reading in which that word is the
-next to be read. At the boundary each channel is judged on the marks of M, and
-the marks are then cleared.
+Each channel is judged on the marks of multiframe M once the controller has
+processed the reports of frame 19 of M, and the marks are then cleared. This
+cycle is the decision, and it comes at least 159 cycles before the first word
+of M + 1 is read, which is the boundary at which the switch is made
+(Barreleye-TSE specification, section 8.1).
 
 ===============  ===================================================  ================
 State            Marks of M                                           Next state
@@ -160,11 +164,13 @@ State            Marks of M                                           Next state
 ===============  ===================================================  ================
 
 After these checks the switch is decided. The mask holds every channel in
-``INC_ARMED`` or ``DEC_ARMED``, and if it is not empty, the switch is
-requested with it in this boundary cycle and made at the boundary. Channels in
-``INC_ARMED`` then go to ``INC_WAIT``, and channels in ``DEC_ARMED`` go to
-``IDLE`` with ``resize_done``. Changed channels that are not armed go on with
-their sequences and switch at their own boundaries.
+``INC_ARMED`` or ``DEC_ARMED``. If it is not empty, ``map_mask`` takes it at
+the end of the decision cycle, the request follows in the next cycle, and the
+switch is made at the boundary. In the decision cycle itself channels in
+``INC_ARMED`` go to ``INC_WAIT``, and channels in ``DEC_ARMED`` go to
+``IDLE`` with ``resize_done``, whose alarm is set in the next cycle. Resized
+channels that are not armed go on with their sequences and switch at their
+own boundaries.
 
 A switch of any kind clears ``MAP_STATUS.pending_ready`` and the switch due of
 every channel in its mask. A commit that passes the checks of the interface
@@ -178,23 +184,33 @@ again after every switch, so a channel that has switched has none.
 An error sets ``ALARM.resize_error`` and returns the channel to ``IDLE`` with
 its marks cleared. An error in a report is flagged in the cycle that the
 report is processed, and an error at a boundary in the boundary cycle. The
-pending map is left as it is, and no switch is made for the channel. Software
-recovers with a new commit or ``MAP_CONTROL.force``.
+pending map is left as it is, and no switch is made for the channel. The
+channel keeps its switch due. Software recovers by withdrawing it with a
+``PMAP`` write to one of its entries (Barreleye-TSE specification, section
+8.5) and committing a new map, or by ``MAP_CONTROL.force``.
 
 ``ALARM.resize_done`` is set when an increase leaves ``INC_RAMP`` and when a
 decrease is switched. ``ALARM.switch_done`` is set by every switch.
 
 These cases are not covered by the models and are decided as follows:
 
-* A ``PMAP`` write that is accepted clears ``pending_ready``. It can't touch an
-  entry of a channel with a switch outstanding, and every channel in states 1
-  to 3 or 6 to 10 has one, so the sequences in progress go on.
-* ``MAP_CONTROL.force`` switches every channel with a switch due, at the next
-  boundary, or at once while common reading is stopped. Channels in states 1
-  to 3 or 6 to 10 are in its mask and go to ``IDLE`` with ``resize_error`` at
-  that switch, and channels in states 4 and 5 continue. A forced switch and a
-  resize switch at the same boundary are one switch with both masks.
-* A restart of alignment returns every channel to ``IDLE`` without an alarm.
+* A ``PMAP`` write that is accepted clears ``pending_ready``. It is refused
+  when it touches a channel in states 1 to 10 with a switch outstanding, so
+  the sequences in progress go on. A write that touches a channel in
+  ``IDLE`` with a switch due withdraws it, and a later message of that
+  channel is an error until a commit gives it a switch due again.
+* ``MAP_CONTROL.force`` switches every channel with a switch due whose bit is
+  set in ``MAP_FORCE_MASK``, at the next boundary after the lists are built,
+  or at once while common reading is stopped. Channels in states 1 to 3 or 6
+  to 10 that are in its mask go to ``IDLE`` with ``resize_error`` at that
+  switch. Channels left out of the mask, and channels in states 4 and 5,
+  continue. A forced switch and a resize switch at the same boundary are one
+  switch with both masks.
+* A restart of alignment returns every channel in states 1 to 3 and 6 to 10
+  to ``IDLE`` without an alarm. Channels in ``INC_WAIT`` and ``INC_RAMP`` have
+  switched already and keep their states, so their far ends' ramps are still
+  accepted. A switch that was decided before the restart is made at once, as
+  soon as its lists are built.
 
 7 Transmitter sequences
 =======================
@@ -247,7 +263,8 @@ Several channels can be changed by one pending map, and each switches at the
 boundary that its own sequence sets. A slot that moves from channel A to
 channel B can be in one map if A's decrease switches before B's increase: the
 slot becomes unallocated at A's switch and joins B at B's. If B switches
-first, the slot stays with A and ``ALARM.switch_error`` is set.
+first, the slot is taken from A and left unallocated, and
+``ALARM.switch_error`` is set.
 
 8 Exchange model
 ================
@@ -388,10 +405,12 @@ The model fixed the following points, which the RTL must follow.
   lane with no word before the switch round passes as soon as that round is
   read. ``MAP_STATUS.passed`` is set when every lane has passed.
 * The Cm table holds two multiframes per channel, selected by multiframe
-  parity. The report carried in multiframe m overwrites the Cm of
-  multiframe m - 1, which is safe because the earliest report (Cm slot 0,
-  after row 3 of frame 0, round 35) comes later than the deepest lag that
-  the 12-round ring allows.
+  parity. In round 16 of multiframe m the Cm of m is copied into the entry
+  of m + 1, and the report carried in m then overwrites it if its CRC-6
+  holds, so a report with a CRC error leaves m + 1 with the Cm of m. Both
+  writes replace the Cm of m - 1, which is safe because no lane reads m - 1
+  after round 12, and the earliest report (Cm slot 0, after row 3 of
+  frame 0, round 35) comes later still.
 
 9.3 Results
 -----------
@@ -438,9 +457,9 @@ X3    With a switch on the first armed    A slot leaves its old channel at    Sl
       channel, a slot moving from         that channel's switch and joins     channel 0 in one map: with the
       channel 1 to channel 0 was taken    the new one at its own switch. A    decrease of 1 switched first, no
       from channel 1 before its ramp      switch of the new channel first     error and the slot with 0 after
-      down.                               leaves the slot with the old one    0's switch. With 0 switched
-                                          and sets ``switch_error``.          first, ``switch_error`` and the
-                                                                              slot still with 1.
+      down.                               takes the slot from the old one,    0's switch. With 0 switched
+                                          leaves it unallocated and sets      first, ``switch_error`` and the
+                                          ``switch_error``.                   slot unallocated.
 X4    After a switch the pending copy     Resize messages need a switch due   After an increase, a BWR_IND of 1
       held the old map, so a stray        for the channel, which its switch   on a channel in ``IDLE`` without a
       BWR_IND of 1 looked like the start  clears and a commit sets.           new commit gives ``resize_error``.

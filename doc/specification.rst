@@ -20,29 +20,36 @@ specification.
 The design has two levels. The partition ``tse_slice`` handles one instance
 and is hardened once and placed eight times. The top level ``tse_top`` holds
 the slices, the slot interchange, the GMP demappers, the resize controller and
-the AXI4-Lite slave. The planned cell counts and those of the first synthesis
-in the flow (run 001 for the slice, run 002 for the top, ``NUM_CHANNELS`` = 8)
-are listed below.
+the AXI4-Lite slave. The planned cell counts and the synthesized counts at
+``NUM_CHANNELS`` = 32 are listed below. The synthesized counts come from the
+synthesis step of the flow (``make synth`` of each level, the slices as
+black boxes in the top) on the RTL that brought in the switch by channel.
+The first synthesis, at 8 channels, gave 6,709 cells a slice (run 001) and
+78,515 at the top (run 002).
 
 ===========  ==============================  ========  ============  ============
 Level        Instances                       Planned   Synthesized   SRAM macros
 ===========  ==============================  ========  ============  ============
-tse_slice    ``u_slice0`` to ``u_slice7``    22,000    6,709 each    8 each
-tse_top      1                               16,000    78,515        none
-Whole block                                  192,000   132,187       64
+tse_slice    ``u_slice0`` to ``u_slice7``    22,000    8,277 each    8 each
+tse_top      1                               16,000    132,243       none
+Whole block                                  192,000   198,459       64
 ===========  ==============================  ========  ============  ============
 
 The plan's bottom-up count of the top's fixed structure assumed four
 resequencing entries a lane. Four entries can't carry full load at the 5-cycle
 round trip (Barreleye-TSE design review, finding I1), and the ten that the
 design needs, 128 bits wide on eight lanes, are 10,240 flops with their read
-multiplexers. With the two 160-entry owner maps, the per-lane slot lists and
-the 8 x 8 interchange they make the top about five times its plan. The slice,
-by contrast, comes to about a third of its plan, because its units are mostly
-wide registers and the two SRAM arrays. No logic was added or removed to
-approach a count. The top's count is above the sign-off ceiling of 48,000
-synthesized cells, and the slice can't reach 54% utilization in a core that
-its SRAM columns set, so both stand as open items.
+multiplexers. Of the top's 36,101 registers, the lane resequencers hold
+15,512, the lane lists in two banks and their builders 6,664, the two
+160-entry owner maps 2,880, and the demappers 2,840. The rest of the growth
+from 8 to 32 channels is the channel state that each added channel needs:
+eight contexts a lane, the Cm table, the resize records and the channel
+registers, and the mask lookups of the switch by channel over all 320 map
+entries. The slice comes to about a third of its plan, because its units are
+mostly wide registers beside the two SRAM arrays. No logic was added or
+removed to approach a count. Both counts are within the sign-off ceilings of
+14,000 and 210,000 cells. The slice can't reach 54% utilization in a core
+that its SRAM columns set, which stands as an open item.
 
 1.2 Parameters
 --------------
@@ -53,7 +60,13 @@ its SRAM columns set, so both stand as open items.
 It is set to 32, the top of the accepted range, so that the block carries
 as many client channels as the requirements allow. Every context, state
 machine and register that the value adds serves a channel that the block
-then carries. The other sizes are fixed and stand in ``tse_pkg``.
+then carries. At 32 channels the top synthesizes to 132,243 cells, and the
+same RTL at 8 channels to 112,004, so the value adds about 20,000 cells. The
+switch by channel itself added about 29,000 cells at 8 channels against the
+frozen design (82,668 in run 014), most of them in the eight lane list
+builders, each of which walks a 160-entry membership vector, and in the mask
+lookups of the 320 map entries. The slice holds no channel state and is
+unchanged by the value. The other sizes are fixed and stand in ``tse_pkg``.
 
 2 Line facts used by the design
 ===============================
@@ -264,8 +277,9 @@ check carries its step along, and the resize controller waits a cycle after
 each lookup. The lane lists are built from the next active map at each switch
 request, every lane on its own, as section 8.1 describes.
 
-Each GMP demapper holds a context (channel, Cm, next Cm, entity count) for up
-to ``NUM_CHANNELS / 4`` channels on its lane. It takes returning words from a
+Each GMP demapper holds a context (channel and entity count) for up to
+``NUM_CHANNELS / 4`` channels on its lane, and reads each channel's Cm from
+the shared Cm table by the multiframe of the word. It takes returning words from a
 ten-entry resequencing buffer, drains it in client order, drops stuff
 entities and drives the lane with data words and the channel tag.
 
@@ -344,51 +358,68 @@ active and the pending copies. When it passes, ``MAP_STATUS.pending_ready``
 is set, and every channel that the pending map changes gets a switch due and
 a switch outstanding (section 8.5). A channel is changed when an entry whose
 active or pending owner is that channel differs between the two copies in its
-valid bit, lane or channel.
+valid bit, lane or channel. This is the only meaning of "changed" in the
+specifications. A channel that gains or loses slots is also called resized,
+and the resize controller's message tables use the added and removed slots
+of a resized channel.
 
 Each channel is resized by its own G.7044 exchange, so two channels of one
 pending map may reach their agreed boundaries at different multiframes. The
-switch is therefore made per channel. When the resize controller judges the
-last frame of multiframe M and finds channels armed, it registers
-``map_mask`` with a bit set for each of them and requests the switch. The
-top then works out the next active map with that mask, and every lane's slot
-list for it is built into the list bank that the lanes are not using, all
-lanes in parallel, in about 30 cycles. The decision comes at least 159
-cycles before the boundary, because the report of frame 19 is issued with
-238 payload words of the multiframe still to be read and the controller
-needs about 80 cycles for the eight reports. At the boundary the deskew
-controller asserts ``map_switch``, and every copy of the map (the slices, the
-scheduler's lists and the demappers' contexts) applies the rule of section
-8.2 in the same word position. Words of multiframe M are written under the
-old map and words of M + 1 under the new one. ``map_mask`` is held from the
-request until the strobe, and both leave registers and reach a register in
-every slice in one cycle.
+switch is therefore made per channel. The resize controller judges each
+multiframe M once it has processed the reports of frame 19 of M. This is the
+decision, and it comes at least 159 cycles before the first word of M + 1 is
+read, because the report of frame 19 is issued with 238 payload words of the
+multiframe still to be read and the controller needs about 80 cycles for the
+eight reports. In the decision cycle the armed channels change state as
+Barreleye-TSE resize control, section 5 gives, and ``map_mask``, a register
+of the resize controller, takes a bit for each of them. Two cycles later
+``MAP_STATUS.switch_pending`` rises. The top then works out the next active
+map with the mask, and every lane's slot list for it is built into the list
+bank that the lanes are not using, all lanes in parallel. A lane takes one
+entry of the next map every second cycle, so the lists are ready at most 48
+cycles after the decision. The build reads the next map as wires beside the
+map registers, not through one of the map's read ports, so it meets no other
+reader.
+
+At the boundary the deskew controller asserts ``map_switch``, and every copy
+of the map (the slices, the scheduler's lists and the demappers' contexts)
+applies the rule of section 8.2 in the same word position. Words of
+multiframe M are written under the old map and words of M + 1 under the new
+one. ``map_switch`` and ``map_mask`` leave registers and reach a register in
+every slice in one cycle. The mask holds its value from the cycle after the
+decision until the next request, so it is stable for at least 48 cycles
+before the strobe. ``MAP_LAST_MASK`` takes the mask, ``switch_pending``
+falls and ``MAP_STATUS.version`` toggles at the strobe.
 
 A switch never changes the pending copy. After the last changed channel has
 switched, the active copy equals the pending one, except where section 8.2
-flags an error.
+flags an error. Every switch clears ``pending_ready``, while the channels
+that have not switched keep their switches due, and their exchanges go on.
 
 Because the lanes read up to several rounds behind the write position, words
 written before a switch are still read after it. The scheduler and each
-demapper keep the old lists and contexts, and select Cm by the multiframe of
-the word that they read, until their own read position has passed the switch
-(section 8.4). Cm is held for each channel and multiframe parity, not for
-each lane, and every lane reads the same table. A lane that gains a channel
-at a switch therefore has the channel's Cm for the first multiframe after the
-switch, taken from the report in the multiframe before, and opens its context
-at the switch round with it. The report is taken from the channel's Cm slot
-in the active map at the time of the report.
+demapper keep the old lists and contexts until their own read position has
+passed the switch (section 8.4). A demapper context holds the channel and its
+entity count. The Cm is not held in the context. It is read from the Cm
+table, which holds each channel's Cm for both multiframe parities, by the
+multiframe of the word read. Every lane reads the same table, so a lane that
+gains a channel at a switch reads the channel's Cm for the first multiframe
+after the switch, taken from the report in the multiframe before. The report
+is taken from the channel's Cm slot in the active map at the time of the
+report, and a channel's Cm slot moves only at its own switch.
 
-Every switch clears ``MAP_STATUS.pending_ready``, while the channels that
-have not switched keep their switches due, and their exchanges go on.
-
-``MAP_CONTROL.force`` requests a switch whose mask holds every channel with a
-switch due. It is made at the next boundary after the lists are built, or at
-once when common reading is stopped. A force is ignored while
-``pending_ready`` is low, while a switch is pending, or after a switch until
-the lanes have passed it. A resize decision that finds a forced switch
-pending joins it: the masks are merged, the lists are built again, and one
-switch is made.
+``MAP_CONTROL.force`` requests a switch whose mask holds every channel that
+has a switch due and its bit set in ``MAP_FORCE_MASK``. The register is all
+ones after reset, so that a force takes every channel with a switch due, and
+software clears bits to leave out channels whose exchanges run, for example
+to move one channel's lane while another resizes. A force whose mask is empty
+still makes a switch, in which no entry changes and the version toggles. The
+switch is made at the first boundary after the lists are built, or at once
+when common reading is stopped. A force is ignored while ``pending_ready`` is
+low, while a switch is pending, or after a switch until the lanes have passed
+it. The last condition never holds before the first switch after reset. A
+resize decision that finds a forced switch pending joins it: the masks are
+merged, the lists are built again, and one switch is made.
 
 8.2 Rule for each slot
 ----------------------
@@ -404,16 +435,19 @@ Owner in M                          Owner in M                          The pend
 Owner in M                          Unallocated                         The pending entry           None
 Owner in M                          Owner not in M                      Unallocated, all zero       None
 Unallocated                         Owner in M                          The pending entry           None
-Owner not in M                      Owner in M, another channel         Unchanged                   Switch error
+Owner not in M                      Owner in M                          Unallocated, all zero       Switch error
 Owner not in M, or unallocated      Owner not in M, or unallocated      Unchanged                   None
 ==================================  ==================================  ==========================  =============
 
 A slot that passes from channel A to channel B thus leaves A at A's switch
-and joins B at B's. If B switches first, the slot stays with A, the switch is
-made for B's other slots, and ``MAP_STATUS.switch_error`` and
-``ALARM.switch_error`` are set. B's lane then carries one slot fewer than B's
-Cm assumes until software recovers. When A later switches, the slot becomes
-unallocated by the third row, and a new commit and switch give it to B.
+and joins B at B's. If B switches first, the far end has already given the
+slot to B, so its words are B's and no longer A's. The slot is therefore
+taken from A and left unallocated, rather than kept with A, which would
+deliver B's words under A's tag and could read B's Cm as A's when the slot is
+A's Cm slot. ``MAP_STATUS.switch_error`` and ``ALARM.switch_error`` are set.
+The slot's words are dropped until software commits the map again and
+switches B (for example by a force), and B's entities lack that slot's words
+until then. A's Cm slot becomes its last remaining slot.
 
 8.3 Commit check
 ----------------
@@ -429,16 +463,30 @@ map passes when, on every lane:
 * the channels with a non-zero old or new count are at most
   ``NUM_CHANNELS / 4``;
 
-and every valid pending entry names a channel below ``NUM_CHANNELS``. The
-check reads the active map as it stands, which may itself be a mixture.
-It makes two passes over the 160 entries, one over each copy, and takes about
-330 cycles. A switch during the check restarts it.
+when every valid pending entry names a channel below ``NUM_CHANNELS``, and
+when no channel both gains and loses slots. No G.7044 exchange can both add
+and remove slots of one channel, so such a change is made as two maps. The
+check reads the active map as it stands, which may itself be a mixture. It
+makes two passes over the 160 entries, one over each copy, one entry every
+second cycle, and takes about 650 cycles.
 
 A pending map that fails is refused. Software sees ``MAP_STATUS.error`` and
-``ALARM.map_error``, ``pending_ready`` stays low, no channel gets a switch
-due, and a force or a resize message that needs one is ignored or flagged as
-in Barreleye-TSE resize control. Software then splits the change into
-successive maps, each committed and switched before the next is written.
+``ALARM.map_error``, ``pending_ready`` stays low, and the failed map gives no
+channel a switch due. The switches due and outstanding that earlier commits
+gave are kept. Software then splits the change into successive maps, each
+committed and switched before the next is written.
+
+The check meets other events as follows:
+
+* a ``PMAP`` write while the check runs ends it without a verdict: neither
+  ``pending_ready`` nor ``error`` is set, no switch due is given, and software
+  commits again;
+* a second commit while the check runs starts it again;
+* a switch request (a resize decision or a force) while the check runs stops
+  it, and it starts again after the strobe, so that it reads the active map
+  that the switch leaves. A commit while a switch is pending waits for the
+  strobe in the same way;
+* a force while the check runs is ignored, because ``pending_ready`` is low.
 
 8.4 Passing a switch
 --------------------
@@ -446,15 +494,14 @@ successive maps, each committed and switched before the next is written.
 The lanes keep two list banks. From the switch round on, a lane takes its
 slots from the new bank, and it reads every earlier round from the old one. A
 lane has passed the switch once it holds no word from a round before the
-switch round. A lane with no word before the switch round, such as a lane
-that loses all its channels or a lane left idle by an ODUC4 line, passes as
-soon as its read position reaches the switch round, which happens at the
-switch itself when the lane is up to date. A flush passes every lane.
-``MAP_STATUS.passed`` is set when every lane has passed, and the old bank is
-then free for the next switch. The lanes pass within 12 rounds of a switch,
-or the ring overrun restarts alignment, so a switch decided a multiframe
-later always finds the old bank free. A switch requested before that is held
-until every lane has passed.
+switch round. A lane with no word in its window, such as a lane that loses
+all its channels or a lane left idle by an ODUC4 line, takes the multiframe
+of the common read as its read position, so it passes within two cycles of
+the switch. A flush passes every lane. ``MAP_STATUS.passed`` is set when
+every lane has passed, and the old bank is then free for the next switch. The
+lanes pass within 12 rounds of a switch, or the ring overrun restarts
+alignment, so a switch decided a multiframe later always finds the old bank
+free. A switch requested before that is held until every lane has passed.
 
 8.5 Outstanding switches
 ------------------------
@@ -462,17 +509,31 @@ until every lane has passed.
 A channel has a switch outstanding from the commit that gives it a switch
 due until it has switched and every lane has passed that switch.
 ``MAP_OUTSTANDING`` shows one bit for each channel. Software may rewrite only
-the pending entries of channels with none. A ``PMAP`` write is answered with
-SLVERR and ignored when the entry's active owner, its pending owner or the
-owner that the write names has a switch outstanding. A write that is accepted
-clears ``pending_ready``, as a switch does, and the map must be committed
-again before a force. The switches due of other channels stay, because none of their entries
-can change.
+the pending entries of channels with none, with one exception: a channel
+whose switch is due but whose exchange has not started (its resize state is
+``IDLE``) and which is in no pending switch's mask may be withdrawn. A
+``PMAP`` write touches the channels that own the entry in the active copy, in
+the pending copy and in the written value. The write is answered with SLVERR
+and ignored when a channel that it touches has a switch outstanding that
+can't be withdrawn. Otherwise the write is accepted, and it clears the
+switch due, and so the outstanding bit, of every channel that it touches, so
+that no message of that channel is accepted until the next commit gives it a
+switch due again. A write that is accepted clears ``pending_ready``, as a
+switch does, and the map must be committed again before a force.
 
-A channel whose exchange fails keeps its switch due and outstanding. Software
-ends it with ``MAP_CONTROL.force``, or with a reset of ``clk_core``.
+8.6 Restart of alignment
+------------------------
 
-8.6 Hazards
+A restart of alignment stops common reading. A switch that is pending is then
+made at once, as soon as its lists are built, and the flush that follows
+passes every lane. Channels whose switch was decided keep the states that
+the decision gave them (``INC_WAIT``, or ``IDLE`` after a decrease), and a
+channel in ``INC_WAIT`` or ``INC_RAMP`` keeps its state over the restart, so
+the ramp that its far end sends afterwards is accepted. Channels in the
+other states return to ``IDLE`` without an alarm (Barreleye-TSE resize
+control, section 6).
+
+8.7 Hazards
 -----------
 
 The hazards of the switch and the rule that removes each are listed below.
@@ -493,8 +554,9 @@ The hazards of the switch and the rule that removes each are listed below.
 | A to B would be given to B, whose Cm   | switch and joins B at B's (section     |
 | still counts its old slots.            | 8.2).                                  |
 +----------------------------------------+----------------------------------------+
-| B switches while a slot that it gains  | The slot stays with A, and the switch  |
-| is still carried by A.                 | error is flagged.                      |
+| B switches while a slot that it gains  | The slot is taken from A and left      |
+| is still carried by A, whose lane      | unallocated, and the switch error is   |
+| would deliver B's words under A's tag. | flagged.                               |
 +----------------------------------------+----------------------------------------+
 | Between two switches of one pending    | The commit check bounds every mixture  |
 | map a lane carries the larger of two   | (section 8.3).                         |
@@ -506,18 +568,30 @@ The hazards of the switch and the rule that removes each are listed below.
 +----------------------------------------+----------------------------------------+
 | Software rewrites the pending entries  | The write is refused with SLVERR and   |
 | of B after every lane has passed A's   | ignored while B has a switch           |
-| switch but before B has switched.      | outstanding (section 8.5).             |
+| switch but before B has switched.      | outstanding that can't be withdrawn    |
+|                                        | (section 8.5).                         |
 +----------------------------------------+----------------------------------------+
-| A lane that loses all its channels,    | A lane with no word before the switch  |
-| or an idle lane, never reads the       | passes when its read position reaches  |
-| switch round and holds ``passed`` low. | the switch round, and a flush passes   |
-|                                        | every lane.                            |
+| A committed change of a channel is     | A write withdraws the switch due of a  |
+| abandoned before its exchange starts,  | channel in ``IDLE`` that no pending    |
+| and its entries can't be rewritten.    | switch holds (section 8.5).            |
++----------------------------------------+----------------------------------------+
+| A force made for one channel's lane    | ``MAP_FORCE_MASK`` leaves out the      |
+| move switches another channel of the   | channels whose exchanges run (section  |
+| same map in the middle of its exchange.| 8.1).                                  |
++----------------------------------------+----------------------------------------+
+| A ``PMAP`` write, or a switch, meets a | The check ends without a verdict, or   |
+| running commit check, which then       | starts again after the strobe (section |
+| judges a map that is no longer there.  | 8.3).                                  |
++----------------------------------------+----------------------------------------+
+| A lane that loses all its channels,    | A lane with no word in its window      |
+| or an idle lane, never reads the       | follows the common read, and a flush   |
+| switch round and holds ``passed`` low. | passes every lane.                     |
 +----------------------------------------+----------------------------------------+
 | The strobe or the mask reaches one     | ``map_switch`` and ``map_mask`` are    |
 | slice a cycle late, which writes one   | one-cycle paths from registers in the  |
 | round of that slice under the wrong    | top to a register in each slice, with  |
-| map.                                   | no reserve stage, and the mask is held |
-|                                        | from the request to the strobe.        |
+| map.                                   | no reserve stage, and the mask is      |
+|                                        | stable long before the strobe.         |
 +----------------------------------------+----------------------------------------+
 | A switch meets a ``dsk_read`` in the   | The word read in that cycle is the     |
 | same cycle.                            | first word written under the new map.  |
@@ -536,7 +610,7 @@ The hazards of the switch and the rule that removes each are listed below.
 | 4 rounds later.                        |                                        |
 +----------------------------------------+----------------------------------------+
 
-8.7 Model checking
+8.8 Model checking
 ------------------
 
 Two small Murphi models were checked before the resize controller's RTL was
@@ -547,8 +621,8 @@ tables and only the stalls and bypasses stated here. Both check ownership,
 data, order and deadlock, and ``make model`` runs them outside CI. Their
 results, what their writer had to decide and what each model leaves out are
 given in Barreleye-TSE resize control. Both models switch the whole map at
-once. The switch by channel, the rule of section 8.2 and the commit check of
-section 8.3 are not modelled.
+once. The switch by channel, the rule of section 8.2, the commit check of
+section 8.3 and the withdrawal of section 8.5 are not modelled.
 
 9 Lane bonding
 ==============
