@@ -290,8 +290,8 @@ module owner_map
 
   assign force_channels = force_mask & switch_due;
   assign force_go       = map_force && pending_ready && !switch_pending && !switched;
-  assign build_start = build_wanted && !switched;
-  assign build_bank  = !list_bank;
+  assign build_start    = build_wanted && !switched;
+  assign build_bank     = !list_bank;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
