@@ -508,7 +508,14 @@ free. A switch requested before that is held until every lane has passed.
 
 A channel has a switch outstanding from the commit that gives it a switch
 due until it has switched and every lane has passed that switch.
-``MAP_OUTSTANDING`` shows one bit for each channel. Software may rewrite only
+``MAP_OUTSTANDING`` shows one bit for each channel. The bit stays set until
+the lanes have passed so that software can tell from it when the last word
+of the channel under its old map has been delivered, which is when the
+fabric's merge stops needing the old slots (Barreleye-TSE interface
+specification, section 5). The datapath itself does not need the lock in
+that time: the lanes read the old map from their own list bank, and a new
+list build, and with it a new switch or force, waits until they have
+passed. Software may rewrite only
 the pending entries of channels with none, with one exception: a channel
 whose switch is due but whose exchange has not started (its resize state is
 ``IDLE``) and which is in no pending switch's mask may be withdrawn. A
