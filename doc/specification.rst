@@ -20,39 +20,53 @@ specification.
 The design has two levels. The partition ``tse_slice`` handles one instance
 and is hardened once and placed eight times. The top level ``tse_top`` holds
 the slices, the slot interchange, the GMP demappers, the resize controller and
-the AXI4-Lite slave. The planned cell counts and those of the first synthesis
-in the flow (run 001 for the slice, run 002 for the top, ``NUM_CHANNELS`` = 8)
-are listed below.
+the AXI4-Lite slave. The planned cell counts and the synthesized counts at
+``NUM_CHANNELS`` = 32 are listed below. The synthesized counts come from the
+synthesis step of the flow (``make synth`` of each level, the slices as
+black boxes in the top) on the RTL that brought in the switch by channel.
+The first synthesis, at 8 channels, gave 6,709 cells a slice (run 001) and
+78,515 at the top (run 002).
 
 ===========  ==============================  ========  ============  ============
 Level        Instances                       Planned   Synthesized   SRAM macros
 ===========  ==============================  ========  ============  ============
-tse_slice    ``u_slice0`` to ``u_slice7``    22,000    6,709 each    8 each
-tse_top      1                               16,000    78,515        none
-Whole block                                  192,000   132,187       64
+tse_slice    ``u_slice0`` to ``u_slice7``    22,000    8,277 each    8 each
+tse_top      1                               16,000    132,243       none
+Whole block                                  192,000   198,459       64
 ===========  ==============================  ========  ============  ============
 
 The plan's bottom-up count of the top's fixed structure assumed four
 resequencing entries a lane. Four entries can't carry full load at the 5-cycle
 round trip (Barreleye-TSE design review, finding I1), and the ten that the
 design needs, 128 bits wide on eight lanes, are 10,240 flops with their read
-multiplexers. With the two 160-entry owner maps, the per-lane slot lists and
-the 8 x 8 interchange they make the top about five times its plan. The slice,
-by contrast, comes to about a third of its plan, because its units are mostly
-wide registers and the two SRAM arrays. No logic was added or removed to
-approach a count. The top's count is above the sign-off ceiling of 48,000
-synthesized cells and stands as an open item. The slice reaches its 54%
-utilization with each buffer laid out as one row of macros (section 14.4).
+multiplexers. Of the top's 36,101 registers, the lane resequencers hold
+15,512, the lane lists in two banks and their builders 6,664, the two
+160-entry owner maps 2,880, and the demappers 2,840. The rest of the growth
+from 8 to 32 channels is the channel state that each added channel needs:
+eight contexts a lane, the Cm table, the resize records and the channel
+registers, and the mask lookups of the switch by channel over all 320 map
+entries. The slice comes to about a third of its plan, because its units are
+mostly wide registers beside the two SRAM arrays. No logic was added or
+removed to approach a count. Both counts are within the sign-off ceilings of
+14,000 and 210,000 cells. The slice reaches its 54% utilization with each
+buffer laid out as one row of macros (section 14.4).
 
 1.2 Parameters
 --------------
 
 ``NUM_CHANNELS`` sets the number of client channels (planned 16, accepted 8 to
 32). It sizes the channel tag, the number of GMP contexts per lane
-(``NUM_CHANNELS / 4``) and the per-channel registers. The first synthesis gave
-85,955 top cells at 8 channels and 92,834 at 16 (slices as black boxes, same
-settings), so the parameter is set to 8, the accepted value nearest the
-planned size. The other sizes are fixed and stand in ``tse_pkg``.
+(``NUM_CHANNELS / 4``), the per-channel registers and the map switch mask.
+It is set to 32, the top of the accepted range, so that the block carries
+as many client channels as the requirements allow. Every context, state
+machine and register that the value adds serves a channel that the block
+then carries. At 32 channels the top synthesizes to 132,243 cells, and the
+same RTL at 8 channels to 112,004, so the value adds about 20,000 cells. The
+switch by channel itself added about 29,000 cells at 8 channels against the
+frozen design (82,668 in run 014), most of them in the eight lane list
+builders, each of which walks a 160-entry membership vector, and in the mask
+lookups of the 320 map entries. The slice holds no channel state and is
+unchanged by the value. The other sizes are fixed and stand in ``tse_pkg``.
 
 2 Line facts used by the design
 ===============================
@@ -227,8 +241,9 @@ Unit                   Function
 ``gmp_demapper`` (8)   One per lane. Resequences the lane's words, decides
                        data or stuff per entity, and drives the lane outputs
 ``resize_controller``  Follows the G.7044 resize sequences of each channel and
-                       issues ``map_switch`` to the slices, the scheduler and
-                       the demappers in one cycle
+                       requests each switch with its channel mask, which
+                       reaches the slices, the scheduler and the demappers in
+                       one cycle
 ``axi_lite_slave``     32-bit AXI4-Lite slave on ``clk_cfg`` with a 16-bit
                        byte address, and the bridge to the register bus
 =====================  =======================================================
@@ -253,16 +268,18 @@ of the chosen rule on the matching logic is given in Barreleye-TSE capacity
 model.
 
 The top's owner map is read on three ports: the register read, the scan
-of a commit's list build and the resize controller's lookup. Each port picks
+of the commit check and the resize controller's lookup. Each port picks
 the slot within every instance in one cycle and the instance in the next,
 because a read across all 160 entries of both banks in one cycle missed the
 clock once the map's 2,880 flops were spread over the spine and the west
-strip (run 013). The register read already allowed two cycles, the list build
-carries its step along, and the resize controller waits a cycle after each
-lookup.
+strip (run 013). The register read already allowed two cycles, the commit
+check carries its step along, and the resize controller waits a cycle after
+each lookup. The lane lists are built from the next active map at each switch
+request, every lane on its own, as section 8.1 describes.
 
-Each GMP demapper holds a context (channel, Cm, next Cm, entity count) for up
-to ``NUM_CHANNELS / 4`` channels on its lane. It takes returning words from a
+Each GMP demapper holds a context (channel and entity count) for up to
+``NUM_CHANNELS / 4`` channels on its lane, and reads each channel's Cm from
+the shared Cm table by the multiframe of the word. It takes returning words from a
 ten-entry resequencing buffer, drains it in client order, drops stuff
 entities and drives the lane with data words and the channel tag.
 
@@ -336,30 +353,194 @@ fall below the range that the 256-word depth gives.
 ------------
 
 Software writes the pending owner map into the top and the slices over
-AXI4-Lite. The resize controller, or a forced switch, swaps all copies with
-one ``map_switch`` strobe at a multiframe boundary of the deskewed stream. The
-strobe is registered in the resize controller and must reach a register in
-every slice in one cycle. Words of multiframe M are written under the old map
-and words of M + 1 under the new one.
+AXI4-Lite and commits it. The commit check of section 8.3 runs over the
+active and the pending copies. When it passes, ``MAP_STATUS.pending_ready``
+is set, and every channel that the pending map changes gets a switch due and
+a switch outstanding (section 8.5). A channel is changed when an entry whose
+active or pending owner is that channel differs between the two copies in its
+valid bit, lane or channel. This is the only meaning of "changed" in the
+specifications. A channel that gains or loses slots is also called resized,
+and the resize controller's message tables use the added and removed slots
+of a resized channel.
 
-One switch serves every channel that the pending map changes. A pending map
-may change several channels only if their far ends send NORM in the same
-multiframe. If one channel is armed while another changed channel is not, no
-switch is made, the armed channel is an error, and its data is wrong from
-the boundary at which its far end switched until software commits a new map
-and forces it. Channels whose far ends resize independently must use
-separate pending maps, one after the other. A switch by channel, which the
-G.7044 sequences of independent channels need, is not built (Barreleye-TSE
-design review, finding R2).
+Each channel is resized by its own G.7044 exchange, so two channels of one
+pending map may reach their agreed boundaries at different multiframes. The
+switch is therefore made per channel. The resize controller judges each
+multiframe M once it has processed the reports of frame 19 of M. This is the
+decision, and it comes at least 159 cycles before the first word of M + 1 is
+read, because the report of frame 19 is issued with 238 payload words of the
+multiframe still to be read and the controller needs about 80 cycles for the
+eight reports. In the decision cycle the armed channels change state as
+Barreleye-TSE resize control, section 5 gives, and ``map_mask``, a register
+of the resize controller, takes a bit for each of them. Two cycles later
+``MAP_STATUS.switch_pending`` rises. The top then works out the next active
+map with the mask, and every lane's slot list for it is built into the list
+bank that the lanes are not using, all lanes in parallel. A lane takes one
+entry of the next map every second cycle, so the lists are ready at most 48
+cycles after the decision. The build reads the next map as wires beside the
+map registers, not through one of the map's read ports, so it meets no other
+reader.
+
+At the boundary the deskew controller asserts ``map_switch``, and every copy
+of the map (the slices, the scheduler's lists and the demappers' contexts)
+applies the rule of section 8.2 in the same word position. Words of
+multiframe M are written under the old map and words of M + 1 under the new
+one. ``map_switch`` and ``map_mask`` leave registers and reach a register in
+every slice in one cycle. The mask holds its value from the cycle after the
+decision until the next request, so it is stable for at least 48 cycles
+before the strobe. ``MAP_LAST_MASK`` takes the mask, ``switch_pending``
+falls and ``MAP_STATUS.version`` toggles at the strobe.
+
+A switch never changes the pending copy. After the last changed channel has
+switched, the active copy equals the pending one, except where section 8.2
+flags an error. Every switch clears ``pending_ready``, while the channels
+that have not switched keep their switches due, and their exchanges go on.
 
 Because the lanes read up to several rounds behind the write position, words
-written under the old map are still read after the switch. The scheduler and
-each demapper therefore keep the old map and the old Cm until their read
-position passes the boundary. Each demapper selects Cm by the multiframe of
-the word it reads, not by the write position. ``MAP_STATUS.passed`` is set when
-all lanes have passed, and a new pending map may be written only then.
+written before a switch are still read after it. The scheduler and each
+demapper keep the old lists and contexts until their own read position has
+passed the switch (section 8.4). A demapper context holds the channel and its
+entity count. The Cm is not held in the context. It is read from the Cm
+table, which holds each channel's Cm for both multiframe parities, by the
+multiframe of the word read. Every lane reads the same table, so a lane that
+gains a channel at a switch reads the channel's Cm for the first multiframe
+after the switch, taken from the report in the multiframe before. The report
+is taken from the channel's Cm slot in the active map at the time of the
+report, and a channel's Cm slot moves only at its own switch.
 
-8.2 Hazards
+``MAP_CONTROL.force`` requests a switch whose mask holds every channel that
+has a switch due and its bit set in ``MAP_FORCE_MASK``. The register is all
+ones after reset, so that a force takes every channel with a switch due, and
+software clears bits to leave out channels whose exchanges run, for example
+to move one channel's lane while another resizes. A force whose mask is empty
+still makes a switch, in which no entry changes and the version toggles. The
+switch is made at the first boundary after the lists are built, or at once
+when common reading is stopped. A force is ignored while ``pending_ready`` is
+low, while a switch is pending, or after a switch until the lanes have passed
+it. The last condition never holds before the first switch after reset. A
+resize decision that finds a forced switch pending joins it: the masks are
+merged, the lists are built again, and one switch is made.
+
+8.2 Rule for each slot
+----------------------
+
+At a switch with mask M, each of the 160 entries is updated by the rule below,
+in the top and in the slices alike. The active owner is the channel of the
+valid active entry, and the pending owner that of the valid pending entry.
+
+==================================  ==================================  ==========================  =============
+Active entry                        Pending entry                       New active entry            Flag
+==================================  ==================================  ==========================  =============
+Owner in M                          Owner in M                          The pending entry           None
+Owner in M                          Unallocated                         The pending entry           None
+Owner in M                          Owner not in M                      Unallocated, all zero       None
+Unallocated                         Owner in M                          The pending entry           None
+Owner not in M                      Owner in M                          Unallocated, all zero       Switch error
+Owner not in M, or unallocated      Owner not in M, or unallocated      Unchanged                   None
+==================================  ==================================  ==========================  =============
+
+A slot that passes from channel A to channel B thus leaves A at A's switch
+and joins B at B's. If B switches first, the far end has already given the
+slot to B, so its words are B's and no longer A's. The slot is therefore
+taken from A and left unallocated, rather than kept with A, which would
+deliver B's words under A's tag and could read B's Cm as A's when the slot is
+A's Cm slot. ``MAP_STATUS.switch_error`` and ``ALARM.switch_error`` are set.
+The slot's words are dropped until software commits the map again and
+switches B (for example by a force), and B's entities lack that slot's words
+until then. A's Cm slot becomes its last remaining slot.
+
+8.3 Commit check
+----------------
+
+Any subset of the changed channels may have switched at a given time, so the
+commit check bounds every mixture of the active and the pending map. For each
+lane, let the old count of a channel be its number of active entries on the
+lane and the new count its number of pending entries on the lane. A pending
+map passes when, on every lane:
+
+* the sum over the lane's channels of the larger of the old and the new count
+  is at most 20;
+* the channels with a non-zero old or new count are at most
+  ``NUM_CHANNELS / 4``;
+
+when every valid pending entry names a channel below ``NUM_CHANNELS``, and
+when no channel both gains and loses slots. No G.7044 exchange can both add
+and remove slots of one channel, so such a change is made as two maps. The
+check reads the active map as it stands, which may itself be a mixture. It
+makes two passes over the 160 entries, one over each copy, one entry every
+second cycle, and takes about 650 cycles.
+
+A pending map that fails is refused. Software sees ``MAP_STATUS.error`` and
+``ALARM.map_error``, ``pending_ready`` stays low, and the failed map gives no
+channel a switch due. The switches due and outstanding that earlier commits
+gave are kept. Software then splits the change into successive maps, each
+committed and switched before the next is written.
+
+The check meets other events as follows:
+
+* a ``PMAP`` write while the check runs ends it without a verdict: neither
+  ``pending_ready`` nor ``error`` is set, no switch due is given, and software
+  commits again;
+* a second commit while the check runs starts it again;
+* a switch request (a resize decision or a force) while the check runs stops
+  it, and it starts again after the strobe, so that it reads the active map
+  that the switch leaves. A commit while a switch is pending waits for the
+  strobe in the same way;
+* a force while the check runs is ignored, because ``pending_ready`` is low.
+
+8.4 Passing a switch
+--------------------
+
+The lanes keep two list banks. From the switch round on, a lane takes its
+slots from the new bank, and it reads every earlier round from the old one. A
+lane has passed the switch once it holds no word from a round before the
+switch round. A lane with no word in its window, such as a lane that loses
+all its channels or a lane left idle by an ODUC4 line, takes the multiframe
+of the common read as its read position, so it passes within two cycles of
+the switch. A flush passes every lane. ``MAP_STATUS.passed`` is set when
+every lane has passed, and the old bank is then free for the next switch. The
+lanes pass within 12 rounds of a switch, or the ring overrun restarts
+alignment, so a switch decided a multiframe later always finds the old bank
+free. A switch requested before that is held until every lane has passed.
+
+8.5 Outstanding switches
+------------------------
+
+A channel has a switch outstanding from the commit that gives it a switch
+due until it has switched and every lane has passed that switch.
+``MAP_OUTSTANDING`` shows one bit for each channel. The bit stays set until
+the lanes have passed so that software can tell from it when the last word
+of the channel under its old map has been delivered, which is when the
+fabric's merge stops needing the old slots (Barreleye-TSE interface
+specification, section 5). The datapath itself does not need the lock in
+that time: the lanes read the old map from their own list bank, and a new
+list build, and with it a new switch or force, waits until they have
+passed. Software may rewrite only
+the pending entries of channels with none, with one exception: a channel
+whose switch is due but whose exchange has not started (its resize state is
+``IDLE``) and which is in no pending switch's mask may be withdrawn. A
+``PMAP`` write touches the channels that own the entry in the active copy, in
+the pending copy and in the written value. The write is answered with SLVERR
+and ignored when a channel that it touches has a switch outstanding that
+can't be withdrawn. Otherwise the write is accepted, and it clears the
+switch due, and so the outstanding bit, of every channel that it touches, so
+that no message of that channel is accepted until the next commit gives it a
+switch due again. A write that is accepted clears ``pending_ready``, as a
+switch does, and the map must be committed again before a force.
+
+8.6 Restart of alignment
+------------------------
+
+A restart of alignment stops common reading. A switch that is pending is then
+made at once, as soon as its lists are built, and the flush that follows
+passes every lane. Channels whose switch was decided keep the states that
+the decision gave them (``INC_WAIT``, or ``IDLE`` after a decrease), and a
+channel in ``INC_WAIT`` or ``INC_RAMP`` keeps its state over the restart, so
+the ramp that its far end sends afterwards is accepted. Channels in the
+other states return to ``IDLE`` without an alarm (Barreleye-TSE resize
+control, section 6).
+
+8.7 Hazards
 -----------
 
 The hazards of the switch and the rule that removes each are listed below.
@@ -376,24 +557,58 @@ The hazards of the switch and the rule that removes each are listed below.
 | A demapper applies the new Cm to       | Cm is selected by the multiframe of    |
 | old-map words still in the rings.      | the word read.                         |
 +----------------------------------------+----------------------------------------+
-| Software writes a second pending map   | A ``PMAP`` write between a switch and  |
-| while old-map words are unread.        | ``MAP_STATUS.passed`` is refused with  |
-|                                        | SLVERR and ignored.                    |
+| At A's switch a slot that passes from  | The slot becomes unallocated at A's    |
+| A to B would be given to B, whose Cm   | switch and joins B at B's (section     |
+| still counts its old slots.            | 8.2).                                  |
 +----------------------------------------+----------------------------------------+
-| The strobe reaches one slice a cycle   | ``map_switch`` is a one-cycle path     |
-| late, which writes one round of that   | from a register in the resize          |
-| slice under the wrong map.             | controller to a register in each       |
-|                                        | slice, with no reserve stage.          |
+| B switches while a slot that it gains  | The slot is taken from A and left      |
+| is still carried by A, whose lane      | unallocated, and the switch error is   |
+| would deliver B's words under A's tag. | flagged.                               |
++----------------------------------------+----------------------------------------+
+| Between two switches of one pending    | The commit check bounds every mixture  |
+| map a lane carries the larger of two   | (section 8.3).                         |
+| channels' sizes, or a ninth channel.   |                                        |
++----------------------------------------+----------------------------------------+
+| A lane gains a channel at a switch     | Cm is held for each channel, so the    |
+| and has no Cm for the first            | new lane reads the Cm reported in the  |
+| multiframe after it.                   | multiframe before.                     |
++----------------------------------------+----------------------------------------+
+| Software rewrites the pending entries  | The write is refused with SLVERR and   |
+| of B after every lane has passed A's   | ignored while B has a switch           |
+| switch but before B has switched.      | outstanding that can't be withdrawn    |
+|                                        | (section 8.5).                         |
++----------------------------------------+----------------------------------------+
+| A committed change of a channel is     | A write withdraws the switch due of a  |
+| abandoned before its exchange starts,  | channel in ``IDLE`` that no pending    |
+| and its entries can't be rewritten.    | switch holds (section 8.5).            |
++----------------------------------------+----------------------------------------+
+| A force made for one channel's lane    | ``MAP_FORCE_MASK`` leaves out the      |
+| move switches another channel of the   | channels whose exchanges run (section  |
+| same map in the middle of its exchange.| 8.1).                                  |
++----------------------------------------+----------------------------------------+
+| A ``PMAP`` write, or a switch, meets a | The check ends without a verdict, or   |
+| running commit check, which then       | starts again after the strobe (section |
+| judges a map that is no longer there.  | 8.3).                                  |
++----------------------------------------+----------------------------------------+
+| A lane that loses all its channels,    | A lane with no word in its window      |
+| or an idle lane, never reads the       | follows the common read, and a flush   |
+| switch round and holds ``passed`` low. | passes every lane.                     |
++----------------------------------------+----------------------------------------+
+| The strobe or the mask reaches one     | ``map_switch`` and ``map_mask`` are    |
+| slice a cycle late, which writes one   | one-cycle paths from registers in the  |
+| round of that slice under the wrong    | top to a register in each slice, with  |
+| map.                                   | no reserve stage, and the mask is      |
+|                                        | stable long before the strobe.         |
 +----------------------------------------+----------------------------------------+
 | A switch meets a ``dsk_read`` in the   | The word read in that cycle is the     |
 | same cycle.                            | first word written under the new map.  |
 +----------------------------------------+----------------------------------------+
-| A switch arrives while common reading  | The maps swap at once.                 |
-| is stopped.                            |                                        |
+| A switch arrives while common reading  | The maps switch at once, after the     |
+| is stopped.                            | lists are built.                       |
 +----------------------------------------+----------------------------------------+
 | Alignment restarts between a switch    | The flush empties every ring, so no    |
-| and ``MAP_STATUS.passed``.             | old-map word is left, and ``passed``   |
-|                                        | is set by the flush.                   |
+| and ``MAP_STATUS.passed``.             | old-map word is left, and the flush    |
+|                                        | passes every lane.                     |
 +----------------------------------------+----------------------------------------+
 | The old lane falls so far behind that  | The ring overrun alarm, its counter    |
 | its ring is overwritten. At the        | and a restart of alignment catch it.   |
@@ -402,17 +617,19 @@ The hazards of the switch and the rule that removes each are listed below.
 | 4 rounds later.                        |                                        |
 +----------------------------------------+----------------------------------------+
 
-8.3 Model checking
+8.8 Model checking
 ------------------
 
-Two small Murphi models are checked before the resize controller's RTL is
+Two small Murphi models were checked before the resize controller's RTL was
 written. One covers the resize message exchange, in which a message that a
 state does not expect is an error. The other covers the map-switch pipeline
 cycle by cycle, at two slices, two lanes, two channels and two slots, with the
 tables and only the stalls and bypasses stated here. Both check ownership,
 data, order and deadlock, and ``make model`` runs them outside CI. Their
 results, what their writer had to decide and what each model leaves out are
-given in Barreleye-TSE resize control.
+given in Barreleye-TSE resize control. Both models switch the whole map at
+once. The switch by channel, the rule of section 8.2, the commit check of
+section 8.3 and the withdrawal of section 8.5 are not modelled.
 
 9 Lane bonding
 ==============
