@@ -86,6 +86,7 @@ failures=0
 # -----------------------------------------------------------------------------
 check resize_exchange "$model_dir/resize_exchange.m" stuck pass || failures=$((failures + 1))
 check map_switch "$model_dir/map_switch.m" stuttering pass || failures=$((failures + 1))
+check channel_switch "$model_dir/channel_switch.m" stuttering pass || failures=$((failures + 1))
 
 # -----------------------------------------------------------------------------
 # Faulty copies that the properties must catch
@@ -109,6 +110,38 @@ mutate "$pipeline" "$build_dir/switch_early_pmap.m" \
   "    (commit = MAPS | (!outstanding & !pending_ready & !strobe))" \
   "    (commit = MAPS | (!pending_ready & !strobe))" &&
   check switch_early_pmap "$build_dir/switch_early_pmap.m" stuttering fail || failures=$((failures + 1))
+
+channel=$model_dir/channel_switch.m
+
+mutate "$channel" "$build_dir/channel_pending_owner.m" \
+  "  if old_in & new_in then" "  if old_in & pending.valid then" &&
+  check channel_pending_owner "$build_dir/channel_pending_owner.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_join_taken.m" \
+  "  elsif new_in & !old.valid then" "  elsif new_in then" &&
+  check channel_join_taken "$build_dir/channel_join_taken.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_passed_early.m" \
+  "        if lane[l].round >= switch_round then passed[l] := true; endif;" \
+  "        if lane[l].round + 1 >= switch_round then passed[l] := true; endif;" &&
+  check channel_passed_early "$build_dir/channel_passed_early.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_rewrite_outstanding.m" \
+  "    !(pending_map[s][i].valid & outstanding[pending_map[s][i].chan]) &" "    true &" &&
+  check channel_rewrite_outstanding "$build_dir/channel_rewrite_outstanding.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_bank_reused.m" \
+  "  if !at_boundary() | held then return false; endif;" "  if !at_boundary() then return false; endif;" &&
+  check channel_bank_reused "$build_dir/channel_bank_reused.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_idle_lane.m" \
+  "        if lane[l].round >= switch_round then passed[l] := true; endif;" \
+  "        if lane[l].round >= switch_round & list_length(active_map, l) > 0 then passed[l] := true; endif;" &&
+  check channel_idle_lane "$build_dir/channel_idle_lane.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_outstanding_kept.m" \
+  "      if !held & !due[c] then outstanding[c] := false; endif;" "      if false then outstanding[c] := false; endif;" &&
+  check channel_outstanding_kept "$build_dir/channel_outstanding_kept.m" stuttering fail || failures=$((failures + 1))
 
 if [ $failures -ne 0 ]; then
   echo "FAIL: $failures model checks failed"
