@@ -371,7 +371,8 @@ The checks are these:
 The model leaves out alignment restarts, CRC errors, the resize controller
 (the switch may come at any boundary), more than two slices, lanes or
 channels, and the data values, Cm being a multiframe label. It swaps the
-whole map at each switch and has not been changed for the switch by channel.
+whole map at each switch. The switch by channel is checked by the model of
+section 9.4.
 
 9.2 Decisions
 -------------
@@ -414,6 +415,126 @@ Request 3 cycles after ``dsk_read``            Ring entry never written         
 Lane head stops one round early                Deadlock                                      177,654
 Common read at 3 in 4 cycles                   Cm of another multiframe                      6,349
 =============================================  ============================================  ===========
+
+9.4 Switch by channel
+---------------------
+
+The channel-switch model (``model/murphi/channel_switch.m``) keeps the read
+path of the map-switch model and holds the active and pending maps entry by
+entry, with the switch by channel of the Barreleye-TSE specification,
+sections 8.1 to 8.5. Channel A (channel 0) is carried on lane 0 and channel B
+(channel 1) on lane 1. The start map gives A slot 0 of slice 0 and slot 1 of
+slice 1, and B slot 1 of slice 0. The pending map passes slot 1 of slice 1
+from A to B. Software commits whenever ``pending_ready`` is low, and it may
+make one ``PMAP`` write in a run, to any entry but B's own slot, with the
+value free, A or B. A write is refused by the rule of the Barreleye-TSE
+interface specification, section 9.1, and a commit by the lane bound of the
+specification, section 8.3. At every multiframe boundary a switch may be
+made with any mask of channels that have a switch due, once every lane has
+passed the previous switch. The slot thus passes with A first, with B first,
+or with both in one switch. An alignment restart may come in any cycle
+between a switch and ``passed``.
+
+The transmitters are modelled apart from the map copies. Each channel keeps
+the slots that its exchange agreed on, taken from the pending map at the
+commit that gave it its switch due. At the channel's switch its transmitter
+leaves the slots that it gives up and then takes the agreed ones, except a
+slot still carried by a channel that does not switch.
+
+The checks are these:
+
+* ownership: every word is written for the owner that its transmitter uses,
+  and it is read by the lane, and tagged with the channel, that owned its
+  slot in the round in which it was written;
+* refused join: a switch sets ``switch_error`` exactly when a transmitter
+  could not take a slot, and that slot stays with its old channel;
+* order: each lane drains in client order, and every word written is
+  delivered once;
+* no ring entry is read and written in the same cycle;
+* once every changed channel has switched without an error, the active map
+  equals the committed pending map;
+* deadlock: every run reaches the state in which all words are delivered, and
+  there no channel without a switch due has a switch outstanding.
+
+Cover points show that the model reaches a slot passed in one switch, a slot
+left by A before B joins it, a refused join, a join after the release, a
+switch held for a lane that has not passed, a lane left without a slot, and B
+waiting after A's switch has been passed. A cover point that is not reached
+fails the run.
+
+The model is cut down in the ways listed below, beyond those of section 9.1.
+
+==========================  ===================  ==========================
+Quantity                    Design               Model
+==========================  ===================  ==========================
+Multiframe                  952 rounds           2 rounds
+Run                         Unbounded            4 multiframes
+Channels                    32                   2, each on its own lane
+``PMAP`` writes             Any number           One in a run
+Alignment restarts          Any time             Between a switch and
+                                                 ``passed``
+==========================  ===================  ==========================
+
+It leaves out the Cm table and the data values, which the map-switch model
+covers, the channel count of the commit check, which two channels can't
+exceed, the time that the commit check and the list build take, and the
+resize controller. ``MAP_CONTROL.force`` is not a separate request, because
+a switch of every channel with a switch due is one of the masks that the
+model tries.
+
+9.5 Decisions for the switch by channel
+---------------------------------------
+
+The channel-switch model fixed the following points.
+
+* The slots of a channel with a switch due are those of the pending map at
+  the commit that gave it the switch due. A later commit does not change
+  them, which holds only because a write to any of its entries is refused.
+* With two rounds in a multiframe, a lane can still lag a switch at the next
+  boundary. The model then holds the switch to a later boundary, and the
+  transmitters wait with it. In the design a multiframe is 952 rounds and the
+  lanes pass within 12 rounds, so a resize switch is never held, which
+  matters because a transmitter can't wait. The model does not check that
+  bound.
+* A restart of alignment drops every word in flight, moves every lane to the
+  next multiframe start, passes every lane and frees the old bank. Rounds are
+  numbered on across the restart, so the model can't show a lane that fails
+  to pass because the round count started again.
+* The switch error is compared with the transmitters in the cycle of the
+  switch, and ``switch_error`` is cleared by a commit that passes.
+
+9.6 Results of the switch by channel
+------------------------------------
+
+The model explored 1,629,181 states and fired 5,064,021 rules in 142 s with
+no error (``model/murphi/run_models.sh``, four threads, on a shared machine).
+It found no counterexample to the rule of the Barreleye-TSE specification,
+section 8.2, or to the status of its sections 8.4 and 8.5. The script repeats
+each faulty copy below, and each was caught in that run.
+
+=============================================  ============================================  ===========
+Change                                         Check that failed                             States
+=============================================  ============================================  ===========
+First switch gives the slot to pending owner   Slot written for another owner than its       1,235
+                                               transmitter
+Join onto a non-switching channel's slot       Switch error differs from a refused join      167
+Lane counted passed one round early            Read of a ring entry never written            9,933
+``PMAP`` write with pending owner outstanding  Slot written for another owner than its       17,337
+                                               transmitter
+Switch made while the old bank is held         Read of a ring entry never written            2,426
+Lane without a slot never passes               Switch outstanding after every lane has       445,608
+                                               passed
+Outstanding status never clears                Switch outstanding after every lane has       229,982
+                                               passed
+=============================================  ============================================  ===========
+
+One further change was tried once and was not caught: a channel's bit in
+``MAP_OUTSTANDING`` cleared at its own switch instead of after ``passed``
+(1,801,963 states in 191 s, no error). The held old bank already keeps the
+next switch back until every lane has passed, and a rewrite of a switched
+channel's pending entries changes nothing that a lane reads before that
+switch. The model therefore gives no reason for the wait, and any check that
+needs it, for example on the demappers' contexts, is outside the model.
 
 10 Counterexamples and tests
 ============================

@@ -547,8 +547,11 @@ tables and only the stalls and bypasses stated here. Both check ownership,
 data, order and deadlock, and ``make model`` runs them outside CI. Their
 results, what their writer had to decide and what each model leaves out are
 given in Barreleye-TSE resize control. Both models switch the whole map at
-once. The switch by channel, the rule of section 8.2 and the commit check of
-section 8.3 are not modelled.
+once. A third model runs the same pipeline with the switch by channel: the
+rule of section 8.2, a slot passing between two channels in either order, the
+passed and outstanding status of sections 8.4 and 8.5, and the lane bound of
+the commit check of section 8.3. The exchange model has not been changed for
+the switch by channel.
 
 9 Lane bonding
 ==============
