@@ -446,27 +446,42 @@ sections 8.1 to 8.5. Channel A (channel 0) is carried on lane 0 and channel B
 slice 1, and B slot 1 of slice 0. The pending map passes slot 1 of slice 1
 from A to B. Software commits whenever ``pending_ready`` is low, and it may
 make one ``PMAP`` write in a run, to any entry but B's own slot, with the
-value free, A or B. A write is refused by the rule of the Barreleye-TSE
-interface specification, section 9.1, and a commit by the lane bound of the
-specification, section 8.3. At every multiframe boundary a switch may be
-made with any mask of channels that have a switch due, once every lane has
-passed the previous switch. The slot thus passes with A first, with B first,
-or with both in one switch. An alignment restart may come in any cycle
-between a switch and ``passed``.
+value free, A or B. A commit is refused by the lane bound of the
+specification, section 8.3, or when a channel both gains and loses slots.
+
+At a commit that passes, each channel that gets a switch due either starts
+its exchange at once or stays in ``IDLE``. A switch may be made at every
+multiframe boundary once every lane has passed the previous switch. Its mask
+holds any set of channels whose exchanges run (a resize switch) together
+with, when ``pending_ready`` is high, the channels with a switch due that a
+force takes from ``MAP_FORCE_MASK``. Software clears the bits of channels
+whose exchanges run, and a force may leave every channel out. The slot thus
+passes with A first, with B first, or with both in one switch. A ``PMAP``
+write is refused by the rule of the Barreleye-TSE interface specification,
+section 9.1, and a write that is accepted withdraws every channel that it
+touches. An alignment restart may come in any cycle between a switch and
+``passed``, and it returns every running exchange to ``IDLE``.
 
 The transmitters are modelled apart from the map copies. Each channel keeps
 the slots that its exchange agreed on, taken from the pending map at the
-commit that gave it its switch due. At the channel's switch its transmitter
-leaves the slots that it gives up and then takes the agreed ones, except a
-slot still carried by a channel that does not switch.
+commit that gave it its switch due. The far end switches a channel at the end
+of its exchange whether or not the receiver still has a switch due for it,
+and at a force only when no exchange of the channel runs. At the switch the
+transmitter leaves the slots that it gives up and then takes the agreed ones.
+A slot that a channel outside the switch still carries in the model has been
+released at the far end already, so it is taken all the same and the
+conflict is noted.
 
 The checks are these:
 
-* ownership: every word is written for the owner that its transmitter uses,
-  and it is read by the lane, and tagged with the channel, that owned its
-  slot in the round in which it was written;
+* ownership: a slot that the receiver holds for a channel is written for the
+  owner that its transmitter uses, and every word is read by the lane, and
+  tagged with the channel, that owned its slot in the round in which it was
+  written;
+* dropped words: a slot that the transmitter carries and the receiver holds
+  unallocated waits for a join of exactly that owner in the pending map;
 * refused join: a switch sets ``switch_error`` exactly when a transmitter
-  could not take a slot, and that slot stays with its old channel;
+  took a slot from a channel outside the switch;
 * order: each lane drains in client order, and every word written is
   delivered once;
 * no ring entry is read and written in the same cycle;
@@ -476,10 +491,12 @@ The checks are these:
   there no channel without a switch due has a switch outstanding.
 
 Cover points show that the model reaches a slot passed in one switch, a slot
-left by A before B joins it, a refused join, a join after the release, a
-switch held for a lane that has not passed, a lane left without a slot, and B
-waiting after A's switch has been passed. A cover point that is not reached
-fails the run.
+left by A before B joins it, a refused join and the dropped words of its
+slot, a join after the release, a switch held for a lane that has not
+passed, a lane left without a slot, B waiting after A's switch has been
+passed, a force that leaves a running exchange out, a force with an empty
+mask, a withdrawal, and a commit refused for a channel that gains and loses
+slots. A cover point that is not reached fails the run.
 
 The model is cut down in the ways listed below, beyond those of section 9.1.
 
@@ -487,9 +504,11 @@ The model is cut down in the ways listed below, beyond those of section 9.1.
 Quantity                    Design               Model
 ==========================  ===================  ==========================
 Multiframe                  952 rounds           2 rounds
-Run                         Unbounded            4 multiframes
+Run                         Unbounded            3 multiframes
 Channels                    32                   2, each on its own lane
 ``PMAP`` writes             Any number           One in a run
+Exchange start              Any cycle after the  At the commit
+                            commit
 Alignment restarts          Any time             Between a switch and
                                                  ``passed``
 ==========================  ===================  ==========================
@@ -497,9 +516,11 @@ Alignment restarts          Any time             Between a switch and
 It leaves out the Cm table and the data values, which the map-switch model
 covers, the channel count of the commit check, which two channels can't
 exceed, the time that the commit check and the list build take, and the
-resize controller. ``MAP_CONTROL.force`` is not a separate request, because
-a switch of every channel with a switch due is one of the masks that the
-model tries.
+messages of the resize controller. Because a decision and its switch are one
+step, no channel is ever in a pending switch's mask when software writes, so
+that condition of the withdrawal is not exercised. The far end's side of a
+restart is not modelled: its exchange is taken as abandoned together with
+the receiver's.
 
 9.5 Decisions for the switch by channel
 ---------------------------------------
@@ -508,7 +529,8 @@ The channel-switch model fixed the following points.
 
 * The slots of a channel with a switch due are those of the pending map at
   the commit that gave it the switch due. A later commit does not change
-  them, which holds only because a write to any of its entries is refused.
+  them, which holds only because a write to any of its entries is refused
+  or withdraws the channel.
 * With two rounds in a multiframe, a lane can still lag a switch at the next
   boundary. The model then holds the switch to a later boundary, and the
   transmitters wait with it. In the design a multiframe is 952 rounds and the
@@ -521,39 +543,51 @@ The channel-switch model fixed the following points.
   to pass because the round count started again.
 * The switch error is compared with the transmitters in the cycle of the
   switch, and ``switch_error`` is cleared by a commit that passes.
+* After a refused join, software leaves the pending owner of the contested
+  entry as it is until the joining channel has switched again. Without this
+  rule the model fails (case X6 of section 10).
 
 9.6 Results of the switch by channel
 ------------------------------------
 
-The model explored 1,629,181 states and fired 5,064,021 rules in 142 s with
-no error (``model/murphi/run_models.sh``, four threads, on a shared machine).
-It found no counterexample to the rule of the Barreleye-TSE specification,
-section 8.2, or to the status of its sections 8.4 and 8.5. The script repeats
-each faulty copy below, and each was caught in that run.
+The model explored 2,417,784 states and fired 12,384,837 rules in 213 s with
+no error (``make model``, four threads, on a shared machine). With the rule
+of section 9.5 on the contested entry, it found no counterexample to the rule
+of the Barreleye-TSE specification, section 8.2, to the force of its section
+8.1, or to the status and withdrawal of its sections 8.4 and 8.5. The script
+repeats each faulty copy below, and each was caught in that run.
 
 =============================================  ============================================  ===========
 Change                                         Check that failed                             States
 =============================================  ============================================  ===========
-First switch gives the slot to pending owner   Slot written for another owner than its       1,235
+First switch gives the slot to pending owner   Slot written for another owner than its       2,753
                                                transmitter
-Join onto a non-switching channel's slot       Switch error differs from a refused join      167
-Lane counted passed one round early            Read of a ring entry never written            9,933
-``PMAP`` write with pending owner outstanding  Slot written for another owner than its       17,337
+Join onto a non-switching channel's slot       Switch error differs from a refused join      352
+Lane counted passed one round early            Read of a ring entry never written            22,041
+``PMAP`` write with pending owner outstanding  Switch error differs from a refused join      5,592
+Switch made while the old bank is held         Read of a ring entry never written            1,928
+Lane without a slot never passes               Switch outstanding after every lane has       349,573
+                                               passed
+Outstanding status never clears                Switch outstanding after every lane has       128,544
+                                               passed
+Refused join leaves the entry with its holder  Slot written for another owner than its       2,310
                                                transmitter
-Switch made while the old bank is held         Read of a ring entry never written            2,426
-Lane without a slot never passes               Switch outstanding after every lane has       445,608
-                                               passed
-Outstanding status never clears                Switch outstanding after every lane has       229,982
-                                               passed
+Force ignores ``MAP_FORCE_MASK``               Switch error differs from a refused join      1,012
+Channel withdrawn while its exchange runs      Switch error differs from a refused join      7,441
+Contested entry rewritten after a refused      Words dropped from a slot that does not       23,681
+join (case X6)                                 wait for their channel
 =============================================  ============================================  ===========
 
-One further change was tried once and was not caught: a channel's bit in
-``MAP_OUTSTANDING`` cleared at its own switch instead of after ``passed``
-(1,801,963 states in 191 s, no error). The held old bank already keeps the
-next switch back until every lane has passed, and a rewrite of a switched
-channel's pending entries changes nothing that a lane reads before that
-switch. The model therefore gives no reason for the wait, and any check that
-needs it, for example on the demappers' contexts, is outside the model.
+Two further changes were tried once and were not caught. The first clears a
+channel's bit in ``MAP_OUTSTANDING`` at its own switch instead of after
+``passed`` (2,488,377 states in 235 s, no error). The held old bank already
+keeps the next switch back until every lane has passed, and a rewrite of a
+switched channel's pending entries changes nothing that a lane reads before
+that switch. The model therefore gives no reason for the wait, which serves
+software and the fabric's merge. The second drops the check that refuses a
+channel that both gains and loses slots (2,531,976 states in 236 s, no
+error). Such a change is harmless to the read path, and the reason for the
+check lies in the G.7044 exchange, whose messages the model leaves out.
 
 10 Counterexamples and tests
 ============================
@@ -603,4 +637,13 @@ M3    Old rounds read with the new map,   The old lane lists stay in their    Sl
       that did not own it.                channel with a switch outstanding   channel's entry before ``passed``:
                                           is refused.                         SLVERR, and every word on its old
                                                                               lane.
+X6    Channel 1 was forced first, its     Open. The specification does not    Slot moved from channel 0 to
+      join was refused and the slot left  keep the contested entry. The       channel 1, channel 1 forced first,
+      unallocated while its transmitter   model assumes that software leaves  then ``PMAP`` of that entry
+      carried it. A ``PMAP`` write then   the entry's pending owner as it is  written unallocated after
+      set the entry's pending owner to    until the joining channel has       ``passed``: no lane may deliver
+      unallocated and was accepted, so    switched again.                     channel 1's words of that slot,
+      channel 1's words were dropped                                          and a later map that gives the
+      with nothing left to join them.                                         slot to channel 0 must not
+                                                                              deliver them as channel 0's.
 ====  ==================================  ==================================  ==================================

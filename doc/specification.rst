@@ -629,10 +629,13 @@ data, order and deadlock, and ``make model`` runs them outside CI. Their
 results, what their writer had to decide and what each model leaves out are
 given in Barreleye-TSE resize control. Both models switch the whole map at
 once. A third model runs the same pipeline with the switch by channel: the
-rule of section 8.2, a slot passing between two channels in either order, the
-passed and outstanding status of sections 8.4 and 8.5, and the lane bound of
-the commit check of section 8.3. The exchange model has not been changed for
-the switch by channel, and the withdrawal of section 8.5 is not modelled.
+rule of section 8.2, a slot passing between two channels in either order, a
+force limited by ``MAP_FORCE_MASK``, the passed and outstanding status of
+sections 8.4 and 8.5 with the withdrawal of a channel in ``IDLE``, and the
+lane bound and the gain-and-loss check of section 8.3. It leaves out the
+messages of the exchanges, the time between a decision and its switch, and
+the far end's side of a restart. The exchange model has not been changed for
+the switch by channel.
 
 9 Lane bonding
 ==============

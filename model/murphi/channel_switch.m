@@ -15,7 +15,7 @@ const
   CHANNELS     : 2;
   RING         : 3;
   MF_ROUNDS    : 2;
-  MFS          : 4;
+  MFS          : 3;
   ROUNDS       : MF_ROUNDS * MFS;
   POSITIONS    : ROUNDS * SLOTS;
   WORDS        : POSITIONS * SLICES;
@@ -42,6 +42,7 @@ type
   stage_t  : 1..TO_REQUEST;
   value_t  : 0..VALUES-1;
   mask_t   : 0..MASKS-1;
+  chans_t  : array [chan_t] of boolean;
 
   owner_t : record
     valid : boolean;
@@ -88,6 +89,7 @@ var
   switch_error  : boolean;
   due           : array [chan_t] of boolean;
   outstanding   : array [chan_t] of boolean;
+  exchange      : chans_t;
   writes        : 0..1;
 
   -- transmitters
@@ -195,8 +197,28 @@ begin
   return true;
 end;
 
+-- No channel may both gain and lose slots in one map.
+function gains_and_loses () : boolean;
+var
+  gains : boolean;
+  loses : boolean;
+begin
+  for c : chan_t do
+    gains := false;
+    loses := false;
+    for s : slot_t do
+      for i : slice_t do
+        if owned_by(pending_map[s][i], c) & !owned_by(active_map[s][i], c) then gains := true; endif;
+        if owned_by(active_map[s][i], c) & !owned_by(pending_map[s][i], c) then loses := true; endif;
+      endfor;
+    endfor;
+    if gains & loses then return true; endif;
+  endfor;
+  return false;
+end;
+
 -- Rule for each slot, in the top and in every slice
-procedure switch_entry (mask : mask_t; s : slot_t; i : slice_t; var refused : boolean);
+procedure switch_entry (switching : chans_t; s : slot_t; i : slice_t; var refused : boolean);
 var
   old     : owner_t;
   pending : owner_t;
@@ -205,8 +227,8 @@ var
 begin
   old := active_map[s][i];
   pending := pending_map[s][i];
-  old_in := old.valid & in_mask(mask, old.chan);
-  new_in := pending.valid & in_mask(mask, pending.chan);
+  old_in := old.valid & switching[old.chan];
+  new_in := pending.valid & switching[pending.chan];
 
   if old_in & new_in then
     cover "slot passed in one switch" old.chan != pending.chan;
@@ -220,16 +242,18 @@ begin
   elsif new_in then
     cover "join refused" true;
     refused := true;
+    active_map[s][i] := owner_of(0);
   endif;
 end;
 
 -- The transmitters of the switching channels first leave the slots that
 -- they give up and then take the slots that their exchange agreed on. A slot
--- still carried by a channel that does not switch can't be taken.
-procedure switch_line (mask : mask_t; var conflict : boolean);
+-- still carried here by a channel that does not switch has already been
+-- released at the far end, so it is taken and the conflict is noted.
+procedure switch_line (switching : chans_t; var conflict : boolean);
 begin
   for c : chan_t do
-    if in_mask(mask, c) then
+    if switching[c] then
       for s : slot_t do
         for i : slice_t do
           if owned_by(line_map[s][i], c) & !agreed[c][s][i].valid then
@@ -241,15 +265,14 @@ begin
   endfor;
 
   for c : chan_t do
-    if in_mask(mask, c) then
+    if switching[c] then
       for s : slot_t do
         for i : slice_t do
           if agreed[c][s][i].valid then
-            if !line_map[s][i].valid | line_map[s][i].chan = c then
-              line_map[s][i] := agreed[c][s][i];
-            else
+            if line_map[s][i].valid & !switching[line_map[s][i].chan] then
               conflict := true;
             endif;
+            line_map[s][i] := agreed[c][s][i];
           endif;
         endfor;
       endfor;
@@ -560,30 +583,42 @@ begin
   return read_count > 0 & read_count < POSITIONS & read_count % (MF_ROUNDS * SLOTS) = 0;
 end;
 
-function may_switch (mask : mask_t) : boolean;
+-- A resize switch takes channels whose exchange runs. Software leaves the
+-- running exchanges out of MAP_FORCE_MASK, and a force needs pending_ready.
+function may_switch (resize : mask_t; force : 0..MASKS) : boolean;
 begin
-  if mask = 0 then return true; endif;
+  if resize = 0 & force = MASKS then return true; endif;
   if !at_boundary() | held then return false; endif;
   for c : chan_t do
-    if in_mask(mask, c) & !due[c] then return false; endif;
+    if in_mask(resize, c) & !exchange[c] then return false; endif;
   endfor;
+  if force != MASKS then
+    if !pending_ready then return false; endif;
+    for c : chan_t do
+      if in_mask(force, c) & exchange[c] then return false; endif;
+    endfor;
+  endif;
   return true;
 end;
 
 -- -----------------------------------------------------------------------------
 -- One clk_core cycle
 -- -----------------------------------------------------------------------------
-ruleset rd : boolean; mask : mask_t do
+-- A force value of MASKS stands for no force in the cycle.
+ruleset rd : boolean; resize : mask_t; force : 0..MASKS do
   rule "cycle"
     !run_done() &
     (!rd | may_read()) &
-    may_switch(mask)
+    may_switch(resize, force)
   ==>
   var
     drains   : array [lane_t] of boolean;
     s        : slot_t;
     refused  : boolean;
     conflict : boolean;
+    forced   : chans_t;
+    receiver : chans_t;
+    far_end  : chans_t;
   begin
     cover "switch held for a lane that has not passed"
       at_boundary() & held & exists c : chan_t do due[c] endexists;
@@ -625,22 +660,35 @@ ruleset rd : boolean; mask : mask_t do
     endfor;
 
     -- map switch with or ahead of the first word of the multiframe
-    if mask != 0 then
+    if resize != 0 | force != MASKS then
+      -- The far end switches a channel at the end of its exchange, and
+      -- at a force only if no exchange of the channel runs.
+      for c : chan_t do
+        forced[c] := force != MASKS & due[c] & in_mask(force, c);
+        receiver[c] := (in_mask(resize, c) & due[c]) | forced[c];
+        far_end[c] := in_mask(resize, c) | (forced[c] & !exchange[c]);
+      endfor;
+      cover "force leaves out a running exchange"
+        force != MASKS & exists c : chan_t do exchange[c] & due[c] endexists;
+      cover "force with an empty mask"
+        force != MASKS & resize = 0 & forall c : chan_t do !forced[c] endforall;
+
       old_map := active_map;
       refused := false;
       for t : slot_t do
         for i : slice_t do
-          switch_entry(mask, t, i, refused);
+          switch_entry(receiver, t, i, refused);
         endfor;
       endfor;
       conflict := false;
-      switch_line(mask, conflict);
+      switch_line(far_end, conflict);
       assert refused = conflict "switch error differs from a refused join";
       if refused then switch_error := true; endif;
 
       for c : chan_t do
-        if in_mask(mask, c) then
+        if receiver[c] | far_end[c] then
           due[c] := false;
+          exchange[c] := false;
           undefine agreed[c];
         endif;
       endfor;
@@ -661,8 +709,11 @@ ruleset rd : boolean; mask : mask_t do
     if rd then
       s := read_count % SLOTS;
       for i : slice_t do
-        assert same_owner(active_map[s][i], line_map[s][i])
+        assert !active_map[s][i].valid | same_owner(active_map[s][i], line_map[s][i])
           "slot written for another owner than its transmitter";
+        assert active_map[s][i].valid | !line_map[s][i].valid | same_owner(pending_map[s][i], line_map[s][i])
+          "words dropped from a slot that does not wait for their channel";
+        cover "words of a refused join dropped" !active_map[s][i].valid & line_map[s][i].valid;
       endfor;
       read_count := read_count + 1;
     endif;
@@ -692,7 +743,8 @@ endruleset;
 -- Alignment restart
 -- -----------------------------------------------------------------------------
 -- Every word in flight is dropped and common reading resumes at the next
--- multiframe start. The transmitters go on with the maps as they stand.
+-- multiframe start. The transmitters go on with the maps as they stand, and
+-- every running exchange returns to IDLE, taken as abandoned at both ends.
 rule "flush"
   !run_done() & held
 ==>
@@ -719,6 +771,7 @@ begin
   undefine switch_round;
   undefine passed;
   for c : chan_t do
+    exchange[c] := false;
     if !due[c] then outstanding[c] := false; endif;
   endfor;
 end;
@@ -726,17 +779,45 @@ end;
 -- -----------------------------------------------------------------------------
 -- Software
 -- -----------------------------------------------------------------------------
--- A PMAP write is refused while the entry's active owner, its pending owner or
--- the written owner has a switch outstanding.
+-- A PMAP write is refused while a channel that it touches (the entry's
+-- active owner, its pending owner or the written owner) has a switch
+-- outstanding that can't be withdrawn.
+function withdrawable (c : chan_t) : boolean;
+begin
+  return due[c] & !exchange[c];
+end;
+
+function write_allowed (o : owner_t) : boolean;
+begin
+  if !o.valid then return true; endif;
+  return !outstanding[o.chan] | withdrawable(o.chan);
+end;
+
+function touches (s : slot_t; i : slice_t; v : value_t; c : chan_t) : boolean;
+begin
+  return owned_by(active_map[s][i], c) | owned_by(pending_map[s][i], c) | owned_by(owner_of(v), c);
+end;
+
+-- After a refused join, software leaves the contested entry to the joining
+-- channel until it has switched again, because the far end already carries
+-- that channel in the slot.
 ruleset s : slot_t; i : slice_t; v : value_t do
   rule "PMAP write"
     !run_done() & writes = 0 & !(s = 1 & i = 0) &
+    !(!active_map[s][i].valid & line_map[s][i].valid) &
     !same_owner(pending_map[s][i], owner_of(v)) &
-    !(active_map[s][i].valid & outstanding[active_map[s][i].chan]) &
-    !(pending_map[s][i].valid & outstanding[pending_map[s][i].chan]) &
-    !(v != 0 & outstanding[v - 1])
+    write_allowed(active_map[s][i]) &
+    write_allowed(pending_map[s][i]) &
+    write_allowed(owner_of(v))
   ==>
   begin
+    for c : chan_t do
+      if touches(s, i, v, c) then
+        cover "channel withdrawn" due[c];
+        due[c] := false;
+        outstanding[c] := false;
+      endif;
+    endfor;
     pending_map[s][i] := owner_of(v);
     writes := writes + 1;
     pending_ready := false;
@@ -744,36 +825,42 @@ ruleset s : slot_t; i : slice_t; v : value_t do
   end;
 endruleset;
 
+
 -- The commit check reads the active map as it stands, and a refused commit
 -- changes nothing. A channel that is already due keeps the slots that its
--- exchange agreed on.
-rule "commit"
-  !run_done() & !pending_ready
-==>
-begin
-  if mixture_fits() then
-    committed := true;
-    pending_ready := true;
-    switch_error := false;
-    for c : chan_t do
-      if changed(c) then
-        if !due[c] then
-          for t : slot_t do
-            for i : slice_t do
-              if owned_by(pending_map[t][i], c) then
-                agreed[c][t][i] := pending_map[t][i];
-              else
-                agreed[c][t][i] := owner_of(0);
-              endif;
+-- exchange agreed on. The channels in start begin their exchanges at once,
+-- and the others stay in IDLE until a force or a withdrawal.
+ruleset start : mask_t do
+  rule "commit"
+    !run_done() & !pending_ready
+  ==>
+  begin
+    cover "commit refused for a channel that gains and loses" mixture_fits() & gains_and_loses();
+    if mixture_fits() & !gains_and_loses() then
+      committed := true;
+      pending_ready := true;
+      switch_error := false;
+      for c : chan_t do
+        if changed(c) then
+          if !due[c] then
+            for t : slot_t do
+              for i : slice_t do
+                if owned_by(pending_map[t][i], c) then
+                  agreed[c][t][i] := pending_map[t][i];
+                else
+                  agreed[c][t][i] := owner_of(0);
+                endif;
+              endfor;
             endfor;
-          endfor;
+            exchange[c] := in_mask(start, c);
+          endif;
+          due[c] := true;
+          outstanding[c] := true;
         endif;
-        due[c] := true;
-        outstanding[c] := true;
-      endif;
-    endfor;
-  endif;
-end;
+      endfor;
+    endif;
+  end;
+endruleset;
 
 -- -----------------------------------------------------------------------------
 -- Properties
@@ -807,6 +894,7 @@ begin
   for c : chan_t do
     due[c] := false;
     outstanding[c] := false;
+    exchange[c] := false;
   endfor;
   unread := 0;
   for l : lane_t do

@@ -127,7 +127,7 @@ mutate "$channel" "$build_dir/channel_passed_early.m" \
   check channel_passed_early "$build_dir/channel_passed_early.m" stuttering fail || failures=$((failures + 1))
 
 mutate "$channel" "$build_dir/channel_rewrite_outstanding.m" \
-  "    !(pending_map[s][i].valid & outstanding[pending_map[s][i].chan]) &" "    true &" &&
+  "    write_allowed(pending_map[s][i]) &" "    true &" &&
   check channel_rewrite_outstanding "$build_dir/channel_rewrite_outstanding.m" stuttering fail || failures=$((failures + 1))
 
 mutate "$channel" "$build_dir/channel_bank_reused.m" \
@@ -142,6 +142,23 @@ mutate "$channel" "$build_dir/channel_idle_lane.m" \
 mutate "$channel" "$build_dir/channel_outstanding_kept.m" \
   "      if !held & !due[c] then outstanding[c] := false; endif;" "      if false then outstanding[c] := false; endif;" &&
   check channel_outstanding_kept "$build_dir/channel_outstanding_kept.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_contested_kept.m" \
+  "    refused := true;" "    refused := true; return;" &&
+  check channel_contested_kept "$build_dir/channel_contested_kept.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_force_unmasked.m" \
+  "        forced[c] := force != MASKS & due[c] & in_mask(force, c);" \
+  "        forced[c] := force != MASKS & due[c];" &&
+  check channel_force_unmasked "$build_dir/channel_force_unmasked.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_withdraw_running.m" \
+  "  return due[c] & !exchange[c];" "  return due[c];" &&
+  check channel_withdraw_running "$build_dir/channel_withdraw_running.m" stuttering fail || failures=$((failures + 1))
+
+mutate "$channel" "$build_dir/channel_contested_rewritten.m" \
+  "    !(!active_map[s][i].valid & line_map[s][i].valid) &" "    true &" &&
+  check channel_contested_rewritten "$build_dir/channel_contested_rewritten.m" stuttering fail || failures=$((failures + 1))
 
 if [ $failures -ne 0 ]; then
   echo "FAIL: $failures model checks failed"
