@@ -23,7 +23,8 @@ the slices, the slot interchange, the GMP demappers, the resize controller and
 the AXI4-Lite slave. The planned cell counts and the synthesized counts at
 ``NUM_CHANNELS`` = 32 are listed below. The synthesized counts come from the
 synthesis step of the flow (``make synth`` of each level, the slices as
-black boxes in the top) on the RTL that brought in the switch by channel.
+black boxes in the top) on the RTL that builds the lane lists from one walk
+of the next map (section 8.1).
 The first synthesis, at 8 channels, gave 6,709 cells a slice (run 001) and
 78,515 at the top (run 002).
 
@@ -31,16 +32,16 @@ The first synthesis, at 8 channels, gave 6,709 cells a slice (run 001) and
 Level        Instances                       Planned   Synthesized   SRAM macros
 ===========  ==============================  ========  ============  ============
 tse_slice    ``u_slice0`` to ``u_slice7``    22,000    8,277 each    8 each
-tse_top      1                               16,000    132,243       none
-Whole block                                  192,000   198,459       64
+tse_top      1                               16,000    127,539       none
+Whole block                                  192,000   193,755       64
 ===========  ==============================  ========  ============  ============
 
 The plan's bottom-up count of the top's fixed structure assumed four
 resequencing entries a lane. Four entries can't carry full load at the 5-cycle
 round trip (Barreleye-TSE design review, finding I1), and the ten that the
 design needs, 128 bits wide on eight lanes, are 10,240 flops with their read
-multiplexers. Of the top's 36,101 registers, the lane resequencers hold
-15,512, the lane lists in two banks and their builders 6,664, the two
+multiplexers. Of the top's 37,233 registers, the lane resequencers hold
+15,512, the lane lists in two banks and their builders 7,680, the two
 160-entry owner maps 2,880, and the demappers 2,840. The rest of the growth
 from 8 to 32 channels is the channel state that each added channel needs:
 eight contexts a lane, the Cm table, the resize records and the channel
@@ -60,13 +61,13 @@ buffer laid out as one row of macros (section 14.4).
 It is set to 32, the top of the accepted range, so that the block carries
 as many client channels as the requirements allow. Every context, state
 machine and register that the value adds serves a channel that the block
-then carries. At 32 channels the top synthesizes to 132,243 cells, and the
-same RTL at 8 channels to 112,004, so the value adds about 20,000 cells. The
-switch by channel itself added about 29,000 cells at 8 channels against the
-frozen design (82,668 in run 014), most of them in the eight lane list
-builders, each of which walks a 160-entry membership vector, and in the mask
-lookups of the 320 map entries. The slice holds no channel state and is
-unchanged by the value. The other sizes are fixed and stand in ``tse_pkg``.
+then carries. At 32 channels the top synthesizes to 127,539 cells, and the
+same RTL at 8 channels to 106,292, so the value adds about 21,000 cells. The
+switch by channel itself added about 24,000 cells at 8 channels against the
+frozen design (82,668 in run 014), most of them in the mask lookups of the
+320 map entries and in the eight lane list builders, each of which queues
+its lane's entries from the walk of the next map. The slice holds no channel
+state and is unchanged by the value. The other sizes are fixed and stand in ``tse_pkg``.
 
 2 Line facts used by the design
 ===============================
@@ -274,8 +275,8 @@ because a read across all 160 entries of both banks in one cycle missed the
 clock once the map's 2,880 flops were spread over the spine and the west
 strip (run 013). The register read already allowed two cycles, the commit
 check carries its step along, and the resize controller waits a cycle after
-each lookup. The lane lists are built from the next active map at each switch
-request, every lane on its own, as section 8.1 describes.
+each lookup. The lane lists are built from one walk of the next active map
+at each switch request, shared by the eight lanes, as section 8.1 describes.
 
 Each GMP demapper holds a context (channel and entity count) for up to
 ``NUM_CHANNELS / 4`` channels on its lane, and reads each channel's Cm from
@@ -375,11 +376,28 @@ Barreleye-TSE resize control, section 5 gives, and ``map_mask``, a register
 of the resize controller, takes a bit for each of them. Two cycles later
 ``MAP_STATUS.switch_pending`` rises. The top then works out the next active
 map with the mask, and every lane's slot list for it is built into the list
-bank that the lanes are not using, all lanes in parallel. A lane takes one
-entry of the next map every second cycle, so the lists are ready at most 48
-cycles after the decision. The build reads the next map as wires beside the
-map registers, not through one of the map's read ports, so it meets no other
-reader.
+bank that the lanes are not using, all lanes in parallel.
+
+The next map stays beside the map registers. A walk reads it in client order
+(index = slot x 8 + instance), two entries a cycle (instances 2j and 2j + 1
+of one slot), through a select of its own, so it meets no other reader of
+the map. Each pair leaves the owner map as a registered record of both
+entries (allocated, lane and channel) with their slot and instance pair, and
+is registered again at each lane list builder, so that the broadcast crosses
+the spine in a cycle of its own. A builder queues the entries of its own
+lane, up to 20, and appends one every second cycle. The walk takes 80
+cycles, and a lane of 20 entries that all arrive in its last ten cycles
+drains in 40 more. The lists are therefore ready at most 120 cycles after
+the decision, which leaves 39 cycles of the 159 before the boundary. In the
+resize stagger run of the top-level testbench, with a probe bound into the
+owner map, every build was ready 93 cycles after its switch request.
+
+The builders once each took the whole next map (160 entries of 9 bits) and
+picked their own entries from it, so 11,520 wires ran from the owner map in
+the middle of the spine to the builders beside the lanes at its east end. A
+trial global route of the top at 32 channels failed at the owner map's east
+edge, 589% over its tracks and 78,000 gcell edges short. The walk carries 27
+wires to the builders, with ``build_start`` and ``build_bank`` beside them.
 
 At the boundary the deskew controller asserts ``map_switch``, and every copy
 of the map (the slices, the scheduler's lists and the demappers' contexts)
@@ -387,7 +405,7 @@ applies the rule of section 8.2 in the same word position. Words of
 multiframe M are written under the old map and words of M + 1 under the new
 one. ``map_switch`` and ``map_mask`` leave registers and reach a register in
 every slice in one cycle. The mask holds its value from the cycle after the
-decision until the next request, so it is stable for at least 48 cycles
+decision until the next request, so it is stable for at least 85 cycles
 before the strobe. ``MAP_LAST_MASK`` takes the mask, ``switch_pending``
 falls and ``MAP_STATUS.version`` toggles at the strobe.
 

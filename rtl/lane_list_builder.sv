@@ -15,10 +15,14 @@ module lane_list_builder
   input  logic clk_core,
   input  logic rst_n,
 
-  input  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] next_map,
-  input  logic                                                        build_start,
-  input  logic                                                        build_bank,
-  output logic                                                        build_done,
+  input  logic                           build_start,
+  input  logic                           build_bank,
+  output logic                           build_done,
+  input  logic                           walk_valid,
+  input  logic                           walk_last,
+  input  logic [4:0]                     walk_slot,
+  input  logic [1:0]                     walk_pair,
+  input  logic [1:0][MAP_ENTRY_BITS-1:0] walk_entry,
 
   output logic [1:0][NUM_SLOTS-1:0][LIST_BITS-1:0]   lane_list,
   output logic [1:0][4:0]                            list_length,
@@ -27,142 +31,137 @@ module lane_list_builder
 );
 
   // ---------------------------------------------------------------------------
+  // Walk input
+  // ---------------------------------------------------------------------------
+  // The walk crosses the spine in a cycle of its own and is registered here
+  // before any decode.
+  logic                           input_valid;
+  logic                           input_last;
+  logic [4:0]                     input_slot;
+  logic [1:0]                     input_pair;
+  logic [1:0][MAP_ENTRY_BITS-1:0] input_entry;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || build_start) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= walk_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    input_last  <= walk_last;
+    input_slot  <= walk_slot;
+    input_pair  <= walk_pair;
+    input_entry <= walk_entry;
+  end
+
+  // ---------------------------------------------------------------------------
   // Entries of this lane
   // ---------------------------------------------------------------------------
-  // The map holds still from the request to the switch, so the entries are
-  // loaded once and then taken in client order, the lowest slot first and
-  // the lowest instance within it.
-  logic [NUM_SLOTS-1:0][NUM_INSTANCES-1:0] remaining;
-  logic [NUM_SLOTS-1:0][NUM_INSTANCES-1:0] member;
+  // The walk comes in client order, so the lane's entries are queued as
+  // they come, up to two a cycle. The commit check bounds a lane to
+  // NUM_SLOTS entries, so the queue is written once from its start in each
+  // build and never wraps. An entry past it is dropped and raises the
+  // assertion below.
+  logic [1:0]   input_member;
+  logic [4:0]   write_count;
+  logic [4:0]   read_count;
+  logic         walk_open;
+  logic         queue_empty;
+  logic         queue_overflow;
 
   always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      for (int i = 0; i < NUM_INSTANCES; i++) begin
-        member[s][i] = next_map[i][s][MAP_ENTRY_BITS-1] &&
-                       (next_map[i][s][MAP_CHANNEL_BITS +: MAP_LANE_BITS] == 3'(LANE));
+    for (int k = 0; k < 2; k++) begin
+      input_member[k] = input_valid && input_entry[k][MAP_ENTRY_BITS-1] &&
+                        (input_entry[k][MAP_CHANNEL_BITS +: MAP_LANE_BITS] == 3'(LANE));
+    end
+  end
+
+  assign queue_empty    = (read_count == write_count);
+  assign queue_overflow = (6'(write_count) + 6'(input_member[0]) + 6'(input_member[1])) > 6'(NUM_SLOTS);
+
+  logic [NUM_SLOTS-1:0][4:0]              queue_slot;
+  logic [NUM_SLOTS-1:0][2:0]              queue_instance;
+  logic [NUM_SLOTS-1:0][CHANNEL_BITS-1:0] queue_channel;
+
+  always_ff @(posedge clk_core) begin
+    for (int q = 0; q < NUM_SLOTS; q++) begin
+      if (input_member[0] && (write_count == 5'(q))) begin
+        queue_slot[q]     <= input_slot;
+        queue_instance[q] <= {input_pair, 1'b0};
+        queue_channel[q]  <= input_entry[0][CHANNEL_BITS-1:0];
+      end else if (input_member[1] && ((write_count + 5'(input_member[0])) == 5'(q))) begin
+        queue_slot[q]     <= input_slot;
+        queue_instance[q] <= {input_pair, 1'b1};
+        queue_channel[q]  <= input_entry[1][CHANNEL_BITS-1:0];
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Pick in client order
-  // ---------------------------------------------------------------------------
-  logic [NUM_SLOTS-1:0]     slot_busy;
-  logic [NUM_SLOTS-1:0]     slot_pick;
-  logic [NUM_INSTANCES-1:0] slot_members;
-  logic [NUM_INSTANCES-1:0] instance_pick;
-  logic [4:0]               pick_slot;
-  logic [2:0]               pick_instance;
-  logic                     pick_any;
-
-  always_comb begin
-    slot_pick    = '0;
-    slot_members = '0;
-    pick_slot    = '0;
-    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
-      slot_busy[s] = |remaining[s];
-      if (slot_busy[s]) begin
-        slot_pick = NUM_SLOTS'(1) << s;
-        pick_slot = 5'(s);
-      end
-    end
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      slot_members = slot_members | ({NUM_INSTANCES{slot_pick[s]}} & remaining[s]);
-    end
-    instance_pick = '0;
-    pick_instance = '0;
-    for (int i = NUM_INSTANCES - 1; i >= 0; i--) begin
-      if (slot_members[i]) begin
-        instance_pick = NUM_INSTANCES'(1) << i;
-        pick_instance = 3'(i);
-      end
-    end
-  end
-
-  assign pick_any = |slot_busy;
-
-  // An entry is picked every second cycle, so that each one has been
+  // Entries are taken every second cycle, so that each one has been
   // appended before the next looks up the lane's contexts.
-  logic       picking;
-  logic       phase;
-  logic       bank;
-  logic       take_valid;
-  logic [4:0] take_slot;
-  logic [2:0] take_instance;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      picking    <= 1'b0;
-      phase      <= 1'b0;
-      take_valid <= 1'b0;
-      bank       <= 1'b0;
-    end else if (build_start) begin
-      picking    <= 1'b1;
-      phase      <= 1'b0;
-      take_valid <= 1'b0;
-      bank       <= build_bank;
-      remaining  <= member;
-    end else begin
-      take_valid <= picking && !phase && pick_any;
-      if (picking) begin
-        phase <= !phase;
-        if (!phase) begin
-          picking <= pick_any;
-          for (int s = 0; s < NUM_SLOTS; s++) begin
-            remaining[s] <= remaining[s] & ~({NUM_INSTANCES{slot_pick[s]}} & instance_pick);
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    take_slot     <= pick_slot;
-    take_instance <= pick_instance;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Channel of the entry taken
-  // ---------------------------------------------------------------------------
-  // The slot is selected within every instance and then the instance, both
-  // by AND-OR over decoded indices.
-  logic [NUM_INSTANCES-1:0][MAP_CHANNEL_BITS-1:0] slot_channels;
-  logic [MAP_CHANNEL_BITS-1:0]                    take_channel;
-
-  always_comb begin
-    slot_channels = '0;
-    take_channel  = '0;
-    for (int i = 0; i < NUM_INSTANCES; i++) begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (take_slot == 5'(s)) begin
-          slot_channels[i] = slot_channels[i] | next_map[i][s][MAP_CHANNEL_BITS-1:0];
-        end
-      end
-    end
-    for (int i = 0; i < NUM_INSTANCES; i++) begin
-      if (take_instance == 3'(i)) begin
-        take_channel = take_channel | slot_channels[i];
-      end
-    end
-  end
-
   logic                    fetch_valid;
   logic [4:0]              fetch_slot;
   logic [2:0]              fetch_instance;
   logic [CHANNEL_BITS-1:0] fetch_channel;
+  logic                    fetch_next;
+
+  assign fetch_next = !fetch_valid && !queue_empty;
+
+  logic bank;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n || build_start) begin
-      fetch_valid <= 1'b0;
-    end else begin
-      fetch_valid <= take_valid;
+    if (!rst_n) begin
+      bank <= 1'b0;
+    end else if (build_start) begin
+      bank <= build_bank;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    fetch_slot     <= take_slot;
-    fetch_instance <= take_instance;
-    fetch_channel  <= take_channel[CHANNEL_BITS-1:0];
+    if (!rst_n || build_start) begin
+      walk_open   <= rst_n;
+      write_count <= '0;
+      read_count  <= '0;
+      fetch_valid <= 1'b0;
+    end else begin
+      if (input_valid && input_last) begin
+        walk_open <= 1'b0;
+      end
+      if (queue_overflow) begin
+        write_count <= 5'(NUM_SLOTS);
+      end else begin
+        write_count <= write_count + 5'(input_member[0]) + 5'(input_member[1]);
+      end
+      if (fetch_next) begin
+        read_count <= read_count + 5'd1;
+      end
+      fetch_valid <= fetch_next;
+    end
+  end
+
+  logic [4:0]              fetch_slot_next;
+  logic [2:0]              fetch_instance_next;
+  logic [CHANNEL_BITS-1:0] fetch_channel_next;
+
+  always_comb begin
+    fetch_slot_next     = '0;
+    fetch_instance_next = '0;
+    fetch_channel_next  = '0;
+    for (int q = 0; q < NUM_SLOTS; q++) begin
+      if (read_count == 5'(q)) begin
+        fetch_slot_next     = fetch_slot_next | queue_slot[q];
+        fetch_instance_next = fetch_instance_next | queue_instance[q];
+        fetch_channel_next  = fetch_channel_next | queue_channel[q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    fetch_slot     <= fetch_slot_next;
+    fetch_instance <= fetch_instance_next;
+    fetch_channel  <= fetch_channel_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -258,7 +257,7 @@ module lane_list_builder
     if (!rst_n || build_start) begin
       build_done <= !rst_n;
     end else begin
-      build_done <= !picking && !take_valid && !fetch_valid && !plan_valid;
+      build_done <= !walk_open && !input_valid && queue_empty && !fetch_valid && !plan_valid;
     end
   end
 
@@ -275,5 +274,8 @@ module lane_list_builder
 
   list_within_bounds : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     !(fetch_valid && full));
+
+  queue_within_bounds : assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
+    !queue_overflow);
 
 endmodule

@@ -54,10 +54,14 @@ module owner_map
   input  logic [MAP_MASK_BITS-1:0]                                    map_mask,
   output logic                                                        force_go,
   output logic [NUM_CHANNELS-1:0]                                     force_channels,
-  output logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] next_map,
   output logic                                                        build_start,
   output logic                                                        build_bank,
   input  logic                                                        build_done,
+  output logic                                                        walk_valid,
+  output logic                                                        walk_last,
+  output logic [4:0]                                                  walk_slot,
+  output logic [1:0]                                                  walk_pair,
+  output logic [1:0][MAP_ENTRY_BITS-1:0]                              walk_entry,
 
   // ---------------------------------------------------------------------------
   // Switch
@@ -85,6 +89,7 @@ module owner_map
 
   logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] active_map;
   logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] pending_map;
+  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] next_map;
 
   // ---------------------------------------------------------------------------
   // Switch rule for each slot
@@ -320,6 +325,81 @@ module owner_map
   end
 
   assign switch_ready = switch_pending && lists_ready;
+
+  // ---------------------------------------------------------------------------
+  // Walk of the next map
+  // ---------------------------------------------------------------------------
+  // The builders sit beside their lanes at the far end of the spine, so the
+  // next map stays here and is sent to them two entries a cycle in client
+  // order (slot, then instance). A builder keeps the entries of its own
+  // lane. The walk selects the slot in one registered step and the instance
+  // pair in the next, as the read ports do, and a new start drops whatever
+  // the old walk still holds.
+  logic       walking;
+  logic [4:0] walk_index_slot;
+  logic [1:0] walk_index_pair;
+  logic       walk_index_last;
+
+  assign walk_index_last = (walk_index_slot == 5'(NUM_SLOTS - 1)) && (walk_index_pair == 2'd3);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      walking <= 1'b0;
+    end else if (build_start) begin
+      walking <= 1'b1;
+    end else if (walk_index_last) begin
+      walking <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || build_start) begin
+      walk_index_slot <= '0;
+      walk_index_pair <= '0;
+    end else if (walking) begin
+      walk_index_pair <= walk_index_pair + 2'd1;
+      if (walk_index_pair == 2'd3) begin
+        walk_index_slot <= walk_index_slot + 5'd1;
+      end
+    end
+  end
+
+  logic                                         slot_valid;
+  logic                                         slot_last;
+  logic [4:0]                                   slot_index;
+  logic [1:0]                                   slot_pair;
+  logic [NUM_INSTANCES-1:0][MAP_ENTRY_BITS-1:0] slot_next;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || build_start) begin
+      slot_valid <= 1'b0;
+      walk_valid <= 1'b0;
+    end else begin
+      slot_valid <= walking;
+      walk_valid <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    slot_last  <= walk_index_last;
+    slot_index <= walk_index_slot;
+    slot_pair  <= walk_index_pair;
+    slot_next  <= slot_entries(next_map, walk_index_slot);
+  end
+
+  always_ff @(posedge clk_core) begin
+    walk_last  <= slot_last;
+    walk_slot  <= slot_index;
+    walk_pair  <= slot_pair;
+    for (int k = 0; k < 2; k++) begin
+      walk_entry[k] <= '0;
+      for (int p = 0; p < NUM_INSTANCES / 2; p++) begin
+        if (slot_pair == 2'(p)) begin
+          walk_entry[k] <= slot_next[2 * p + k];
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Switch and passing

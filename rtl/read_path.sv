@@ -187,11 +187,15 @@ module read_path
   logic                                                        check_done;
   logic                                                        check_ok;
   logic [NUM_CHANNELS-1:0]                                     check_changed;
-  logic [NUM_INSTANCES-1:0][NUM_SLOTS-1:0][MAP_ENTRY_BITS-1:0] next_map;
   logic                                                        build_start;
   logic                                                        build_bank;
   logic [NUM_LANES-1:0]                                        lane_built;
   logic                                                        build_done;
+  logic                                                        walk_valid;
+  logic                                                        walk_last;
+  logic [4:0]                                                  walk_slot;
+  logic [1:0]                                                  walk_pair;
+  logic [1:0][MAP_ENTRY_BITS-1:0]                              walk_entry;
   logic [1:0]                                                  bank_for_parity;
   logic                                                        lanes_in_current_mf;
   logic [2:0]                                                  scan_instance;
@@ -232,10 +236,14 @@ module read_path
     .map_mask            (map_mask),
     .force_go            (force_go),
     .force_channels      (force_channels),
-    .next_map            (next_map),
     .build_start         (build_start),
     .build_bank          (build_bank),
     .build_done          (build_done),
+    .walk_valid          (walk_valid),
+    .walk_last           (walk_last),
+    .walk_slot           (walk_slot),
+    .walk_pair           (walk_pair),
+    .walk_entry          (walk_entry),
     .map_switch          (map_switch),
     .switch_immediate    (switch_immediate),
     .mf_parity           (mf_parity),
@@ -371,10 +379,14 @@ module read_path
     ) u_lane_list_builder (
       .clk_core        (clk_core),
       .rst_n           (rst_n),
-      .next_map        (next_map),
       .build_start     (build_start),
       .build_bank      (build_bank),
       .build_done      (lane_built[l]),
+      .walk_valid      (walk_valid),
+      .walk_last       (walk_last),
+      .walk_slot       (walk_slot),
+      .walk_pair       (walk_pair),
+      .walk_entry      (walk_entry),
       .lane_list       (lane_list),
       .list_length     (list_length),
       .context_channel (context_channel),
