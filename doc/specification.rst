@@ -546,6 +546,15 @@ that no message of that channel is accepted until the next commit gives it a
 switch due again. A write that is accepted clears ``pending_ready``, as a
 switch does, and the map must be committed again before a force.
 
+After a switch error (section 8.2), software must leave the pending entry of
+the contested slot as it is until the joining channel has switched again,
+and recover by a new commit and a force of that channel. The hardware does
+not enforce this. A write that withdraws the joining channel or moves the
+contested entry to another owner is accepted, and the joining channel's
+words in that slot are then dropped with no further flag, and a later map
+that gives the slot back to the old holder delivers them under its tag
+(Barreleye-TSE resize control, section 10, case X6).
+
 8.6 Restart of alignment
 ------------------------
 
