@@ -8,6 +8,14 @@ set reports $::env(REPORT_DIR)
 set density $::env(PLACE_DENSITY)
 
 # -----------------------------------------------------------------------------
+# Placement guides
+# -----------------------------------------------------------------------------
+# A level may hold some of its cells to boxes during global placement.
+if {[file exists $design_dir/place_guides.tcl]} {
+    source $design_dir/place_guides.tcl
+}
+
+# -----------------------------------------------------------------------------
 # First global placement
 # -----------------------------------------------------------------------------
 # Wire length alone, with the pins free, so that the chains and pins can follow
@@ -32,6 +40,15 @@ source flow/save.tcl
 # Timing-driven placement
 # -----------------------------------------------------------------------------
 global_placement -timing_driven -density $density
+
+# The guides end here, so that legalization and repair may use every row.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 
 # Port buffers and the scan enable tree come from repair_design.

@@ -1,0 +1,121 @@
+# =============================================================================
+# place_guides.tcl : owner map guide in the middle of the spine
+# =============================================================================
+
+# The owner map is written from the register bridge in the west strip, and the
+# placer drew a third of its flops into that strip, the most congested place
+# of the top (runs 013 and 014). The map, with the logic that only feeds it,
+# is held to a box in the middle of the spine, beside its lane list reader.
+# The box guides the two global placements alone: it is removed before
+# legalization, because the placer keeps all other cells out of a region and
+# the repair and hold buffers of the map's nets must land beside them.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Members
+# -----------------------------------------------------------------------------
+# The map's registers, and every cell whose outputs reach only them.
+set map_pattern {u_read_path.u_owner_map.*}
+set member_cache [dict create]
+
+proc is_register {master} {
+    regexp {^(SDFH|DFF|ICG)} [$master getName]
+}
+
+proc feeds_only_map {inst} {
+    global map_pattern member_cache
+    set name [$inst getName]
+    if {[dict exists $member_cache $name]} {
+        return [dict get $member_cache $name]
+    }
+    set master [$inst getMaster]
+    if {[string match $map_pattern $name]} {
+        dict set member_cache $name 1
+        return 1
+    }
+    if {[$master isBlock] || [is_register $master]} {
+        dict set member_cache $name 0
+        return 0
+    }
+
+    dict set member_cache $name 0
+    set loads 0
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set net [$term getNet]
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            incr loads
+            if {![feeds_only_map [$load getInst]]} {
+                return 0
+            }
+        }
+    }
+    dict set member_cache $name [expr {$loads > 0}]
+    return [expr {$loads > 0}]
+}
+
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+    if {[feeds_only_map $inst]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+if {![llength $members]} {
+    error "place guides: no cell matches $map_pattern"
+}
+
+# -----------------------------------------------------------------------------
+# Box
+# -----------------------------------------------------------------------------
+# Full spine height, centred on the spine, wide enough for the members at
+# the guide density.
+set south_top {}
+set north_bottom {}
+set west_end {}
+set east_end {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SLICE_CELL)} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        lappend south_top [$box yMax]
+    } else {
+        lappend north_bottom [$box yMin]
+    }
+    lappend west_end [$box xMin]
+    lappend east_end [$box xMax]
+}
+set low    [tcl::mathfunc::max {*}$south_top]
+set high   [tcl::mathfunc::min {*}$north_bottom]
+set centre [expr {([tcl::mathfunc::min {*}$west_end] + [tcl::mathfunc::max {*}$east_end]) / 2}]
+
+set density $::env(MAP_GUIDE_DENSITY)
+set spine_height [expr {($high - $low) / double($dbu)}]
+set width [expr {$member_area / $density / $spine_height}]
+set left  [expr {round($centre - $width * $dbu / 2)}]
+set right [expr {round($centre + $width * $dbu / 2)}]
+
+set region [odb::dbRegion_create $block owner_map_guide]
+odb::dbBox_create $region $left $low $right $high
+set group [odb::dbGroup_create $region owner_map_guide]
+foreach inst $members {
+    $group addInst $inst
+}
+
+puts [format "place guides: %d owner map cells, %.1f um2, in x %.2f to %.2f, y %.2f to %.2f" \
+    [llength $members] $member_area [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] \
+    [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
