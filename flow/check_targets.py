@@ -390,6 +390,54 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
+def check_top_regions(results, layout, settings, sizes, slices):
+    """Spine and east strip as set, and their cells near the density they were sized for."""
+    width, height = sizes[settings["SLICE_CELL"]]
+    west, south, east, north = core_box(layout)
+    slice_west = min(item["x"] for item in slices.values())
+    slice_east = max(item["x"] for item in slices.values()) + width
+    spine_low = max(slices[index]["y"] for index in range(4, 8)) + height
+    spine_high = min(slices[index]["y"] for index in range(4))
+    boxes = {
+        "spine": (slice_west, spine_low, slice_east, spine_high),
+        "east strip": (slice_east, south, east, north),
+    }
+
+    # Outline: strips within a row or a site of the settings
+    faults = []
+    spine = spine_high - spine_low
+    east_strip = east - slice_east
+    if abs(spine - float(settings["SPINE_HEIGHT"])) > ROW_HEIGHT:
+        faults.append(f"spine {spine:.2f} um, set {settings['SPINE_HEIGHT']}")
+    if abs(east_strip - float(settings["EAST_STRIP"])) > 0.432:
+        faults.append(f"east strip {east_strip:.2f} um, set {settings['EAST_STRIP']}")
+    results.report("outline", not faults, "; ".join(faults)
+                   or f"spine {spine:.2f} um, east strip {east_strip:.2f} um, as set")
+
+    # Utilization: placed cells over the row area of each region
+    target = float(settings["UTILIZATION_TARGET"])
+    window = float(settings["UTILIZATION_WINDOW"])
+    faults = []
+    figures = []
+    for name, (x0, y0, x1, y1) in boxes.items():
+        rows = sum(max(0.0, min(rx1, x1) - max(rx0, x0)) * ROW_HEIGHT
+                   for rx0, ry, rx1 in layout["rows"] if y0 - 1e-3 <= ry and ry + ROW_HEIGHT <= y1 + 1e-3)
+        cells = 0.0
+        for item in layout["components"].values():
+            if item["master"] == settings["SLICE_CELL"] or not item["placed"] or item["master"] not in sizes:
+                continue
+            cell_width, cell_height = sizes[item["master"]]
+            if x0 <= item["x"] + cell_width / 2 < x1 and y0 <= item["y"] + cell_height / 2 < y1:
+                cells += cell_width * cell_height
+        utilization = 100.0 * cells / rows if rows else 0.0
+        figures.append(f"{name} {utilization:.1f}%")
+        if abs(utilization - target) > window:
+            faults.append(f"{name} {utilization:.1f}%")
+    results.report("utilization", not faults,
+                   f"{', '.join(faults or figures)}, target {target:.0f}% within {window:.0f} points")
+
+
+
 def check_top(results, layout, settings, limits, sizes, directions, chains_file):
     components = layout["components"]
     slice_cell = settings["SLICE_CELL"]
@@ -447,6 +495,9 @@ def check_top(results, layout, settings, limits, sizes, directions, chains_file)
                         break
     results.report("channels", not faults and widest > 0, "; ".join(faults[:4])
                    or f"plain channels, widest {widest:.2f} um, at most 12 um")
+
+    if sorted(slices) == list(range(8)):
+        check_top_regions(results, layout, settings, sizes, slices)
 
     check_vt_mix(results, layout, sizes, [slice_cell])
 
