@@ -10,7 +10,10 @@ set density $::env(PLACE_DENSITY)
 # -----------------------------------------------------------------------------
 # Placement guides
 # -----------------------------------------------------------------------------
-# A level may hold some of its cells to boxes during global placement.
+# A level may hold some of its cells to boxes, and keep the density of some
+# areas low, during global placement. The guide script lists its blockages in
+# place_guide_blockages.
+set place_guide_blockages {}
 if {[file exists $design_dir/place_guides.tcl]} {
     source $design_dir/place_guides.tcl
 }
@@ -41,12 +44,17 @@ source flow/save.tcl
 # -----------------------------------------------------------------------------
 global_placement -timing_driven -density $density
 
-# The guides end here, so that legalization and repair may use every row.
+# The guides end here, so that legalization, repair and the clock tree may use
+# every row, and the repair and hold buffers of guided nets can land beside
+# their cells.
 foreach region [[ord::get_db_block] getRegions] {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
+}
+foreach blockage $place_guide_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 estimate_parasitics -placement

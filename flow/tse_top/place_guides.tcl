@@ -1,14 +1,14 @@
 # =============================================================================
-# place_guides.tcl : owner map guide in the middle of the spine
+# place_guides.tcl : owner map box and strip densities
 # =============================================================================
 
 # The owner map is written from the register bridge in the west strip, and the
 # placer drew a third of its flops into that strip, the most congested place
-# of the top (runs 013 and 014). The map, with the logic that only feeds it,
-# is held to a box in the middle of the spine, beside its lane list reader.
-# The box guides the two global placements alone: it is removed before
-# legalization, because the placer keeps all other cells out of a region and
-# the repair and hold buffers of the map's nets must land beside them.
+# of the top (runs 013, 014 and 017). The map, with the logic that only feeds
+# it, is held to a box in the middle of the spine, beside its lane list
+# reader. The strips beside the slices are kept at a low density, because the
+# placer keeps every other cell out of the box and would push them there, and
+# wires leave those strips only past the ends of the slice rows.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -86,6 +86,8 @@ set south_top {}
 set north_bottom {}
 set west_end {}
 set east_end {}
+set row_bottom {}
+set row_top {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SLICE_CELL)} {
         continue
@@ -98,6 +100,8 @@ foreach inst [$block getInsts] {
     }
     lappend west_end [$box xMin]
     lappend east_end [$box xMax]
+    lappend row_bottom [$box yMin]
+    lappend row_top [$box yMax]
 }
 set low    [tcl::mathfunc::max {*}$south_top]
 set high   [tcl::mathfunc::min {*}$north_bottom]
@@ -114,6 +118,28 @@ odb::dbBox_create $region $left $low $right $high
 set group [odb::dbGroup_create $region owner_map_guide]
 foreach inst $members {
     $group addInst $inst
+}
+
+# -----------------------------------------------------------------------------
+# Strips
+# -----------------------------------------------------------------------------
+# The west strip beside the slice rows and the spine, and the north and south
+# strips along the slice rows.
+set core [$block getCoreArea]
+set slice_west   [tcl::mathfunc::min {*}$west_end]
+set slice_east   [tcl::mathfunc::max {*}$east_end]
+set slice_bottom [tcl::mathfunc::min {*}$row_bottom]
+set slice_top    [tcl::mathfunc::max {*}$row_top]
+set strips [list \
+    west  [list [$core xMin] $slice_bottom $slice_west $slice_top] \
+    south [list $slice_west [$core yMin] $slice_east $slice_bottom] \
+    north [list $slice_west $slice_top $slice_east [$core yMax]]]
+
+foreach {name box} $strips {
+    set box [lmap value $box {expr {$value / double($dbu)}}]
+    lappend place_guide_blockages [create_blockage -region $box -max_density $::env(STRIP_GUIDE_DENSITY)]
+    puts [format "place guides: %s strip at most %s%%, x %.2f to %.2f, y %.2f to %.2f" $name \
+        $::env(STRIP_GUIDE_DENSITY) [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]
 }
 
 puts [format "place guides: %d owner map cells, %.1f um2, in x %.2f to %.2f, y %.2f to %.2f" \

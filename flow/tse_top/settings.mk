@@ -28,7 +28,7 @@ CORE_MARGIN       := 1.08
 WEST_STRIP        := 10.0
 EAST_STRIP        := 72.0
 EDGE_STRIP        := 5.0
-SPINE_HEIGHT      := 62.0
+SPINE_HEIGHT      := 66.0
 CHANNEL_WIDTH     := 10.0
 TAP_DISTANCE      := 25
 MACRO_ROW_HALO    := 1.0
@@ -63,8 +63,11 @@ PLACE_DENSITY     := 0.55
 UTILIZATION_TARGET := 55
 UTILIZATION_WINDOW := 15
 
-# The owner map's guide box is sized for its cells at this density.
+# The owner map's guide box is sized for its cells at this density. The
+# strips beside the slices are held to this share of their rows (percent)
+# during global placement.
 MAP_GUIDE_DENSITY := 0.55
+STRIP_GUIDE_DENSITY := 20
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
@@ -103,6 +106,6 @@ export BLOCK_GDS
 export CORE_MARGIN WEST_STRIP EAST_STRIP EDGE_STRIP SPINE_HEIGHT CHANNEL_WIDTH
 export TAP_DISTANCE MACRO_ROW_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER PIN_LAYER SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_ENABLE
-export SCAN_IN SCAN_OUT SCAN_BAND PLACE_DENSITY MAP_GUIDE_DENSITY CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER
+export SCAN_IN SCAN_OUT SCAN_BAND PLACE_DENSITY MAP_GUIDE_DENSITY STRIP_GUIDE_DENSITY CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER
 export CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN CTS_ALIGN_CLOCKS
 export ROUTING_ADJUSTMENT FILL_CELLS
