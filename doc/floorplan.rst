@@ -13,22 +13,21 @@ south edge and its read ports face the spine, as those of the north row do.
 The read data runs west to east along the spine between the rows and leaves
 through the crossbar and lane registers in the east strip.
 
-The regions of the die are listed below with their extent as built on the
-slice's first abstract (73.44 x 142.56 um). Coordinates are in um from the
-die's lower left corner.
+The regions of the die are listed below with their extent on the slice of
+62.64 x 120.96 um. Coordinates are in um from the die's lower left corner.
 
 ====================  =====================  =====================  =========================================
 Region                x                      y                      Contents
 ====================  =====================  =====================  =========================================
-West strip            1.08 to 11.23          1.08 to 363.69         AXI4-Lite slave, owner map, reset
-                                                                    synchronizers, scan ports, clock entry
-South strip           11.23 to 336.10        1.08 to 6.21           Line port buffers of instances 4 to 7
-South slice row       11.23 to 336.10        6.21 to 148.77         ``u_slice4`` to ``u_slice7``
-Spine                 11.23 to 336.10        148.77 to 216.00       Scheduler, lane lists, spine registers,
-                                                                    deskew and resize controllers
-North slice row       11.23 to 336.10        216.00 to 358.56       ``u_slice0`` to ``u_slice3``
-North strip           11.23 to 336.10        358.56 to 363.69       Line port buffers of instances 0 to 3
-East strip            336.10 to 366.12       1.08 to 363.69         Crossbar, resequencing buffers, GMP
+West strip            1.08 to 11.23          1.08 to 319.41         AXI4-Lite slave, reset synchronizers,
+                                                                    scan ports, clock entry
+South strip           11.23 to 292.90        1.08 to 6.21           Line port buffers of instances 4 to 7
+South slice row       11.23 to 292.90        6.21 to 127.17         ``u_slice4`` to ``u_slice7``
+Spine                 11.23 to 292.90        127.17 to 193.32       Scheduler, lane lists, owner map, spine
+                                                                    registers, deskew and resize controllers
+North slice row       11.23 to 292.90        193.32 to 314.28       ``u_slice0`` to ``u_slice3``
+North strip           11.23 to 292.90        314.28 to 319.41       Line port buffers of instances 0 to 3
+East strip            292.90 to 364.93       1.08 to 319.41         Crossbar, resequencing buffers, GMP
                                                                     demappers, lane registers
 ====================  =====================  =====================  =========================================
 
@@ -39,24 +38,46 @@ supply straps end at the core, so the pins on the die edge never meet them.
 ==========
 
 Every size in the die follows from the slice's outline, which the floorplan
-script reads from the slice's LEF. Slice columns step by a multiple of
-0.432 um, which is a whole number of placement sites (0.054 um) and of M5
-tracks (0.048 um), so that every slice pin on M5 lands on a track of the top.
-Row areas are whole numbers of rows (0.27 um). The derivation is below.
+script reads from the slice's LEF, and from the strip sizes in the top's
+settings, which are derived in sections 3 and 4. Slice columns step by a
+multiple of 0.432 um, which is a whole number of placement sites (0.054 um)
+and of M5 tracks (0.048 um), so that every slice pin on M5 lands on a track
+of the top. Row areas are whole numbers of rows (0.27 um). The sums are below.
 
 ==========  ==========================================================  ==========
 Direction   Terms                                                       Size
 ==========  ==========================================================  ==========
-Width       Margin 1.08, west strip 10.15, four slices of 73.44,        367.20 um
-            three channels of 10.37, east strip 30.02, margin 1.08
-Height      Margin 1.08, south strip 5.13, slice 142.56, spine 67.23,   364.77 um
-            slice 142.56, north strip 5.13, margin 1.08
+Width       Margin 1.08, west strip 10.15, four slices of 62.64,        366.01 um
+            three channels of 10.37, east strip 72.04, margin 1.08
+Height      Margin 1.08, south strip 5.13, slice 120.96, spine 66.15,   320.49 um
+            slice 120.96, north strip 5.13, margin 1.08
 ==========  ==========================================================  ==========
 
-The die takes 0.134 mm2. The slices fill 62.5% of it.
+The die takes 117,303 um2, against the specification's goal of at most
+135,000 um2. The slices fill 51.7% of it.
+
+The top's cells were counted at 32 channels on the floorplan database of
+the first trial of run 017, each combinational cell with the unit whose
+registers it drives. The counts are below. The growth to the routed layout is
+that of the final trial of the same run, in which the top's cells grew by 18%
+from the floorplan to the global route, with the port buffers, the clock
+tree, and the repair and hold buffers.
+
+======================================================  ===========  ============
+Unit group                                              Floorplan    Routed, est.
+======================================================  ===========  ============
+Crossbar, resequencing buffers, GMP demappers (east)    10,958 um2   12,900 um2
+Scheduler, lane lists, owner map, controllers (spine)   7,432 um2    8,750 um2
+AXI4-Lite slave and register bus (west)                 409 um2      480 um2
+Port buffers, taps and the rest                         1,298 um2    1,530 um2
+Whole top                                               20,097 um2   23,660 um2
+======================================================  ===========  ============
 
 3 Spine height
 ==============
+
+3.1 Busiest cut
+---------------
 
 The spine is sized from its busiest cut, which lies at its east end where all
 eight read ports have joined, at no more than 55% of the M4 and M6 tracks that
@@ -73,20 +94,57 @@ below.
 =========================================  ==================
 Item                                       Value
 =========================================  ==================
-M4 tracks (0.048 um pitch)                 1,400
-M4 free at a cut                           1,379
-M6 tracks (0.064 um pitch)                 1,049
-M6 clear of straps                         953
-Free tracks per um of spine                34.7
+M4 tracks (0.048 um pitch)                 1,377
+M4 free at a cut                           1,354
+M6 tracks (0.064 um pitch)                 1,032
+M6 clear of straps                         948
+Free tracks per um of spine                34.8
 Free tracks needed (1,150 / 0.55)          2,091
-Least spine height (2,091 / 34.7)          60.3 um
-Built spine height                         67.23 um (249 rows)
-Planned cut against the built spine        49%
+Least spine height (2,091 / 34.8)          60.1 um
+Built spine height                         66.15 um (245 rows)
+Planned cut against the built spine        50%
 =========================================  ==================
 
-The spine keeps the planned 67 um rather than the least 60.3 um, because the
-cut of 1,150 is a planning count. Section 9 gives what the first global route
-found.
+3.2 Cells
+---------
+
+The spine's units take about 8,750 um2 in the routed layout (section 2). At
+55% they need 15,910 um2 of rows, which over the spine's length of
+281.66 um is a height of 56.5 um. The cut therefore sets the least height.
+
+The spine is built 10% above the least, at 66.15 um, because the first global
+route at 62.1 um (run 017, on the earlier slice) left 379 of the spine's
+gcell edges over their horizontal share, at its east end before the crossbar
+and around the owner map. At 66.15 um the spine holds 18,020 um2 of rows
+beside the slices' halos, so its planned cells sit at 49%, and the room left
+takes the lane logic that spreads west from the east strip.
+
+3.3 Read path wires
+-------------------
+
+The 8-cycle read is built in 5 cycles (Barreleye-TSE specification,
+section 6), and each of its register-to-register steps must cross its wire in
+one ``clk_core`` cycle, because the reserve cycles are used only for all
+slices alike. The longest wire of each step on this outline is below, with
+the crossbar and scheduler at the spine's east end and the lane registers in
+the east strip. The delay is taken at about 55 ps per 100 um of repeated wire
+at the slow corner, as measured on the routed top of run 006.
+
+====================================  =====================================  ========  ========
+Step                                  Longest wire                           Length    Delay
+====================================  =====================================  ========  ========
+Request (0) to slice request input    Scheduler to ``u_slice0`` or           285 um    157 ps
+(1)                                   ``u_slice4``, half the spine across
+Slice read data (3) to spine input    Slice pin to the register beside its   65 um     36 ps
+register (4)                          column, half the slice along
+Spine input register (4) to lane      Column 0 through the crossbar to       480 um    264 ps
+register (5)                          lane 0 in the northeast corner
+====================================  =====================================  ========  ========
+
+The longest step leaves about 700 ps of the 970 ps after the setup
+uncertainty for the crossbar select, the clock-to-output delay and the setup
+time, so the read needs no reserve cycle on this outline. The routed figures
+are in section 9.
 
 4 Strips
 ========
@@ -95,31 +153,60 @@ found.
 --------------
 
 The east strip holds the crossbar and everything after it: eight resequencing
-buffers of four 133-bit entries, the GMP demappers with their contexts and the
-1,064 lane registers. The plan sized it at 30 um for the planned top of about
-20,000 cells. In the first full synthesis (section 9) the lane units'
-registers alone take 6,350 um2 as scan flops and the crossbar's 570 um2, more
-than the 4,900 um2 that a 30 um strip holds at the placement density of 0.45.
-The placer therefore spreads the lane logic up to 70 um west into the spine.
-A trial with a 60 um strip left the spread and the spine's busiest cut as
-they were and lost 52 ps of setup, so the strip stays at 30 um.
+buffers of ten entries, the GMP demappers with their contexts for 32 channels
+and the lane registers. Its units take about 12,900 um2 in the routed layout
+(section 2). At 55% they need 23,450 um2 of rows, which over the core height
+of 318.33 um is a width of 73.7 um. The strip is built at 72.04 um, with
+22,680 um2 of rows, so its planned cells sit at 57%, and the spine's spare
+room takes the rest.
 
-4.2 West strip
---------------
+The busiest cut of the strip is horizontal, at the spine, where the words of
+lanes 0 to 3 turn north and those of lanes 4 to 7 south. Each lane carries
+136 bits (128 data, valid, five tag bits and two marks), so the cut holds
+544 signals. M5 and M7 give about 32 free vertical tracks per um after their
+straps, so 55% of them holds the cut in 31 um. The cells, not the cut, set
+the width.
+
+The first full pass built a 30 um strip, which at 32 channels would hold the
+strip's 19,700 registers alone at 75% and its cells at 135%.
+
+4.2 West strip and owner map
+----------------------------
 
 The west strip holds the AXI4-Lite slave, the register bus bridge, the reset
-synchronizers, the scan and test ports and the clock entry. The placer also
-draws the owner map there, because its pending copy is written from the
-bridge. The strip is 10 um wide, 3,680 um2, and its pin column of 141 ports at
-0.48 um needs 68 um of its edge.
+synchronizers, the scan and test ports and the clock entry. The strip is
+10 um wide, 3,230 um2, and its pin column of 141 ports at 0.48 um needs 68 um
+of its edge.
+
+The owner map is written from the bridge and read by the lane list builder,
+the resize controller and the register read. Left to itself, the placer drew
+a third of the map's 3,305 registers into the west strip and most of the rest
+into the spine's west end (run 017), 200 um from the lane list builder, and
+the west strip was the most congested place of the earlier layouts (runs 005
+and 014). The placement script ``flow/tse_top/place_guides.tcl`` therefore
+finds the map's registers, and every cell whose outputs reach only them, by
+query and holds them during global placement to a box in the middle of the
+spine, beside the lane list builder. The box spans the spine's height and is
+as wide as the members need at 55% (``MAP_GUIDE_DENSITY``), about 62 um.
+
+The placer keeps every other cell out of a region, so the box pushes the
+spine's other cells outward, and in a trial with a wider box they filled the
+west, north and south strips to about 50% and the global route failed at the
+north end of the west strip (run 017). The same script therefore holds the
+three strips beside the slices to 20% of their rows (``STRIP_GUIDE_DENSITY``)
+with partial blockages. Wires leave these strips only past the ends of the
+slice rows, so their cells are limited by tracks rather than rows. The box
+and the blockages are removed after global placement, so that the port
+buffers, the clock tree and the repair and hold buffers can use every row.
 
 4.3 North and south strips
 --------------------------
 
-Each strip holds the port buffers of 516 line bits, in the column under or
-over the slice pin that each feeds. A strip of 19 rows (5.13 um) has room for
-the port buffer and up to four hold buffers of every bit within the 0.57 um
-that separates neighbouring line pins, at under 25% utilization.
+Each strip holds the port buffers of 516 line bits, beside the slice pins
+that they feed. A slice's 129 line pins stand 0.096 um apart over 12.3 um of
+its edge, so the buffers of one slice spread over the 19 rows (5.13 um) of
+the strip along that span. The strips held their cells at about 4% after
+placement (section 9), which leaves room for hold buffers.
 
 5 Channels
 ==========
@@ -142,8 +229,8 @@ Group             Edge    Layer  Count  Pitch       Order
 ================  ======  =====  =====  ==========  ===================================================
 Line 0 to 3       North   M5     516    As slice    Each bit straight over the slice pin it feeds
 Line 4 to 7       South   M5     516    As slice    Each bit straight under the slice pin it feeds
-Lanes 0 to 7      East    M4     1,064  0.34 um     Lane 0 northmost, each lane with valid, channel,
-                                                    then data from bit 127 down
+Lanes 0 to 7      East    M4     1,088  0.29 um     Lane 0 northmost, each lane with valid, marks,
+                                                    channel, then data from bit 127 down
 AXI4-Lite, irq    West    M4     121    0.48 um     Write address, write data, write response, read
                                                     address, read data, ``cfg_irq``
 Test and resets   West    M4     20     0.48 um     ``scan_en``, ``test_mode``, ``scan_in``,
@@ -189,7 +276,7 @@ to the slice's M6 straps, so the slice's own grid carries the rest.
 
 The chip feeds each rail from bumps 50 um apart in both directions, with the
 VSS array offset by 25 um in x and y from the VDD array. On this die that is
-49 bumps on each rail. Each bump is modelled as points on the M9 straps of its
+42 bumps on each rail. Each bump is modelled as points on the M9 straps of its
 rail under its 16 um pad, three points on each strap, 6 um apart. The
 generated list (``power_sources.toml`` in the top's build folder) is the
 sources table for the drop check. The script fails if a bump has no strap of
@@ -220,72 +307,69 @@ none.
 =============
 
 Both clock pins are on the south edge at the southwest corner, inside the
-west strip, on M7. The ``clk_core`` trunk climbs the west strip about 180 um
+west strip, on M7. The ``clk_core`` trunk climbs the west strip about 160 um
 to the middle of the spine, and the tree then runs east along the spine to the
 clock pin at the centre of each slice's spine-facing edge and to the top's
 registers. The farthest slice clock pin, that of ``u_slice3`` or ``u_slice7``
-at x = 299.4 um, lies about 510 um of trunk from the clock pin. The insertion
+at x = 261.6 um, lies about 410 um of trunk from the clock pin. The insertion
 and skew budgets are derived in the Barreleye-TSE specification, section 14.8.
 
-9 First placement
-=================
+9 Placement at 32 channels
+==========================
 
-The first placement of the top ran through the flow's synthesis, floorplan
-and placement stages on the slice's first abstract, whose timing arcs are the
-slice's port budgets, so its figures are estimates until the flow repeats them
-on the slice's own views. The netlist had 84,168 cells, 29,244 of them
-registers, far above the planned 16,000 to 20,000 cells. The chains were
-stitched by the top's own splice after the slices.
+The outline of sections 2 to 4 was built on the slice of 62.64 x 120.96 um
+in the final trial of run 017 (``make DESIGN=tse_top gds``, 4 threads). The
+netlist had 98,259 cells, 32,540 of them registers. The placed layout is
+pictured in ``doc/images/tse_top_placed.png``. The utilization of each region
+is listed below, as the cells' area over the region's rows.
 
-The figures of that run are below. Slack is at the slow corner with ideal
-clocks. The global route is the first one of the top.
+============  ==========  ===============  ==================
+Region        Rows        After placement  After global route
+============  ==========  ===============  ==================
+Spine         18,020 um2  54.2%            59.6%
+East strip    22,680 um2  51.0%            55.4%
+West strip    2,980 um2   6.8%             8.6%
+North strip   1,140 um2   4.2%             3.5%
+South strip   1,140 um2   4.2%             3.6%
+============  ==========  ===============  ==================
 
-================================================  ==============================
-Figure                                            Value
-================================================  ==============================
-Run time: synthesis, floorplan, placement         33 s, 17 s, 110 s
-Setup WNS, TNS after placement                    +6.4 ps, 0 ps
-Hold WNS at the fast corner, before the tree      -18.0 ps
-Setup WNS, TNS on global route parasitics         -19.2 ps, -274.6 ps
-Global route overflow, final                      0
-Tightest place (x = 338.6, y = 147.1)             117% of routable
-Die above 100% of routable                        2.3%
-M4 and M6 use over the die                        30.8%, 28.0%
-Busiest M4 and M6 cut of the spine (x = 250)      1,942 wires, 83% of free
-M4 and M6 cut at the spine's east end             1,785 wires, 77% of free
-================================================  ==============================
+Every register of the owner map was placed in the spine. The global route
+left no gcell edge short of tracks, and 423 edges used one track of the
+quarter kept back for detailed routing, most of them in the spine around the
+owner map and at the spine's east end. The detailed router left no marker.
 
-After placement the worst setup paths are the links between a slice's four
-chains, which leave and re-enter the slice and get only the 30 ps that the two
-port budgets leave them. The real views will carry the slice's true delays
-there. On global route parasitics the worst paths are the lane resequencers'
-own logic (20 to 26 gates, 625 to 730 ps of cells), and two long wires: the
-lane list builder's fetch (633 um, 347 ps of wire) and lane 7's data select
-(495 um, 271 ps of wire).
+The stage figures are below, in ps, with setup at the slow corner and hold at
+the fast one, and ideal clocks before the tree.
 
-The placement before this one, on a slightly larger netlist, ended its global
-route with 80 tracks over on 80 gcell edges, in the column of gcells that
-straddles the west edge of ``u_slice0`` and ``u_slice4`` (x = 10.8 to
-12.0 um), where the west strip's logic meets the slice obstruction.
+=============  =======  =====  =====  ===========
+Stage          WNS      TNS    Hold   Run time
+=============  =======  =====  =====  ===========
+Placed         +25.7    0      -2.1   135 s
+Clock tree     +24.0    0      +5.0   130 s
+Global route   +31.8    0      +6.3   102 s
+Routed         +61.5    0      +6.4   225 s
+=============  =======  =====  =====  ===========
 
-The busiest cut of the spine is not the planned through traffic. It lies
-where the lane logic spreads from the east strip into the spine, and most of
-its wires join cells of the spine to each other, so it exceeds the 55% that
-the spine height was derived for. Three trials changed one size each, as
-below. They ran on earlier netlists, the first with a stand-in for the resize
-controller while its RTL was unfinished.
+The worst path after the global route is inside a lane, from the
+resequencer's tail index to the GMP demapper's Cm lookup across the lane's
+eight channel contexts, 25 gates deep. The read steps of section 3.3 were
+timed on the routed layout with its extracted wires at the slow corner, as
+below. Every step meets the cycle, so the read stays at 5 cycles.
 
-======================================  =============  ================  ==========================
-Trial                                   Setup WNS      Spine cut peak    Global route
-======================================  =============  ================  ==========================
-Spine 88 um (partial netlist)           met            74% of free       Routed
-East strip 60 um                        -52.0 ps       96% of free       Routed
-West strip 16 um                        -86.9 ps       not counted       Failed, 2,235 edges over
-======================================  =============  ================  ==========================
+=====================================  ========  =================================================
+Step                                   Slack     Worst path
+=====================================  ========  =================================================
+Request (0) to slice request input     +162 ps   ``rd_req[0]`` to ``u_slice0/rd_req``
+Slice read data (3) to spine input     +125 ps   ``u_slice0/rd_data[73]`` to ``spine_data[73]``
+Spine input register (4) to lane       +142 ps   ``spine_valid[7]`` to lane 0's resequencing
+register (5)                                     entry
+=====================================  ========  =================================================
 
-None improved on the planned sizes, because the logic spreads into whatever
-room is added. The top's size, over four times the plan, is the cause, and
-detailed routing of the spine and of the west strip is the open risk.
+The flat timing of the whole block on the routed netlists and extractions of
+both levels passed, with ``clk_core`` registers clocked at 308.9 to 418.5 ps,
+``clk_cfg`` registers at 381.1 to 437.0 ps and a skew of 58.4 ps at the slow
+corner, against 595 ps, 714 ps and 100 ps. The figures through the slices rest
+on the slice's SRAM view, which is typical only, so they are estimates.
 
 10 Slice
 ========
