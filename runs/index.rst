@@ -42,6 +42,11 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl   DRC
 016       5b6f816    tse_slice  glob. rt.  +159.0  0          +10.1   0      --     3,874
 016       5b6f816    tse_slice  routed     +167.6  0          +9.5    --     0      3,874
 016       5b6f816    tse_slice  signoff    +175.4  0          +8.4    --     0      3,813
+017       f0feb0b    tse_top    glob. rt.  -67.1   -117.8     +6.8    37     --     --
+017       3686cb7    tse_top    placed     +25.7   0          -2.1    --     --     21,639
+017       3686cb7    tse_top    tree       +24.0   0          +5.0    --     --     22,015
+017       3686cb7    tse_top    glob. rt.  +31.8   0          +6.3    0      --     23,644
+017       3686cb7    tse_top    routed     +61.5   0          +6.4    --     0      23,655
 ========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
@@ -52,6 +57,9 @@ strip. The first three rows of run 016 are its first pass, made before commit
 c2ea631 from its scripts without the move of the inner SRAMs, whose detailed
 route stopped with 544 violations. The area of its sign-off row is the cell
 and macro area that sign-off reports.
+The first row of run 017 is its trial B, at 32 channels on the slice of
+run 015 with a 62.1 um spine and a 72 um east strip. Its other rows are its
+final trial, on the slice of run 016.
 
 2 Records
 =========
@@ -81,3 +89,6 @@ and macro area that sign-off reports.
 * ``016_slice_rows.rst``: the slice with one row of SRAMs a buffer, at 54%
   utilization, routed clean after the inner SRAMs were moved onto the M5
   track phase.
+* ``017_top_outline.rst``: the top at 32 channels on an outline for the new
+  slice, the owner map box in the spine and the strips held to 20% during
+  placement, routed clean with flat clock figures.
