@@ -35,6 +35,18 @@ The GDS merge took 42 s. The flat timing check of the whole block read::
     fast  hold      slack     6.39 ps
     FLAT TIMING PASS
 
+Sign-off's timing checks were run on the final DEF (``signoff run
+signoff/tse_top.toml --only slack,electrical -j 4``, 54 minutes), which times
+the slices by their Liberty views as given and not flat. Both passed, with
+these lines::
+
+    PASS  electrical   13 of 13 items passed, 3241 s
+    PASS  slack        36 of 36 items passed, 3249 s
+    setup/func/SS  0.06145 ns (at least 0), u_read_path.u_read_scheduler.busy_1[2]$_SDFF_PP0_/QN to clockgate$_1379/ENA
+    hold/func/FF   0.006278 ns (at least 0), u_read_path.g_lane[5].u_gmp_demapper.accumulator[53]$_DFFE_PP_/QN
+                   to u_read_path.g_lane[5].u_gmp_demapper.reduce_step_wrap[10]$_DFF_P_/SI
+    slew/func/SS   0 pins over; worst _119418_/A1 0.1295 ns (at most 0.32)
+
 2 Trials
 ========
 
@@ -127,8 +139,9 @@ Flat clk_cfg insertion               504.0 ps               437.0 ps
 5 Not run
 =========
 
-Sign-off was not run on this layout, nor the scan shift, four-state and
-netlist latency checks, the equivalence check or the top's views. The drop
+Of sign-off, only the slack and electrical checks were run on this layout.
+The scan shift, four-state and netlist latency checks, the equivalence check
+and the top's views were not run. The drop
 of the top's grid on the smaller die is unchecked. Figures through the slices
 rest on the slice's timing view and its SRAM's typical-only view, so they are
 estimates. The per-channel map switch of the RTL work is not in this netlist,
