@@ -319,9 +319,10 @@ and skew budgets are derived in the Barreleye-TSE specification, section 14.8.
 
 The outline of sections 2 to 4 was built on the slice of 62.64 x 120.96 um
 in the final trial of run 017 (``make DESIGN=tse_top gds``, 4 threads). The
-netlist had 98,259 cells, 32,540 of them registers. The placed layout is
-pictured in ``doc/images/tse_top_placed.png``. The utilization of each region
-is listed below, as the cells' area over the region's rows.
+netlist had 98,259 cells besides the slices, 32,540 of them registers. The
+placed layout is pictured in ``doc/images/tse_top_placed.png``. The
+utilization of each region is listed below, as the cells' area over the
+region's rows.
 
 ============  ==========  ===============  ==================
 Region        Rows        After placement  After global route

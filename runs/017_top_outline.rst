@@ -10,7 +10,7 @@ the slice of run 016 (62.64 x 120.96 um), with a 66.15 um spine and a
 72.04 um east strip. The final trial ran from commit 3686cb7
 (``make DESIGN=tse_top gds``, 4 threads), and ``make DESIGN=tse_top
 check-flat`` and ``make DESIGN=tse_top check-targets`` passed on it. The die
-is 366.01 x 320.49 um (117,303 um2). Synthesis gave 98,259 cells with the
+is 366.01 x 320.49 um (117,303 um2). Synthesis gave 98,259 cells besides the
 eight slices, 32,540 of them registers. The stages are listed below, in ps,
 with setup at the slow corner, hold at the fast one and ideal clocks before
 the tree. Area is the top's own cells in um2.
@@ -125,7 +125,7 @@ Channels                             8                      32
 Die                                  367.20 x 364.77 um     366.01 x 320.49 um
 Die area                             133,944 um2            117,303 um2
 Spine, east strip                    67.23 um, 30.02 um     66.15 um, 72.04 um
-Top cells at the sign-off check      82,668                 98,259 (synthesis)
+Top cells                            82,668 (sign-off)      98,259 (synthesis)
 Top cell area, final                 20,276 um2             23,655 um2
 Setup and hold, clock tree           +17.6 and +5.0 ps      +24.0 and +5.0 ps
 Setup and hold, global route         +49.0 and +5.6 ps      +31.8 and +6.3 ps
