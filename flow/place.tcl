@@ -8,6 +8,17 @@ set reports $::env(REPORT_DIR)
 set density $::env(PLACE_DENSITY)
 
 # -----------------------------------------------------------------------------
+# Placement guides
+# -----------------------------------------------------------------------------
+# A level may hold some of its cells to boxes, and keep the density of some
+# areas low, during global placement. The guide script lists its blockages in
+# place_guide_blockages.
+set place_guide_blockages {}
+if {[file exists $design_dir/place_guides.tcl]} {
+    source $design_dir/place_guides.tcl
+}
+
+# -----------------------------------------------------------------------------
 # First global placement
 # -----------------------------------------------------------------------------
 # Wire length alone, with the pins free, so that the chains and pins can follow
@@ -32,6 +43,20 @@ source flow/save.tcl
 # Timing-driven placement
 # -----------------------------------------------------------------------------
 global_placement -timing_driven -density $density
+
+# The guides end here, so that legalization, repair and the clock tree may use
+# every row, and the repair and hold buffers of guided nets can land beside
+# their cells.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+foreach blockage $place_guide_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
 estimate_parasitics -placement
 
 # Port buffers and the scan enable tree come from repair_design.
