@@ -64,19 +64,25 @@ all: place
 # -----------------------------------------------------------------------------
 # A level that holds hardened blocks has their builds make the views first.
 # The sub-make decides whether they are up to date, and the stages here follow
-# their dates.
+# their dates. With BLOCK_MAKE=0 the blocks' files are taken as they stand and
+# no sub-make runs, so that nothing after the build can write them again.
 BLOCK_VIEWS  := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS)
+BLOCK_MAKE   ?= 1
 
 FORCE:
 
+ifeq ($(BLOCK_MAKE),1)
 ifneq ($(strip $(BLOCK_VIEWS)),)
 $(BLOCK_VIEWS) &: FORCE
 	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block views; done
 endif
 
+# The GDS waits for the views, so that two builds of one block never run
+# side by side under make -j.
 ifneq ($(strip $(BLOCK_GDS)),)
-$(BLOCK_GDS) &: FORCE
+$(BLOCK_GDS) &: FORCE | $(BLOCK_VIEWS)
 	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block gds; done
+endif
 endif
 
 # -----------------------------------------------------------------------------
@@ -253,18 +259,30 @@ ci-flow-top:
 # -----------------------------------------------------------------------------
 # Full sign-off of both levels, outside CI
 # -----------------------------------------------------------------------------
-# Each level is rebuilt to GDS and judged whole, the slice first because the
-# top's levels check reads its run. The project's own checks follow. Make
-# stops at the first failure, which is the next piece of work.
+# Both levels are built to GDS and views before any sign-off run reads them.
+# The steps after that take the slice's files as they stand (BLOCK_MAKE=0),
+# and the files of both levels are summed before the first run and checked
+# after the last step, so that a file written again in between fails the
+# build. The slice is judged first, because the top's levels check reads its
+# run. Make stops at the first failure, which is the next piece of work.
+SIGNOFF_SUMS  := build/signoff_files.md5
+SIGNOFF_FILES  = $(foreach level,tse_slice tse_top,$(addprefix build/$(level)/,1_synth.v 3_place.v \
+                   6_final.v 6_final.def 6_final.spef 6_final.gds $(level).lef \
+                   $(foreach corner,slow typical fast,$(level)_$(corner).lib)))
+
 signoff:
-	$(MAKE) DESIGN=tse_slice gds views check-targets
+	$(MAKE) DESIGN=tse_slice gds views
+	$(MAKE) DESIGN=tse_top gds views
+	$(MAKE) DESIGN=tse_slice check-targets
+	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-targets
+	md5sum $(SIGNOFF_FILES) > $(SIGNOFF_SUMS)
 	signoff run signoff/tse_slice.toml
-	$(MAKE) DESIGN=tse_slice check-scan
-	$(MAKE) DESIGN=tse_top gds check-targets
 	signoff run signoff/tse_top.toml
-	$(MAKE) DESIGN=tse_top check-scan
-	$(MAKE) check-xprop check-netlist-latency
-	$(MAKE) DESIGN=tse_top check-flat
+	$(MAKE) DESIGN=tse_slice check-scan
+	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-scan
+	$(MAKE) BLOCK_MAKE=0 check-xprop check-netlist-latency
+	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat
+	md5sum --check --quiet $(SIGNOFF_SUMS)
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI
