@@ -55,7 +55,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds views lec early check-targets image
-.PHONY: ci ci-flow-slice ci-flow-top clean model signoff
+.PHONY: ci clean model signoff
 
 all: place
 
@@ -219,8 +219,10 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v: $(PLACE_DB) ;
 
+EARLY_JOBS  ?= 2
+
 early: $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) -j $(EARLY_JOBS)
 
 check-targets: $(PLACE_DB)
 	python3 flow/check_targets.py $(DESIGN)
@@ -237,24 +239,52 @@ doc/images/$(DESIGN)_placed.png: $(BUILD_DIR)/3_place.def flow/image.tcl
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Every part runs, and any failure fails the whole. The flows come first,
-# because the top's sign-off configuration reads the bump sources that its
-# floorplan writes.
+# Every part runs, and any failure fails the whole. The parts run side by side
+# in lanes whose thread counts add up to the machine's cores. The flow lane
+# takes THREADS and runs one step at a time, the early sign-off lane runs two
+# sessions at a time, and the two bench lanes share the rest. The top's bench
+# waits for the top's floorplan, because its sign-off configuration reads the
+# bump sources that the floorplan writes.
+CI_CORES        := $(shell nproc)
+CI_EARLY_JOBS   := 2
+CI_BENCH_JOBS   := $(shell echo $$(( $(CI_CORES) - $(THREADS) - $(CI_EARLY_JOBS) )))
+CI_JOBS_top     := $(shell echo $$(( ($(CI_BENCH_JOBS) + 1) / 2 )))
+CI_JOBS_slice   := $(shell echo $$(( $(CI_BENCH_JOBS) - $(CI_JOBS_top) )))
+CI_CHECKS       := lock,design,bench,coverage,mutants
+
+.PHONY: ci-slice-place ci-top-floorplan ci-slice-lec ci-slice-early ci-top-early
+.PHONY: ci-bench-slice ci-bench-top
+
 ci:
-	$(MAKE) -k ci-flow-slice ci-flow-top ci-bench-slice ci-bench-top
+	$(MAKE) -k -j$(CI_CORES) --output-sync=target \
+	  ci-slice-lec ci-top-early ci-bench-slice ci-bench-top
 
-# Mutants repeat the bench many times, so they get most of the machine.
-ci-bench-%:
-	signoff run signoff/tse_$*.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-$*
+# Bench lanes
+ci-bench-slice:
+	signoff run signoff/tse_slice.toml --only $(CI_CHECKS) -j $(CI_JOBS_slice) --out build/signoff/ci-slice
 
-ci-flow-slice:
-	$(MAKE) DESIGN=tse_slice place lec check-targets early
+ci-bench-top: ci-top-floorplan
+	signoff run signoff/tse_top.toml --only $(CI_CHECKS) -j $(CI_JOBS_top) --out build/signoff/ci-top
 
-# The top is taken to its floorplan on views of the placed slice, which
-# writes the bump sources that its sign-off configuration reads. Its placement
-# and early sign-off (16 minutes) run in the full sign-off build instead.
-ci-flow-top:
+# Flow lane
+ci-slice-place:
+	$(MAKE) DESIGN=tse_slice place
+
+# The top is taken to its floorplan on views of the placed slice, which are
+# estimates.
+ci-top-floorplan: ci-slice-place
 	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place floorplan
+
+ci-slice-lec: ci-top-floorplan
+	$(MAKE) DESIGN=tse_slice lec check-targets
+
+# Early sign-off lane. The top's runs on its synthesized netlist, because on
+# the placed top it took longer than the whole of CI may.
+ci-slice-early: ci-slice-place
+	$(MAKE) DESIGN=tse_slice EARLY_JOBS=$(CI_EARLY_JOBS) early
+
+ci-top-early: ci-top-floorplan ci-slice-early
+	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place EARLY_JOBS=$(CI_EARLY_JOBS) early
 
 # -----------------------------------------------------------------------------
 # Full sign-off of both levels, outside CI
