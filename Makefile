@@ -242,14 +242,17 @@ doc/images/$(DESIGN)_placed.png: $(BUILD_DIR)/3_place.def flow/image.tcl
 # Every part runs, and any failure fails the whole. The parts run side by side
 # in lanes whose thread counts add up to the machine's cores. The flow lane
 # takes THREADS and runs one step at a time, the early sign-off lane runs two
-# sessions at a time, and the two bench lanes share the rest. The top's bench
-# waits for the top's floorplan, because its sign-off configuration reads the
-# bump sources that the floorplan writes.
+# sessions at a time, and the two bench lanes share the rest, two thirds of it
+# to the top, whose mutant runs take longest. The top's early run starts when
+# the flow lane is done and takes its threads too. The top's bench waits for
+# the top's floorplan, because its sign-off configuration reads the bump
+# sources that the floorplan writes.
 CI_CORES        := $(shell nproc)
 CI_EARLY_JOBS   := 2
 CI_BENCH_JOBS   := $(shell echo $$(( $(CI_CORES) - $(THREADS) - $(CI_EARLY_JOBS) )))
-CI_JOBS_top     := $(shell echo $$(( ($(CI_BENCH_JOBS) + 1) / 2 )))
+CI_JOBS_top     := $(shell echo $$(( ($(CI_BENCH_JOBS) * 2 + 2) / 3 )))
 CI_JOBS_slice   := $(shell echo $$(( $(CI_BENCH_JOBS) - $(CI_JOBS_top) )))
+CI_JOBS_early   := $(shell echo $$(( $(CI_EARLY_JOBS) + $(THREADS) )))
 CI_CHECKS       := lock,design,bench,coverage,mutants
 
 .PHONY: ci-slice-place ci-top-floorplan ci-slice-lec ci-slice-early ci-top-early
@@ -283,8 +286,8 @@ ci-slice-lec: ci-top-floorplan
 ci-slice-early: ci-slice-place
 	$(MAKE) DESIGN=tse_slice EARLY_JOBS=$(CI_EARLY_JOBS) early
 
-ci-top-early: ci-top-floorplan ci-slice-early
-	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place EARLY_JOBS=$(CI_EARLY_JOBS) early
+ci-top-early: ci-slice-lec ci-slice-early
+	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place EARLY_JOBS=$(CI_JOBS_early) early
 
 # -----------------------------------------------------------------------------
 # Full sign-off of both levels, outside CI
