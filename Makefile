@@ -55,7 +55,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds views lec early check-targets image
-.PHONY: ci ci-flow-slice ci-flow-top clean model signoff
+.PHONY: ci clean model signoff
 
 all: place
 
@@ -64,19 +64,26 @@ all: place
 # -----------------------------------------------------------------------------
 # A level that holds hardened blocks has their builds make the abstract and
 # timing views first. The sub-make decides whether they are up to date, and
-# the stages here follow their dates.
+# the stages here follow their dates. With BLOCK_MAKE=0 the blocks' files are
+# taken as they stand and no sub-make runs, so that nothing after the build
+# can write them again.
 BLOCK_VIEWS  := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS)
+BLOCK_MAKE   ?= 1
 
 FORCE:
 
+ifeq ($(BLOCK_MAKE),1)
 ifneq ($(strip $(BLOCK_VIEWS)),)
 $(BLOCK_VIEWS) &: FORCE
 	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block block-views; done
 endif
 
+# The GDS waits for the views, so that two builds of one block never run
+# side by side under make -j.
 ifneq ($(strip $(BLOCK_GDS)),)
-$(BLOCK_GDS) &: FORCE
+$(BLOCK_GDS) &: FORCE | $(BLOCK_VIEWS)
 	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory DESIGN=$$block gds; done
+endif
 endif
 
 # -----------------------------------------------------------------------------
@@ -251,8 +258,10 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v: $(PLACE_DB) ;
 
+EARLY_JOBS  ?= 2
+
 early: $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) -j $(EARLY_JOBS)
 
 check-targets: $(PLACE_DB)
 	python3 flow/check_targets.py $(DESIGN)
@@ -269,40 +278,83 @@ doc/images/$(DESIGN)_placed.png: $(BUILD_DIR)/3_place.def flow/image.tcl
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Every part runs, and any failure fails the whole. The flows come first,
-# because the top's sign-off configuration reads the bump sources that its
-# floorplan writes.
+# Every part runs, and any failure fails the whole. The parts run side by side
+# in lanes whose thread counts add up to the machine's cores. The flow lane
+# takes THREADS and runs one step at a time, the early sign-off lane runs two
+# sessions at a time, and the two bench lanes share the rest, two thirds of it
+# to the top, whose mutant runs take longest. The top's early run starts when
+# the flow lane is done and takes its threads too. The top's bench waits for
+# the top's floorplan, because its sign-off configuration reads the bump
+# sources that the floorplan writes.
+CI_CORES        := $(shell nproc)
+CI_EARLY_JOBS   := 2
+CI_BENCH_JOBS   := $(shell echo $$(( $(CI_CORES) - $(THREADS) - $(CI_EARLY_JOBS) )))
+CI_JOBS_top     := $(shell echo $$(( ($(CI_BENCH_JOBS) * 2 + 2) / 3 )))
+CI_JOBS_slice   := $(shell echo $$(( $(CI_BENCH_JOBS) - $(CI_JOBS_top) )))
+CI_JOBS_early   := $(shell echo $$(( $(CI_EARLY_JOBS) + $(THREADS) )))
+CI_CHECKS       := lock,design,bench,coverage,mutants
+
+.PHONY: ci-slice-place ci-top-floorplan ci-slice-lec ci-slice-early ci-top-early
+.PHONY: ci-bench-slice ci-bench-top
+
 ci:
-	$(MAKE) -k ci-flow-slice ci-flow-top ci-bench-slice ci-bench-top
+	$(MAKE) -k -j$(CI_CORES) --output-sync=target \
+	  ci-slice-lec ci-top-early ci-bench-slice ci-bench-top
 
-# Mutants repeat the bench many times, so they get most of the machine.
-ci-bench-%:
-	signoff run signoff/tse_$*.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-$*
+# Bench lanes
+ci-bench-slice:
+	signoff run signoff/tse_slice.toml --only $(CI_CHECKS) -j $(CI_JOBS_slice) --out build/signoff/ci-slice
 
-ci-flow-slice:
-	$(MAKE) DESIGN=tse_slice place lec check-targets early
+ci-bench-top: ci-top-floorplan
+	signoff run signoff/tse_top.toml --only $(CI_CHECKS) -j $(CI_JOBS_top) --out build/signoff/ci-top
 
-# The top is taken to its floorplan on views of the placed slice, which
-# writes the bump sources that its sign-off configuration reads. Its placement
-# and early sign-off (16 minutes) run in the full sign-off build instead.
-ci-flow-top:
+# Flow lane
+ci-slice-place:
+	$(MAKE) DESIGN=tse_slice place
+
+# The top is taken to its floorplan on views of the placed slice, which are
+# estimates.
+ci-top-floorplan: ci-slice-place
 	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place floorplan
+
+ci-slice-lec: ci-top-floorplan
+	$(MAKE) DESIGN=tse_slice lec check-targets
+
+# Early sign-off lane. The top's runs on its synthesized netlist, because on
+# the placed top it took longer than the whole of CI may.
+ci-slice-early: ci-slice-place
+	$(MAKE) DESIGN=tse_slice EARLY_JOBS=$(CI_EARLY_JOBS) early
+
+ci-top-early: ci-slice-lec ci-slice-early
+	$(MAKE) DESIGN=tse_top VIEW_STAGE=3_place EARLY_JOBS=$(CI_JOBS_early) early
 
 # -----------------------------------------------------------------------------
 # Full sign-off of both levels, outside CI
 # -----------------------------------------------------------------------------
-# Each level is rebuilt to GDS and judged whole, the slice first because the
-# top's levels check reads its run. The project's own checks follow. Make
-# stops at the first failure, which is the next piece of work.
+# Both levels are built to GDS and views before any sign-off run reads them.
+# The steps after that take the slice's files as they stand (BLOCK_MAKE=0),
+# and the files of both levels are summed before the first run and checked
+# after the last step, so that a file written again in between fails the
+# build. The slice is judged first, because the top's levels check reads its
+# run. Make stops at the first failure, which is the next piece of work.
+SIGNOFF_SUMS  := build/signoff_files.md5
+SIGNOFF_FILES  = $(foreach level,tse_slice tse_top,$(addprefix build/$(level)/,1_synth.v 3_place.v \
+                   6_final.v 6_final.def 6_final.spef 6_final.gds $(level).lef \
+                   $(foreach corner,slow typical fast,$(level)_$(corner).lib)))
+
 signoff:
-	$(MAKE) DESIGN=tse_slice gds views check-targets
+	$(MAKE) DESIGN=tse_slice gds views
+	$(MAKE) DESIGN=tse_top gds views
+	$(MAKE) DESIGN=tse_slice check-targets
+	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-targets
+	md5sum $(SIGNOFF_FILES) > $(SIGNOFF_SUMS)
 	signoff run signoff/tse_slice.toml
-	$(MAKE) DESIGN=tse_slice check-scan
-	$(MAKE) DESIGN=tse_top gds check-targets
 	signoff run signoff/tse_top.toml
-	$(MAKE) DESIGN=tse_top check-scan
-	$(MAKE) check-xprop check-netlist-latency
-	$(MAKE) DESIGN=tse_top check-flat
+	$(MAKE) DESIGN=tse_slice check-scan
+	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-scan
+	$(MAKE) BLOCK_MAKE=0 check-xprop check-netlist-latency
+	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat
+	md5sum --check --quiet $(SIGNOFF_SUMS)
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI
