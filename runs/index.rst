@@ -12,42 +12,48 @@ before the clock tree. Overflow is the number of gcell edges that the global
 route leaves short of tracks, and DRC the detailed router's count. Area is the
 standard-cell and macro area in um2.
 
-========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
-Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl   DRC    Area
-========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
-001       fb08be2    tse_slice  placed     +169.8  0          -11.3   --     --     3,331
-002       5f2fa29    tse_top    placed     +28.6   0          -3.5    --     --     44,606
-002       5f2fa29    tse_top    glob. rt.  -46.8   -317.7     -3.5    0      --     44,606
-003       5f2fa29    tse_slice  routed     +182.7  0          +9.6    0      0      3,331
-004       dfd45af    tse_top    placed     -82.9   -4,977.5   -3.5    --     --     44,770
-004       dfd45af    tse_top    tree       +0.4    0          +9.9    --     --     45,840
-004       dfd45af    tse_top    glob. rt.  -133.8  -807.3     +10.0   3      --     46,875
-005       dfd45af    tse_top    tree       -107.5  -5,213.2   +1.3    --     --     --
-006       dfd45af    tse_top    tree       +9.8    0          +5.0    --     --     45,416
-006       dfd45af    tse_top    glob. rt.  -70.9   -157.9     +6.5    4      --     46,616
-006       dfd45af    tse_top    routed     +35.6   0          +6.5    --     0      46,671
-012       50d323f    tse_slice  signoff    +183.5  0          +8.1    0      0      3,856
-013       b4f19bc    tse_top    glob. rt.  -234.8  -3,992.2   +6.9    4      --     --
-013       b4f19bc    tse_top    routed     -140.6  -382.8     +6.7    --     0      --
-013       b4f19bc    tse_top    rt. ECO    -724.8  -17,397.8  +6.7    --     0      --
-014       fa3867f    tse_top    tree       +17.6   0          +5.0    --     --     --
-014       fa3867f    tse_top    glob. rt.  +49.0   0          +5.6    14     --     --
-014       fa3867f    tse_top    signoff    +55.0   0          +5.6    --     0      20,276
-015       193e965    tse_slice  signoff    +183.5  0          +8.1    0      0      3,856
-016       --         tse_slice  placed     +96.7   0          -8.9    --     --     3,681
-016       --         tse_slice  glob. rt.  +114.9  0          +10.0   0      --     --
-016       --         tse_slice  routed     --      --         --      --     544    --
-016       5b6f816    tse_slice  placed     +166.9  0          -8.1    --     --     3,685
-016       5b6f816    tse_slice  tree       +135.7  0          +10.0   --     --     3,841
-016       5b6f816    tse_slice  glob. rt.  +159.0  0          +10.1   0      --     3,874
-016       5b6f816    tse_slice  routed     +167.6  0          +9.5    --     0      3,874
-016       5b6f816    tse_slice  signoff    +175.4  0          +8.4    --     0      3,813
-017       f0feb0b    tse_top    glob. rt.  -67.1   -117.8     +6.8    37     --     --
-017       3686cb7    tse_top    placed     +25.7   0          -2.1    --     --     21,639
-017       3686cb7    tse_top    tree       +24.0   0          +5.0    --     --     22,015
-017       3686cb7    tse_top    glob. rt.  +31.8   0          +6.3    0      --     23,644
-017       3686cb7    tse_top    routed     +61.5   0          +6.4    --     0      23,655
-========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
+========  =========  =========  =========  ======  =========  ======  ======  =====  ==========
+Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl    DRC    Area
+========  =========  =========  =========  ======  =========  ======  ======  =====  ==========
+001       fb08be2    tse_slice  placed     +169.8  0          -11.3   --      --     3,331
+002       5f2fa29    tse_top    placed     +28.6   0          -3.5    --      --     44,606
+002       5f2fa29    tse_top    glob. rt.  -46.8   -317.7     -3.5    0       --     44,606
+003       5f2fa29    tse_slice  routed     +182.7  0          +9.6    0       0      3,331
+004       dfd45af    tse_top    placed     -82.9   -4,977.5   -3.5    --      --     44,770
+004       dfd45af    tse_top    tree       +0.4    0          +9.9    --      --     45,840
+004       dfd45af    tse_top    glob. rt.  -133.8  -807.3     +10.0   3       --     46,875
+005       dfd45af    tse_top    tree       -107.5  -5,213.2   +1.3    --      --     --
+006       dfd45af    tse_top    tree       +9.8    0          +5.0    --      --     45,416
+006       dfd45af    tse_top    glob. rt.  -70.9   -157.9     +6.5    4       --     46,616
+006       dfd45af    tse_top    routed     +35.6   0          +6.5    --      0      46,671
+012       50d323f    tse_slice  signoff    +183.5  0          +8.1    0       0      3,856
+013       b4f19bc    tse_top    glob. rt.  -234.8  -3,992.2   +6.9    4       --     --
+013       b4f19bc    tse_top    routed     -140.6  -382.8     +6.7    --      0      --
+013       b4f19bc    tse_top    rt. ECO    -724.8  -17,397.8  +6.7    --      0      --
+014       fa3867f    tse_top    tree       +17.6   0          +5.0    --      --     --
+014       fa3867f    tse_top    glob. rt.  +49.0   0          +5.6    14      --     --
+014       fa3867f    tse_top    signoff    +55.0   0          +5.6    --      0      20,276
+015       193e965    tse_slice  signoff    +183.5  0          +8.1    0       0      3,856
+016       --         tse_slice  placed     +96.7   0          -8.9    --      --     3,681
+016       --         tse_slice  glob. rt.  +114.9  0          +10.0   0       --     --
+016       --         tse_slice  routed     --      --         --      --      544    --
+016       5b6f816    tse_slice  placed     +166.9  0          -8.1    --      --     3,685
+016       5b6f816    tse_slice  tree       +135.7  0          +10.0   --      --     3,841
+016       5b6f816    tse_slice  glob. rt.  +159.0  0          +10.1   0       --     3,874
+016       5b6f816    tse_slice  routed     +167.6  0          +9.5    --      0      3,874
+016       5b6f816    tse_slice  signoff    +175.4  0          +8.4    --      0      3,813
+017       f0feb0b    tse_top    glob. rt.  -67.1   -117.8     +6.8    37      --     --
+017       3686cb7    tse_top    placed     +25.7   0          -2.1    --      --     21,639
+017       3686cb7    tse_top    tree       +24.0   0          +5.0    --      --     22,015
+017       3686cb7    tse_top    glob. rt.  +31.8   0          +6.3    0       --     23,644
+017       3686cb7    tse_top    routed     +61.5   0          +6.4    --      0      23,655
+019       9d3957a    tse_top    placed     +23.4   0          -2.2    --      --     --
+019       9d3957a    tse_top    glob. rt.  --      --         --      78,315  --     --
+019       c98940a    tse_top    placed     +23.4   0          -2.2    --      --     25,795
+019       c98940a    tse_top    tree       +54.0   0          +5.0    --      --     26,209
+019       c98940a    tse_top    glob. rt.  -42.3   -84.3      +5.7    0       --     28,513
+019       c98940a    tse_top    routed     +28.9   0          +6.5    --      0      28,529
+========  =========  =========  =========  ======  =========  ======  ======  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
 run 006, and counts the top's own cells alone from run 014 on. Runs
@@ -60,6 +66,9 @@ and macro area that sign-off reports.
 The first row of run 017 is its trial B, at 32 channels on the slice of
 run 015 with a 62.1 um spine and a 72 um east strip. Its other rows are its
 final trial, on the slice of run 016.
+The first two rows of run 019 were made from commit 9d3957a with the top
+outline of run 017 merged in, as it later landed at commit b38936f. Its other
+rows were made from the sources of commit c98940a.
 
 2 Records
 =========
@@ -92,3 +101,6 @@ final trial, on the slice of run 016.
 * ``017_top_outline.rst``: the top at 32 channels on an outline for the new
   slice, the owner map box in the spine and the strips held to 20% during
   placement, routed clean with flat clock figures.
+* ``019_top_list_walk.rst``: the top at 32 channels with the switch by
+  channel, a global route failed by the lane list builders' wires, and the
+  shared walk that routed it.
