@@ -5,7 +5,7 @@
 module tse_top
   import tse_pkg::*;
 #(
-  parameter int NUM_CHANNELS = 8,
+  parameter int NUM_CHANNELS = 32,
   parameter int CHANNEL_BITS = $clog2(NUM_CHANNELS)
 ) (
   input  logic                       clk_core,
