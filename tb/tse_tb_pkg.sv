@@ -13,7 +13,7 @@ package tse_tb_pkg;
   // ---------------------------------------------------------------------------
   // Must equal NUM_CHANNELS of tse_top, which the testbench does not
   // override.
-  localparam int CHANNELS       = 8;
+  localparam int CHANNELS       = 32;
   localparam int CHANNEL_BITS   = $clog2(CHANNELS);
   localparam int LANE_CHANNELS  = CHANNELS / 4;
   localparam int PAYLOAD_WORDS  = ROW_WORDS - 1;

@@ -445,13 +445,20 @@ module tse_top_tb;
     return map;
   endfunction
 
-  // Full load: 160 slots in 8 channels of unequal sizes, 20 slots and at
-  // most two channels on every lane. Channels 0, 4, 6 and 7 span two lanes.
+  // Full load: 160 slots in 32 channels of unequal sizes, 20 slots on every
+  // lane. Lanes 2 and 5 carry eight channels each, and channels 0, 14 and 26
+  // span two, three and two lanes.
   function automatic tb_map workload_map();
-    int sizes  [CHANNELS]    = '{27, 13, 9, 11, 34, 6, 23, 37};
-    int splits [CHANNELS][3] = '{'{20, 7, 0}, '{13, 0, 0}, '{9, 0, 0}, '{11, 0, 0},
-                                 '{20, 14, 0}, '{6, 0, 0}, '{20, 3, 0}, '{17, 20, 0}};
-    int first_lane [CHANNELS] = '{0, 1, 2, 2, 3, 4, 5, 6};
+    int sizes  [CHANNELS]    = '{27, 4, 3, 6, 2, 3, 1, 4, 2, 3, 2, 3, 5, 6, 32, 2,
+                                 4, 1, 3, 2, 2, 3, 2, 5, 3, 4, 9, 4, 3, 2, 2, 6};
+    int splits [CHANNELS][3];
+    int first_lane [CHANNELS] = '{0, 1, 1, 1, 2, 2, 2, 2, 2, 2, 2, 2, 3, 3, 3, 5,
+                                  5, 5, 5, 5, 5, 5, 6, 6, 6, 6, 6, 7, 7, 7, 7, 7};
+    foreach (splits[c])
+      splits[c] = '{NUM_SLOTS, 0, 0};
+    splits[0]  = '{20, 7, 0};
+    splits[14] = '{9, 20, 3};
+    splits[26] = '{6, 3, 0};
     return placed_map(sizes, splits, first_lane);
   endfunction
 
@@ -475,10 +482,18 @@ module tse_top_tb;
   // A 30-slot channel on lanes 0 and 1, a 45-slot channel on lanes 2 to 4,
   // and unequal channels sharing lanes 1, 4 and 6.
   function automatic tb_map bonding_map();
-    int sizes  [CHANNELS]    = '{30, 7, 45, 12, 20, 5, 14, 19};
-    int splits [CHANNELS][3] = '{'{20, 10, 0}, '{7, 0, 0}, '{20, 20, 5}, '{12, 0, 0},
-                                 '{20, 0, 0}, '{5, 0, 0}, '{14, 0, 0}, '{19, 0, 0}};
-    int first_lane [CHANNELS] = '{0, 1, 2, 4, 5, 6, 6, 7};
+    int sizes  [CHANNELS];
+    int splits [CHANNELS][3];
+    int first_lane [CHANNELS];
+    int used_sizes [8] = '{30, 7, 45, 12, 20, 5, 14, 19};
+    int used_lanes [8] = '{0, 1, 2, 4, 5, 6, 6, 7};
+    for (int c = 0; c < CHANNELS; c++) begin
+      sizes[c]      = (c < 8) ? used_sizes[c] : 0;
+      splits[c]     = '{NUM_SLOTS, 0, 0};
+      first_lane[c] = (c < 8) ? used_lanes[c] : 0;
+    end
+    splits[0] = '{20, 10, 0};
+    splits[2] = '{20, 20, 5};
     return placed_map(sizes, splits, first_lane);
   endfunction
 
@@ -1003,6 +1018,15 @@ module tse_top_tb;
     read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_core_n with the last write idle");
   endtask
 
+  // A pending map with one channel more than a lane may carry, written into
+  // an empty pending copy. Every channel field is in range at 32 channels,
+  // so this is the shortest map that a commit refuses.
+  task automatic program_crowded_lane();
+    for (int k = 0; k <= LANE_CHANNELS; k++)
+      axi.write(pmap_reg(k % NUM_INSTANCES, 10 + k / NUM_INSTANCES),
+                32'h0000_8300 | 32'(k));
+  endtask
+
   // rst_core_n asserted 0 to 13 clk_core cycles after the handshake of a
   // write to IRQ_ENABLE that enables a set ALARM.map_error. The answer must
   // be SLVERR, or OKAY from a write that acted, which cfg_irq shows.
@@ -1019,7 +1043,7 @@ module tse_top_tb;
     string       pattern;
     pattern = "";
     for (int delay = 0; delay < 14; delay++) begin
-      axi.write(pmap_reg(4, 9), 32'h0000_8200 | 32'(CHANNELS));
+      program_crowded_lane();
       commit_map(1);
       write_done = 0;
       reset_done = 0;
@@ -1373,6 +1397,8 @@ module tse_top_tb;
 
     wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 120, 25 * FRAME_WORDS * 2);
     for (int c = 0; c < CHANNELS; c++) begin
+      if (map.size[c] == 0)
+        continue;
       axi.read(REG_CH_STATUS + 16'(4 * c), value);
       expected = plan.crc_channel[c] ? plan.cm_base[c] : plan.cm_next[c];
       if (plan.cm(c, m0 + 1) != expected)
@@ -1473,14 +1499,14 @@ module tse_top_tb;
     axi.write_strobed(16'h3FFC, 32'hFFFF_FFFF, 4'hF, resp, aborted);
     if (resp != RESP_SLVERR)
       plan.fail($sformatf("write to unmapped 0x3FFC answered %0d", resp));
-    axi.read_checked(16'h0038, value, resp, aborted);
+    axi.read_checked(16'h0040, value, resp, aborted);
     if (resp != RESP_SLVERR || value != 0)
-      plan.fail($sformatf("read of unmapped 0x0038: %08h response %0d", value, resp));
+      plan.fail($sformatf("read of unmapped 0x0040: %08h response %0d", value, resp));
     axi.read_checked(16'h0C00, value, resp, aborted);
     if (resp != RESP_SLVERR || value != 0)
       plan.fail($sformatf("read of unmapped 0x0C00: %08h response %0d", value, resp));
 
-    // Channel registers stop at channel 7
+    // Channel registers stop at the last channel
     axi.write_strobed(REG_CH_CM_INIT + 16'(4 * CHANNELS), 32'h8000_0155, 4'hF, resp, aborted);
     if (resp != RESP_SLVERR)
       plan.fail($sformatf("write to CH_CM_INIT[%0d] answered %0d", CHANNELS, resp));
@@ -1490,7 +1516,8 @@ module tse_top_tb;
     axi.read_checked(REG_CH_STATUS + 16'(4 * CHANNELS), value, resp, aborted);
     if (resp != RESP_SLVERR || value != 0)
       plan.fail($sformatf("read of CH_STATUS[%0d]: %08h response %0d", CHANNELS, value, resp));
-    read_expect(REG_CH_CM_INIT, 32'h0, "CH_CM_INIT[0] after a write to CH_CM_INIT[8]");
+    read_expect(REG_CH_CM_INIT, 32'h0, $sformatf("CH_CM_INIT[0] after a write to CH_CM_INIT[%0d]",
+                                                 CHANNELS));
 
     // Read-only registers ignore writes
     axi.write_strobed(REG_ID, 32'h0, 4'hF, resp, aborted);
@@ -1539,7 +1566,7 @@ module tse_top_tb;
     previous = crowded.copy();
     crowded.clear();
     for (int k = 0; k <= LANE_CHANNELS; k++)
-      crowded.assign_slot(k, 10, 3, k);
+      crowded.assign_slot(k % NUM_INSTANCES, 10 + k / NUM_INSTANCES, 3, k);
     crowded.build();
     program_map_changes(crowded, previous);
     commit_map(1);
@@ -1547,15 +1574,12 @@ module tse_top_tb;
                        $sformatf("ALARM.map_error after a lane of %0d channels", LANE_CHANNELS + 1));
     axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
 
-    // One slot of channel 8, then of channel 7. The map is written as changes.
-    for (int k = 0; k <= LANE_CHANNELS; k++)
-      axi.write(pmap_reg(k, 10), 32'h0);
-    axi.write(pmap_reg(4, 9), 32'h0000_8200 | 32'(CHANNELS));
-    commit_map(1);
-    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
-                       $sformatf("ALARM.map_error after a slot of channel %0d", CHANNELS));
-    axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0, "ALARM.map_error after its clear");
+
+    // One slot of the last channel. The 5-bit field can't name a channel
+    // beyond it at 32 channels, so the range check has no refused case.
+    for (int k = 0; k <= LANE_CHANNELS; k++)
+      axi.write(pmap_reg(k % NUM_INSTANCES, 10 + k / NUM_INSTANCES), 32'h0);
     axi.write(pmap_reg(4, 9), 32'h0000_8200 | 32'(CHANNELS - 1));
     commit_map(0);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0,
@@ -2414,7 +2438,7 @@ module tse_top_tb;
   //   channel 5  X3, takes slot 4 of instance 0 from channel 1
   //   channel 6  X5, NORM on one of its two added slots
   //   channel 7  REMOVE on its added slot in INC_READY
-  //   channel 0  NORM with TPID 8 on its added slot in INC_READY
+  //   channel 0  NORM with TPID 32 on its added slot in INC_READY
   //   channel 4  ADD on one of its two added slots, then NORM on both
   function automatic tb_map error_base_map();
     return block_map(18, '{7, 7, 6, 7, 7, 7, 4}, '{7, 8, 11, 11, 13, 15, 17});
@@ -2548,18 +2572,18 @@ module tse_top_tb;
     expect_state(5, INC_ARMED, "X3, NORM");
     expect_state(6, INC_READY, "X5, NORM on one of two slots");
     expect_state(7, INC_READY, "before REMOVE on an added slot");
-    expect_state(0, INC_READY, "before TPID 8");
+    expect_state(0, INC_READY, "before an invalid TPID");
 
     wait_at(m0 + 1, 15);
     expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "REMOVE in INC_READY");
     axi.write(REG_ALARM, BIT_RESIZE_ERROR);
     expect_state(7, IDLE, "REMOVE in INC_READY");
-    expect_state(0, INC_READY, "before TPID 8");
+    expect_state(0, INC_READY, "before an invalid TPID");
 
     wait_at(m0 + 1, 17);
-    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "TPID 8 on a slot added to channel 0");
+    expect_alarm(BIT_RESIZE_ERROR, BIT_RESIZE_ERROR, "invalid TPID on a slot added to channel 0");
     axi.write(REG_ALARM, BIT_RESIZE_ERROR);
-    expect_state(0, IDLE, "TPID 8 on its added slot");
+    expect_state(0, IDLE, "invalid TPID on its added slot");
 
     // NORM of channel 4 after its refused ADD
     wait_at(m0 + 1, 19);
@@ -2652,7 +2676,7 @@ module tse_top_tb;
     int          polls;
 
     map = fault_map();
-    for (int c = 0; c < CHANNELS; c += 2)
+    for (int c = 0; c < NUM_LANES; c += 2)
       expect_carrier(map, c, 4, (5 * c) / 2 + 2);
     bring_up(map);
     axi.read(REG_REALIGN_COUNT, value);

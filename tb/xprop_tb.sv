@@ -10,7 +10,7 @@ module xprop_tb;
   localparam int  RESET_CYCLES   = 32;
   localparam int  SETTLE_EDGES   = 8;
   localparam int  RUN_CYCLES     = 1500;
-  localparam int  CHANNEL_BITS   = 3;
+  localparam int  CHANNEL_BITS   = 5;
   localparam int  REPORT_LIMIT   = 8;
 
   // ===========================================================================
