@@ -204,6 +204,7 @@ module tse_top_tb;
   localparam int LAG_MARGIN      = 32;
   localparam int RING_LAG_LIMIT  = 8;
   localparam int WORD_BYTES      = WORD_BITS / 8;
+  localparam int RING_SQUELCH_CYCLES = 64;
 
   tb_plan       plan;
   tb_random     random;
@@ -216,6 +217,7 @@ module tse_top_tb;
   longint       trace_from = 0;
   int           burst_delay = 300;
   int           resize_burst = 1300;
+  int           ring_stop = RING_DEPTH;
   longint       msi_jump = 0;
   longint       msi_restart = 0;
 
@@ -1319,6 +1321,9 @@ module tse_top_tb;
     wait_cycles(500);
     stop_instance(3, 1000);
     stop_instance(5, 10000);
+    wait_cycles(burst_delay);
+    ring_overwrite_probe();
+    wait_cycles(300);
     finish_run();
   endtask
 
@@ -2811,6 +2816,183 @@ module tse_top_tb;
     finish_run();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // ring_overwrite
+  // ---------------------------------------------------------------------------
+  // Lane furthest behind the slowest line, in rounds, from its last delivered
+  // word. Its oldest unread word is at most this far behind.
+  function automatic longint deepest_lane(output int lane_number);
+    longint reference;
+    longint deepest;
+    reference   = lowest_position();
+    deepest     = -1;
+    lane_number = -1;
+    for (int l = 0; l < NUM_LANES; l++)
+      if (lanes[l].started && reference - lanes[l].position() > deepest) begin
+        deepest     = reference - lanes[l].position();
+        lane_number = l;
+      end
+    return deepest;
+  endfunction
+
+  function automatic string lane_place(int lane_number);
+    tb_map map;
+    int    place;
+    map   = plan.map_at(lanes[lane_number].mf);
+    place = lanes[lane_number].index - 1;
+    if (place < 0 || place >= map.lane_inst[lane_number].size())
+      return $sformatf("multiframe %0d round %0d", lanes[lane_number].mf, lanes[lane_number].round);
+    return $sformatf("multiframe %0d round %0d slot %0d of instance %0d", lanes[lane_number].mf,
+                     lanes[lane_number].round, map.lane_slot[lane_number][place],
+                     map.lane_inst[lane_number][place]);
+  endfunction
+
+  // No lane can fall behind within the framer bound, so the rings are filled
+  // by common full-rate bursts, the case that the 3 rounds above the lag goal
+  // cover. The first burst stops once RING_LAG_MAX shows a word read
+  // ring_stop rounds behind the write frontier. At 12, the default, that word
+  // sat in the last round that its ring holds, and no alarm may follow. The
+  // second burst runs until the alarm, which must come before any
+  // overwritten word reaches a lane, and the restart must follow.
+  task automatic ring_overwrite_probe();
+    logic [31:0] value;
+    int          peak;
+    int          polls;
+    longint      burst_start;
+    longint      alarm_cycle;
+    longint      quiet_cycle;
+    int          deep_lane;
+    longint      deep_lag;
+    bit          lanes_low;
+
+    axi.read(REG_REALIGN_COUNT, value);
+    axi.write(REG_ALARM, 32'hFF);
+    axi.write(REG_IRQ_ENABLE, 32'h1 << ALARM_RING_OVERRUN);
+    read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS before the bursts");
+    sample_figures_quiet();
+
+    // To the overwrite point
+    burst_start = cycle;
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].full_rate = 1;
+    peak  = 0;
+    polls = 0;
+    while (peak < ring_stop && !cfg_irq && polls < 1000) begin
+      axi.read(REG_RING_LAG, value);
+      if (int'(value) > peak)
+        peak = int'(value);
+      polls++;
+    end
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].full_rate = 0;
+    deep_lag = deepest_lane(deep_lane);
+    plan.note($sformatf("first burst of %0d cycles: RING_LAG_MAX %0d, lane %0d at %s, %0d rounds behind the slowest line",
+                        cycle - burst_start, peak, deep_lane, lane_place(deep_lane), deep_lag));
+    if (peak < ring_stop)
+      plan.fail($sformatf("first burst reached a ring lag of %0d rounds only", peak));
+    repeat (100) begin
+      wait_cycles(20);
+      axi.read(REG_RING_LAG, value);
+      if (int'(value) > peak)
+        peak = int'(value);
+    end
+    plan.note($sformatf("after the first burst: RING_LAG_MAX peak %0d", peak));
+    axi.read(REG_ALARM, value);
+    if (value[ALARM_RING_OVERRUN] || value[ALARM_REALIGN] || cfg_irq)
+      plan.fail($sformatf("ALARM %08h after a burst to a ring lag of %0d rounds", value, peak));
+    read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS after the first burst");
+    read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT after the first burst");
+    check_progress("after the first burst");
+
+    // One word past it
+    open_restart();
+    burst_start = cycle;
+    alarm_cycle = -1;
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].full_rate = 1;
+    peak = 0;
+    fork
+      begin
+        while (!cfg_irq && cycle < burst_start + 20000)
+          tick();
+        alarm_cycle = cycle;
+        for (int i = 0; i < NUM_INSTANCES; i++)
+          line[i].full_rate = 0;
+      end
+      begin
+        while (alarm_cycle < 0) begin
+          axi.read(REG_RING_LAG, value);
+          if (int'(value) > peak)
+            peak = int'(value);
+        end
+      end
+    join
+    deep_lag = deepest_lane(deep_lane);
+    plan.note($sformatf("second burst: alarm after %0d cycles, RING_LAG_MAX %0d before it, lane %0d at %s, %0d rounds behind the slowest line",
+                        alarm_cycle - burst_start, peak, deep_lane, lane_place(deep_lane), deep_lag));
+    if (!cfg_irq)
+      plan.fail($sformatf("no ring overrun alarm after %0d cycles at full rate", cycle - burst_start));
+
+    // Squelch, sticky alarm, counter and restart
+    quiet_cycle = -1;
+    while (quiet_cycle < 0 && cycle < alarm_cycle + 200) begin
+      lanes_low = 1;
+      for (int l = 0; l < NUM_LANES; l++)
+        if (lane_valid[l])
+          lanes_low = 0;
+      if (lanes_low)
+        quiet_cycle = cycle;
+      tick();
+    end
+    if (quiet_cycle < 0 || quiet_cycle > alarm_cycle + RING_SQUELCH_CYCLES)
+      plan.fail($sformatf("lanes still delivering %0d cycles after the ring overrun alarm",
+                          (quiet_cycle < 0 ? cycle : quiet_cycle) - alarm_cycle));
+    else
+      plan.note($sformatf("lanes low %0d cycles after the alarm", quiet_cycle - alarm_cycle));
+    axi.read(REG_ALARM, value);
+    if (!value[ALARM_RING_OVERRUN] || !value[ALARM_REALIGN])
+      plan.fail($sformatf("ALARM %08h after the ring overrun", value));
+    if (peak < RING_DEPTH - 1)
+      plan.fail($sformatf("ring overrun alarm with RING_LAG_MAX at %0d before it", peak));
+    axi.read(REG_RING_LAG, value);
+    if (int'(value) > peak)
+      peak = int'(value);
+    if (peak < RING_DEPTH)
+      plan.fail($sformatf("RING_LAG_MAX %0d at a ring overrun", peak));
+    // Every cycle with an overwrite counts, and the writes go on for a few
+    // cycles until the flush.
+    axi.read(REG_RING_OVERRUNS, value);
+    if (value == 0 || value > RING_SQUELCH_CYCLES)
+      plan.fail($sformatf("RING_OVERRUNS %0d after the ring overrun", value));
+    else
+      plan.note($sformatf("RING_OVERRUNS %0d after the ring overrun", value));
+    read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS read again");
+    axi.read(REG_READ_LATENCY, value);
+    axi.read(REG_DELIVERY_LATENCY, value);
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    axi.read(REG_REALIGN_COUNT, value);
+    if (value == 0)
+      plan.fail("REALIGN_COUNT did not count the ring overrun");
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_RING_OVERRUN, 32'h1 << ALARM_RING_OVERRUN,
+                       "ALARM.ring_overrun after the realignment");
+    if (!cfg_irq)
+      plan.fail("cfg_irq low with ALARM.ring_overrun set and enabled");
+    axi.read(REG_RING_LAG, value);
+    axi.write(REG_ALARM, 32'hFF);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_RING_OVERRUN, 32'h0,
+                       "ALARM.ring_overrun after its clear");
+    axi.write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic run_ring_overwrite();
+    bring_up(workload_map());
+    wait_cycles(burst_delay);
+    ring_overwrite_probe();
+    wait_cycles(300);
+    finish_run();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2837,6 +3019,8 @@ module tse_top_tb;
       burst_delay = 300;
     if (!$value$plusargs("resize_burst=%d", resize_burst))
       resize_burst = 1300;
+    if (!$value$plusargs("ring_stop=%d", ring_stop))
+      ring_stop = RING_DEPTH;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     for (int i = 0; i < NUM_INSTANCES; i++) begin
@@ -2870,6 +3054,7 @@ module tse_top_tb;
       "line_mode":     run_line_mode();
       "registers":     run_registers();
       "line_faults":   run_line_faults();
+      "ring_overwrite": run_ring_overwrite();
       default: begin
         plan.fail($sformatf("unknown run %s", test));
         finish_run();
