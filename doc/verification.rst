@@ -7,9 +7,9 @@ Barreleye-TSE top-level testbench
 
 The top-level testbench ``tse_top_tb`` instantiates ``tse_top`` as ``dut``
 with its default parameters and drives it only through its ports. It is built
-for ``NUM_CHANNELS`` of 8, held as ``CHANNELS`` in ``tse_tb_pkg``, which must
-equal the default of ``tse_top``. A run fails at its start when the width of
-``lane0_channel`` does not match. It was
+for ``NUM_CHANNELS`` of 32, held as ``CHANNELS`` in ``tse_tb_pkg``, which must
+equal the default of ``tse_top``. The workload run delivers channels 0 to 31,
+so a channel tag narrower than 5 bits fails it. It was
 written from the Barreleye-TSE interface specification, the shared constants
 in ``tse_pkg`` and the Barreleye-TSE resize control document. It uses no DPI,
 writes no files and reads no inputs other than its plusargs.
@@ -149,9 +149,10 @@ Each run is one plusargs entry. The runs are listed below.
 Run                 Plusargs                 What it checks
 ==================  =======================  ==========================================================
 Workload            ``+test=workload``       Eight instances at 822.3 words per 1,000 cycles, 160
-                                             slots in 8 channels of unequal size placed at random,
-                                             20 slots and at most two channels on every lane, and
-                                             channels 0, 4, 6 and 7 on two lanes each. A whole
+                                             slots in 32 channels of 1 to 32 slots placed at
+                                             random, 20 slots on every lane, eight channels on
+                                             lanes 2 and 5, channels 0 and 26 on two lanes and
+                                             channel 14 on three. A whole
                                              multiframe and the next 40 rounds, with every
                                              channel's Cm changed at the boundary. ``CH_STATUS``
                                              shows the new Cm. Each lane must pass at least
@@ -179,7 +180,8 @@ reset                                        read. Traffic checked throughout wi
                                              section 4.7
 Instance stop       ``+test=instance_stop``  Instance 3 stopped for 1 us and instance 5 for 10 us.
                                              ``REALIGN_COUNT``, ``ALARM.realign`` and the data after
-                                             each realignment
+                                             each realignment. Then the slot ring overwrite probe
+                                             (section 4.9)
 Resize              ``+test=resize``         Channels 1 and 2 each gain a slot and channel 6 loses two
                                              slots ahead of its Cm slot, in one pending map with one
                                              switch. The same map moves a slot of channel 0 from lane
@@ -209,15 +211,15 @@ Line mode           ``+test=line_mode``      ``LINE_CONFIG`` 8, 4, 8 in traffic,
 Registers           ``+test=registers``      ID and reset values, wstrb, unmapped read and write,
                                              read-only writes, ``PMAP`` mirror and refused
                                              ``SL_PMAP``, write and read in one cycle,
-                                             ``CH_CM_INIT[8]`` and ``CH_STATUS[8]`` outside the map,
-                                             commits that break each limit, a slot of channel 8
-                                             refused and one of channel 7 accepted at commit,
+                                             ``CH_CM_INIT[32]`` and ``CH_STATUS[32]`` outside the
+                                             map, commits that break each limit, a slot of channel
+                                             31 accepted at commit,
                                              ``SL_STATUS`` with the exact byte
                                              offset, ``PMAP`` refused while a forced switch is
                                              pending, the clear-on-read and write-one-to-clear
                                              sweeps, and the MSI capture (section 4.4)
 Resize errors       ``+test=resize_errors``  X1 without step 2, X2 with NORM a multiframe apart, X3,
-                                             X5, REMOVE in ``INC_READY``, TPID 8 and an increase
+                                             X5, REMOVE in ``INC_READY``, TPID 32 and an increase
                                              with ADD missing on one added slot, all in one pending
                                              map that must never switch, and a force written before
                                              a commit check ends (section 4.1)
@@ -300,7 +302,7 @@ X3                5        ADD and NORM on slot 4 of instance 0,       Refused a
 X5                6        ADD on slot 11 of instances 6 and 7, then   ``INC_READY`` until the boundary of
                            NORM on instance 6 alone                    m0 + 1, then error
 Unexpected CTRL   7        REMOVE on its added slot in ``INC_READY``   Error at the report
-Invalid TPID      0        NORM with TPID 8 on its added slot in       Error for the slot's pending owner
+Invalid TPID      0        NORM with TPID 32 on its added slot in      Error for the slot's pending owner
                            ``INC_READY``
 ADD missing       4        ADD on slot 17 of instance 4 in m0, none    ``INC_ADD`` at frame 19 of m0, error at
                            on slot 18 of instance 7, then NORM on      the boundary of m0 and ``IDLE``. The
@@ -364,6 +366,13 @@ and were not run again.
 | No boundary check in ``INC_ADD``         | Resize errors   | ADD missing: channel 4 in ``INC_READY``    |
 |                                          |                 | and no ``resize_error`` at m0 + 1          |
 +------------------------------------------+-----------------+--------------------------------------------+
+
+At 32 channels the 5-bit channel field of ``PMAP`` can't name a channel
+outside the range, so the range check of a commit has no failing case and the
+fault in the table that drops it can't be caught. The registers run now
+writes ``CH_CM_INIT[32]``, and the core reset run and the registers run refuse
+commits by a lane of nine channels. None of the faults was put in again at
+32 channels.
 
 4.3 Line faults
 ---------------
@@ -448,11 +457,12 @@ write of one, and every ``SL_PT`` and ``SL_MSI`` register at its new value.
 4.5 Runs outside the sign-off list
 ----------------------------------
 
-The two runs below are built into the same testbench but are not in the
+The three runs below are built into the same testbench but are not in the
 plusargs list of ``designs/tse_top.json``. The sign-off bench takes twelve
 runs at most and the list is full. The bonding run holds the map shapes that
 the lane resize run now also holds, without a resize, and is started by hand.
-The failing run is a listed miss (section 6).
+The ring overwrite run is the end of the instance stop run on its own. The
+failing run is a listed miss (section 6).
 
 ==================  ===========================  ==========================================================
 Run                 Plusargs                     What it checks
@@ -467,6 +477,9 @@ Staggered resize    ``+test=resize_stagger``     One pending map enlarges channe
                                                  own boundary. The run expects the hitless result: no
                                                  ``resize_error``, channel 1 switched at m0 + 2, channel 2
                                                  at m0 + 4, and clean lanes throughout
+Ring overwrite      ``+test=ring_overwrite``     The probe of section 4.9 after bring-up on the workload
+                                                 map. ``+burst_delay`` sets the cycles before the first
+                                                 burst (300 when absent)
 ==================  ===========================  ==========================================================
 
 4.6 Throughput and ring lag
@@ -527,10 +540,10 @@ Case                        Sequence                                       Expec
 (core reset run)            to ``IRQ_ENABLE``, and ``rst_core_n`` is held  the release
                             for 30 cycles
 ``rst_core_n`` in a write   Before traffic, ``ALARM.map_error`` is set     One response each, SLVERR, or OKAY only
-(core reset run)            by a refused commit, and a write to            with ``cfg_irq`` seen high. ``IRQ_ENABLE``
-                            ``IRQ_ENABLE`` enables it. ``rst_core_n`` is   and ``ALARM`` read 0 after the release
-                            asserted 0 to 13 cycles after the write's
-                            handshake edge
+(core reset run)            by a refused commit (nine channels on one      with ``cfg_irq`` seen high. ``IRQ_ENABLE``
+                            lane), and a write to ``IRQ_ENABLE`` enables   and ``ALARM`` read 0 after the release
+                            it. ``rst_core_n`` is asserted 0 to 13 cycles
+                            after the write's handshake edge
 ==========================  =============================================  ==========================================
 
 In the sweep the answer was SLVERR with the reset 0 to 6 cycles after the
@@ -626,18 +639,69 @@ MFAS 251. The lane resize run was tried on the slice's mutated netlist with
 the streams starting 0 to 5 below MFAS 251, and it passed in every case,
 because the later lock still aligns at m0. This mutant stays a survivor.
 
+4.9 Slot ring overwrite probe
+-----------------------------
+
+Within the framer bound no lane falls more than a round behind (section
+4.6), so the probe fills the rings with common full-rate bursts on all eight
+lines, the case that the 3 rounds between the lag goal and the ring depth
+cover (Barreleye-TSE specification, section 14.2). A word of round r is
+overwritten when round r + 12 of its slot is written. ``RING_LAG_MAX`` counts
+whole rounds from the write frontier, so a word read at a lag of 12 is still
+intact if its slot of the later round has not been written, and it is the
+last round that its ring holds. ``ALARM.ring_overrun`` is enabled onto
+``cfg_irq`` for the probe, which runs in two steps:
+
+1. The first burst runs until ``RING_LAG_MAX``, read back to back, shows 12
+   (``+ring_stop`` sets another value). The lines then stay silent until
+   their mean catches up, and the lanes drain the rings. For the next 2,000
+   cycles ``cfg_irq`` must stay low, and ``ALARM``, ``RING_OVERRUNS`` and
+   ``REALIGN_COUNT`` must read clear.
+2. The second burst runs until ``cfg_irq`` rises, which is looked at after
+   every ``clk_core`` edge. ``RING_LAG_MAX`` must have shown at least 11
+   before the alarm and 12 by the read after it. Every lane must be low
+   within 64 cycles of the alarm, a bound of the testbench, because the
+   interface specification gives none. ``ALARM.ring_overrun`` and
+   ``ALARM.realign`` must be set, ``RING_OVERRUNS`` nonzero and then 0,
+   ``REALIGN_COUNT`` nonzero after the realignment, and
+   ``ALARM.ring_overrun`` still set with ``cfg_irq`` high after the lanes
+   restart, until it is cleared.
+
+The lane scoreboard checks every word throughout, so a word that was
+overwritten before its read and then delivered fails the run. The probe's
+lag readings leave the run's lag figure. The results of the two runs that
+hold the probe, with the present testbench on the RTL at 32 channels, are
+below. The lane named is the one furthest behind the slowest line at the
+alarm, by its last delivered word.
+
+==============  ===========  ========  ===========  ================  =========  ================
+Run             First burst  Lag read  Second       Lane furthest     Lanes low  ``RING_OVERRUNS``
+                (cycles)     (rounds)  burst        behind at the     after
+                                       (cycles)     alarm (rounds)
+==============  ===========  ========  ===========  ================  =========  ================
+Instance stop   1,652        12        1,870        Lane 0, 13        6 cycles   3
+Ring overwrite  1,652        12        1,852        Lane 0, 13        10 cycles  3
+==============  ===========  ========  ===========  ================  =========  ================
+
+``RING_OVERRUNS`` counts every cycle in which a lane's check finds a word
+overwritten, and the deskew read goes on for a few cycles after the first
+one, until the flush, so one event counted 3 in both runs. The interface
+specification does not say whether those later overwrites count, so the run
+accepts 1 to 64. With ``+burst_delay=1500`` the ring overwrite run fails on
+the reorder buffer's assertion, an open finding of section 6.
+
 5 Figures
 =========
 
 The figures that the runs print are listed below with the values of one pass
-of all twelve runs on the RTL with ``NUM_CHANNELS`` of 8 in Verilator 5.046,
-run one after another. Each run prints the largest value of every read of
-the clear-on-read register behind the figure, because each read clears it.
+of all twelve runs on the RTL with ``NUM_CHANNELS`` of 32 in Verilator 5.046,
+four at a time. Each run prints the largest value of every read of the
+clear-on-read register behind the figure, because each read clears it.
 
 ===================================  =================  =========  ===========
 Figure                               Run                Value      Limit
 ===================================  =================  =========  ===========
-``interchange_words_per_kcycle``     Workload           6,551.0    6,540 min
+``interchange_words_per_kcycle``     Workload           6,550.8    6,540 min
 ``read_latency_cycles``              Every run          5          8 max
 ``reorder_peak_lag_rounds``          Every run          1          8 max
 ``delivery_latency_cycles``          Every run          12 to 17   none
@@ -645,48 +709,48 @@ Figure                               Run                Value      Limit
 ===================================  =================  =========  ===========
 
 The throughput is ``XBAR_WORDS`` over ``CYCLES`` between OMFI 1 and OMFI 19
-of the first multiframe after alignment. The delivery latency of 17 cycles
-comes from the resize runs. The full-rate bursts of the resize and line
-faults runs go beyond the framer bound, so their lag is read directly and
-left out of the figure (section 4.6), and every run stays at a lag of 1
-round.
+of the first multiframe after alignment. The slowest lane of the workload run
+passed 818.8 slot places per 1,000 cycles. The delivery latency of 17 cycles
+comes from the resize runs. The full-rate bursts of the resize, line faults
+and instance stop runs go beyond the framer bound, so their lag is read
+directly and left out of the figure (sections 4.6 and 4.9), and every run
+stays at a lag of 1 round.
 
 5.1 Run time
 ------------
 
-The bench check of the sign-off command was run twice on the loaded shared
-machine with four jobs, on the testbench before this revision and on the
-present one. The times below are the simulator's own wall times from the
-logs of those checks. The check itself reported 67 s for the first and 64 s
-for the second. No run on an unloaded machine was made.
+The runs were last timed in a pass of the twelve listed runs on the RTL with
+``NUM_CHANNELS`` of 32, four at a time, on the shared machine while its load
+average was about 23 on 15 cores. The times below are the simulator's own
+wall times from the logs of that pass. The earlier figures at 8 channels come
+from the sign-off bench check of the previous revision, on the same machine
+under a lighter load, so the two wall time columns do not compare the
+testbench alone.
 
 =====================  =============  =============  ============  ============
-Run                    Simulated      Simulated      Wall time     Wall time
-                       before (us)    after (us)     before (s)    after (s)
+Run                    Simulated at   Simulated at   Wall time at  Wall time at
+                       8 (us)         32 (us)        8 (s)         32 (s)
 =====================  =============  =============  ============  ============
-Workload               32             31             4.1           2.8
-Skew sweep             16             16             2.1           1.3
-Core reset             19             28             2.1           2.2
-Configuration reset    30             30             3.1           2.5
-Instance stop          53             53             5.4           4.3
-Resize                 154            154            20.1          14.8
-Bonding                9                             1.0
-Lane resize                           77                           6.9
-CRC errors             33             33             5.0           2.8
-Line mode              53             53             5.9           4.7
-Registers              86             89             8.9           7.4
-Resize errors          78             78             9.4           8.0
-Line faults            76             76             7.5           7.1
-Total                  639            718            74.7          64.8
+Workload               31             31             2.8           6.9
+Skew sweep             16             16             1.3           2.6
+Core reset             28             30             2.2           4.2
+Configuration reset    30             21             2.5           2.4
+Instance stop          53             76             4.3           15.0
+Resize                 154            154            14.8          24.5
+Lane resize            77             77             6.9           15.2
+CRC errors             33             33             2.8           6.7
+Line mode              53             53             4.7           7.3
+Registers              89             89             7.4           11.0
+Resize errors          78             78             8.0           10.9
+Line faults            76             76             7.1           10.3
+Total                  718            734            64.8          116.8
 =====================  =============  =============  ============  ============
 
-The fabric model now takes the number of a channel's slots on a lane from a
-table that each map builds once, in place of counting it for every word. That
-took about a sixth of the run time of the runs that merge, which gives most
-of the saving. The workload run checks 40 rounds after the boundary in place
-of 120. The lane resize run, which replaced the bonding run in the list, adds
-68 us, the reset sweep of the four map copies adds 9 us (640 reads) to the
-core reset run, and the MSI check adds two frames to the registers run.
+The ring overwrite probe adds 23 us to the instance stop run. The
+configuration reset run is 9 us shorter. Its idle case waits for the next
+frame that carries a Cm report, and the 32-channel map has more of them. In
+an earlier pass of the same build, under a load average near 20, the resize
+run took 17.5 s, so the wall times above move by about half with the load.
 
 The 40 s guideline is not met. A multiframe is 23,250 cycles, and most runs
 are set by the multiframes that their sequence needs: six after alignment for
@@ -735,7 +799,18 @@ The cases below are not covered or are covered only in part:
   ``read_not_written`` assertion, in slice 4 and slice 2 respectively: a read
   request meets the write of the same ring address at the overrun. The run
   starts the burst at 300 cycles, where the overrun is reported without it.
-  The two failing starts are not in the run table.
+  The two failing starts are not in the run table. Both still fail at 32
+  channels. The overwrite probe meets the same fault. The ring overwrite run
+  with ``+burst_delay=1500`` stops on the assertion at cycle 14,683: lane 1
+  requests the word of round 360 in slot 3 of instance 7 (channel 3, ring
+  entry 0) in the cycle in which round 372 of that slot is written, a read at
+  a lag of exactly 12 rounds. ``cfg_irq`` rose 10 cycles later. With the
+  probe in place of its own burst, the line faults run stopped on it too, in
+  slice 4 at cycle 59,541, so the probe was put at the end of the instance
+  stop run, where it passes, and the line faults run keeps its own burst.
+  The interface specification says that the design never reads an address
+  in the cycle in which it is written, and these cases break that at an
+  overrun.
 * The lock rules are checked at the frame, not the cycle, and only with the
   same faults on all eight instances at once.
 * The MSI is captured and changed only in traffic with every slice enabled.
@@ -777,7 +852,14 @@ The cases below are not covered or are covered only in part:
   full-rate burst of the resize run. A longer burst of 2,200 cycles, tried
   once with ``+resize_burst=2200`` on the previous form of the run, gave
   ``RING_LAG_MAX`` 12 with no ``ALARM.ring_overrun`` and no lane fault (the
-  run failed on its lag limit and a late check). The interface
-  specification does not say whether a lag of 12 is an overrun.
+  run failed on its lag limit and a late check). The overwrite probe now
+  reads a lag of 12 with no alarm in both runs that hold it (section 4.9).
+* The probe can't aim at one chosen ring. Which ring is overwritten first,
+  and in which cycle, is set by the scheduler's choices under the burst, so
+  the probe judges the first overwrite through the lag readings around the
+  alarm and through the lane data, in which an overwritten word that was
+  delivered fails the run. It names the lane furthest behind from the lane
+  outputs, not the ring that overran. Every burst that fills a ring is far
+  beyond the framer bound, because within the bound the lag stays at 1 round.
 * The per-lane throughput is taken at the lane output from the last word
   delivered, so it is not a count at the resequencing buffer.
