@@ -120,7 +120,7 @@ package tse_lane_pkg;
             if (plan.aligned_mf < 0)
               plan.aligned_mf = seen.mf;
             plan.note($sformatf("delivery starts at multiframe %0d (lane %0d)", seen.mf, lane));
-          end else if (seen.mf != plan.epoch_mf) begin
+          end else if (seen.mf != plan.epoch_mf && carried_before(seen.mf)) begin
             plan.fail($sformatf("lane %0d starts at multiframe %0d, other lanes at %0d",
                                 lane, seen.mf, plan.epoch_mf));
           end
@@ -147,6 +147,17 @@ package tse_lane_pkg;
                             lane, describe(expected), expected_channel, describe(data), tag));
       end
       resync(seen);
+    endfunction
+
+    // A lane that gains its first slot at a switch starts at the switch, so
+    // a late start is a fault only if the lane carried slots before it.
+    function bit carried_before(int at_mf);
+      if (at_mf < plan.epoch_mf)
+        return 1;
+      for (int m = plan.epoch_mf; m < at_mf; m++)
+        if (carries_slots(m))
+          return 1;
+      return 0;
     endfunction
 
     // Continues after a wrong word from the word that was seen, so that one

@@ -65,6 +65,9 @@ package tse_tb_pkg;
   localparam logic [15:0] REG_RING_LAG      = 16'h002C;
   localparam logic [15:0] REG_XBAR_WORDS    = 16'h0030;
   localparam logic [15:0] REG_CYCLES        = 16'h0034;
+  localparam logic [15:0] REG_MAP_OUTSTANDING = 16'h0038;
+  localparam logic [15:0] REG_MAP_LAST_MASK = 16'h003C;
+  localparam logic [15:0] REG_MAP_FORCE_MASK = 16'h0040;
   localparam logic [15:0] REG_CH_CM_INIT    = 16'h0100;
   localparam logic [15:0] REG_CH_STATUS     = 16'h0200;
   localparam logic [15:0] REG_PMAP          = 16'h0400;
@@ -89,12 +92,14 @@ package tse_tb_pkg;
   localparam int ALARM_RESIZE_DONE   = 5;
   localparam int ALARM_CRC_ERROR     = 6;
   localparam int ALARM_LATENCY_ERROR = 7;
+  localparam int ALARM_SWITCH_ERROR  = 8;
 
   localparam int MAP_PENDING_READY   = 0;
   localparam int MAP_ERROR           = 1;
   localparam int MAP_SWITCH_PENDING  = 2;
   localparam int MAP_PASSED          = 3;
   localparam int MAP_VERSION         = 4;
+  localparam int MAP_SWITCH_ERROR    = 5;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -334,6 +339,51 @@ package tse_tb_pkg;
             lane_share[lane[i][s]][channel[i][s]] += 1;
           end
         end
+    endfunction
+
+    // Active map after a switch with this map active, the given pending map
+    // and mask, by the rule for each slot of the specification, section
+    // 8.2. conflicts counts the entries that the rule flags.
+    function tb_map switched(tb_map pending, logic [CHANNELS-1:0] mask, output int conflicts);
+      tb_map next;
+      bit    active_in;
+      bit    pending_in;
+      next      = copy();
+      conflicts = 0;
+      for (int i = 0; i < NUM_INSTANCES; i++)
+        for (int s = 0; s < NUM_SLOTS; s++) begin
+          active_in  = valid[i][s] && mask[channel[i][s]];
+          pending_in = pending.valid[i][s] && mask[pending.channel[i][s]];
+          if (active_in && (pending_in || !pending.valid[i][s])) begin
+            next.valid[i][s]   = pending.valid[i][s];
+            next.lane[i][s]    = pending.valid[i][s] ? pending.lane[i][s] : 0;
+            next.channel[i][s] = pending.valid[i][s] ? pending.channel[i][s] : 0;
+          end else if (active_in) begin
+            next.free_slot(i, s);
+          end else if (!valid[i][s] && pending_in) begin
+            next.assign_slot(i, s, pending.lane[i][s], pending.channel[i][s]);
+          end else if (valid[i][s] && pending_in) begin
+            next.free_slot(i, s);
+            conflicts++;
+          end
+        end
+      next.build();
+      return next;
+    endfunction
+
+    // Channels that own an entry that differs between this map and another
+    function logic [CHANNELS-1:0] changed(tb_map other);
+      logic [CHANNELS-1:0] mask;
+      mask = '0;
+      for (int i = 0; i < NUM_INSTANCES; i++)
+        for (int s = 0; s < NUM_SLOTS; s++)
+          if (entry(i, s) != other.entry(i, s)) begin
+            if (valid[i][s])
+              mask[channel[i][s]] = 1'b1;
+            if (other.valid[i][s])
+              mask[other.channel[i][s]] = 1'b1;
+          end
+      return mask;
     endfunction
 
     function logic [31:0] entry(int inst, int slot);

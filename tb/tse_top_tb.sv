@@ -796,8 +796,7 @@ module tse_top_tb;
       plan.fail("ALARM.ring_overrun set");
     if (value[ALARM_LATENCY_ERROR])
       plan.fail("ALARM.latency_error set");
-    if (value[ALARM_RESIZE_ERROR] && test != "resize" && test != "resize_errors"
-        && test != "resize_stagger")
+    if (value[ALARM_RESIZE_ERROR] && test != "resize" && test != "resize_errors")
       plan.fail("ALARM.resize_error set in a run without resize overhead");
     axi.read(REG_RING_OVERRUNS, value);
     if (value != 0)
@@ -1097,11 +1096,10 @@ module tse_top_tb;
     plan.note($sformatf("rst_core_n n cycles after a write handshake, n:response:%s", pattern));
   endtask
 
-  task automatic run_reset_core();
+  task automatic reset_core_sequence(output tb_map map);
     logic [31:0] value;
     logic [1:0]  resp;
     bit          aborted;
-    tb_map       map;
 
     core_reset_after_odd();
     core_reset_sweep();
@@ -1162,6 +1160,11 @@ module tse_top_tb;
     wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
     close_restart();
     wait_cycles(800);
+  endtask
+
+  task automatic run_reset_core();
+    tb_map map;
+    reset_core_sequence(map);
     finish_run();
   endtask
 
@@ -1225,14 +1228,11 @@ module tse_top_tb;
     rst_cfg_n = 1'b1;
   endtask
 
-  task automatic run_reset_cfg();
+  task automatic reset_cfg_sequence(tb_map map);
     logic [31:0] value;
     logic [1:0]  resp;
     bit          aborted;
-    tb_map       map;
 
-    map = workload_map();
-    bring_up(map);
     cfg_reset_after_odd(map);
     axi.write(REG_IRQ_ENABLE, 32'h0000_0011);
     axi.read(REG_REALIGN_COUNT, value);
@@ -1288,6 +1288,24 @@ module tse_top_tb;
     // Traffic never stopped
     read_expect(REG_REALIGN_COUNT, 32'h0, "REALIGN_COUNT across rst_cfg_n");
     wait_cycles(600);
+  endtask
+
+  task automatic run_reset_cfg();
+    tb_map map;
+    map = workload_map();
+    bring_up(map);
+    reset_cfg_sequence(map);
+    finish_run();
+  endtask
+
+  // Each reset alone in one run: the core reset cases, then the
+  // configuration reset cases on the traffic that follows
+  task automatic run_resets();
+    tb_map map;
+    logic [31:0] value;
+    reset_core_sequence(map);
+    axi.read(REG_REALIGN_COUNT, value);
+    reset_cfg_sequence(map);
     finish_run();
   endtask
 
@@ -1348,10 +1366,42 @@ module tse_top_tb;
     check_progress($sformatf("with %0d instances", instances));
   endtask
 
+  // A forced switch at ODUC4, with lanes 6 and 7 idle and slices 4 to 7
+  // disabled, must be passed. It moves channel 7 from lane 5 to lane 6.
+  task automatic switch_at_half_line(tb_map map);
+    tb_map moved;
+    int    mf;
+    moved = map.copy();
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (map.valid[i][s] && map.channel[i][s] == 7)
+          moved.assign_slot(i, s, 6, 7);
+    moved.build();
+    program_map_changes(moved, map);
+    commit_map(0);
+    read_expect(REG_MAP_OUTSTANDING, 32'h80, "MAP_OUTSTANDING after a commit that moves channel 7");
+    wait_early_in_multiframe();
+    mf = line[0].mf();
+    plan.set_map(moved, mf + 1);
+    axi.write(REG_MAP_CONTROL, 32'h2);
+    wait_at(mf + 1, 2);
+    read_expect(REG_MAP_LAST_MASK, 32'h80, "MAP_LAST_MASK after the switch at ODUC4");
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (moved.entry(i, s) != map.entry(i, s))
+          expect_amap(moved, i, s, "after the switch at ODUC4");
+    wait_passed();
+    read_expect(REG_MAP_OUTSTANDING, 32'h0, "MAP_OUTSTANDING after the switch at ODUC4");
+    wait_lanes_at(longint'(mf + 1) * MF_ROUNDS + 40, 4 * FRAME_WORDS * 2);
+  endtask
+
   task automatic run_line_mode();
-    bring_up(half_line_map());
+    tb_map map;
+    map = half_line_map();
+    bring_up(map);
     wait_cycles(500);
     change_line_mode(4);
+    switch_at_half_line(map);
     change_line_mode(8);
     finish_run();
   endtask
@@ -1504,9 +1554,9 @@ module tse_top_tb;
     axi.write_strobed(16'h3FFC, 32'hFFFF_FFFF, 4'hF, resp, aborted);
     if (resp != RESP_SLVERR)
       plan.fail($sformatf("write to unmapped 0x3FFC answered %0d", resp));
-    axi.read_checked(16'h0040, value, resp, aborted);
+    axi.read_checked(16'h0044, value, resp, aborted);
     if (resp != RESP_SLVERR || value != 0)
-      plan.fail($sformatf("read of unmapped 0x0040: %08h response %0d", value, resp));
+      plan.fail($sformatf("read of unmapped 0x0044: %08h response %0d", value, resp));
     axi.read_checked(16'h0C00, value, resp, aborted);
     if (resp != RESP_SLVERR || value != 0)
       plan.fail($sformatf("read of unmapped 0x0C00: %08h response %0d", value, resp));
@@ -1591,6 +1641,71 @@ module tse_top_tb;
                        $sformatf("ALARM.map_error after a slot of channel %0d", CHANNELS - 1));
     read_expect(amap_reg(0, 0), 32'h0, "AMAP after refused commits");
     read_expect(amap_reg(4, 9), 32'h0, "AMAP after a commit without a switch");
+    check_mixture_limits();
+  endtask
+
+  // A commit is checked against every mixture of the active and the pending
+  // map. The active map is set by forces while common reading is stopped,
+  // where a force acts at once. Each refused map is legal on its own.
+  task automatic check_mixture_limits();
+    tb_map last;
+    tb_map active;
+    tb_map pending;
+    string cases [3] = '{"a lane of nine channels over both maps",
+                         "a lane of 24 slots over both maps",
+                         "a channel that gains and loses slots"};
+
+    last = new();
+    last.assign_slot(4, 9, 2, CHANNELS - 1);
+    last.build();
+    active = new();
+    for (int k = 0; k < 5; k++)
+      active.assign_slot(k, 12, 3, k);
+    for (int k = 0; k < 16; k++)
+      active.assign_slot(k % NUM_INSTANCES, 13 + k / NUM_INSTANCES, 0, 5);
+    active.build();
+    program_map_changes(active, last);
+    commit_map(0);
+    force_map(active);
+    last = active;
+
+    foreach (cases[n]) begin
+      pending = active.copy();
+      case (n)
+        0: for (int k = 0; k < 5; k++)
+             pending.assign_slot(k, 12, 3, 10 + k);
+        1: begin
+          for (int k = 0; k < 4; k++)
+            pending.assign_slot(k, 14, 0, 6);
+          for (int k = 0; k < 4; k++)
+            pending.assign_slot(k, 15, 0, 6);
+        end
+        default: begin
+          pending.free_slot(0, 12);
+          pending.assign_slot(5, 12, 3, 0);
+        end
+      endcase
+      pending.build();
+      if (pending.limit_fault() != "")
+        plan.fail($sformatf("mixture case breaks a limit on its own: %s", pending.limit_fault()));
+      program_map_changes(pending, last);
+      last = pending;
+      commit_map(1);
+      read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
+                         $sformatf("ALARM.map_error after %s", cases[n]));
+      axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
+      read_expect(REG_MAP_OUTSTANDING, 32'h0, $sformatf("MAP_OUTSTANDING after %s", cases[n]));
+    end
+
+    // The empty map passes and clears the active copy
+    pending = new();
+    pending.build();
+    program_map_changes(pending, last);
+    commit_map(0);
+    read_expect(REG_MAP_OUTSTANDING, 32'h0000_003F, "MAP_OUTSTANDING after a commit of the empty map");
+    force_map(pending);
+    wait_passed();
+    read_expect(REG_MAP_OUTSTANDING, 32'h0, "MAP_OUTSTANDING after the switch to the empty map");
   endtask
 
   // The access is swept across the Cm report event of slice 7 in steps of
@@ -1700,7 +1815,7 @@ module tse_top_tb;
   function automatic int offset_turn(string name);
     case (name)
       "skew_sweep", "instance_stop", "crc_errors", "line_faults": return 1;
-      "reset_core", "resize", "line_mode", "resize_lane":         return 2;
+      "reset_core", "resize", "line_mode", "resize_lane", "resets": return 2;
       "reset_cfg", "bonding", "resize_errors", "resize_stagger":  return 3;
       default:                                                     return 0;
     endcase
@@ -1732,6 +1847,7 @@ module tse_top_tb;
 
   task automatic run_registers();
     tb_map map;
+    tb_map next_map;
     logic [31:0] value;
     logic [1:0]  resp;
     bit          aborted;
@@ -1811,9 +1927,17 @@ module tse_top_tb;
     end
     check_psi(1, "after one byte changed");
 
-    // PMAP refused while a forced switch waits for the boundary
-    program_map(map);
+    // PMAP refused while a forced switch of its channel waits for the
+    // boundary. The map frees slot 11 of instance 6 from channel 3, and the
+    // force is written early in a multiframe, so it switches at its end.
+    next_map = map.copy();
+    next_map.free_slot(6, 11);
+    next_map.build();
+    program_map_changes(next_map, map);
     commit_map(0);
+    read_expect(REG_MAP_OUTSTANDING, 32'h8, "MAP_OUTSTANDING after a commit that frees a slot of channel 3");
+    wait_early_in_multiframe();
+    plan.set_map(next_map, line[0].mf() + 1);
     axi.write(REG_MAP_CONTROL, 32'h2);
     axi.read(REG_MAP_STATUS, value);
     if (!value[MAP_SWITCH_PENDING])
@@ -1821,7 +1945,7 @@ module tse_top_tb;
     axi.write_strobed(pmap_reg(6, 11), 32'h0000_8000, 4'hF, resp, aborted);
     if (resp != RESP_SLVERR)
       plan.fail($sformatf("PMAP write with a switch outstanding answered %0d", resp));
-    read_expect(pmap_reg(6, 11), map.entry(6, 11), "PMAP after a refused write");
+    read_expect(pmap_reg(6, 11), 32'h0, "PMAP after a refused write");
     finish_run();
   endtask
 
@@ -1934,6 +2058,18 @@ module tse_top_tb;
     wait_cycles(OBSERVE_DELAY);
   endtask
 
+  // Line 0 leads the deskewed stream by less than 150 cycles, so a force
+  // written in frames 2 to 14 of line 0 switches at the end of that
+  // multiframe.
+  task automatic wait_early_in_multiframe();
+    longint frame;
+    frame = line[0].frame();
+    if (frame % MF_FRAMES < 2)
+      wait_frame(0, frame - frame % MF_FRAMES + 2, 4 * FRAME_WORDS * 2);
+    else if (frame % MF_FRAMES > 14)
+      wait_frame(0, frame - frame % MF_FRAMES + MF_FRAMES + 2, 10 * FRAME_WORDS * 2);
+  endtask
+
   task automatic wait_pending_ready();
     logic [31:0] status;
     int          polls;
@@ -2009,11 +2145,12 @@ module tse_top_tb;
 
   // Channels 1 and 2 gain slot 4 of instances 5 and 6, and channel 6 gives
   // up slot 15 of instances 0 and 1, ahead of its Cm slot (17, instance 2).
-  // One pending map holds all three, so the transmitter sends their NORM in
-  // one multiframe and one switch serves them. The same map moves slot 0 of
-  // instance 0 from lane 0 to lane 2, and a common full-rate burst before
-  // the switch makes the lanes lag, so that lane 0 must still deliver the
-  // old words of that slot after the switch.
+  // One pending map holds all three, and the transmitter sends their NORM in
+  // one multiframe, so one switch serves them. The same map moves slot 0 of
+  // instance 0 from lane 0 to lane 2, which a force of channel 0 joins to
+  // that switch, and a common full-rate burst before the switch makes the
+  // lanes lag, so that lane 0 must still deliver the old words of that slot
+  // after the switch.
   task automatic run_resize();
     tb_map       old_map;
     tb_map       new_map;
@@ -2098,6 +2235,14 @@ module tse_top_tb;
     wait_at(m0 + 3, 6);
     expect_state(grow[0], INC_ARMED, "NORM sent");
     expect_state(grow[1], INC_ARMED, "NORM sent");
+
+    // Channel 0's lane move is no resize, so a force limited to channel 0
+    // takes it, and the resize decision at the end of the multiframe joins
+    // the forced switch
+    axi.write(REG_MAP_FORCE_MASK, 32'h1);
+    axi.write(REG_MAP_CONTROL, 32'h2);
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_SWITCH_PENDING, 32'h1 << MAP_SWITCH_PENDING,
+                       "MAP_STATUS.switch_pending after the force of channel 0");
     wait_at(m0 + 3, 17);
     expect_state(shrink, DEC_ARMED, "NORM sent");
     expect_amap(old_map, 5, 4, "before the switch");
@@ -2152,9 +2297,10 @@ module tse_top_tb;
     expect_amap(new_map, 0, 0, "after the switch");
     expect_amap(new_map, 0, 15, "after the switch");
     expect_amap(new_map, 1, 15, "after the switch");
+    read_expect(REG_MAP_LAST_MASK, 32'h47, "MAP_LAST_MASK after the joined switch");
+    axi.write(REG_MAP_FORCE_MASK, 32'hFFFF_FFFF);
 
-    // A force without a committed map is ignored. The pending copy now holds
-    // the old map, which a wrong switch would bring back.
+    // A force without a committed map is ignored
     axi.write(REG_MAP_CONTROL, 32'h2);
     read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_SWITCH_PENDING, 32'h0,
                        "MAP_STATUS.switch_pending after a force with pending_ready low");
@@ -2166,23 +2312,20 @@ module tse_top_tb;
     expect_state(0, IDLE, "stray BWR_IND");
     expect_state(grow[0], INC_WAIT, "after a stray BWR_IND on another channel");
 
-    // The next map is written as changes to the pending copy, which holds
-    // the map that was active before the switch. It moves slot 0 of
-    // instance 0 back to lane 0 and is not committed, so pending_ready stays
-    // low for X4.
+    // A switch leaves the pending copy as written. The next map moves slot
+    // 0 of instance 0 back to lane 0, written as a change once the lanes
+    // have passed, and is not committed, so pending_ready stays low for X4.
     next_map = new_map.copy();
     next_map.assign_slot(0, 0, 0, 0);
     next_map.build();
     for (int i = 0; i < NUM_INSTANCES; i++)
       for (int s = 0; s < NUM_SLOTS; s++)
-        if (next_map.entry(i, s) != old_map.entry(i, s) || (i == 0 && s == 0))
-          read_expect(pmap_reg(i, s), old_map.entry(i, s),
+        if (new_map.entry(i, s) != old_map.entry(i, s))
+          read_expect(pmap_reg(i, s), new_map.entry(i, s),
                       $sformatf("PMAP[%0d] after the switch", 32 * i + s));
     wait_passed();
-    for (int i = 0; i < NUM_INSTANCES; i++)
-      for (int s = 0; s < NUM_SLOTS; s++)
-        if (next_map.entry(i, s) != old_map.entry(i, s))
-          axi.write(pmap_reg(i, s), next_map.entry(i, s));
+    read_expect(REG_MAP_OUTSTANDING, 32'h0, "MAP_OUTSTANDING after the lanes passed the switch");
+    program_map_changes(next_map, new_map);
 
     // PMAP writes leave INC_WAIT and INC_RAMP alone
     wait_at(m0 + 4, 9);
@@ -2269,7 +2412,8 @@ module tse_top_tb;
   // One pending map increases channel 0 by a slot on lane 1 and channel 3
   // by a slot on lane 6, so lane 6 gains channel 3 at the switch while it
   // already carries two channels. The same map moves channel 5 from lane 6
-  // to lane 7. Both added slots come after the old Cm slots, so each
+  // to lane 7 by a force that joins the same switch. Both added slots come
+  // after the old Cm slots, so each
   // channel's Cm slot moves, and the Cm of both channels changes in every
   // multiframe around the switch.
   task automatic run_resize_lane();
@@ -2332,6 +2476,11 @@ module tse_top_tb;
     expect_state(grow[1], INC_READY, "ADD seen for a multiframe");
     axi.read(REG_MAP_STATUS, value);
     version_before = value[MAP_VERSION];
+
+    // Channel 5's lane move by a force of channel 5 alone, which the
+    // resize decision at the end of the multiframe joins
+    axi.write(REG_MAP_FORCE_MASK, 32'h1 << 5);
+    axi.write(REG_MAP_CONTROL, 32'h2);
     wait_at(m0 + 1, 19);
     expect_state(grow[0], INC_ARMED, "NORM sent");
     expect_state(grow[1], INC_ARMED, "NORM sent");
@@ -2341,6 +2490,7 @@ module tse_top_tb;
     expect_amap(new_map, added_inst[0], added_slot[0], "after the switch");
     expect_amap(new_map, added_inst[1], added_slot[1], "after the switch");
     expect_amap(new_map, moved_inst, moved_slot, "after the lane move");
+    read_expect(REG_MAP_LAST_MASK, 32'h29, "MAP_LAST_MASK after the joined switch");
     axi.read(REG_MAP_STATUS, value);
     if (value[MAP_VERSION] == version_before)
       plan.fail($sformatf("MAP_STATUS %08h: version did not toggle at the switch", value));
@@ -2357,77 +2507,235 @@ module tse_top_tb;
   // ---------------------------------------------------------------------------
   // resize_stagger
   // ---------------------------------------------------------------------------
-  // One pending map increases channels 1 and 2, and the transmitter sends
-  // NORM for channel 1 in m0 + 1 and for channel 2 two multiframes later,
-  // each a legal sequence on its own, and moves each channel's data at its
-  // own boundary. A hitless receiver switches each channel there. The
-  // resize control rules refuse an armed channel while another changed
-  // channel is not armed, so this run is expected to fail.
-  // Lane faults fill the error printout first, so the state is also shown
-  task automatic show_resize_state(string when);
-    logic [31:0] alarm;
-    logic [31:0] first;
-    logic [31:0] second;
-    axi.read(REG_ALARM, alarm);
-    axi.read(amap_reg(5, 4), first);
-    axi.read(amap_reg(6, 4), second);
-    plan.note($sformatf("%s: ALARM %08h, AMAP[164] %08h, AMAP[196] %08h", when, alarm, first,
-                        second));
-  endtask
+  // Channels in blocks of client order (index 8 * slot + instance). Index 30
+  // stays free for channel 1, which gains it on lane 2 ahead of its Cm slot.
+  // Channels 20 to 23 share lanes 4 and 5, and channel 30 holds lane 7 alone.
+  localparam int STAGGER_A = 20;
+  localparam int STAGGER_B = 21;
+  localparam int STAGGER_C = 22;
+  localparam int STAGGER_D = 23;
+  localparam int STAGGER_E = 30;
+  localparam int STAGGER_F = 31;
 
+  function automatic tb_map stagger_base_map();
+    tb_map map;
+    int    sizes   [11] = '{20, 10, 8, 17, 20, 10, 5, 6, 4, 12, 5};
+    int    owner   [11] = '{0, 1, 1, 2, 3, STAGGER_A, STAGGER_B, STAGGER_C, STAGGER_D,
+                            STAGGER_E, STAGGER_F};
+    int    lane_of [11] = '{0, 1, 1, 2, 3, 4, 5, 5, 5, 6, 6};
+    int    next;
+    map = new();
+    next = 0;
+    foreach (sizes[b]) begin
+      if (b == 2)
+        next++;
+      for (int n = 0; n < sizes[b]; n++) begin
+        map.assign_slot(next % NUM_INSTANCES, next / NUM_INSTANCES, lane_of[b], owner[b]);
+        next++;
+      end
+    end
+    for (int n = 0; n < 3; n++) begin
+      map.assign_slot(next % NUM_INSTANCES, next / NUM_INSTANCES, 7, STAGGER_E);
+      next++;
+    end
+    map.build();
+    return map;
+  endfunction
+
+  // One pending map changes seven channels, each switched at its own
+  // boundary:
+  //
+  //   end of m0      force of A and E: A gives up slot X, and E leaves lane
+  //                  7, which then carries no channel
+  //   end of m0 + 1  resize of channel 1, which gains a slot on lane 2 with
+  //                  a new Cm from m0 + 2, and of D, which joins slot Y
+  //                  while C still holds it, so Y is left unallocated
+  //   end of m0 + 2  resize of B, which joins X, free since A's switch
+  //   end of m0 + 3  resize of channel 2 on lane 2, two multiframes after
+  //                  channel 1, within the mixture bound
+  //
+  // The far end is modelled by the receiver's active map, so the lanes
+  // show that map at every boundary. C never switches.
   task automatic run_resize_stagger();
-    tb_map base_map;
-    tb_map first_map;
-    tb_map both_map;
-    int    m0;
+    tb_map       base_map;
+    tb_map       pending_map;
+    tb_map       after [4];
+    logic [CHANNELS-1:0] masks [4];
+    int          conflicts;
+    int          m0;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          aborted;
+    int          x_inst;
+    int          x_slot;
+    int          y_inst;
+    int          y_slot;
+    int          a1_inst;
+    int          a1_slot;
+    int          a2_inst;
+    int          a2_slot;
+    int          free_inst;
+    int          free_slot;
 
     fabric.enabled = 1;
     m0        = START_MF + 1;
-    base_map  = resize_base_map();
-    first_map = base_map.copy();
-    first_map.assign_slot(5, 4, 1, 1);
-    first_map.build();
-    both_map  = first_map.copy();
-    both_map.assign_slot(6, 4, 2, 2);
-    both_map.build();
+    a1_inst   = 30 % NUM_INSTANCES;
+    a1_slot   = 30 / NUM_INSTANCES;
+    x_inst    = 80 % NUM_INSTANCES;
+    x_slot    = 80 / NUM_INSTANCES;
+    y_inst    = 93 % NUM_INSTANCES;
+    y_slot    = 93 / NUM_INSTANCES;
+    a2_inst   = 121 % NUM_INSTANCES;
+    a2_slot   = 121 / NUM_INSTANCES;
+    free_inst = 130 % NUM_INSTANCES;
+    free_slot = 130 / NUM_INSTANCES;
 
-    // Channel 1: ADD, NORM, then the ramp
-    for (int m = m0; m <= m0 + 1; m++)
-      send_ramp(m, base_map, 1, RAMP_RP);
-    send_control(m0, 5, 4, CTRL_ADD, 1, RAMP_RP);
-    send_control(m0 + 1, 5, 4, CTRL_NORM, 1, RAMP_RP);
-    send_ramp(m0 + 2, first_map, 1, RAMP_RP);
-    send_ramp(m0 + 3, first_map, 1, RAMP_BWR);
+    base_map    = stagger_base_map();
+    pending_map = base_map.copy();
+    pending_map.assign_slot(a1_inst, a1_slot, 2, 1);
+    pending_map.assign_slot(a2_inst, a2_slot, 2, 2);
+    pending_map.assign_slot(x_inst, x_slot, 5, STAGGER_B);
+    pending_map.assign_slot(y_inst, y_slot, 5, STAGGER_D);
+    for (int n = 118; n <= 120; n++)
+      pending_map.free_slot(n % NUM_INSTANCES, n / NUM_INSTANCES);
+    pending_map.build();
+    if (base_map.limit_fault() != "" || pending_map.limit_fault() != "")
+      plan.fail($sformatf("stagger map breaks a limit: %s%s", base_map.limit_fault(),
+                          pending_map.limit_fault()));
+    if (base_map.lane_inst[7].size() != 3 || base_map.lanes_of(STAGGER_E) != 2
+        || base_map.channel[x_inst][x_slot] != STAGGER_A
+        || base_map.channel[y_inst][y_slot] != STAGGER_C || base_map.valid[a1_inst][a1_slot])
+      plan.fail("stagger map is not as intended");
+    expect_carrier(base_map, 1, 6, 4);
+    expect_carrier(pending_map, 1, 6, 4);
+    expect_carrier(pending_map, 2, a2_inst, a2_slot);
+    if (base_map.changed(pending_map) != (32'h6 | (32'h1 << STAGGER_A) | (32'h1 << STAGGER_B)
+                                          | (32'h1 << STAGGER_C) | (32'h1 << STAGGER_D)
+                                          | (32'h1 << STAGGER_E)))
+      plan.fail($sformatf("stagger map changes channels %08h", base_map.changed(pending_map)));
 
-    // Channel 2: three multiframes of ADD, then NORM
-    for (int m = m0; m <= m0 + 3; m++)
-      send_ramp(m, base_map, 2, RAMP_RP);
-    for (int m = m0; m <= m0 + 2; m++)
-      send_control(m, 6, 4, CTRL_ADD, 2, RAMP_RP);
-    send_control(m0 + 3, 6, 4, CTRL_NORM, 2, RAMP_RP);
+    masks[0] = (32'h1 << STAGGER_A) | (32'h1 << STAGGER_E);
+    masks[1] = 32'h2 | (32'h1 << STAGGER_D);
+    masks[2] = 32'h1 << STAGGER_B;
+    masks[3] = 32'h4;
+    after[0] = base_map.switched(pending_map, masks[0], conflicts);
+    for (int k = 1; k < 4; k++) begin
+      after[k] = after[k - 1].switched(pending_map, masks[k], conflicts);
+      if (conflicts != (k == 1 ? 1 : 0))
+        plan.fail($sformatf("stagger switch %0d has %0d conflicts", k, conflicts));
+    end
+    if (after[0].lane_inst[7].size() != 0 || after[0].valid[x_inst][x_slot]
+        || after[1].valid[y_inst][y_slot] || after[1].lanes_of(1) != 2)
+      plan.fail("stagger switches are not as intended");
 
+    // The resized channels hold RP 1 on their slots to the end, because
+    // their ramps are not run
     plan.set_map(base_map, 0);
-    plan.set_map(first_map, m0 + 2);
-    plan.set_map(both_map, m0 + 4);
-    plan.start_cm(START_MF);
-    bring_up_pending(base_map, both_map);
+    for (int k = 0; k < 4; k++)
+      plan.set_map(after[k], m0 + 1 + k);
+    for (int m = m0; m <= m0 + 5; m++) begin
+      send_ramp(m, plan.map_at(m), 1, RAMP_RP);
+      send_ramp(m, plan.map_at(m), 2, RAMP_RP);
+      send_ramp(m, plan.map_at(m), STAGGER_D, RAMP_RP);
+      if (m > m0)
+        send_ramp(m, plan.map_at(m), STAGGER_B, RAMP_RP);
+    end
+    plan.cm_override[plan.key(1, m0 + 2)] = plan.cm_base[1] - 7;
 
+    // Channel 1: ADD, NORM. Channel 2: three multiframes of ADD, then NORM.
+    // D joins Y in the multiframe after ADD, and B joins X once A has left
+    // it.
+    send_control(m0, a1_inst, a1_slot, CTRL_ADD, 1, RAMP_RP);
+    send_control(m0 + 1, a1_inst, a1_slot, CTRL_NORM, 1, RAMP_RP);
+    for (int m = m0; m <= m0 + 2; m++)
+      send_control(m, a2_inst, a2_slot, CTRL_ADD, 2, RAMP_RP);
+    send_control(m0 + 3, a2_inst, a2_slot, CTRL_NORM, 2, RAMP_RP);
+    send_control(m0, y_inst, y_slot, CTRL_ADD, STAGGER_D, RAMP_RP);
+    send_control(m0 + 1, y_inst, y_slot, CTRL_NORM, STAGGER_D, RAMP_RP);
+    send_control(m0 + 1, x_inst, x_slot, CTRL_ADD, STAGGER_B, RAMP_RP);
+    send_control(m0 + 2, x_inst, x_slot, CTRL_NORM, STAGGER_B, RAMP_RP);
+    plan.start_cm(START_MF);
+    bring_up_pending(base_map, pending_map);
+    read_expect(REG_MAP_OUTSTANDING, base_map.changed(pending_map), "MAP_OUTSTANDING after the commit");
+
+    // A and E by a force limited to them
+    axi.write(REG_MAP_FORCE_MASK, masks[0]);
+    axi.write(REG_MAP_CONTROL, 32'h2);
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_SWITCH_PENDING, 32'h1 << MAP_SWITCH_PENDING,
+                       "MAP_STATUS.switch_pending after the force of A and E");
+    wait_at(m0 + 1, 2);
+    expect_alarm(32'h1FF & ~(32'h1 << ALARM_REALIGN), BIT_SWITCH_DONE, "after the force of A and E");
+    axi.write(REG_ALARM, 32'h1FF);
+    axi.write(REG_MAP_FORCE_MASK, 32'hFFFF_FFFF);
+    read_expect(REG_MAP_LAST_MASK, masks[0], "MAP_LAST_MASK after the force of A and E");
+    expect_amap(after[0], x_inst, x_slot, "slot X after A's switch");
+    expect_amap(after[0], 0, 15, "lane 7 after E's switch");
+    wait_passed();
+    read_expect(REG_MAP_OUTSTANDING, base_map.changed(pending_map) & ~masks[0],
+                "MAP_OUTSTANDING after the lanes passed the force, lane 7 idle");
+    expect_state(1, INC_READY, "channel 1 ADD seen");
+    expect_state(STAGGER_D, INC_READY, "D ADD seen");
+
+    // Channel 1 and D
     wait_at(m0 + 1, 19);
     expect_state(1, INC_ARMED, "channel 1 NORM sent");
+    expect_state(STAGGER_D, INC_ARMED, "D NORM sent");
+    expect_state(STAGGER_B, INC_ADD, "B ADD sent on X");
     expect_state(2, INC_READY, "channel 2 still sends ADD");
-    wait_at(m0 + 2, 1);
-    show_resize_state("after the boundary of channel 1");
-    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_SWITCH_DONE,
-                 "after the boundary of channel 1");
-    expect_amap(first_map, 5, 4, "channel 1 switched at its own boundary");
-    expect_amap(base_map, 6, 4, "channel 2 not yet switched");
+    wait_at(m0 + 2, 2);
+    expect_alarm(32'h1FF, BIT_SWITCH_DONE | (32'h1 << ALARM_SWITCH_ERROR),
+                 "after the switch of channel 1 and D");
+    axi.write(REG_ALARM, 32'h1FF);
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_SWITCH_ERROR, 32'h1 << MAP_SWITCH_ERROR,
+                       "MAP_STATUS.switch_error after D joined a slot that C holds");
+    read_expect(REG_MAP_LAST_MASK, masks[1], "MAP_LAST_MASK after the switch of channel 1 and D");
+    expect_amap(after[1], a1_inst, a1_slot, "slot added to channel 1 on lane 2");
+    expect_amap(after[1], y_inst, y_slot, "slot Y after D's switch");
+    expect_amap(after[1], a2_inst, a2_slot, "channel 2 not yet switched");
+    expect_state(1, INC_WAIT, "channel 1 switched");
+    expect_state(STAGGER_D, INC_WAIT, "D switched");
+    expect_state(STAGGER_B, INC_READY, "B ADD seen");
+
+    // Rewrites: refused for channel 2, which is in its exchange, and
+    // accepted for a channel with no switch outstanding
+    axi.write_strobed(pmap_reg(a2_inst, a2_slot), 32'h0, 4'hF, resp, aborted);
+    if (resp != RESP_SLVERR)
+      plan.fail($sformatf("PMAP write to an entry of channel 2 in its exchange answered %0d", resp));
+    read_expect(pmap_reg(a2_inst, a2_slot), pending_map.entry(a2_inst, a2_slot),
+                "PMAP of channel 2 after a refused write");
+    axi.write_strobed(pmap_reg(free_inst, free_slot), 32'h0000_8719, 4'hF, resp, aborted);
+    if (resp != RESP_OKAY)
+      plan.fail($sformatf("PMAP write for channel 25, with no switch outstanding, answered %0d", resp));
+    read_expect(pmap_reg(free_inst, free_slot), 32'h0000_8719, "PMAP after an accepted write");
+    axi.write(pmap_reg(free_inst, free_slot), 32'h0);
+    wait_passed();
+    read_expect(REG_MAP_OUTSTANDING, (32'h1 << STAGGER_B) | (32'h1 << STAGGER_C) | 32'h4,
+                "MAP_OUTSTANDING after the lanes passed the switch of channel 1 and D");
+
+    // B joins X
+    wait_at(m0 + 2, 19);
+    expect_state(STAGGER_B, INC_ARMED, "B NORM sent");
+    wait_at(m0 + 3, 2);
+    expect_alarm(32'h1FF, BIT_SWITCH_DONE, "after the switch of B");
+    axi.write(REG_ALARM, 32'h1FF);
+    read_expect(REG_MAP_LAST_MASK, masks[2], "MAP_LAST_MASK after the switch of B");
+    expect_amap(after[2], x_inst, x_slot, "slot X after B's switch");
+    expect_state(STAGGER_B, INC_WAIT, "B switched");
+
+    // Channel 2, two multiframes after channel 1
     wait_at(m0 + 3, 19);
     expect_state(2, INC_ARMED, "channel 2 NORM sent");
-    wait_at(m0 + 4, 1);
-    show_resize_state("after the boundary of channel 2");
-    expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after the boundary of channel 2");
-    expect_amap(both_map, 6, 4, "channel 2 switched at its own boundary");
-    wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS + 20, 25 * FRAME_WORDS * 2);
+    wait_at(m0 + 4, 2);
+    expect_alarm(32'h1FF, BIT_SWITCH_DONE, "after the switch of channel 2");
+    read_expect(REG_MAP_LAST_MASK, masks[3], "MAP_LAST_MASK after the switch of channel 2");
+    expect_amap(after[3], a2_inst, a2_slot, "slot added to channel 2");
+    expect_state(2, INC_WAIT, "channel 2 switched");
+    axi.read(REG_CH_STATUS + 16'(4 * 1), value);
+    if (value[9:0] != 10'(plan.cm(1, m0 + 2)))
+      plan.fail($sformatf("CH_STATUS[1] %08h, Cm %0d expected", value, plan.cm(1, m0 + 2)));
+    wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS + 60, 25 * FRAME_WORDS * 2);
+    wait_passed();
+    read_expect(REG_MAP_OUTSTANDING, 32'h1 << STAGGER_C, "MAP_OUTSTANDING at the end, C never switched");
     finish_run();
   endtask
 
@@ -2435,12 +2743,13 @@ module tse_top_tb;
   // resize_errors
   // ---------------------------------------------------------------------------
   // Channel l on lane l, 18 slots each, with seven slots free for additions.
-  // One pending map holds every case below, none of which may switch:
+  // One pending map holds every case below:
   //
   //   channel 1  X1, REMOVE of slot 3 in the multiframe after the ramp down
-  //   channel 3  X2, NORM a multiframe before that of channel 2
-  //   channel 2  X2, NORM a multiframe after that of channel 3
-  //   channel 5  X3, takes slot 4 of instance 0 from channel 1
+  //   channel 3  X2, NORM a multiframe before that of channel 2, switched
+  //   channel 2  X2, NORM a multiframe after that of channel 3, switched
+  //   channel 5  X3, takes slot 4 of instance 0 from channel 1, which has
+  //              not switched, so the slot is left unallocated
   //   channel 6  X5, NORM on one of its two added slots
   //   channel 7  REMOVE on its added slot in INC_READY
   //   channel 0  NORM with TPID 32 on its added slot in INC_READY
@@ -2452,6 +2761,9 @@ module tse_top_tb;
   task automatic run_resize_errors();
     tb_map       base_map;
     tb_map       pending_map;
+    tb_map       first_switch;
+    tb_map       second_switch;
+    int          conflicts;
     logic [31:0] value;
     int          m0;
     int          added_inst [8] = '{7, 7, 6, 7, 7, 7, 4, 7};
@@ -2475,10 +2787,22 @@ module tse_top_tb;
     if (base_map.valid[4][17] || base_map.valid[7][18] || !base_map.valid[6][18])
       plan.fail("error map: slot 17 of instance 4 and slot 18 of instance 7 should be free");
 
-    // Every changed channel carries RP 1 from the first multiframe
-    for (int m = m0; m <= m0 + 2; m++)
+    // Channels 3 and 5 switch at the end of m0 + 1, and channel 2 at the
+    // end of m0 + 2
+    first_switch  = base_map.switched(pending_map, 32'h28, conflicts);
+    if (conflicts != 1)
+      plan.fail($sformatf("error map: %0d conflicts at the first switch, 1 intended", conflicts));
+    second_switch = first_switch.switched(pending_map, 32'h4, conflicts);
+
+    // Every channel that gains slots carries RP 1 from the first
+    // multiframe, and the switched ones hold it in INC_WAIT
+    for (int m = m0; m <= m0 + 3; m++) begin
       foreach (added_to[k])
-        send_ramp(m, base_map, added_to[k], RAMP_RP);
+        send_ramp(m, (m < m0 + 2) ? base_map : ((m < m0 + 3) ? first_switch : second_switch),
+                  added_to[k], RAMP_RP);
+      send_ramp(m, (m < m0 + 2) ? base_map : ((m < m0 + 3) ? first_switch : second_switch),
+                5, RAMP_RP);
+    end
 
     // X1: ramp down, then REMOVE at once
     send_ramp(m0, base_map, 1, RAMP_BWR);
@@ -2509,6 +2833,8 @@ module tse_top_tb;
     send_control(m0 + 2, 7, 8, CTRL_NORM, 2, RAMP_RP);
 
     plan.set_map(base_map, 0);
+    plan.set_map(first_switch, m0 + 2);
+    plan.set_map(second_switch, m0 + 3);
     plan.start_cm(START_MF);
     start_lines(START_MF, line_skew);
 
@@ -2596,31 +2922,44 @@ module tse_top_tb;
     axi.write(REG_ALARM, BIT_RESIZE_ERROR);
     expect_state(4, IDLE, "NORM after a refused ADD");
 
-    // Second boundary: X5 fails its marks, and the armed channels are refused
+    // Second boundary: X5 fails its marks, channels 3 and 5 switch, and
+    // channel 5's join of the slot that channel 1 still holds is refused
     wait_at(m0 + 2, 2);
-    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_RESIZE_ERROR, "after the second boundary");
-    axi.write(REG_ALARM, BIT_RESIZE_ERROR);
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE | (32'h1 << ALARM_SWITCH_ERROR),
+                 BIT_RESIZE_ERROR | BIT_SWITCH_DONE | (32'h1 << ALARM_SWITCH_ERROR),
+                 "after the second boundary");
+    axi.write(REG_ALARM, BIT_RESIZE_ERROR | BIT_SWITCH_DONE | (32'h1 << ALARM_SWITCH_ERROR));
+    read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_SWITCH_ERROR, 32'h1 << MAP_SWITCH_ERROR,
+                       "MAP_STATUS.switch_error after X3");
+    read_expect(REG_MAP_LAST_MASK, 32'h28, "MAP_LAST_MASK after the switch of channels 3 and 5");
     expect_state(6, IDLE, "X5, NORM on one of two slots");
-    expect_state(3, IDLE, "X2, armed alone");
-    expect_state(5, IDLE, "X3, armed while channel 1 is not");
+    expect_state(3, INC_WAIT, "X2, first NORM switched");
+    expect_state(5, INC_WAIT, "X3, switched");
     expect_state(4, IDLE, "NORM after a refused ADD");
     expect_state(2, INC_READY, "X2, ADD again");
-    for (int k = 0; k < 2; k++)
-      expect_amap(base_map, added_inst[k], added_slot[k], "after refused NORM");
-    expect_amap(base_map, 0, 4, "X3, slot kept by channel 1");
+    expect_amap(first_switch, 7, 7, "X2, slot added to channel 3");
+    expect_amap(base_map, 7, 8, "X2, channel 2 not yet switched");
+    expect_amap(first_switch, 0, 4, "X3, slot taken from channel 1");
 
-    // Third boundary: channel 2 armed alone
+    // Third boundary: channel 2 switches alone
     wait_at(m0 + 2, 10);
     expect_alarm(BIT_RESIZE_ERROR, 32'h0, "after the late NORM");
     expect_state(2, INC_ARMED, "X2, late NORM");
     wait_at(m0 + 3, 2);
-    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE, BIT_RESIZE_ERROR, "after the third boundary");
-    expect_state(2, IDLE, "X2, armed alone");
+    expect_alarm(BIT_RESIZE_ERROR | BIT_SWITCH_DONE | (32'h1 << ALARM_SWITCH_ERROR), BIT_SWITCH_DONE,
+                 "after the third boundary");
+    read_expect(REG_MAP_LAST_MASK, 32'h4, "MAP_LAST_MASK after the switch of channel 2");
+    expect_state(2, INC_WAIT, "X2, second NORM switched");
     foreach (added_inst[k])
-      expect_amap(base_map, added_inst[k], added_slot[k], "at the end");
-    expect_amap(base_map, 0, 4, "at the end");
+      expect_amap(second_switch, added_inst[k], added_slot[k], "at the end");
+    expect_amap(second_switch, 0, 4, "at the end");
     expect_amap(base_map, 0, 3, "at the end");
     expect_amap(base_map, 1, 3, "at the end");
+
+    // Channels whose exchanges failed keep their switches due
+    wait_passed();
+    read_expect(REG_MAP_OUTSTANDING, 32'hD3, "MAP_OUTSTANDING of the failed exchanges");
+    wait_lanes_at(longint'(m0 + 3) * MF_ROUNDS + 20, 4 * FRAME_WORDS * 2);
     finish_run();
   endtask
 
@@ -3044,6 +3383,7 @@ module tse_top_tb;
       "skew_sweep":    run_skew_sweep();
       "reset_core":    run_reset_core();
       "reset_cfg":     run_reset_cfg();
+      "resets":        run_resets();
       "instance_stop": run_instance_stop();
       "resize":        run_resize();
       "resize_errors": run_resize_errors();
