@@ -58,18 +58,18 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=skew_sweep",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=instance_stop",
       "+test=resize",
-      "+test=resize_lane",
-      "+test=crc_errors",
-      "+test=line_mode",
+      "+test=resize_stagger",
       "+test=registers",
       "+test=resize_errors",
-      "+test=line_faults"
+      "+test=resize_lane",
+      "+test=line_faults",
+      "+test=instance_stop",
+      "+test=line_mode",
+      "+test=resets",
+      "+test=crc_errors",
+      "+test=workload",
+      "+test=skew_sweep"
     ]
   },
   "spec": "doc/specification.rst",

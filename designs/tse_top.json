@@ -70,18 +70,18 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=skew_sweep",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=instance_stop",
       "+test=resize",
-      "+test=resize_lane",
-      "+test=crc_errors",
-      "+test=line_mode",
+      "+test=resize_stagger",
       "+test=registers",
       "+test=resize_errors",
-      "+test=line_faults"
+      "+test=resize_lane",
+      "+test=line_faults",
+      "+test=instance_stop",
+      "+test=line_mode",
+      "+test=resets",
+      "+test=crc_errors",
+      "+test=workload",
+      "+test=skew_sweep"
     ]
   },
   "spec": "doc/specification.rst",
