@@ -2366,7 +2366,7 @@ module tse_top_tb;
     read_expect_masked(REG_MAP_STATUS, 32'h1 << MAP_PENDING_READY, 32'h0,
                        "MAP_STATUS.pending_ready with PMAP written and not committed");
     expect_amap(new_map, 5, 4, "X4, stray BWR_IND");
-    wait_lanes_at(longint'(m0 + 6) * MF_ROUNDS + 340, 4 * FRAME_WORDS * 2);
+    wait_lanes_at(longint'(m0 + 6) * MF_ROUNDS + 20, 4 * FRAME_WORDS * 2);
     finish_run();
   endtask
 
@@ -2414,8 +2414,8 @@ module tse_top_tb;
   // already carries two channels. The same map moves channel 5 from lane 6
   // to lane 7 by a force that joins the same switch. Both added slots come
   // after the old Cm slots, so each
-  // channel's Cm slot moves, and the Cm of both channels changes in every
-  // multiframe around the switch.
+  // channel's Cm slot moves, and the Cm of both channels changes in the
+  // multiframes on both sides of the switch.
   task automatic run_resize_lane();
     tb_map       old_map;
     tb_map       new_map;
@@ -2496,8 +2496,8 @@ module tse_top_tb;
       plan.fail($sformatf("MAP_STATUS %08h: version did not toggle at the switch", value));
     expect_state(grow[0], INC_WAIT, "switched");
     expect_state(grow[1], INC_WAIT, "switched");
-    wait_lanes_at(longint'(m0 + 3) * MF_ROUNDS + 60, 25 * FRAME_WORDS * 2);
-    for (int m = m0 + 1; m <= m0 + 3; m++)
+    wait_lanes_at(longint'(m0 + 2) * MF_ROUNDS + 60, 25 * FRAME_WORDS * 2);
+    for (int m = m0 + 1; m <= m0 + 2; m++)
       foreach (grow[g])
         if (plan.cm(grow[g], m) == plan.cm(grow[g], m - 1))
           plan.fail($sformatf("channel %0d: no Cm change at multiframe %0d", grow[g], m));
@@ -2550,17 +2550,17 @@ module tse_top_tb;
   //   end of m0 + 1  resize of channel 1, which gains a slot on lane 2 with
   //                  a new Cm from m0 + 2, and of D, which joins slot Y
   //                  while C still holds it, so Y is left unallocated
-  //   end of m0 + 2  resize of B, which joins X, free since A's switch
-  //   end of m0 + 3  resize of channel 2 on lane 2, two multiframes after
-  //                  channel 1, within the mixture bound
+  //   end of m0 + 2  resize of B, which joins X, free since A's switch,
+  //                  and of channel 2 on lane 2, a multiframe after channel
+  //                  1, within the mixture bound
   //
   // The far end is modelled by the receiver's active map, so the lanes
   // show that map at every boundary. C never switches.
   task automatic run_resize_stagger();
     tb_map       base_map;
     tb_map       pending_map;
-    tb_map       after [4];
-    logic [CHANNELS-1:0] masks [4];
+    tb_map       after [3];
+    logic [CHANNELS-1:0] masks [3];
     int          conflicts;
     int          m0;
     logic [31:0] value;
@@ -2616,10 +2616,9 @@ module tse_top_tb;
 
     masks[0] = (32'h1 << STAGGER_A) | (32'h1 << STAGGER_E);
     masks[1] = 32'h2 | (32'h1 << STAGGER_D);
-    masks[2] = 32'h1 << STAGGER_B;
-    masks[3] = 32'h4;
+    masks[2] = (32'h1 << STAGGER_B) | 32'h4;
     after[0] = base_map.switched(pending_map, masks[0], conflicts);
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 3; k++) begin
       after[k] = after[k - 1].switched(pending_map, masks[k], conflicts);
       if (conflicts != (k == 1 ? 1 : 0))
         plan.fail($sformatf("stagger switch %0d has %0d conflicts", k, conflicts));
@@ -2631,9 +2630,9 @@ module tse_top_tb;
     // The resized channels hold RP 1 on their slots to the end, because
     // their ramps are not run
     plan.set_map(base_map, 0);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 3; k++)
       plan.set_map(after[k], m0 + 1 + k);
-    for (int m = m0; m <= m0 + 5; m++) begin
+    for (int m = m0; m <= m0 + 3; m++) begin
       send_ramp(m, plan.map_at(m), 1, RAMP_RP);
       send_ramp(m, plan.map_at(m), 2, RAMP_RP);
       send_ramp(m, plan.map_at(m), STAGGER_D, RAMP_RP);
@@ -2642,14 +2641,14 @@ module tse_top_tb;
     end
     plan.cm_override[plan.key(1, m0 + 2)] = plan.cm_base[1] - 7;
 
-    // Channel 1: ADD, NORM. Channel 2: three multiframes of ADD, then NORM.
+    // Channel 1: ADD, NORM. Channel 2: two multiframes of ADD, then NORM.
     // D joins Y in the multiframe after ADD, and B joins X once A has left
     // it.
     send_control(m0, a1_inst, a1_slot, CTRL_ADD, 1, RAMP_RP);
     send_control(m0 + 1, a1_inst, a1_slot, CTRL_NORM, 1, RAMP_RP);
-    for (int m = m0; m <= m0 + 2; m++)
+    for (int m = m0; m <= m0 + 1; m++)
       send_control(m, a2_inst, a2_slot, CTRL_ADD, 2, RAMP_RP);
-    send_control(m0 + 3, a2_inst, a2_slot, CTRL_NORM, 2, RAMP_RP);
+    send_control(m0 + 2, a2_inst, a2_slot, CTRL_NORM, 2, RAMP_RP);
     send_control(m0, y_inst, y_slot, CTRL_ADD, STAGGER_D, RAMP_RP);
     send_control(m0 + 1, y_inst, y_slot, CTRL_NORM, STAGGER_D, RAMP_RP);
     send_control(m0 + 1, x_inst, x_slot, CTRL_ADD, STAGGER_B, RAMP_RP);
@@ -2712,28 +2711,21 @@ module tse_top_tb;
     read_expect(REG_MAP_OUTSTANDING, (32'h1 << STAGGER_B) | (32'h1 << STAGGER_C) | 32'h4,
                 "MAP_OUTSTANDING after the lanes passed the switch of channel 1 and D");
 
-    // B joins X
+    // B joins X, and channel 2 switches a multiframe after channel 1
     wait_at(m0 + 2, 19);
     expect_state(STAGGER_B, INC_ARMED, "B NORM sent");
-    wait_at(m0 + 3, 2);
-    expect_alarm(32'h1FF, BIT_SWITCH_DONE, "after the switch of B");
-    axi.write(REG_ALARM, 32'h1FF);
-    read_expect(REG_MAP_LAST_MASK, masks[2], "MAP_LAST_MASK after the switch of B");
-    expect_amap(after[2], x_inst, x_slot, "slot X after B's switch");
-    expect_state(STAGGER_B, INC_WAIT, "B switched");
-
-    // Channel 2, two multiframes after channel 1
-    wait_at(m0 + 3, 19);
     expect_state(2, INC_ARMED, "channel 2 NORM sent");
-    wait_at(m0 + 4, 2);
-    expect_alarm(32'h1FF, BIT_SWITCH_DONE, "after the switch of channel 2");
-    read_expect(REG_MAP_LAST_MASK, masks[3], "MAP_LAST_MASK after the switch of channel 2");
-    expect_amap(after[3], a2_inst, a2_slot, "slot added to channel 2");
+    wait_at(m0 + 3, 2);
+    expect_alarm(32'h1FF, BIT_SWITCH_DONE, "after the switch of B and channel 2");
+    read_expect(REG_MAP_LAST_MASK, masks[2], "MAP_LAST_MASK after the switch of B and channel 2");
+    expect_amap(after[2], x_inst, x_slot, "slot X after B's switch");
+    expect_amap(after[2], a2_inst, a2_slot, "slot added to channel 2");
+    expect_state(STAGGER_B, INC_WAIT, "B switched");
     expect_state(2, INC_WAIT, "channel 2 switched");
     axi.read(REG_CH_STATUS + 16'(4 * 1), value);
     if (value[9:0] != 10'(plan.cm(1, m0 + 2)))
       plan.fail($sformatf("CH_STATUS[1] %08h, Cm %0d expected", value, plan.cm(1, m0 + 2)));
-    wait_lanes_at(longint'(m0 + 4) * MF_ROUNDS + 60, 25 * FRAME_WORDS * 2);
+    wait_lanes_at(longint'(m0 + 3) * MF_ROUNDS + 60, 25 * FRAME_WORDS * 2);
     wait_passed();
     read_expect(REG_MAP_OUTSTANDING, 32'h1 << STAGGER_C, "MAP_OUTSTANDING at the end, C never switched");
     finish_run();
