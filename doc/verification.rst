@@ -50,10 +50,10 @@ keeps its timing and its words are lost.
 
 The base byte offsets of instances 0 to 7 place the first frame byte at line
 word bytes 0, 11, 5, 13, 2, 9, 7 and 15. Each run adds 4 times its turn,
-modulo 16, to every offset: turn 0 for workload and registers, 1 for skew
-sweep, instance stop, CRC errors and line faults, 2 for core reset, resize,
-lane resize and line mode, and 3 for configuration reset, bonding and resize
-errors. Every slice therefore meets all four coarse shifts of the rotator
+modulo 16, to every offset: turn 0 for workload, registers and ring
+overwrite, 1 for skew sweep, instance stop, CRC errors and line faults, 2 for
+resets, core reset, resize, lane resize and line mode, and 3 for
+configuration reset, bonding, resize errors and staggered resize. Every slice therefore meets all four coarse shifts of the rotator
 (byte offsets 0 to 3, 4 to 7, 8 to 11 and 12 to 15), and the runs together
 use all 16 offsets.
 
@@ -106,8 +106,8 @@ multiframe is accepted only inside a window that the run opens for an expected
 restart. While a lane is low its data, channel, ``laneN_first`` and
 ``laneN_map`` must be zero.
 
-In the workload, lane resize, resize, CRC errors and resize errors runs, and in
-the two runs of section 4.5, a fabric model also merges every channel from
+In the workload, lane resize, resize, CRC errors, resize errors and staggered
+resize runs, and in the bonding run, a fabric model also merges every channel from
 the lane outputs alone, by the rule of the interface specification, section
 5. It cuts each lane's words of a channel into entities at ``laneN_first``,
 takes the map of each entity from ``laneN_map``, joins the n-th entity of a
@@ -130,7 +130,8 @@ Fabric merge                      In the runs named above, every merged entity h
                                   lanes in some map is merged
 Slot ring overrun                 ``ALARM.ring_overrun`` clear and ``RING_OVERRUNS`` zero
 Latency alarm                     ``ALARM.latency_error`` clear
-Resize alarm                      ``ALARM.resize_error`` clear, except in the two resize runs
+Resize alarm                      ``ALARM.resize_error`` clear, except in the resize and resize
+                                  errors runs
 Read latency                      Every read of ``READ_LATENCY_MAX`` gives 0 or
                                   ``READ_LATENCY`` (5), and the largest of the run is 5
 Ring lag                          The largest ``RING_LAG_MAX`` of the run is at most 8 rounds
@@ -145,89 +146,108 @@ AXI                               Every access answered within 400 ``clk_cfg`` c
 
 Each run is one plusargs entry. The runs are listed below.
 
-==================  =======================  ==========================================================
-Run                 Plusargs                 What it checks
-==================  =======================  ==========================================================
-Workload            ``+test=workload``       Eight instances at 822.3 words per 1,000 cycles, 160
-                                             slots in 32 channels of 1 to 32 slots placed at
-                                             random, 20 slots on every lane, eight channels on
-                                             lanes 2 and 5, channels 0 and 26 on two lanes and
-                                             channel 14 on three. A whole
-                                             multiframe and the next 40 rounds, with every
-                                             channel's Cm changed at the boundary. ``CH_STATUS``
-                                             shows the new Cm. Each lane must pass at least
-                                             817.5 slot places per 1,000 cycles (section 4.6),
-                                             and every line runs 16 words ahead of its mean
-                                             across the boundary. The MFAS wraps from 255 to
-                                             0 in m0, and ``SL_ALARM[1:0]`` of every slice must
-                                             read clear at the end
-Skew sweep          ``+test=skew_sweep``     Skew of 250 and 262 ns spread over the instances, the
-                                             second point after ``LINE_CONFIG`` 0 then 8. The
-                                             earliest instance runs 16 words ahead and the latest
-                                             16 behind at once. No realignment, no deskew overrun
-Core reset          ``+test=reset_core``     ``rst_core_n`` alone in traffic with a slice read in
-                                             flight. Lanes and AXI ready low, a write in the first
-                                             ``clk_cfg`` cycle after release, reset values, then a
-                                             new alignment checked again. Every ``PMAP``, ``AMAP``,
-                                             ``SL_PMAP`` and ``SL_AMAP`` entry, all set by the
-                                             workload map before the reset, must read 0 after it.
-                                             Before traffic, the two core reset cases of section
-                                             4.7
-Configuration       ``+test=reset_cfg``      ``rst_cfg_n`` alone during a write and during a slice
-reset                                        read. Traffic checked throughout with no restart
-                                             allowed, registers unchanged, an access in the first
-                                             cycle after each release. First, the idle case of
-                                             section 4.7
-Instance stop       ``+test=instance_stop``  Instance 3 stopped for 1 us and instance 5 for 10 us.
-                                             ``REALIGN_COUNT``, ``ALARM.realign`` and the data after
-                                             each realignment. Then the slot ring overwrite probe
-                                             (section 4.9)
-Resize              ``+test=resize``         Channels 1 and 2 each gain a slot and channel 6 loses two
-                                             slots ahead of its Cm slot, in one pending map with one
-                                             switch. The same map moves a slot of channel 0 from lane
-                                             0 to lane 2, after a common full-rate burst across the
-                                             switch (section 4.6). A force with ``pending_ready``
-                                             low, a stray ramp and X4 afterwards (section 4.1)
-Lane resize         ``+test=resize_lane``    A 30-slot channel 0 on lanes 0 and 1, a 45-slot channel
-                                             2 on lanes 2 to 4, and unequal channels sharing lanes
-                                             1, 4 and 6. Channel 0 gains slot 17 of instance 3 on
-                                             lane 1, and channel 3, which holds 20 slots on lane 5,
-                                             gains slot 16 of instance 5 on lane 6, which already
-                                             carries channels 5 and 6. The same map moves channel 5
-                                             to lane 7. ADD in m0, NORM in m0 + 1, one switch. Both
-                                             added slots come after the old Cm slots, and the Cm of
-                                             channels 0 and 3 changes in m0 + 1, m0 + 2 and m0 + 3.
-                                             Every lane word, the merge of every channel by the
-                                             fabric model, ``MAP_STATUS.version`` and ``AMAP``
-                                             through the first 60 rounds of m0 + 3
-CRC errors          ``+test=crc_errors``     Broken Cm reports of three channels in the multiframe
-                                             of a Cm change: those keep their Cm, the rest change.
-                                             The broken reports reach slices 0, 1 and 7.
-                                             ``SL_CRC_ERRORS``, ``SL_ALARM``, ``ALARM``, ``cfg_irq``
-                                             and their clearing
-Line mode           ``+test=line_mode``      ``LINE_CONFIG`` 8, 4, 8 in traffic, on a map of
-                                             instances 0 to 3. Realignment, ``DESKEW_STATUS``,
-                                             ``SL_STATUS.enabled``
-Registers           ``+test=registers``      ID and reset values, wstrb, unmapped read and write,
-                                             read-only writes, ``PMAP`` mirror and refused
-                                             ``SL_PMAP``, write and read in one cycle,
-                                             ``CH_CM_INIT[32]`` and ``CH_STATUS[32]`` outside the
-                                             map, commits that break each limit, a slot of channel
-                                             31 accepted at commit,
-                                             ``SL_STATUS`` with the exact byte
-                                             offset, ``PMAP`` refused while a forced switch is
-                                             pending, the clear-on-read and write-one-to-clear
-                                             sweeps, and the MSI capture (section 4.4)
-Resize errors       ``+test=resize_errors``  X1 without step 2, X2 with NORM a multiframe apart, X3,
-                                             X5, REMOVE in ``INC_READY``, TPID 32 and an increase
-                                             with ADD missing on one added slot, all in one pending
-                                             map that must never switch, and a force written before
-                                             a commit check ends (section 4.1)
-Line faults         ``+test=line_faults``    Loss of frame, MFAS lock and OMFI lock on every slice, a
-                                             slot ring overrun, and four faults of each kind with CRC
-                                             errors on every slice that must cost no lock (section
-                                             4.3)
-==================  =======================  ==========================================================
+==================  =========================  ==========================================================
+Run                 Plusargs                   What it checks
+==================  =========================  ==========================================================
+Workload            ``+test=workload``         Eight instances at 822.3 words per 1,000 cycles, 160
+                                               slots in 32 channels of 1 to 32 slots placed at
+                                               random, 20 slots on every lane, eight channels on
+                                               lanes 2 and 5, channels 0 and 26 on two lanes and
+                                               channel 14 on three. A whole
+                                               multiframe and the next 40 rounds, with every
+                                               channel's Cm changed at the boundary. ``CH_STATUS``
+                                               shows the new Cm. Each lane must pass at least
+                                               817.5 slot places per 1,000 cycles (section 4.6),
+                                               and every line runs 16 words ahead of its mean
+                                               across the boundary. The MFAS wraps from 255 to
+                                               0 in m0, and ``SL_ALARM[1:0]`` of every slice must
+                                               read clear at the end
+Skew sweep          ``+test=skew_sweep``       Skew of 250 and 262 ns spread over the instances, the
+                                               second point after ``LINE_CONFIG`` 0 then 8. The
+                                               earliest instance runs 16 words ahead and the latest
+                                               16 behind at once. No realignment, no deskew overrun
+Resets              ``+test=resets``           The core reset sequence, then the configuration reset
+                                               sequence on the traffic that follows. Core reset:
+                                               ``rst_core_n`` alone in traffic with a slice read in
+                                               flight. Lanes and AXI ready low, a write in the first
+                                               ``clk_cfg`` cycle after release, reset values, then a
+                                               new alignment checked again. Every ``PMAP``, ``AMAP``,
+                                               ``SL_PMAP`` and ``SL_AMAP`` entry, all set by the
+                                               workload map before the reset, must read 0 after it.
+                                               Before traffic, the two core reset cases of section
+                                               4.7. Configuration reset: ``rst_cfg_n`` alone during a
+                                               write and during a slice read. Traffic checked
+                                               throughout with no restart allowed, registers
+                                               unchanged, an access in the first cycle after each
+                                               release. First, the idle case of section 4.7
+Instance stop       ``+test=instance_stop``    Instance 3 stopped for 1 us and instance 5 for 10 us.
+                                               ``REALIGN_COUNT``, ``ALARM.realign`` and the data after
+                                               each realignment. Then the slot ring overwrite probe
+                                               (section 4.9)
+Resize              ``+test=resize``           Channels 1 and 2 each gain a slot and channel 6 loses two
+                                               slots ahead of its Cm slot, in one pending map, with
+                                               NORM in one multiframe. The same map moves a slot of
+                                               channel 0 from lane 0 to lane 2, by a force limited to
+                                               channel 0 that the resize decision joins, after a
+                                               common full-rate burst across the switch (section
+                                               4.6). A force with ``pending_ready`` low, a stray ramp
+                                               and X4 afterwards (section 4.1)
+Lane resize         ``+test=resize_lane``      A 30-slot channel 0 on lanes 0 and 1, a 45-slot channel
+                                               2 on lanes 2 to 4, and unequal channels sharing lanes
+                                               1, 4 and 6. Channel 0 gains slot 17 of instance 3 on
+                                               lane 1, and channel 3, which holds 20 slots on lane 5,
+                                               gains slot 16 of instance 5 on lane 6, which already
+                                               carries channels 5 and 6. The same map moves channel 5
+                                               to lane 7 by a force limited to channel 5, which the
+                                               resize decision joins. ADD in m0, NORM in m0 + 1, one
+                                               switch with ``MAP_LAST_MASK`` of channels 0, 3 and 5. Both
+                                               added slots come after the old Cm slots, and the Cm of
+                                               channels 0 and 3 changes in m0 + 1 and m0 + 2, on
+                                               both sides of the switch. Every lane word, the merge
+                                               of every channel by the fabric model,
+                                               ``MAP_STATUS.version`` and ``AMAP`` through the first
+                                               60 rounds of m0 + 2
+CRC errors          ``+test=crc_errors``       Broken Cm reports of three channels in the multiframe
+                                               of a Cm change: those keep their Cm, the rest change.
+                                               The broken reports reach slices 0, 1 and 7.
+                                               ``SL_CRC_ERRORS``, ``SL_ALARM``, ``ALARM``, ``cfg_irq``
+                                               and their clearing
+Line mode           ``+test=line_mode``        ``LINE_CONFIG`` 8, 4, 8 in traffic, on a map of
+                                               instances 0 to 3. Realignment, ``DESKEW_STATUS``,
+                                               ``SL_STATUS.enabled``. At ODUC4, with lanes 6 and 7 idle
+                                               and slices 4 to 7 disabled, a forced switch moves
+                                               channel 7 from lane 5 to lane 6 and must be passed
+                                               (section 4.10)
+Registers           ``+test=registers``        ID and reset values, wstrb, unmapped read and write,
+                                               read-only writes, ``PMAP`` mirror and refused
+                                               ``SL_PMAP``, write and read in one cycle,
+                                               ``CH_CM_INIT[32]`` and ``CH_STATUS[32]`` outside the
+                                               map, commits that break each limit, a slot of channel
+                                               31 accepted at commit, three maps refused only by the
+                                               mixture with the active map (section 4.10),
+                                               ``SL_STATUS`` with the exact byte offset, ``PMAP`` of a
+                                               channel refused while its forced switch is pending, the
+                                               clear-on-read and write-one-to-clear sweeps, and the
+                                               MSI capture (section 4.4)
+Resize errors       ``+test=resize_errors``    X1 without step 2, X2 with NORM a multiframe apart, X3,
+                                               X5, REMOVE in ``INC_READY``, TPID 32 and an increase
+                                               with ADD missing on one added slot, all in one pending
+                                               map. Only the two channels of X2 and the channel of
+                                               X3 switch, and X3's join of a slot that its old owner
+                                               still holds leaves it unallocated with
+                                               ``switch_error``. A force written before a commit
+                                               check ends (section 4.1)
+Staggered resize    ``+test=resize_stagger``   One pending map changes seven channels, each switched at
+                                               its own boundary: a slot passed between channels in
+                                               both orders, a lane that gains a channel, a lane that
+                                               loses its only channel, a refused and an accepted
+                                               ``PMAP`` rewrite, and two increases on one lane a
+                                               multiframe apart (section 4.10)
+Line faults         ``+test=line_faults``      Loss of frame, MFAS lock and OMFI lock on every slice, a
+                                               slot ring overrun, and four faults of each kind with CRC
+                                               errors on every slice that must cost no lock (section
+                                               4.3)
+==================  =========================  ==========================================================
 
 The clear-on-read and write-one-to-clear cases of the interface specification,
 section 9.1, are tested by sweeping the access across the Cm report event of
@@ -282,23 +302,32 @@ be delivered under the old map and every word of m0 + 4 under the new one. In
 m0 + 4 the run also checks that ``pending_ready`` is low, writes a force that
 must not set ``switch_pending`` or switch at the next boundary, sends a stray
 ramp on channel 0 (which has no changed slot) and expects ``resize_error``,
-reads the pending copy to find the map that was active before the switch, and
-writes the next map into it as changes while channels 1 and 2 are in
-``INC_WAIT``. That map is not committed, so X4 in m0 + 6 meets
-``pending_ready`` low.
+reads back the pending copy, which a switch leaves as written, and, once the
+lanes have passed the switch and ``MAP_OUTSTANDING`` reads 0, writes the next
+map into it as a change while channels 1 and 2 are in ``INC_WAIT``. That map
+is not committed, so X4 in m0 + 6 meets ``pending_ready`` low. The lane move
+of channel 0 is no resize, so the run forces it in m0 + 3 with
+``MAP_FORCE_MASK`` holding channel 0 alone, and the resize decision at the
+end of m0 + 3 joins that force. ``MAP_LAST_MASK`` then reads channels 0, 1,
+2 and 6.
 
-The resize errors run holds the cases below in one pending map. No case may
-switch, so the scoreboard keeps the start map throughout.
+The resize errors run holds the cases below in one pending map. The
+scoreboard takes the maps that the switches of channels 3 and 5 at the end
+of m0 + 1 and of channel 2 at the end of m0 + 2 give by the rule for each
+slot, and at the end ``MAP_OUTSTANDING`` must hold the five channels whose
+exchanges failed (0, 1, 4, 6 and 7), which keep their switches due.
 
 ================  =======  ==========================================  ===========================================
 Case              Channel  Messages                                    Expected
 ================  =======  ==========================================  ===========================================
 X1, no step 2     1        BWR_IND 1 in m0, REMOVE on slot 3 of        Error at the REMOVE, ``DEC_RAMP`` to
                            instances 0 and 1 in m0 + 1                 ``IDLE``. ``pending_ready`` stays set
-X2, NORM apart    3, 2     ADD in m0. Channel 3 NORM in m0 + 1.        Channel 3 refused at the boundary of
-                           Channel 2 ADD in m0 + 1, NORM in m0 + 2     m0 + 1, channel 2 at that of m0 + 2
-X3                5        ADD and NORM on slot 4 of instance 0,       Refused at the boundary of m0 + 1, and
-                           which channel 1 holds                       the slot stays with channel 1
+X2, NORM apart    3, 2     ADD in m0. Channel 3 NORM in m0 + 1.        Channel 3 switched at the boundary of
+                           Channel 2 ADD in m0 + 1, NORM in m0 + 2     m0 + 1, channel 2 at that of m0 + 2,
+                                                                       each to ``INC_WAIT``, no error
+X3                5        ADD and NORM on slot 4 of instance 0,       Switched at the boundary of m0 + 1, and
+                           which channel 1 holds                       the slot left unallocated with
+                                                                       ``switch_error``
 X5                6        ADD on slot 11 of instances 6 and 7, then   ``INC_READY`` until the boundary of
                            NORM on instance 6 alone                    m0 + 1, then error
 Unexpected CTRL   7        REMOVE on its added slot in ``INC_READY``   Error at the report
@@ -318,8 +347,6 @@ would switch at once, so the run checks ``AMAP`` and ``switch_done`` after
 
 The X1 test of the resize control document, section 10, is split between the
 two runs (with step 2 in the resize run, without it in the resize errors run).
-The passing half of X2 is the resize run, whose one switch serves both
-increases and the decrease.
 
 4.2 Faults that the resize tests catch
 --------------------------------------
@@ -371,8 +398,9 @@ At 32 channels the 5-bit channel field of ``PMAP`` can't name a channel
 outside the range, so the range check of a commit has no failing case and the
 fault in the table that drops it can't be caught. The registers run now
 writes ``CH_CM_INIT[32]``, and the core reset run and the registers run refuse
-commits by a lane of nine channels. None of the faults was put in again at
-32 channels.
+commits by a lane of nine channels. The faults were put in before the switch
+by channel, and the second one belongs to the rule that it replaced. None of
+them was put in again at 32 channels or on the switch by channel.
 
 4.3 Line faults
 ---------------
@@ -457,12 +485,12 @@ write of one, and every ``SL_PT`` and ``SL_MSI`` register at its new value.
 4.5 Runs outside the sign-off list
 ----------------------------------
 
-The three runs below are built into the same testbench but are not in the
+The four runs below are built into the same testbench but are not in the
 plusargs list of ``designs/tse_top.json``. The sign-off bench takes twelve
 runs at most and the list is full. The bonding run holds the map shapes that
 the lane resize run now also holds, without a resize, and is started by hand.
-The ring overwrite run is the end of the instance stop run on its own. The
-failing run is a listed miss (section 6).
+The two reset runs are the halves of the resets run, and the ring overwrite
+run is the end of the instance stop run, each on its own.
 
 ==================  ===========================  ==========================================================
 Run                 Plusargs                     What it checks
@@ -470,13 +498,9 @@ Run                 Plusargs                     What it checks
 Bonding             ``+test=bonding``            A 30-slot channel on two lanes, a 45-slot channel on
                                                  three, and unequal channels sharing lanes 1, 4 and 6,
                                                  merged by the fabric model
-Staggered resize    ``+test=resize_stagger``     One pending map enlarges channels 1 and 2 by slot 4 of
-                                                 instances 5 and 6. The transmitter sends NORM for
-                                                 channel 1 in m0 + 1 and for channel 2 in m0 + 3, each a
-                                                 legal sequence on its own, and moves each channel at its
-                                                 own boundary. The run expects the hitless result: no
-                                                 ``resize_error``, channel 1 switched at m0 + 2, channel 2
-                                                 at m0 + 4, and clean lanes throughout
+Core reset          ``+test=reset_core``         The core reset sequence of the resets run
+Configuration       ``+test=reset_cfg``          The configuration reset sequence of the resets run,
+reset                                            after bring-up on the workload map
 Ring overwrite      ``+test=ring_overwrite``     The probe of section 4.9 after bring-up on the workload
                                                  map. ``+burst_delay`` sets the cycles before the first
                                                  burst (300 when absent)
@@ -690,12 +714,86 @@ specification does not say whether those later overwrites count, so the run
 accepts 1 to 64. With ``+burst_delay=1500`` the ring overwrite run fails on
 the reorder buffer's assertion, an open finding of section 6.
 
+4.10 Switch by channel
+----------------------
+
+The switch by channel of the Barreleye-TSE specification, sections 8.1 to
+8.5, is tested by the staggered resize run, by three commits of the
+registers run and by a switch at ODUC4 in the line mode run. For every
+switch the testbench works out the next active map from the one before, the
+pending map and the mask, by the rule for each slot of the specification,
+section 8.2, and the lane scoreboard and the fabric model take that map from
+the multiframe after the switch. ``MAP_LAST_MASK``, ``AMAP`` of the slots
+that change, ``MAP_OUTSTANDING`` once the lanes have passed, and the alarms
+are read after each switch.
+
+The staggered resize run starts from a map of 120 slots. Lanes 0 to 3 carry
+channels 0 to 3, lane 4 carries channel 20 (A), lane 5 carries channels 21 to
+23 (B, C and D), lane 6 carries channels 30 (E) and 31, and lane 7 carries
+three slots of E alone. One pending map changes seven channels, and each
+switches at its own boundary, as listed below.
+
+=============  ====================  =======  ==================================================
+Boundary       Switch                Mask     Expected
+=============  ====================  =======  ==================================================
+End of m0      Force, with           A, E     A leaves slot 10 of instance 0 (X), which stays
+               ``MAP_FORCE_MASK``             unallocated until B joins it. E leaves lane 7, which
+               holding A and E                then carries no channel, and the lanes pass
+End of m0 + 1  Resize                1, D     Lane 2 gains channel 1 on slot 3 of instance 6,
+                                              ahead of its Cm slot, with a new Cm from m0 + 2. D
+                                              joins slot 11 of instance 5 (Y), which C still
+                                              holds, so Y is left unallocated, with
+                                              ``ALARM.switch_error`` and
+                                              ``MAP_STATUS.switch_error``
+In m0 + 2      ``PMAP`` writes                A write to an entry of channel 2, in
+                                              ``INC_READY``, is refused with SLVERR and leaves
+                                              the entry. A write for channel 25, with no switch
+                                              outstanding, is accepted
+End of m0 + 2  Resize                B, 2     B joins X, and channel 2 gains a slot on lane 2,
+                                              a multiframe after channel 1, within the mixture
+                                              bound
+=============  ====================  =======  ==================================================
+
+``ALARM.resize_error`` must stay clear throughout, and at the end
+``MAP_OUTSTANDING`` holds C alone, which never switches. The resized channels
+hold RP 1 to the end, because their ramps are not run. The far end is taken
+to follow the receiver's map, so in the case of D it sends nothing in Y after
+D's switch. The lanes then show whether the receiver dropped Y, but D's words
+in Y, which a far end that had given Y to D would send, are not modelled.
+
+The findings V1, V2, V3 and V5 of the revision at RTL freeze in the
+Barreleye-TSE design review are covered as below.
+
+=======  =================================================  ===========================================
+Finding  Case                                               Run
+=======  =================================================  ===========================================
+V1       Slot passed from A to B with A first (X) and from  Staggered resize
+         C to D with D first (Y)
+V2       Maps refused only by the mixture with the active   Registers
+         map: nine channels on a lane over both maps,
+         24 slots on a lane over both maps, and a channel
+         that gains and loses slots. Two increases on one
+         lane a multiframe apart within the bound           Staggered resize
+V3       Lane 2 gains channel 1 at a staggered switch,      Staggered resize
+         with the new Cm from the first multiframe
+V5       Lane 7 loses its only channel                      Staggered resize
+V5       ODUC4 line with lanes 6 and 7 idle: a forced       Line mode
+         switch of channel 7 from lane 5 to lane 6
+V5       ``PMAP`` refused for a channel in its exchange     Staggered resize, registers (a channel
+         and accepted for one with none                     whose forced switch is pending)
+=======  =================================================  ===========================================
+
+In the registers run the active map for the mixture commits is set by forces
+while common reading is stopped, where a force acts at once, and each refused
+map is legal on its own. After them a commit of the empty map must give
+channels 0 to 5 a switch due and its force must clear the active copy.
+
 5 Figures
 =========
 
 The figures that the runs print are listed below with the values of one pass
-of all twelve runs on the RTL with ``NUM_CHANNELS`` of 32 in Verilator 5.046,
-four at a time. Each run prints the largest value of every read of the
+of the twelve listed runs on the RTL with the switch by channel and
+``NUM_CHANNELS`` of 32 in Verilator 5.046, four at a time. Each run prints the largest value of every read of the
 clear-on-read register behind the figure, because each read clears it.
 
 ===================================  =================  =========  ===========
@@ -720,68 +818,90 @@ stays at a lag of 1 round.
 ------------
 
 The runs were last timed in a pass of the twelve listed runs on the RTL with
-``NUM_CHANNELS`` of 32, four at a time, on the shared machine while its load
-average was about 23 on 15 cores. The times below are the simulator's own
-wall times from the logs of that pass. The earlier figures at 8 channels come
-from the sign-off bench check of the previous revision, on the same machine
-under a lighter load, so the two wall time columns do not compare the
-testbench alone.
+the switch by channel and ``NUM_CHANNELS`` of 32, four at a time, on the
+shared machine while its load average was about 15 on 15 cores. The times
+below are the simulator's own wall and processor times from the logs of that
+pass. The earlier figures at 8 channels come from the sign-off bench check of
+the revision before the port, under another load.
 
-=====================  =============  =============  ============  ============
-Run                    Simulated at   Simulated at   Wall time at  Wall time at
-                       8 (us)         32 (us)        8 (s)         32 (s)
-=====================  =============  =============  ============  ============
-Workload               31             31             2.8           6.9
-Skew sweep             16             16             1.3           2.6
-Core reset             28             30             2.2           4.2
-Configuration reset    30             21             2.5           2.4
-Instance stop          53             76             4.3           15.0
-Resize                 154            154            14.8          24.5
-Lane resize            77             77             6.9           15.2
-CRC errors             33             33             2.8           6.7
-Line mode              53             53             4.7           7.3
-Registers              89             89             7.4           11.0
-Resize errors          78             78             8.0           10.9
-Line faults            76             76             7.1           10.3
-Total                  718            734            64.8          116.8
-=====================  =============  =============  ============  ============
+=====================  ==========  ==========  ==========  ==========  ==========
+Run                    Simulated   Simulated   Wall time   Wall time   Processor
+                       at 8 (us)   at 32 (us)  at 8 (s)    at 32 (s)   at 32 (s)
+=====================  ==========  ==========  ==========  ==========  ==========
+Resize                 154         154         14.8        19.5        18.0
+Registers              89          93          7.4         9.7         9.0
+Resize errors          78          78          8.0         10.1        9.2
+Staggered resize                   78                      9.8         9.4
+Line faults            76          76          7.1         8.1         7.7
+Instance stop          53          76          4.3         8.0         7.8
+Line mode              53          76          4.7         7.6         7.0
+Lane resize            77          54          6.9         7.5         7.0
+Resets                 58          51          4.7         5.7         4.9
+CRC errors             33          33          2.8         3.9         3.5
+Workload               31          31          2.8         4.8         4.2
+Skew sweep             16          16          1.3         2.0         1.7
+Total                  718         816         64.8        96.7        89.3
+=====================  ==========  ==========  ==========  ==========  ==========
 
-The ring overwrite probe adds 23 us to the instance stop run. The
-configuration reset run is 9 us shorter. Its idle case waits for the next
-frame that carries a Cm report, and the 32-channel map has more of them. In
-an earlier pass of the same build, under a load average near 20, the resize
-run took 17.5 s, so the wall times above move by about half with the load.
+The figures at 8 channels of the resets run are the sums of the core and the
+configuration reset runs. The ring overwrite probe adds 23 us to the
+instance stop run, and the switch at ODUC4 adds 23 us to the line mode run.
+Joining the two reset runs saves one bring-up, and the lane resize run now
+ends in the multiframe after its switch. The staggered resize run takes the
+place of the second reset run in the list. The list is ordered with the
+longest runs first, so that four jobs end close together.
 
-The 40 s guideline is not met. A multiframe is 23,250 cycles, and most runs
-are set by the multiframes that their sequence needs: six after alignment for
-the resize run, three for the lane resize and resize errors runs, and one for
-each realignment in the instance stop, line mode, line faults and registers
-runs. A profile of the resize errors run after the change shows no part of
-the testbench above 4% of the time, so further savings must come from the
-sequences themselves.
+The sign-off bench check reports the processor time of all runs. It gave
+58 s for the port to 32 channels with the earlier list, while the load
+average was above 20, and 100 s for the present list with a load between 6
+and 15. The processor time moves with the state of the shared machine, so
+the two lists were also run one after the other from the same builds under
+the same load (about 8). The earlier list took 56.3 s for 734 us, and the
+present one 80.1 s for 816 us. One run alone, from the builds before and
+after the switch by channel, took 6.5 s and 8.5 s (resize errors), 14.1 s
+and 16.6 s (resize) and 3.1 s and 3.6 s (workload), so the RTL of the switch
+by channel costs about a sixth more per simulated microsecond, and the
+longer list about a ninth more simulated time.
+
+The 40 s guideline is not met, and the present list takes about 40% more
+processor time than the earlier one. A multiframe is 23,250 cycles, and most
+runs are set by the multiframes that their sequence needs: six after
+alignment for the resize run, three for the staggered resize and resize
+errors runs, two for the lane resize run, and one for each realignment or
+switch in the instance stop, line mode, line faults and registers runs. A
+profile of the resize errors run before the port showed no part of the
+testbench above 4% of the time, so further savings must come from the
+sequences themselves, and each sequence left holds a case that the plan or
+the design review names.
 
 6 Limits of the testbench
 =========================
 
 The cases below are not covered or are covered only in part:
 
-* The negative resize cases share one pending map, and the rules refuse an
-  armed channel whenever any changed channel is not armed. The refusals of
-  X2, X3 and X5 at the boundary of m0 + 1 therefore each have more than one
-  cause, and ``resize_error``, one bit, shows them as one event. Each
-  channel's return to ``IDLE`` and the unchanged ``AMAP`` are checked.
+* The negative resize cases share one pending map, and ``resize_error``, one
+  bit, shows the errors of several channels at one boundary as one event.
+  Each channel's state and ``AMAP`` tell them apart.
 * The exact cycle of a resize error, at the report or at the boundary, is only
   placed within a frame.
-* Not tested: a restart of alignment or a forced switch during a resize, a
-  ``PMAP`` write in states 1 to 3 or 6 to 10, a forced and a resize switch at
-  one boundary, BWR_IND 1 with RP 0, and a TPID of 8 or more on an active
-  slot or on a slot with no owner.
+* Not tested: a restart of alignment during a resize or between a switch
+  decision and its strobe, a forced switch whose mask holds a channel in its
+  exchange, a ``PMAP`` write in states 1, 3 or 6 to 10, the withdrawal of a
+  channel's switch due by a ``PMAP`` write, a ``PMAP`` write, commit or force
+  while a commit check runs, a new commit and force that give a refused slot
+  to its new owner after a switch error, BWR_IND 1 with RP 0, and a TPID of
+  32 or more on an active slot or on a slot with no owner. The forces of the
+  resize and lane resize runs leave armed channels out of ``MAP_FORCE_MASK``,
+  and the resize decision joins them, so a force that leaves out a channel in
+  an earlier state of its exchange is not run.
 * M1 of the resize control document, section 10, is not covered as written.
   The workload run changes Cm at one boundary only, and its maps keep every
   Cm slot at slot 4 or later.
-* M3 is covered for the lane move under lag, but ``PMAP`` is refused only
-  while a forced switch waits for its boundary. No write lands between a
-  switch and ``MAP_STATUS.passed``, which follows the switch by a few rounds.
+* M3 is covered for the lane move under lag. ``PMAP`` is refused in the
+  registers run while a forced switch of the entry's channel waits, and in
+  the staggered resize run for a channel in ``INC_READY``. No write lands
+  between a switch and ``MAP_STATUS.passed``, which follows the switch by a
+  few rounds.
 * The exact cycle of an event is not visible at the ports, so the
   clear-on-read and write-one-to-clear sweeps show that no event is lost but
   can't show that the access met the event in the same cycle.
@@ -791,8 +911,9 @@ The cases below are not covered or are covered only in part:
 * ``ALARM.latency_error`` is required clear at the end of every run and after
   each skew point's burst, but no run provokes it.
 * ``PMAP`` is rewritten in full before every commit, except for the resize
-  run's last map and the limit commits of the registers run, which are
-  written as changes to the pending copy.
+  run's last map, the limit and mixture commits and the last map of the
+  registers run, and the map of the line mode run, which are written as
+  changes to the pending copy.
 * Open finding. When the full-rate burst of the line faults run starts 0 or
   1,500 cycles after the lanes restart (``+burst_delay=0`` or
   ``+burst_delay=1500``), the ring overrun trips the reorder buffer's
@@ -824,14 +945,6 @@ The cases below are not covered or are covered only in part:
   slot is not tested. Each further byte costs a frame of the registers run.
 * No run checks a strict ring lag at full load, so a change of the
   scheduler's order of grants that keeps the lag within 8 rounds passes.
-* Miss. The staggered resize run (section 4.5) fails on the present design,
-  as the resize control rules require. At the boundary of m0 + 1 the
-  receiver raises ``resize_error`` and makes no switch, because channel 2
-  is not armed. From the first word of m0 + 2 every lane still marks the
-  old map version, and lane 1 skips slot 4 of instance 5, which the far end
-  already fills with channel 1's data (first fault at cycle 52,531).
-  ``ALARM`` reads 0x08 and ``AMAP`` of both added slots reads 0 after the
-  boundary of each channel. The run is not in the sign-off list.
 * The bonding run passes but is not in the sign-off list, because that list
   holds its limit of twelve runs. The lane resize run holds its map shapes.
 * Mutants not answered (section 4.8). In the lane resequencer, an entry
@@ -843,8 +956,8 @@ The cases below are not covered or are covered only in part:
   differs only if a report waits past the first row of the next frame, and
   no stimulus for that was tried.
 * The fabric model is not used in the runs that restart alignment (skew
-  sweep, both reset runs, instance stop, line mode, registers and line
-  faults), because it counts map versions from the first word delivered.
+  sweep, resets, instance stop, line mode, registers and line faults),
+  because it counts map versions from the first word delivered.
   Those runs check only that ``laneN_first`` and ``laneN_map`` are zero
   while a lane is low.
 * With traffic within the framer bound the ring lag at a boundary stays at
