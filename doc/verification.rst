@@ -712,7 +712,10 @@ overwritten, and the deskew read goes on for a few cycles after the first
 one, until the flush, so one event counted 3 in both runs. The interface
 specification does not say whether those later overwrites count, so the run
 accepts 1 to 64. With ``+burst_delay=1500`` the ring overwrite run fails on
-the reorder buffer's assertion, an open finding of section 6.
+the reorder buffer's assertion, an open finding of section 6. With
+``+ring_stop=13`` the first burst runs past the overwrite point, and the first
+step fails as it must, on ``ALARM`` 0x03, ``RING_OVERRUNS`` 1,
+``REALIGN_COUNT`` 1 and lanes that stopped.
 
 4.10 Switch by channel
 ----------------------
@@ -788,6 +791,15 @@ while common reading is stopped, where a force acts at once, and each refused
 map is legal on its own. After them a commit of the empty map must give
 channels 0 to 5 a switch due and its force must clear the active copy.
 
+The present testbench was also built on the RTL from before the switch by
+channel, where each of these runs failed. The registers run failed at its
+first mixture commit (``MAP_STATUS 00000019 after commit, error expected
+1``), the staggered resize run after its commit (``MAP_OUTSTANDING`` unmapped)
+and at the first word of lane 2 in m0 + 1, which the whole-map force had
+given channel 1 a multiframe early, the resize errors run at the first word
+of m0 + 2, which carried no new version, and the line mode run at
+``MAP_OUTSTANDING`` and ``MAP_LAST_MASK``.
+
 5 Figures
 =========
 
@@ -854,7 +866,9 @@ longest runs first, so that four jobs end close together.
 The sign-off bench check reports the processor time of all runs. It gave
 58 s for the port to 32 channels with the earlier list, while the load
 average was above 20, and 100 s for the present list with a load between 6
-and 15. The processor time moves with the state of the shared machine, so
+and 15, in which all twelve runs passed. The check of the slice's
+configuration, which runs the same list through the top, passed as well and
+reported 104 s. The processor time moves with the state of the shared machine, so
 the two lists were also run one after the other from the same builds under
 the same load (about 8). The earlier list took 56.3 s for 734 us, and the
 present one 80.1 s for 816 us. One run alone, from the builds before and
