@@ -232,6 +232,182 @@ found during implementation as I2 and I1.
 |     |           | against 819.                       |                                      |                            |
 +-----+-----------+------------------------------------+--------------------------------------+----------------------------+
 
+1.3 Revision at RTL freeze
+--------------------------
+
+The plan was revised at RTL freeze with the switch by channel, 32 channels
+and a slice of one macro row per buffer, and the revision was checked in the
+same way. Its cases are listed below.
+
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| ID  | Severity  | Failing case                       | Fix, or reason for none              | Covered by                 |
++=====+===========+====================================+======================================+============================+
+| V1  | Serious   | Slot 3.7 is active for channel A   | An entry of a switching channel      | ``+test=resize_stagger``,  |
+|     |           | and pending for B. A rule that     | takes its pending entry only when    | a slot handed from one     |
+|     |           | takes the pending entry of every   | the pending owner also switches or   | channel to another with    |
+|     |           | slot whose active or pending owner | the slot becomes free, and is freed  | the switches in both       |
+|     |           | switches gives the slot to B at    | otherwise. It joins its pending      | orders, and the            |
+|     |           | A's boundary, so B's lane carries  | owner at that owner's switch         | channel-switch model       |
+|     |           | one more word a round than B's Cm  | (specification, section 8.2).        |                            |
+|     |           | allows for a whole multiframe.     |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| V2  | Serious   | Lane 2 carries D (16 slots) and E  | The commit check bounds every        | ``+test=registers``, with  |
+|     |           | (4), and the pending map shrinks D | mixture of switched and unswitched   | a map refused by each      |
+|     |           | to 10 and grows E to 10. If E      | channels: on each lane the sum of    | bound, and                 |
+|     |           | switches first the lane carries 26 | the larger of old and new slot       | ``+test=resize_stagger``   |
+|     |           | slots until D's switch, and its    | counts is at most 20, and the old    | with the bounds met        |
+|     |           | rings overrun within about 5 us. A | and new channels together at most    |                            |
+|     |           | ninth channel on a lane of eight   | NUM_CHANNELS / 4 (section 8.3).      |                            |
+|     |           | contexts fails the same way.       |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| V3  | Serious   | Channel A grows from 20 slots on   | None needed beyond the landed        | ``+test=resize_stagger``,  |
+|     |           | lane 0 to 24 with 4 on lane 1. The | design. Cm is held for each channel  | with lane 2 gaining a      |
+|     |           | Cm for the switch multiframe       | and multiframe parity, and every     | channel at a staggered     |
+|     |           | arrives in the multiframe before,  | lane reads the same table, so a lane | switch, and                |
+|     |           | when lane 1 does not carry A.      | that gains a channel has its Cm from | ``+test=resize_lane``      |
+|     |           |                                    | the first multiframe after the       |                            |
+|     |           |                                    | switch (section 8.1).                |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| V4  | Serious   | A 67 um spine and a 30 um east     | The spine and the east strip are     | The top's placement and    |
+|     |           | strip at a 330 um die give about   | sized for the top's cells at 32      | global route on the new    |
+|     |           | 29,300 um2 for about 24,000 um2 of | channels at about 55% density, which | slice (runs 017 and 019)   |
+|     |           | top cells (83%), and the east      | gives a die of 117,303 um2 against   |                            |
+|     |           | strip's flops alone fill half of   | the goal of 135,000 (Barreleye-TSE   |                            |
+|     |           | it.                                | floorplan, top sections).            |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| V5  | Serious   | A lane that loses its only         | A lane passes once it holds no word  | ``+test=resize_stagger``   |
+|     |           | channel, or a lane left idle by an | from before the switch, and a flush  | (a lane losing its only    |
+|     |           | ODUC4 line, never reads the switch | passes every lane. A channel has a   | channel, a rewrite         |
+|     |           | round, so no new pending map can   | switch outstanding until it has      | refused),                  |
+|     |           | be written. With two channels in   | switched and every lane has passed,  | ``+test=line_mode`` (a     |
+|     |           | one map, every lane passes A's     | and PMAP writes that touch such a    | switch at ODUC4) and       |
+|     |           | switch while B's is outstanding,   | channel are refused (sections 8.4    | ``+test=registers``        |
+|     |           | and a new pending map overwrites   | and 8.5).                            |                            |
+|     |           | B's entries before its far end     |                                      |                            |
+|     |           | switches.                          |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| V6  | Moderate  | With the size check's ratio of     | Not changed. The ceiling is twice    | The size check at each     |
+|     |           | 1.5, ceilings of 14,000 and        | each level's estimate, because       | level                      |
+|     |           | 210,000 cells pass 21,000 and      | synthesis settings alone move the    |                            |
+|     |           | 315,000.                           | count by about half. The synthesized |                            |
+|     |           |                                    | counts at 32 channels stand in the   |                            |
+|     |           |                                    | specification, section 1.1.          |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| V7  | Moderate  | The planned 16 channels give about | Not changed. NUM_CHANNELS is the     | The synthesized counts of  |
+|     |           | 149,000 cells and 32 about         | requirements' own sizing parameter,  | both levels at 32 channels |
+|     |           | 161,000, which reads as logic      | 8 to 32 accepted, and every context  |                            |
+|     |           | added to reach a size.             | and state machine that 32 adds       |                            |
+|     |           |                                    | serves a channel that the block      |                            |
+|     |           |                                    | carries (section 1.2).               |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| V8  | Moderate  | Two columns of two macros on each  | Each buffer stands as one row of     | The slice's placement and  |
+|     |           | side, with the deskew array north  | four macros, the deskew array along  | routed layout (run 016)    |
+|     |           | and the reorder array south in the | the north edge and the reorder array |                            |
+|     |           | same columns, stack to 134.4 um in | along the south edge, each pair      |                            |
+|     |           | a 120 um core.                     | facing one channel (floorplan, slice |                            |
+|     |           |                                    | section).                            |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+
+1.4 Cases against the switch by channel
+---------------------------------------
+
+The specification of the switch by channel was read against the
+requirements alone, and fourteen cases were worked through it. The ones that
+changed the specification are listed below, with the counterexample that the
+channel-switch model then found on the revised rule (X6) and the fault that
+the top's first global route at 32 channels showed (I4).
+
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| ID  | Severity  | Failing case                       | Fix, or reason for none              | Covered by                 |
++=====+===========+====================================+======================================+============================+
+| W1  | Serious   | A forced switch takes every        | MAP_FORCE_MASK selects the channels  | ``+test=resize``, a force  |
+|     |           | channel with a switch due,         | that a force takes (specification,   | limited to one channel     |
+|     |           | including one whose exchange is    | section 8.1).                        | beside resize switches,    |
+|     |           | still in its ADD phase, so that    |                                      | and the channel-switch     |
+|     |           | channel switches before its far    |                                      | model                      |
+|     |           | end.                               |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W2  | Serious   | The documents call a channel       | One meaning of changed, for any      | ``+test=resize``, a lane   |
+|     |           | changed in two ways, so a map      | difference of an entry, and resized  | move by a force            |
+|     |           | whose only change is a lane move   | for added or removed slots (section  |                            |
+|     |           | gives no channel a switch due.     | 8.1).                                |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W3  | Serious   | A committed change that is         | A PMAP write may withdraw a channel  | The channel-switch model;  |
+|     |           | abandoned can't be withdrawn, so   | that is still in IDLE and in no      | no bench run               |
+|     |           | only a core reset ends it.         | pending switch (section 8.5).        |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W4  | Serious   | When B switches first onto a slot  | The contested entry becomes          | ``+test=resize_stagger``   |
+|     |           | still held by A, the far end       | unallocated and the switch error is  | and the model's planted    |
+|     |           | already carries B's words in it,   | flagged (section 8.2).               | fault                      |
+|     |           | so a rule that leaves the slot     |                                      |                            |
+|     |           | with A delivers B's words under    |                                      |                            |
+|     |           | A's tag.                           |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W5  | Moderate  | A restart of alignment between the | A pending switch is made at once,    | No run of its own          |
+|     |           | decision and the switch, or during | and INC_WAIT and INC_RAMP are kept   |                            |
+|     |           | a ramp, is not defined.            | over the restart (section 8.6).      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W6  | Moderate  | The two documents give different   | One decision time, at least 159      | Every resize run, and a    |
+|     |           | decision times, so the lists could | cycles before the boundary, with     | probe in                   |
+|     |           | be late for the switch.            | each state change by cycle (section  | ``+test=resize_stagger``   |
+|     |           |                                    | 8.1).                                | (lists ready 93 cycles     |
+|     |           |                                    |                                      | after the request)         |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W7  | Moderate  | A channel that both gains and      | The commit check refuses such a map  | ``+test=registers``        |
+|     |           | loses slots can't complete any     | (section 8.3).                       |                            |
+|     |           | exchange and stays outstanding.    |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W8  | Serious   | A PMAP write during the 650-cycle  | The order of the check against       | No run of its own          |
+|     |           | commit check escapes the check.    | writes, commits and switches is      |                            |
+|     |           |                                    | stated, and a switch request stops   |                            |
+|     |           |                                    | and reruns the check (section 8.3).  |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W9  | Moderate  | The check ends in the cycle of a   | As W8 (section 8.3).                 | No run of its own          |
+|     |           | switch strobe, and the order       |                                      |                            |
+|     |           | decides whether a channel is left  |                                      |                            |
+|     |           | outstanding forever.               |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W10 | Serious   | The map copies of a disabled slice | The specifications now state what    | No run of its own          |
+|     |           | are not described, and a change    | the RTL already did.                 |                            |
+|     |           | from ODUC8 to ODUC4 and back could |                                      |                            |
+|     |           | leave stale copies.                |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W11 | Moderate  | An idle lane's read position may   | A lane with no word in its window    | ``+test=line_mode``, a     |
+|     |           | never reach a new switch round.    | takes the multiframe of the common   | switch at ODUC4            |
+|     |           |                                    | read as its read position (section   |                            |
+|     |           |                                    | 8.4).                                |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W12 | Moderate  | The slice updates its map at once  | The word position of the update is   | No run of its own          |
+|     |           | on the strobe, against a write     | stated (interface specification,     |                            |
+|     |           | pipeline of four cycles, which     | section 10.1).                       |                            |
+|     |           | reads as a dropped word.           |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W13 | Moderate  | The interface gave 8 as            | Corrected to 32 and ten.             | Text only                  |
+|     |           | NUM_CHANNELS and four resequencing |                                      |                            |
+|     |           | entries.                           |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| W14 | Moderate  | After a CRC error the Cm of the    | The behaviour of the Cm table is     | No run of its own          |
+|     |           | multiframe before is applied to    | stated, as the RTL already had it.   |                            |
+|     |           | the next.                          |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| X6  | Serious   | After a refused join, software     | Software leaves the contested entry  | The channel-switch model,  |
+|     |           | recommits and a PMAP write         | alone until the joining channel has  | with the rule as a planted |
+|     |           | withdraws the joining channel. Its | switched again (section 8.5). The    | fault; no bench run        |
+|     |           | words in the contested slot are    | hardware does not enforce it, so the |                            |
+|     |           | then dropped with no flag, and a   | case stays open as a software rule.  |                            |
+|     |           | later map that gives the slot back |                                      |                            |
+|     |           | to the old holder delivers them    |                                      |                            |
+|     |           | under its tag.                     |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+| I4  | Serious   | The eight lane list builders each  | A walk of the next map in client     | Every map switch of the    |
+|     |           | took the whole next map, 11,520    | order, two entries a cycle,          | bench, and the top's       |
+|     |           | wires from the middle of the spine | broadcasts 27 wires to the builders, | global route (run 019)     |
+|     |           | to the east strip. The top's first | which queue their own entries        |                            |
+|     |           | global route at 32 channels        | (section 8.1).                       |                            |
+|     |           | failed, 589% over the tracks at    |                                      |                            |
+|     |           | the owner map's east edge.         |                                      |                            |
++-----+-----------+------------------------------------+--------------------------------------+----------------------------+
+
 2 Tests and runs
 ================
 
