@@ -868,7 +868,10 @@ The sign-off bench check reports the processor time of all runs. It gave
 average was above 20, and 100 s for the present list with a load between 6
 and 15, in which all twelve runs passed. The check of the slice's
 configuration, which runs the same list through the top, passed as well and
-reported 104 s. The processor time moves with the state of the shared machine, so
+reported 104 s. On the RTL whose lane lists are built from one walk of the
+next map, the top's check passed again and reported 92 s with a load near 5,
+and the sixteen runs of the testbench gave the same figures and the same
+probe results. The processor time moves with the state of the shared machine, so
 the two lists were also run one after the other from the same builds under
 the same load (about 8). The earlier list took 56.3 s for 734 us, and the
 present one 80.1 s for 816 us. One run alone, from the builds before and
