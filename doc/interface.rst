@@ -367,8 +367,12 @@ order, from the head onward, before that word is requested. The look-ahead
 window is every allocated entry, so up to ten words from the head can be in
 the buffer, in flight or waiting for a request.
 
-A window word is a candidate when it has not been requested yet and it has
-been written (its ``dsk_read`` was at least ``DSK_TO_REQUEST`` cycles earlier).
+A window word is a candidate when it has not been requested yet, it has been
+written (its ``dsk_read`` was at least ``DSK_TO_REQUEST`` cycles before the
+request register), and its ring entry is not being overwritten (the
+``dsk_read`` of round r + 12 of its slot was at most 2 cycles before the
+request register, or has not happened). A word that misses the last bound is
+never requested and raises the ring overrun of section 7.2.
 The age of a candidate is its place in client order: a lower round is older,
 then a lower slot. Requests are chosen by two passes of oldest-first matching:
 
@@ -402,9 +406,12 @@ word returns at other than 5 cycles, when a word returns with no request, or
 when a request made since the last flush gets no word. ``RING_LAG_MAX``
 reports the largest number of rounds between the write of a word and its read.
 
-A slot ring overruns when a word is about to be overwritten before it was
-read. This sets ``ALARM.ring_overrun``, increments ``RING_OVERRUNS`` and
-restarts alignment.
+A slot ring overruns when a word is overwritten before it was requested. This
+sets ``ALARM.ring_overrun``, increments ``RING_OVERRUNS`` and restarts
+alignment. The alarm comes on the first word lost and never for a word
+requested within the rule of section 7.1, whatever lag ``RING_LAG_MAX`` shows
+for it. No word is read from a ring entry in the cycle in which it is written
+or after it has been overwritten.
 
 8 Owner map, map switch and resize
 ==================================

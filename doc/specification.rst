@@ -846,8 +846,21 @@ from the request register to the SRAM read and a burst beyond the
 specification's bound. A lag above 8 at full load means that the scheduler falls behind.
 ``RING_LAG_MAX`` counts whole rounds from the write frontier to the word read,
 so a word can read at a lag of 12 and still be intact if it is read before
-its own slot of the later round is written. Only the overrun check judges an
-overwrite.
+its own slot of the later round is written.
+
+The exact bound is set in cycles. A word leaves the candidates once the
+``dsk_read`` of round r + 12 of its slot lies more than 2 cycles before the
+cycle in which its request would reach the request register (Barreleye-TSE
+interface specification, section 7.1). The
+last request allowed puts the old word's address into the macro one cycle
+before the overwrite's write, just as a new word is written one cycle before
+its earliest read. The overrun check compares each payload ``dsk_read`` with
+the oldest unrequested word of every lane 3 cycles later, when the requests
+of the last batch allowed to read the old word are marked in the lanes. A
+word that is still unrequested then can never be requested, so the alarm is
+raised on the first word lost, and a word read at any lag that the ring still
+holds raises none. The lane's overrun flag rises in the cycle in which the
+overwrite reaches the reorder buffer's write register.
 
 The ring round runs on across multiframe boundaries (Barreleye-TSE interface
 specification, section 7), because 952 rounds are 79 turns of the ring and 4

@@ -33,6 +33,8 @@ module deskew_controller
   output logic [3:0] mf_start_ring,
   output logic [5:0] written_rseq,
   output logic [4:0] written_slot,
+  output logic [5:0] next_written_rseq,
+  output logic [4:0] next_written_slot,
   output logic       cm_carry,
   output logic       check_valid,
   output logic [5:0] check_rseq,
@@ -234,7 +236,21 @@ module deskew_controller
   // ---------------------------------------------------------------------------
   // The frontier register is one cycle behind dsk_read, so a candidate seen
   // against it reaches the request register DSK_TO_REQUEST cycles after the
-  // word was read.
+  // word was read. Its next value goes to the lanes as well, to bound the
+  // candidates against the overwrite of their ring entry.
+  always_comb begin
+    if (dsk_align) begin
+      next_written_rseq = '1;
+      next_written_slot = 5'(NUM_SLOTS - 1);
+    end else if (dsk_read && payload) begin
+      next_written_rseq = pos_rseq;
+      next_written_slot = pos_slot;
+    end else begin
+      next_written_rseq = written_rseq;
+      next_written_slot = written_slot;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       mf_parity     <= 1'b0;
@@ -242,18 +258,13 @@ module deskew_controller
       mf_start_ring <= '0;
       written_rseq  <= '1;
       written_slot  <= 5'(NUM_SLOTS - 1);
-    end else if (dsk_align) begin
-      written_rseq  <= '1;
-      written_slot  <= 5'(NUM_SLOTS - 1);
-    end else if (dsk_read) begin
-      if (pos_at_mf_first) begin
+    end else begin
+      written_rseq <= next_written_rseq;
+      written_slot <= next_written_slot;
+      if (dsk_read && !dsk_align && pos_at_mf_first) begin
         mf_parity     <= !mf_parity;
         mf_start_rseq <= pos_rseq;
         mf_start_ring <= pos_ring;
-      end
-      if (payload) begin
-        written_rseq <= pos_rseq;
-        written_slot <= pos_slot;
       end
     end
   end
@@ -264,22 +275,40 @@ module deskew_controller
   // The ring round runs on across multiframes, so round r of a slot always
   // lands where round r - 12 was. Near the multiframe start that old round
   // belongs to the previous multiframe and its lane lists.
+  //
+  // The check reaches the lanes CHECK_DELAY cycles after the overwriting
+  // word's dsk_read. The last request that still reads the old word ahead of
+  // the overwrite is marked in the lanes one cycle before that, so a word
+  // requested in time is never flagged.
+  localparam int CHECK_DELAY = 3;
+
+  logic [CHECK_DELAY-1:0]      check_valid_stage;
+  logic [CHECK_DELAY-1:0][5:0] check_rseq_stage;
+  logic [CHECK_DELAY-1:0][4:0] check_slot_stage;
+  logic [CHECK_DELAY-1:0]      check_parity_stage;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      check_valid <= 1'b0;
-      cm_carry    <= 1'b0;
+      check_valid_stage <= '0;
+      cm_carry          <= 1'b0;
     end else begin
-      check_valid <= dsk_read && payload;
-      cm_carry    <= dsk_read && payload && (pos_round == 10'd16) && (pos_slot == 5'd0);
+      check_valid_stage <= {check_valid_stage[CHECK_DELAY-2:0], dsk_read && payload};
+      cm_carry          <= dsk_read && payload && (pos_round == 10'd16) && (pos_slot == 5'd0);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    check_rseq <= pos_rseq;
-    check_slot <= pos_slot;
-    check_distance <= 5'(RING_DEPTH);
-    check_old_parity <= (pos_round < 10'(RING_DEPTH)) ? !mf_parity : mf_parity;
+    check_rseq_stage   <= {check_rseq_stage[CHECK_DELAY-2:0], pos_rseq};
+    check_slot_stage   <= {check_slot_stage[CHECK_DELAY-2:0], pos_slot};
+    check_parity_stage <= {check_parity_stage[CHECK_DELAY-2:0],
+                           (pos_round < 10'(RING_DEPTH)) ? !mf_parity : mf_parity};
   end
+
+  assign check_valid      = check_valid_stage[CHECK_DELAY-1];
+  assign check_rseq       = check_rseq_stage[CHECK_DELAY-1];
+  assign check_slot       = check_slot_stage[CHECK_DELAY-1];
+  assign check_old_parity = check_parity_stage[CHECK_DELAY-1];
+  assign check_distance   = 5'(RING_DEPTH);
 
   // ---------------------------------------------------------------------------
   // Assertions

@@ -29,6 +29,8 @@ module lane_resequencer
   input  logic [3:0]                               mf_start_ring,
   input  logic [5:0]                               written_rseq,
   input  logic [4:0]                               written_slot,
+  input  logic [5:0]                               next_written_rseq,
+  input  logic [4:0]                               next_written_slot,
   input  logic                                     check_valid,
   input  logic [5:0]                               check_rseq,
   input  logic [4:0]                               check_slot,
@@ -286,22 +288,32 @@ module lane_resequencer
   // after the read. The key orders words by age: rounds behind the
   // frontier, then the lower slot. Every lane sees the same frontier, so
   // the keys of different lanes compare directly.
+  //
+  // A word stops being a candidate once the frontier of the cycle that
+  // proposes it has reached round r + 12 of its slot. Any request of that
+  // batch would reach the macro in the cycle of the overwrite or later.
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic       reload;
       logic [5:0] next_rseq;
       logic [4:0] next_slot;
       logic [5:0] behind;
+      logic [5:0] ahead;
       logic       written;
-      reload    = refill && (tail_pointer == ENTRY_BITS'(e));
-      next_rseq = reload ? tail_rseq : rseq[e];
-      next_slot = reload ? tail_slot : slot[e];
-      behind    = written_rseq - next_rseq;
-      written   = !behind[5] && ((behind != 6'd0) || (next_slot <= written_slot));
+      logic       overwritten;
+      reload      = refill && (tail_pointer == ENTRY_BITS'(e));
+      next_rseq   = reload ? tail_rseq : rseq[e];
+      next_slot   = reload ? tail_slot : slot[e];
+      behind      = written_rseq - next_rseq;
+      ahead       = next_written_rseq - next_rseq;
+      written     = !behind[5] && ((behind != 6'd0) || (next_slot <= written_slot));
+      overwritten = !ahead[5] && ((ahead > 6'(RING_DEPTH)) ||
+                                  ((ahead == 6'(RING_DEPTH)) && (next_slot <= next_written_slot)));
       if (!rst_n || flush) begin
         candidate[e] <= 1'b0;
       end else begin
-        candidate[e] <= (reload || (allocated[e] && !(drain && (head == ENTRY_BITS'(e))))) && written;
+        candidate[e] <= (reload || (allocated[e] && !(drain && (head == ENTRY_BITS'(e))))) &&
+                        written && !overwritten;
       end
       candidate_key[e] <= {behind[4:0], ~next_slot};
     end
@@ -311,9 +323,8 @@ module lane_resequencer
   // Oldest unrequested word and ring overwrite
   // ---------------------------------------------------------------------------
   // The check takes the oldest unrequested word of the lane and flags any
-  // overwrite at or after it, so a word requested out of order just before
-  // its overwrite can raise a false overrun. That needs a lag near the ring
-  // depth, where the lane is about to fail anyway.
+  // overwrite at or after it. A word that is still unrequested when its
+  // overwrite is checked can no longer be proposed, so it is lost.
   logic       oldest_valid;
   logic [5:0] oldest_rseq;
   logic [4:0] oldest_slot;

@@ -140,6 +140,8 @@ module read_path
   logic [3:0] mf_start_ring;
   logic [5:0] written_rseq;
   logic [4:0] written_slot;
+  logic [5:0] next_written_rseq;
+  logic [4:0] next_written_slot;
   logic       cm_carry;
   logic       check_valid;
   logic [5:0] check_rseq;
@@ -150,34 +152,36 @@ module read_path
   assign flush = dsk_flush;
 
   deskew_controller u_deskew_controller (
-    .clk_core         (clk_core),
-    .rst_n            (rst_n),
-    .slice_enable     (slice_enable),
-    .dsk_mf_start     (dsk_mf_start),
-    .dsk_in_frame     (dsk_in_frame),
-    .dsk_mf_lock      (dsk_mf_lock),
-    .dsk_avail        (dsk_avail),
-    .dsk_overrun      (dsk_overrun),
-    .dsk_align        (dsk_align),
-    .dsk_read         (dsk_read),
-    .dsk_flush        (dsk_flush),
-    .ring_overrun     (ring_overrun),
-    .switch_armed     (switch_ready),
-    .map_switch       (map_switch),
-    .switch_immediate (switch_immediate),
-    .reading          (reading),
-    .realign_event    (realign_event),
-    .mf_parity        (mf_parity),
-    .mf_start_rseq    (mf_start_rseq),
-    .mf_start_ring    (mf_start_ring),
-    .written_rseq     (written_rseq),
-    .written_slot     (written_slot),
-    .cm_carry         (cm_carry),
-    .check_valid      (check_valid),
-    .check_rseq       (check_rseq),
-    .check_slot       (check_slot),
-    .check_distance   (check_distance),
-    .check_old_parity (check_old_parity)
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .slice_enable      (slice_enable),
+    .dsk_mf_start      (dsk_mf_start),
+    .dsk_in_frame      (dsk_in_frame),
+    .dsk_mf_lock       (dsk_mf_lock),
+    .dsk_avail         (dsk_avail),
+    .dsk_overrun       (dsk_overrun),
+    .dsk_align         (dsk_align),
+    .dsk_read          (dsk_read),
+    .dsk_flush         (dsk_flush),
+    .ring_overrun      (ring_overrun),
+    .switch_armed      (switch_ready),
+    .map_switch        (map_switch),
+    .switch_immediate  (switch_immediate),
+    .reading           (reading),
+    .realign_event     (realign_event),
+    .mf_parity         (mf_parity),
+    .mf_start_rseq     (mf_start_rseq),
+    .mf_start_ring     (mf_start_ring),
+    .written_rseq      (written_rseq),
+    .written_slot      (written_slot),
+    .next_written_rseq (next_written_rseq),
+    .next_written_slot (next_written_slot),
+    .cm_carry          (cm_carry),
+    .check_valid       (check_valid),
+    .check_rseq        (check_rseq),
+    .check_slot        (check_slot),
+    .check_distance    (check_distance),
+    .check_old_parity  (check_old_parity)
   );
 
   // ---------------------------------------------------------------------------
@@ -410,6 +414,8 @@ module read_path
       .mf_start_ring     (mf_start_ring),
       .written_rseq      (written_rseq),
       .written_slot      (written_slot),
+      .next_written_rseq (next_written_rseq),
+      .next_written_slot (next_written_slot),
       .check_valid       (check_valid),
       .check_rseq        (check_rseq),
       .check_slot        (check_slot),

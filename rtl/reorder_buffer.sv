@@ -162,7 +162,8 @@ module reorder_buffer
   // Checks
   // ---------------------------------------------------------------------------
   // The scheduler requests a word from the fourth cycle after its dsk_read,
-  // which keeps every read off the address written at the same edge.
+  // and no later than the second cycle after the dsk_read of the word that
+  // overwrites it, which keeps every read off the address being written.
   // The checks start at the first reset, because a netlist simulation
   // starts every flop at random and the synchronized reset can read
   // high before the reset input has reached it.
