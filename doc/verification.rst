@@ -703,16 +703,17 @@ Run             First burst  Lag read  Second       Lane furthest     Lanes low 
                 (cycles)     (rounds)  burst        behind at the     after
                                        (cycles)     alarm (rounds)
 ==============  ===========  ========  ===========  ================  =========  ================
-Instance stop   1,652        12        1,870        Lane 0, 13        6 cycles   3
-Ring overwrite  1,652        12        1,852        Lane 0, 13        10 cycles  3
+Instance stop   1,638        12        1,775        Lane 0, 12        3 cycles   2
+Ring overwrite  1,652        12        1,855        Lane 0, 13        7 cycles   3
 ==============  ===========  ========  ===========  ================  =========  ================
 
 ``RING_OVERRUNS`` counts every cycle in which a lane's check finds a word
 overwritten, and the deskew read goes on for a few cycles after the first
-one, until the flush, so one event counted 3 in both runs. The interface
+one, until the flush, so one event counted 2 and 3. The interface
 specification does not say whether those later overwrites count, so the run
-accepts 1 to 64. With ``+burst_delay=1500`` the ring overwrite run fails on
-the reorder buffer's assertion, an open finding of section 6. With
+accepts 1 to 64. The ring overwrite run also passes with ``+burst_delay`` at
+0, 700, 1,000, 1,500, 2,500 and 4,000, with the reorder buffer's
+``read_not_written`` assertion silent. With
 ``+ring_stop=13`` the first burst runs past the overwrite point, and the first
 step fails as it must, on ``ALARM`` 0x03, ``RING_OVERRUNS`` 1,
 ``REALIGN_COUNT`` 1 and lanes that stopped.
@@ -928,24 +929,9 @@ The cases below are not covered or are covered only in part:
   run's last map, the limit and mixture commits and the last map of the
   registers run, and the map of the line mode run, which are written as
   changes to the pending copy.
-* Open finding. When the full-rate burst of the line faults run starts 0 or
-  1,500 cycles after the lanes restart (``+burst_delay=0`` or
-  ``+burst_delay=1500``), the ring overrun trips the reorder buffer's
-  ``read_not_written`` assertion, in slice 4 and slice 2 respectively: a read
-  request meets the write of the same ring address at the overrun. The run
-  starts the burst at 300 cycles, where the overrun is reported without it.
-  The two failing starts are not in the run table. Both still fail at 32
-  channels. The overwrite probe meets the same fault. The ring overwrite run
-  with ``+burst_delay=1500`` stops on the assertion at cycle 14,683: lane 1
-  requests the word of round 360 in slot 3 of instance 7 (channel 3, ring
-  entry 0) in the cycle in which round 372 of that slot is written, a read at
-  a lag of exactly 12 rounds. ``cfg_irq`` rose 10 cycles later. With the
-  probe in place of its own burst, the line faults run stopped on it too, in
-  slice 4 at cycle 59,541, so the probe was put at the end of the instance
-  stop run, where it passes, and the line faults run keeps its own burst.
-  The interface specification says that the design never reads an address
-  in the cycle in which it is written, and these cases break that at an
-  overrun.
+* The line faults run starts its full-rate burst 300 cycles after the lanes
+  restart. Starts of 0 and 1,500 cycles (``+burst_delay``) pass too, but are
+  not in the run table.
 * The lock rules are checked at the frame, not the cycle, and only with the
   same faults on all eight instances at once.
 * The MSI is captured and changed only in traffic with every slice enabled.
