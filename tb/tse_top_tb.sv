@@ -3108,8 +3108,7 @@ module tse_top_tb;
     // Slot ring overrun from a common full-rate burst far beyond the framer
     // bound. The ring lag is read directly, so the run's lag figure leaves
     // out this burst. The burst starts burst_delay cycles after the lanes
-    // restart. With 0 or 1500 the overrun trips the reorder buffer's
-    // read_not_written assertion, which is listed as an open finding.
+    // restart.
     sample_figures_quiet();
     read_expect(REG_RING_OVERRUNS, 32'h0, "RING_OVERRUNS before the burst");
     open_restart();
