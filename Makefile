@@ -268,12 +268,17 @@ check-targets: $(PLACE_DB)
 
 # The picture is drawn large by the layout viewer and reduced by ImageMagick
 # to 600 pixels and 64 colours, which keeps it near 50 KB.
-image: doc/images/$(DESIGN)_placed.png
+image: doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png
 
 doc/images/$(DESIGN)_placed.png: $(BUILD_DIR)/3_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(BUILD_DIR)/placed_full.png \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1
 	convert $(BUILD_DIR)/placed_full.png -resize 600x600 -colors 64 $@
+
+doc/images/$(DESIGN)_routed.png: $(BUILD_DIR)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(BUILD_DIR)/routed_full.png \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_routed.log 2>&1
+	convert $(BUILD_DIR)/routed_full.png -resize 600x600 -colors 64 $@
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -2,8 +2,9 @@
 # image.tcl : picture of a placed layout for the documents
 # =============================================================================
 
-# This script generates doc/images/DESIGN_placed.png from the placed DEF
-# (make image). The picture is committed, and this script stays its source.
+# This script generates doc/images/DESIGN_placed.png from the placed DEF and
+# doc/images/DESIGN_routed.png from the final DEF (make image). The pictures
+# are committed, and this script stays their source.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
@@ -18,8 +19,11 @@ set die [[ord::get_db_block] getDieArea]
 set longest [ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]]
 set resolution [expr {$longest / 2000.0}]
 
-# Supply straps hide the cells, so they are left out.
+# Supply straps and wires hide the cells, so they are left out.
 save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     $::env(IMAGE_FILE)
