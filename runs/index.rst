@@ -34,13 +34,15 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl   DRC
 014       fa3867f    tse_top    glob. rt.  +49.0   0          +5.6    14     --     --
 014       fa3867f    tse_top    signoff    +55.0   0          +5.6    --     0      20,276
 015       193e965    tse_slice  signoff    +183.5  0          +8.1    0      0      3,856
+018       08dc993    tse_top    routed     +42.2   0          +5.7    --     0      --
 ========  =========  =========  =========  ======  =========  ======  =====  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
 run 006, and counts the top's own cells alone from run 014 on. Runs
 004 to 006 were made from the commit shown with the flow changes that their
 records describe. The row of run 005 is its trial without rows in the west
-strip.
+strip. Run 018 built the layout of run 014 again, with the same DEF
+and SPEF, and its row gives the flow's own final figures.
 
 2 Records
 =========
@@ -67,3 +69,5 @@ strip.
   an SLVT clock tree, its flat timing and its whole sign-off run.
 * ``015_slice_signoff_pass.rst``: the slice's whole sign-off run with the
   improved bench, ``SIGNOFF PASS``.
+* ``018_top_timing_audit.rst``: the top's functional-mode timing audit with
+  eight times the time-outs, and why it does not finish.
