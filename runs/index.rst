@@ -47,6 +47,7 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl    DR
 017       3686cb7    tse_top    tree       +24.0   0          +5.0    --      --     22,015
 017       3686cb7    tse_top    glob. rt.  +31.8   0          +6.3    0       --     23,644
 017       3686cb7    tse_top    routed     +61.5   0          +6.4    --      0      23,655
+018       08dc993    tse_top    routed     +42.2   0          +5.7    --      0      --
 019       9d3957a    tse_top    placed     +23.4   0          -2.2    --      --     --
 019       9d3957a    tse_top    glob. rt.  --      --         --      78,315  --     --
 019       c98940a    tse_top    placed     +23.4   0          -2.2    --      --     25,795
@@ -65,7 +66,9 @@ route stopped with 544 violations. The area of its sign-off row is the cell
 and macro area that sign-off reports.
 The first row of run 017 is its trial B, at 32 channels on the slice of
 run 015 with a 62.1 um spine and a 72 um east strip. Its other rows are its
-final trial, on the slice of run 016.
+final trial, on the slice of run 016. Run 018 built the layout of run 014
+again, with the same DEF and SPEF, and its row gives the flow's own final
+figures.
 The first two rows of run 019 were made from commit 9d3957a with the top
 outline of run 017 merged in, as it later landed at commit b38936f. Its other
 rows were made from the sources of commit c98940a.
@@ -101,6 +104,8 @@ rows were made from the sources of commit c98940a.
 * ``017_top_outline.rst``: the top at 32 channels on an outline for the new
   slice, the owner map box in the spine and the strips held to 20% during
   placement, routed clean with flat clock figures.
+* ``018_top_timing_audit.rst``: the top's functional-mode timing audit with
+  eight times the time-outs, and why it does not finish.
 * ``019_top_list_walk.rst``: the top at 32 channels with the switch by
   channel, a global route failed by the lane list builders' wires, and the
   shared walk that routed it.
