@@ -7,9 +7,11 @@
 include = ["signoff/tse_top.limits.toml", "build/tse_top/power_sources.toml"]
 design = "designs/tse_top.json"
 
-# The timing audit of the final netlist in functional mode had not finished
-# after 60 minutes at the default time-outs (run 014).
-patience = 8
+# The timing audit of a whole run traces each of the top's data inputs with a
+# search of its own, which did not finish in 2 h 58 min with eight times the
+# time-outs (run 018). The default time-outs end it after an hour, under the
+# tool: rows of the pending list, so that make signoff stays within five
+# hours.
 
 # clk_cfg is divided from clk_core outside the block and edge-aligned with it.
 related_clocks = [["clk_core", "clk_cfg"]]
