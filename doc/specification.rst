@@ -912,41 +912,46 @@ utilization that the floorplan target check measures on it is 54.2%.
 The spine is sized from its busiest cut, at its east end before the crossbar.
 There it carries the 1,032 bits of read data and valid from the eight slices
 and the reports and control bound for the east strip, about 1,100 bits east,
-and about 50 bits of status west. The planned figures are below.
+and about 50 bits of status west. The figures are below. Barreleye-TSE top
+floorplan, section 3, counts the free tracks of the built spine.
 
 ===========================================  ==========================
 Item                                         Value
 ===========================================  ==========================
 Signals across the cut                       about 1,150
 Track use at most                            55%
-Usable tracks needed                         2,091
-M4 (0.048 um pitch) and M6 (0.064 um pitch)  36.5 tracks per um
-Share kept for M6 straps and pin access      15%
-Usable tracks                                31.0 per um
-Spine height (2,091 / 31.0)                  67.5 um
+Free tracks needed                           2,091
+Free M4 and M6 tracks per um of spine        34.8
+Least spine height (2,091 / 34.8)            60.1 um
+Built spine height                           66.15 um
 ===========================================  ==========================
 
-An earlier 50 um spine with the crossbar in the middle had 1,822 tracks for a
-cut of 1,576 bits plus reports, which is why the crossbar stands at the east
-end.
+The spine is built 10% above the least, because the first global route at
+62.1 um left the spine's east end and the owner map's surroundings over
+their share of horizontal tracks (run 017). An earlier 50 um spine with the
+crossbar in the middle had 1,822 tracks for a cut of 1,576 bits plus
+reports, which is why the crossbar stands at the east end.
 
 14.6 Die size
 -------------
 
-The die size is the sum of the regions, as below.
+The die size is the sum of the regions, as below, in um.
 
 =========  ======================================================  ========
 Direction  Regions                                                 Size
 =========  ======================================================  ========
-Width      West strip 10, four slices of 73, three channels of     368 um
-           12, east strip 30
-Height     South strip 5, slice 146, spine 67.5, slice 146, north  370 um
-           strip 5
+Width      Margin 1.08, west strip 10.15, four slices of 62.64,    366.01
+           three channels of 10.37, east strip 72.04, margin 1.08
+Height     Margin 1.08, south strip 5.13, slice 120.96, spine      320.49
+           66.15, slice 120.96, north strip 5.13, margin 1.08
 =========  ======================================================  ========
 
-The line port buffers take strips about 5 um tall along the north and south
-edges, because the slice rows would otherwise reach the die edge and leave no
-row for the buffer at each of the 1,032 line ports.
+The die is 117,303 um2, against the goal of at most 135,000 um2. The east
+strip is sized for the crossbar, the resequencing buffers and the demappers
+at about 55% density (Barreleye-TSE top floorplan, section 4.1). The line port
+buffers take strips about 5 um tall along the north and south edges, because
+the slice rows would otherwise reach the die edge and leave no row for the
+buffer at each of the 1,032 line ports.
 
 14.7 IR drop split
 ------------------
