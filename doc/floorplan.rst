@@ -119,6 +119,13 @@ and around the owner map. At 66.15 um the spine holds 18,020 um2 of rows
 beside the slices' halos, so its planned cells sit at 49%, and the room left
 takes the lane logic that spreads west from the east strip.
 
+The counts above are those of run 017, before the switch by channel. With it
+and the shared walk of the next map, the top's routed cells grew to
+28,529 um2, 21% more (run 019). The outline was kept. The placed spine and
+east strip then stood at 60.7% and 62.7%, within the floorplan check's
+window of 15 points around 55%, and the global route left no gcell edge
+short of tracks.
+
 3.3 Read path wires
 -------------------
 
