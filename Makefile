@@ -341,7 +341,9 @@ ci-top-early: ci-slice-lec ci-slice-early
 # and the files of both levels are summed before the first run and checked
 # after the last step, so that a file written again in between fails the
 # build. The slice is judged first, because the top's levels check reads its
-# run. Make stops at the first failure, which is the next piece of work.
+# run. A failed sign-off run or own check does not stop the ones after it,
+# so that one build gives every verdict, and the target fails at the end
+# with the list of what failed.
 SIGNOFF_SUMS  := build/signoff_files.md5
 SIGNOFF_FILES  = $(foreach level,tse_slice tse_top,$(addprefix build/$(level)/,1_synth.v 3_place.v \
                    6_final.v 6_final.def 6_final.spef 6_final.gds $(level).lef \
@@ -353,13 +355,19 @@ signoff:
 	$(MAKE) DESIGN=tse_slice check-targets
 	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-targets
 	md5sum $(SIGNOFF_FILES) > $(SIGNOFF_SUMS)
-	signoff run signoff/tse_slice.toml
-	signoff run signoff/tse_top.toml
-	$(MAKE) DESIGN=tse_slice check-scan
-	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-scan
-	$(MAKE) BLOCK_MAKE=0 check-xprop check-netlist-latency
-	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat
-	md5sum --check --quiet $(SIGNOFF_SUMS)
+	@failed=""; \
+	for step in "signoff run signoff/tse_slice.toml" \
+	            "signoff run signoff/tse_top.toml" \
+	            "$(MAKE) DESIGN=tse_slice BLOCK_MAKE=0 check-scan" \
+	            "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-scan" \
+	            "$(MAKE) BLOCK_MAKE=0 check-xprop" \
+	            "$(MAKE) BLOCK_MAKE=0 check-netlist-latency" \
+	            "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat"; do \
+	  echo "signoff: $$step"; \
+	  $$step || failed="$$failed\n  $$step"; \
+	done; \
+	md5sum --check --quiet $(SIGNOFF_SUMS) || failed="$$failed\n  files written again after the build"; \
+	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n" >&2; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI
