@@ -222,9 +222,13 @@ Registers           ``+test=registers``        ID and reset values, wstrb, unmap
                                                read-only writes, ``PMAP`` mirror and refused
                                                ``SL_PMAP``, write and read in one cycle,
                                                ``CH_CM_INIT[32]`` and ``CH_STATUS[32]`` outside the
-                                               map, commits that break each limit, a slot of channel
-                                               31 accepted at commit, three maps refused only by the
-                                               mixture with the active map (section 4.10),
+                                               map, commits that break each limit (nine channels on
+                                               lane 3 and on lane 7), a slot of channel 31 accepted
+                                               at commit, three maps refused only by the mixture
+                                               with the active map (section 4.10), a switch of an
+                                               owner in the mask to an unallocated pending entry
+                                               with lane and channel set, read in ``AMAP`` and
+                                               ``SL_AMAP``,
                                                ``SL_STATUS`` with the exact byte offset, ``PMAP`` of a
                                                channel refused while its forced switch is pending, the
                                                clear-on-read and write-one-to-clear sweeps, and the
@@ -634,6 +638,31 @@ reset release") and the configuration reset run at the first and second
 either run. The unchanged RTL passed all twelve runs of the bench check. The
 check adds no cycle to either run, and it was not run on a netlist.
 
+Three survivors of the latest draws are answered in the
+registers run. A lane of nine channels is refused on lane 7 as well as on
+lane 3, using channels 23 to 31, because the commit check keeps a channel
+count for each lane and a fault of lane 7's count (its bit 3 held at 0, a top
+mutant) let nine channels pass. After the mixture cases, the switch to the
+empty map carries one unallocated pending entry with lane 3 and channel 5
+set (0x00000305 at slot 12 of instance 0), whose active owner, channel 0, is
+in the mask. By the rule of section 8.2 of the specification the new active
+entry is the pending entry as written, so ``AMAP[12]`` and ``SL_AMAP[12]`` of
+slice 0 must read 0x00000305. Two slice mutants that dropped the
+``!pending_valid`` term of the rule wrote an all-zero entry instead. Each
+fault was put by hand into a scratch copy of the RTL and the registers run
+was built against it, with the results below. The registers run took 9.2 s
+of processor time on the unchanged RTL and passed there. The other eleven
+runs do not reach the changed code.
+
+========================================  ============================================================
+Fault in the scratch copy                 First failing check of the registers run
+========================================  ============================================================
+Bit 3 of lane 7's channel count held      ``MAP_STATUS`` 00000001 after the commit of lane 7 with
+at 0 in the commit check                  nine channels, error expected
+``!pending_valid`` replaced by 0 in the   ``SL_AMAP[12]`` of slice 0 read 00000000, 00000305 expected
+slice's switch rule
+========================================  ============================================================
+
 The sign-off mutant check itself was not run again after these changes. The
 survivors below were not answered. Those that no port or register can see
 are argued, and the others are listed as weaknesses in section 6.
@@ -654,6 +683,15 @@ are argued, and the others are listed as weaknesses in section 6.
   the row to 0.
 * The upper half of the 32-bit ``REALIGN_COUNT`` changes only after 65,536
   realignments.
+* In a lane's GMP demapper, a first pipeline stage that the core reset no
+  longer clears (only the flush does) carries one stale refill across a core
+  reset of exactly one cycle, and none across a longer one, because the
+  resequencer's tail waits from the first reset cycle on. The stale word can
+  only mark an entry decided that is unallocated after the reset, which its
+  next refill clears, and write the accumulator of its context, which the
+  first round of the next multiframe overwrites. Delivery after a core reset
+  starts only at a multiframe boundary after a new alignment, so no lane word
+  can differ.
 
 The MFAS wrap of the workload run fails a lock whose count after a held lock
 wraps at 251 (put into the RTL copy, where the run fails on its throughput).

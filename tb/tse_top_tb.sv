@@ -1631,6 +1631,18 @@ module tse_top_tb;
 
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0, "ALARM.map_error after its clear");
 
+    // The same on lane 7, with the highest channels
+    previous = crowded.copy();
+    crowded.clear();
+    for (int k = 0; k <= LANE_CHANNELS; k++)
+      crowded.assign_slot(k % NUM_INSTANCES, 10 + k / NUM_INSTANCES, 7, CHANNELS - 1 - k);
+    crowded.build();
+    program_map_changes(crowded, previous);
+    commit_map(1);
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
+                       $sformatf("ALARM.map_error after lane 7 with %0d channels", LANE_CHANNELS + 1));
+    axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
+
     // One slot of the last channel. The 5-bit field can't name a channel
     // beyond it at 32 channels, so the range check has no refused case.
     for (int k = 0; k <= LANE_CHANNELS; k++)
@@ -1701,11 +1713,18 @@ module tse_top_tb;
     pending = new();
     pending.build();
     program_map_changes(pending, last);
+
+    // An unallocated pending entry with its lane and channel fields set
+    // replaces an active owner in the mask as written
+    axi.write(pmap_reg(0, 12), 32'h0000_0305);
     commit_map(0);
     read_expect(REG_MAP_OUTSTANDING, 32'h0000_003F, "MAP_OUTSTANDING after a commit of the empty map");
     force_map(pending);
     wait_passed();
     read_expect(REG_MAP_OUTSTANDING, 32'h0, "MAP_OUTSTANDING after the switch to the empty map");
+    read_expect(amap_reg(0, 12), 32'h0000_0305, "AMAP[12] after a switch to an unallocated entry");
+    read_expect(slice_reg(0, SL_AMAP + 16'(4 * 12)), 32'h0000_0305,
+                "SL_AMAP[12] of slice 0 after a switch to an unallocated entry");
   endtask
 
   // The access is swept across the Cm report event of slice 7 in steps of
