@@ -54,6 +54,8 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl    DR
 019       c98940a    tse_top    tree       +54.0   0          +5.0    --      --     26,209
 019       c98940a    tse_top    glob. rt.  -42.3   -84.3      +5.7    0       --     28,513
 019       c98940a    tse_top    routed     +28.9   0          +6.5    --      0      28,529
+020       ce580e2    tse_slice  signoff    +170.9  0          +9.1    --      0      1,717
+020       ce580e2    tse_top    routed     +32.7   0          +5.6    --      0      --
 ========  =========  =========  =========  ======  =========  ======  ======  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
@@ -109,3 +111,5 @@ rows were made from the sources of commit c98940a.
 * ``019_top_list_walk.rst``: the top at 32 channels with the switch by
   channel, a global route failed by the lane list builders' wires, and the
   shared walk that routed it.
+* ``020_clean_signoff.rst``: ``make signoff`` from a clean checkout, the
+  slice's whole run and the top's routed layout.
