@@ -50,22 +50,19 @@ insertion is the latest arrival, derates included, at any register or SRAM
 clock pin of either level, counted from the block's clock pin. The skew is
 the spread of those arrivals, each taken midway between early and late. The
 figures come from the flat timing check of the whole block on the extracted
-wires of the final layout, at the slow corner (SS, 0.63 V, 100 C) in run 014.
-The same check on the build of commit e3956e2 repeated every slow-corner
-figure of run 014 and gave the fast corner (FF, 0.77 V, 0 C).
+wires of the final layout, at the slow corner (SS, 0.63 V, 100 C) and the
+fast corner (FF, 0.77 V, 0 C), in run 019 (the layout with the switch by
+channel). The slice's own figures come from the slice's sign-off run 020.
 
 =========================  ==========  ==========  ====================================
 Figure                     Slow        Fast        Run
 =========================  ==========  ==========  ====================================
-``clk_core`` insertion     492.5 ps    351.1 ps    Run 014 (slow), flat timing of
-                                                   commit e3956e2 (fast)
-``clk_cfg`` insertion      504.0 ps    325.2 ps    Run 014 (slow), flat timing of
-                                                   commit e3956e2 (fast)
-``clk_core`` skew          88.8 ps     81.0 ps     Run 014 (slow), flat timing of
-                                                   commit e3956e2 (fast)
-``clk_cfg`` skew           13.1 ps     9.1 ps      Flat timing of commit e3956e2
-Slice's own insertion      184 ps                  Run 012, slice sign-off clocks
-Slice's own skew           22 ps                   Run 012, slice sign-off clocks
+``clk_core`` insertion     453.7 ps    316.6 ps    Run 019, flat timing
+``clk_cfg`` insertion      434.9 ps    280.9 ps    Run 019, flat timing
+``clk_core`` skew          82.3 ps     72.4 ps     Run 019, flat timing
+``clk_cfg`` skew           5.0 ps      4.0 ps      Run 019, flat timing
+Slice's own insertion      169.3 ps                Run 020, slice sign-off clocks
+Slice's own skew           15.9 ps                 Run 020, slice sign-off clocks
 =========================  ==========  ==========  ====================================
 
 The top's tree brings ``clk_cfg`` to the mean arrival of the ``clk_core``
@@ -226,17 +223,18 @@ estimates.
 ============  ==========  =============  =============  ==================
 Level         Share       ``VDD``        ``VSS``        Run
 ============  ==========  =============  =============  ==================
-Slice         0.5%        0.25%          0.23%          Runs 012 and 015
+Slice         0.5%        0.30%          0.25%          Run 020
 Top           2.5%        1.08%          0.61%          Run 014
-Sum           3%          1.33%          0.84%
+Sum           3%          1.38%          0.86%
 ============  ==========  =============  =============  ==================
 
 6.3 Power
 ---------
 
-The power on the full-load workload at the typical corner is 68.5 mW for one
-slice (run 015) and 44.5 mW for the top's own logic (run 014), about 0.59 W
-for the block. Because the SRAM has a typical Liberty view alone, these
+The power on the full-load workload at the typical corner is 68.4 mW for one
+slice (run 020), 64.1 mW of it the eight SRAMs, and 44.5 mW for the top's
+own logic at 8 channels (run 014); the top at 32 channels has not been
+measured yet. Because the SRAM has a typical Liberty view alone, these
 figures are estimates.
 
 7 Scan
