@@ -56,9 +56,9 @@ The mutant check caught 24 of 30 (80%), as in CI at the same commit. The
 per-channel switch drew new mutants, two of them in the slice's switch rule
 for an unallocated pending entry, which the bench did not reach. The record
 check compared the run with the figures recorded for the slice of run 015,
-before the new floorplan and the switch by channel. The figures are being
+before the new floorplan and the switch by channel. The figures were
 recorded again from this build (``--only bench,size,placement,routing,power,
-slack --record``), a run that had not ended when this record was written.
+slack --record``, which passed all six checks) into ``runs/signoff.csv``.
 
 3 Top and own checks
 ====================
