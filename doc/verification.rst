@@ -643,14 +643,15 @@ registers run. A lane of nine channels is refused on lane 7 as well as on
 lane 3, using channels 23 to 31, because the commit check keeps a channel
 count for each lane and a fault of lane 7's count (its bit 3 held at 0, a top
 mutant) let nine channels pass. After the mixture cases, the switch to the
-empty map carries one unallocated pending entry with lane 3 and channel 5
-set (0x00000305 at slot 12 of instance 0), whose active owner, channel 0, is
-in the mask. By the rule of section 8.2 of the specification the new active
-entry is the pending entry as written, so ``AMAP[12]`` and ``SL_AMAP[12]`` of
-slice 0 must read 0x00000305. Two slice mutants that dropped the
-``!pending_valid`` term of the rule wrote an all-zero entry instead. Each
+empty map carries two unallocated pending entries with lane and channel set
+(0x00000305 at slot 12 and 0x00000610 at slot 16 of instance 0), whose
+active owner, channel 0, is in the mask. By the rule of section 8.2 of the
+specification the new active entry is the pending entry as written, so
+``AMAP`` and ``SL_AMAP`` of slice 0 must read these values at both slots. Two
+slice mutants dropped the ``!pending_valid`` term of the rule, one at slot 12
+and one at slot 16, and wrote an all-zero entry instead. Each
 fault was put by hand into a scratch copy of the RTL and the registers run
-was built against it, with the results below. The registers run took 9.2 s
+was built against it, with the results below. The registers run took 7 to 9 s
 of processor time on the unchanged RTL and passed there. The other eleven
 runs do not reach the changed code.
 
@@ -660,11 +661,19 @@ Fault in the scratch copy                 First failing check of the registers r
 Bit 3 of lane 7's channel count held      ``MAP_STATUS`` 00000001 after the commit of lane 7 with
 at 0 in the commit check                  nine channels, error expected
 ``!pending_valid`` replaced by 0 in the   ``SL_AMAP[12]`` of slice 0 read 00000000, 00000305 expected
-slice's switch rule
+slice's switch rule, every slot
+The same at slot 16 only                  ``SL_AMAP[16]`` of slice 0 read 00000000, 00000610 expected
 ========================================  ============================================================
 
-The sign-off mutant check itself was not run again after these changes. The
-survivors below were not answered. Those that no port or register can see
+The sign-off mutant check was run at both levels with the slot 12 entry alone
+(before the slot 16 entry was added), and the bench check passed there at
+both levels. The slice caught 25 of 30 of its main draw, with the slot 16
+mutant among the survivors, and the top 25 of 30, with the lane 7 count
+fault caught. The control draws gave 16 of 20 at the slice and 14 of 20 at
+the top. The slot 16 entry was checked only by hand as above, so the slice
+is expected at 26 of 30, which the check has not confirmed. The top stays
+below its bar of 26, with the five survivors argued below. The survivors
+below were not answered. Those that no port or register can see
 are argued, and the others are listed as weaknesses in section 6.
 
 * The II, DI, TSCC, NCS and TSGS fields of the slice's report (``oh_ii``,

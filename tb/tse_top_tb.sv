@@ -1675,6 +1675,7 @@ module tse_top_tb;
       active.assign_slot(k, 12, 3, k);
     for (int k = 0; k < 16; k++)
       active.assign_slot(k % NUM_INSTANCES, 13 + k / NUM_INSTANCES, 0, 5);
+    active.assign_slot(0, 16, 3, 0);
     active.build();
     program_map_changes(active, last);
     commit_map(0);
@@ -1717,6 +1718,7 @@ module tse_top_tb;
     // An unallocated pending entry with its lane and channel fields set
     // replaces an active owner in the mask as written
     axi.write(pmap_reg(0, 12), 32'h0000_0305);
+    axi.write(pmap_reg(0, 16), 32'h0000_0610);
     commit_map(0);
     read_expect(REG_MAP_OUTSTANDING, 32'h0000_003F, "MAP_OUTSTANDING after a commit of the empty map");
     force_map(pending);
@@ -1725,6 +1727,9 @@ module tse_top_tb;
     read_expect(amap_reg(0, 12), 32'h0000_0305, "AMAP[12] after a switch to an unallocated entry");
     read_expect(slice_reg(0, SL_AMAP + 16'(4 * 12)), 32'h0000_0305,
                 "SL_AMAP[12] of slice 0 after a switch to an unallocated entry");
+    read_expect(amap_reg(0, 16), 32'h0000_0610, "AMAP[16] after a switch to an unallocated entry");
+    read_expect(slice_reg(0, SL_AMAP + 16'(4 * 16)), 32'h0000_0610,
+                "SL_AMAP[16] of slice 0 after a switch to an unallocated entry");
   endtask
 
   // The access is swept across the Cm report event of slice 7 in steps of
