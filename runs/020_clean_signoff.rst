@@ -66,11 +66,31 @@ slack --record``, which passed all six checks) into ``runs/signoff.csv``.
 The Makefile at ce580e2 stopped at the slice's failure (5,081 s after the
 start), so the top's whole run and the own checks were started by hand on
 the same build at 17:37. The Makefile now runs every step and fails at the
-end with the list (commit d0fa4ce). The top's results are not in this record.
+end with the list (commit d0fa4ce). The top's checks that had ended by 19:35
+are listed below.
+
+==============  ============================================================
+Check           Result
+==============  ============================================================
+design, size,   PASS
+structure,
+bench,
+coverage,
+placement,
+equiv, rtl,
+grid
+gatesim         PASS, 24 of 24 items, in 3,678 s
+crossings       PASS
+drc, lvs        PASS
+power           PASS
+mutants         FAIL, 24 of 30 caught, as in CI at the same commit (the
+                later checks of commit d2041ea catch 25, and the item is on
+                the pending list)
+==============  ============================================================
 
 4 Not done
 ==========
 
-The top's whole sign-off run, the scan shift check, the four-state check, the
-netlist latency check and the flat timing check of this build had not ended
-when this record was written.
+The top's slack, electrical, drop, timing audit, levels and record checks,
+and the own checks after it (scan shift, four-state, netlist latency and
+flat timing) had not ended when this record was written.
