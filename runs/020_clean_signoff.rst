@@ -66,7 +66,7 @@ slack --record``, which passed all six checks) into ``runs/signoff.csv``.
 The Makefile at ce580e2 stopped at the slice's failure (5,081 s after the
 start), so the top's whole run and the own checks were started by hand on
 the same build at 17:37. The Makefile now runs every step and fails at the
-end with the list (commit d0fa4ce). The top's checks that had ended by 19:35
+end with the list (commit d0fa4ce). The top's checks that had ended by 19:45
 are listed below.
 
 ==============  ============================================================
@@ -86,11 +86,24 @@ power           PASS
 mutants         FAIL, 24 of 30 caught, as in CI at the same commit (the
                 later checks of commit d2041ea catch 25, and the item is on
                 the pending list)
+slack           PASS, setup +44.6 ps (func, SS), hold +4.9 ps (FF)
+electrical,     PASS
+macros,
+parasitics,
+corners
+ir              FAIL, 5.97% VDD at u_slice2 and 5.68% VSS at u_slice5
+                against 2.5% (estimate)
 ==============  ============================================================
+
+The static drop failed on the top for the first time. Run 014 read 1.08%
+and 0.61% on the earlier slice and die. The worst points lie inside the
+slices, so the joins between the top's M7 straps and the new slice's M6
+supply pins, and the smaller die's bump pattern, are the first places to
+look. It was not diagnosed in this run.
 
 4 Not done
 ==========
 
-The top's slack, electrical, drop, timing audit, levels and record checks,
-and the own checks after it (scan shift, four-state, netlist latency and
+The top's timing audit, levels and record checks, and the own checks after
+it (scan shift, four-state, netlist latency and
 flat timing) had not ended when this record was written.
