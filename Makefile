@@ -336,36 +336,67 @@ ci-top-early: ci-slice-lec ci-slice-early
 # -----------------------------------------------------------------------------
 # Full sign-off of both levels, outside CI
 # -----------------------------------------------------------------------------
-# Both levels are built to GDS and views before any sign-off run reads them.
-# The steps after that take the slice's files as they stand (BLOCK_MAKE=0),
-# and the files of both levels are summed before the first run and checked
-# after the last step, so that a file written again in between fails the
-# build. The slice is judged first, because the top's levels check reads its
-# run. A failed sign-off run or own check does not stop the ones after it,
-# so that one build gives every verdict, and the target fails at the end
-# with the list of what failed.
-SIGNOFF_SUMS  := build/signoff_files.md5
-SIGNOFF_FILES  = $(foreach level,tse_slice tse_top,$(addprefix build/$(level)/,1_synth.v 3_place.v \
-                   6_final.v 6_final.def 6_final.spef 6_final.gds $(level).lef \
-                   $(foreach corner,slow typical fast,$(level)_$(corner).lib)))
+# The slice is built first. Its sign-off run then goes side by side with the
+# top's build, which takes the slice's files as they stand (BLOCK_MAKE=0) and
+# so can't write them again. The top's run starts once the slice's has ended,
+# because its levels check reads that run, and the own checks go side by side
+# with it. The files of both levels are summed before any run reads them and
+# checked after the last step, so that a file written again in between fails
+# the build. A failed sign-off run or own check does not stop the others, so
+# that one build gives every verdict, and the target fails at the end with
+# the list of what failed. Each run's output is kept in build/signoff/*.log.
+SIGNOFF_SUMS   := build/signoff_files.md5
+SIGNOFF_LOGS   := build/signoff
+SIGNOFF_JOBS   := $(shell echo $$(( $(CI_CORES) - $(THREADS) )))
+LEVEL_FILES     = $(addprefix build/$(1)/,1_synth.v 3_place.v 6_final.v 6_final.def 6_final.spef \
+                    6_final.gds $(1).lef $(foreach corner,slow typical fast,$(1)_$(corner).lib))
+OWN_CHECKS     := "$(MAKE) DESIGN=tse_slice BLOCK_MAKE=0 check-scan" \
+                  "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-scan" \
+                  "$(MAKE) BLOCK_MAKE=0 check-xprop" \
+                  "$(MAKE) BLOCK_MAKE=0 check-netlist-latency" \
+                  "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat"
+
+# run_logged NAME, COMMAND: runs the command with its output in NAME.log and
+# its exit status in NAME.status.
+# The recipes run under -e, so the status is taken on both branches.
+run_logged = { $(2) && echo 0 > $(SIGNOFF_LOGS)/$(1).status || echo $$? > $(SIGNOFF_LOGS)/$(1).status; } \
+               > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_SUMS)
 	$(MAKE) DESIGN=tse_slice gds views
-	$(MAKE) DESIGN=tse_top gds views
 	$(MAKE) DESIGN=tse_slice check-targets
-	$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-targets
-	md5sum $(SIGNOFF_FILES) > $(SIGNOFF_SUMS)
-	@failed=""; \
-	for step in "signoff run signoff/tse_slice.toml" \
-	            "signoff run signoff/tse_top.toml" \
-	            "$(MAKE) DESIGN=tse_slice BLOCK_MAKE=0 check-scan" \
-	            "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-scan" \
-	            "$(MAKE) BLOCK_MAKE=0 check-xprop" \
-	            "$(MAKE) BLOCK_MAKE=0 check-netlist-latency" \
-	            "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat"; do \
+	md5sum $(call LEVEL_FILES,tse_slice) > $(SIGNOFF_SUMS)
+	@echo "signoff: slice run and top build side by side"; \
+	( $(call run_logged,run_slice,signoff run signoff/tse_slice.toml -j $(SIGNOFF_JOBS)) ) & \
+	slice_run=$$!; \
+	{ $(MAKE) DESIGN=tse_top BLOCK_MAKE=0 gds views && \
+	  $(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-targets; } \
+	  && echo 0 > $(SIGNOFF_LOGS)/build_top.status || echo $$? > $(SIGNOFF_LOGS)/build_top.status; \
+	wait $$slice_run; \
+	md5sum $(call LEVEL_FILES,tse_top) >> $(SIGNOFF_SUMS)
+	@echo "signoff: top run and own checks side by side"; \
+	( $(call run_logged,run_top,signoff run signoff/tse_top.toml -j $(SIGNOFF_JOBS)) ) & \
+	top_run=$$!; \
+	number=0; \
+	for step in $(OWN_CHECKS); do \
+	  number=$$((number + 1)); \
 	  echo "signoff: $$step"; \
-	  $$step || failed="$$failed\n  $$step"; \
+	  $(call run_logged,own_$$number,$$step); \
+	  tail -n 3 $(SIGNOFF_LOGS)/own_$$number.log; \
 	done; \
+	wait $$top_run
+	@failed=""; \
+	for name in run_slice build_top run_top $(foreach n,1 2 3 4 5,own_$(n)); do \
+	  [ -f $(SIGNOFF_LOGS)/$$name.status ] || failed="$$failed\n  $$name did not end"; \
+	done; \
+	for log in $(SIGNOFF_LOGS)/*.status; do \
+	  name=$$(basename $$log .status); \
+	  where=$(SIGNOFF_LOGS)/$$name.log; [ -f $$where ] || where="the output above"; \
+	  [ "$$(cat $$log)" = 0 ] || failed="$$failed\n  $$name (see $$where)"; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/run_slice.log $(SIGNOFF_LOGS)/run_top.log || failed="$$failed\n  a run gave no verdict"; \
 	md5sum --check --quiet $(SIGNOFF_SUMS) || failed="$$failed\n  files written again after the build"; \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n" >&2; exit 1; fi
 
