@@ -672,9 +672,13 @@ mutant among the survivors, and the top 25 of 30, with the lane 7 count
 fault caught. The control draws gave 16 of 20 at the slice and 14 of 20 at
 the top. The slot 16 entry was checked only by hand as above, so the slice
 is expected at 26 of 30, which the check has not confirmed. The top stays
-below its bar of 26, with the five survivors argued below. The survivors
-below were not answered. Those that no port or register can see
-are argued, and the others are listed as weaknesses in section 6.
+below its bar of 26. Its five survivors are the row count of slice 5's frame
+search, the upper half of ``REALIGN_COUNT``, the reset of lane 2's first GMP
+stage, the decided mark of lane 3's resequencer and one slot compare of lane
+2's overrun check. No test was found for any of them. The first four are
+argued below, together with survivors of the slice draws. The last changes
+only the timing and count of an overrun alarm, and it is listed as a
+weakness in section 6.
 
 * The II, DI, TSCC, NCS and TSGS fields of the slice's report (``oh_ii``,
   ``oh_di``, ``oh_tscc``, ``oh_ncs`` and ``oh_tsgs``) are driven by every
@@ -701,6 +705,28 @@ are argued, and the others are listed as weaknesses in section 6.
   first round of the next multiframe overwrites. Delivery after a core reset
   starts only at a multiframe boundary after a new alignment, so no lane word
   can differ.
+* In a lane's resequencer, an entry marked decided in every cycle after its
+  refill drains no earlier than before, because its word always arrives after
+  its GMP decision. The decision passes the select, lookup, reduce and decide
+  stages and marks the entry at the fifth ``clk_core`` edge after the refill.
+  The word becomes a candidate at the first edge, the scheduler registers its
+  grant at the second and the request register takes it at the third. With
+  the read round trip of 5 cycles the word is written at the eighth edge at
+  the earliest. An entry drains only once written, and by then the decision
+  has stored its data flag and channel.
+* In lane 2's overrun check, the compare of the write's slot with slot 14
+  inverted matters only while lane 2 carries slot 14 in the map of the
+  overwritten round and is 12 rounds behind. A lost word of slot 14 is then
+  flagged one payload write late, and the payload writes of slots that lane 2
+  does not carry are flagged as well, which moves ``ALARM.ring_overrun`` by
+  one write and can raise ``RING_OVERRUNS``. The interface specification
+  ties the alarm to the first word lost but gives it no cycle at the ports,
+  and other lanes behind at the same time flag the same cycles. The ring
+  overwrite run was repeated on the mutated build of the last top mutant
+  check with burst delays of 100 to 700 cycles (seven runs). The lane
+  furthest behind at the alarm was lane 0 or lane 3,
+  and in each run the alarm cycle and ``RING_OVERRUNS`` (3) were the same
+  with and without the mutant.
 
 The MFAS wrap of the workload run fails a lock whose count after a held lock
 wraps at 251 (put into the RTL copy, where the run fails on its throughput).
@@ -997,11 +1023,12 @@ The cases below are not covered or are covered only in part:
   scheduler's order of grants that keeps the lag within 8 rounds passes.
 * The bonding run passes but is not in the sign-off list, because that list
   holds its limit of twelve runs. The lane resize run holds its map shapes.
-* Mutants not answered (section 4.8). In the lane resequencer, an entry
-  marked decided in every cycle drains before its GMP decision only if its
-  read data returns first, and an overrun check with the slot compare
-  inverted for one slot differs only at a ring lag at the overrun distance on
-  a slot that the lane does not carry. No run was found to produce either.
+* Mutants not answered (section 4.8). An overrun check with the slot compare
+  inverted for one slot raises the alarm one payload write late when the
+  first word lost is of that slot, and counts writes of slots that the lane
+  does not carry in ``RING_OVERRUNS``. No run checks the alarm to the cycle
+  or the count exactly, because the probe can't choose the lane or slot that
+  is lost first and other lanes behind count the same cycles.
   In the slice's control draw, the report's CTRL field loaded in every cycle
   differs only if a report waits past the first row of the next frame, and
   no stimulus for that was tried.
