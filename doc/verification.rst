@@ -671,8 +671,11 @@ both levels. The slice caught 25 of 30 of its main draw, with the slot 16
 mutant among the survivors, and the top 25 of 30, with the lane 7 count
 fault caught. The control draws gave 16 of 20 at the slice and 14 of 20 at
 the top. The slot 16 entry was checked only by hand as above, so the slice
-is expected at 26 of 30, which the check has not confirmed. The top stays
-below its bar of 26. Its five survivors are the row count of slice 5's frame
+is expected at 26 of 30, which the check has not confirmed. The top's check
+was run again with the present testbench (lock, design, bench and mutants
+only), and gave the same result, 25 of 30 with one more proved equivalent
+and 14 of 20 in control logic, with its twelve runs taking 97 s of processor
+time in all. The top stays below its bar of 26. Its five survivors are the row count of slice 5's frame
 search, the upper half of ``REALIGN_COUNT``, the reset of lane 2's first GMP
 stage, the decided mark of lane 3's resequencer and one slot compare of lane
 2's overrun check. No test was found for any of them. The first four are
