@@ -269,8 +269,8 @@ M2     Horizontal  0.018 um   Rows     Rails of the top's rows
 M5     Vertical    0.12 um    2.16 um  Top's rows, cut at the slices' 1 um halo
 M6     Horizontal  0.288 um   8.64 um  Top's rows, cut at the slices' 1 um halo
 M7     Vertical    0.544 um   10.8 um  Whole core, over the slices too
-M8     Horizontal  1.6 um     12.5 um  Whole core
-M9     Vertical    1.6 um     12.5 um  Whole core, supply pins of the top
+M8     Horizontal  2.0 um     6.0 um   Whole core
+M9     Vertical    2.0 um     6.0 um   Whole core, supply pins of the top
 =====  ==========  =========  =======  ===============================================
 
 Each pitch holds one VDD and one VSS strap. The M6 to M7 vias use a cut pitch
@@ -278,13 +278,42 @@ of 0.078 um and the M8 to M9 vias 0.114 um, because the default arrays break
 the cut spacing rules. Over a slice the only connection is from the top's M7
 to the slice's M6 straps, so the slice's own grid carries the rest.
 
+The sizes follow from the current. The drop check counts each slice with the
+power of its own run, 68.4 mW in run 020 (64.1 mW of it the SRAMs: the
+Liberty view's 5.4 mW and the 2.5 mW of the limits for each macro), so the
+eight slices draw about 0.78 A and the top's own cells about 0.08 A, from a
+die of 0.117 mm2. Run 014 had counted the slices through their views alone
+and read 1.08%; with their current counted, the first grid of this outline
+(M8 and M9 straps of 1.6 um every 12.5 um, M7 every 10.8 um) read 5.97% in
+run 020. Sign-off takes 0.401 ohm a square on M7 to M9. M8 and M9 carry no
+signal, so each now holds a strap of each net every 6 um at 2 um, the widest
+strap that the rules allow, 1 um apart as they ask of long wide edges: 1.2 ohm
+a square for each net in each direction, against 3.1 before. A second pair of
+M7 straps in each 10.8 um would double the V6 joins onto each slice's M6
+straps and lower the drop further, but with it the router had not converged
+after 24 passes (130 to 230 violations on M2 and M4, against none after 12 in
+run 020), so M7 stays as it was. A scratch drop analysis on
+run 020's routed top, with its grid rebuilt each way, bump points under each
+pad and sign-off's instance powers of run 020, gave the figures below (the
+scratch analysis read 5.22% and 4.59% where sign-off read 5.97% and 5.68% on
+the first grid). They chose the grid and are not sign-off figures.
+
+================================================  ========  ========
+Grid                                              VDD       VSS
+================================================  ========  ========
+First grid (run 020)                              5.22%     4.59%
+M8 and M9 at 2 um every 6 um (the grid built)     2.01%     1.70%
+... and M7 every 5.4 um (not routable)            1.29%     1.46%
+================================================  ========  ========
+
 7.2 Bumps
 ---------
 
 The chip feeds each rail from bumps 50 um apart in both directions, with the
 VSS array offset by 25 um in x and y from the VDD array. On this die that is
 42 bumps on each rail. Each bump is modelled as points on the M9 straps of its
-rail under its 16 um pad, three points on each strap, 6 um apart. The
+rail under its 16 um pad (two or three straps of the rail), three points on
+each strap, 6 um apart. The
 generated list (``power_sources.toml`` in the top's build folder) is the
 sources table for the drop check. The script fails if a bump has no strap of
 its rail under the pad.
@@ -308,7 +337,8 @@ M6, M5 and rails to a top cell                         0.5%
 A slice cell sees the first two segments and the slice's own 0.5%. A top cell
 sees all three. The M8 and M9 layers get the extraction rules' resistance
 (0.0084 and 0.0089 ohm per um) in the grid script, because the kit gives them
-none.
+none; that setting serves the layout tools' own analysis, and the sign-off
+drop check takes the kit's sheet resistance whatever the script sets.
 
 8 Clock entry
 =============
