@@ -24,18 +24,17 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # holds one strap of each net every 6 um at 2 um, the widest that the rules
 # allow, 1 um apart, as the rules ask of long wide edges. That is 1.2 ohm a
 # square for each net in each direction, against 3.1 with 1.6 um straps every
-# 12.5 um. M7 holds a strap of each net every 5.4 um, which doubles the V6
-# joins onto the slices' M6 supply pins. The top's signals cross the slices
-# on M7, which its global routing used to 16%, so the second pair of straps
-# costs routing little. The derivation is in the floorplan document, section
-# on the power grid.
+# 12.5 um. M7 keeps a strap of each net every 10.8 um: with straps every
+# 5.4 um, which join the slices better, the router had not converged after 24
+# passes (130 to 230 violations on M2 and M4). The derivation is in the
+# floorplan document, section on the power grid.
 define_pdn_grid -name top -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.70
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.70
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.00
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.00
 
