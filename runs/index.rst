@@ -113,3 +113,6 @@ rows were made from the sources of commit c98940a.
   shared walk that routed it.
 * ``020_clean_signoff.rst``: ``make signoff`` from a clean checkout, the
   slice's whole run and the top's routed layout.
+* ``021_top_grid.rst``: the top's drop traced to its M8 and M9 mesh once the
+  slices' current is counted, the wider straps, and the timing audit tried
+  again with the newer sign-off command.
