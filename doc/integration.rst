@@ -51,16 +51,16 @@ clock pin of either level, counted from the block's clock pin. The skew is
 the spread of those arrivals, each taken midway between early and late. The
 figures come from the flat timing check of the whole block on the extracted
 wires of the final layout, at the slow corner (SS, 0.63 V, 100 C) and the
-fast corner (FF, 0.77 V, 0 C), in run 019 (the layout with the switch by
-channel). The slice's own figures come from the slice's sign-off run 020.
+fast corner (FF, 0.77 V, 0 C), in run 021 (the layout with the wider M8 and
+M9 grid). The slice's own figures come from the slice's sign-off run 020.
 
 =========================  ==========  ==========  ====================================
 Figure                     Slow        Fast        Run
 =========================  ==========  ==========  ====================================
-``clk_core`` insertion     453.7 ps    316.6 ps    Run 019, flat timing
-``clk_cfg`` insertion      434.9 ps    280.9 ps    Run 019, flat timing
-``clk_core`` skew          82.3 ps     72.4 ps     Run 019, flat timing
-``clk_cfg`` skew           5.0 ps      4.0 ps      Run 019, flat timing
+``clk_core`` insertion     506.1 ps    353.8 ps    Run 021, flat timing
+``clk_cfg`` insertion      502.3 ps    324.3 ps    Run 021, flat timing
+``clk_core`` skew          63.8 ps     59.8 ps     Run 021, flat timing
+``clk_cfg`` skew           3.4 ps      3.3 ps      Run 021, flat timing
 Slice's own insertion      169.3 ps                Run 020, slice sign-off clocks
 Slice's own skew           15.9 ps                 Run 020, slice sign-off clocks
 =========================  ==========  ==========  ====================================
@@ -199,8 +199,8 @@ below.
 ==========  ==========================================  ========================
 Level       Straps                                      Supply pins
 ==========  ==========================================  ========================
-Top         M9 vertical and M8 horizontal, 1.6 um wide  M9 straps
-            at a 12.5 um pitch over the whole core,
+Top         M9 vertical and M8 horizontal, 2 um wide    M9 straps
+            at a 6 um pitch over the whole core,
             M7 straps at 10.8 um joining the slices
 Slice       M5 vertical at 5.4 um, denser over the      M6 straps
             SRAM columns, M6 horizontal at 5.4 um
@@ -216,26 +216,31 @@ pattern must be checked again.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each slice and
 2.5% in the top's mesh, because the drops of the two levels add. The measured
-drops are below, each from its level's sign-off drop check with 2.5 mW for
-each SRAM macro. They rest on the SRAM's typical-only view and are
-estimates.
+drops are below, each from its level's sign-off drop check. The check counts
+each SRAM macro at its Liberty view's power plus the 2.5 mW of the limits
+(8.0 mW in all), and each slice at its own run's power. They rest on the
+SRAM's typical-only view and are estimates.
 
 ============  ==========  =============  =============  ==================
 Level         Share       ``VDD``        ``VSS``        Run
 ============  ==========  =============  =============  ==================
 Slice         0.5%        0.30%          0.25%          Run 020
-Top           2.5%        1.08%          0.61%          Run 014
-Sum           3%          1.38%          0.86%
+Top           2.5%        3.39%          3.34%          Run 021 (open)
+Sum           3%          3.69%          3.59%
 ============  ==========  =============  =============  ==================
+
+The top's drop is open: its M8 and M9 mesh keeps the top's own cells within
+1.4%, and the rest lies in the join from the M7 straps into the slices' M6
+supply pins (``signoff/pending``). The chip must not rely on the top's share
+until that item is closed.
 
 6.3 Power
 ---------
 
 The power on the full-load workload at the typical corner is 68.4 mW for one
-slice (run 020), 64.1 mW of it the eight SRAMs, and 44.5 mW for the top's
-own logic at 8 channels (run 014); the top at 32 channels has not been
-measured yet. Because the SRAM has a typical Liberty view alone, these
-figures are estimates.
+slice (run 020), 64.1 mW of it the eight SRAMs, and 54.6 mW for the top's own
+logic at 32 channels (run 021), so the whole block draws about 602 mW. Because
+the SRAM has a typical Liberty view alone, these figures are estimates.
 
 7 Scan
 ======
