@@ -83,5 +83,46 @@ with a 'tool:' reason, and flat timing stands in.
 5 Sign-off figures
 ==================
 
-The slice's whole run and the figures of this layout come in the next
-record.
+``signoff run signoff/tse_top.toml --only
+bench,size,placement,routing,power,ir,slack --record -j 11`` ran on this
+layout, with the slice's whole run of run 020 beside it. Size, placement,
+bench, slack and power passed. The top's own cells drew 54.6 mW on the
+workload, and with the eight slices at 68.4 mW each the block drew about
+602 mW (estimate). The drop check failed on both rails, under its pending
+row::
+
+    OPEN  ir           0 of 2 items passed, 8021 s
+            fail drop/VDD: 3.3857 % (at most 2.5), 23.7 mV at u_slice2 (188.568, 253.077)
+            fail drop/VSS: 3.3366 % (at most 2.5), 23.4 mV at u_slice5 (115.56, 67.797)
+
+6 The drop after the new grid
+=============================
+
+The drop map of the check was read by area. The top's own cells dropped at
+most 9.6 mV (1.4%), so the M8 and M9 mesh now meets its share. The slices
+read 13 to 24 mV. The scratch analysis of section 2 ran in the layout tool
+and gave 2.00% on this layout, with the slices at 6 to 14 mV. Run again with
+the sign-off command's own solver on its database of this layout, it gave
+3.38%, as the check did, so the two solvers take a hardened block's current
+in differently, and the scratch figures of section 2 are the layout tool's.
+With the sign-off solver, changes of the M7 straps alone gave:
+
+==================================================  ========  ========
+M7 straps (each net)                                VDD       VSS
+==================================================  ========  ========
+0.544 um every 10.8 um (as built)                   3.38%     not run
+1.088 um every 10.8 um                              3.09%     not run
+0.544 um every 10.8 um, moved by 5.4 um             3.52%     not run
+0.544 um every 5.4 um                               2.37%     not run
+0.544 um every 10.428 um, VDD over slice centres    1.69%     3.47%
+0.544 um every 10.428 um, VSS over slice centres    3.47%     not run
+==================================================  ========  ========
+
+Moving the straps by 5.4 um moved the worst slice from ``u_slice2`` to
+``u_slice0``, and the pitch of 10.428 um, the slices' pitch of 73.008 um
+over 7, gave the same place over every slice. The solver thus takes each
+slice's current in near its centre, and the slice's drop depends on how far
+the nearest strap of each rail crosses from it. The next grid needs a strap
+of each rail close to every slice's centre, for example a pair of M7 straps
+of the slices' own macro grid at the centre, and then a layout and a whole
+run to judge it. That was not done in this run.
