@@ -16,17 +16,17 @@ tse_slice,setup_slack_ns,0.170882
 tse_slice,synth_cells,8269
 tse_slice,timed_endpoints,11214
 tse_slice,wire_length_um,74777
-tse_top,bench_delivery_latency_cycles,12
+tse_top,bench_delivery_latency_cycles,13
 tse_top,bench_deskew_range_ns,262
-tse_top,bench_interchange_words_per_kcycle,6551
+tse_top,bench_interchange_words_per_kcycle,6550.8
 tse_top,bench_read_latency_cycles,5
 tse_top,bench_reorder_peak_lag_rounds,1
-tse_top,cell_area_um2,20276.2
-tse_top,core_area_um2,132367
-tse_top,die_area_um2,133944
-tse_top,hold_slack_ns,0.005581
+tse_top,cell_area_um2,28794.2
+tse_top,core_area_um2,115825
+tse_top,die_area_um2,117303
+tse_top,hold_slack_ns,0.006061
 tse_top,period_ns,1
-tse_top,power_mw,44.4817
-tse_top,setup_slack_ns,0.054975
-tse_top,synth_cells,82892
-tse_top,wire_length_um,1.35785e+06
+tse_top,power_mw,601.75
+tse_top,setup_slack_ns,0.033255
+tse_top,synth_cells,128248
+tse_top,wire_length_um,1.67368e+06
