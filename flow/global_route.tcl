@@ -24,9 +24,7 @@ report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
 # Repair
 # -----------------------------------------------------------------------------
 global_route -start_incremental
-# A level may ask for slew margin here, so that the routed wires, which can
-# be longer than the global routes, stay within the limit.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
