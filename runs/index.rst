@@ -116,3 +116,5 @@ rows were made from the sources of commit c98940a.
 * ``021_top_grid.rst``: the top's drop traced to its M8 and M9 mesh once the
   slices' current is counted, the wider straps, and the timing audit tried
   again with the newer sign-off command.
+* ``022_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
+  runs side by side, the slice's ``SIGNOFF PASS``, and the top's whole run.
