@@ -31,6 +31,12 @@ report_clock_latency >> $reports/6_final_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 report_design_area
 
+# The layout leaves no pin over its slew or capacitance limit at any corner.
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical_misses} {
+    error "finish: $electrical_misses pins over their slew or capacitance limit, see $reports/6_final_electrical.txt"
+}
+
 set ::env(STAGE_NAME) 6_final
 source flow/checks.tcl
 source flow/save.tcl

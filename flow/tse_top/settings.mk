@@ -95,10 +95,12 @@ CTS_ALIGN_CLOCKS  := clk_cfg:clk_core
 # -----------------------------------------------------------------------------
 ROUTING_ADJUSTMENT := 0.25
 
-# The repair of the routed layout (ROUTE_ECO) is off: on the top its
-# reroute of the repaired nets detoured through the crowded west strip and
-# lost 584 ps (run 013).
-ROUTE_ECO         := 0
+# The routed layout's slew misses are repaired on extracted wires
+# (ROUTE_ECO): run 022's routed top left four buffer inputs up to 351 ps
+# against the 320 ps limit, on nets that routed longer than global routing
+# had them. The stage sizes up only the drivers of such nets and routes
+# again only what moved.
+ROUTE_ECO         := 1
 FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export MACROS SLICE_CELL BLACKBOXES BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_TYPICAL_LIBS BLOCK_FAST_LIBS
