@@ -268,15 +268,17 @@ M1     Horizontal  0.018 um   Rows     Rails of the top's rows
 M2     Horizontal  0.018 um   Rows     Rails of the top's rows
 M5     Vertical    0.12 um    2.16 um  Top's rows, cut at the slices' 1 um halo
 M6     Horizontal  0.288 um   8.64 um  Top's rows, cut at the slices' 1 um halo
-M7     Vertical    0.544 um   10.8 um  Whole core, over the slices too
+M7     Vertical    0.544 um   10.43 um Whole core, over the slices too, in pairs
 M8     Horizontal  2.0 um     6.0 um   Whole core
 M9     Vertical    2.0 um     6.0 um   Whole core, supply pins of the top
 =====  ==========  =========  =======  ===============================================
 
-Each pitch holds one VDD and one VSS strap. The M6 to M7 vias use a cut pitch
-of 0.078 um and the M8 to M9 vias 0.114 um, because the default arrays break
-the cut spacing rules. Over a slice the only connection is from the top's M7
-to the slice's M6 straps, so the slice's own grid carries the rest.
+Each pitch holds one VDD and one VSS strap. On M7 the two form a pair 0.096
+um apart (0.64 um centre to centre), VSS to the west. The M6 to M7 vias use a
+cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default
+arrays break the cut spacing rules. Over a slice the only connection is from
+the top's M7 to the slice's M6 straps, so the slice's own grid carries the
+rest.
 
 The sizes follow from the current. The drop check counts each slice with the
 power of its own run, 68.4 mW in run 020 (64.1 mW of it the SRAMs: the
@@ -286,24 +288,48 @@ die of 0.117 mm2. Run 014 had counted the slices through their views alone
 and read 1.08%; with their current counted, the first grid of this outline
 (M8 and M9 straps of 1.6 um every 12.5 um, M7 every 10.8 um) read 5.97% in
 run 020. Sign-off takes 0.401 ohm a square on M7 to M9. M8 and M9 carry no
-signal, so each now holds a strap of each net every 6 um at 2 um, the widest
+signal, so each holds a strap of each net every 6 um at 2 um, the widest
 strap that the rules allow, 1 um apart as they ask of long wide edges: 1.2 ohm
-a square for each net in each direction, against 3.1 before. A second pair of
-M7 straps in each 10.8 um would double the V6 joins onto each slice's M6
-straps and lower the drop further, but with it the router had not converged
-after 24 passes (130 to 230 violations on M2 and M4, against none after 12 in
-run 020), so M7 stays as it was. A scratch drop analysis on
-run 020's routed top, with its grid rebuilt each way, bump points under each
-pad and sign-off's instance powers of run 020, gave the figures below (the
-scratch analysis read 5.22% and 4.59% where sign-off read 5.97% and 5.68% on
-the first grid). They chose the grid and are not sign-off figures.
+a square for each net in each direction, against 3.1 before. With that mesh
+the drop check read 3.39% on VDD and 3.34% on VSS (run 021), worst at
+``u_slice2`` and ``u_slice5``.
+
+The rest of that drop lay between the top's M7 and each slice. A slice's
+supply straps are M6 lines 0.288 um wide (1.32 ohm per um) across the whole
+slice, and the drop check takes a slice's current in at the middle of each
+of them, so the current runs along M6 to the nearest M7 strap of its net.
+With single M7 straps every 10.8 um, which crossed the slices between 1.0
+and 4.2 um from their middle, that path alone cost up to about 14 mV. M7
+therefore holds its two straps as a pair and repeats the pairs every 10.43
+um, a seventh of the slices' pitch of 73.008 um, placed so that a pair
+straddles the middle of every slice: VSS 0.32 um west of it and VDD 0.32 um
+east, about 2 mV of M6 path. The first pair's VSS strap lies 9.862 um plus
+three pitches from the core's edge at 1.08 um, that is at 42.232 um, and the
+pitch's 2 nm excess over a seventh moves the pairs 6 nm off over the four
+slices of a row. The pairs take as many M7 tracks as the single straps did.
+A second pair in each pitch (straps every 5.4 um) would lower the drop
+further, but with it the router had not converged after 24 passes (130 to
+230 violations on M2 and M4, against none after 12 in run 020).
+
+Scratch drop analyses chose the grid: the routed top of an earlier run with
+its grid rebuilt each way, the sign-off solver's script with the sign-off
+run's instance powers, and bump points under each pad. They are not sign-off
+figures. The first three rows were read on run 020's layout and bump points
+(the scratch analysis read 5.22% and 4.59% where sign-off read 5.97% and
+5.68% on the first grid), the last four on run 021's layout with the sign-off
+run's own script (run 023).
 
 ================================================  ========  ========
 Grid                                              VDD       VSS
 ================================================  ========  ========
 First grid (run 020)                              5.22%     4.59%
-M8 and M9 at 2 um every 6 um (the grid built)     2.01%     1.70%
+M8 and M9 at 2 um every 6 um                      2.01%     1.70%
 ... and M7 every 5.4 um (not routable)            1.29%     1.46%
+M7 single straps every 10.428 um, VDD over the    1.70%     3.44%
+middles, VSS 5.0 um off
+M7 pairs 1.0 um apart, 4.9 and 5.9 um off         3.47%     3.39%
+M7 pairs 0.768 um apart over the middles          1.94%     1.90%
+M7 pairs 0.64 um apart over the middles (built)   1.81%     1.62%
 ================================================  ========  ========
 
 7.2 Bumps

@@ -24,17 +24,30 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # holds one strap of each net every 6 um at 2 um, the widest that the rules
 # allow, 1 um apart, as the rules ask of long wide edges. That is 1.2 ohm a
 # square for each net in each direction, against 3.1 with 1.6 um straps every
-# 12.5 um. M7 keeps a strap of each net every 10.8 um: with straps every
-# 5.4 um, which join the slices better, the router had not converged after 24
-# passes (130 to 230 violations on M2 and M4). The derivation is in the
-# floorplan document, section on the power grid.
+# 12.5 um.
+#
+# M7 lands on the slices' M6 straps, which are 0.288 um wide and run across
+# the whole slice, so a slice's current reaches the top through M6 to the
+# nearest M7 strap of its net. The drop analysis takes a slice's current in
+# at the middle of each of those M6 straps. M7 therefore holds one strap of
+# each net as a pair, 0.096 um apart (0.64 um centre to centre, ten tracks),
+# and the pairs repeat every 10.43 um, a seventh of the slices' pitch
+# (73.008 um), so that a pair straddles the middle of every slice: VSS
+# 0.32 um west of it and VDD 0.32 um east. The first pair's VSS strap lies
+# at the core's edge (1.08 um) plus 9.862 um plus three pitches, 0.32 um west
+# of the first slice's middle (42.552 um). With single straps every 10.8 um,
+# which crossed the slices up to 4.2 um from their middle, the drop was 3.39%
+# (run 021); with the pairs the sign-off solver read 1.81% on VDD and 1.62%
+# on VSS on that layout (run 023). With straps every 5.4 um the router had
+# not converged after 24 passes (130 to 230 violations on M2 and M4). The
+# derivation is in the floorplan document, section on the power grid.
 define_pdn_grid -name top -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.70
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.43 -offset 9.862
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.00
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.00
 
