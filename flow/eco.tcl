@@ -188,9 +188,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     puts "eco: pass $pass changed [llength $changed] cells, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
 close $log
+# With nothing to change, the routed layout and its extraction go on as they
+# are.
 if {!$changed_total} {
     close [open $reports/5_3_eco_drc.rpt w]
-    write_spef $spef
+    file copy -force [file rootname $::env(STAGE_INPUT)].spef $spef
 }
 
 # -----------------------------------------------------------------------------

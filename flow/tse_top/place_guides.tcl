@@ -6,9 +6,14 @@
 # placer drew a third of its flops into that strip, the most congested place
 # of the top (runs 013, 014 and 017). The map, with the logic that only feeds
 # it, is held to a box in the middle of the spine, beside its lane list
-# reader. The strips beside the slices are kept at a low density, because the
-# placer keeps every other cell out of the box and would push them there, and
-# wires leave those strips only past the ends of the slice rows.
+# reader. The map checker, which scans the same map, joins it: left free, the
+# placer spread it over the west, north and south strips around the first
+# slice (about 620 of its 1,320 cells in run 023), and the clock branches that
+# reached it there came up to 73 ps after the median register, which took the
+# whole block's skew to 100.8 ps against 100 ps. The strips beside the slices
+# are kept at a low density, because the placer keeps every other cell out of
+# the box and would push them there, and wires leave those strips only past
+# the ends of the slice rows.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,8 +21,9 @@ set dbu [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Members
 # -----------------------------------------------------------------------------
-# The map's registers, and every cell whose outputs reach only them.
-set map_pattern {u_read_path.u_owner_map.*}
+# The map's and the map checker's cells, and every cell whose outputs reach
+# only them.
+set map_patterns {u_read_path.u_owner_map.* u_read_path.u_map_checker.*}
 set member_cache [dict create]
 
 proc is_register {master} {
@@ -25,15 +31,17 @@ proc is_register {master} {
 }
 
 proc feeds_only_map {inst} {
-    global map_pattern member_cache
+    global map_patterns member_cache
     set name [$inst getName]
     if {[dict exists $member_cache $name]} {
         return [dict get $member_cache $name]
     }
     set master [$inst getMaster]
-    if {[string match $map_pattern $name]} {
-        dict set member_cache $name 1
-        return 1
+    foreach pattern $map_patterns {
+        if {[string match $pattern $name]} {
+            dict set member_cache $name 1
+            return 1
+        }
     }
     if {[$master isBlock] || [is_register $master]} {
         dict set member_cache $name 0
@@ -74,7 +82,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {![llength $members]} {
-    error "place guides: no cell matches $map_pattern"
+    error "place guides: no cell matches $map_patterns"
 }
 
 # -----------------------------------------------------------------------------
