@@ -196,6 +196,17 @@ query and holds them during global placement to a box in the middle of the
 spine, beside the lane list builder. The box spans the spine's height and is
 as wide as the members need at 55% (``MAP_GUIDE_DENSITY``), about 62 um.
 
+The map checker scans the same map for the commit check. Left free, the placer
+spread about 620 of its 1,320 cells over the west, north and south strips
+around the first slice, some 60 um from their clock gates, and the clock
+branches around that slice reached them up to 73 ps after the median
+register, which took the skew across the whole block to 100.8 ps at the fast
+corner (run 023). The checker and the cells that feed only it therefore join
+the map in the box, which grows to about 131 um (4,781 um2 of members); all
+its cells then sit in the spine, the skew falls to 44.1 ps at the fast corner
+and 62.5 ps at the slow one, and the global route leaves fewer gcell edges
+short of tracks during its repair (43 against 691).
+
 The placer keeps every other cell out of a region, so the box pushes the
 spine's other cells outward, and in a trial with a wider box they filled the
 west, north and south strips to about 50% and the global route failed at the

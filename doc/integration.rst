@@ -51,16 +51,17 @@ clock pin of either level, counted from the block's clock pin. The skew is
 the spread of those arrivals, each taken midway between early and late. The
 figures come from the flat timing check of the whole block on the extracted
 wires of the final layout, at the slow corner (SS, 0.63 V, 100 C) and the
-fast corner (FF, 0.77 V, 0 C), in run 021 (the layout with the wider M8 and
-M9 grid). The slice's own figures come from the slice's sign-off run 020.
+fast corner (FF, 0.77 V, 0 C), in run 023 (the layout with the paired M7
+straps and the map checker in the spine). The slice's own figures come from
+the slice's sign-off run 020.
 
 =========================  ==========  ==========  ====================================
 Figure                     Slow        Fast        Run
 =========================  ==========  ==========  ====================================
-``clk_core`` insertion     506.1 ps    353.8 ps    Run 021, flat timing
-``clk_cfg`` insertion      502.3 ps    324.3 ps    Run 021, flat timing
-``clk_core`` skew          63.8 ps     59.8 ps     Run 021, flat timing
-``clk_cfg`` skew           3.4 ps      3.3 ps      Run 021, flat timing
+``clk_core`` insertion     428.3 ps    290.3 ps    Run 023, flat timing
+``clk_cfg`` insertion      431.9 ps    284.2 ps    Run 023, flat timing
+``clk_core`` skew          62.5 ps     44.1 ps     Run 023, flat timing
+``clk_cfg`` skew           6.4 ps      5.8 ps      Run 023, flat timing
 Slice's own insertion      169.3 ps                Run 020, slice sign-off clocks
 Slice's own skew           15.9 ps                 Run 020, slice sign-off clocks
 =========================  ==========  ==========  ====================================
@@ -201,7 +202,8 @@ Level       Straps                                      Supply pins
 ==========  ==========================================  ========================
 Top         M9 vertical and M8 horizontal, 2 um wide    M9 straps
             at a 6 um pitch over the whole core,
-            M7 straps at 10.8 um joining the slices
+            M7 strap pairs at 10.43 um joining the
+            slices, one pair over each slice's middle
 Slice       M5 vertical at 5.4 um, denser over the      M6 straps
             SRAM columns, M6 horizontal at 5.4 um
 ==========  ==========================================  ========================
