@@ -272,17 +272,17 @@ The top's grid is a mesh of M9 and M8 under the supply bumps, joined to the
 slices' M6 supply straps through M7, with its own rows fed by M5 and M6 in the
 strips and the spine. The straps are listed below.
 
-=====  ==========  =========  =======  ===============================================
-Layer  Direction   Width      Pitch    Extent
-=====  ==========  =========  =======  ===============================================
-M1     Horizontal  0.018 um   Rows     Rails of the top's rows
-M2     Horizontal  0.018 um   Rows     Rails of the top's rows
-M5     Vertical    0.12 um    2.16 um  Top's rows, cut at the slices' 1 um halo
-M6     Horizontal  0.288 um   8.64 um  Top's rows, cut at the slices' 1 um halo
-M7     Vertical    0.544 um   10.43 um Whole core, over the slices too, in pairs
-M8     Horizontal  2.0 um     6.0 um   Whole core
-M9     Vertical    2.0 um     6.0 um   Whole core, supply pins of the top
-=====  ==========  =========  =======  ===============================================
+=====  ==========  =========  ========  ===============================================
+Layer  Direction   Width      Pitch     Extent
+=====  ==========  =========  ========  ===============================================
+M1     Horizontal  0.018 um   Rows      Rails of the top's rows
+M2     Horizontal  0.018 um   Rows      Rails of the top's rows
+M5     Vertical    0.12 um    2.16 um   Top's rows, cut at the slices' 1 um halo
+M6     Horizontal  0.288 um   8.64 um   Top's rows, cut at the slices' 1 um halo
+M7     Vertical    0.544 um   10.43 um  Whole core, over the slices too, in pairs
+M8     Horizontal  2.0 um     6.0 um    Whole core
+M9     Vertical    2.0 um     6.0 um    Whole core, supply pins of the top
+=====  ==========  =========  ========  ===============================================
 
 Each pitch holds one VDD and one VSS strap. On M7 the two form a pair 0.096
 um apart (0.64 um centre to centre), VSS to the west. The M6 to M7 vias use a

@@ -118,3 +118,9 @@ rows were made from the sources of commit c98940a.
   again with the newer sign-off command.
 * ``022_clean_signoff.rst``: ``make signoff`` from a clean checkout with the
   runs side by side, the slice's ``SIGNOFF PASS``, and the top's whole run.
+* ``023_top_drop_slew.rst``: the top's drop traced to the way the drop check
+  feeds each slice, the paired M7 straps, the repair of the routed layout by
+  cell sizes, the map checker moved into the spine for the clock skew, and
+  ``make signoff`` of commit e710521 (the slice's ``SIGNOFF PASS``; the top's
+  whole run killed when the machine ran out of memory) with runs of single
+  checks on the same layout.
