@@ -95,11 +95,12 @@ CTS_ALIGN_CLOCKS  := clk_cfg:clk_core
 # -----------------------------------------------------------------------------
 ROUTING_ADJUSTMENT := 0.25
 
-# The routed layout's slew misses are repaired on extracted wires
+# The routed layout is repaired by cell sizes on its extracted wires
 # (ROUTE_ECO): run 022's routed top left four buffer inputs up to 351 ps
-# against the 320 ps limit, on nets that routed longer than global routing
-# had them. The stage sizes up only the drivers of such nets and routes
-# again only what moved.
+# against the 320 ps slew limit, and run 023's first layout a broadcast
+# 45.9 ps late, on nets over the slices that routed longer than their global
+# route. The stage sizes up the drivers of slew misses and cells on late
+# paths, adds no buffer, and routes again only what moved.
 ROUTE_ECO         := 1
 FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
