@@ -343,6 +343,10 @@ M7 pairs 0.768 um apart over the middles          1.94%     1.90%
 M7 pairs 0.64 um apart over the middles (built)   1.81%     1.62%
 ================================================  ========  ========
 
+On the layout built with the pairs, the sign-off drop check read the same
+1.81% on VDD and 1.62% on VSS, worst at ``u_slice2`` and ``u_slice5``
+(run 023, the drop check run alone on the final layout).
+
 7.2 Bumps
 ---------
 

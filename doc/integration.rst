@@ -226,23 +226,25 @@ SRAM's typical-only view and are estimates.
 ============  ==========  =============  =============  ==================
 Level         Share       ``VDD``        ``VSS``        Run
 ============  ==========  =============  =============  ==================
-Slice         0.5%        0.30%          0.25%          Run 020
-Top           2.5%        3.39%          3.34%          Run 021 (open)
-Sum           3%          3.69%          3.59%
+Slice         0.5%        0.30%          0.25%          Run 023
+Top           2.5%        1.81%          1.62%          Run 023
+Sum           3%          2.11%          1.87%
 ============  ==========  =============  =============  ==================
 
-The top's drop is open: its M8 and M9 mesh keeps the top's own cells within
-1.4%, and the rest lies in the join from the M7 straps into the slices' M6
-supply pins (``signoff/pending``). The chip must not rely on the top's share
-until that item is closed.
+The top's figures come from its drop check run alone on the layout of run
+023, with each slice at its own run's power; the top's whole run of that
+layout was killed before its end (``runs/023_top_drop_slew.rst``). The worst
+points are at the slices' nodes, where the drop check takes each slice's
+current in at the middle of its M6 supply straps.
 
 6.3 Power
 ---------
 
 The power on the full-load workload at the typical corner is 68.4 mW for one
-slice (run 020), 64.1 mW of it the eight SRAMs, and 54.6 mW for the top's own
-logic at 32 channels (run 021), so the whole block draws about 602 mW. Because
-the SRAM has a typical Liberty view alone, these figures are estimates.
+slice (run 023, the slice's sign-off), 64.1 mW of it the eight SRAMs, and
+600.6 mW for the whole block (run 023, the top's power check run alone), of
+which 53.4 mW is the top's own logic at 32 channels. Because the SRAM has a
+typical Liberty view alone, these figures are estimates.
 
 7 Scan
 ======

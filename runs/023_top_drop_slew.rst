@@ -175,6 +175,13 @@ routing                           Passed: no router marker, open, short or
                                   nets; 1,710,750 um of wire, 2.2% over the
                                   recorded 1,673,680 um of run 021
 macros                            Passed, 7 of 7 items
+parasitics, corners               Passed, 3 of 3 and 11 of 11 items
+power                             Passed: 600.6 mW on the workload, each
+                                  slice with the 68.4 mW of its own run
+                                  (estimate)
+ir                                Passed: 1.81% on VDD (12.7 mV at
+                                  ``u_slice2``) and 1.62% on VSS (11.3 mV
+                                  at ``u_slice5``), against 2.5% (estimate)
 ================================  ==========================================
 
 The slack check read setup +43.1 ps at the slow corner and hold +5.9 ps at
@@ -183,11 +190,13 @@ the fast one, and the size check 28,614 um2 of the top's own cells.
 The first of these runs had no slice run in its build folder, so it counted
 each slice with its Liberty view's power alone (53.4 mW for the whole
 block): its drop figures (0.45% and 0.39%) are not the top's drop, and are
-not used. The power and drop checks were started again on the clean build,
+not used. The power and drop checks were run again on the clean build,
 beside the slice's run of section 4.1, so that each slice counts with its
-own 68.4 mW; they had not ended when this record was written.
+own 68.4 mW; those are the figures in the table. The drop check read the
+same figures as the scratch analysis of section 2 had on run 021's layout.
 
-Not run on this layout: gate simulation, LVS, DRC, mutants, levels, record
-and the timing audit (clocks, sdc, constrained, exceptions). On run 022's
+Not run on this layout when this record was written: gate simulation, LVS,
+DRC, mutants, levels, record and the timing audit (clocks, sdc,
+constrained, exceptions). On run 022's
 layout, which has the same RTL and slice, gate simulation, LVS and DRC
 passed, the mutant check stayed at 25 of 30, and the audit did not finish.
