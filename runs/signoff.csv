@@ -21,12 +21,12 @@ tse_top,bench_deskew_range_ns,262
 tse_top,bench_interchange_words_per_kcycle,6550.8
 tse_top,bench_read_latency_cycles,5
 tse_top,bench_reorder_peak_lag_rounds,1
-tse_top,cell_area_um2,28794.2
+tse_top,cell_area_um2,28613.7
 tse_top,core_area_um2,115825
 tse_top,die_area_um2,117303
-tse_top,hold_slack_ns,0.006061
+tse_top,hold_slack_ns,0.005897
 tse_top,period_ns,1
-tse_top,power_mw,601.75
-tse_top,setup_slack_ns,0.033255
+tse_top,power_mw,600.606
+tse_top,setup_slack_ns,0.043085
 tse_top,synth_cells,128248
-tse_top,wire_length_um,1.67368e+06
+tse_top,wire_length_um,1.71075e+06
