@@ -162,12 +162,13 @@ folder, at 4 threads for the layouts and 11 jobs for each sign-off run.
 After the whole run was killed, the top's layout was judged by runs of
 single checks (``--only``, each with its own output folder): size,
 placement, electrical, slack and routing on the build of section 3.2, which
-is the same layout file for file, and LVS, macros, parasitics, corners,
-power and drop on the clean build of section 4.1.
+is the same layout file for file, and gate simulation, LVS, DRC, macros,
+parasitics, corners, power and drop on the clean build of section 4.1.
 
 ================================  ==========================================
 Checks                            Result
 ================================  ==========================================
+gatesim                           Passed, 24 of 24 items
 lvs                               Passed, 7 of 7 items
 size, placement                   Passed
 electrical                        Passed, 13 of 13 items: no pin over the
@@ -206,8 +207,10 @@ in ``runs/signoff.csv``: 1,710,750 um of wire (2.2% over run 021's, which
 the record check of a whole run would have failed), setup +43.1 ps, hold
 +5.9 ps, 28,614 um2 of cells and 600.6 mW.
 
-Not run on this layout when this record was written: gate simulation,
-DRC, mutants, levels, record and the timing audit (clocks, sdc,
-constrained, exceptions). On run 022's
+The DRC check had checked 87 of its 245 windows after 55 minutes, beside the
+other runs, when this record was written, and it had not ended when the
+session closed; it gives no verdict on this layout. Not run on this layout:
+mutants, levels, record and the timing audit (clocks, sdc, constrained,
+exceptions). On run 022's
 layout, which has the same RTL and slice, gate simulation, LVS and DRC
 passed, the mutant check stayed at 25 of 30, and the audit did not finish.
