@@ -124,3 +124,6 @@ rows were made from the sources of commit c98940a.
   ``make signoff`` of commit e710521 (the slice's ``SIGNOFF PASS``; the top's
   whole run killed when the machine ran out of memory) with runs of single
   checks on the same layout.
+* ``024_clean_signoff.rst``: ``make signoff`` of commit 734e783 with nothing
+  beside it, the slice's ``SIGNOFF PASS``, the top's first whole run whose
+  DRC check ended, and a verdict lost when the machine was restarted.
