@@ -55,7 +55,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds views lec early check-targets image
-.PHONY: ci clean model signoff
+.PHONY: ci clean model signoff signoff-audit
 
 all: place
 
@@ -399,6 +399,12 @@ signoff:
 	grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/run_slice.log $(SIGNOFF_LOGS)/run_top.log || failed="$$failed\n  a run gave no verdict"; \
 	md5sum --check --quiet $(SIGNOFF_SUMS) || failed="$$failed\n  files written again after the build"; \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n" >&2; exit 1; fi
+
+# The top's timing audit alone, with longer time-outs than make signoff can
+# give it, on the files that the top's build left.
+signoff-audit:
+	signoff run signoff/tse_top_audit.toml --only clocks,sdc,constrained,exceptions -j 2 \
+	  --out build/signoff/audit
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI
