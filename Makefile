@@ -400,10 +400,9 @@ signoff:
 	md5sum --check --quiet $(SIGNOFF_SUMS) || failed="$$failed\n  files written again after the build"; \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n" >&2; exit 1; fi
 
-# The top's timing audit alone, with longer time-outs than make signoff can
-# give it, on the files that the top's build left.
+# The top's timing audit alone, on the files that the top's build left.
 signoff-audit:
-	signoff run signoff/tse_top_audit.toml --only clocks,sdc,constrained,exceptions -j 2 \
+	signoff run signoff/tse_top.toml --only clocks,sdc,constrained,exceptions -j 2 \
 	  --out build/signoff/audit
 
 # -----------------------------------------------------------------------------

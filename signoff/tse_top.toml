@@ -7,11 +7,12 @@
 include = ["signoff/tse_top.limits.toml", "build/tse_top/power_sources.toml"]
 design = "designs/tse_top.json"
 
-# The timing audit of a whole run traces each of the top's data inputs with a
-# search of its own, which did not finish in 2 h 58 min with eight times the
-# time-outs (run 018). The default time-outs end it after an hour, under the
-# tool: rows of the pending list, so that make signoff stays within five
-# hours.
+# The timing audit traces each of the top's data inputs with a search of its
+# own. In run 025 both modes' audits needed 95 to 105 minutes each, past the
+# hour that the default time-outs give, and they run side by side in a whole
+# run. Eight times the time-outs give them 160 minutes and keep make signoff
+# within about four hours on the machine of that run.
+patience = 8
 
 # clk_cfg is divided from clk_core outside the block and edge-aligned with it.
 related_clocks = [["clk_core", "clk_cfg"]]
