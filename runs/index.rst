@@ -56,6 +56,10 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl    DR
 019       c98940a    tse_top    routed     +28.9   0          +6.5    --      0      28,529
 020       ce580e2    tse_slice  signoff    +170.9  0          +9.1    --      0      1,717
 020       ce580e2    tse_top    routed     +32.7   0          +5.6    --      0      --
+022       68e1077    tse_top    routed     +19.5   0          +6.3    --      0      --
+023       e710521    tse_top    signoff    +43.1   0          +5.9    --      0      28,614
+025       a7bd191    tse_slice  signoff    +170.9  0          +9.1    --      0      1,717
+025       a7bd191    tse_top    signoff    +43.1   0          +5.9    --      0      28,614
 ========  =========  =========  =========  ======  =========  ======  ======  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
@@ -74,6 +78,9 @@ figures.
 The first two rows of run 019 were made from commit 9d3957a with the top
 outline of run 017 merged in, as it later landed at commit b38936f. Its other
 rows were made from the sources of commit c98940a.
+The row of run 022 gives the flow's own final figures, and the sign-off rows
+of runs 023 and 025 the slack check's. Run 024 built the layout of run 023
+again, byte for byte, as did run 025.
 
 2 Records
 =========
@@ -127,3 +134,7 @@ rows were made from the sources of commit c98940a.
 * ``024_clean_signoff.rst``: ``make signoff`` of commit 734e783 with nothing
   beside it, the slice's ``SIGNOFF PASS``, the top's first whole run whose
   DRC check ended, and a verdict lost when the machine was restarted.
+* ``025_release_signoff.rst``: ``make signoff`` of commit a7bd191, release
+  1.0: the slice's ``SIGNOFF PASS`` and release run, the top's
+  ``SIGNOFF OPEN`` with only pending items open, and the top's timing audit
+  passing when run alone with longer time-outs.
