@@ -33,4 +33,6 @@ Barreleye-TSE top floorplan             Placement of the slices, strips and pins
 Barreleye-TSE top port budgets          Timing budgets of the top's ports and paths
 Barreleye-TSE slice port budgets        Timing budgets of the slice's ports
 Barreleye-TSE verification              Testbench runs and what each checks
+Barreleye-TSE release notes 1.0         Release commit, contents, sign-off verdicts and open
+                                        items
 ======================================  ======================================================
