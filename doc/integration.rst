@@ -52,7 +52,8 @@ the spread of those arrivals, each taken midway between early and late. The
 figures come from the flat timing check of the whole block on the extracted
 wires of the final layout, at the slow corner (SS, 0.63 V, 100 C) and the
 fast corner (FF, 0.77 V, 0 C), in run 023 (the layout with the paired M7
-straps and the map checker in the spine). The slice's own figures come from
+straps and the map checker in the spine). Runs 024 and 025 built the same
+layout and read the same figures. The slice's own figures come from
 the slice's sign-off run 020.
 
 =========================  ==========  ==========  ====================================
@@ -226,14 +227,13 @@ SRAM's typical-only view and are estimates.
 ============  ==========  =============  =============  ==================
 Level         Share       ``VDD``        ``VSS``        Run
 ============  ==========  =============  =============  ==================
-Slice         0.5%        0.30%          0.25%          Run 023
-Top           2.5%        1.81%          1.62%          Run 023
+Slice         0.5%        0.30%          0.25%          Run 025
+Top           2.5%        1.81%          1.62%          Run 025
 Sum           3%          2.11%          1.87%
 ============  ==========  =============  =============  ==================
 
-The top's figures come from its drop check run alone on the layout of run
-023, with each slice at its own run's power; the top's whole run of that
-layout was killed before its end (``runs/023_top_drop_slew.rst``). The worst
+The top's figures come from its whole sign-off run of release 1.0 (run
+025), with each slice at its own run's power. The worst
 points are at the slices' nodes, where the drop check takes each slice's
 current in at the middle of its M6 supply straps.
 
@@ -241,8 +241,8 @@ current in at the middle of its M6 supply straps.
 ---------
 
 The power on the full-load workload at the typical corner is 68.4 mW for one
-slice (run 023, the slice's sign-off), 64.1 mW of it the eight SRAMs, and
-600.6 mW for the whole block (run 023, the top's power check run alone), of
+slice (run 025, the slice's sign-off), 64.1 mW of it the eight SRAMs, and
+600.6 mW for the whole block (run 025, the top's sign-off), of
 which 53.4 mW is the top's own logic at 32 channels. Because the SRAM has a
 typical Liberty view alone, these figures are estimates.
 
