@@ -1599,6 +1599,38 @@ module tse_top_tb;
     axi.write(REG_CH_CM_INIT + 16'd12, 32'h0);
   endtask
 
+  // A PMAP write while the commit check runs ends it with neither
+  // pending_ready nor error set, and gives no switch due (interface
+  // specification, section 8.1, and Barreleye-TSE specification, section
+  // 8.3). The write keeps the entry's value. The check takes about 650
+  // cycles, so the verdict that must not come is awaited for 1,000.
+  localparam int CHECK_WRITE_DELAYS [3] = '{20, 140, 270};
+
+  task automatic commit_ended_by_write(int delay, int inst, int slot, logic [31:0] entry,
+                                       logic [31:0] outstanding, string what);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          aborted;
+    axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
+    axi.write(REG_MAP_CONTROL, 32'h1);
+    wait_cycles(delay);
+    axi.write_strobed(pmap_reg(inst, slot), entry, 4'hF, resp, aborted);
+    if (resp != RESP_OKAY)
+      plan.fail($sformatf("PMAP write %0d cycles into the commit check of %s answered %0d",
+                          delay, what, resp));
+    wait_cycles(1000);
+    axi.read(REG_MAP_STATUS, value);
+    if (value[MAP_PENDING_READY] || value[MAP_ERROR])
+      plan.fail($sformatf("MAP_STATUS %08h after a commit of %s and a PMAP write %0d cycles later: a PMAP write during the commit check ends it with neither pending_ready nor error",
+                          value, what, delay));
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0,
+                       $sformatf("ALARM.map_error after a commit of %s ended by a PMAP write %0d cycles later",
+                                 what, delay));
+    read_expect(REG_MAP_OUTSTANDING, outstanding,
+                $sformatf("MAP_OUTSTANDING after a commit of %s ended by a PMAP write, which gives no switch due",
+                          what));
+  endtask
+
   // Commits that break a limit set MAP_STATUS.error and ALARM.map_error. No
   // map is switched here, so the pending copy is written as changes.
   task automatic check_map_limits();
@@ -1613,6 +1645,9 @@ module tse_top_tb;
       crowded.assign_slot(k % NUM_INSTANCES, k / NUM_INSTANCES, 0, 0);
     crowded.build();
     program_map_changes(crowded, previous);
+    foreach (CHECK_WRITE_DELAYS[n])
+      commit_ended_by_write(CHECK_WRITE_DELAYS[n], 0, 0, crowded.entry(0, 0), 32'h0,
+                            "a lane of 21 slots");
     commit_map(1);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h1 << ALARM_MAP_ERROR,
                        "ALARM.map_error after a lane of 21 slots");
@@ -1648,6 +1683,8 @@ module tse_top_tb;
     for (int k = 0; k <= LANE_CHANNELS; k++)
       axi.write(pmap_reg(k % NUM_INSTANCES, 10 + k / NUM_INSTANCES), 32'h0);
     axi.write(pmap_reg(4, 9), 32'h0000_8200 | 32'(CHANNELS - 1));
+    commit_ended_by_write(100, 4, 9, 32'h0000_8200 | 32'(CHANNELS - 1), 32'h0,
+                          $sformatf("a slot of channel %0d", CHANNELS - 1));
     commit_map(0);
     read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0,
                        $sformatf("ALARM.map_error after a slot of channel %0d", CHANNELS - 1));
@@ -2541,6 +2578,10 @@ module tse_top_tb;
   localparam int STAGGER_E = 30;
   localparam int STAGGER_F = 31;
 
+  // Wait from frame 19 of m0 + 2 to the commit, so that the decision of B
+  // and channel 2 comes 300 to 550 cycles after it
+  localparam int COMMIT_LEAD = 500;
+
   function automatic tb_map stagger_base_map();
     tb_map map;
     int    sizes   [11] = '{20, 10, 8, 17, 20, 10, 5, 6, 4, 12, 5};
@@ -2600,6 +2641,9 @@ module tse_top_tb;
     int          a2_slot;
     int          free_inst;
     int          free_slot;
+    longint      commit_cycle;
+    longint      write_cycle;
+    int          polls;
 
     fabric.enabled = 1;
     m0        = START_MF + 1;
@@ -2730,7 +2774,6 @@ module tse_top_tb;
     if (resp != RESP_OKAY)
       plan.fail($sformatf("PMAP write for channel 25, with no switch outstanding, answered %0d", resp));
     read_expect(pmap_reg(free_inst, free_slot), 32'h0000_8719, "PMAP after an accepted write");
-    axi.write(pmap_reg(free_inst, free_slot), 32'h0);
     wait_passed();
     read_expect(REG_MAP_OUTSTANDING, (32'h1 << STAGGER_B) | (32'h1 << STAGGER_C) | 32'h4,
                 "MAP_OUTSTANDING after the lanes passed the switch of channel 1 and D");
@@ -2739,7 +2782,37 @@ module tse_top_tb;
     wait_at(m0 + 2, 19);
     expect_state(STAGGER_B, INC_ARMED, "B NORM sent");
     expect_state(2, INC_ARMED, "channel 2 NORM sent");
+
+    // The pending copy now gives channel 25 a slot on lane 7. Its commit is
+    // ended by a PMAP write of the same value, and the decision of B and
+    // channel 2 falls where the check would still run, so neither
+    // pending_ready nor error may follow the switch.
+    wait_cycles(COMMIT_LEAD);
+    axi.write(REG_MAP_CONTROL, 32'h1);
+    commit_cycle = cycle;
+    wait_cycles(20);
+    axi.write_strobed(pmap_reg(free_inst, free_slot), 32'h0000_8719, 4'hF, resp, aborted);
+    if (resp != RESP_OKAY)
+      plan.fail($sformatf("PMAP write for channel 25 during the commit check answered %0d", resp));
+    write_cycle = cycle;
+    polls = 0;
+    do begin
+      axi.read(REG_MAP_STATUS, value);
+      polls++;
+    end while (!value[MAP_SWITCH_PENDING] && polls < 200);
+    plan.note($sformatf("commit answered at cycle %0d, PMAP write at %0d, switch_pending seen at %0d",
+                        commit_cycle, write_cycle, cycle));
+    if (!value[MAP_SWITCH_PENDING] || cycle - commit_cycle < 300 || cycle - commit_cycle > 600)
+      plan.fail($sformatf("the decision of B and channel 2 came %0d cycles after the commit, not within the check",
+                          cycle - commit_cycle));
     wait_at(m0 + 3, 2);
+    axi.read(REG_MAP_STATUS, value);
+    if (value[MAP_PENDING_READY] || value[MAP_ERROR])
+      plan.fail($sformatf("MAP_STATUS %08h after the switch of B and channel 2: a commit ended by a PMAP write gives neither pending_ready nor error until the next commit",
+                          value));
+    read_expect_masked(REG_MAP_OUTSTANDING, 32'h1 << 25, 32'h0,
+                       "MAP_OUTSTANDING of channel 25, whose commit a PMAP write ended");
+    axi.write(pmap_reg(free_inst, free_slot), 32'h0);
     expect_alarm(32'h1FF, BIT_SWITCH_DONE, "after the switch of B and channel 2");
     read_expect(REG_MAP_LAST_MASK, masks[2], "MAP_LAST_MASK after the switch of B and channel 2");
     expect_amap(after[2], x_inst, x_slot, "slot X after B's switch");
