@@ -33,7 +33,9 @@ package tse_lane_pkg;
     endfunction
 
     // Finds the next data word of the lane from (m, r, k) onwards. Stuff
-    // entities are skipped, because they must never be delivered.
+    // entities are skipped, because they must never be delivered. Where the
+    // receiver's Cm differs from the far end's, the words at its data
+    // places are expected as sent, stuff included.
     function bit find_next(inout int m, inout int r, inout int k,
                            output logic [127:0] word, output int channel_number);
       tb_map map;
@@ -60,11 +62,9 @@ package tse_lane_pkg;
           inst           = map.lane_inst[lane][k];
           slot           = map.lane_slot[lane][k];
           channel_number = map.channel[inst][slot];
-          cm_value       = plan.cm(channel_number, m);
-          if (gmp_data(r + 1, cm_value)) begin
-            word = pack_word(TAG_DATA, inst, slot, channel_number, m, r,
-                             gmp_data_before(r, cm_value) * map.size[channel_number]
-                             + map.index[inst][slot]);
+          cm_value       = plan.receiver_cm(channel_number, m);
+          if (cm_value != RX_DISCARD && gmp_data(r + 1, cm_value)) begin
+            word = plan.payload_word(inst, slot, m, r, map);
             return 1;
           end
           k++;
@@ -143,8 +143,9 @@ package tse_lane_pkg;
         r = round;
         k = index;
         void'(find_next(m, r, k, expected, expected_channel));
-        plan.fail($sformatf("lane %0d: expected %s channel %0d, seen %s channel %0d",
-                            lane, describe(expected), expected_channel, describe(data), tag));
+        plan.fail($sformatf("lane %0d: expected %s channel %0d, seen %s channel %0d%s",
+                            lane, describe(expected), expected_channel, describe(data), tag,
+                            plan.rx_note(expected_channel, m, int'(tag), seen.mf)));
       end
       resync(seen);
     endfunction

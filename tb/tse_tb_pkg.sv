@@ -20,6 +20,7 @@ package tse_tb_pkg;
   localparam int RATE_NUM       = 8223;
   localparam int RATE_DEN       = 10000;
   localparam int BURST_BOUND    = 16;
+  localparam int RX_DISCARD     = -1;
 
   // ---------------------------------------------------------------------------
   // Payload word tags
@@ -452,10 +453,18 @@ package tse_tb_pkg;
     int    cm_base [CHANNELS];
     int    cm_next [CHANNELS];
     int    cm_mode;
+    int    cm_vary_from;
     int    cm_memo [longint];
     int    cm_decided [CHANNELS];
     bit    bad_memo [longint];
     int    cm_override [longint];
+
+    // Cm that the receiver must use in chosen multiframes, for example
+    // CH_CM_INIT after a restart, where it differs from the one sent.
+    // RX_DISCARD drops the channel. A lane fault that meets one of these
+    // multiframes names rx_rule.
+    int    rx_cm [longint];
+    string rx_rule;
 
     int    crc_mode;
     bit    crc_channel [CHANNELS];
@@ -487,6 +496,7 @@ package tse_tb_pkg;
 
     function new();
       cm_mode         = 0;
+      cm_vary_from    = -1;
       crc_mode        = 0;
       crc_mf          = -1;
       first_mf        = 0;
@@ -567,6 +577,7 @@ package tse_tb_pkg;
                                                && mf == aligned_mf;
         2: bad_memo[key(channel_number, mf)] = carrier_frame >= crc_from_frame
                                                && carrier_frame <= crc_to_frame;
+        3: bad_memo[key(channel_number, mf)] = crc_channel[channel_number] && mf == crc_mf;
         default: bad_memo[key(channel_number, mf)] = 0;
       endcase
       return bad_memo[key(channel_number, mf)];
@@ -584,12 +595,27 @@ package tse_tb_pkg;
           value = cm_override[key(channel_number, m)];
         else if (cm_mode == 1 && aligned_mf >= 0 && m > aligned_mf)
           value = cm_next[channel_number];
+        else if (cm_mode == 2 && m >= cm_vary_from)
+          value = cm_base[channel_number] - 1 - (7 * m + 3 * channel_number) % 23;
         if (report_bad(channel_number, m - 1))
           value = previous;
         cm_memo[key(channel_number, m)] = value;
         cm_decided[channel_number] = m;
       end
       return cm_memo[key(channel_number, mf)];
+    endfunction
+
+    function int receiver_cm(int channel_number, int mf);
+      if (rx_cm.exists(key(channel_number, mf)))
+        return rx_cm[key(channel_number, mf)];
+      return cm(channel_number, mf);
+    endfunction
+
+    // The rule behind a receiver's Cm, for a lane fault that meets one
+    function string rx_note(int expected_channel, int expected_mf, int seen_channel, int seen_mf);
+      if (rx_cm.exists(key(expected_channel, expected_mf)) || rx_cm.exists(key(seen_channel, seen_mf)))
+        return $sformatf(" (%s)", rx_rule);
+      return "";
     endfunction
 
     // JC1 and JC2 of a report, with the CRC in JC3.
@@ -652,9 +678,6 @@ package tse_tb_pkg;
       int     payload;
       int     slot;
       int     round;
-      int     channel_number;
-      int     cm_value;
-      int     seq;
       tb_map  map;
 
       frame         = position / FRAME_WORDS;
@@ -671,6 +694,14 @@ package tse_tb_pkg;
       payload = frame_in_mf * FRAME_PAYLOAD + row * PAYLOAD_WORDS + column - 1;
       slot    = payload % NUM_SLOTS;
       round   = payload / NUM_SLOTS;
+      return payload_word(inst, slot, mf, round, map);
+    endfunction
+
+    // Payload word of a slot and round, as the far end maps it
+    function logic [127:0] payload_word(int inst, int slot, int mf, int round, tb_map map);
+      int channel_number;
+      int cm_value;
+      int seq;
       if (!map.valid[inst][slot])
         return pack_word(TAG_FREE, inst, slot, 127, mf, round, 0);
 
