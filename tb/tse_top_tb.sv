@@ -1875,7 +1875,8 @@ module tse_top_tb;
   // stage in some run and the runs together use all 16 offsets.
   function automatic int offset_turn(string name);
     case (name)
-      "skew_sweep", "instance_stop", "crc_errors", "line_faults": return 1;
+      "skew_sweep", "instance_stop", "crc_errors", "line_faults",
+      "restart_cm":                                                return 1;
       "reset_core", "resize", "line_mode", "resize_lane", "resets": return 2;
       "reset_cfg", "bonding", "resize_errors", "resize_stagger":  return 3;
       default:                                                     return 0;
@@ -3244,6 +3245,197 @@ module tse_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // restart_cm
+  // ---------------------------------------------------------------------------
+  // Channel 0 holds slots 12 and 13 of instances 0 to 5 and its Cm slot, slot
+  // 19 of instance 5, on lane 0. Channels 1 to 14 fill the other slots of
+  // instances 0 to 6 in blocks of client order, and every lane carries an
+  // even channel. Instance 7 carries nothing, so LINE_CONFIG 7 loses no slot.
+  localparam int RESTART_DELAY = 40;
+
+  function automatic tb_map restart_map();
+    tb_map map;
+    int    sizes   [14] = '{7, 10, 10, 12, 8, 5, 15, 10, 6, 14, 9, 11, 4, 6};
+    int    lane_of [14] = '{0, 1, 1, 2, 2, 3, 3, 4, 5, 5, 6, 6, 7, 7};
+    int    block;
+    int    used;
+    map = new();
+    for (int i = 0; i < 6; i++) begin
+      map.assign_slot(i, 12, 0, 0);
+      map.assign_slot(i, 13, 0, 0);
+    end
+    map.assign_slot(5, 19, 0, 0);
+    block = 0;
+    used  = 0;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      for (int i = 0; i < NUM_INSTANCES - 1; i++) begin
+        if (map.valid[i][s])
+          continue;
+        if (used == sizes[block]) begin
+          block++;
+          used = 0;
+        end
+        map.assign_slot(i, s, lane_of[block], block + 1);
+        used++;
+      end
+    map.build();
+    return map;
+  endfunction
+
+  // Cm of a channel's first multiframe after a restart: CH_CM_INIT, whose
+  // valid bit is set for the even channels only
+  function automatic int initial_cm(int channel_number);
+    return (channel_number % 2 == 0) ? plan.cm_base[channel_number] : RX_DISCARD;
+  endfunction
+
+  // CH_STATUS of channels 0 to 3, one of each kind: CH_CM_INIT valid or
+  // clear, and the first report after the second restart good or broken
+  task automatic expect_channel_cm(int mf, string when);
+    logic [31:0] value;
+    int          expected;
+    for (int c = 0; c < 4; c++) begin
+      expected = plan.receiver_cm(c, mf);
+      axi.read(REG_CH_STATUS + 16'(4 * c), value);
+      if (value[15] != (expected != RX_DISCARD) || (value[15] && value[9:0] != 10'(expected)))
+        plan.fail($sformatf("CH_STATUS[%0d] %08h %s (multiframe %0d), %s expected: %s", c, value,
+                            when, mf, expected == RX_DISCARD ? "Cm valid clear" : $sformatf("Cm %0d", expected),
+                            plan.rx_rule));
+    end
+  endtask
+
+  // Every channel's Cm moves at every boundary from m0 + 1 on. A restart of
+  // alignment must return each channel to CH_CM_INIT, or to discarding its
+  // words, until its first good report after the restart (Barreleye-TSE
+  // specification, section 10, and interface specification, section 4.3).
+  //
+  //   m0 + 1   five frames without FAS on instance 3 restart alignment
+  //   m0 + 2   first multiframe after the restart. Channel 0 gives up its
+  //            Cm slot by a forced switch at the end of m0 + 2, and
+  //            LINE_CONFIG 7 restarts alignment during the map scan
+  //   m0 + 4   first multiframe after the second restart, whose reports
+  //            of channels 2, 3, 6, 7, 10, 11 and 14 have a CRC error
+  //   m0 + 5   those channels stay on CH_CM_INIT. Channel 0 takes its Cm
+  //            from its new Cm slot (interface specification, section 4.3)
+  task automatic run_restart_cm();
+    tb_map       map;
+    tb_map       next_map;
+    int          m0;
+    int          first_restart;
+    int          second_restart;
+    longint      fault_frame;
+    longint      toggle_cycle;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic        version;
+    int          polls;
+
+    m0             = START_MF + 1;
+    first_restart  = m0 + 2;
+    second_restart = m0 + 4;
+    map = restart_map();
+    next_map = map.copy();
+    next_map.free_slot(5, 19);
+    next_map.build();
+    expect_carrier(map, 0, 5, 19);
+    expect_carrier(next_map, 0, 5, 13);
+    if (map.limit_fault() != "" || map.lane_inst[0].size() != NUM_SLOTS)
+      plan.fail($sformatf("restart map is not as intended: %s", map.limit_fault()));
+    for (int l = 0; l < NUM_LANES; l++)
+      if (map.lane_share[l][2 * l] == 0 && map.lane_share[l][2 * l + 2] == 0
+          && !(l == 7 && map.lane_share[l][14] > 0))
+        plan.fail($sformatf("restart map: lane %0d carries no channel with CH_CM_INIT valid", l));
+
+    plan.rx_rule      = "after a restart of alignment a channel uses CH_CM_INIT, or discards its words when its valid bit is clear, until its first good report, and then the Cm of its Cm slot under the active map";
+    plan.cm_mode      = 2;
+    plan.cm_vary_from = m0 + 1;
+    plan.crc_mode     = 3;
+    plan.crc_mf       = second_restart;
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan.crc_channel[c] = c % 4 >= 2;
+      plan.rx_cm[plan.key(c, first_restart)]  = initial_cm(c);
+      if (c == 0)
+        plan.rx_cm[plan.key(c, second_restart + 1)] = plan.cm(c, second_restart + 1);
+      plan.rx_cm[plan.key(c, second_restart)] = initial_cm(c);
+      if (plan.crc_channel[c])
+        plan.rx_cm[plan.key(c, second_restart + 1)] = initial_cm(c);
+    end
+
+    // The slot that channel 0 gives up sends BWR_IND and RP from the switch
+    // on, which its receiver must not take (Barreleye-TSE resize control,
+    // section 2)
+    for (int m = first_restart + 1; m <= second_restart + 1; m++)
+      send_control(m, 5, 19, CTRL_IDLE, 0, RAMP_BWR);
+
+    plan.start_cm(START_MF);
+    bring_up(map);
+    if (plan.aligned_mf != m0)
+      plan.fail($sformatf("delivery starts at multiframe %0d, the restart plan assumes %0d",
+                          plan.aligned_mf, m0));
+
+    // Loss of frame on instance 3 in the middle of m0 + 1. CH_CM_INIT of the
+    // odd channels loses its valid bit once m0, which still uses it, is read.
+    fault_frame = longint'(m0 + 1) * MF_FRAMES + 4;
+    for (longint f = fault_frame; f < fault_frame + 5; f++)
+      plan.add_fault(3, f, FAULT_FAS);
+    wait_lanes_at(longint'(m0 + 1) * MF_ROUNDS + 10, 25 * FRAME_WORDS * 2);
+    for (int c = 1; c < CHANNELS; c += 2)
+      axi.write(REG_CH_CM_INIT + 16'(4 * c), 32'(plan.cm_base[c]));
+    wait_frame(0, fault_frame - 2, 8 * FRAME_WORDS * 2);
+    open_restart();
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    if (plan.epoch_mf != first_restart)
+      plan.fail($sformatf("delivery restarts at multiframe %0d after the loss of frame, the plan assumes %0d",
+                          plan.epoch_mf, first_restart));
+    wait_lanes_at(longint'(first_restart) * MF_ROUNDS + 300, 25 * FRAME_WORDS * 2);
+    expect_channel_cm(first_restart, "in the first multiframe after the restart");
+
+    // Channel 0 gives up slot 19 of instance 5 by a force in m0 + 2
+    axi.write(pmap_reg(5, 19), 32'h0);
+    commit_map(0);
+    read_expect(REG_MAP_OUTSTANDING, 32'h1, "MAP_OUTSTANDING after a commit that frees a slot of channel 0");
+    wait_early_in_multiframe();
+    if (line[0].mf() != first_restart)
+      plan.fail($sformatf("force written in multiframe %0d, the plan assumes %0d", line[0].mf(),
+                          first_restart));
+    plan.set_map(next_map, first_restart + 1);
+    axi.read(REG_MAP_STATUS, status);
+    version = status[MAP_VERSION];
+    axi.write(REG_MAP_CONTROL, 32'h2);
+
+    // LINE_CONFIG 7 during the map scan that follows the switch
+    wait_frame(0, longint'(first_restart) * MF_FRAMES + MF_FRAMES - 1, 20 * FRAME_WORDS * 2);
+    polls = 0;
+    do begin
+      axi.read(REG_MAP_STATUS, status);
+      polls++;
+    end while (status[MAP_VERSION] == version && polls < 2000);
+    if (status[MAP_VERSION] == version)
+      plan.fail($sformatf("MAP_STATUS.version did not toggle at the forced switch, MAP_STATUS %08h", status));
+    toggle_cycle = cycle;
+    wait_cycles(RESTART_DELAY);
+    open_restart();
+    axi.write(REG_LINE_CONFIG, 32'd7);
+    plan.slice_enabled[NUM_INSTANCES - 1] = 0;
+    plan.note($sformatf("LINE_CONFIG 7 written %0d cycles after MAP_STATUS.version was seen to toggle",
+                        cycle - toggle_cycle));
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    if (plan.epoch_mf != second_restart)
+      plan.fail($sformatf("delivery restarts at multiframe %0d after LINE_CONFIG 7, the plan assumes %0d",
+                          plan.epoch_mf, second_restart));
+    expect_amap(next_map, 5, 19, "after the switch that frees channel 0's Cm slot");
+
+    // Cm in use once the first reports after the restart were taken
+    wait_lanes_at(longint'(second_restart + 1) * MF_ROUNDS + 300, 25 * FRAME_WORDS * 2);
+    expect_channel_cm(second_restart + 1, "in the multiframe after the first reports that follow the restart");
+    expect_state(0, IDLE, "BWR_IND on the slot that channel 0 gave up");
+    read_expect_masked(REG_ALARM, BIT_RESIZE_ERROR, 32'h0,
+                       "ALARM.resize_error: BWR_IND and RP are read from the Cm slot under the active map only");
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // ring_overwrite
   // ---------------------------------------------------------------------------
   // Lane furthest behind the slowest line, in rounds, from its last delivered
@@ -3483,6 +3675,7 @@ module tse_top_tb;
       "registers":     run_registers();
       "line_faults":   run_line_faults();
       "ring_overwrite": run_ring_overwrite();
+      "restart_cm":    run_restart_cm();
       default: begin
         plan.fail($sformatf("unknown run %s", test));
         finish_run();
