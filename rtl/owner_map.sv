@@ -234,17 +234,15 @@ module owner_map
   // ---------------------------------------------------------------------------
   // The check reads the active map, so it waits while a switch is pending
   // and starts again after the strobe when a request meets it. A PMAP write
-  // during the check leaves it without a verdict.
+  // ends the check, running or waiting, without a verdict.
   logic checking;
-  logic check_dirty;
   logic commit_waiting;
 
-  assign check_start = (map_commit || commit_waiting) && !switch_pending && !map_switch;
+  assign check_start = (map_commit || (commit_waiting && !pmap_write)) && !switch_pending && !map_switch;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       checking        <= 1'b0;
-      check_dirty     <= 1'b0;
       commit_waiting  <= 1'b0;
       pending_ready   <= 1'b0;
       map_error       <= 1'b0;
@@ -253,7 +251,6 @@ module owner_map
       map_error_event <= 1'b0;
       if (check_start) begin
         checking       <= 1'b1;
-        check_dirty    <= 1'b0;
         commit_waiting <= 1'b0;
         pending_ready  <= 1'b0;
         map_error      <= 1'b0;
@@ -261,19 +258,19 @@ module owner_map
         if (map_commit) begin
           commit_waiting <= 1'b1;
         end
-        if (pmap_write) begin
-          check_dirty   <= 1'b1;
-          pending_ready <= 1'b0;
-        end
         if (map_switch) begin
           pending_ready <= 1'b0;
         end
-        if (checking && (switch_request || switch_pending)) begin
+        if (pmap_write) begin
+          checking       <= 1'b0;
+          commit_waiting <= 1'b0;
+          pending_ready  <= 1'b0;
+        end else if (checking && (switch_request || switch_pending)) begin
           checking       <= 1'b0;
           commit_waiting <= 1'b1;
         end else if (checking && check_done) begin
           checking        <= 1'b0;
-          pending_ready   <= check_ok && !check_dirty && !pmap_write;
+          pending_ready   <= check_ok;
           map_error       <= !check_ok;
           map_error_event <= !check_ok;
         end
@@ -446,7 +443,7 @@ module owner_map
           switch_error <= 1'b1;
         end
       end else begin
-        if (checking && check_done && check_ok && !check_dirty && !pmap_write && !switch_request && !switch_pending) begin
+        if (checking && check_done && check_ok && !pmap_write && !switch_request && !switch_pending) begin
           switch_due <= switch_due | check_changed;
         end else if (pmap_write) begin
           switch_due <= switch_due & ~withdraw;
