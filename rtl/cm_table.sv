@@ -133,7 +133,9 @@ module cm_table
   // A report in multiframe M is stored for parity M + 1. In round 16 of M
   // every channel first carries its Cm over to parity M + 1, which is the
   // value kept when no good report follows. By round 16 no lane still reads
-  // multiframe M - 1, and the first report of M comes after round 35.
+  // multiframe M - 1, and the first report of M comes after round 35. A
+  // restart of alignment drops every report, so that the first multiframe
+  // read after it takes the initial Cm, as after reset.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       have       <= '0;
@@ -142,7 +144,10 @@ module cm_table
       init_valid <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (serve_hit[c] && !serve_crc_err) begin
+        if (flush) begin
+          reported[c] <= '0;
+          have[c]     <= '0;
+        end else if (serve_hit[c] && !serve_crc_err) begin
           reported[c][!mf_parity] <= serve_cm;
           have[c][!mf_parity]     <= 1'b1;
         end else if (cm_carry) begin
