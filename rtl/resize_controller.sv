@@ -253,7 +253,13 @@ module resize_controller
   // The slot counts and the Cm slot of every channel are found by one pass
   // over the maps in client order. The pass runs after reset, after every
   // switch and whenever pending_ready rises. Reports wait for it, and a
-  // message is only taken once the counts belong to the maps.
+  // message is only taken once the counts belong to the maps. A restart
+  // returns the sequencer to idle, so one that meets the scan before its
+  // last entry asks for the scan again.
+  logic scan_cut;
+
+  assign scan_cut = realign && ((sequence_state == SEQ_SCAN) || (sequence_state == SEQ_SCAN_LAST));
+
   always_ff @(posedge clk_core) begin
     pending_ready_last <= pending_ready;
   end
@@ -261,7 +267,7 @@ module resize_controller
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       scan_wanted <= 1'b1;
-    end else if (map_switch || (pending_ready && !pending_ready_last)) begin
+    end else if (map_switch || (pending_ready && !pending_ready_last) || scan_cut) begin
       scan_wanted <= 1'b1;
     end else if ((sequence_state == SEQ_IDLE) && !realign) begin
       scan_wanted <= 1'b0;
