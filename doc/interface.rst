@@ -201,8 +201,10 @@ and covers the 16 bits of JC1 then JC2, most significant bit first. II and DI
 are reported but not acted on.
 
 The Cm carried in multiframe M applies to multiframe M + 1. A report with a
-CRC mismatch is counted and ignored, and multiframe M + 1 then uses the Cm of
-multiframe M. Until a channel has received its first good report, the Cm in
+CRC mismatch is ignored, and multiframe M + 1 then uses the Cm of multiframe
+M. A mismatch in any slot's report is counted in ``SL_CRC_ERRORS`` and sets
+``SL_ALARM`` bit 3. ``ALARM.crc_error`` is set only for the Cm slot of a
+channel. Until a channel has received its first good report, the Cm in
 its ``CH_CM_INIT`` register is used if that register's valid bit is set, and
 otherwise the channel's words are discarded.
 
@@ -262,10 +264,11 @@ OMFI lock lost         Five consecutive mismatches, as for MFAS
 =====================  =====================================================
 
 Out of frame clears both multiframe locks. When the FAS matches at several byte
-offsets, the lowest offset is taken. The byte offset is the position in the
-line word (0 for bits 127:120) of the first byte of the frame. A multiframe
-start is reported only while both locks are held, at the first frame with
-OMFI 0.
+offsets, the lowest offset is taken. Each false FAS match costs the search up
+to one frame, so the time to frame has no bound while the payload imitates the
+FAS. The byte offset is the position in the line word (0 for bits 127:120) of
+the first byte of the frame. A multiframe start is reported only while both
+locks are held, at the first frame with OMFI 0.
 
 5 Client lanes
 ==============
@@ -298,7 +301,8 @@ with the new version, and a lane that loses it delivers its last entity with
 the old one. Stuff entities are delivered on no lane. Because every lane of a
 channel makes the same decision for each entity, each lane delivers the same
 entities of each version, and the merge needs no other timing between lanes.
-After a restart of alignment the count starts again on every lane.
+After a restart of alignment the count starts again on every lane. The lanes
+carry no mark of a restart. The fabric learns of it from ``ALARM.realign``.
 The version toggles at every switch, whichever channels are in its mask. A
 channel's slots change only at a switch whose mask holds it, so for each
 version the fabric uses the channel's slots as they stood after the last such
@@ -341,7 +345,11 @@ common multiframe, on any of these events:
 * the set of enabled slices changes (``LINE_CONFIG`` written with a new value);
 * a slot ring overruns.
 
-Each restart increments ``REALIGN_COUNT`` and sets ``ALARM.realign``.
+Each restart increments ``REALIGN_COUNT`` and sets ``ALARM.realign``. An event
+restarts alignment only from the cycle in which ``dsk_align`` is driven
+(section 6.1), 3 cycles before ``DESKEW_STATUS.reading`` rises. An event
+before that is not a restart, and neither ``REALIGN_COUNT`` nor
+``ALARM.realign`` records it.
 
 7 Reorder buffer and read scheduling
 ====================================
@@ -467,9 +475,9 @@ third cycle after it.
 
 Words written under the old map are still read and delivered by the lanes of
 the old map, with the old Cm. ``MAP_STATUS.passed`` is set when every lane's
-read position has passed the switch, or by a restart of alignment. A channel's
-bit in ``MAP_OUTSTANDING`` is cleared once the channel has switched and
-``passed`` has been set after that switch.
+read position has passed the switch, or by a restart of alignment while a
+switch awaits it. A channel's bit in ``MAP_OUTSTANDING`` is cleared once the
+channel has switched and ``passed`` has been set after that switch.
 
 A switch is requested in one of two ways:
 
@@ -503,19 +511,20 @@ returns the channel to IDLE without a switch.
 9.1 Access rules
 ----------------
 
-Registers are 32 bits wide at word-aligned byte addresses. A write with
-``s_axi_wstrb`` other than 4'b1111, or to an address outside the map, is
-answered with SLVERR and has no effect. A write to ``PMAP[k]`` touches the
-active owner of entry k, its pending owner and the channel that the written
-value names with its valid bit set. It is answered with SLVERR and has no
-effect when a channel that it touches has its bit in ``MAP_OUTSTANDING`` set
-and can't be withdrawn. A channel can be withdrawn when its switch is due,
-its resize state (``CH_STATUS[19:16]``) is 0 and no pending switch holds it.
-An accepted write clears the switch due and the ``MAP_OUTSTANDING`` bit of
-every channel that it touches. A read outside the map returns zero with SLVERR. Writes to read-only
-registers are ignored and answered OKAY. One access is handled at a time. When
-a write and a read are presented in the same ``clk_cfg`` cycle, the write is
-served first.
+Registers are 32 bits wide at word-aligned byte addresses. An address whose
+bits 1:0 are not zero is outside the map. A write with ``s_axi_wstrb`` other
+than 4'b1111, or to an address outside the map, is answered with SLVERR and has
+no effect. A write to ``PMAP[k]`` touches the active owner of entry k, its
+pending owner and the channel that the written value names with its valid bit
+set. It is answered with SLVERR and has no effect when a channel that it
+touches has its bit in ``MAP_OUTSTANDING`` set and can't be withdrawn. A
+channel can be withdrawn when its switch is due, its resize state
+(``CH_STATUS[19:16]``) is 0 and no pending switch holds it. An accepted write
+clears the switch due and the ``MAP_OUTSTANDING`` bit of every channel that it
+touches. A read outside the map returns zero with SLVERR. Writes to read-only
+and clear-on-read registers are ignored and answered OKAY. One access is
+handled at a time. When a write and a read are presented in the same
+``clk_cfg`` cycle, the write is served first.
 
 Register kinds: RW (read and write), RO (read only), W1C (write one to clear),
 COR (clear on read), WO (write only, reads zero).
@@ -572,7 +581,9 @@ Address     Name                      Kind  Reset        Fields
 ==========  ========================  ====  ===========  ===========================================
 
 ``CH_CM_INIT[c]`` and ``CH_STATUS[c]`` exist for c below ``NUM_CHANNELS``.
-Higher channel addresses are outside the map.
+Higher channel addresses are outside the map. A write to ``CH_CM_INIT`` acts
+at once, so software must not write a channel's ``CH_CM_INIT`` while its words
+are demapped with it.
 
 ``cfg_irq`` is high while any bit of ``ALARM`` with its ``IRQ_ENABLE`` bit set
 is high.
@@ -595,12 +606,12 @@ byte offsets within the window.
 =========  ===================  ====  =====  ==========================================
 Offset     Name                 Kind  Reset  Fields
 =========  ===================  ====  =====  ==========================================
-0x000      ``SL_STATUS``        RO    0      [0] in frame, [1] MFAS lock, [2] OMFI lock,
+0x000      ``SL_STATUS``        RO    0x08   [0] in frame, [1] MFAS lock, [2] OMFI lock,
                                              [3] enabled, [7:4] byte offset (4.6)
 0x004      ``SL_ALARM``         W1C   0      [0] out of frame, [1] multiframe lost,
                                              [2] deskew overrun, [3] CRC error,
                                              [4] MSI changed
-0x008      ``SL_CRC_ERRORS``    COR   0      Cm CRC mismatches
+0x008      ``SL_CRC_ERRORS``    COR   0      CRC-6 mismatches of every slot (4.3)
 0x00C      ``SL_OOF_COUNT``     COR   0      Entries into out of frame
 0x010      ``SL_DSK_PEAK``      COR   0      Largest deskew fill, words
 0x014      ``SL_PT``            RO    0      [7:0] payload type, PSI[0]
@@ -609,12 +620,21 @@ Offset     Name                 Kind  Reset  Fields
 0x180+4s   ``SL_MSI[s]``        RO    0      [15:0] PSI[2+2s] and PSI[3+2s]
 =========  ===================  ====  =====  ==========================================
 
+``SL_STATUS.enabled`` follows ``LINE_CONFIG``, whose reset value enables every
+slice, so ``SL_STATUS`` reads 0x08 after reset. ``SL_ALARM`` bit 1 (multiframe
+lost) is set when the slice leaves multiframe lock, also by going out of
+frame.
+
 A write to the top's ``PMAP[32 * i + s]`` also writes ``SL_PMAP[s]`` of slice
 i, within two cycles of the top's copy. Writes through the slice window to
 ``SL_PMAP`` are refused with SLVERR, so the two copies always agree. The
 slice's map copies are configuration registers. They keep their contents
 while the slice is disabled, and a switch is applied to them then too, so a
 slice that is enabled again holds the top's maps.
+
+A disabled slice reads ``SL_STATUS`` 0. Its ``SL_ALARM``, counters and
+``SL_DSK_PEAK`` keep their values until they are cleared or read, and count
+nothing while the slice is disabled.
 
 10 Slice ports
 ==============
