@@ -427,7 +427,8 @@ delivered. The n-th entity of a version on one lane and the n-th entity of
 the same version on every other lane of that version's map form one entity of
 the channel, whose words are put in client order by the slots that this map
 gives each lane. Stuff entities are delivered on no lane, and after a restart
-of alignment the count starts again on every lane.
+of alignment the count starts again on every lane. The lanes carry no mark of
+a restart. The fabric learns of it from ``ALARM.realign``.
 
 A switch is made for the channels in its mask, each at its own G.7044
 boundary, but the version toggles at every switch, whatever channels it

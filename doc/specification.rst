@@ -509,17 +509,18 @@ The check meets other events as follows:
 8.4 Passing a switch
 --------------------
 
-The lanes keep two list banks. From the switch round on, a lane takes its
-slots from the new bank, and it reads every earlier round from the old one. A
-lane has passed the switch once it holds no word from a round before the
-switch round. A lane with no word in its window, such as a lane that loses
-all its channels or a lane left idle by an ODUC4 line, takes the multiframe
-of the common read as its read position, so it passes within two cycles of
-the switch. A flush passes every lane. ``MAP_STATUS.passed`` is set when
-every lane has passed, and the old bank is then free for the next switch. The
-lanes pass within 12 rounds of a switch, or the ring overrun restarts
-alignment, so a switch decided a multiframe later always finds the old bank
-free. A switch requested before that is held until every lane has passed.
+The lanes keep two list banks. From the switch round on, a lane takes its slots
+from the new bank, and it reads every earlier round from the old one. A lane
+has passed the switch once it holds no word from a round before the switch
+round. A lane with no word in its window, such as a lane that loses all its
+channels or a lane left idle by an ODUC4 line, takes the multiframe of the
+common read as its read position, so it passes within two cycles of the switch.
+A flush passes every lane of a switch that awaits passing.
+``MAP_STATUS.passed`` is set when every lane has passed, and the old bank is
+then free for the next switch. The lanes pass within 12 rounds of a switch, or
+the ring overrun restarts alignment, so a switch decided a multiframe later
+always finds the old bank free. A switch requested before that is held until
+every lane has passed.
 
 8.5 Outstanding switches
 ------------------------
@@ -705,8 +706,9 @@ others.
 
 A change of the enabled set also restarts alignment. A slice that is
 disabled is held in reset with its root gate open for 4 cycles, so that its
-status is cleared before its clock stops, and no stale word of it is counted
-when it is enabled again.
+datapath takes its reset state before its clock stops, and no stale word of
+it is counted when it is enabled again. What its registers read while it is
+disabled is given in the Barreleye-TSE interface specification, section 9.3.
 
 11 Framer bursts and budgets
 ============================
