@@ -637,13 +637,15 @@ M3    Old rounds read with the new map,   The old lane lists stay in their    Sl
       that did not own it.                channel with a switch outstanding   channel's entry before ``passed``:
                                           is refused.                         SLVERR, and every word on its old
                                                                               lane.
-X6    Channel 1 was forced first, its     Open. The specification does not    Slot moved from channel 0 to
-      join was refused and the slot left  keep the contested entry. The       channel 1, channel 1 forced first,
-      unallocated while its transmitter   model assumes that software leaves  then ``PMAP`` of that entry
-      carried it. A ``PMAP`` write then   the entry's pending owner as it is  written unallocated after
-      set the entry's pending owner to    until the joining channel has       ``passed``: no lane may deliver
-      unallocated and was accepted, so    switched again.                     channel 1's words of that slot,
-      channel 1's words were dropped                                          and a later map that gives the
-      with nothing left to join them.                                         slot to channel 0 must not
-                                                                              deliver them as channel 0's.
+X6    Channel 1 was forced first, its     Software leaves the contested       Slot moved from channel 0 to
+      join was refused and the slot left  entry's pending owner as it is      channel 1, channel 1 forced first,
+      unallocated while its transmitter   until the joining channel has       then ``PMAP`` of that entry
+      carried it. A ``PMAP`` write then   switched again, and recovers by a   written unallocated after
+      set the entry's pending owner to    new commit and a force of that      ``passed``: the write is answered
+      unallocated and was accepted, so    channel. The hardware does not      OKAY, and the slot's words are
+      channel 1's words were dropped      enforce this (Barreleye-TSE         dropped on every lane with no
+      with nothing left to join them.     specification, section 8.5).        error flagged. A later map that
+                                                                              gives the slot to channel 0
+                                                                              delivers them under channel 0's
+                                                                              tag from its forced switch.
 ====  ==================================  ==================================  ==================================
