@@ -452,8 +452,8 @@ channel differs between the two copies in its valid bit, lane or channel. A
 map that fails sets ``MAP_STATUS.error`` and ``ALARM.map_error``, leaves
 ``pending_ready`` low and gives no channel a switch due, while the switches
 due of earlier commits stay. A write to ``PMAP`` clears ``pending_ready``. A
-``PMAP`` write during the check ends it with neither ``pending_ready`` nor
-``error`` set, a second commit during the check starts it again, and a switch
+``PMAP`` write during the check, or while it waits for a strobe, ends it
+with neither ``pending_ready`` nor ``error`` set, a second commit during the check starts it again, and a switch
 request during the check, or a commit while a switch is pending, makes it
 run again after the strobe.
 

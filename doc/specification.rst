@@ -496,9 +496,9 @@ committed and switched before the next is written.
 
 The check meets other events as follows:
 
-* a ``PMAP`` write while the check runs ends it without a verdict: neither
-  ``pending_ready`` nor ``error`` is set, no switch due is given, and software
-  commits again;
+* a ``PMAP`` write while the check runs, or while it waits for a strobe,
+  ends it without a verdict: neither ``pending_ready`` nor ``error`` is set,
+  no switch due is given, and software commits again;
 * a second commit while the check runs starts it again;
 * a switch request (a resize decision or a force) while the check runs stops
   it, and it starts again after the strobe, so that it reads the active map
