@@ -216,6 +216,7 @@ module tse_top_tb;
   int           trace_lane = -1;
   longint       trace_from = 0;
   int           burst_delay = 300;
+  int           restart_delay = 40;
   int           resize_burst = 1300;
   int           ring_stop = RING_DEPTH;
   longint       msi_jump = 0;
@@ -3251,7 +3252,6 @@ module tse_top_tb;
   // 19 of instance 5, on lane 0. Channels 1 to 14 fill the other slots of
   // instances 0 to 6 in blocks of client order, and every lane carries an
   // even channel. Instance 7 carries nothing, so LINE_CONFIG 7 loses no slot.
-  localparam int RESTART_DELAY = 40;
 
   function automatic tb_map restart_map();
     tb_map map;
@@ -3353,8 +3353,6 @@ module tse_top_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       plan.crc_channel[c] = c % 4 >= 2;
       plan.rx_cm[plan.key(c, first_restart)]  = initial_cm(c);
-      if (c == 0)
-        plan.rx_cm[plan.key(c, second_restart + 1)] = plan.cm(c, second_restart + 1);
       plan.rx_cm[plan.key(c, second_restart)] = initial_cm(c);
       if (plan.crc_channel[c])
         plan.rx_cm[plan.key(c, second_restart + 1)] = initial_cm(c);
@@ -3399,6 +3397,7 @@ module tse_top_tb;
       plan.fail($sformatf("force written in multiframe %0d, the plan assumes %0d", line[0].mf(),
                           first_restart));
     plan.set_map(next_map, first_restart + 1);
+    plan.rx_cm[plan.key(0, second_restart + 1)] = plan.cm(0, second_restart + 1);
     axi.read(REG_MAP_STATUS, status);
     version = status[MAP_VERSION];
     axi.write(REG_MAP_CONTROL, 32'h2);
@@ -3413,7 +3412,7 @@ module tse_top_tb;
     if (status[MAP_VERSION] == version)
       plan.fail($sformatf("MAP_STATUS.version did not toggle at the forced switch, MAP_STATUS %08h", status));
     toggle_cycle = cycle;
-    wait_cycles(RESTART_DELAY);
+    wait_cycles(restart_delay);
     open_restart();
     axi.write(REG_LINE_CONFIG, 32'd7);
     plan.slice_enabled[NUM_INSTANCES - 1] = 0;
@@ -3636,6 +3635,8 @@ module tse_top_tb;
       trace_from = 0;
     if (!$value$plusargs("burst_delay=%d", burst_delay))
       burst_delay = 300;
+    if (!$value$plusargs("restart_delay=%d", restart_delay))
+      restart_delay = 40;
     if (!$value$plusargs("resize_burst=%d", resize_burst))
       resize_burst = 1300;
     if (!$value$plusargs("ring_stop=%d", ring_stop))
