@@ -71,7 +71,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=resize",
-      "+test=restart_cm",
       "+test=resize_stagger",
       "+test=registers",
       "+test=resize_errors",

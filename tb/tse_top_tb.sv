@@ -1484,6 +1484,7 @@ module tse_top_tb;
     wait_cycles(4);
     if (cfg_irq)
       plan.fail("cfg_irq high after ALARM was cleared");
+    restart_cm_sequence();
     finish_run();
   endtask
 
@@ -1876,8 +1877,7 @@ module tse_top_tb;
   // stage in some run and the runs together use all 16 offsets.
   function automatic int offset_turn(string name);
     case (name)
-      "skew_sweep", "instance_stop", "crc_errors", "line_faults",
-      "restart_cm":                                                return 1;
+      "skew_sweep", "instance_stop", "crc_errors", "line_faults": return 1;
       "reset_core", "resize", "line_mode", "resize_lane", "resets": return 2;
       "reset_cfg", "bonding", "resize_errors", "resize_stagger":  return 3;
       default:                                                     return 0;
@@ -3246,13 +3246,12 @@ module tse_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // restart_cm
+  // Restart of alignment and the Cm, the second part of crc_errors
   // ---------------------------------------------------------------------------
   // Channel 0 holds slots 12 and 13 of instances 0 to 5 and its Cm slot, slot
   // 19 of instance 5, on lane 0. Channels 1 to 14 fill the other slots of
   // instances 0 to 6 in blocks of client order, and every lane carries an
   // even channel. Instance 7 carries nothing, so LINE_CONFIG 7 loses no slot.
-
   function automatic tb_map restart_map();
     tb_map map;
     int    sizes   [14] = '{7, 10, 10, 12, 8, 5, 15, 10, 6, 14, 9, 11, 4, 6};
@@ -3308,6 +3307,7 @@ module tse_top_tb;
   // words, until its first good report after the restart (Barreleye-TSE
   // specification, section 10, and interface specification, section 4.3).
   //
+  //   m0       first multiframe on this map, after LINE_CONFIG 0 and 8
   //   m0 + 1   five frames without FAS on instance 3 restart alignment
   //   m0 + 2   first multiframe after the restart. Channel 0 gives up its
   //            Cm slot by a forced switch at the end of m0 + 2, and
@@ -3316,9 +3316,10 @@ module tse_top_tb;
   //            of channels 2, 3, 6, 7, 10, 11 and 14 have a CRC error
   //   m0 + 5   those channels stay on CH_CM_INIT. Channel 0 takes its Cm
   //            from its new Cm slot (interface specification, section 4.3)
-  task automatic run_restart_cm();
+  task automatic restart_cm_sequence();
     tb_map       map;
     tb_map       next_map;
+    tb_map       empty;
     int          m0;
     int          first_restart;
     int          second_restart;
@@ -3329,9 +3330,6 @@ module tse_top_tb;
     logic        version;
     int          polls;
 
-    m0             = START_MF + 1;
-    first_restart  = m0 + 2;
-    second_restart = m0 + 4;
     map = restart_map();
     next_map = map.copy();
     next_map.free_slot(5, 19);
@@ -3345,6 +3343,26 @@ module tse_top_tb;
           && !(l == 7 && map.lane_share[l][14] > 0))
         plan.fail($sformatf("restart map: lane %0d carries no channel with CH_CM_INIT valid", l));
 
+    // Reading stops and the streams start again two multiframes on. The
+    // active map is emptied and then set to the restart map by forces while
+    // reading is stopped, because a commit is checked against every mixture
+    // with the map in force. The fabric model can't follow a restart.
+    fabric.enabled = 0;
+    axi.write(REG_LINE_CONFIG, 32'd0);
+    for (int i = 0; i < NUM_INSTANCES; i++)
+      line[i].stop();
+    wait_cycles(64);
+    m0             = line[0].mf() + 3;
+    first_restart  = m0 + 2;
+    second_restart = m0 + 4;
+    empty = new();
+    empty.build();
+    program_map_changes(empty, active_map);
+    commit_map(0);
+    force_map(empty);
+    active_map = empty;
+    plan.set_map(map, m0 - 1);
+
     plan.rx_rule      = "after a restart of alignment a channel uses CH_CM_INIT, or discards its words when its valid bit is clear, until its first good report, and then the Cm of its Cm slot under the active map";
     plan.cm_mode      = 2;
     plan.cm_vary_from = m0 + 1;
@@ -3352,6 +3370,7 @@ module tse_top_tb;
     plan.crc_mf       = second_restart;
     for (int c = 0; c < CHANNELS; c++) begin
       plan.crc_channel[c] = c % 4 >= 2;
+      plan.rx_cm[plan.key(c, m0)]             = plan.cm_base[c];
       plan.rx_cm[plan.key(c, first_restart)]  = initial_cm(c);
       plan.rx_cm[plan.key(c, second_restart)] = initial_cm(c);
       if (plan.crc_channel[c])
@@ -3364,11 +3383,15 @@ module tse_top_tb;
     for (int m = first_restart + 1; m <= second_restart + 1; m++)
       send_control(m, 5, 19, CTRL_IDLE, 0, RAMP_BWR);
 
-    plan.start_cm(START_MF);
-    bring_up(map);
-    if (plan.aligned_mf != m0)
-      plan.fail($sformatf("delivery starts at multiframe %0d, the restart plan assumes %0d",
-                          plan.aligned_mf, m0));
+    configure(map);
+    axi.write(REG_IRQ_ENABLE, 32'h0);
+    restart_lines(line_skew);
+    axi.write(REG_LINE_CONFIG, 32'd8);
+    wait_delivery(3 * MF_FRAMES * FRAME_WORDS * 2);
+    close_restart();
+    if (plan.epoch_mf != m0)
+      plan.fail($sformatf("delivery starts at multiframe %0d on the restart map, the plan assumes %0d",
+                          plan.epoch_mf, m0));
 
     // Loss of frame on instance 3 in the middle of m0 + 1. CH_CM_INIT of the
     // odd channels loses its valid bit once m0, which still uses it, is read.
@@ -3431,7 +3454,6 @@ module tse_top_tb;
     expect_state(0, IDLE, "BWR_IND on the slot that channel 0 gave up");
     read_expect_masked(REG_ALARM, BIT_RESIZE_ERROR, 32'h0,
                        "ALARM.resize_error: BWR_IND and RP are read from the Cm slot under the active map only");
-    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3676,7 +3698,6 @@ module tse_top_tb;
       "registers":     run_registers();
       "line_faults":   run_line_faults();
       "ring_overwrite": run_ring_overwrite();
-      "restart_cm":    run_restart_cm();
       default: begin
         plan.fail($sformatf("unknown run %s", test));
         finish_run();
