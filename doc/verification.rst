@@ -93,21 +93,30 @@ is below 0x80, so no payload can imitate the frame alignment bytes.
 The Cm of every channel and multiframe is decided once, when the stream first
 needs it, and the reported Cm of multiframe M is that of M + 1. A report sent
 with a broken CRC leaves the next multiframe at the previous Cm. Reserved slot
-overhead of the other slots of a channel holds a wrong Cm with a good CRC.
+overhead of the other slots of a channel holds a wrong Cm with a good CRC. In
+the second part of the CRC errors run every channel's Cm moves at every
+boundary, by 1 to 23 below its ``CH_CM_INIT`` value.
+
+A run can also set the Cm that the receiver must use in a chosen multiframe,
+where it differs from the Cm sent, or mark the channel discarded there. This
+models ``CH_CM_INIT`` after a restart of alignment.
 
 3 Checks
 ========
 
 The lane scoreboard predicts, for every lane, the next data word from the
 owner map of the word's multiframe and the Cm of its channel, and compares
-data and channel tag every cycle. A lane must start at the first data word of
+data and channel tag every cycle. Where a run sets the receiver's own Cm, the
+scoreboard expects the words at the receiver's data places as they were
+sent, stuff included, skips a discarded channel, and names the rule in its
+fault message. A lane must start at the first data word of
 a multiframe, and all lanes must start at the same one. A jump to a later
 multiframe is accepted only inside a window that the run opens for an expected
 restart. While a lane is low its data, channel, ``laneN_first`` and
 ``laneN_map`` must be zero.
 
-In the workload, lane resize, resize, CRC errors, resize errors and staggered
-resize runs, and in the bonding run, a fabric model also merges every channel from
+In the workload, lane resize, resize, resize errors and staggered resize runs,
+in the first part of the CRC errors run, and in the bonding run, a fabric model also merges every channel from
 the lane outputs alone, by the rule of the interface specification, section
 5. It cuts each lane's words of a channel into entities at ``laneN_first``,
 takes the map of each entity from ``laneN_map``, joins the n-th entity of a
@@ -211,7 +220,12 @@ CRC errors          ``+test=crc_errors``       Broken Cm reports of three channe
                                                of a Cm change: those keep their Cm, the rest change.
                                                The broken reports reach slices 0, 1 and 7.
                                                ``SL_CRC_ERRORS``, ``SL_ALARM``, ``ALARM``, ``cfg_irq``
-                                               and their clearing
+                                               and their clearing. Then, on a new map, a Cm that moves
+                                               at every boundary and two restarts of alignment:
+                                               ``CH_CM_INIT`` or discarding after each restart, also
+                                               after a first report with a CRC error, and the Cm slot
+                                               under the active map after a restart during the map
+                                               scan (section 4.12)
 Line mode           ``+test=line_mode``        ``LINE_CONFIG`` 8, 4, 8 in traffic, on a map of
                                                instances 0 to 3. Realignment, ``DESKEW_STATUS``,
                                                ``SL_STATUS.enabled``. At ODUC4, with lanes 6 and 7 idle
@@ -231,8 +245,9 @@ Registers           ``+test=registers``        ID and reset values, wstrb, unmap
                                                ``SL_AMAP``,
                                                ``SL_STATUS`` with the exact byte offset, ``PMAP`` of a
                                                channel refused while its forced switch is pending, the
-                                               clear-on-read and write-one-to-clear sweeps, and the
-                                               MSI capture (section 4.4)
+                                               clear-on-read and write-one-to-clear sweeps, the
+                                               MSI capture (section 4.4), and commits ended by a
+                                               ``PMAP`` write (section 4.11)
 Resize errors       ``+test=resize_errors``    X1 without step 2, X2 with NORM a multiframe apart, X3,
                                                X5, REMOVE in ``INC_READY``, TPID 32 and an increase
                                                with ADD missing on one added slot, all in one pending
@@ -245,8 +260,10 @@ Staggered resize    ``+test=resize_stagger``   One pending map changes seven cha
                                                its own boundary: a slot passed between channels in
                                                both orders, a lane that gains a channel, a lane that
                                                loses its only channel, a refused and an accepted
-                                               ``PMAP`` rewrite, and two increases on one lane a
-                                               multiframe apart (section 4.10)
+                                               ``PMAP`` rewrite, two increases on one lane a
+                                               multiframe apart (section 4.10), and a commit ended
+                                               by a ``PMAP`` write just before a decision (section
+                                               4.11)
 Line faults         ``+test=line_faults``      Loss of frame, MFAS lock and OMFI lock on every slice, a
                                                slot ring overrun, and four faults of each kind with CRC
                                                errors on every slice that must cost no lock (section
@@ -881,6 +898,91 @@ given channel 1 a multiframe early, the resize errors run at the first word
 of m0 + 2, which carried no new version, and the line mode run at
 ``MAP_OUTSTANDING`` and ``MAP_LAST_MASK``.
 
+4.11 Commit check ended by a PMAP write
+---------------------------------------
+
+A ``PMAP`` write while the commit check runs ends it without a verdict:
+``pending_ready``, ``error`` and ``ALARM.map_error`` stay clear and no
+channel gets a switch due until software commits again (Barreleye-TSE
+specification, section 8.3). Every write below keeps the entry's value and
+is answered OKAY. The cases are listed below.
+
+====================  ===================================================  ===========================
+Run                   Case                                                 Read after the check time
+====================  ===================================================  ===========================
+Registers             A map with 21 slots on lane 0, which fails, written  ``MAP_STATUS[1:0]``,
+                      20, 140 and 270 cycles after its commit              ``ALARM.map_error``,
+                                                                           ``MAP_OUTSTANDING`` all 0
+Registers             A map with one slot of channel 31, which passes,     The same
+                      written 100 cycles after its commit
+Staggered resize      Channel 25 gains a slot on lane 7. Its commit comes  ``MAP_STATUS[1:0]`` 0 and
+                      426 cycles before the decision of B and channel 2    channel 25 not in
+                      in m0 + 2, and the write 34 cycles after the commit  ``MAP_OUTSTANDING`` at
+                                                                           frame 2 of m0 + 3
+====================  ===================================================  ===========================
+
+Each check is read 1,000 cycles after the write, past the 650 cycles of the
+check. In the staggered resize case the switch request falls where the check
+would still run, so a check that is only stopped by the request and run
+again after the strobe gives a verdict that must not come. The run fails
+when the decision, seen as ``MAP_STATUS.switch_pending``, is not 300 to 600
+cycles after the commit. On the RTL before the check could be ended, the
+registers run read ``MAP_STATUS`` 00000002 with ``ALARM.map_error`` for every
+delay of the failing map, and the staggered resize run read 00000009 after
+the switch, with channels 22, 23 and 25 in ``MAP_OUTSTANDING``.
+
+4.12 Restart of alignment and the Cm
+------------------------------------
+
+After a restart of alignment each channel uses its ``CH_CM_INIT``, or
+discards its words when the valid bit is clear, until its first good report
+(Barreleye-TSE specification, section 10). From then on its Cm comes from its
+Cm slot under the active map (Barreleye-TSE interface specification, section
+4.3). The CRC errors run tests this after its own checks. It stops reading
+with ``LINE_CONFIG`` 0, empties the active map and sets a new one by two
+forces while reading is stopped, because a commit is checked against every
+mixture with the map in force, and starts the streams again two multiframes
+later with ``LINE_CONFIG`` 8. The new map has 140 slots on instances 0 to 6. Channel
+0 holds slots 12 and 13 of instances 0 to 5 and its Cm slot, slot 19 of
+instance 5, on lane 0, and channels 1 to 14 fill the other slots, so that
+every lane carries a channel whose ``CH_CM_INIT`` is valid. The odd channels
+lose the valid bit once m0, the first multiframe read on the new map, has
+been read with ``CH_CM_INIT``. The sequence is listed below.
+
+===========  ===============================================  ==========================================
+Multiframe   Stimulus                                         Expected
+===========  ===============================================  ==========================================
+m0 + 1       Frames 4 to 8 of instance 3 without FAS          Restart, reading again from m0 + 2
+m0 + 2       Channel 0 gives up slot 19 of instance 5, by a   Even channels on ``CH_CM_INIT``, odd
+             force written in frame 2. ``LINE_CONFIG`` 7 is   channels discarded. ``CH_STATUS`` of
+             written 40 cycles after ``MAP_STATUS.version``   channels 0 to 3 agrees
+             is seen to toggle at the switch
+m0 + 3       Not read                                         Restart, reading again from m0 + 4
+m0 + 4       Reports of channels 2, 3, 6, 7, 10, 11 and 14    As in m0 + 2
+             sent with a CRC error
+m0 + 5       Slot 19 of instance 5, now unallocated, sends    Channels with a broken report as in
+             Cm 0 with a good CRC and BWR_IND and RP 1        m0 + 2, the rest on their reports.
+                                                              Channel 0 on the Cm of slot 13 of
+                                                              instance 5, in its lane and
+                                                              ``CH_STATUS``, state ``IDLE`` and no
+                                                              ``ALARM.resize_error``
+===========  ===============================================  ==========================================
+
+The LINE_CONFIG write falls in the map scan that follows the switch, about
+165 cycles. ``+restart_delay`` moves it (40 cycles when absent), and delays
+of 0 and 90, which put the write 14 and 104 cycles after the toggle was
+seen, passed as well. The lanes are checked to round 300 of m0 + 5.
+
+On the RTL before the restart cleared the Cm table, the lanes already failed
+in m0, with stuff entities delivered by the Cm of the first part of the run,
+and in m0 + 2 they delivered the odd channels and followed the Cm from before
+the restart. ``CH_STATUS`` of channels 0 to 3 read 000083AE, 00008390,
+00008378 and 00008380 there. With the Cm table mended but the map scan still dropped by the
+restart, channel 0 delivered nothing in m0 + 5 and ``CH_STATUS[0]`` read
+00008000, the Cm of its old Cm slot. The ``BWR_IND`` on that slot raised no
+alarm on either RTL, so the ramp fields are checked only where a message
+would have been taken from the wrong slot.
+
 5 Figures
 =========
 
@@ -944,6 +1046,14 @@ ends in the multiframe after its switch. The staggered resize run takes the
 place of the second reset run in the list. The list is ordered with the
 longest runs first, so that four jobs end close together.
 
+The checks of sections 4.11 and 4.12 came later and are not in the table
+above. They add 4.9 us to the registers run (99.3 us in all), 136 us to the
+CRC errors run (169 us in all) and nothing to the staggered resize run, whose
+case falls in a wait that it already had. In one pass of the twelve runs on
+the mended RTL, four at a time with one thread each while the load average
+rose from 6 to 17, the CRC errors run took 6 s of wall time, against 2 to 4 s
+for its first part alone in the passes before, and the registers run 6 s.
+
 The sign-off bench check reports the processor time of all runs. It gave
 58 s for the port to 32 channels with the earlier list, while the load
 average was above 20, and 100 s for the present list with a load between 6
@@ -985,8 +1095,8 @@ The cases below are not covered or are covered only in part:
 * Not tested: a restart of alignment during a resize or between a switch
   decision and its strobe, a forced switch whose mask holds a channel in its
   exchange, a ``PMAP`` write in states 1, 3 or 6 to 10, the withdrawal of a
-  channel's switch due by a ``PMAP`` write, a ``PMAP`` write, commit or force
-  while a commit check runs, a new commit and force that give a refused slot
+  channel's switch due by a ``PMAP`` write, a ``PMAP`` write while a commit
+  waits for a strobe, a commit or force while a commit check runs, a new commit and force that give a refused slot
   to its new owner after a switch error, BWR_IND 1 with RP 0, and a TPID of
   32 or more on an active slot or on a slot with no owner. The forces of the
   resize and lane resize runs leave armed channels out of ``MAP_FORCE_MASK``,
@@ -1039,8 +1149,19 @@ The cases below are not covered or are covered only in part:
   In the slice's control draw, the report's CTRL field loaded in every cycle
   differs only if a report waits past the first row of the next frame, and
   no stimulus for that was tried.
+* The CRC errors run moves one Cm slot at one forced switch and restarts
+  once during the map scan, with the write 40 cycles after the toggle is
+  seen. The ramp fields after a resize switch cut by a restart, with
+  ``INC_RAMP`` before the new Cm slot reports the ramp, are not tested, and a
+  mended RTL that took the Cm from the new Cm slot but the ramp fields from
+  the old one could pass. Channels with no slot are not read in
+  ``CH_STATUS`` after a restart.
+* Only 32 channels are run. ``CHANNELS`` is a constant of ``tse_tb_pkg`` and
+  the maps of several runs use channels above 7, so a run at 8 channels
+  needs a second build with other maps.
 * The fabric model is not used in the runs that restart alignment (skew
-  sweep, resets, instance stop, line mode, registers and line faults),
+  sweep, resets, instance stop, line mode, registers and line faults, and
+  the second part of CRC errors),
   because it counts map versions from the first word delivered.
   Those runs check only that ``laneN_first`` and ``laneN_map`` are zero
   while a lane is low.
