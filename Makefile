@@ -417,3 +417,4 @@ clean:
 
 include flow/checks.mk
 include flow/flat.mk
+include flow/views_check.mk
