@@ -32,6 +32,12 @@ its RVT cells only, so ``flow/check_sim.py models`` writes, in the run folder,
 a shell for every LVT and SLVT cell that a netlist uses around its RVT twin.
 The SRAM macros use the project's own model ``sim/fakeregfile_128x64.sv``.
 
+The read-back of the hand-off views (``make DESIGN=tse_slice views-check`` and
+``make DESIGN=tse_top views-check``) is given in Barreleye-TSE integration
+notes, section 8.1, and failed on its bad case, the slice abstract
+``tests/cases/views_check_bad_slice.lef`` (0.27 um taller, one signal pin)
+given as ``VIEWS_LEF``, in the GDS, Liberty and netlist rows.
+
 2 Running
 =========
 
