@@ -331,26 +331,48 @@ File                     Corner or mode          Content and basis
 The Liberty views are written in the flow's own mode, in which ``scan_en`` is
 free and ``test_mode`` low, at the ``func`` periods.
 
-The views of both levels, built from the sources of commit e3956e2, were each
-read back once, as below. The slack figures of these sessions load both
-corners at once and are not sign-off figures.
+The views of each level are read back by ``make DESIGN=tse_slice
+views-check`` and ``make DESIGN=tse_top views-check``, which print one line
+for each row below and fail when a row does not hold. ``VIEWS_BUILD`` names
+the build folder whose views are read (``build`` unless it is given). The
+figures come from that check on the build of commit COMMIT_OF_RUN_026.
 
 ==================  ==========================================================
 View                Read back
 ==================  ==========================================================
-GDS                 Opened in KLayout. Top cell and outline equal the LEF's
-                    (73.44 x 142.56 um and 367.2 x 364.77 um), eight
-                    ``tse_slice`` cells with their layout in the top, and
-                    eight empty SRAM cells in each slice
-LEF                 Read by OpenROAD with the kit's LEF. 399 pins in the
-                    slice and 2,249 in the top, supplies included
-Liberty             All three corners of each level read by OpenROAD, with
-                    the same signal pins as the LEF
-Netlist, SPEF,      Linked from Liberty, the SPEF read, and each mode's SDC
-SDC                 read and timed without error. Every loaded driver is
-                    annotated. The written ``func`` SDC gave the same slack
-                    as the level's own constraints read in that mode
+GDS                 Opened with KLayout's Python module. Top cell and outline
+                    equal the LEF's (62.64 x 120.96 um and 366.012 x
+                    320.49 um), eight ``tse_slice`` cells with their layout
+                    in the top, and eight empty SRAM cells in each slice
+LEF                 Read by the layout tool with the kit's technology LEF.
+                    431 pins in the slice and 2,265 in the top, ``VDD`` and
+                    ``VSS`` included
+Liberty             All three corners of each level read by the layout tool,
+                    with the same 429 and 2,263 signal pins as the LEF
+Netlist, SPEF,      Linked from Liberty (11,344 and 180,192 instances, every
+SDC                 one with a Liberty cell), the SPEF read, and each mode's
+                    SDC read and timed without error. The ports equal the
+                    LEF's signal pins. Every loaded driver is annotated, and
+                    only drivers without a load are not (14 in the slice and
+                    125 in the top). The written ``func`` SDC gave the slack
+                    of the level's own constraints read in that mode, within
+                    the check's 0.05 ps
 ==================  ==========================================================
+
+The worst slack of those sessions is below. Each session loads the slow
+corner alone, with the ``shift`` mode at its 10 ns period, so these are not
+sign-off figures.
+
+==========  ==========================  ============  ============
+Level       Constraints                 Setup         Hold
+==========  ==========================  ============  ============
+Slice       Written ``func`` SDC        167.54 ps     17.23 ps
+Slice       Own, ``func`` mode          167.54 ps     17.23 ps
+Slice       Written ``shift`` SDC       9,167.54 ps   17.23 ps
+Top         Written ``func`` SDC        26.28 ps      17.52 ps
+Top         Own, ``func`` mode          26.28 ps      17.52 ps
+Top         Written ``shift`` SDC       925.09 ps     18.89 ps
+==========  ==========================  ============  ============
 
 8.2 Views that the top's build reads
 ------------------------------------
