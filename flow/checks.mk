@@ -15,13 +15,14 @@ PLANT_FAULT  ?= 0
 # -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
-# Reads the placed netlists and chain records as they stand, and fails when
-# one is missing. At the top the slices are simulated from their own netlist.
+# Shifts the final netlists, with the clock tree and every hold buffer, as
+# they stand, and fails when one or a chain record is missing. At the top the
+# slices are simulated from the slice's final netlist.
 SCAN_DIR      := $(CHECK_DIR)/scan
-SCAN_NETLISTS := $(BUILD_DIR)/3_place.v
+SCAN_NETLISTS := $(BUILD_DIR)/6_final.v
 SCAN_DEFINE   :=
 ifeq ($(DESIGN),tse_top)
-SCAN_NETLISTS += build/tse_slice/3_place.v
+SCAN_NETLISTS += build/tse_slice/6_final.v
 SCAN_DEFINE   := --define SCAN_TOP
 endif
 SCAN_FAULT_CHAIN    := 2
@@ -29,16 +30,17 @@ SCAN_FAULT_POSITION := 300
 
 check-scan:
 	@for file in $(SCAN_NETLISTS) $(BUILD_DIR)/scan_chains.tsv build/tse_slice/scan_chains.tsv; do \
-	  [ -f $$file ] || { echo "check-scan: $$file is missing, place the level first" >&2; exit 1; }; \
+	  [ -f $$file ] || { echo "check-scan: $$file is missing, build the level first" >&2; exit 1; }; \
 	done
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@md5sum $(SCAN_NETLISTS) | tee $(SCAN_DIR)/netlists.md5
 	python3 flow/check_sim.py chains $(DESIGN) $(SCAN_DIR)/scan_chains.svh
 	$(CELL_MODELS) $(SCAN_DIR)/cells.v $(SCAN_NETLISTS)
 	@printf '%s\n' $(SCAN_NETLISTS) $(SRAM_MODEL) tb/scan_shift_tb.sv > $(SCAN_DIR)/design.f
 ifeq ($(PLANT_FAULT),1)
-	python3 flow/check_sim.py scan-fault $(BUILD_DIR)/3_place.v $(SCAN_DIR)/fault.v \
+	python3 flow/check_sim.py scan-fault $(BUILD_DIR)/6_final.v $(SCAN_DIR)/fault.v \
 	  $(BUILD_DIR)/scan_chains.tsv $(SCAN_FAULT_CHAIN) $(SCAN_FAULT_POSITION)
-	@sed -i 's#^$(BUILD_DIR)/3_place.v$$#$(SCAN_DIR)/fault.v#' $(SCAN_DIR)/design.f
+	@sed -i 's#^$(BUILD_DIR)/6_final.v$$#$(SCAN_DIR)/fault.v#' $(SCAN_DIR)/design.f
 endif
 	$(SIM_CHECK) $(SCAN_DIR)/sim.log 3600 "SCAN PASS" scan_shift_tb $(SCAN_DEFINE) \
 	  --incdir $(SCAN_DIR) $(SCAN_DIR)/cells.v.f $(SCAN_DIR)/design.f
