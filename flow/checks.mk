@@ -48,9 +48,12 @@ endif
 # -----------------------------------------------------------------------------
 # Four-state reset
 # -----------------------------------------------------------------------------
-# The RTL of both levels, then their synthesized netlists, each synthesized
-# only when it is missing.
+# The RTL of both levels, then their netlists of XPROP_STAGE, the final ones
+# unless a run before routing asks for 1_synth. The netlists are read as they
+# stand, and the check fails when one is missing.
 XPROP_DIR        := $(CHECK_DIR)/xprop
+XPROP_STAGE      ?= 6_final
+XPROP_NETLISTS   := build/tse_top/$(XPROP_STAGE).v build/tse_slice/$(XPROP_STAGE).v
 SLICE_RTL        := $(shell python3 flow/design_fields.py designs/tse_slice.json files)
 TOP_RTL          := $(shell python3 flow/design_fields.py designs/tse_top.json files)
 XPROP_FAULT_FILE := rtl/reorder_buffer.sv
@@ -63,20 +66,21 @@ define xprop_list
 endef
 
 check-xprop:
-	@[ -f build/tse_slice/1_synth.v ] || $(MAKE) DESIGN=tse_slice synth
-	@[ -f build/tse_top/1_synth.v ] || $(MAKE) DESIGN=tse_top synth
+	@for file in $(XPROP_NETLISTS); do \
+	  [ -f $$file ] || { echo "check-xprop: $$file is missing, build the level first" >&2; exit 1; }; \
+	done
 	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)/fault
+	@md5sum $(XPROP_NETLISTS) | tee $(XPROP_DIR)/netlists.md5
 ifeq ($(PLANT_FAULT),1)
 	sed '/rd_valid *<= *1.b0;/d' $(XPROP_FAULT_FILE) > $(XPROP_DIR)/fault/$(notdir $(XPROP_FAULT_FILE))
 	@! cmp -s $(XPROP_FAULT_FILE) $(XPROP_DIR)/fault/$(notdir $(XPROP_FAULT_FILE)) \
 	  || { echo "check-xprop: the fault was not planted" >&2; exit 1; }
 endif
-	$(CELL_MODELS) $(XPROP_DIR)/cells.v $(TOP_RTL) build/tse_top/1_synth.v build/tse_slice/1_synth.v
+	$(CELL_MODELS) $(XPROP_DIR)/cells.v $(TOP_RTL) $(XPROP_NETLISTS)
 	$(call xprop_list,slice_rtl,$(SLICE_RTL))
 	$(call xprop_list,top_rtl,$(TOP_RTL))
-	@printf '%s\n' build/tse_slice/1_synth.v $(SRAM_MODEL) tb/xprop_tb.sv > $(XPROP_DIR)/slice_netlist.f
-	@printf '%s\n' build/tse_top/1_synth.v build/tse_slice/1_synth.v $(SRAM_MODEL) tb/xprop_tb.sv \
-	  > $(XPROP_DIR)/top_netlist.f
+	@printf '%s\n' build/tse_slice/$(XPROP_STAGE).v $(SRAM_MODEL) tb/xprop_tb.sv > $(XPROP_DIR)/slice_netlist.f
+	@printf '%s\n' $(XPROP_NETLISTS) $(SRAM_MODEL) tb/xprop_tb.sv > $(XPROP_DIR)/top_netlist.f
 	$(SIM_CHECK) $(XPROP_DIR)/slice_rtl.log 600 "XPROP PASS" xprop_tb \
 	  $(XPROP_DIR)/cells.v.f $(XPROP_DIR)/slice_rtl.f
 	$(SIM_CHECK) $(XPROP_DIR)/top_rtl.log 600 "XPROP PASS" xprop_tb --define XPROP_TOP \
