@@ -263,8 +263,21 @@ EARLY_JOBS  ?= 2
 early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) -j $(EARLY_JOBS)
 
-check-targets: $(PLACE_DB)
-	python3 flow/check_targets.py $(DESIGN)
+# The floorplan and scan targets on the placed layout (CI). With
+# TARGETS_STAGE=6_final, as make signoff runs it, the threshold mix, the cell
+# count and the chains come from the final layout, which must keep the placed
+# floorplan, and its utilization is reported. The utilization target sizes the
+# core, so its window is judged at placement in both forms.
+TARGETS_STAGE ?= 3_place
+TARGETS_FINAL := $(filter 6_final,$(TARGETS_STAGE))
+
+ifeq ($(filter 3_place 6_final,$(TARGETS_STAGE)),)
+check-targets:
+	@echo "check-targets: TARGETS_STAGE is 3_place or 6_final, not $(TARGETS_STAGE)" >&2; exit 1
+else
+check-targets: $(PLACE_DB) $(if $(TARGETS_FINAL),$(BUILD_DIR)/6_final.def)
+	python3 flow/check_targets.py $(DESIGN)$(if $(TARGETS_FINAL), --final-def $(BUILD_DIR)/6_final.def)
+endif
 
 # The picture is drawn large by the layout viewer and reduced by ImageMagick
 # to 600 pixels and 64 colours, which keeps it near 50 KB.
@@ -340,11 +353,17 @@ ci-top-early: ci-slice-lec ci-slice-early
 # top's build, which takes the slice's files as they stand (BLOCK_MAKE=0) and
 # so can't write them again. The top's run starts once the slice's has ended,
 # because its levels check reads that run, and the own checks go side by side
-# with it. The files of both levels are summed before any run reads them and
-# checked after the last step, so that a file written again in between fails
-# the build. A failed sign-off run or own check does not stop the others, so
-# that one build gives every verdict, and the target fails at the end with
-# the list of what failed. Each run's output is kept in build/signoff/*.log.
+# with it. Every own check reads the final netlists or layouts. The scan
+# shift and the four-state check simulate each level's 6_final.v, with the
+# slice's in the top's runs, the latency check and flat timing read the final
+# netlists of both levels, and the floorplan check takes the threshold mix,
+# the cells and the chains from 6_final.def and the floorplan that placement
+# fixed from 3_place.def. The files of both levels are summed before any run
+# reads them and checked after the last step, so that a file written again in
+# between fails the build. A failed sign-off run or own check does not stop
+# the others, so that one build gives every verdict, and the target fails at
+# the end with the list of what failed. Each run's output is kept in
+# build/signoff/*.log.
 SIGNOFF_SUMS   := build/signoff_files.md5
 SIGNOFF_LOGS   := build/signoff
 SIGNOFF_JOBS   := $(shell echo $$(( $(CI_CORES) - $(THREADS) )))
@@ -366,13 +385,13 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_SUMS)
 	$(MAKE) DESIGN=tse_slice gds views
-	$(MAKE) DESIGN=tse_slice check-targets
+	$(MAKE) DESIGN=tse_slice TARGETS_STAGE=6_final check-targets
 	md5sum $(call LEVEL_FILES,tse_slice) > $(SIGNOFF_SUMS)
 	@echo "signoff: slice run and top build side by side"; \
 	( $(call run_logged,run_slice,signoff run signoff/tse_slice.toml -j $(SIGNOFF_JOBS)) ) & \
 	slice_run=$$!; \
 	{ $(MAKE) DESIGN=tse_top BLOCK_MAKE=0 gds views && \
-	  $(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-targets; } \
+	  $(MAKE) DESIGN=tse_top BLOCK_MAKE=0 TARGETS_STAGE=6_final check-targets; } \
 	  && echo 0 > $(SIGNOFF_LOGS)/build_top.status || echo $$? > $(SIGNOFF_LOGS)/build_top.status; \
 	wait $$slice_run; \
 	md5sum $(call LEVEL_FILES,tse_top) >> $(SIGNOFF_SUMS)

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_targets.py : placed layout against floorplan and scan targets
+# check_targets.py : layout against floorplan and scan targets
 # =============================================================================
 
-"""Usage: check_targets.py DESIGN [--def FILE] [--chains FILE] [--block-lef FILE]
+"""Usage: check_targets.py DESIGN [--def FILE] [--final-def FILE] [--chains FILE]
+                          [--block-lef FILE]
 
 Reads the placed DEF, the design's settings and its sign-off limits, and
 fails on any miss that signoff/pending does not list under targets.DESIGN.NAME.
+With --final-def the threshold mix, the cell count and the chains are taken
+from the final DEF, which must also keep the placed floorplan, and its
+utilization is reported.
 """
 
 import argparse
@@ -76,6 +80,7 @@ def read_def(path):
         layout["components"][name] = {
             "master": master,
             "placed": place is not None,
+            "status": place.group(1) if place else None,
             "x": int(place.group(2)) * scale if place else None,
             "y": int(place.group(3)) * scale if place else None,
             "orient": place.group(4) if place else None,
@@ -99,7 +104,8 @@ def read_def(path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
         name, rest = match.groups()
-        layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+        connections = re.split(r"\s\+\s", rest, maxsplit=1)[0]
+        layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
         layout.setdefault("net_layers", {})[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", rest))
 
     layout["soft_blockages"] = []
@@ -139,6 +145,9 @@ class Results:
             print(f"FAIL     {name:12s} {detail}")
             self.failed += 1
 
+    def figure(self, name, detail):
+        print(f"FIGURE   {name:12s} {detail}")
+
 
 def core_box(layout):
     rows = layout["rows"]
@@ -153,17 +162,87 @@ def layer_number(layer):
 # -----------------------------------------------------------------------------
 # Checks of every level
 # -----------------------------------------------------------------------------
-def check_vt_mix(results, layout, sizes, macro_masters):
-    slvt = logic = 0
+def logic_cells(layout, skip_masters):
+    """Every component but the macros or blocks, taps and fill cells."""
+    return [item["master"] for item in layout["components"].values()
+            if item["master"] not in skip_masters and not item["master"].startswith("TAPCELL")]
+
+
+def count_slvt(layout, skip_masters):
+    masters = logic_cells(layout, skip_masters)
+    slvt = sum(master.endswith("_SL") for master in masters)
+    return slvt, len(masters), 100.0 * slvt / max(len(masters), 1)
+
+
+def check_vt_mix(results, layout, sizes, skip_masters, placed=None):
+    """Judges the share of layout, and with placed given also quotes the placed one."""
+    unknown = [item["master"] for item in layout["components"].values() if item["master"] not in sizes]
+    if unknown:
+        results.report("views", False, f"no LEF size for {unknown[0]}")
+        return
+    slvt, logic, share = count_slvt(layout, skip_masters)
+    detail = f"SLVT {slvt} of {logic} cells ({share:.1f}%), at most 25%"
+    if placed is not None:
+        placed_slvt, placed_logic, placed_share = count_slvt(placed, skip_masters)
+        detail = (f"final SLVT {slvt} of {logic} cells ({share:.1f}%), at most 25%, "
+                  f"placed {placed_slvt} of {placed_logic} ({placed_share:.1f}%)")
+    results.report("vt_mix", share <= 25.0, detail)
+
+
+def report_cells(results, final, placed, skip_masters, fill_masters):
+    """Cell count of the final layout against the placed one, not judged."""
+    logic = len(logic_cells(final, skip_masters))
+    placed_logic = len(logic_cells(placed, skip_masters))
+    taps = sum(item["master"].startswith("TAPCELL") for item in final["components"].values())
+    fill = sum(item["master"] in fill_masters for item in final["components"].values())
+    results.figure("cells", f"{logic} cells in the final layout, {logic - placed_logic:+d} since placement "
+                            f"({placed_logic}), besides {taps} taps and {fill} fill cells")
+
+
+def check_floorplan(results, final, placed):
+    """The final layout keeps the placed die, rows, fixed cells and pins."""
+    faults = []
+    if final["die"] != placed["die"]:
+        faults.append(f"die {final['die']}, placed {placed['die']}")
+    if sorted(final["rows"]) != sorted(placed["rows"]):
+        faults.append(f"{len(final['rows'])} rows differ from the {len(placed['rows'])} placed")
+    fixed = {name: item for name, item in placed["components"].items() if item["status"] == "FIXED"}
+    for name, item in sorted(fixed.items()):
+        other = final["components"].get(name)
+        if other is None:
+            faults.append(f"{name} missing")
+        elif (other["master"], other["x"], other["y"], other["orient"]) != \
+                (item["master"], item["x"], item["y"], item["orient"]):
+            faults.append(f"{name} at ({other['x']}, {other['y']}) {other['orient']}, "
+                          f"placed at ({item['x']}, {item['y']}) {item['orient']}")
+    for name, pin in sorted(placed["pins"].items()):
+        other = final["pins"].get(name)
+        if other is None:
+            faults.append(f"pin {name} missing")
+        elif (other["x"], other["y"], other["layers"]) != (pin["x"], pin["y"], pin["layers"]):
+            faults.append(f"pin {name} at ({other['x']}, {other['y']}) on {other['layers']}, "
+                          f"placed at ({pin['x']}, {pin['y']}) on {pin['layers']}")
+    extra = sorted(set(final["pins"]) - set(placed["pins"]))
+    if extra:
+        faults.append(f"pin {extra[0]} not placed")
+    results.report("floorplan", not faults, "; ".join(faults[:4])
+                   or f"die, {len(placed['rows'])} rows, {len(fixed)} fixed cells and "
+                      f"{len(placed['pins'])} pins as placed")
+
+
+def region_utilization(layout, sizes, box, skip_masters):
+    """Cells, taps and macros over the row area inside box, fill cells and blocks left out."""
+    x0, y0, x1, y1 = box
+    rows = sum(max(0.0, min(rx1, x1) - max(rx0, x0)) * ROW_HEIGHT
+               for rx0, ry, rx1 in layout["rows"] if y0 - 1e-3 <= ry and ry + ROW_HEIGHT <= y1 + 1e-3)
+    cells = 0.0
     for item in layout["components"].values():
-        if item["master"] not in sizes:
-            results.report("views", False, f"no LEF size for {item['master']}")
-            return
-        if item["master"] not in macro_masters and not item["master"].startswith("TAPCELL"):
-            logic += 1
-            slvt += item["master"].endswith("_SL")
-    share = 100.0 * slvt / max(logic, 1)
-    results.report("vt_mix", share <= 25.0, f"SLVT {slvt} of {logic} cells ({share:.1f}%), at most 25%")
+        if item["master"] in skip_masters or not item["placed"] or item["master"] not in sizes:
+            continue
+        cell_width, cell_height = sizes[item["master"]]
+        if x0 <= item["x"] + cell_width / 2 < x1 and y0 <= item["y"] + cell_height / 2 < y1:
+            cells += cell_width * cell_height
+    return 100.0 * cells / rows if rows else 0.0
 
 
 def check_layers(results, layout, settings, limits):
@@ -281,9 +360,10 @@ def trace_flops(netlist, origin, seen):
 # -----------------------------------------------------------------------------
 # Slice
 # -----------------------------------------------------------------------------
-def check_slice(results, layout, settings, limits, sizes, directions, chains_file):
+def check_slice(results, layout, settings, limits, sizes, directions, chains_file, final):
     components = layout["components"]
     macro_masters = settings["MACROS"].split()
+    skip_masters = set(macro_masters + settings["FILL_CELLS"].split())
     macros = {name: item for name, item in components.items() if item["master"] in macro_masters}
 
     # Outline: core from the settings, 1:2 and tall
@@ -295,15 +375,18 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
                    and abs(height / width - 2.0) < 0.02 and abs(west - margin) < 0.06,
                    f"core {width:.2f} x {height:.2f} um, aspect 1:{height / width:.3f}")
 
-    # Utilization: cells, taps and macros over the core
-    area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
-               for item in components.values() if item["master"] in sizes)
-    utilization = 100.0 * area / (width * height)
+    # Utilization: cells, taps and macros over the core, judged at placement
+    def core_utilization(stage):
+        area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in stage["components"].values()
+                   if item["master"] in sizes and item["master"] not in settings["FILL_CELLS"].split())
+        return 100.0 * area / (width * height)
+
+    utilization = core_utilization(layout)
     target = float(settings["UTILIZATION_TARGET"])
     results.report("utilization", abs(utilization - target) <= 3.0,
                    f"{utilization:.1f}% of the core, target {target:.0f}% within 3 points")
 
-    check_vt_mix(results, layout, sizes, macro_masters)
+    check_vt_mix(results, final or layout, sizes, skip_masters, layout if final else None)
 
     # Macros: one row per buffer at its edge, pairs facing across a channel
     faults = []
@@ -385,8 +468,10 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
 
     # Scan chains from each scan input port to its scan output port
     faults = []
+    scanned = final or layout
+    components = scanned["components"]
     plain_flops(components, faults)
-    netlist = Netlist(layout, directions)
+    netlist = Netlist(scanned, directions)
     check_scan_enable(netlist, settings, faults)
     recorded = read_chain_record(chains_file, faults)
     seen = set()
@@ -403,7 +488,15 @@ def check_slice(results, layout, settings, limits, sizes, directions, chains_fil
         faults.append(f"{len(flops - seen)} scan flops on no chain")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chain lengths {lengths}")
-    results.report("scan", not faults, "; ".join(faults[:4]) or "every flop on a chain, chains balanced and as recorded")
+    results.report("scan", not faults, "; ".join(faults[:4])
+                   or f"every flop on a chain, chains of {min(lengths)} to {max(lengths)} balanced and as recorded")
+
+    # Final layout against the placed one
+    if final:
+        check_floorplan(results, final, layout)
+        report_cells(results, final, layout, skip_masters, settings["FILL_CELLS"].split())
+        results.figure("utilization", f"{core_utilization(final):.1f}% of the core in the final layout "
+                                      f"without fill cells, {utilization:.1f}% placed")
 
 
 # -----------------------------------------------------------------------------
@@ -434,32 +527,25 @@ def check_top_regions(results, layout, settings, sizes, slices):
                    or f"spine {spine:.2f} um, east strip {east_strip:.2f} um, as set")
 
     # Utilization: placed cells over the row area of each region
+    skip_masters = {settings["SLICE_CELL"], *settings["FILL_CELLS"].split()}
     target = float(settings["UTILIZATION_TARGET"])
     window = float(settings["UTILIZATION_WINDOW"])
     faults = []
     figures = []
-    for name, (x0, y0, x1, y1) in boxes.items():
-        rows = sum(max(0.0, min(rx1, x1) - max(rx0, x0)) * ROW_HEIGHT
-                   for rx0, ry, rx1 in layout["rows"] if y0 - 1e-3 <= ry and ry + ROW_HEIGHT <= y1 + 1e-3)
-        cells = 0.0
-        for item in layout["components"].values():
-            if item["master"] == settings["SLICE_CELL"] or not item["placed"] or item["master"] not in sizes:
-                continue
-            cell_width, cell_height = sizes[item["master"]]
-            if x0 <= item["x"] + cell_width / 2 < x1 and y0 <= item["y"] + cell_height / 2 < y1:
-                cells += cell_width * cell_height
-        utilization = 100.0 * cells / rows if rows else 0.0
+    for name, box in boxes.items():
+        utilization = region_utilization(layout, sizes, box, skip_masters)
         figures.append(f"{name} {utilization:.1f}%")
         if abs(utilization - target) > window:
             faults.append(f"{name} {utilization:.1f}%")
     results.report("utilization", not faults,
                    f"{', '.join(faults or figures)}, target {target:.0f}% within {window:.0f} points")
+    return boxes
 
 
-
-def check_top(results, layout, settings, limits, sizes, directions, chains_file):
+def check_top(results, layout, settings, limits, sizes, directions, chains_file, final):
     components = layout["components"]
     slice_cell = settings["SLICE_CELL"]
+    skip_masters = {slice_cell, *settings["FILL_CELLS"].split()}
     slices = {}
     for name, item in components.items():
         match = re.fullmatch(r"u_slice([0-9]+)", name)
@@ -515,10 +601,11 @@ def check_top(results, layout, settings, limits, sizes, directions, chains_file)
     results.report("channels", not faults and widest > 0, "; ".join(faults[:4])
                    or f"plain channels, widest {widest:.2f} um, at most 12 um")
 
+    boxes = {}
     if sorted(slices) == list(range(8)):
-        check_top_regions(results, layout, settings, sizes, slices)
+        boxes = check_top_regions(results, layout, settings, sizes, slices)
 
-    check_vt_mix(results, layout, sizes, [slice_cell])
+    check_vt_mix(results, final or layout, sizes, skip_masters, layout if final else None)
 
     # Pin edges by interface
     faults = []
@@ -577,8 +664,10 @@ def check_top(results, layout, settings, limits, sizes, directions, chains_file)
 
     # Scan: scan_in[n], the four chains of slice n in series, top flops, scan_out[n]
     faults = []
+    scanned = final or layout
+    components = scanned["components"]
     plain_flops(components, faults)
-    netlist = Netlist(layout, directions)
+    netlist = Netlist(scanned, directions)
     check_scan_enable(netlist, settings, faults)
     recorded = read_chain_record(chains_file, faults)
     seen = set()
@@ -605,6 +694,16 @@ def check_top(results, layout, settings, limits, sizes, directions, chains_file)
     results.report("scan", not faults, "; ".join(faults[:4])
                    or f"8 chains through the slices, then {min(lengths)} to {max(lengths)} top flops each")
 
+    # Final layout against the placed one
+    if final:
+        check_floorplan(results, final, layout)
+        report_cells(results, final, layout, skip_masters, settings["FILL_CELLS"].split())
+        figures = [f"{name} {region_utilization(final, sizes, box, skip_masters):.1f}% "
+                   f"({region_utilization(layout, sizes, box, skip_masters):.1f}% placed)"
+                   for name, box in boxes.items()]
+        results.figure("utilization", f"{', '.join(figures) or 'no regions'} in the final layout "
+                                      f"without fill cells")
+
 
 # -----------------------------------------------------------------------------
 # Main
@@ -613,6 +712,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--final-def")
     parser.add_argument("--chains")
     parser.add_argument("--block-lef", action="append", default=[])
     args = parser.parse_args()
@@ -622,10 +722,20 @@ def main():
     settings = read_settings(f"flow/{design}/settings.mk")
     limits = tomllib.load(open(f"signoff/{design}.limits.toml", "rb"))
     def_file = args.def_file or f"{build}/3_place.def"
-    layout = read_def(def_file)
-    mark_outputs(layout, read_pin_directions(def_file))
     chains_file = args.chains or f"{build}/scan_chains.tsv"
     results = Results(design, read_pending("signoff/pending"))
+
+    # Placed layout, and the final one when asked for
+    layouts = []
+    for path in [def_file] + ([args.final_def] if args.final_def else []):
+        if not os.path.isfile(path):
+            results.report("views", False, f"no DEF {path}")
+            return 1
+        print(f"LAYOUT   {path}")
+        layouts.append(read_def(path))
+        mark_outputs(layouts[-1], read_pin_directions(path))
+    layout = layouts[0]
+    final = layouts[1] if args.final_def else None
 
     lef_dir = os.path.join(PLATFORM_DIR, "lef")
     lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir)) if name.endswith(".lef")]
@@ -637,9 +747,9 @@ def main():
     sizes, directions = read_lefs(lefs + block_lefs)
 
     if "SLICE_CELL" in settings:
-        check_top(results, layout, settings, limits, sizes, directions, chains_file)
+        check_top(results, layout, settings, limits, sizes, directions, chains_file, final)
     else:
-        check_slice(results, layout, settings, limits, sizes, directions, chains_file)
+        check_slice(results, layout, settings, limits, sizes, directions, chains_file, final)
     return 1 if results.failed else 0
 
 
