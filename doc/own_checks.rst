@@ -17,10 +17,10 @@ The checks are listed below.
 =========================  ========================  ==========================================
 Target                     Design                    Passes when
 =========================  ========================  ==========================================
-``check-scan``             Placed netlist of         Every chain returns at least 256 pattern
+``check-scan``             Final netlist of          Every chain returns at least 256 pattern
                            ``DESIGN``                bits after exactly its recorded length
-``check-xprop``            RTL and synthesized       No watched output is X or Z from the
-                           netlist of both levels    eighth ``clk_core`` edge onward
+``check-xprop``            RTL and final netlist     No watched output is X or Z from the
+                           of both levels            eighth ``clk_core`` edge onward
 ``check-netlist-latency``  Routed top with the       Both runs pass, read round trip at most
                            slices' routed netlists   8 cycles, deskew range at least 250 ns
                                                      and at least the derived 262 ns, every
@@ -31,6 +31,44 @@ Gate netlists run from X with no delays. The kit ships behavioural models of
 its RVT cells only, so ``flow/check_sim.py models`` writes, in the run folder,
 a shell for every LVT and SLVT cell that a netlist uses around its RVT twin.
 The SRAM macros use the project's own model ``sim/fakeregfile_128x64.sv``.
+
+1.1 Files read
+--------------
+
+Hold buffers are added at the clock tree and routing stages, many of them on
+scan paths, and the top's clock tree is built of SLVT cells. Every own check
+that ``make signoff`` runs therefore reads the delivered netlist or layout
+(``6_final``) of each level, as listed below. An earlier stage is read only
+where the table says so.
+
+=========================  ===================================  ==============================
+Check in ``make signoff``  Reads                                Earlier stage, and when
+=========================  ===================================  ==============================
+``check-scan``             ``6_final.v`` of ``DESIGN``, and at  None
+                           the top the slice's ``6_final.v``
+                           in all eight slices
+``check-xprop``            RTL and ``6_final.v`` of both        ``1_synth.v`` with
+                           levels                               ``XPROP_STAGE=1_synth``, for
+                                                                work before routing
+``check-netlist-latency``  ``6_final.v`` of both levels         ``1_synth.v`` with
+                                                                ``LATENCY_STAGE=1_synth``
+``check-flat``             ``6_final.v`` and ``6_final.spef``   None
+                           of both levels
+``check-targets``          With ``TARGETS_STAGE=6_final``,      ``3_place.def`` for the
+                           ``6_final.def`` for the threshold    outline, utilization, SRAMs,
+                           mix, the cell count, the             slices, channels, keep-outs,
+                           utilization figure, the chains and   pin edges and layers, and
+                           the floorplan that it must keep      alone in CI
+=========================  ===================================  ==============================
+
+The floorplan items stay on the placed DEF because placement fixes them, and
+the final layout must keep the placed die, rows, fixed cells and pins
+exactly. The utilization target of the specification (54% at 1:2) sizes the
+core at placement, so its window is judged on the placed DEF, and the final
+utilization, with the hold buffers and the clock tree, is reported without a
+limit. Routed wires above the top layer are judged by sign-off. CI runs
+``check-targets`` on the placed slice alone, since it routes nothing, and
+runs none of the simulations.
 
 2 Running
 =========
@@ -44,15 +82,19 @@ Variable           Default                    Meaning
 ``CHECK_DIR``      ``build/DESIGN/checks``    Folder of the logs, file lists and cell shells
 ``PLANT_FAULT``    ``0``                      With 1, each check runs on a copy holding the
                                               fault of section 6 and must fail
+``XPROP_STAGE``    ``6_final``                Netlists of ``check-xprop``, the routed ones
+                                              or ``1_synth``
 ``LATENCY_STAGE``  ``6_final``                Netlists of ``check-netlist-latency``, the
                                               routed ones or ``1_synth``
 =================  =========================  ================================================
 
-``check-scan`` reads the placed netlist and chain record as they stand and
-fails when one is missing. ``check-xprop`` synthesizes a level only when its
-netlist is missing. ``check-netlist-latency`` reads the netlists of both
-levels at ``LATENCY_STAGE`` as they stand, fails when one is missing, and
-copies both into its folder and records their MD5 sums before it starts.
+``check-scan`` reads the final netlist and the chain record of each level as
+they stand, and ``check-xprop`` the netlists of both levels at
+``XPROP_STAGE``. Both fail when a file is missing, build nothing, and record
+the MD5 sums of their netlists in ``netlists.md5`` of their folder.
+``check-netlist-latency`` reads the netlists of both levels at
+``LATENCY_STAGE`` as they stand, fails when one is missing, and copies both
+into its folder and records their MD5 sums before it starts.
 
 3 Scan shift
 ============
@@ -69,7 +111,9 @@ mismatches on about half of the bits.
 At the top each chain runs from ``scan_in[n]`` through the four chains of slice
 n, in order, and then through the top's own flops of chain n. Its expected
 length is the sum of the four slice chains and the top chain, and the slices
-are simulated from the slice's placed netlist.
+are simulated from the slice's final netlist. The hold buffers on the scan
+paths add no flop, so the recorded lengths, which the scan stitch writes at
+placement, hold for the final netlist.
 
 4 Four-state reset
 ==================
@@ -133,14 +177,18 @@ Each check was run once with ``PLANT_FAULT=1`` and failed, as listed below.
 =========================  ===========================================  =======================================
 Check                      Fault, in a copy                             Result
 =========================  ===========================================  =======================================
-``check-scan``             Flop 300 of chain 2 takes its scan input     Slice: chain 2 mismatched on 138 of
-                           from flop 298, so flop 299 drops out         258 bits. Top: 2,692 of 5,402. Exit 2
-``check-xprop``            The reset of the slice's ``rd_valid``        ``rd_valid`` X from edge 8, 26
-                           register is removed                          samples. Exit 2
+``check-scan``             Flop 300 of chain 2 takes its scan input     Final netlists, slice: chain 2
+                           from flop 298, so flop 299 drops out         mismatched on 138 of 258 bits. Top:
+                                                                        138 of 257. Exit 2
+``check-xprop``            The reset of the slice's ``rd_valid``        Slice RTL: ``rd_valid`` X from edge 8,
+                           register is removed from its RTL             26 samples. Exit 2
 ``check-netlist-latency``  Slice 3's ``rd_req`` and ``rd_addr`` pass    ``read_latency_cycles`` 6, both runs
                            through one more register in the top         end ``BENCH FAIL``, the skew sweep at
                                                                         the watchdog. Exit 2
 =========================  ===========================================  =======================================
+
+The four-state fault is planted in the RTL alone, and the target stops at the
+first run that fails, so no netlist run has been seen to fail on it.
 
 The latency fault was planted again once the check read the routed netlists
 (commit e3956e2). The workload run ended ``BENCH FAIL`` with 55 errors and
@@ -158,20 +206,42 @@ which holds figures beyond every limit, and failed on each of them, and on
 7 Results
 =========
 
-The results below come from one pass of the three targets on the netlists of
-commit fa3867f, with the top-level testbench of that commit. The synthesized
-netlists had MD5 sums ``e6d7e50f`` (top) and ``d4ed7dc0`` (slice), and the
-placed netlists ``ec4b6058`` (top) and ``efec66df`` (slice).
+The scan shift and four-state results below come from one pass of each target
+on the final netlists built from the sources of commit d605dbc, with MD5 sums
+``b4c62a51`` (top) and ``0a77e051`` (slice).
+
+======================================  =========================  ===========  ===============
+Result                                  Run                        Value        Limit
+======================================  =========================  ===========  ===============
+Slice chain lengths                     ``check-scan``             562, 563,    as recorded
+                                                                   562, 563
+Top chain lengths                       ``check-scan``             6,906 and    as recorded
+                                                                   6,907
+Chains shifted without mismatch         ``check-scan``             4 and 8      every chain
+Watched outputs unknown, RTL of both    ``check-xprop``            0            0
+levels and slice netlist
+Watched outputs unknown, top netlist    ``check-xprop``            6            0
+======================================  =========================  ===========  ===============
+
+The four-state check fails on the final netlist of the top. The outputs
+``scan_out[0]`` to ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` are X
+from edge 8 to the end (15,528 samples), because each follows the last top
+flop of its chain, an enable flop without reset that the idle inputs never
+load (``queue_slot[74]`` of lane 1's list builder ends chain 0). Chains 4 and
+5 end in a flop with a reset and a flop loaded on every edge. The RTL and the
+synthesized netlists tie ``scan_out`` low, and with ``XPROP_STAGE=1_synth`` on
+the same build all four runs pass. The miss stands in ``signoff/pending``.
+
+The scan shift took 2 s on the slice and 10 s on the top, and the four
+four-state runs about 8 s in all, at 4 simulator threads.
+
+The netlist latency results below come from one pass of that target on the
+synthesized netlists of commit fa3867f (MD5 sums ``e6d7e50f`` for the top and
+``d4ed7dc0`` for the slice), with the top-level testbench of that commit.
 
 ======================================  =========================  =========  ===============
 Result                                  Run                        Value      Limit
 ======================================  =========================  =========  ===============
-Slice chain lengths                     ``check-scan``             554, 555,  as recorded
-                                                                   554, 555
-Top chain lengths                       ``check-scan``             5,752 and  as recorded
-                                                                   5,753
-Chains shifted without mismatch         ``check-scan``             4 and 8    every chain
-Watched outputs unknown                 ``check-xprop``            0          0
 ``read_latency_cycles``                 Workload and skew sweep    5          8 max
 ``deskew_range_ns``                     Skew sweep                 262        250 min
 Slice port read (probe)                 Workload and skew sweep    3          3
@@ -179,9 +249,8 @@ Slice port read (probe)                 Workload and skew sweep    3          3
 ``delivery_latency_cycles``             Workload and skew sweep    12         none
 ======================================  =========================  =========  ===============
 
-The four reset runs take 1 to 4 s each. The scan shift takes under 1 s on the
-slice and about 8 s on the top. Each netlist latency run takes 20 to 40 s, and
-the target under 90 s in all, at 4 simulator threads.
+Each netlist latency run took 20 to 40 s, and the target under 90 s in all,
+at 4 simulator threads.
 
 The latency check was run again on the routed netlists built from the sources
 of commit e3956e2 (MD5 sums ``7f8dad9d`` for the top and ``e38d95dc`` for the
@@ -212,8 +281,6 @@ The cases below are not covered, or only in part:
 * Every netlist simulation has zero delay, so timing is not exercised.
 * The scan check shifts only. Capture and the clock gates' test enable in
   capture are not simulated.
-* The scan check was run on the placed netlists, before the clock tree and
-  routing. It must be run again on the final netlists.
 * The skew sweep tries 250 and 262 ns alone, so no point beyond the derived
   range shows where the buffer overruns.
 * ``read_latency_cycles`` is counted by the design's own tag pipeline. The probe
@@ -222,7 +289,7 @@ The cases below are not covered, or only in part:
 * The four-state check drives idle inputs only, and in RTL an ``if`` on an X
   condition can hide an unknown that the netlist would show.
 * In the RTL and the synthesized netlists ``scan_out`` is tied low, so its
-  check there is trivial.
+  four-state check is met only on the final netlists.
 * The cycle counts rest on the project's SRAM model, a registered read written
   from the macro's Liberty pins, not on the macro's own timing.
 
