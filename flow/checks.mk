@@ -15,13 +15,14 @@ PLANT_FAULT  ?= 0
 # -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
-# Reads the placed netlists and chain records as they stand, and fails when
-# one is missing. At the top the slices are simulated from their own netlist.
+# Shifts the final netlists, with the clock tree and every hold buffer, as
+# they stand, and fails when one or a chain record is missing. At the top the
+# slices are simulated from the slice's final netlist.
 SCAN_DIR      := $(CHECK_DIR)/scan
-SCAN_NETLISTS := $(BUILD_DIR)/3_place.v
+SCAN_NETLISTS := $(BUILD_DIR)/6_final.v
 SCAN_DEFINE   :=
 ifeq ($(DESIGN),tse_top)
-SCAN_NETLISTS += build/tse_slice/3_place.v
+SCAN_NETLISTS += build/tse_slice/6_final.v
 SCAN_DEFINE   := --define SCAN_TOP
 endif
 SCAN_FAULT_CHAIN    := 2
@@ -29,16 +30,17 @@ SCAN_FAULT_POSITION := 300
 
 check-scan:
 	@for file in $(SCAN_NETLISTS) $(BUILD_DIR)/scan_chains.tsv build/tse_slice/scan_chains.tsv; do \
-	  [ -f $$file ] || { echo "check-scan: $$file is missing, place the level first" >&2; exit 1; }; \
+	  [ -f $$file ] || { echo "check-scan: $$file is missing, build the level first" >&2; exit 1; }; \
 	done
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@md5sum $(SCAN_NETLISTS) | tee $(SCAN_DIR)/netlists.md5
 	python3 flow/check_sim.py chains $(DESIGN) $(SCAN_DIR)/scan_chains.svh
 	$(CELL_MODELS) $(SCAN_DIR)/cells.v $(SCAN_NETLISTS)
 	@printf '%s\n' $(SCAN_NETLISTS) $(SRAM_MODEL) tb/scan_shift_tb.sv > $(SCAN_DIR)/design.f
 ifeq ($(PLANT_FAULT),1)
-	python3 flow/check_sim.py scan-fault $(BUILD_DIR)/3_place.v $(SCAN_DIR)/fault.v \
+	python3 flow/check_sim.py scan-fault $(BUILD_DIR)/6_final.v $(SCAN_DIR)/fault.v \
 	  $(BUILD_DIR)/scan_chains.tsv $(SCAN_FAULT_CHAIN) $(SCAN_FAULT_POSITION)
-	@sed -i 's#^$(BUILD_DIR)/3_place.v$$#$(SCAN_DIR)/fault.v#' $(SCAN_DIR)/design.f
+	@sed -i 's#^$(BUILD_DIR)/6_final.v$$#$(SCAN_DIR)/fault.v#' $(SCAN_DIR)/design.f
 endif
 	$(SIM_CHECK) $(SCAN_DIR)/sim.log 3600 "SCAN PASS" scan_shift_tb $(SCAN_DEFINE) \
 	  --incdir $(SCAN_DIR) $(SCAN_DIR)/cells.v.f $(SCAN_DIR)/design.f
@@ -46,9 +48,12 @@ endif
 # -----------------------------------------------------------------------------
 # Four-state reset
 # -----------------------------------------------------------------------------
-# The RTL of both levels, then their synthesized netlists, each synthesized
-# only when it is missing.
+# The RTL of both levels, then their netlists of XPROP_STAGE, the final ones
+# unless a run before routing asks for 1_synth. The netlists are read as they
+# stand, and the check fails when one is missing.
 XPROP_DIR        := $(CHECK_DIR)/xprop
+XPROP_STAGE      ?= 6_final
+XPROP_NETLISTS   := build/tse_top/$(XPROP_STAGE).v build/tse_slice/$(XPROP_STAGE).v
 SLICE_RTL        := $(shell python3 flow/design_fields.py designs/tse_slice.json files)
 TOP_RTL          := $(shell python3 flow/design_fields.py designs/tse_top.json files)
 XPROP_FAULT_FILE := rtl/reorder_buffer.sv
@@ -61,20 +66,21 @@ define xprop_list
 endef
 
 check-xprop:
-	@[ -f build/tse_slice/1_synth.v ] || $(MAKE) DESIGN=tse_slice synth
-	@[ -f build/tse_top/1_synth.v ] || $(MAKE) DESIGN=tse_top synth
+	@for file in $(XPROP_NETLISTS); do \
+	  [ -f $$file ] || { echo "check-xprop: $$file is missing, build the level first" >&2; exit 1; }; \
+	done
 	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)/fault
+	@md5sum $(XPROP_NETLISTS) | tee $(XPROP_DIR)/netlists.md5
 ifeq ($(PLANT_FAULT),1)
 	sed '/rd_valid *<= *1.b0;/d' $(XPROP_FAULT_FILE) > $(XPROP_DIR)/fault/$(notdir $(XPROP_FAULT_FILE))
 	@! cmp -s $(XPROP_FAULT_FILE) $(XPROP_DIR)/fault/$(notdir $(XPROP_FAULT_FILE)) \
 	  || { echo "check-xprop: the fault was not planted" >&2; exit 1; }
 endif
-	$(CELL_MODELS) $(XPROP_DIR)/cells.v $(TOP_RTL) build/tse_top/1_synth.v build/tse_slice/1_synth.v
+	$(CELL_MODELS) $(XPROP_DIR)/cells.v $(TOP_RTL) $(XPROP_NETLISTS)
 	$(call xprop_list,slice_rtl,$(SLICE_RTL))
 	$(call xprop_list,top_rtl,$(TOP_RTL))
-	@printf '%s\n' build/tse_slice/1_synth.v $(SRAM_MODEL) tb/xprop_tb.sv > $(XPROP_DIR)/slice_netlist.f
-	@printf '%s\n' build/tse_top/1_synth.v build/tse_slice/1_synth.v $(SRAM_MODEL) tb/xprop_tb.sv \
-	  > $(XPROP_DIR)/top_netlist.f
+	@printf '%s\n' build/tse_slice/$(XPROP_STAGE).v $(SRAM_MODEL) tb/xprop_tb.sv > $(XPROP_DIR)/slice_netlist.f
+	@printf '%s\n' $(XPROP_NETLISTS) $(SRAM_MODEL) tb/xprop_tb.sv > $(XPROP_DIR)/top_netlist.f
 	$(SIM_CHECK) $(XPROP_DIR)/slice_rtl.log 600 "XPROP PASS" xprop_tb \
 	  $(XPROP_DIR)/cells.v.f $(XPROP_DIR)/slice_rtl.f
 	$(SIM_CHECK) $(XPROP_DIR)/top_rtl.log 600 "XPROP PASS" xprop_tb --define XPROP_TOP \
