@@ -2009,7 +2009,51 @@ module tse_top_tb;
     if (resp != RESP_SLVERR)
       plan.fail($sformatf("PMAP write with a switch outstanding answered %0d", resp));
     read_expect(pmap_reg(6, 11), 32'h0, "PMAP after a refused write");
+    commit_waiting_ended_by_write();
     finish_run();
+  endtask
+
+  // A commit while a switch is pending waits for the strobe, and a PMAP
+  // write in that wait ends it without a verdict (Barreleye-TSE
+  // specification, section 8.3). Slot 14 of instance 0 passes from channel
+  // 5 to channel 6 on lane 5, which then needs 21 slots, so the check would
+  // fail.
+  task automatic commit_waiting_ended_by_write();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          aborted;
+    longint      write_cycle;
+    int          polls;
+
+    axi.write(REG_ALARM, 32'h1 << ALARM_MAP_ERROR);
+    axi.write(pmap_reg(0, 14), 32'h0000_8506);
+    axi.write(REG_MAP_CONTROL, 32'h1);
+    wait_cycles(100);
+    axi.write_strobed(pmap_reg(0, 14), 32'h0000_8506, 4'hF, resp, aborted);
+    if (resp != RESP_OKAY)
+      plan.fail($sformatf("PMAP write while a commit waits for the strobe answered %0d", resp));
+    write_cycle = cycle;
+    axi.read(REG_MAP_STATUS, value);
+    if (!value[MAP_SWITCH_PENDING])
+      plan.fail($sformatf("MAP_STATUS %08h: the forced switch was made before the PMAP write that should end the waiting commit",
+                          value));
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      axi.read(REG_MAP_STATUS, value);
+      polls++;
+    end while (value[MAP_SWITCH_PENDING] && polls < 150);
+    plan.note($sformatf("PMAP write at cycle %0d, strobe seen at %0d", write_cycle, cycle));
+    wait_cycles(1000);
+    axi.read(REG_MAP_STATUS, value);
+    if (value[MAP_SWITCH_PENDING] || value[MAP_PENDING_READY] || value[MAP_ERROR])
+      plan.fail($sformatf("MAP_STATUS %08h after the strobe: a commit that waited for it and was ended by a PMAP write gives neither pending_ready nor error",
+                          value));
+    read_expect_masked(REG_ALARM, 32'h1 << ALARM_MAP_ERROR, 32'h0,
+                       "ALARM.map_error after a waiting commit ended by a PMAP write");
+    wait_passed();
+    read_expect(REG_MAP_OUTSTANDING, 32'h0,
+                "MAP_OUTSTANDING after a waiting commit ended by a PMAP write, which gives no switch due");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2584,6 +2628,10 @@ module tse_top_tb;
   // and channel 2 comes 300 to 550 cycles after it
   localparam int COMMIT_LEAD = 500;
 
+  // Wait from frame 19 of m0 + 1 to a commit that the decision of channel
+  // 1 and D stops about 300 cycles later
+  localparam int WAIT_COMMIT_LEAD = 600;
+
   function automatic tb_map stagger_base_map();
     tb_map map;
     int    sizes   [11] = '{20, 10, 8, 17, 20, 10, 5, 6, 4, 12, 5};
@@ -2751,7 +2799,37 @@ module tse_top_tb;
     expect_state(STAGGER_D, INC_ARMED, "D NORM sent");
     expect_state(STAGGER_B, INC_ADD, "B ADD sent on X");
     expect_state(2, INC_READY, "channel 2 still sends ADD");
+
+    // A commit of the pending map, which would pass, is stopped by the
+    // decision of channel 1 and D and waits for the strobe. A PMAP write
+    // of a free entry in that wait ends it, so no verdict may follow.
+    wait_cycles(WAIT_COMMIT_LEAD);
+    axi.write(REG_MAP_CONTROL, 32'h1);
+    commit_cycle = cycle;
+    polls = 0;
+    do begin
+      axi.read(REG_MAP_STATUS, value);
+      polls++;
+    end while (!value[MAP_SWITCH_PENDING] && polls < 200);
+    if (!value[MAP_SWITCH_PENDING] || cycle - commit_cycle < 100 || cycle - commit_cycle > 600)
+      plan.fail($sformatf("the decision of channel 1 and D came %0d cycles after the commit, not within the check",
+                          cycle - commit_cycle));
+    axi.write_strobed(pmap_reg(free_inst, free_slot), 32'h0, 4'hF, resp, aborted);
+    if (resp != RESP_OKAY)
+      plan.fail($sformatf("PMAP write of a free entry while a commit waits for the strobe answered %0d", resp));
+    write_cycle = cycle;
+    axi.read(REG_MAP_STATUS, value);
+    if (!value[MAP_SWITCH_PENDING])
+      plan.fail($sformatf("MAP_STATUS %08h: the switch of channel 1 and D was made before the PMAP write",
+                          value));
+    plan.note($sformatf("commit answered at cycle %0d, PMAP write at %0d while the switch of channel 1 and D waits",
+                        commit_cycle, write_cycle));
+
     wait_at(m0 + 2, 2);
+    axi.read(REG_MAP_STATUS, value);
+    if (value[MAP_PENDING_READY] || value[MAP_ERROR])
+      plan.fail($sformatf("MAP_STATUS %08h after the switch of channel 1 and D: a commit that waited for the strobe and was ended by a PMAP write gives neither pending_ready nor error",
+                          value));
     expect_alarm(32'h1FF, BIT_SWITCH_DONE | (32'h1 << ALARM_SWITCH_ERROR),
                  "after the switch of channel 1 and D");
     axi.write(REG_ALARM, 32'h1FF);
