@@ -3329,10 +3329,13 @@ module tse_top_tb;
   // Channel 0 holds slots 12 and 13 of instances 0 to 5 and its Cm slot, slot
   // 19 of instance 5, on lane 0. Channels 1 to 14 fill the other slots of
   // instances 0 to 6 in blocks of client order, and every lane carries an
-  // even channel. Instance 7 carries nothing, so LINE_CONFIG 7 loses no slot.
+  // even channel. Channel 4 holds slots 3 to 5 on lane 2, ahead of the
+  // point where the restart cuts the map scan, and slot 19 of instance 6
+  // stays free for its increase. Instance 7 carries nothing, so
+  // LINE_CONFIG 7 loses no slot.
   function automatic tb_map restart_map();
     tb_map map;
-    int    sizes   [14] = '{7, 10, 10, 12, 8, 5, 15, 10, 6, 14, 9, 11, 4, 6};
+    int    sizes   [14] = '{7, 10, 10, 12, 7, 5, 15, 11, 6, 14, 9, 11, 4, 5};
     int    lane_of [14] = '{0, 1, 1, 2, 2, 3, 3, 4, 5, 5, 6, 6, 7, 7};
     int    block;
     int    used;
@@ -3346,7 +3349,7 @@ module tse_top_tb;
     used  = 0;
     for (int s = 0; s < NUM_SLOTS; s++)
       for (int i = 0; i < NUM_INSTANCES - 1; i++) begin
-        if (map.valid[i][s])
+        if (map.valid[i][s] || (s == NUM_SLOTS - 1 && i == NUM_INSTANCES - 2))
           continue;
         if (used == sizes[block]) begin
           block++;
@@ -3387,19 +3390,25 @@ module tse_top_tb;
   //
   //   m0       first multiframe on this map, after LINE_CONFIG 0 and 8
   //   m0 + 1   five frames without FAS on instance 3 restart alignment
-  //   m0 + 2   first multiframe after the restart. Channel 0 gives up its
-  //            Cm slot by a forced switch at the end of m0 + 2, and
-  //            LINE_CONFIG 7 restarts alignment during the map scan
-  //   m0 + 4   first multiframe after the second restart, whose reports
-  //            of channels 2, 3, 6, 7, 10, 11 and 14 have a CRC error
-  //   m0 + 5   those channels stay on CH_CM_INIT. Channel 0 takes its Cm
-  //            from its new Cm slot (interface specification, section 4.3)
+  //   m0 + 2   first multiframe after the restart. Channel 4 sends ADD on
+  //            slot 19 of instance 6
+  //   m0 + 3   channel 4 sends NORM. Channel 0 gives up its Cm slot by a
+  //            force that channel 4's decision joins at the end of m0 + 3,
+  //            and LINE_CONFIG 7 restarts alignment during the map scan
+  //   m0 + 5   first multiframe after the second restart, whose reports
+  //            of channels 2, 3, 6, 7, 10, 11 and 14 have a CRC error.
+  //            Channel 4 ramps on every slot
+  //   m0 + 6   those channels stay on CH_CM_INIT. Channels 0 and 4 take
+  //            their Cm from their new Cm slots (interface specification,
+  //            section 4.3), and channel 4 its ramp (resize control,
+  //            section 2)
   task automatic restart_cm_sequence();
     tb_map       map;
     tb_map       next_map;
     tb_map       empty;
     int          m0;
     int          first_restart;
+    int          switch_mf;
     int          second_restart;
     longint      fault_frame;
     longint      toggle_cycle;
@@ -3411,11 +3420,15 @@ module tse_top_tb;
     map = restart_map();
     next_map = map.copy();
     next_map.free_slot(5, 19);
+    next_map.assign_slot(6, 19, 2, 4);
     next_map.build();
     expect_carrier(map, 0, 5, 19);
     expect_carrier(next_map, 0, 5, 13);
-    if (map.limit_fault() != "" || map.lane_inst[0].size() != NUM_SLOTS)
-      plan.fail($sformatf("restart map is not as intended: %s", map.limit_fault()));
+    expect_carrier(map, 4, 3, 5);
+    expect_carrier(next_map, 4, 6, 19);
+    if (map.limit_fault() != "" || next_map.limit_fault() != "" || map.lane_inst[0].size() != NUM_SLOTS)
+      plan.fail($sformatf("restart map is not as intended: %s%s", map.limit_fault(),
+                          next_map.limit_fault()));
     for (int l = 0; l < NUM_LANES; l++)
       if (map.lane_share[l][2 * l] == 0 && map.lane_share[l][2 * l + 2] == 0
           && !(l == 7 && map.lane_share[l][14] > 0))
@@ -3432,7 +3445,8 @@ module tse_top_tb;
     wait_cycles(64);
     m0             = line[0].mf() + 3;
     first_restart  = m0 + 2;
-    second_restart = m0 + 4;
+    switch_mf      = m0 + 3;
+    second_restart = m0 + 5;
     empty = new();
     empty.build();
     program_map_changes(empty, active_map);
@@ -3458,8 +3472,20 @@ module tse_top_tb;
     // The slot that channel 0 gives up sends BWR_IND and RP from the switch
     // on, which its receiver must not take (Barreleye-TSE resize control,
     // section 2)
-    for (int m = first_restart + 1; m <= second_restart + 1; m++)
+    for (int m = switch_mf + 1; m <= second_restart + 1; m++)
       send_control(m, 5, 19, CTRL_IDLE, 0, RAMP_BWR);
+
+    // Increase of channel 4 by slot 19 of instance 6, after its Cm slot.
+    // Its ramp starts in the first multiframe after the second restart on
+    // every slot, so its old Cm slot, slot 5 of instance 3, reports the
+    // ramp fourteen frames before the new one.
+    for (int m = first_restart; m <= switch_mf; m++)
+      send_ramp(m, map, 4, RAMP_RP);
+    send_control(first_restart, 6, 19, CTRL_ADD, 4, RAMP_RP);
+    send_control(switch_mf, 6, 19, CTRL_NORM, 4, RAMP_RP);
+    send_ramp(switch_mf + 1, next_map, 4, RAMP_RP);
+    for (int m = second_restart; m <= second_restart + 1; m++)
+      send_ramp(m, next_map, 4, RAMP_BWR);
 
     configure(map);
     axi.write(REG_IRQ_ENABLE, 32'h0);
@@ -3489,29 +3515,37 @@ module tse_top_tb;
     wait_lanes_at(longint'(first_restart) * MF_ROUNDS + 300, 25 * FRAME_WORDS * 2);
     expect_channel_cm(first_restart, "in the first multiframe after the restart");
 
-    // Channel 0 gives up slot 19 of instance 5 by a force in m0 + 2
+    // Channel 0 gives up slot 19 of instance 5 and channel 4 gains slot 19
+    // of instance 6, before channel 4's ADD is reported in frame 19
     axi.write(pmap_reg(5, 19), 32'h0);
+    axi.write(pmap_reg(6, 19), next_map.entry(6, 19));
     commit_map(0);
-    read_expect(REG_MAP_OUTSTANDING, 32'h1, "MAP_OUTSTANDING after a commit that frees a slot of channel 0");
+    read_expect(REG_MAP_OUTSTANDING, 32'h11,
+                "MAP_OUTSTANDING after a commit that frees a slot of channel 0 and adds one to channel 4");
+
+    // A force of channel 0 alone, which channel 4's decision joins
+    wait_at(switch_mf, 2);
+    expect_state(4, INC_READY, "ADD seen on slot 19 of instance 6");
     wait_early_in_multiframe();
-    if (line[0].mf() != first_restart)
+    if (line[0].mf() != switch_mf)
       plan.fail($sformatf("force written in multiframe %0d, the plan assumes %0d", line[0].mf(),
-                          first_restart));
-    plan.set_map(next_map, first_restart + 1);
+                          switch_mf));
+    plan.set_map(next_map, switch_mf + 1);
     plan.rx_cm[plan.key(0, second_restart + 1)] = plan.cm(0, second_restart + 1);
     axi.read(REG_MAP_STATUS, status);
     version = status[MAP_VERSION];
+    axi.write(REG_MAP_FORCE_MASK, 32'h1);
     axi.write(REG_MAP_CONTROL, 32'h2);
 
     // LINE_CONFIG 7 during the map scan that follows the switch
-    wait_frame(0, longint'(first_restart) * MF_FRAMES + MF_FRAMES - 1, 20 * FRAME_WORDS * 2);
+    wait_frame(0, longint'(switch_mf) * MF_FRAMES + MF_FRAMES - 1, 20 * FRAME_WORDS * 2);
     polls = 0;
     do begin
       axi.read(REG_MAP_STATUS, status);
       polls++;
     end while (status[MAP_VERSION] == version && polls < 2000);
     if (status[MAP_VERSION] == version)
-      plan.fail($sformatf("MAP_STATUS.version did not toggle at the forced switch, MAP_STATUS %08h", status));
+      plan.fail($sformatf("MAP_STATUS.version did not toggle at the switch, MAP_STATUS %08h", status));
     toggle_cycle = cycle;
     wait_cycles(restart_delay);
     open_restart();
@@ -3524,12 +3558,23 @@ module tse_top_tb;
     if (plan.epoch_mf != second_restart)
       plan.fail($sformatf("delivery restarts at multiframe %0d after LINE_CONFIG 7, the plan assumes %0d",
                           plan.epoch_mf, second_restart));
+    read_expect(REG_MAP_LAST_MASK, 32'h11, "MAP_LAST_MASK after channel 4's decision joined the force");
+    axi.write(REG_MAP_FORCE_MASK, 32'hFFFF_FFFF);
     expect_amap(next_map, 5, 19, "after the switch that frees channel 0's Cm slot");
+    expect_amap(next_map, 6, 19, "after the switch that adds channel 4's new Cm slot");
+    expect_state(4, INC_WAIT, "switched before the restart");
+
+    // Channel 4's ramp is taken from its new Cm slot only, whose report of
+    // frame 19 does not show yet
+    wait_at(second_restart, 17);
+    expect_state(4, INC_WAIT,
+                 "slots of channel 4 before its new Cm slot, slot 19 of instance 6, sent BWR_IND from frame 3 on (BWR_IND and RP are read from the Cm slot under the active map only)");
 
     // Cm in use once the first reports after the restart were taken
     wait_lanes_at(longint'(second_restart + 1) * MF_ROUNDS + 300, 25 * FRAME_WORDS * 2);
     expect_channel_cm(second_restart + 1, "in the multiframe after the first reports that follow the restart");
     expect_state(0, IDLE, "BWR_IND on the slot that channel 0 gave up");
+    expect_state(4, INC_RAMP, "BWR_IND on channel 4's new Cm slot");
     read_expect_masked(REG_ALARM, BIT_RESIZE_ERROR, 32'h0,
                        "ALARM.resize_error: BWR_IND and RP are read from the Cm slot under the active map only");
   endtask
