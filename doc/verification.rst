@@ -224,8 +224,8 @@ CRC errors          ``+test=crc_errors``       Broken Cm reports of three channe
                                                at every boundary and two restarts of alignment:
                                                ``CH_CM_INIT`` or discarding after each restart, also
                                                after a first report with a CRC error, and the Cm slot
-                                               under the active map after a restart during the map
-                                               scan (section 4.12)
+                                               and the ramp of an increase under the active map after
+                                               a restart during the map scan (section 4.12)
 Line mode           ``+test=line_mode``        ``LINE_CONFIG`` 8, 4, 8 in traffic, on a map of
                                                instances 0 to 3. Realignment, ``DESKEW_STATUS``,
                                                ``SL_STATUS.enabled``. At ODUC4, with lanes 6 and 7 idle
@@ -247,7 +247,8 @@ Registers           ``+test=registers``        ID and reset values, wstrb, unmap
                                                channel refused while its forced switch is pending, the
                                                clear-on-read and write-one-to-clear sweeps, the
                                                MSI capture (section 4.4), and commits ended by a
-                                               ``PMAP`` write (section 4.11)
+                                               ``PMAP`` write, one of them while it waits for a
+                                               forced switch (section 4.11)
 Resize errors       ``+test=resize_errors``    X1 without step 2, X2 with NORM a multiframe apart, X3,
                                                X5, REMOVE in ``INC_READY``, TPID 32 and an increase
                                                with ADD missing on one added slot, all in one pending
@@ -261,9 +262,9 @@ Staggered resize    ``+test=resize_stagger``   One pending map changes seven cha
                                                both orders, a lane that gains a channel, a lane that
                                                loses its only channel, a refused and an accepted
                                                ``PMAP`` rewrite, two increases on one lane a
-                                               multiframe apart (section 4.10), and a commit ended
-                                               by a ``PMAP`` write just before a decision (section
-                                               4.11)
+                                               multiframe apart (section 4.10), and commits ended by
+                                               a ``PMAP`` write just before a decision and after one
+                                               (section 4.11)
 Line faults         ``+test=line_faults``      Loss of frame, MFAS lock and OMFI lock on every slice, a
                                                slot ring overrun, and four faults of each kind with CRC
                                                errors on every slice that must cost no lock (section
@@ -901,11 +902,12 @@ of m0 + 2, which carried no new version, and the line mode run at
 4.11 Commit check ended by a PMAP write
 ---------------------------------------
 
-A ``PMAP`` write while the commit check runs ends it without a verdict:
-``pending_ready``, ``error`` and ``ALARM.map_error`` stay clear and no
-channel gets a switch due until software commits again (Barreleye-TSE
-specification, section 8.3). Every write below keeps the entry's value and
-is answered OKAY. The cases are listed below.
+A ``PMAP`` write while the commit check runs, or while it waits for a
+strobe, ends it without a verdict: ``pending_ready``, ``error`` and
+``ALARM.map_error`` stay clear and no channel gets a switch due until
+software commits again (Barreleye-TSE specification, section 8.3). Every
+write below keeps the entry's value and is answered OKAY. The cases are
+listed below.
 
 ====================  ===================================================  ===========================
 Run                   Case                                                 Read after the check time
@@ -915,21 +917,33 @@ Registers             A map with 21 slots on lane 0, which fails, written  ``MAP
                                                                            ``MAP_OUTSTANDING`` all 0
 Registers             A map with one slot of channel 31, which passes,     The same
                       written 100 cycles after its commit
+Registers             Slot 14 of instance 0 passed from channel 5 to       ``MAP_STATUS[1:0]``,
+                      channel 6, which fails with 21 slots on lane 5.      ``ALARM.map_error`` 0,
+                      Committed while a forced switch of channel 3 is      and ``MAP_OUTSTANDING`` 0
+                      pending and written 100 cycles later                 once passed
 Staggered resize      Channel 25 gains a slot on lane 7. Its commit comes  ``MAP_STATUS[1:0]`` 0 and
                       426 cycles before the decision of B and channel 2    channel 25 not in
                       in m0 + 2, and the write 34 cycles after the commit  ``MAP_OUTSTANDING`` at
                                                                            frame 2 of m0 + 3
+Staggered resize      The pending map, which passes, committed about 300   ``MAP_STATUS[1:0]`` 0 at
+                      cycles before the decision of channel 1 and D in     frame 2 of m0 + 2
+                      m0 + 1. A free entry is written once
+                      ``switch_pending`` is seen
 ====================  ===================================================  ===========================
 
-Each check is read 1,000 cycles after the write, past the 650 cycles of the
-check. In the staggered resize case the switch request falls where the check
-would still run, so a check that is only stopped by the request and run
-again after the strobe gives a verdict that must not come. The run fails
-when the decision, seen as ``MAP_STATUS.switch_pending``, is not 300 to 600
-cycles after the commit. On the RTL before the check could be ended, the
-registers run read ``MAP_STATUS`` 00000002 with ``ALARM.map_error`` for every
-delay of the failing map, and the staggered resize run read 00000009 after
-the switch, with channels 22, 23 and 25 in ``MAP_OUTSTANDING``.
+Each check is read at least 1,000 cycles after the write, or after the
+strobe in the cases that wait for one, past the 650 cycles of the check. In
+the staggered resize cases the switch request falls where the check would
+still run, so a check that is only stopped by the request and run again
+after the strobe gives a verdict that must not come. The run fails when the
+decision, seen as ``MAP_STATUS.switch_pending``, is not 300 to 600 cycles
+after the commit in m0 + 2, or 100 to 600 in m0 + 1, and when the write of
+a waiting case finds ``switch_pending`` low. On the RTL before the check
+could be ended, the registers run read ``MAP_STATUS`` 00000002 with
+``ALARM.map_error`` for every delay of the failing map and 0000000A with
+``ALARM.map_error`` after the forced switch, and the staggered resize run
+read 00000019 after the switch of channel 1 and D and 00000009 after that
+of B and channel 2, with channels 22, 23 and 25 in ``MAP_OUTSTANDING``.
 
 4.12 Restart of alignment and the Cm
 ------------------------------------
@@ -944,44 +958,60 @@ forces while reading is stopped, because a commit is checked against every
 mixture with the map in force, and starts the streams again two multiframes
 later with ``LINE_CONFIG`` 8. The new map has 140 slots on instances 0 to 6. Channel
 0 holds slots 12 and 13 of instances 0 to 5 and its Cm slot, slot 19 of
-instance 5, on lane 0, and channels 1 to 14 fill the other slots, so that
-every lane carries a channel whose ``CH_CM_INIT`` is valid. The odd channels
-lose the valid bit once m0, the first multiframe read on the new map, has
-been read with ``CH_CM_INIT``. The sequence is listed below.
+instance 5, on lane 0, and channels 1 to 14 fill the other slots except slot
+19 of instance 6, so that every lane carries a channel whose ``CH_CM_INIT``
+is valid. Channel 4 holds slots 3 to 5 on lane 2, and its Cm slot is slot 5
+of instance 3. The odd channels lose the valid bit once m0, the first
+multiframe read on the new map, has been read with ``CH_CM_INIT``. One
+commit in m0 + 2 frees slot 19 of instance 5 from channel 0 and adds slot 19
+of instance 6 to channel 4, which becomes its Cm slot. The sequence is
+listed below.
 
 ===========  ===============================================  ==========================================
 Multiframe   Stimulus                                         Expected
 ===========  ===============================================  ==========================================
 m0 + 1       Frames 4 to 8 of instance 3 without FAS          Restart, reading again from m0 + 2
-m0 + 2       Channel 0 gives up slot 19 of instance 5, by a   Even channels on ``CH_CM_INIT``, odd
-             force written in frame 2. ``LINE_CONFIG`` 7 is   channels discarded. ``CH_STATUS`` of
-             written 40 cycles after ``MAP_STATUS.version``   channels 0 to 3 agrees
-             is seen to toggle at the switch
-m0 + 3       Not read                                         Restart, reading again from m0 + 4
-m0 + 4       Reports of channels 2, 3, 6, 7, 10, 11 and 14    As in m0 + 2
-             sent with a CRC error
-m0 + 5       Slot 19 of instance 5, now unallocated, sends    Channels with a broken report as in
-             Cm 0 with a good CRC and BWR_IND and RP 1        m0 + 2, the rest on their reports.
-                                                              Channel 0 on the Cm of slot 13 of
+m0 + 2       ADD of channel 4 on slot 19 of instance 6        Even channels on ``CH_CM_INIT``, odd
+                                                              channels discarded. ``CH_STATUS`` of
+                                                              channels 0 to 3 agrees
+m0 + 3       NORM of channel 4. A force of channel 0 alone,   Channel 4 in ``INC_READY`` at frame 2.
+             written in frame 2, which channel 4's decision   One switch with ``MAP_LAST_MASK``
+             joins. ``LINE_CONFIG`` 7 is written 40 cycles    0x11
+             after ``MAP_STATUS.version`` is seen to toggle
+             at the switch
+m0 + 4       Not read                                         Restart, reading again from m0 + 5.
+                                                              Channel 4 stays in ``INC_WAIT``
+m0 + 5       Reports of channels 2, 3, 6, 7, 10, 11 and 14    As in m0 + 2. Channel 4 in ``INC_WAIT``
+             sent with a CRC error. BWR_IND and RP 1 on       at frame 17, before its new Cm slot
+             every slot of channel 4                          reports the ramp
+m0 + 6       Slot 19 of instance 5, now unallocated, sends    Channels with a broken report as in
+             Cm 0 with a good CRC and BWR_IND and RP 1 from   m0 + 2, the rest on their reports.
+             m0 + 4 on. Channel 4 ramps on                    Channel 0 on the Cm of slot 13 of
                                                               instance 5, in its lane and
                                                               ``CH_STATUS``, state ``IDLE`` and no
-                                                              ``ALARM.resize_error``
+                                                              ``ALARM.resize_error``. Channel 4 in
+                                                              ``INC_RAMP``
 ===========  ===============================================  ==========================================
 
 The LINE_CONFIG write falls in the map scan that follows the switch, about
 165 cycles. ``+restart_delay`` moves it (40 cycles when absent), and delays
 of 0 and 90, which put the write 14 and 104 cycles after the toggle was
-seen, passed as well. The lanes are checked to round 300 of m0 + 5.
+seen, passed as well. The lanes are checked to round 300 of m0 + 6.
 
 On the RTL before the restart cleared the Cm table, the lanes already failed
 in m0, with stuff entities delivered by the Cm of the first part of the run,
 and in m0 + 2 they delivered the odd channels and followed the Cm from before
 the restart. ``CH_STATUS`` of channels 0 to 3 read 000083AE, 00008390,
-00008378 and 00008380 there. With the Cm table mended but the map scan still dropped by the
-restart, channel 0 delivered nothing in m0 + 5 and ``CH_STATUS[0]`` read
-00008000, the Cm of its old Cm slot. The ``BWR_IND`` on that slot raised no
-alarm on either RTL, so the ramp fields are checked only where a message
-would have been taken from the wrong slot.
+00008378 and 00008380 there, and ``CH_STATUS[4]`` read 00058394
+(``INC_RAMP``) at frame 17 of m0 + 5. With the Cm table mended but the map
+scan still dropped by the restart, channel 0 delivered nothing in m0 + 6 and
+``CH_STATUS[0]`` read 00008000, the Cm of its old Cm slot. The restart cut
+the scan at slot 8 with the default delay and at slot 14 with a delay of 90,
+after channel 4's old Cm slot, and ``CH_STATUS[4]`` read 00058398 at frame
+17 of m0 + 5. With a delay of 0 the cut came at slot 3, before channel 4's
+slots, so no ramp was taken and ``CH_STATUS[4]`` read 00048123
+(``INC_WAIT``) in m0 + 6. The ``BWR_IND`` on the slot that channel 0 gave
+up raised no alarm on either RTL, because that slot has no active owner.
 
 5 Figures
 =========
@@ -1047,9 +1077,12 @@ place of the second reset run in the list. The list is ordered with the
 longest runs first, so that four jobs end close together.
 
 The checks of sections 4.11 and 4.12 came later and are not in the table
-above. They add 4.9 us to the registers run (99.3 us in all), 136 us to the
-CRC errors run (169 us in all) and nothing to the staggered resize run, whose
-case falls in a wait that it already had. In one pass of the twelve runs on
+above. They add 21 us to the registers run (115 us in all), 159 us to the
+CRC errors run (192 us in all) and nothing to the staggered resize run, whose
+cases fall in waits that it already had. The commit that waits for a forced
+switch accounts for 16 us of the registers run, because the strobe comes at
+the end of the multiframe, and the increase of channel 4 for one multiframe
+(23 us) of the CRC errors run. In one pass of the twelve runs on
 the mended RTL, four at a time with one thread each while the load average
 rose from 6 to 17, the CRC errors run took 6 s of wall time, against 2 to 4 s
 for its first part alone in the passes before, and the registers run 6 s.
@@ -1092,11 +1125,11 @@ The cases below are not covered or are covered only in part:
   Each channel's state and ``AMAP`` tell them apart.
 * The exact cycle of a resize error, at the report or at the boundary, is only
   placed within a frame.
-* Not tested: a restart of alignment during a resize or between a switch
-  decision and its strobe, a forced switch whose mask holds a channel in its
+* Not tested: a restart of alignment in resize states 1 to 3 or 6 to 10 or
+  between a switch decision and its strobe, a forced switch whose mask holds a channel in its
   exchange, a ``PMAP`` write in states 1, 3 or 6 to 10, the withdrawal of a
-  channel's switch due by a ``PMAP`` write, a ``PMAP`` write while a commit
-  waits for a strobe, a commit or force while a commit check runs, a new commit and force that give a refused slot
+  channel's switch due by a ``PMAP`` write, a commit or force while a
+  commit check runs, a new commit and force that give a refused slot
   to its new owner after a switch error, BWR_IND 1 with RP 0, and a TPID of
   32 or more on an active slot or on a slot with no owner. The forces of the
   resize and lane resize runs leave armed channels out of ``MAP_FORCE_MASK``,
@@ -1149,13 +1182,12 @@ The cases below are not covered or are covered only in part:
   In the slice's control draw, the report's CTRL field loaded in every cycle
   differs only if a report waits past the first row of the next frame, and
   no stimulus for that was tried.
-* The CRC errors run moves one Cm slot at one forced switch and restarts
-  once during the map scan, with the write 40 cycles after the toggle is
-  seen. The ramp fields after a resize switch cut by a restart, with
-  ``INC_RAMP`` before the new Cm slot reports the ramp, are not tested, and a
-  mended RTL that took the Cm from the new Cm slot but the ramp fields from
-  the old one could pass. Channels with no slot are not read in
-  ``CH_STATUS`` after a restart.
+* The CRC errors run moves two Cm slots at one switch and restarts once
+  during the map scan, with the write 40 cycles after the toggle is seen.
+  Only an increase is ramped after the cut. Whether the early ``INC_RAMP``
+  or a missing one shows depends on where the cut falls, and no run
+  decides that it falls after channel 4's slots. Channels with no slot are
+  not read in ``CH_STATUS`` after a restart.
 * Only 32 channels are run. ``CHANNELS`` is a constant of ``tse_tb_pkg`` and
   the maps of several runs use channels above 7, so a run at 8 channels
   needs a second build with other maps.
