@@ -367,13 +367,15 @@ ci-top-early: ci-slice-lec ci-slice-early
 SIGNOFF_SUMS   := build/signoff_files.md5
 SIGNOFF_LOGS   := build/signoff
 SIGNOFF_JOBS   := $(shell echo $$(( $(CI_CORES) - $(THREADS) )))
-LEVEL_FILES     = $(addprefix build/$(1)/,1_synth.v 3_place.v 6_final.v 6_final.def 6_final.spef \
+LEVEL_FILES     = $(addprefix build/$(1)/,1_synth.v 3_place.v 3_place.def scan_chains.tsv 6_final.v 6_final.def 6_final.spef \
                     6_final.gds $(1).lef $(foreach corner,slow typical fast,$(1)_$(corner).lib))
 OWN_CHECKS     := "$(MAKE) DESIGN=tse_slice BLOCK_MAKE=0 check-scan" \
                   "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-scan" \
                   "$(MAKE) BLOCK_MAKE=0 check-xprop" \
                   "$(MAKE) BLOCK_MAKE=0 check-netlist-latency" \
-                  "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat"
+                  "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 check-flat" \
+                  "$(MAKE) DESIGN=tse_slice BLOCK_MAKE=0 views-check" \
+                  "$(MAKE) DESIGN=tse_top BLOCK_MAKE=0 views-check"
 
 # run_logged NAME, COMMAND: runs the command with its output in NAME.log and
 # its exit status in NAME.status.
@@ -407,7 +409,7 @@ signoff:
 	done; \
 	wait $$top_run
 	@failed=""; \
-	for name in run_slice build_top run_top $(foreach n,1 2 3 4 5,own_$(n)); do \
+	for name in run_slice build_top run_top $(foreach n,1 2 3 4 5 6 7,own_$(n)); do \
 	  [ -f $(SIGNOFF_LOGS)/$$name.status ] || failed="$$failed\n  $$name did not end"; \
 	done; \
 	for log in $(SIGNOFF_LOGS)/*.status; do \

@@ -164,7 +164,9 @@ Ports                                 Register
 ``rst_core_n``, ``rst_cfg_n``         First stage of the reset synchronizers, in the
                                       west strip
 ``scan_in[n]``                        First flop of slice n's first chain
-``scan_out[n]``                       Last top flop of chain n
+``scan_out[n]``                       Last top flop of chain n, through an AND gate
+                                      with ``test_mode``, so the port reads low in
+                                      functional mode
 ====================================  ==================================================
 
 5 Pin sides

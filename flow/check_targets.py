@@ -674,7 +674,13 @@ def check_top(results, layout, settings, limits, sizes, directions, chains_file,
     slice_chains = 4
     for chain in range(int(settings["SCAN_CHAINS"])):
         inst = f"u_slice{chain}"
-        order, origin = trace_flops(netlist, netlist.source_of("PIN", f"{settings['SCAN_OUT']}[{chain}]"), seen)
+        gate = netlist.source_of("PIN", f"{settings['SCAN_OUT']}[{chain}]")
+        if (gate is None or gate[1] != "Y" or gate[0] == "PIN"
+                or not components[gate[0]]["master"].startswith("AND2x")
+                or netlist.source_of(gate[0], "B") != ("PIN", "test_mode")):
+            faults.append(f"{settings['SCAN_OUT']}[{chain}] not driven through a gate with test_mode")
+            continue
+        order, origin = trace_flops(netlist, netlist.source_of(gate[0], "A"), seen)
         if recorded.get(chain, []) != order:
             faults.append(f"chain {chain} differs from the record")
         if origin != (inst, f"scan_out[{slice_chains - 1}]"):

@@ -77,6 +77,15 @@ foreach {first_chain members} $halves {
 # -----------------------------------------------------------------------------
 # Splicing
 # -----------------------------------------------------------------------------
+# The chains end on flops without reset, so each scan output passes an AND
+# gate with test_mode. It then reads low in functional mode, as the RTL ties
+# it, and not the unknown state of its last flop after reset.
+set test_mode [[$block findBTerm test_mode] getNet]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+if {$gate_master eq "NULL"} {
+    error "scan: no cell $::env(SCAN_OUT_GATE) for the scan output gates"
+}
+
 set record [open $::env(BUILD_DIR)/scan_chains.tsv w]
 puts $record "chain\tposition\tinstance"
 set total 0
@@ -105,8 +114,14 @@ foreach chain {0 1 2 3 4 5 6 7} {
         puts $record "$chain\t$position\t[$inst getName]"
         incr position
     }
-    $scan_out connect $net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$gate findITerm Y] connect $port_net
+    $scan_out connect $port_net
     incr total $position
 }
 close $record
+global_connect
 puts "scan: $total top flops spliced into 8 chains after the slices"

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 367200 364770 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 6780 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 85000 50000 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 18 ;
+COMPONENTS 19 ;
     - u_slice0 tse_slice + FIXED ( 11232 216000 ) FS ;
     - u_slice1 tse_slice + FIXED ( 95040 216000 ) N ;
     - u_slice2 tse_slice + FIXED ( 179000 216000 ) N ;
@@ -23,6 +23,7 @@ COMPONENTS 18 ;
     - clock_buffer_1 BUFx4_ASAP7_75t_SL + PLACED ( 151000 185000 ) N ;
     - hold_buffer BUFx2_ASAP7_75t_L + PLACED ( 152000 185000 ) N ;
     - hold_inverter INVx1_ASAP7_75t_L + PLACED ( 153000 185000 ) N ;
+    - scan_out_gate_0 AND2x2_ASAP7_75t_L + PLACED ( 156000 185000 ) N ;
     - fill_0 FILLER_ASAP7_75t_SL + PLACED ( 154000 185000 ) N ;
     - fill_1 FILLERxp5_ASAP7_75t_SL + PLACED ( 155000 185000 ) N ;
 END COMPONENTS
@@ -72,7 +73,7 @@ PINS 11 ;
         + LAYER M4 ( -60 -12 ) ( 60 12 )
         + PLACED ( 60 183000 ) N ;
 END PINS
-NETS 7 ;
+NETS 9 ;
     - scan_in[0] ( PIN scan_in[0] ) ( hold_buffer A ) + USE SIGNAL
       + ROUTED M4 ( 60 181000 ) ( 152000 * ) ;
     - held_scan_in ( hold_buffer Y ) ( u_slice0 scan_in[0] ) + USE SIGNAL
@@ -80,7 +81,9 @@ NETS 7 ;
     - slice_scan_0 ( u_slice0 scan_out[0] ) ;
     - slice_scan_3 ( u_slice0 scan_out[3] ) ( hold_inverter A ) ;
     - held_scan_3 ( hold_inverter Y ) ( top_flop_a SI ) ;
-    - scan_out[0] ( top_flop_a QN ) ( PIN scan_out[0] ) ;
+    - scan_0_end ( top_flop_a QN ) ( scan_out_gate_0 A ) ;
+    - test_mode ( PIN test_mode ) ( scan_out_gate_0 B ) ;
+    - scan_out[0] ( scan_out_gate_0 Y ) ( PIN scan_out[0] ) ;
     - scan_en ( PIN scan_en ) ( top_flop_a SE ) ( u_slice0 scan_en ) ;
 END NETS
 END DESIGN
