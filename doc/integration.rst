@@ -492,8 +492,9 @@ the block, and the others are not checked.
 | A channel on several lanes is carried by each in client  | Checked at commit    |
 | order                                                    |                      |
 +----------------------------------------------------------+----------------------+
-| No ``PMAP`` write between a switch and                   | Refused with SLVERR  |
-| ``MAP_STATUS.passed``                                    |                      |
+| No ``PMAP`` write touches a channel whose bit in         | Refused with SLVERR  |
+| ``MAP_OUTSTANDING`` is set and that can't be withdrawn   |                      |
+| (interface specification, section 9.1)                   |                      |
 +----------------------------------------------------------+----------------------+
 | Every write has ``s_axi_wstrb`` of 4'b1111               | Refused with SLVERR  |
 +----------------------------------------------------------+----------------------+
