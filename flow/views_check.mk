@@ -32,7 +32,12 @@ VIEWS_PLACED_tse_top   := tse_top/tse_slice=8 tse_slice/fakeregfile_128x64=8
 # differ from the level's own constraints by rounding alone (ps).
 VIEWS_SLACK_TOLERANCE  := 0.05
 
-export VIEWS_DIR VIEWS_LEF VIEWS_CHECK_DIR VIEWS_KIT_LEFS VIEWS_LIBS VIEWS_SLACK_TOLERANCE
+# The paths go to the timer on its command line, not by export, because make
+# signoff calls this target for both levels from one parent, whose exported
+# values would win over a sub-make's defaults.
+VIEWS_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$(VIEWS_LEF) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+             VIEWS_KIT_LEFS="$(VIEWS_KIT_LEFS)" VIEWS_LIBS="$(VIEWS_LIBS)" \
+             VIEWS_SLACK_TOLERANCE=$(VIEWS_SLACK_TOLERANCE)
 
 # -----------------------------------------------------------------------------
 # Read-back
@@ -52,7 +57,7 @@ views-check:
 	  | tee $(VIEWS_CHECK_DIR)/gds.log || status=1; \
 	for part in abstract func shift own; do \
 	  log=$(VIEWS_CHECK_DIR)/$$part.log; \
-	  result=0; VIEWS_PART=$$part $(PNR_RUN) flow/views_check.tcl > $$log 2>&1 || result=$$?; \
+	  result=0; VIEWS_PART=$$part $(VIEWS_ENV) $(PNR_RUN) flow/views_check.tcl > $$log 2>&1 || result=$$?; \
 	  grep "^views-check" $$log || { [ $$part = func ] || [ $$part = shift ]; } || status=1; \
 	  grep -E "^Error|\[ERROR" $$log && status=1; \
 	  $(LOG_GATE) $$log > /dev/null || { echo "views-check: constraints match nothing, see $$log"; status=1; }; \
