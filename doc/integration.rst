@@ -271,16 +271,16 @@ The chains are shifted in the ``shift`` mode as follows:
    inverted when L is odd.
 
 The chain lengths are below. The scan stitch of each level writes them, and
-the scan shift check confirms them.
+the scan shift check confirms them on the final netlists.
 
-============  ===================  ============================================
-Level         Length               Run
-============  ===================  ============================================
-Slice         554, 555, 554, 555   Scan shift check, placed netlists of commit
-                                   fa3867f
-Top           5,752 and 5,753      Scan shift check, placed netlists of commit
-                                   fa3867f
-============  ===================  ============================================
+============  =======================  ========================================
+Level         Length                   Run
+============  =======================  ========================================
+Slice         562, 563, 562, 563       Scan shift check, final netlists of
+                                       run 026 (commit 04a5cfc)
+Top           6,906 (chains 0, 4 and   Scan shift check, final netlists of
+              6) and 6,907             run 026 (commit 04a5cfc)
+============  =======================  ========================================
 
 8 Views
 =======
@@ -337,7 +337,7 @@ The views of each level are read back by ``make DESIGN=tse_slice
 views-check`` and ``make DESIGN=tse_top views-check``, which print one line
 for each row below and fail when a row does not hold. ``VIEWS_BUILD`` names
 the build folder whose views are read (``build`` unless it is given). The
-figures come from that check on the build of commit COMMIT_OF_RUN_026.
+figures come from that check on the build of commit 04a5cfc in run 026.
 
 ==================  ==========================================================
 View                Read back
@@ -351,12 +351,12 @@ LEF                 Read by the layout tool with the kit's technology LEF.
                     ``VSS`` included
 Liberty             All three corners of each level read by the layout tool,
                     with the same 429 and 2,263 signal pins as the LEF
-Netlist, SPEF,      Linked from Liberty (11,344 and 180,192 instances, every
+Netlist, SPEF,      Linked from Liberty (11,344 and 179,608 instances, every
 SDC                 one with a Liberty cell), the SPEF read, and each mode's
                     SDC read and timed without error. The ports equal the
                     LEF's signal pins. Every loaded driver is annotated, and
                     only drivers without a load are not (14 in the slice and
-                    125 in the top). The written ``func`` SDC gave the slack
+                    120 in the top). The written ``func`` SDC gave the slack
                     of the level's own constraints read in that mode, within
                     the check's 0.05 ps
 ==================  ==========================================================
@@ -371,9 +371,9 @@ Level       Constraints                 Setup         Hold
 Slice       Written ``func`` SDC        167.54 ps     17.23 ps
 Slice       Own, ``func`` mode          167.54 ps     17.23 ps
 Slice       Written ``shift`` SDC       9,167.54 ps   17.23 ps
-Top         Written ``func`` SDC        26.28 ps      17.52 ps
-Top         Own, ``func`` mode          26.28 ps      17.52 ps
-Top         Written ``shift`` SDC       925.09 ps     18.89 ps
+Top         Written ``func`` SDC        24.90 ps      19.96 ps
+Top         Own, ``func`` mode          24.90 ps      19.96 ps
+Top         Written ``shift`` SDC       916.90 ps     19.96 ps
 ==========  ==========================  ============  ============
 
 8.2 Views that the top's build reads
