@@ -212,9 +212,10 @@ which holds figures beyond every limit, and failed on each of them, and on
 7 Results
 =========
 
-The scan shift and four-state results below come from one pass of each target
-on the final netlists built from the sources of commit d605dbc, with MD5 sums
-``b4c62a51`` (top) and ``0a77e051`` (slice).
+The results below come from the own checks of ``make signoff`` in run 026,
+on the final netlists built from the sources of commit 04a5cfc, with MD5
+sums ``aa90889a`` (top) and ``0a77e051`` (slice). The netlist latency check
+copied and summed both netlists before its runs.
 
 ======================================  =========================  ===========  ===============
 Result                                  Run                        Value        Limit
@@ -224,60 +225,23 @@ Slice chain lengths                     ``check-scan``             562, 563,    
 Top chain lengths                       ``check-scan``             6,906 and    as recorded
                                                                    6,907
 Chains shifted without mismatch         ``check-scan``             4 and 8      every chain
-Watched outputs unknown, RTL of both    ``check-xprop``            0            0
-levels and slice netlist
-Watched outputs unknown, top netlist    ``check-xprop``            6            0
+Watched outputs unknown, RTL and        ``check-xprop``            0 of 8 and   0
+final netlist of the slice                                         0 of 8
+Watched outputs unknown, RTL and        ``check-xprop``            0 of 62 and  0
+final netlist of the top                                           0 of 62
+``read_latency_cycles``                 Workload and skew sweep    5            8 max
+``deskew_range_ns``                     Skew sweep                 262          250 min, 262
+                                                                                derived
+Slice port read (probe)                 Workload and skew sweep    3            3
+``interchange_words_per_kcycle``        Workload                   6,550.7      none here
+``delivery_latency_cycles``             Workload and skew sweep    13           none
+``reorder_peak_lag_rounds``             Workload and skew sweep    1            none here
 ======================================  =========================  ===========  ===============
 
-The four-state check fails on the final netlist of the top. The outputs
-``scan_out[0]`` to ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` are X
-from edge 8 to the end (15,528 samples), because each follows the last top
-flop of its chain, an enable flop without reset that the idle inputs never
-load (``queue_slot[74]`` of lane 1's list builder ends chain 0). Chains 4 and
-5 end in a flop with a reset and a flop loaded on every edge. The RTL and the
-synthesized netlists tie ``scan_out`` low, and with ``XPROP_STAGE=1_synth`` on
-the same build all four runs pass. The miss stands in ``signoff/pending``.
-
-The scan shift took 2 s on the slice and 10 s on the top, and the four
-four-state runs about 8 s in all, at 4 simulator threads.
-
-The netlist latency results below come from one pass of that target on the
-synthesized netlists of commit fa3867f (MD5 sums ``e6d7e50f`` for the top and
-``d4ed7dc0`` for the slice), with the top-level testbench of that commit.
-
-======================================  =========================  =========  ===============
-Result                                  Run                        Value      Limit
-======================================  =========================  =========  ===============
-``read_latency_cycles``                 Workload and skew sweep    5          8 max
-``deskew_range_ns``                     Skew sweep                 262        250 min
-Slice port read (probe)                 Workload and skew sweep    3          3
-``interchange_words_per_kcycle``        Workload                   6,550.9    none here
-``delivery_latency_cycles``             Workload and skew sweep    12         none
-======================================  =========================  =========  ===============
-
-Each netlist latency run took 20 to 40 s, and the target under 90 s in all,
-at 4 simulator threads.
-
-The latency check was run again on the routed netlists built from the sources
-of commit e3956e2 (MD5 sums ``7f8dad9d`` for the top and ``e38d95dc`` for the
-slice), with the top-level testbench of that commit, and passed. The figures
-are below.
-
-======================================  =========================  =========  ===============
-Result                                  Run                        Value      Limit
-======================================  =========================  =========  ===============
-``read_latency_cycles``                 Workload and skew sweep    5          8 max
-``deskew_range_ns``                     Skew sweep                 262        250 min, 262
-                                                                              derived
-Slice port read (probe)                 Workload and skew sweep    3          3
-``interchange_words_per_kcycle``        Workload                   6,550.9    none here
-``delivery_latency_cycles``             Workload and skew sweep    12         none
-``reorder_peak_lag_rounds``             Workload and skew sweep    1          none here
-======================================  =========================  =========  ===============
-
-At the 262 ns point of the sweep the largest deskew fill of slice 0 was 254
-words, one below the 255 that the buffer accepts. The workload run took 138 s
-and the skew sweep 40 s, at 4 simulator threads.
+Each run of the top's netlist holds the AND gate with ``test_mode`` that the
+scan stitch puts before every ``scan_out``, so the port reads low in
+functional mode. The four-state runs sample from edge 8 to edge 3,595 at the
+slice and to edge 2,595 at the top.
 
 8 Limits
 ========
@@ -294,8 +258,9 @@ The cases below are not covered, or only in part:
   The planted fault shows this, since the probe still read 3 cycles there.
 * The four-state check drives idle inputs only, and in RTL an ``if`` on an X
   condition can hide an unknown that the netlist would show.
-* In the RTL and the synthesized netlists ``scan_out`` is tied low, so its
-  four-state check is met only on the final netlists.
+* In the RTL and the synthesized netlists ``scan_out`` is tied low, and in the
+  final netlists it is gated by ``test_mode``, so the four-state check never
+  sees the last flop of a chain at the port.
 * The cycle counts rest on the project's SRAM model, a registered read written
   from the macro's Liberty pins, not on the macro's own timing.
 
@@ -410,23 +375,25 @@ not, and the check failed on the three lines below.
     FAIL slow: clk_core skew 161.08 ps from u_slice4/u_reorder.u_ram_b1_hi.u_macro/wclk to u_read_path.g_lane[0].u_lane_resequencer.channel[15]$_DFFE_PP_/CLK, limit 100
     FAIL fast: clk_core skew 126.96 ps from u_slice4/u_regs.pending_map[8][5]$_SDFFE_PP0P_/CLK to u_read_path.g_lane[0].u_lane_resequencer.channel[15]$_DFFE_PP_/CLK, limit 100
 
-The tree was rebuilt of SLVT buffers (commit fa3867f, run 014), and the
-check then passed. Its figures on that layout (top DEF ``597473f5``, SPEF
-``12b79966``) are below, with 46,034 ``clk_core`` sinks, 128 of them SRAM
+The tree was then rebuilt of SLVT buffers, and the check passed. Its
+figures on the layout of run 026 (commit 04a5cfc, top DEF ``a59fc8e3``, SPEF
+``18a4b089``) are below, with 55,267 ``clk_core`` sinks, 128 of them SRAM
 clock pins, and 114 ``clk_cfg`` sinks.
 
 =======  ============  =============  ==========  ========================  ===========
 Corner   Setup slack   Hold slack     Clock       Arrival, earliest to      Skew, all
                                                   insertion                 (flops)
 =======  ============  =============  ==========  ========================  ===========
-slow     +42.2 ps      +15.6 ps       clk_core    347.8 to 492.5 ps         88.8 ps
-                                                                            (79.8 ps)
-slow                                  clk_cfg     432.6 to 504.0 ps         13.1 ps
-fast     +233.3 ps     +5.7 ps        clk_core    231.0 to 351.1 ps         81.0 ps
-fast                                  clk_cfg     280.1 to 325.2 ps         9.1 ps
+slow     +24.9 ps      +20.0 ps       clk_core    310.2 to 459.1 ps         95.3 ps
+                                                                            (70.4 ps)
+slow                                  clk_cfg     357.6 to 410.3 ps         5.0 ps
+fast     +269.9 ps     +6.0 ps        clk_core    201.1 to 315.0 ps         79.6 ps
+                                                                            (69.7 ps)
+fast                                  clk_cfg     231.4 to 265.5 ps         4.7 ps
 =======  ============  =============  ==========  ========================  ===========
 
-Each session of the top took about 16 s.
+The slow corner's ``clk_core`` skew of 95.3 ps lies 4.7 ps under the limit.
+Each session of the top took about 9 s.
 
 9.4 Planted faults
 ------------------
