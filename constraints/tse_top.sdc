@@ -76,8 +76,9 @@ set_load 10 [all_outputs]
 # ------------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the registers once the tree is
 # built, and from the ideal clock before. A port carries a delay only in the
-# modes for which the specification gives it a budget. The flow times every
-# port, because its stage check refuses an untimed one.
+# modes for which the specification gives it a budget, and scan_out in the
+# functional mode too (see there). The flow times every port, because its
+# stage check refuses an untimed one.
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk_core]
 set cfg_arrival  [at_mean_arrival clk_cfg]
@@ -154,12 +155,15 @@ if {$mode ne "flow"} {
 }
 
 if {$mode eq "func"} {
-    # The scan ports carry no data in functional mode. Their wires to and
-    # from the slices are held to 800 ps, the period less the 20% that the
-    # flow gives the outside. Both bounds leave out the clock tree's
-    # insertion, as for cfg_irq.
+    # The scan ports carry no data in functional mode. The wires from
+    # scan_in to the slices are held to 800 ps, the period less the 20% that
+    # the flow gives the outside, leaving out the clock tree's insertion as
+    # for cfg_irq. Each scan_out is driven by an AND gate with test_mode,
+    # which this mode holds low, so no path reaches it; it gets the flow's
+    # 20% budget, so that every output has one in each mode.
     set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-    set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_arrival -max 200 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[*]}]
 }
 
 if {$mode eq "shift"} {

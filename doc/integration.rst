@@ -141,8 +141,10 @@ takes it from them.
 
 The ports without a budget are bounded inside the block instead. The wire
 from the interrupt register to ``cfg_irq`` is held to 1,000 ps, the reset
-inputs to one ``clk_core`` period, and the scan ports in the ``func`` mode to
-800 ps. ``scan_en`` and ``test_mode`` are static in the ``func`` mode. The
+inputs to one ``clk_core`` period, and ``scan_in`` in the ``func`` mode to
+800 ps. In the ``func`` mode ``scan_out`` carries an output delay of 200 ps,
+but its AND gate with ``test_mode`` holds it low, so no path reaches it.
+``scan_en`` and ``test_mode`` are static in the ``func`` mode. The
 derivation of each bound is given in Barreleye-TSE top port budgets.
 
 4.2 Port registers
@@ -277,9 +279,9 @@ the scan shift check confirms them on the final netlists.
 Level         Length                   Run
 ============  =======================  ========================================
 Slice         562, 563, 562, 563       Scan shift check, final netlists of
-                                       run 026 (commit 04a5cfc)
+                                       run 026 (commit 2152803)
 Top           6,906 (chains 0, 4 and   Scan shift check, final netlists of
-              6) and 6,907             run 026 (commit 04a5cfc)
+              6) and 6,907             run 026 (commit 2152803)
 ============  =======================  ========================================
 
 8 Views
@@ -337,7 +339,7 @@ The views of each level are read back by ``make DESIGN=tse_slice
 views-check`` and ``make DESIGN=tse_top views-check``, which print one line
 for each row below and fail when a row does not hold. ``VIEWS_BUILD`` names
 the build folder whose views are read (``build`` unless it is given). The
-figures come from that check on the build of commit 04a5cfc in run 026.
+figures come from that check on the build of commit 2152803 in run 026.
 
 ==================  ==========================================================
 View                Read back

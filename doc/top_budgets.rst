@@ -61,8 +61,9 @@ Ports                                      Clock       Mode     Max delay   Min 
 ``scan_out``                               clk_core    shift    4,000 ps    0         5,970 ps
 =========================================  ==========  =======  ==========  ========  ===========
 
-The ports that have no budget in a mode are bounded by a maximum delay, as
-below, so that every port is timed in every mode.
+The ports that have no budget in a mode are bounded by a maximum delay, or
+``scan_out`` by the flow's output delay, as below, so that every port is
+timed in every mode.
 
 =================================  =======  ============  ==========================================
 Ports                              Mode     Bound         Reason
@@ -71,7 +72,12 @@ Ports                              Mode     Bound         Reason
 ``rst_core_n``, ``rst_cfg_n``      Both     One clk_core  Asynchronous, into two-stage
                                             period        synchronizers, or straight into the reset
                                                           tree in shift mode
-``scan_in``, ``scan_out``          func     800 ps        No data in functional mode
+``scan_in``                        func     800 ps        No data in functional mode
+``scan_out``                       func     200 ps out    No data in functional mode; an AND gate
+                                            delay         with ``test_mode`` holds it low, so in
+                                                          the layout no path reaches it, and before
+                                                          the scan stitch the delay times the
+                                                          slice's last chain output
 Line, lane and AXI4-Lite ports     shift    10,000 ps     No data while the chains shift
 =================================  =======  ============  ==========================================
 
