@@ -213,7 +213,7 @@ which holds figures beyond every limit, and failed on each of them, and on
 =========
 
 The results below come from the own checks of ``make signoff`` in run 026,
-on the final netlists built from the sources of commit 04a5cfc, with MD5
+on the final netlists built from the sources of commit 2152803, with MD5
 sums ``aa90889a`` (top) and ``0a77e051`` (slice). The netlist latency check
 copied and summed both netlists before its runs.
 
@@ -376,7 +376,7 @@ not, and the check failed on the three lines below.
     FAIL fast: clk_core skew 126.96 ps from u_slice4/u_regs.pending_map[8][5]$_SDFFE_PP0P_/CLK to u_read_path.g_lane[0].u_lane_resequencer.channel[15]$_DFFE_PP_/CLK, limit 100
 
 The tree was then rebuilt of SLVT buffers, and the check passed. Its
-figures on the layout of run 026 (commit 04a5cfc, top DEF ``a59fc8e3``, SPEF
+figures on the layout of run 026 (commit 2152803, top DEF ``a59fc8e3``, SPEF
 ``18a4b089``) are below, with 55,267 ``clk_core`` sinks, 128 of them SRAM
 clock pins, and 114 ``clk_cfg`` sinks.
 

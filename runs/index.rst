@@ -60,6 +60,8 @@ Run       Commit     Level      Stage      WNS     TNS        Hold    Ovfl    DR
 023       e710521    tse_top    signoff    +43.1   0          +5.9    --      0      28,614
 025       a7bd191    tse_slice  signoff    +170.9  0          +9.1    --      0      1,717
 025       a7bd191    tse_top    signoff    +43.1   0          +5.9    --      0      28,614
+026       2152803    tse_slice  signoff    +170.9  0          +9.1    --      0      1,717
+026       2152803    tse_top    signoff    +42.1   0          +5.8    --      0      28,775
 ========  =========  =========  =========  ======  =========  ======  ======  =====  ==========
 
 The top's area includes the eight slices at the area of their views up to
@@ -138,3 +140,8 @@ again, byte for byte, as did run 025.
   1.0: the slice's ``SIGNOFF PASS`` and release run, the top's
   ``SIGNOFF OPEN`` with only pending items open, and the top's timing audit
   passing when run alone with longer time-outs.
+* ``026_defects_signoff.rst``: three RTL defects mended with tests, the own
+  checks moved to the delivered files, gated scan outputs, and ``make
+  signoff`` of commit 2152803: the slice's ``SIGNOFF PASS``, and the top's
+  first whole run whose timing audit finished, failed on a dead scan output
+  bound and on four unrecorded audit figures.
