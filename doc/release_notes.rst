@@ -1,19 +1,19 @@
 ===============================
-Barreleye-TSE release notes 1.0
+Barreleye-TSE release notes 1.1
 ===============================
 
 1 Release
 =========
 
-Release 1.0 of Barreleye-TSE is commit a7bd191 of the main branch. It is the
-commit that ``make signoff`` built and judged from a fresh clone with an
-empty build folder in run 025. The commits after it change documents, run
-records and the sign-off configuration, and no input of the build, so each
-of them builds the same design.
+Release 1.1 of Barreleye-TSE is the latest commit of the main branch. ``make
+signoff`` built and judged commit 2152803 from a fresh clone with an empty
+build folder in run 026. The commits after it change documents, records, the
+pending list and, in commit 6e26e88, the top's functional-mode constraint on
+``scan_out``, which no layout step reads.
 
 The design is not signed off. The slice ``tse_slice`` is signed off, and the
-top ``tse_top`` has five open items, four of them a fault of the sign-off
-command.
+top ``tse_top`` has three items open: the mutants, the exceptions and the
+record.
 
 2 Contents
 ==========
@@ -43,47 +43,35 @@ Barreleye-TSE integration notes, section 8.
 3 Sign-off verdicts
 ===================
 
-The verdicts of run 025 are given below.
-
 =========  ===================  =============================================
 Level      Verdict              Run
 =========  ===================  =============================================
-tse_slice  ``SIGNOFF PASS``     Whole run, 29 checks passed, and the release
-                                run (``--release``) on the same build
-tse_top    ``SIGNOFF OPEN``     Whole run, 25 checks passed and 5 open, each
-                                on the pending list. No release run, because
-                                the release bars allow no open item
+tse_slice  ``SIGNOFF PASS``     Run 026, whole run, 29 checks passed
+tse_top    ``SIGNOFF FAIL``     Run 026, whole run, 27 checks passed; failed:
+                                record; open: mutants, exceptions
 =========  ===================  =============================================
 
-Every own check passed on the final netlists and layouts: scan,
-X-propagation, the netlist latency check (read 5 cycles against at most 8,
-deskew range 262 ns against at least 250 ns) and flat timing of the whole
-block (setup +30.2 ps, hold +5.8 ps, clock skew 62.5 ps).
+Every own check passed on the final netlists and layouts of run 026: scan
+through every chain, X-propagation, the netlist latency check (read 5
+cycles, deskew range 262 ns) and flat timing of the whole block (setup
++24.9 ps, hold +6.0 ps, clock skew 95.3 ps against 100 ps).
 
 4 Open items
 ============
 
-The items open at release are listed below. Each stands in
-``signoff/pending`` with its full reason.
+Each stands in ``signoff/pending`` with its full reason.
 
 ========================  ======================================================
 Item                      Figure and cause
 ========================  ======================================================
-``tse_top:clocks``,       Not judged by the whole run, whose timing audit ended
-``tse_top:sdc``,          at the default time-outs after an hour, 3,389 of
-``tse_top:constrained``,  4,526 searches into the functional mode. The command
-``tse_top:exceptions``    traces each of the top's 2,263 ports with a search of
-                          its own. Run alone with twelve times the time-outs on
-                          the same build, the audits took 105 and 95 minutes
-                          and all four checks passed
+``tse_top:exceptions``    The functional-mode bound to ``scan_out`` matched no
+                          path, because the scan outputs' AND gates hold the
+                          ports low in that mode. Commit 6e26e88 replaces it by
+                          an output delay; no sign-off run has judged it yet
+``tse_top:record``        The timing audit's four figures are not yet in
+                          ``runs/signoff.csv``
 ``tse_top:mutants``       25 of 30 mutants caught (83.3%, at least 85%) and 14
-                          of 20 in control, after three rounds of better tests.
-                          The survivors are the resequencer's decided mark and
-                          the demapper's select reset (neither visible at a
-                          port), the frame search row while hunting, the upper
-                          half of ``REALIGN_COUNT``, and one slot compare of
-                          lane 2's overrun check, whose alarm would come one
-                          write late
+                          of 20 in control, after three rounds of better tests
 ========================  ======================================================
 
 5 Known limitations
