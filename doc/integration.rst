@@ -231,13 +231,13 @@ SRAM's typical-only view and are estimates.
 ============  ==========  =============  =============  ==================
 Level         Share       ``VDD``        ``VSS``        Run
 ============  ==========  =============  =============  ==================
-Slice         0.5%        0.30%          0.25%          Run 025
-Top           2.5%        1.81%          1.62%          Run 025
+Slice         0.5%        0.30%          0.25%          Run 026
+Top           2.5%        1.81%          1.62%          Run 026
 Sum           3%          2.11%          1.87%
 ============  ==========  =============  =============  ==================
 
-The top's figures come from its whole sign-off run of release 1.0 (run
-025), with each slice at its own run's power. The worst
+The top's figures come from its whole sign-off run of commit 2152803 (run
+026), with each slice at its own run's power. The worst
 points are at the slices' nodes, where the drop check takes each slice's
 current in at the middle of its M6 supply straps.
 
@@ -245,8 +245,8 @@ current in at the middle of its M6 supply straps.
 ---------
 
 The power on the full-load workload at the typical corner is 68.4 mW for one
-slice (run 025, the slice's sign-off), 64.1 mW of it the eight SRAMs, and
-600.6 mW for the whole block (run 025, the top's sign-off), of
+slice (run 026, the slice's sign-off), 64.1 mW of it the eight SRAMs, and
+600.6 mW for the whole block (run 026, the top's sign-off), of
 which 53.4 mW is the top's own logic at 32 channels. Because the SRAM has a
 typical Liberty view alone, these figures are estimates.
 

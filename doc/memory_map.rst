@@ -200,10 +200,10 @@ each macro keeps room beside its input pins for hold buffers.
 The rebanking is checked by two results measured in netlist simulation, on
 the routed netlists of both levels (``make check-netlist-latency``). They are
 listed below with the bench run that gives each, the planned value and the
-measured one. The measurement was made in run 025, the ``make signoff`` of
-release 1.0 (commit a7bd191), on its final netlists, with MD5 sums
-``b4c62a51`` (top) and ``0a77e051`` (slice). The top's sign-off run of that
-layout gives +43.1 ps setup and +5.9 ps hold.
+measured one. The measurement was made in run 026, the ``make signoff`` of
+commit 2152803, on its final netlists, with MD5 sums ``aa90889a`` (top) and
+``0a77e051`` (slice). The top's sign-off run of that layout gives +42.1 ps
+setup and +5.8 ps hold.
 
 ===============================  ====================  ===========  ===============  ==========
 Result                           Run                   Limit        Planned          Measured
