@@ -76,9 +76,8 @@ set_load 10 [all_outputs]
 # ------------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the registers once the tree is
 # built, and from the ideal clock before. A port carries a delay only in the
-# modes for which the specification gives it a budget, and scan_out in the
-# functional mode too (see there). The flow times every port, because its
-# stage check refuses an untimed one.
+# modes for which the specification gives it a budget. The flow times every
+# port, because its stage check refuses an untimed one.
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk_core]
 set cfg_arrival  [at_mean_arrival clk_cfg]
@@ -158,12 +157,19 @@ if {$mode eq "func"} {
     # The scan ports carry no data in functional mode. The wires from
     # scan_in to the slices are held to 800 ps, the period less the 20% that
     # the flow gives the outside, leaving out the clock tree's insertion as
-    # for cfg_irq. Each scan_out is driven by an AND gate with test_mode,
-    # which this mode holds low, so no path reaches it; it gets the flow's
-    # 20% budget, so that every output has one in each mode.
+    # for cfg_irq.
     set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-    set_output_delay {*}$core_arrival -max 200 [get_ports {scan_out[*]}]
-    set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[*]}]
+
+    # The scan stitch drives each scan_out through an AND gate with test_mode
+    # (scan_out_gate_N), which this mode holds low, so in the placed and
+    # routed netlists the port is constant, no path reaches it, and it takes
+    # no constraint. In the synthesized netlist, which the early run reads,
+    # the port is still the last slice's chain output, and its wire is held to
+    # 800 ps as for scan_in.
+    if {[llength [get_cells -quiet scan_out_gate_*]] == 0} {
+        # Bound on the unstitched scan_out wire, as for scan_in above.
+        set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    }
 }
 
 if {$mode eq "shift"} {

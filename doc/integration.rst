@@ -142,8 +142,9 @@ takes it from them.
 The ports without a budget are bounded inside the block instead. The wire
 from the interrupt register to ``cfg_irq`` is held to 1,000 ps, the reset
 inputs to one ``clk_core`` period, and ``scan_in`` in the ``func`` mode to
-800 ps. In the ``func`` mode ``scan_out`` carries an output delay of 200 ps,
-but its AND gate with ``test_mode`` holds it low, so no path reaches it.
+800 ps. In the ``func`` mode ``scan_out`` of the stitched netlist is
+constant, because its AND gate with ``test_mode`` holds it low, and it
+carries no constraint.
 ``scan_en`` and ``test_mode`` are static in the ``func`` mode. The
 derivation of each bound is given in Barreleye-TSE top port budgets.
 

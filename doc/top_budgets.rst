@@ -61,9 +61,13 @@ Ports                                      Clock       Mode     Max delay   Min 
 ``scan_out``                               clk_core    shift    4,000 ps    0         5,970 ps
 =========================================  ==========  =======  ==========  ========  ===========
 
-The ports that have no budget in a mode are bounded by a maximum delay, or
-``scan_out`` by the flow's output delay, as below, so that every port is
-timed in every mode.
+The ports that have no budget in a mode are bounded by a maximum delay, as
+below, so that every port that a path reaches is timed in every mode.
+``scan_out`` takes neither a delay nor a bound in the functional mode once
+the chains are stitched: an AND gate with ``test_mode``, which that mode
+holds low, drives it, so it is constant and no path reaches it. In the
+synthesized netlist, before the stitch, it is the last slice's chain output,
+and it is bounded to 800 ps as ``scan_in`` is.
 
 =================================  =======  ============  ==========================================
 Ports                              Mode     Bound         Reason
@@ -73,11 +77,6 @@ Ports                              Mode     Bound         Reason
                                             period        synchronizers, or straight into the reset
                                                           tree in shift mode
 ``scan_in``                        func     800 ps        No data in functional mode
-``scan_out``                       func     200 ps out    No data in functional mode; an AND gate
-                                            delay         with ``test_mode`` holds it low, so in
-                                                          the layout no path reaches it, and before
-                                                          the scan stitch the delay times the
-                                                          slice's last chain output
 Line, lane and AXI4-Lite ports     shift    10,000 ps     No data while the chains shift
 =================================  =======  ============  ==========================================
 
