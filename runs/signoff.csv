@@ -24,9 +24,13 @@ tse_top,bench_reorder_peak_lag_rounds,1
 tse_top,cell_area_um2,28613.7
 tse_top,core_area_um2,115825
 tse_top,die_area_um2,117303
+tse_top,excepted_endpoints,24263
+tse_top,exceptions,8
 tse_top,hold_slack_ns,0.005897
+tse_top,max_delays_ns,11.8
 tse_top,period_ns,1
 tse_top,power_mw,600.606
 tse_top,setup_slack_ns,0.043085
 tse_top,synth_cells,128248
+tse_top,timed_endpoints,162530
 tse_top,wire_length_um,1.71075e+06
