@@ -1,19 +1,21 @@
 ===============================
-Barreleye-TSE release notes 1.1
+Barreleye-TSE release notes 1.2
 ===============================
 
 1 Release
 =========
 
-Release 1.1 of Barreleye-TSE is the latest commit of the main branch. ``make
-signoff`` built and judged commit 2152803 from a fresh clone with an empty
-build folder in run 026. The commits after it change documents, records, the
-pending list and, in commit 6e26e88, the top's functional-mode constraint on
-``scan_out``, which no layout step reads.
+Release 1.2 of Barreleye-TSE is the latest commit of the main branch. ``make
+signoff`` built and judged commit bc28bdf from a fresh clone with an empty
+build folder in run 027; the top's run was made on commit e0ea089, which
+changes only the pending list and ``runs/signoff.csv``. The commits after it
+change documents and run records alone. Release 1.2 differs from 1.1 in the
+top's functional-mode constraint on ``scan_out`` (none once the chains are
+stitched, the 800 ps bound before), which no layout step reads, and in the
+recorded audit figures; the layout files are those of release 1.1.
 
 The design is not signed off. The slice ``tse_slice`` is signed off, and the
-top ``tse_top`` has three items open: the mutants, the exceptions and the
-record.
+top ``tse_top`` has one item open: the mutants.
 
 2 Contents
 ==========
@@ -46,12 +48,12 @@ Barreleye-TSE integration notes, section 8.
 =========  ===================  =============================================
 Level      Verdict              Run
 =========  ===================  =============================================
-tse_slice  ``SIGNOFF PASS``     Run 026, whole run, 29 checks passed
-tse_top    ``SIGNOFF FAIL``     Run 026, whole run, 27 checks passed; failed:
-                                record; open: mutants, exceptions
+tse_slice  ``SIGNOFF PASS``     Run 027, whole run, 29 checks passed
+tse_top    ``SIGNOFF OPEN``     Run 027, whole run, 29 checks passed; open:
+                                mutants
 =========  ===================  =============================================
 
-Every own check passed on the final netlists and layouts of run 026: scan
+Every own check passed on the final netlists and layouts of run 027: scan
 through every chain, X-propagation, the netlist latency check (read 5
 cycles, deskew range 262 ns) and flat timing of the whole block (setup
 +24.9 ps, hold +6.0 ps, clock skew 95.3 ps against 100 ps).
@@ -64,12 +66,6 @@ Each stands in ``signoff/pending`` with its full reason.
 ========================  ======================================================
 Item                      Figure and cause
 ========================  ======================================================
-``tse_top:exceptions``    The functional-mode bound to ``scan_out`` matched no
-                          path, because the scan outputs' AND gates hold the
-                          ports low in that mode. Commit 6e26e88 replaces it by
-                          an output delay; no sign-off run has judged it yet
-``tse_top:record``        The timing audit's four figures are not yet in
-                          ``runs/signoff.csv``
 ``tse_top:mutants``       25 of 30 mutants caught (83.3%, at least 85%) and 14
                           of 20 in control, after three rounds of better tests
 ========================  ======================================================

@@ -145,3 +145,7 @@ again, byte for byte, as did run 025.
   signoff`` of commit 2152803: the slice's ``SIGNOFF PASS``, and the top's
   first whole run whose timing audit finished, failed on a dead scan output
   bound and on four unrecorded audit figures.
+* ``027_scan_out_signoff.rst``: the functional-mode ``scan_out`` constraint
+  that the early and whole runs both accept, the audit's figures recorded,
+  and ``make signoff`` of commit bc28bdf: the slice's ``SIGNOFF PASS`` and
+  the top's ``SIGNOFF OPEN`` with only the mutants open.
